@@ -211,6 +211,10 @@ every core cycle provided that neighbouring frames are of equal length. With
 frames are 2,048 bytes, so ``eg_valid`` stays high. ``eg_valid``, once high,
 stays high with its beat unchanged until it is taken.
 
+A frame is parsed from its end. Its last 16 bytes are the trailer of its
+last snippet, whose captured length, padded to 16, gives where that snippet
+starts; the trailer of the snippet before it ends just there.
+
 A finished snippet whose last bytes share a cell with no later snippet is sent
 without waiting for more traffic: its cell is written once the port's packer
 has received no new bytes for ``FLUSH_CYCLES`` core cycles after the snippet's

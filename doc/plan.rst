@@ -298,3 +298,181 @@ two sides:
 The core side ignores the synchronised write pointer while its acknowledge is
 high, and the receive side ignores the synchronised read pointer while its
 request is high, so that neither reads a pointer in the middle of a jump.
+
+Rates
+-----
+
+One ``rx_clk`` cycle is 2.0 ns and one core cycle 0.889 ns, so a port at full
+rate delivers 0.444 beats a core cycle, and its FIFO is read 2.25 times faster
+than it fills.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - worst demand
+     - capacity
+   * - one MAC port
+     - 0.444 beats a core cycle
+     - FIFO read, 1 a core cycle
+   * - one port's cells
+     - 0.556 a core cycle (64-byte packets give 80-byte snippets, 2.5 cells
+       each 4.5 core cycles)
+     - 1 a cycle when granted
+   * - all writes
+     - 2.22 cells a core cycle
+     - 8 slices, of which the drain holds one a cycle
+   * - drain
+     - 1 cell and 1 beat a core cycle
+     - 1 list step a cycle
+
+The workload point is 112-byte packets on all four ports. Each packet is four
+beats (the last one of 16 bytes) and becomes a 128-byte snippet of exactly
+four cells, so the ports offer 4 x 4 / 9 = 1.78 cells a core cycle against a
+drain of 1. The buffer fills in about 2,048 / 0.78 = 2,600 core cycles, after
+which the slicers drop what the credit cannot hold. With the default snap
+length of 128 bytes a cut of a 112-byte packet captures it whole, so every
+snippet is 128 bytes whatever the decision, and every frame holds 16 snippets
+(2,048 bytes, 64 beats).
+
+Receive FIFO depth and wake
+---------------------------
+
+We count from the ``rx_clk`` edge that writes the first beat into a sleeping
+FIFO (t = 0):
+
+- The first ``clk_core`` edge after the write captures the Gray pointer in the
+  first synchroniser flop (c1, at most 0.889 ns later), the second flop follows
+  at c2, and the registered compare, which is the gate's enable register,
+  at c3. The gate passes c4, which reads the FIFO.
+- So the first read is 4 core cycles after the write (3.56 ns), 5 with a
+  metastable capture (4.44 ns). The cap is 7 core cycles, and the FIFO's
+  assertion checks it.
+- The read pointer returns through two ``rx_clk`` flops. A read at 4.44 ns is
+  seen by the writer after the edge at 8 ns, or after the edge at 10 ns with a
+  metastable capture there too.
+- The writer writes at 0, 2, 4, 6 and 8 ns, so it sees at most 5 entries
+  occupied before the first read reaches it. After that the reader, at 2.25
+  times the write rate, keeps the writer's view at 3 or below.
+
+The peak is 5 entries, so 6 is the least depth at which ``rx_ready`` never falls
+in sustained traffic. ``RX_FIFO_DEPTH`` may go to 8 to bring the partition
+nearer its planned size; the first synthesis keeps 6.
+
+Reservations
+------------
+
+A snippet may start at any byte of a cell. A cut snippet of ``S`` bytes plus
+its trailer (``S + 16`` bytes) that starts at byte 31 has 1 byte in its first
+cell and ``S + 15`` in the following ones, so it touches at most
+``cut_cells = 1 + ceil((S + 15) / 32)`` cells: 4 cells at ``S = 64`` and 10 at
+``S = 256``. A kept snippet is at most 2,048 bytes and touches at most 65
+cells. The two cells allocated ahead for each port are counted in ``held``,
+so the ports together never hold more than the sum of their quotas, which a
+quota set may only make active when it fits in 2,048.
+
+A partial cell waiting for its flush is part of the port's ``committed`` count
+until it is written, so a flush never needs credit.
+
+Egress efficiency
+-----------------
+
+A frame is built in one bank, one beat a cycle, while the other bank is sent,
+one beat a cycle. The banks change roles when both are done, so a pair of
+neighbouring frames of ``a`` and ``b`` beats takes ``max(a, b)`` cycles for
+each, and the egress carries ``(a + b) / (2 max(a, b))`` beats a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - snippet mix
+     - frames
+     - beats a cycle
+   * - all 128 bytes (workload)
+     - 64 beats each
+     - 1.00
+   * - all 144 bytes (cut at 128)
+     - 14 snippets, 2,016 bytes, 63 beats each
+     - 1.00
+   * - 1,216 and 1,016 bytes alternating
+     - 38 and 32 beats alternating
+     - 0.92
+   * - a backlogged port of 128-byte snippets, and a light port whose
+       80-byte snippets fall into its frames
+     - 63 beats (15 x 128 + 80 bytes) and 64 beats
+     - 0.99
+   * - kept 2,048-byte snippets with a lone 80-byte snippet between each two
+     - 64 and 3 beats alternating
+     - 0.52
+
+Because a frame takes snippets of every port, a light port's snippets ride in
+the heavy port's frames and the one-port frames of DR-5 do not arise. The last
+row is the case that the two-bank scheme cannot help: a snippet that fills a
+frame alone leaves any other snippet a frame of its own.
+
+Drain loop budget
+-----------------
+
+The drain's walk reads one cell a cycle. Within a snippet the next address is
+the link entry's ``next`` field of the cell read in the cycle before, and its
+slice bits also decide which slice the drain owns in this cycle. The loop at
+the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - clock period
+     - 888.9
+   * - setup uncertainty on ``clk_core``
+     - -27
+   * - link RAM clock to output, 218 ps plus 10% for a typical-only view
+     - -240
+   * - cell macro address setup, 50 ps plus 10%
+     - -55
+   * - left for select, slice decode, address mux and wire
+     - 567
+   * - less 5% derate on that logic
+     - about 540
+
+The eight link RAMs are placed in a cluster at the middle of the top band,
+with the drain's next-address select and the list manager's slice muxes beside
+them. The longest wire, from a link RAM to the select and on to the farthest
+cell macro's address pins, stays under about 200 um, which costs about 80 ps
+buffered on M4 and M5. The run records give the placed and routed figures.
+
+Clock plan
+----------
+
+- ``clk_core`` enters at the southwest corner and runs as one placed trunk on
+  M6 and M7 (double width and spacing) to an H-tree root at the middle of the
+  partitions' south edge, then to the four partition clock pins (arrivals
+  within 30 ps), with one branch to the bank group and one to the drain. The
+  tree builder works only below the gates.
+- The insertion target is 595 ps at the flops, so with about 200 ps of tree
+  inside a partition below its gate, the trunk to the partition pins gets
+  about 395 ps.
+- A flop that drives a gate's enable register is a leaf (595 ps) and the
+  enable register sits beside the gate on the ungated branch (about 395 ps),
+  so the enable path loses about 200 ps: 888.9 - 200 - 27 - 40 (ICG setup)
+  leaves about 620 ps, a few gates and the wire. That is why each enable is a
+  register of an OR of registered terms.
+- Buffer and frame macros are clocked about 50 ps ahead of the flops that
+  drive their inputs, from their own early branch behind the bank or drain
+  gate. Their 50 ps hold (55 ps with the typical-view derate) is then met
+  mostly by the clock offset instead of about 3,000 hold buffers. The write
+  paths into the macros give up the same 50 ps of setup, which they have.
+- ``clk_cfg`` is a generated clock at its own port. Its tree is balanced to
+  the ``clk_core`` leaf insertion so that both ends of every crossing lie
+  within 60 ps.
+- ``rx_clk`` trees are local to each partition: 350 ps insertion, 80 ps skew.
+
+Power and IR drop
+-----------------
+
+The static IR-drop budget is 3% of the supply per rail in all, shared as 1.0%
+inside a partition and 2.0% at the top, since the drops add. The buffer
+macros draw 3.0 mW per ``fakeram7_256x256``, 0.6 mW per ``fakeram7_256x32`` and
+1.5 mW per ``fakeram7_64x256``, 31.8 mW in all, which the top grid carries
+from M9 down to the macros' pins.
