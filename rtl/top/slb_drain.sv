@@ -1,0 +1,286 @@
+// Drain: merges complete snippets into frames of up to 2 KB and sends them on egress.
+module slb_drain (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         bank_open,
+
+  // BUFFER MANAGER
+  output logic         dr_rd_valid,
+  output logic [10:0]  dr_rd_cell,
+  output logic [1:0]   dr_rd_port,
+  output logic         dr_take_valid,
+  output logic [1:0]   dr_take_port,
+  input  logic [255:0] bm_rd_data,
+  input  logic [31:0]  bm_rd_link,
+  input  logic [3:0]   bm_complete,
+  input  logic         bm_len_valid,
+  input  logic [1:0]   bm_len_port,
+  input  logic [11:0]  bm_len,
+
+  // EGRESS
+  output logic         eg_valid,
+  input  logic         eg_ready,
+  output logic [255:0] eg_data,
+  output logic         eg_last,
+  output logic [4:0]   eg_empty,
+
+  // REGISTERS AND CLOCK GATE
+  input  logic [15:0]  cfg_bp_cycles,
+  output logic         backpressure,
+  output logic [31:0]  frames,
+  output logic         dr_busy
+);
+
+  // LINK ENTRY
+  // Bit 31 is the entry's parity, which the buffer manager checks.
+  logic [10:0] link_next;
+  logic        link_flushed;
+  logic        link_end;
+  logic [4:0]  link_offset;
+  logic [11:0] link_length;
+  logic        link_length_valid;
+
+  assign link_next = bm_rd_link[10:0];
+  assign link_flushed = bm_rd_link[11];
+  assign link_end = bm_rd_link[12];
+  assign link_offset = bm_rd_link[17:13];
+  assign link_length = bm_rd_link[29:18];
+  assign link_length_valid = bm_rd_link[30];
+
+  // LIST WALK
+  logic        item_valid;
+  logic        item_read;
+  logic        item_residue;
+  logic        item_marker;
+  logic [1:0]  item_port;
+  logic        item_first;
+  logic [4:0]  item_residue_start;
+  logic [11:0] item_residue_length;
+  logic [1:0]  queue_count;
+  logic        walk_busy;
+
+  slb_drain_walk u_walk (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .bank_open           (bank_open),
+    .dr_rd_valid         (dr_rd_valid),
+    .dr_rd_cell          (dr_rd_cell),
+    .dr_rd_port          (dr_rd_port),
+    .dr_take_valid       (dr_take_valid),
+    .dr_take_port        (dr_take_port),
+    .link_next           (link_next),
+    .link_flushed        (link_flushed),
+    .link_end            (link_end),
+    .link_offset         (link_offset),
+    .link_length         (link_length),
+    .link_length_valid   (link_length_valid),
+    .bm_complete         (bm_complete),
+    .bm_len_valid        (bm_len_valid),
+    .bm_len_port         (bm_len_port),
+    .bm_len              (bm_len),
+    .queue_count         (queue_count),
+    .item_valid          (item_valid),
+    .item_read           (item_read),
+    .item_residue        (item_residue),
+    .item_marker         (item_marker),
+    .item_port           (item_port),
+    .item_first          (item_first),
+    .item_residue_start  (item_residue_start),
+    .item_residue_length (item_residue_length),
+    .walk_busy           (walk_busy)
+  );
+
+  // ITEM QUEUE
+  logic         pop;
+  logic         head_valid;
+  logic         head_marker;
+  logic         head_first;
+  logic [5:0]   head_bytes;
+  logic [11:0]  head_length;
+  logic [255:0] head_data;
+
+  slb_drain_queue u_queue (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .item_valid          (item_valid),
+    .item_read           (item_read),
+    .item_residue        (item_residue),
+    .item_marker         (item_marker),
+    .item_port           (item_port),
+    .item_first          (item_first),
+    .item_residue_start  (item_residue_start),
+    .item_residue_length (item_residue_length),
+    .bm_rd_data          (bm_rd_data),
+    .link_end            (link_end),
+    .link_offset         (link_offset),
+    .link_length         (link_length),
+    .pop                 (pop),
+    .count               (queue_count),
+    .head_valid          (head_valid),
+    .head_marker         (head_marker),
+    .head_first          (head_first),
+    .head_bytes          (head_bytes),
+    .head_length         (head_length),
+    .head_data           (head_data)
+  );
+
+  // FRAME BUILD
+  logic            write_valid;
+  logic            write_bank;
+  logic [5:0]      write_address;
+  logic [255:0]    write_data;
+  logic [1:0]      frame_full;
+  logic [1:0][5:0] frame_last_beat;
+  logic [1:0][4:0] frame_empty;
+  logic [1:0]      release_bank;
+  logic            frame_open;
+
+  slb_drain_build u_build (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .head_valid      (head_valid),
+    .head_marker     (head_marker),
+    .head_first      (head_first),
+    .head_bytes      (head_bytes),
+    .head_length     (head_length),
+    .head_data       (head_data),
+    .pop             (pop),
+    .write_valid     (write_valid),
+    .write_bank      (write_bank),
+    .write_address   (write_address),
+    .write_data      (write_data),
+    .frame_full      (frame_full),
+    .frame_last_beat (frame_last_beat),
+    .frame_empty     (frame_empty),
+    .release_bank    (release_bank),
+    .frame_open      (frame_open)
+  );
+
+  // FRAME SEND
+  logic       read_valid;
+  logic       read_bank;
+  logic [5:0] read_address;
+  logic [1:0] skid_count;
+  logic       beat_valid;
+  logic       beat_bank;
+  logic       beat_last;
+  logic [4:0] beat_empty;
+
+  slb_drain_send u_send (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .frame_full      (frame_full),
+    .frame_last_beat (frame_last_beat),
+    .frame_empty     (frame_empty),
+    .read_valid      (read_valid),
+    .read_bank       (read_bank),
+    .read_address    (read_address),
+    .release_bank    (release_bank),
+    .skid_count      (skid_count),
+    .beat_valid      (beat_valid),
+    .beat_bank       (beat_bank),
+    .beat_last       (beat_last),
+    .beat_empty      (beat_empty)
+  );
+
+  // FRAME BANKS
+  // A bank is written only while it holds no complete frame and read only while it does,
+  // so the builder and the sender never meet on one bank.
+  logic [1:0]   bank_write;
+  logic [1:0]   bank_enable;
+  logic [5:0]   bank_address [2];
+  logic [255:0] bank_read_data [2];
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_write[bank] = write_valid && (write_bank == 1'(bank));
+      bank_enable[bank] = bank_write[bank] || (read_valid && (read_bank == 1'(bank)));
+      bank_address[bank] = bank_write[bank] ? write_address : read_address;
+    end
+  end
+
+  slb_ram_frame u_frame0 (
+    .clk          (clk),
+    .chip_enable  (bank_enable[0]),
+    .write_enable (bank_write[0]),
+    .address      (bank_address[0]),
+    .write_data   (write_data),
+    .read_data    (bank_read_data[0])
+  );
+
+  slb_ram_frame u_frame1 (
+    .clk          (clk),
+    .chip_enable  (bank_enable[1]),
+    .write_enable (bank_write[1]),
+    .address      (bank_address[1]),
+    .write_data   (write_data),
+    .read_data    (bank_read_data[1])
+  );
+
+  // EGRESS
+  slb_egress_skid u_skid (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .in_valid (beat_valid),
+    .in_data  (beat_bank ? bank_read_data[1] : bank_read_data[0]),
+    .in_last  (beat_last),
+    .in_empty (beat_empty),
+    .count    (skid_count),
+    .eg_valid (eg_valid),
+    .eg_ready (eg_ready),
+    .eg_data  (eg_data),
+    .eg_last  (eg_last),
+    .eg_empty (eg_empty)
+  );
+
+  // FRAME COUNT
+  logic frame_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_taken <= 1'b0;
+      frames <= 32'd0;
+    end else begin
+      frame_taken <= eg_valid && eg_ready && eg_last;
+      frames <= frames + {31'd0, frame_taken};
+    end
+  end
+
+  // BACKPRESSURE
+  logic [15:0] ready_low_cycles;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_low_cycles <= 16'd0;
+      backpressure <= 1'b0;
+    end else begin
+      if (eg_ready) begin
+        ready_low_cycles <= 16'd0;
+      end else if (ready_low_cycles != 16'hffff) begin
+        ready_low_cycles <= ready_low_cycles + 16'd1;
+      end
+      backpressure <= ((cfg_bp_cycles != 16'd0) && (ready_low_cycles >= cfg_bp_cycles)) || (&frame_full);
+    end
+  end
+
+  // ACTIVITY
+  // A waiting residue and a nonzero low-ready count keep the gate open, because a length
+  // pulse and the rise of eg_ready must not arrive while the drain clock is stopped.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dr_busy <= 1'b0;
+    end else begin
+      dr_busy <= (|bm_complete) || walk_busy || (queue_count != 2'd0) || frame_open || (|frame_full)
+                 || read_valid || beat_valid || (skid_count != 2'd0) || (ready_low_cycles != 16'd0);
+    end
+  end
+
+  // ASSERTIONS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      one_use_per_bank: assert (!(write_valid && read_valid && (write_bank == read_bank)))
+        else $error("frame bank read and written in one cycle");
+    end
+  end
+
+endmodule
