@@ -1,0 +1,264 @@
+// Keep, cut or drop decision at each first beat, payload capture and the snippet trailer.
+module slb_slicer (
+  input  logic         clk_core,         // ungated
+  input  logic         clk_gated,
+  input  logic         core_rst_n,
+
+  // RECEIVE FIFO
+  input  logic         beat_valid,
+  output logic         beat_ready,
+  input  logic [255:0] beat_data,
+  input  logic [63:0]  beat_timestamp,
+  input  logic         beat_sop,
+  input  logic         beat_eop,
+  input  logic [4:0]   beat_empty,
+  input  logic         beat_error,
+  input  logic         rx_abort,
+
+  // CONFIGURATION
+  input  logic [1:0]   cfg_port,
+  input  logic         cfg_enable,
+  input  logic [8:0]   cfg_snap_len,
+  input  logic [11:0]  cfg_quota,
+  input  logic         cfg_backpressure,
+
+  // CREDIT
+  input  logic [11:0]  cr_freed,
+  output logic [11:0]  cr_held,
+  input  logic         release_valid,
+  input  logic [6:0]   release_cells,
+
+  // CHUNKS TO THE PACKER
+  output logic         chunk_valid,
+  input  logic         chunk_ready,
+  output logic [255:0] chunk_data,
+  output logic [5:0]   chunk_count,
+  output logic         chunk_end,
+  output logic [6:0]   chunk_reserve,
+
+  // STATISTICS EVENTS
+  output logic         event_packet,
+  output logic [5:0]   event_bytes,
+  output logic         event_keep,
+  output logic         event_cut,
+  output logic         event_drop,
+  output logic         event_abort,
+
+  output logic         busy
+);
+
+  localparam logic [10:0] KEEP_BYTES = 11'd2032;
+  localparam logic [6:0]  KEEP_CELLS = 7'd65;
+
+  // CREDIT
+  logic       keep_room;
+  logic       cut_room;
+  logic [8:0] snap_len;
+  logic [4:0] cut_cells;
+  logic       reserve_keep;
+  logic       reserve_cut;
+  logic       credit_busy;
+
+  slb_credit u_credit (
+    .clk_core      (clk_core),
+    .clk_gated     (clk_gated),
+    .core_rst_n    (core_rst_n),
+    .cfg_quota     (cfg_quota),
+    .cfg_snap_len  (cfg_snap_len),
+    .cr_freed      (cr_freed),
+    .cr_held       (cr_held),
+    .reserve_keep  (reserve_keep),
+    .reserve_cut   (reserve_cut),
+    .release_valid (release_valid),
+    .release_cells (release_cells),
+    .keep_room     (keep_room),
+    .cut_room      (cut_room),
+    .snap_len      (snap_len),
+    .cut_cells     (cut_cells),
+    .busy          (credit_busy)
+  );
+
+  // PACKET STATE
+  logic         open;
+  logic         capture;               // the open packet has a snippet
+  logic         keep_mode;
+  logic         trailer_due;
+  logic         trimmed;               // the decision removed bytes
+  logic         mac_error;
+  logic [10:0]  room;                  // bytes the snippet may still take
+  logic [10:0]  captured;
+  logic [15:0]  received;              // saturates
+  logic [63:0]  timestamp;
+  logic [15:0]  next_sequence;
+  logic [15:0]  snippet_sequence;
+  logic [6:0]   reserve;
+
+  // BEAT DECODE
+  logic [4:0] last_byte;
+  logic [5:0] beat_bytes;
+
+  assign last_byte  = beat_eop ? ~beat_empty : 5'd31;
+  assign beat_bytes = {1'b0, last_byte} + 6'd1;
+
+  // ACTIONS
+  logic chunk_free;
+  logic close_open;
+  logic close_now;
+  logic send_trailer;
+  logic abort_snippet;
+  logic beat_take;
+  logic start;
+  logic extend;
+
+  assign chunk_free = !chunk_valid || chunk_ready;
+
+  // An open packet is closed as aborted by a receive reset or by a new first beat.
+  assign close_open    = open && (rx_abort || (beat_valid && beat_sop));
+  assign close_now     = chunk_free && close_open;
+  assign abort_snippet = close_now && capture;
+  assign send_trailer  = chunk_free && trailer_due;
+
+  assign beat_ready = chunk_free && !trailer_due && !close_open && !rx_abort;
+  assign beat_take  = beat_valid && beat_ready;
+  assign start      = beat_take && beat_sop;
+  assign extend     = beat_take && !beat_sop && open;
+
+  // DECISION
+  logic decide_keep;
+  logic decide_cut;
+
+  assign decide_keep  = cfg_enable && !cfg_backpressure && keep_room;
+  assign decide_cut   = cfg_enable && !decide_keep && cut_room;
+  assign reserve_keep = start && decide_keep;
+  assign reserve_cut  = start && decide_cut;
+
+  // CAPTURE
+  logic        room_covers;
+  logic [5:0]  take_bytes;
+  logic [5:0]  start_count;
+  logic [10:0] room_keep;
+  logic [10:0] room_cut;
+  logic [16:0] received_sum;
+  logic        payload_now;
+
+  assign room_covers = room[10:5] != '0 || room[4:0] > last_byte;
+  assign take_bytes  = room_covers ? beat_bytes : {1'b0, room[4:0]};
+
+  // Payloads under 16 bytes are padded with zeros to 16.
+  assign start_count = (beat_eop && last_byte < 5'd15) ? 6'd16 : beat_bytes;
+
+  assign room_keep    = KEEP_BYTES - {5'd0, beat_bytes};
+  assign room_cut     = {2'd0, snap_len} - {5'd0, beat_bytes};
+  assign received_sum = {1'b0, received} + {11'd0, beat_bytes};
+
+  assign payload_now = (start && (decide_keep || decide_cut)) || (extend && capture && room != '0);
+
+  always_ff @(posedge clk_gated) begin
+    if (!core_rst_n) begin
+      open          <= 1'b0;
+      trailer_due   <= 1'b0;
+      next_sequence <= '0;
+    end else begin
+      if (send_trailer) begin
+        trailer_due <= 1'b0;
+      end
+      if (close_now) begin
+        open <= 1'b0;
+      end
+      if (start) begin
+        open          <= !beat_eop;
+        trailer_due   <= beat_eop && (decide_keep || decide_cut);
+        next_sequence <= next_sequence + 16'd1;
+      end
+      if (extend && beat_eop) begin
+        open        <= 1'b0;
+        trailer_due <= capture;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (start) begin
+      capture          <= decide_keep || decide_cut;
+      keep_mode        <= decide_keep;
+      room             <= decide_keep ? room_keep : room_cut;
+      captured         <= {5'd0, beat_bytes};
+      received         <= {10'd0, beat_bytes};
+      trimmed          <= 1'b0;
+      timestamp        <= beat_timestamp;
+      snippet_sequence <= next_sequence;
+      reserve          <= decide_keep ? KEEP_CELLS : {2'd0, cut_cells};
+      mac_error        <= beat_eop && beat_error;
+    end else if (extend) begin
+      room      <= room - {5'd0, take_bytes};
+      captured  <= captured + {5'd0, take_bytes};
+      received  <= received_sum[16] ? 16'hFFFF : received_sum[15:0];
+      trimmed   <= trimmed || !room_covers;
+      mac_error <= beat_eop && beat_error;
+    end
+  end
+
+  // TRAILER
+  logic [7:0]   flags;
+  logic [127:0] trailer;
+  logic [255:0] payload;
+
+  assign flags = {4'd0, abort_snippet, mac_error, keep_mode && trimmed, !keep_mode && trimmed};
+
+  assign trailer = {snippet_sequence, flags, 6'd0, cfg_port, 5'd0, captured, received, timestamp};
+
+  always_comb begin
+    payload = beat_data;
+    for (int index = 0; index < 16; index++) begin
+      if (5'(index) > last_byte) begin
+        payload[8*index +: 8] = 8'h00;
+      end
+    end
+  end
+
+  // CHUNK OUTPUT
+  always_ff @(posedge clk_gated) begin
+    if (!core_rst_n) begin
+      chunk_valid <= 1'b0;
+    end else if (chunk_free) begin
+      chunk_valid <= send_trailer || abort_snippet || payload_now;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (chunk_free) begin
+      if (send_trailer || abort_snippet) begin
+        chunk_data  <= {128'd0, trailer};
+        chunk_count <= 6'd16;
+        chunk_end   <= 1'b1;
+      end else begin
+        chunk_data  <= payload;
+        chunk_count <= start ? start_count : take_bytes;
+        chunk_end   <= 1'b0;
+      end
+      chunk_reserve <= reserve;
+    end
+  end
+
+  // EVENTS
+  always_ff @(posedge clk_gated) begin
+    if (!core_rst_n) begin
+      event_packet <= 1'b0;
+      event_bytes  <= '0;
+      event_keep   <= 1'b0;
+      event_cut    <= 1'b0;
+      event_drop   <= 1'b0;
+      event_abort  <= 1'b0;
+    end else begin
+      event_packet <= start;
+      event_bytes  <= (start || extend) ? beat_bytes : 6'd0;
+      event_keep   <= reserve_keep;
+      event_cut    <= reserve_cut;
+      event_drop   <= start && !decide_keep && !decide_cut;
+      event_abort  <= abort_snippet;
+    end
+  end
+
+  assign busy = open || trailer_due || chunk_valid || credit_busy;
+
+endmodule
