@@ -1,0 +1,1616 @@
+module slb_tb;
+  import slb_ref_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CONTROL = 12'h004;
+  localparam logic [11:0] FLUSH_CYCLES = 12'h008;
+  localparam logic [11:0] BP_CYCLES = 12'h00C;
+  localparam logic [11:0] QUOTA_COMMIT = 12'h010;
+  localparam logic [11:0] STATUS = 12'h014;
+  localparam logic [11:0] FRAMES = 12'h018;
+  localparam logic [11:0] SNAP_LEN = 12'h00;
+  localparam logic [11:0] QUOTA = 12'h04;
+  localparam logic [11:0] QUOTA_ACTIVE = 12'h08;
+  localparam logic [11:0] CELLS_HELD = 12'h0C;
+  localparam logic [11:0] PACKETS = 12'h10;
+  localparam logic [11:0] CUT = 12'h1C;
+  localparam logic [11:0] DROPPED = 12'h20;
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+
+  // Settings take effect in the core within 8 cycles of the response. A first
+  // beat is decided some cycles after it is taken, so expectations switch
+  // over a window of SETTLE_CYCLES around every change.
+  localparam int SETTLE_CYCLES = 64;
+  localparam int RESET_READY_CYCLES = 16;
+  localparam realtime WATCHDOG_NS = 150000.0;
+
+  // CLOCKS AND RESETS
+  real period_ns = 0.888889;
+  real rx_period_ns[PORTS] = '{2.000, 2.004, 2.010, 2.016};
+  real rx_phase_ns[PORTS] = '{0.13, 0.61, 1.07, 1.53};
+  logic clk_core = 1'b0;
+  logic clk_cfg = 1'b0;
+  logic rx_clk[PORTS] = '{default: 1'b0};
+  logic rst_core_n = 1'b0;
+  logic rst_cfg_n = 1'b0;
+  logic rx_rst_n[PORTS] = '{default: 1'b0};
+  string test_name = "workload";
+
+  // MAC PORTS
+  logic rx_valid[PORTS];
+  logic rx_ready[PORTS];
+  logic rx_sop[PORTS];
+  logic rx_eop[PORTS];
+  logic [4:0] rx_empty[PORTS];
+  logic rx_error[PORTS];
+  logic [255:0] rx_data[PORTS];
+  logic [63:0] rx_timestamp[PORTS];
+
+  // EGRESS
+  logic eg_valid;
+  logic eg_ready;
+  logic [255:0] eg_data;
+  logic eg_last;
+  logic [4:0] eg_empty;
+
+  // AXI4-LITE
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b1;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr = '0;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b1;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+
+  logic [9:0] scan_out;
+
+  slb_top dut (
+    .clk_core        (clk_core),
+    .clk_cfg         (clk_cfg),
+    .rst_core_n      (rst_core_n),
+    .rst_cfg_n       (rst_cfg_n),
+    .rx_clk0         (rx_clk[0]),
+    .rx_rst_n0       (rx_rst_n[0]),
+    .rx_valid0       (rx_valid[0]),
+    .rx_ready0       (rx_ready[0]),
+    .rx_sop0         (rx_sop[0]),
+    .rx_eop0         (rx_eop[0]),
+    .rx_empty0       (rx_empty[0]),
+    .rx_error0       (rx_error[0]),
+    .rx_data0        (rx_data[0]),
+    .rx_timestamp0   (rx_timestamp[0]),
+    .rx_clk1         (rx_clk[1]),
+    .rx_rst_n1       (rx_rst_n[1]),
+    .rx_valid1       (rx_valid[1]),
+    .rx_ready1       (rx_ready[1]),
+    .rx_sop1         (rx_sop[1]),
+    .rx_eop1         (rx_eop[1]),
+    .rx_empty1       (rx_empty[1]),
+    .rx_error1       (rx_error[1]),
+    .rx_data1        (rx_data[1]),
+    .rx_timestamp1   (rx_timestamp[1]),
+    .rx_clk2         (rx_clk[2]),
+    .rx_rst_n2       (rx_rst_n[2]),
+    .rx_valid2       (rx_valid[2]),
+    .rx_ready2       (rx_ready[2]),
+    .rx_sop2         (rx_sop[2]),
+    .rx_eop2         (rx_eop[2]),
+    .rx_empty2       (rx_empty[2]),
+    .rx_error2       (rx_error[2]),
+    .rx_data2        (rx_data[2]),
+    .rx_timestamp2   (rx_timestamp[2]),
+    .rx_clk3         (rx_clk[3]),
+    .rx_rst_n3       (rx_rst_n[3]),
+    .rx_valid3       (rx_valid[3]),
+    .rx_ready3       (rx_ready[3]),
+    .rx_sop3         (rx_sop[3]),
+    .rx_eop3         (rx_eop[3]),
+    .rx_empty3       (rx_empty[3]),
+    .rx_error3       (rx_error[3]),
+    .rx_data3        (rx_data[3]),
+    .rx_timestamp3   (rx_timestamp[3]),
+    .eg_valid        (eg_valid),
+    .eg_ready        (eg_ready),
+    .eg_data         (eg_data),
+    .eg_last         (eg_last),
+    .eg_empty        (eg_empty),
+    .s_axi_awvalid   (s_axi_awvalid),
+    .s_axi_awready   (s_axi_awready),
+    .s_axi_awaddr    (s_axi_awaddr),
+    .s_axi_wvalid    (s_axi_wvalid),
+    .s_axi_wready    (s_axi_wready),
+    .s_axi_wdata     (s_axi_wdata),
+    .s_axi_wstrb     (s_axi_wstrb),
+    .s_axi_bvalid    (s_axi_bvalid),
+    .s_axi_bready    (s_axi_bready),
+    .s_axi_bresp     (s_axi_bresp),
+    .s_axi_arvalid   (s_axi_arvalid),
+    .s_axi_arready   (s_axi_arready),
+    .s_axi_araddr    (s_axi_araddr),
+    .s_axi_rvalid    (s_axi_rvalid),
+    .s_axi_rready    (s_axi_rready),
+    .s_axi_rdata     (s_axi_rdata),
+    .s_axi_rresp     (s_axi_rresp),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (10'd0),
+    .scan_out        (scan_out)
+  );
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    slb_mac_source #(.PORT(p)) u_source (
+      .rx_clk       (rx_clk[p]),
+      .rx_rst_n     (rx_rst_n[p]),
+      .rx_valid     (rx_valid[p]),
+      .rx_ready     (rx_ready[p]),
+      .rx_sop       (rx_sop[p]),
+      .rx_eop       (rx_eop[p]),
+      .rx_empty     (rx_empty[p]),
+      .rx_error     (rx_error[p]),
+      .rx_data      (rx_data[p]),
+      .rx_timestamp (rx_timestamp[p])
+    );
+
+    initial begin
+      #(rx_phase_ns[p]);
+      forever begin
+        #(rx_period_ns[p] / 2.0);
+        rx_clk[p] = ~rx_clk[p];
+      end
+    end
+
+    // Receive side: no handshake in reset, ready back within 16 cycles of
+    // release, and no stall outside reset.
+    int cycles_since_release = 0;
+    bit recovering = 1'b0;
+    always @(posedge rx_clk[p]) begin
+      if (checks_on) begin
+        if (!rx_rst_n[p] || !rst_core_n) begin
+          if (rx_ready[p]) begin
+            report_error($sformatf("rx_ready%0d high while its receive side or the core is in reset", p));
+          end
+          recovering <= 1'b1;
+          cycles_since_release <= 0;
+        end else if (recovering) begin
+          if (rx_ready[p]) begin
+            recovering <= 1'b0;
+          end else begin
+            cycles_since_release <= cycles_since_release + 1;
+            if (cycles_since_release == RESET_READY_CYCLES + 1) begin
+              report_error($sformatf("rx_ready%0d still low %0d rx_clk cycles after reset release",
+                                     p, RESET_READY_CYCLES));
+            end
+          end
+        end else if (rx_valid[p] && !rx_ready[p]) begin
+          if (port_stalls[p] == 0) first_stall_ns[p] = $realtime;
+          port_stalls[p]++;
+          total_stalls++;
+          if (stall_window) window_stalls++;
+          if (!stalls_allowed && total_stalls <= 3) begin
+            report_error($sformatf("rx_ready%0d low with a beat offered outside reset", p));
+          end
+        end
+      end
+    end
+  end
+
+  slb_egress_sink u_sink (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .eg_valid   (eg_valid),
+    .eg_ready   (eg_ready),
+    .eg_data    (eg_data),
+    .eg_last    (eg_last),
+    .eg_empty   (eg_empty)
+  );
+
+  // clk_cfg is made in the same process as clk_core, so that both rising
+  // edges fall in one evaluation and crossings see no delta-cycle race.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = 1'b1;
+      clk_cfg = ~clk_cfg;
+      #(period_ns / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  // RESET MONITORS
+  always @(posedge clk_core) begin
+    if (checks_on && !rst_core_n && eg_valid) begin
+      report_error("eg_valid high during core reset");
+    end
+  end
+
+  always @(posedge clk_cfg) begin
+    if (checks_on) begin
+      if ((!rst_cfg_n || !rst_core_n) && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+        report_error("AXI4-Lite ready high during reset");
+      end
+      if (!rst_cfg_n && (s_axi_bvalid || s_axi_rvalid)) begin
+        report_error("AXI4-Lite response valid during rst_cfg_n");
+      end
+      if (rst_cfg_n && rst_core_n && s_axi_awready != s_axi_wready) begin
+        report_error("s_axi_awready and s_axi_wready differ");
+      end
+      if (s_axi_awready && !(s_axi_awvalid && s_axi_wvalid)) begin
+        report_error("write taken without both address and data valid");
+      end
+    end
+  end
+
+  // AXI4-LITE MASTER
+  realtime write_accept_time = 0.0;
+  realtime write_response_time = 0.0;
+  realtime read_accept_time = 0.0;
+  int axi_timeout_cycles = 1000;
+
+  // Drives on the cycle already running when now is set, so that an access
+  // can be offered in the first clk_cfg cycle after a reset release.
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, output bit lost, input bit now = 1'b0);
+    bit address_done = 1'b0;
+    bit data_done = 1'b0;
+    int cycles = 0;
+    lost = 1'b0;
+    response = 2'bxx;
+    if (!now) begin
+      @(posedge clk_cfg);
+      #(period_ns / 4.0);
+    end
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    while (!(address_done && data_done)) begin
+      @(posedge clk_cfg or negedge rst_cfg_n);
+      if (!rst_cfg_n) begin
+        lost = 1'b1;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        return;
+      end
+      if (s_axi_awvalid && s_axi_awready) address_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready) data_done = 1'b1;
+      if (address_done && data_done) write_accept_time = $realtime;
+      #(period_ns / 4.0);
+      if (address_done) s_axi_awvalid = 1'b0;
+      if (data_done) s_axi_wvalid = 1'b0;
+      cycles++;
+      if (cycles > axi_timeout_cycles) begin
+        report_error($sformatf("write to %h not taken", address));
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        lost = 1'b1;
+        return;
+      end
+    end
+    cycles = 0;
+    forever begin
+      @(posedge clk_cfg or negedge rst_cfg_n);
+      if (!rst_cfg_n) begin
+        lost = 1'b1;
+        return;
+      end
+      if (s_axi_bvalid && s_axi_bready) begin
+        response = s_axi_bresp;
+        write_response_time = $realtime;
+        return;
+      end
+      cycles++;
+      if (cycles > axi_timeout_cycles) begin
+        report_error($sformatf("no write response from %h", address));
+        lost = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output bit lost, input bit now = 1'b0);
+    int cycles = 0;
+    lost = 1'b0;
+    data = 'x;
+    response = 2'bxx;
+    if (!now) begin
+      @(posedge clk_cfg);
+      #(period_ns / 4.0);
+    end
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    forever begin
+      @(posedge clk_cfg or negedge rst_cfg_n);
+      if (!rst_cfg_n) begin
+        lost = 1'b1;
+        s_axi_arvalid = 1'b0;
+        return;
+      end
+      if (s_axi_arready) break;
+      cycles++;
+      if (cycles > axi_timeout_cycles) begin
+        report_error($sformatf("read of %h not taken", address));
+        s_axi_arvalid = 1'b0;
+        lost = 1'b1;
+        return;
+      end
+    end
+    read_accept_time = $realtime;
+    #(period_ns / 4.0);
+    s_axi_arvalid = 1'b0;
+    cycles = 0;
+    forever begin
+      @(posedge clk_cfg or negedge rst_cfg_n);
+      if (!rst_cfg_n) begin
+        lost = 1'b1;
+        return;
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        data = s_axi_rdata;
+        response = s_axi_rresp;
+        return;
+      end
+      cycles++;
+      if (cycles > axi_timeout_cycles) begin
+        report_error($sformatf("no read response from %h", address));
+        lost = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  // REGISTER HELPERS
+  function automatic logic [11:0] port_register(int port, logic [11:0] offset);
+    return 12'h100 + 12'(port * 'h40) + offset;
+  endfunction
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data,
+                                input logic [3:0] strobe = 4'hF, input logic [1:0] expected = OKAY);
+    logic [1:0] response;
+    bit lost;
+    axi_write(address, data, strobe, response, lost);
+    if (!lost && response !== expected) begin
+      report_error($sformatf("write %h to %h gave response %0d, expected %0d", data, address, response, expected));
+    end
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data,
+                               input logic [1:0] expected = OKAY);
+    logic [1:0] response;
+    bit lost;
+    axi_read(address, data, response, lost);
+    if (!lost && response !== expected) begin
+      report_error($sformatf("read of %h gave response %0d, expected %0d", address, response, expected));
+    end
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what = "");
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected) begin
+      report_error($sformatf("register %h %s reads %h, expected %h", address, what, data, expected));
+    end
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  // STIMULUS HELPERS
+  task automatic send(input int port, input int length, input int gap = 0, input bit error = 1'b0,
+                      input int abort_beats = 0);
+    mac_request_t request;
+    request.length = length;
+    request.gap = gap;
+    request.error = error;
+    request.abort_beats = abort_beats;
+    request.stray = 1'b0;
+    mac_queue[port].push_back(request);
+  endtask
+
+  task automatic send_stray(input int port, input int gap = 0);
+    mac_request_t request;
+    request.length = BEAT_BYTES;
+    request.gap = gap;
+    request.error = 1'b0;
+    request.abort_beats = 0;
+    request.stray = 1'b1;
+    mac_queue[port].push_back(request);
+  endtask
+
+  function automatic int beats_of(int length);
+    return (length + BEAT_BYTES - 1) / BEAT_BYTES;
+  endfunction
+
+  task automatic set_policy(input logic [3:0] ports, input policy_t policy, input bit must_deliver = 1'b0);
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p]) begin
+        port_policy[p] = policy;
+        port_must_deliver[p] = must_deliver;
+      end
+    end
+  endtask
+
+  task automatic stream(input logic [3:0] ports, input int low, input int high, input int gap = 0);
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p]) begin
+        stream_min[p] = low;
+        stream_max[p] = high;
+        stream_gap[p] = gap;
+        stream_on[p] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic stop_streams();
+    for (int p = 0; p < PORTS; p++) stream_on[p] = 1'b0;
+  endtask
+
+  task automatic wait_sources_idle();
+    bit busy;
+    stop_streams();
+    forever begin
+      busy = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (mac_queue[p].size() > 0 || source_busy[p]) busy = 1'b1;
+      end
+      if (!busy) break;
+      wait_core(16);
+    end
+  endtask
+
+  // SETTINGS WITH THEIR WINDOWS
+  task automatic write_snap(input int port, input int value, input int stored);
+    port_snap_b[port] = stored;
+    wait_core(SETTLE_CYCLES);
+    write_register(port_register(port, SNAP_LEN), value);
+    wait_core(10);
+    port_snap_a[port] = stored;
+  endtask
+
+  task automatic write_control(input logic [3:0] enable, input policy_t enabled_policy, input bit must_deliver = 1'b0);
+    set_policy(4'hF, POLICY_ANY);
+    wait_core(SETTLE_CYCLES);
+    write_register(CONTROL, {28'd0, enable});
+    wait_core(10);
+    set_policy(enable, enabled_policy, must_deliver);
+    set_policy(~enable, POLICY_DROP);
+  endtask
+
+  task automatic commit_quotas(input int quota[PORTS], input bit wait_active = 1'b1);
+    logic [31:0] data;
+    for (int p = 0; p < PORTS; p++) begin
+      write_register(port_register(p, QUOTA), quota[p]);
+    end
+    write_register(QUOTA_COMMIT, 32'd1);
+    if (!wait_active) return;
+    for (int k = 0; k < 400; k++) begin
+      wait_core(32);
+      read_register(STATUS, data);
+      if (!data[0]) break;
+    end
+    if (data[0]) report_error("quota set still pending");
+    for (int p = 0; p < PORTS; p++) begin
+      expect_register(port_register(p, QUOTA_ACTIVE), quota[p], "QUOTA_ACTIVE");
+    end
+  endtask
+
+  task automatic held_cells(output int held[PORTS]);
+    logic [31:0] data;
+    for (int p = 0; p < PORTS; p++) begin
+      read_register(port_register(p, CELLS_HELD), data);
+      held[p] = int'(data);
+    end
+  endtask
+
+  // DRAIN AND ACCOUNT
+  task automatic wait_egress_idle(input int quiet_cycles);
+    int quiet = 0;
+    int cycles = 0;
+    while (quiet < quiet_cycles) begin
+      @(posedge clk_core);
+      quiet = eg_valid ? 0 : quiet + 1;
+      cycles++;
+      if (cycles > 200000) begin
+        report_error("egress never went idle");
+        return;
+      end
+    end
+  endtask
+
+  task automatic drain();
+    int held[PORTS];
+    bit settled;
+    egress_ready_percent = 100;
+    wait_sources_idle();
+    for (int k = 0; k < 200; k++) begin
+      wait_egress_idle(100);
+      held_cells(held);
+      settled = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (held[p] != 2) settled = 1'b0;
+      end
+      if (settled) break;
+    end
+    if (!settled) begin
+      report_error($sformatf("CELLS_HELD not back to 2 after draining: %0d %0d %0d %0d",
+                             held[0], held[1], held[2], held[3]));
+    end
+    wait_egress_idle(200);
+  endtask
+
+  task automatic check_accounts();
+    logic [31:0] data;
+    int unsigned counter[7];
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 7; k++) begin
+        read_register(port_register(p, PACKETS + 12'(4 * k)), data);
+        counter[k] = data;
+      end
+      scoreboard.check_counters(p, counter);
+    end
+    read_register(FRAMES, data);
+    if (data != 32'(scoreboard.frames_epoch)) begin
+      report_error($sformatf("FRAMES %0d, %0d frames seen since the core reset", data, scoreboard.frames_epoch));
+    end
+    read_register(STATUS, data);
+    if (data != 32'd0) begin
+      report_error($sformatf("STATUS %h after draining", data));
+    end
+  endtask
+
+  // LATENCY
+  // From the last beat taken to the frame leaving: flush timer, the snippet
+  // written and drained, its frame built and sent, plus a fixed allowance.
+  localparam int LATENCY_ALLOWANCE = 100;
+  int flush_setting = 16;
+
+  function automatic int latency_cycles(slb_packet packet);
+    return int'((packet.out_time - packet.eop_time) / period_ns);
+  endfunction
+
+  function automatic int latency_bound(slb_packet packet, int frames_ahead);
+    int snippet = ((packet.captured < PAYLOAD_MIN) ? PAYLOAD_MIN : packet.captured) + TRAILER_BYTES;
+    return flush_setting + (2 + frames_ahead) * beats_of(FRAME_LIMIT) + beats_of(snippet) + LATENCY_ALLOWANCE;
+  endfunction
+
+  task automatic check_latency(input slb_packet packet, input string what, input int frames_ahead = 0);
+    if (!packet.delivered) begin
+      report_error($sformatf("%s: port %0d packet %0d not delivered", what, packet.port, packet.index));
+    end else if (latency_cycles(packet) > latency_bound(packet, frames_ahead)) begin
+      report_error($sformatf("%s: port %0d packet %0d left %0d core cycles after its last beat, bound %0d",
+                             what, packet.port, packet.index, latency_cycles(packet),
+                             latency_bound(packet, frames_ahead)));
+    end
+  endtask
+
+  // RESET DRIVERS
+  // Each reset is asserted and released a fraction into a clock period, away
+  // from any edge of its own clock.
+  task automatic pulse_rx_reset(input int port, input int cycles);
+    logic ready_before[PORTS];
+    @(posedge rx_clk[port]);
+    #(rx_period_ns[port] * 0.35);
+    for (int p = 0; p < PORTS; p++) ready_before[p] = rx_ready[p];
+    rx_rst_n[port] = 1'b0;
+    #0.01;
+    if (rx_ready[port]) report_error($sformatf("rx_ready%0d did not fall at once with rx_rst_n%0d", port, port));
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != port && rx_ready[p] !== ready_before[p]) begin
+        report_error($sformatf("rx_ready%0d moved with rx_rst_n%0d", p, port));
+      end
+    end
+    repeat (cycles) @(posedge rx_clk[port]);
+    #(rx_period_ns[port] * 0.6);
+    rx_rst_n[port] = 1'b1;
+  endtask
+
+  task automatic check_core_reset_outputs(input string when);
+    for (int p = 0; p < PORTS; p++) begin
+      if (rx_ready[p]) report_error($sformatf("rx_ready%0d high %s", p, when));
+    end
+    if (eg_valid) report_error($sformatf("eg_valid high %s", when));
+    if (s_axi_awready || s_axi_wready || s_axi_arready) report_error($sformatf("AXI4-Lite ready high %s", when));
+  endtask
+
+  // WORKLOAD
+  // Each port brings 4 cells every 9 core cycles and the drain takes 1 a
+  // cycle for all four, so a 512-cell quota is used after about 2,600 cycles.
+  // The window opens once every port has counted a cut or a drop.
+  localparam int WORKLOAD_WINDOW = 6000;
+
+  task automatic test_workload();
+    logic [31:0] data;
+    bit filled;
+    longint beats;
+    longint cycles;
+    longint start_cycle;
+
+    set_policy(4'hF, POLICY_ANY);
+    stream(4'hF, 112, 112, 0);
+    start_cycle = core_cycle;
+    for (int k = 0; k < 60; k++) begin
+      wait_core(400);
+      filled = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        logic [31:0] cut;
+        read_register(port_register(p, CUT), cut);
+        read_register(port_register(p, DROPPED), data);
+        if (cut + data == 0) filled = 1'b0;
+      end
+      if (filled) break;
+    end
+    if (!filled) report_error("the buffer never filled under the workload");
+    $display("workload: every port cut or dropped after %0d core cycles", core_cycle - start_cycle);
+    wait_core(500);
+
+    beats = egress_beats;
+    cycles = core_cycle;
+    window_stalls = 0;
+    stalls_allowed = 1'b1;
+    stall_window = 1'b1;
+    wait_core(WORKLOAD_WINDOW);
+    stall_window = 1'b0;
+    beats = egress_beats - beats;
+    cycles = core_cycle - cycles;
+    $display("FIGURE drain_beats_per_kcycle %0d", (beats * 1000) / cycles);
+    $display("FIGURE rx_stall_cycles %0d", window_stalls);
+
+    check_accounts();
+  endtask
+
+  // SIZES AND LENGTH BOUNDARIES
+  int boundary_lengths[$] = '{1, 8, 15, 16, 17, 31, 32, 33, 63, 64, 65, 100, 127, 128, 129, 255, 256,
+                              257, 1000, 2031, 2032, 2033, 2047, 2048, 2049, 3000};
+
+  task automatic queue_light(input int port, input int length, input bit error = 1'b0, input int abort_beats = 0);
+    send(port, length, 4 * beats_of(length) + int'($urandom_range(8)), error, abort_beats);
+  endtask
+
+  task automatic test_sizes();
+    int quota[PORTS];
+    int snaps[PORTS] = '{64, 77, 200, 256};
+    int lengths[$];
+    logic [31:0] data;
+
+    // every packet kept while the buffer is nearly empty
+    set_policy(4'hF, POLICY_KEEP, 1'b1);
+    for (int p = 0; p < PORTS; p++) begin
+      lengths = boundary_lengths;
+      lengths.shuffle();
+      foreach (lengths[k]) begin
+        queue_light(p, lengths[k], lengths[k] == 8 || ($urandom_range(7) == 0));
+        if (k % 7 == 3) send_stray(p, 3);
+        if (k % 9 == 5) begin
+          queue_light(p, 300, 1'b0, 3);
+          send(p, 40, 0);
+        end
+      end
+      for (int k = 0; k < 12; k++) queue_light(p, 1 + int'($urandom_range(2100)));
+    end
+    send(3, 65600, 4, 1'b1);
+    wait_sources_idle();
+    drain();
+
+    // every packet cut: a quota under 65 cells never allows a keep
+    quota = '{60, 60, 60, 60};
+    commit_quotas(quota);
+    for (int p = 0; p < PORTS; p++) write_snap(p, snaps[p], snaps[p]);
+    write_snap(1, 30, 64);
+    write_snap(1, 77, 77);
+    set_policy(4'hF, POLICY_NO_KEEP, 1'b1);
+    for (int p = 0; p < PORTS; p++) begin
+      lengths = '{1, 8, 16, 17, 2032, 2033, 3000};
+      lengths.push_back(snaps[p] - 1);
+      lengths.push_back(snaps[p]);
+      lengths.push_back(snaps[p] + 1);
+      for (int k = 0; k < 8; k++) lengths.push_back(1 + int'($urandom_range(2100)));
+      lengths.shuffle();
+      foreach (lengths[k]) queue_light(p, lengths[k], $urandom_range(7) == 0);
+      queue_light(p, 600, 1'b0, 4);
+      queue_light(p, 50);
+    end
+    wait_sources_idle();
+    drain();
+
+    // random sizes at line rate, default quotas and snap lengths
+    quota = '{512, 512, 512, 512};
+    commit_quotas(quota);
+    for (int p = 0; p < PORTS; p++) write_snap(p, 128, 128);
+    set_policy(4'hF, POLICY_ANY);
+    stream(4'hF, 1, 2100, 0);
+    wait_core(6000);
+    check_accounts();
+  endtask
+
+  // EGRESS BACKPRESSURE
+  // Packets taken once eg_ready has been low for BP_CYCLES and a settling
+  // window may only be cut or dropped.
+  task automatic hold_egress(input int cycles);
+    egress_ready_percent = 0;
+    wait_core(64 + SETTLE_CYCLES);
+    set_policy(4'hF, POLICY_NO_KEEP);
+    wait_core(cycles - 64 - 2 * SETTLE_CYCLES);
+    set_policy(4'hF, POLICY_ANY);
+    wait_core(SETTLE_CYCLES);
+  endtask
+
+  task automatic check_held(input int limit[PORTS], input string what);
+    int held[PORTS];
+    int total = 0;
+    held_cells(held);
+    $display("%s: CELLS_HELD %0d %0d %0d %0d", what, held[0], held[1], held[2], held[3]);
+    for (int p = 0; p < PORTS; p++) begin
+      total += held[p];
+      if (held[p] > limit[p]) begin
+        report_error($sformatf("%s: port %0d holds %0d cells, quota %0d", what, p, held[p], limit[p]));
+      end
+    end
+    if (total > 2048) report_error($sformatf("%s: ports hold %0d cells of 2,048", what, total));
+  endtask
+
+  task automatic test_backpressure();
+    int quota[PORTS];
+    int limit[PORTS] = '{512, 512, 512, 512};
+    logic [31:0] data;
+
+    set_policy(4'hF, POLICY_ANY);
+    stream(4'hF, 40, 300, 0);
+
+    // credits run out with nothing drained
+    egress_ready_percent = 0;
+    wait_core(64 + SETTLE_CYCLES);
+    set_policy(4'hF, POLICY_NO_KEEP);
+    read_register(STATUS, data);
+    if (!data[1]) report_error("STATUS backpressure bit clear with eg_ready low");
+    for (int k = 0; k < 6; k++) begin
+      wait_core(600);
+      check_held(limit, "eg_ready low");
+    end
+
+    // a raised quota stays pending while the cells are held
+    quota = '{1000, 300, 300, 300};
+    commit_quotas(quota, 1'b0);
+    wait_core(200);
+    read_register(STATUS, data);
+    if (!data[0]) report_error("quota set that cannot fit became active");
+    for (int p = 0; p < PORTS; p++) begin
+      read_register(port_register(p, QUOTA_ACTIVE), data);
+      if (data != 512 && data != quota[p]) begin
+        report_error($sformatf("QUOTA_ACTIVE %0d of port %0d while a set is pending", data, p));
+      end
+    end
+    check_held(limit, "quota pending");
+    set_policy(4'hF, POLICY_ANY);
+    wait_core(SETTLE_CYCLES);
+
+    // random egress, then free running until the set activates
+    egress_ready_percent = 50;
+    wait_core(3000);
+    egress_ready_percent = 100;
+    for (int k = 0; k < 100; k++) begin
+      wait_core(100);
+      read_register(STATUS, data);
+      if (!data[0]) break;
+    end
+    if (data[0]) report_error("quota set never became active after the buffer drained");
+    for (int p = 0; p < PORTS; p++) begin
+      expect_register(port_register(p, QUOTA_ACTIVE), quota[p], "QUOTA_ACTIVE");
+    end
+    limit = quota;
+    wait_core(1500);
+    check_held(limit, "new quota set");
+
+    // long stretches low again
+    hold_egress(3000);
+    egress_ready_percent = 30;
+    wait_core(2000);
+    egress_ready_percent = 100;
+    wait_sources_idle();
+    quota = '{512, 512, 512, 512};
+    drain();
+    commit_quotas(quota);
+    check_accounts();
+  endtask
+  // RECEIVE RESET ALONE
+  task automatic test_rx_reset();
+    // mid-packet on each port in turn, the others running
+    set_policy(4'hF, POLICY_KEEP, 1'b1);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < PORTS; q++) begin
+        if (q != p) begin
+          for (int k = 0; k < 4; k++) queue_light(q, 1 + int'($urandom_range(700)));
+        end
+      end
+      send(p, 1500, 0);
+      for (int k = 0; k < 4; k++) send(p, 64 + int'($urandom_range(400)), 0);
+      @(posedge rx_sop[p]);
+      repeat (20) @(posedge rx_clk[p]);
+      pulse_rx_reset(p, 10);
+      wait_sources_idle();
+      wait_egress_idle(300);
+    end
+
+    // an idle port left at a non-zero pointer, then traffic
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, 5 * 32, 0);
+      send(p, 33, 2);
+    end
+    wait_sources_idle();
+    wait_core(400);
+    for (int p = 0; p < PORTS; p++) begin
+      pulse_rx_reset(p, 3 + p);
+      for (int k = 0; k < 6; k++) send(p, 1 + int'($urandom_range(300)), 1);
+    end
+    wait_sources_idle();
+
+    // at line rate, with the buffer under load
+    set_policy(4'hF, POLICY_ANY);
+    stream(4'hF, 1, 600, 0);
+    wait_core(1500);
+    pulse_rx_reset(2, 6);
+    wait_core(500);
+    fork
+      pulse_rx_reset(0, 4);
+      pulse_rx_reset(3, 9);
+    join
+    wait_core(1500);
+    check_accounts();
+  endtask
+
+  // CORE RESET ALONE
+  task automatic test_core_reset();
+    int quota[PORTS];
+    logic [31:0] data;
+    logic [1:0] response;
+    bit lost;
+    realtime released;
+    logic [1:0] write_response;
+    bit write_lost;
+
+    // settings on clk_cfg that must outlive the core reset
+    write_snap(1, 80, 80);
+    write_register(FLUSH_CYCLES, 24);
+    flush_setting = 24;
+    quota = '{400, 400, 400, 400};
+    commit_quotas(quota);
+    quota = '{700, 700, 700, 700};
+    commit_quotas(quota, 1'b0);
+
+    set_policy(4'hF, POLICY_ANY);
+    stream(4'hF, 1, 1200, 0);
+    wait_core(2500);
+
+    // core reset mid-frame after a port read is taken, and a write in the
+    // first clk_cfg cycle after release
+    fork
+      axi_read(port_register(0, PACKETS), data, response, lost);
+      begin
+        wait (s_axi_arvalid && s_axi_arready);
+        @(posedge clk_cfg);
+        #(period_ns * 0.3);
+        rst_core_n = 1'b0;
+        scoreboard.core_reset();
+        #0.01;
+        check_core_reset_outputs("at once after rst_core_n");
+        repeat (20) @(posedge clk_core);
+        check_core_reset_outputs("during rst_core_n");
+        @(posedge clk_cfg);
+        #(period_ns * 0.4);
+        rst_core_n = 1'b1;
+        released = $realtime;
+        axi_write(CONTROL, 32'h0000_000F, 4'hF, write_response, write_lost, 1'b1);
+        if (write_lost || write_response !== OKAY) report_error("write right after the core reset failed");
+      end
+    join
+    if (lost || response !== OKAY) begin
+      report_error("read accepted before the core reset was not answered with OKAY");
+    end else if (read_accept_time > released) begin
+      report_error("the read was accepted during the core reset");
+    end
+    $display("core reset: the read taken before assertion was answered %0.1f ns after release",
+             $realtime - released);
+
+    // core registers back at reset, clk_cfg registers kept
+    read_register(STATUS, data);
+    if (data[0]) report_error("pending quota set survived the core reset");
+    for (int p = 0; p < PORTS; p++) begin
+      expect_register(port_register(p, QUOTA_ACTIVE), 512, "QUOTA_ACTIVE after core reset");
+      expect_register(port_register(p, QUOTA), 700, "staged QUOTA after core reset");
+    end
+    expect_register(port_register(1, SNAP_LEN), 80, "SNAP_LEN after core reset");
+    expect_register(FLUSH_CYCLES, 24, "FLUSH_CYCLES after core reset");
+
+    // disabled port across a core reset, and a read in the first clk_cfg
+    // cycle after release
+    write_control(4'b1101, POLICY_ANY);
+    wait_core(1000);
+    set_policy(4'b0010, POLICY_ANY);
+    @(posedge clk_cfg);
+    #(period_ns * 0.3);
+    rst_core_n = 1'b0;
+    scoreboard.core_reset();
+    #0.01;
+    check_core_reset_outputs("at once after rst_core_n");
+    repeat (6) @(posedge clk_cfg);
+    #(period_ns * 0.55);
+    rst_core_n = 1'b1;
+    axi_read(port_register(2, QUOTA_ACTIVE), data, response, lost, 1'b1);
+    if (lost || response !== OKAY || data != 512) begin
+      report_error($sformatf("QUOTA_ACTIVE read right after the core reset gave %0d (response %0d)", data, response));
+    end
+    wait_core(SETTLE_CYCLES);
+    set_policy(4'b0010, POLICY_DROP);
+    expect_register(CONTROL, 32'hD, "CONTROL after core reset");
+    wait_core(2000);
+    write_control(4'b1111, POLICY_ANY);
+    wait_core(1000);
+    write_register(FLUSH_CYCLES, 16);
+    flush_setting = 16;
+    check_accounts();
+  endtask
+
+  // CONFIGURATION RESET ALONE
+  task automatic pulse_cfg_reset(input int cycles);
+    @(posedge clk_cfg);
+    #(period_ns * 0.45);
+    rst_cfg_n = 1'b0;
+    #0.01;
+    if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
+      report_error("AXI4-Lite ready or response still high after rst_cfg_n");
+    end
+    repeat (cycles) @(posedge clk_cfg);
+    #(period_ns * 0.6);
+    rst_cfg_n = 1'b1;
+  endtask
+
+  task automatic test_cfg_reset();
+    int quota[PORTS];
+    logic [31:0] data;
+    logic [1:0] response;
+    bit lost;
+
+    quota = '{300, 300, 300, 300};
+    commit_quotas(quota);
+    write_snap(0, 200, 200);
+    write_snap(2, 64, 64);
+    write_register(FLUSH_CYCLES, 40);
+    write_register(BP_CYCLES, 100);
+    write_control(4'b0111, POLICY_KEEP, 1'b1);
+    stream(4'hF, 1, 300, 30);
+    wait_core(800);
+
+    // a commit whose address and data were taken is applied, its response lost
+    quota = '{250, 250, 250, 250};
+    for (int p = 0; p < PORTS; p++) write_register(port_register(p, QUOTA), quota[p]);
+    set_policy(4'b1000, POLICY_ANY);
+    fork
+      begin
+        axi_write(QUOTA_COMMIT, 32'd1, 4'hF, response, lost);
+        if (!lost) report_error("write response survived rst_cfg_n");
+      end
+      begin
+        wait (s_axi_awvalid && s_axi_awready);
+        @(posedge clk_cfg);
+        pulse_cfg_reset(6);
+      end
+    join
+    port_snap_b[0] = 128;
+    port_snap_b[2] = 128;
+    wait_core(SETTLE_CYCLES);
+    port_snap_a[0] = 128;
+    port_snap_a[2] = 128;
+    set_policy(4'b1000, POLICY_KEEP, 1'b1);
+    for (int p = 0; p < PORTS; p++) begin
+      read_register(port_register(p, QUOTA_ACTIVE), data);
+      if (data != 250 && data != 512) begin
+        report_error($sformatf("QUOTA_ACTIVE %0d of port %0d: the commit taken before rst_cfg_n was not applied",
+                               data, p));
+      end
+      expect_register(port_register(p, QUOTA), 512, "staged QUOTA after rst_cfg_n");
+      expect_register(port_register(p, SNAP_LEN), 128, "SNAP_LEN after rst_cfg_n");
+    end
+    expect_register(CONTROL, 32'hF, "CONTROL after rst_cfg_n");
+    expect_register(FLUSH_CYCLES, 16, "FLUSH_CYCLES after rst_cfg_n");
+    expect_register(BP_CYCLES, 64, "BP_CYCLES after rst_cfg_n");
+
+    // a read in flight is lost, the active and pending sets are kept
+    quota = '{300, 300, 300, 300};
+    commit_quotas(quota);
+    quota = '{700, 700, 700, 700};
+    commit_quotas(quota, 1'b0);
+    wait_core(100);
+    fork
+      begin
+        axi_read(port_register(1, PACKETS), data, response, lost);
+        if (!lost) report_error("read response survived rst_cfg_n");
+      end
+      begin
+        wait (s_axi_arvalid && s_axi_arready);
+        @(posedge clk_cfg);
+        pulse_cfg_reset(3);
+      end
+    join
+    fork
+      axi_write(port_register(3, SNAP_LEN), 99, 4'hF, response, lost, 1'b1);
+    join
+    if (lost || response !== OKAY) report_error("write in the first cycle after rst_cfg_n failed");
+    port_snap_a[3] = 99;
+    port_snap_b[3] = 128;
+    expect_register(port_register(3, SNAP_LEN), 99, "SNAP_LEN written right after rst_cfg_n");
+    read_register(STATUS, data);
+    if (!data[0]) report_error("pending quota set lost with rst_cfg_n");
+    for (int p = 0; p < PORTS; p++) begin
+      expect_register(port_register(p, QUOTA_ACTIVE), 300, "QUOTA_ACTIVE after rst_cfg_n");
+    end
+
+    // an access in the first cycle after release, then clean up
+    pulse_cfg_reset(2);
+    fork
+      axi_read(ID, data, response, lost, 1'b1);
+    join
+    if (lost || response !== OKAY || data != 32'h534C_4201) begin
+      report_error($sformatf("ID read right after rst_cfg_n gave %h", data));
+    end
+    wait_core(SETTLE_CYCLES);
+    port_snap_a[3] = 128;
+    wait_core(500);
+    quota = '{512, 512, 512, 512};
+    commit_quotas(quota);
+    check_accounts();
+  endtask
+  // REGISTERS
+  task automatic check_field(input logic [11:0] address, input logic [31:0] value, input logic [31:0] stored);
+    write_register(address, value);
+    expect_register(address, stored, $sformatf("after writing %h", value));
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [1:0] response;
+    logic [1:0] read_response;
+    bit lost;
+    bit read_lost;
+    int quota[PORTS];
+    int same_edge = 0;
+    int sent_before;
+    int sent_after;
+    logic [31:0] last_count;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [11:0] read_only[$];
+    logic [11:0] unmapped[$] = '{12'h01C, 12'h020, 12'h0FC, 12'h12C, 12'h13C, 12'h16C, 12'h1FC, 12'h200, 12'h7F0, 12'hFFC};
+    int latency_short;
+    int latency_long;
+    slb_packet packet;
+
+    // values at reset
+    expect_register(ID, 32'h534C_4201, "ID");
+    expect_register(CONTROL, 32'h0000_000F, "CONTROL");
+    expect_register(FLUSH_CYCLES, 16, "FLUSH_CYCLES");
+    expect_register(BP_CYCLES, 64, "BP_CYCLES");
+    expect_register(QUOTA_COMMIT, 0, "QUOTA_COMMIT");
+    expect_register(STATUS, 0, "STATUS");
+    expect_register(FRAMES, 0, "FRAMES");
+    for (int p = 0; p < PORTS; p++) begin
+      expect_register(port_register(p, SNAP_LEN), 128, "SNAP_LEN");
+      expect_register(port_register(p, QUOTA), 512, "QUOTA");
+      expect_register(port_register(p, QUOTA_ACTIVE), 512, "QUOTA_ACTIVE");
+      expect_register(port_register(p, CELLS_HELD), 2, "CELLS_HELD");
+      for (int k = 0; k < 7; k++) expect_register(port_register(p, PACKETS + 12'(4 * k)), 0, "counter");
+    end
+
+    // fields, clamps and unused bits
+    check_field(CONTROL, 32'hFFFF_FFF5, 32'h5);
+    check_field(CONTROL, 32'h0000_000F, 32'hF);
+    check_field(FLUSH_CYCLES, 5, 8);
+    check_field(FLUSH_CYCLES, 8, 8);
+    check_field(FLUSH_CYCLES, 9, 9);
+    check_field(FLUSH_CYCLES, 32'h0000_0123, 32'h23);
+    check_field(FLUSH_CYCLES, 32'hFFFF_FFFF, 255);
+    check_field(FLUSH_CYCLES, 16, 16);
+    check_field(BP_CYCLES, 32'h0001_2345, 32'h2345);
+    check_field(BP_CYCLES, 0, 0);
+    check_field(BP_CYCLES, 64, 64);
+    for (int p = 0; p < PORTS; p++) begin
+      check_field(port_register(p, SNAP_LEN), 0, 64);
+      check_field(port_register(p, SNAP_LEN), 63, 64);
+      check_field(port_register(p, SNAP_LEN), 100 + p, 100 + p);
+      check_field(port_register(p, SNAP_LEN), 257, 256);
+      check_field(port_register(p, SNAP_LEN), 32'h0000_0240, 64);
+      check_field(port_register(p, SNAP_LEN), 32'hFFFF_FF00, 256);
+      check_field(port_register(p, SNAP_LEN), 128, 128);
+      check_field(port_register(p, QUOTA), 32'hFFFF_F123, 32'h123);
+      check_field(port_register(p, QUOTA), 512, 512);
+    end
+
+    // byte strobes
+    write_register(BP_CYCLES, 32'h0000_ABCD, 4'b0010);
+    expect_register(BP_CYCLES, 32'h0000_AB40, "after a strobe on byte 1");
+    write_register(BP_CYCLES, 32'h0000_0012, 4'b0001);
+    expect_register(BP_CYCLES, 32'h0000_AB12, "after a strobe on byte 0");
+    write_register(BP_CYCLES, 32'h0000_0000, 4'b0000);
+    expect_register(BP_CYCLES, 32'h0000_AB12, "after a write without strobes");
+    write_register(BP_CYCLES, 64);
+    write_register(port_register(1, QUOTA), 32'h0000_0FFF, 4'b0001);
+    expect_register(port_register(1, QUOTA), 32'h2FF, "after a strobe on byte 0");
+    write_register(port_register(1, QUOTA), 32'h0000_0100, 4'b0010);
+    expect_register(port_register(1, QUOTA), 32'h1FF, "after a strobe on byte 1");
+    write_register(port_register(1, QUOTA), 512);
+    write_register(CONTROL, 32'h0000_0000, 4'b1110);
+    expect_register(CONTROL, 32'hF, "after strobes on unused bytes");
+
+    // SLVERR: read-only, unmapped and misaligned
+    read_only = '{ID, FRAMES};
+    for (int p = 0; p < PORTS; p++) begin
+      read_only.push_back(port_register(p, QUOTA_ACTIVE));
+      for (int k = 0; k < 8; k++) read_only.push_back(port_register(p, CELLS_HELD + 12'(4 * k)));
+    end
+    foreach (read_only[k]) begin
+      read_register(read_only[k], previous);
+      write_register(read_only[k], ~previous, 4'hF, SLVERR);
+      read_register(read_only[k], data);
+      if (data != previous && read_only[k] != FRAMES) begin
+        report_error($sformatf("write to read-only %h changed it from %h to %h", read_only[k], previous, data));
+      end
+    end
+    foreach (unmapped[k]) begin
+      read_register(unmapped[k], data, SLVERR);
+      if (data != 0) report_error($sformatf("unmapped %h reads %h", unmapped[k], data));
+      write_register(unmapped[k], 32'hFFFF_FFFF, 4'hF, SLVERR);
+    end
+    read_register(12'h001, data, SLVERR);
+    if (data != 0) report_error("misaligned read returned data");
+    read_register(12'h106, data, SLVERR);
+    write_register(12'h005, 32'h0, 4'hF, SLVERR);
+    write_register(12'h107, 32'h0, 4'hF, SLVERR);
+    expect_register(CONTROL, 32'hF, "after a misaligned write");
+    expect_register(port_register(0, QUOTA), 512, "after a misaligned write");
+    write_register(STATUS, 32'hFFFF_FFFF);
+    expect_register(STATUS, 0, "after writing ones");
+
+    // write and read of one register accepted together
+    for (int k = 0; k < 24; k++) begin
+      old_value = 32'(100 + k);
+      new_value = 32'(1000 + k);
+      write_register(BP_CYCLES, old_value);
+      fork
+        axi_write(BP_CYCLES, new_value, 4'hF, response, lost);
+        begin
+          @(posedge clk_cfg);
+          repeat (k % 3) @(posedge clk_cfg);
+          #(period_ns / 4.0);
+          axi_read(BP_CYCLES, data, read_response, read_lost, 1'b1);
+        end
+      join
+      if (read_accept_time == write_accept_time) begin
+        same_edge++;
+        if (data != old_value) begin
+          report_error($sformatf("read taken with the write returned %0d, expected the old %0d", data, old_value));
+        end
+      end else if (read_accept_time > write_response_time && data != new_value) begin
+        report_error($sformatf("read after the write response returned %0d, expected %0d", data, new_value));
+      end else if (read_accept_time < write_accept_time && data != old_value) begin
+        report_error($sformatf("read before the write returned %0d, expected %0d", data, old_value));
+      end
+    end
+    $display("registers: %0d of 24 write and read pairs were taken on one edge", same_edge);
+    if (same_edge == 0) report_error("no write and read pair was taken on one edge");
+    write_register(BP_CYCLES, 64);
+
+    // tool backpressure from eg_ready alone, with the buffer empty
+    egress_ready_percent = 0;
+    wait_core(40);
+    expect_register(STATUS, 0, "eg_ready low for under BP_CYCLES");
+    wait_core(60);
+    expect_register(STATUS, 2, "eg_ready low for over BP_CYCLES");
+    egress_ready_percent = 100;
+    wait_core(20);
+    expect_register(STATUS, 0, "eg_ready back high");
+    write_register(BP_CYCLES, 0);
+    egress_ready_percent = 0;
+    wait_core(300);
+    expect_register(STATUS, 0, "eg_ready low with BP_CYCLES 0");
+    egress_ready_percent = 100;
+    write_register(BP_CYCLES, 64);
+
+    // a packet after eg_ready has been low while idle meets backpressure
+    egress_ready_percent = 0;
+    wait_core(300);
+    set_policy(4'b0001, POLICY_NO_KEEP, 1'b1);
+    send(0, 500, 0);
+    wait_sources_idle();
+    wait_core(100);
+    set_policy(4'hF, POLICY_ANY);
+    egress_ready_percent = 100;
+    wait_egress_idle(100);
+
+    // quota sets: pending, replaced, activated at exactly 2,048
+    quota = '{600, 600, 600, 600};
+    commit_quotas(quota, 1'b0);
+    wait_core(200);
+    expect_register(STATUS, 1, "with a set that cannot fit");
+    for (int p = 0; p < PORTS; p++) begin
+      read_register(port_register(p, QUOTA_ACTIVE), data);
+      if (data != 512) report_error($sformatf("QUOTA_ACTIVE %0d of port %0d with 512 active and 600 pending", data, p));
+    end
+    quota = '{100, 200, 300, 400};
+    commit_quotas(quota);
+    quota = '{513, 512, 512, 512};
+    commit_quotas(quota, 1'b0);
+    wait_core(200);
+    expect_register(STATUS, 1, "with a set of 2,049 cells");
+    quota = '{512, 512, 512, 512};
+    commit_quotas(quota);
+    for (int p = 0; p < PORTS; p++) write_register(port_register(p, QUOTA), 40);
+    write_register(QUOTA_COMMIT, 32'hFFFF_FFFF, 4'b0000);
+    wait_core(200);
+    expect_register(STATUS, 0, "after a commit without strobes");
+    for (int p = 0; p < PORTS; p++) begin
+      expect_register(port_register(p, QUOTA_ACTIVE), 512, "after a commit without strobes");
+    end
+    write_register(QUOTA_COMMIT, 32'h0, 4'b0100);
+    wait_core(200);
+    for (int p = 0; p < PORTS; p++) begin
+      expect_register(port_register(p, QUOTA_ACTIVE), 40, "after a commit with one strobe");
+    end
+    quota = '{512, 512, 512, 512};
+    commit_quotas(quota);
+
+    // counters read while counting
+    set_policy(4'hF, POLICY_ANY);
+    stream(4'b0001, 64, 64, 0);
+    last_count = 0;
+    for (int k = 0; k < 10; k++) begin
+      wait_core(100 + 37 * k);
+      sent_before = scoreboard.sent_count(0);
+      read_register(port_register(0, PACKETS), data);
+      sent_after = scoreboard.sent_count(0);
+      if (int'(data) < sent_before - 4 || int'(data) > sent_after || data < last_count) begin
+        report_error($sformatf("PACKETS read %0d while %0d to %0d first beats were taken (last read %0d)",
+                               data, sent_before, sent_after, last_count));
+      end
+      last_count = data;
+    end
+    wait_sources_idle();
+    wait_core(200);
+
+    // FLUSH_CYCLES sets how long a partial cell waits
+    set_policy(4'hF, POLICY_KEEP, 1'b1);
+    send(1, 100, 0);
+    wait_sources_idle();
+    wait_egress_idle(400);
+    packet = scoreboard.packets[1][scoreboard.packets[1].size() - 1];
+    latency_short = latency_cycles(packet);
+    write_register(FLUSH_CYCLES, 200);
+    flush_setting = 200;
+    send(1, 100, 0);
+    wait_sources_idle();
+    wait_egress_idle(600);
+    packet = scoreboard.packets[1][scoreboard.packets[1].size() - 1];
+    latency_long = latency_cycles(packet);
+    $display("registers: 100-byte packet left %0d cycles after its last beat with FLUSH_CYCLES 16, %0d with 200",
+             latency_short, latency_long);
+    if (latency_long - latency_short < 184 - 20 || latency_long - latency_short > 184 + 20) begin
+      report_error("FLUSH_CYCLES 200 against 16 did not delay the flush by about 184 cycles");
+    end
+    write_register(FLUSH_CYCLES, 16);
+    flush_setting = 16;
+
+    // enable and disable mid-traffic
+    stream(4'hF, 40, 400, 20);
+    wait_core(800);
+    write_control(4'b0101, POLICY_KEEP, 1'b1);
+    wait_core(1500);
+    write_control(4'b1010, POLICY_KEEP, 1'b1);
+    wait_core(1500);
+    write_control(4'b1111, POLICY_KEEP, 1'b1);
+    wait_core(1000);
+    check_accounts();
+  endtask
+
+  // GATES CLOSING AND WAKING
+  task automatic isolated_packet(input int port, input int length, input int idle);
+    slb_packet packet;
+    wait_core(idle);
+    send(port, length, 0);
+    wait_sources_idle();
+    wait_egress_idle(200);
+    packet = scoreboard.packets[port][scoreboard.packets[port].size() - 1];
+    check_latency(packet, "isolated packet");
+    if (packet.delivered) begin
+      $display("gating: port %0d, %0d bytes after %0d idle cycles: first beat to frame end %0d cycles, last beat to frame end %0d",
+               port, length, idle, int'((packet.out_time - packet.sop_time) / period_ns), latency_cycles(packet));
+    end
+  endtask
+
+  task automatic test_gating();
+    int lengths[4] = '{64, 100, 1, 2032};
+    set_policy(4'hF, POLICY_KEEP, 1'b1);
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (lengths[k]) isolated_packet(p, lengths[k], 300 + 100 * k);
+    end
+
+    // every port wakes at once with a long packet at line rate
+    wait_core(600);
+    for (int p = 0; p < PORTS; p++) send(p, 2032, 0);
+    wait_sources_idle();
+    wait_egress_idle(200);
+    for (int p = 0; p < PORTS; p++) begin
+      check_latency(scoreboard.packets[p][scoreboard.packets[p].size() - 1], "simultaneous wake", PORTS - 1);
+    end
+
+    // short bursts separated by idle
+    for (int k = 0; k < 6; k++) begin
+      wait_core(250 + 50 * k);
+      for (int p = 0; p < PORTS; p++) begin
+        if ((k + p) % 2 == 0) send(p, 1 + int'($urandom_range(300)), 0);
+        if ((k + p) % 3 == 0) send(p, 1 + int'($urandom_range(300)), 0);
+      end
+      wait_sources_idle();
+    end
+    check_accounts();
+  endtask
+  // FRAME PACING
+  // With two frame banks the longer of two neighbouring frames sets the pace,
+  // so a backlog of frames of nearly equal length leaves at one beat a cycle.
+  task automatic measure_egress(input int cycles, output int per_kcycle, output int frame_beats);
+    longint beats = egress_beats;
+    int first_frame = frame_log_beats.size();
+    longint total = 0;
+    wait_core(cycles);
+    beats = egress_beats - beats;
+    per_kcycle = int'((beats * 1000) / cycles);
+    for (int k = first_frame; k < frame_log_beats.size(); k++) total += frame_log_beats[k];
+    frame_beats = (frame_log_beats.size() > first_frame) ? int'(total / (frame_log_beats.size() - first_frame)) : 0;
+  endtask
+
+  task automatic test_review_frames();
+    int rate;
+    int frame_beats;
+    int pairs[$] = '{1200, 1000, 1008, 1008, 1009, 1008, 2032, 16, 2016, 1, 1500, 500, 1504, 512};
+    int short_lengths[$];
+    int held[PORTS];
+    int first_frame;
+    int delivered_before;
+    int in_banks;
+    int in_buffer;
+    int expected;
+
+    // back-to-back 100-byte packets share boundary cells, drain keeping up
+    set_policy(4'hF, POLICY_KEEP, 1'b1);
+    for (int k = 0; k < 40; k++) send(0, 100, 0);
+    for (int k = 0; k < 40; k++) send(1, 100, (k % 5 == 0) ? 3 : 0);
+    wait_sources_idle();
+
+    // packets under 16 bytes between others
+    for (int k = 0; k < 4; k++) begin
+      short_lengths = '{100, 5, 100, 1, 15, 64, 3, 33, 2, 16, 17, 14};
+      short_lengths.shuffle();
+      foreach (short_lengths[j]) send(2 + k % 2, short_lengths[j], 0);
+    end
+    wait_sources_idle();
+    wait_egress_idle(200);
+
+    // kept snippets around the 2,048-byte frame boundary
+    for (int k = 0; k < pairs.size(); k += 2) begin
+      send(k % 4, pairs[k], 0);
+      send((k + 1) % 4, pairs[k + 1], 0);
+      wait_sources_idle();
+      wait_egress_idle(100);
+    end
+
+    // the same sizes held back behind egress, kept and cut together
+    set_policy(4'hF, POLICY_ANY);
+    egress_ready_percent = 0;
+    for (int k = 0; k < 3; k++) begin
+      foreach (pairs[j]) send(j % 4, pairs[j], 2);
+    end
+    wait_sources_idle();
+    egress_ready_percent = 100;
+    wait_egress_idle(100);
+
+    // cells per 80-byte snippet, counted while egress is held
+    begin
+      delivered_before = scoreboard.delivered_count(0);
+      egress_ready_percent = 0;
+      wait_core(200);
+      for (int k = 0; k < 150; k++) send(0, 64, 0);
+      wait_sources_idle();
+      wait_core(300);
+      held_cells(held);
+      first_frame = frame_log_snippets.size();
+      egress_ready_percent = 100;
+      wait_egress_idle(200);
+      in_banks = frame_log_snippets[first_frame] + frame_log_snippets[first_frame + 1];
+      in_buffer = scoreboard.delivered_count(0) - delivered_before - in_banks;
+      expected = 2 + (in_buffer * 80 + BEAT_BYTES - 1) / BEAT_BYTES;
+      $display("review: %0d snippets of 80 bytes held in %0d cells, %0d expected when packed",
+               in_buffer, held[0], expected);
+      if (held[0] > expected + 1) begin
+        report_error($sformatf("%0d snippets of 80 bytes hold %0d cells, packed they take %0d",
+                               in_buffer, held[0], expected));
+      end
+    end
+
+    // one heavy port backlogged, one light port
+    egress_ready_percent = 0;
+    stream(4'b0001, 64, 64, 0);
+    stream(4'b0010, 100, 100, 200);
+    wait_core(1500);
+    egress_ready_percent = 100;
+    wait_core(100);
+    measure_egress(700, rate, frame_beats);
+    $display("review: heavy and light port backlog drained at %0d beats per kcycle, frames of %0d beats",
+             rate, frame_beats);
+    if (rate < 900) report_error($sformatf("egress at %0d beats per kcycle with frames of %0d beats", rate, frame_beats));
+    wait_sources_idle();
+    wait_egress_idle(100);
+
+    // 64-byte packets at line rate on every port
+    stream(4'hF, 64, 64, 0);
+    wait_core(3000);
+    measure_egress(2000, rate, frame_beats);
+    $display("review: 64-byte packets at line rate drained at %0d beats per kcycle, frames of %0d beats",
+             rate, frame_beats);
+    if (rate < 900) report_error($sformatf("egress at %0d beats per kcycle with frames of %0d beats", rate, frame_beats));
+
+    // mixed sizes, efficiency reported
+    stream(4'hF, 40, 1500, 0);
+    wait_core(2000);
+    measure_egress(3000, rate, frame_beats);
+    $display("review: mixed sizes at line rate drained at %0d beats per kcycle, frames of %0d beats",
+             rate, frame_beats);
+    check_accounts();
+  endtask
+
+  // QUOTA AND CONTROL CHANGES UNDER LOAD
+  task automatic test_review_quota();
+    int quota[PORTS];
+    int limit[PORTS];
+    int held[PORTS];
+    logic [31:0] data;
+    bit settled;
+    slb_packet packet;
+    int last_kept;
+
+    // quota lowered while a 2,032-byte packet holds its reservation
+    set_policy(4'hF, POLICY_KEEP, 1'b1);
+    send(0, 2032, 0);
+    @(posedge rx_sop[0]);
+    repeat (10) @(posedge rx_clk[0]);
+    quota = '{60, 512, 512, 512};
+    commit_quotas(quota);
+    set_policy(4'b0001, POLICY_NO_KEEP, 1'b1);
+    wait_sources_idle();
+    for (int k = 0; k < 3; k++) send(0, 2032, 40);
+    wait_sources_idle();
+    wait_egress_idle(200);
+    packet = scoreboard.packets[0][scoreboard.packets[0].size() - 4];
+    if (!packet.delivered || packet.captured != KEEP_LIMIT) begin
+      report_error("the 2,032-byte packet reserved before the quota change was not kept whole");
+    end
+    quota = '{512, 512, 512, 512};
+    commit_quotas(quota);
+
+    // quota reduction with every port overloaded
+    set_policy(4'hF, POLICY_ANY);
+    stream(4'hF, 112, 112, 0);
+    wait_core(4000);
+    quota = '{128, 128, 128, 128};
+    commit_quotas(quota);
+    limit = quota;
+    settled = 1'b0;
+    for (int k = 0; k < 40 && !settled; k++) begin
+      wait_core(100);
+      held_cells(held);
+      settled = 1'b1;
+      for (int p = 0; p < PORTS; p++) if (held[p] > limit[p]) settled = 1'b0;
+    end
+    if (!settled) report_error("cells held never fell under the lowered quota");
+    for (int k = 0; k < 5; k++) begin
+      wait_core(300);
+      check_held(limit, "lowered quota under load");
+    end
+    quota = '{512, 512, 512, 512};
+    commit_quotas(quota);
+    wait_sources_idle();
+    wait_egress_idle(200);
+
+    // port disabled after a kept packet while its line keeps sending
+    set_policy(4'hF, POLICY_KEEP, 1'b1);
+    stream(4'b0100, 100, 100, 0);
+    wait_core(600);
+    write_control(4'b1011, POLICY_KEEP, 1'b1);
+    wait_core(3000);
+    last_kept = -1;
+    foreach (scoreboard.packets[2][k]) begin
+      if (scoreboard.packets[2][k].delivered) last_kept = k;
+    end
+    if (last_kept < 0) begin
+      report_error("no packet of port 2 was delivered");
+    end else begin
+      packet = scoreboard.packets[2][last_kept];
+      $display("review: last kept snippet of the disabled port left %0d cycles after its last beat",
+               latency_cycles(packet));
+      if (latency_cycles(packet) > flush_setting + LATENCY_ALLOWANCE) begin
+        report_error($sformatf("last kept snippet of disabled port 2 left %0d cycles after its last beat",
+                               latency_cycles(packet)));
+      end
+    end
+    write_control(4'b1111, POLICY_KEEP, 1'b1);
+    wait_core(500);
+    check_accounts();
+  endtask
+
+  // RUN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    #(WATCHDOG_NS);
+    report_error($sformatf("watchdog: run %s still going after %0.0f ns", test_name, WATCHDOG_NS));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    int seed;
+    realtime started;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    void'($value$plusargs("test=%s", test_name));
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    for (int p = 0; p < PORTS; p++) rx_rst_n[p] = 1'b0;
+    #40.3;
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    for (int p = 0; p < PORTS; p++) rx_rst_n[p] = 1'b1;
+    wait_core(40);
+    checks_on = 1'b1;
+    started = $realtime;
+
+    case (test_name)
+      "workload": test_workload();
+      "sizes": test_sizes();
+      "backpressure": test_backpressure();
+      "rx_reset": test_rx_reset();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "registers": test_registers();
+      "gating": test_gating();
+      "review_frames": test_review_frames();
+      "review_quota": test_review_quota();
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("run %s: %0d packets sent, %0d snippets in %0d frames, %0d cut beside a busy egress, %0d stalled rx cycles, %0.1f us, %0d errors",
+             test_name, scoreboard.sent_count(0) + scoreboard.sent_count(1) + scoreboard.sent_count(2)
+             + scoreboard.sent_count(3), scoreboard.snippets_total, scoreboard.frames_total,
+             scoreboard.cuts_beside_frames, total_stalls, ($realtime - started) / 1000.0, error_count);
+    for (int p = 0; p < PORTS; p++) begin
+      if (port_stalls[p] > 0) begin
+        $display("port %0d: rx_ready low with a beat offered in %0d rx_clk cycles outside reset, first at %0.3f ns",
+                 p, port_stalls[p], first_stall_ns[p]);
+      end
+    end
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
