@@ -1,0 +1,98 @@
+include = "signoff/slb_top.limits.toml"
+design = "design.json"
+related_clocks = [["clk_core", "clk_cfg"]]
+
+[files]
+synth = "build/slb_top/1_synth.v"
+odb = "build/slb_top/final.odb"
+gds = "build/slb_top/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/slb_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/slb_top.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x256"
+model = ["model/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["model/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/fakeram7_64x256.v"]
+
+[[macro]]
+name = "slb_port"
+lef = "build/slb_port/views/slb_port.lef"
+gds = "build/slb_port/final.gds"
+lib = { slow = "build/slb_port/views/slb_port_slow.lib", typical = "build/slb_port/views/slb_port_typical.lib", fast = "build/slb_port/views/slb_port_fast.lib" }
+
+# PORT BUDGETS
+# The specification gives function-mode budgets only. Shift mode keeps the
+# same figures, and the scan ports have theirs in both modes.
+[[timing.port]]
+name = ["rx_valid*", "rx_sop*", "rx_eop*", "rx_empty*", "rx_error*", "rx_data*", "rx_timestamp*"]
+modes = ["shift"]
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = ["rx_ready*"]
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = ["eg_valid", "eg_data", "eg_last", "eg_empty"]
+modes = ["shift"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["eg_ready"]
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.98]
+output_ns = [0.0, 0.98]
+
+[[timing.port]]
+name = ["scan_in"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = ["scan_out"]
+output_ns = [0.0, 0.1]
+
+# INSERTED SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and chains stitched after synthesis, and scan_out is tied low in the RTL"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, asserted at once and released through a two-flop reset synchroniser in each clock that uses them"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n*"]
+modes = ["func"]
+reason = "each receive reset goes straight to its partition's rx_rst_n pin, where slb_port synchronises it on rx_clk and passes it to the core side through the FIFO reset handshake, which its own run checks"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n", "rx_rst_n*"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronisers in shift mode, and the tester holds the resets steady while the chains shift"
