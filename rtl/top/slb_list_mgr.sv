@@ -1,0 +1,430 @@
+// Free lists, snippet lengths, completion counts and freed-cell returns.
+module slb_list_mgr (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // DRAIN
+  input  logic              dr_rd_valid,
+  input  logic [10:0]       dr_rd_cell,
+  input  logic [1:0]        dr_rd_port,
+  input  logic              dr_take_valid,
+  input  logic [1:0]        dr_take_port,
+  input  logic [7:0]        drain_select,
+  output logic [2:0]        read_slice,         // slice that the drain read last cycle
+  output logic [3:0][11:0]  cr_freed,
+  output logic [3:0]        bm_complete,
+  output logic              bm_len_valid,
+  output logic [1:0]        bm_len_port,
+  output logic [11:0]       bm_len,
+  output logic              bm_parity_error,
+
+  // GRANTED WRITES
+  input  logic [3:0]        write_grant,
+  input  logic [3:0][10:0]  write_cell,
+  input  logic [3:0][17:0]  write_base,         // link entry below the length field
+  input  logic [3:0][5:0]   write_fill,
+  output logic [3:0]        start_zero,         // next cell starts a snippet at byte 0
+  output logic [3:0]        length_room,
+  input  logic [7:0]        slice_write_valid,
+  input  logic [7:0][7:0]   slice_write_index,
+
+  // ALLOCATION
+  output logic [7:0]        available,
+  output logic [7:0][7:0]   offer,
+  input  logic [7:0]        take,
+
+  // LINK WORK
+  output logic [7:0]        list_valid,
+  output logic [7:0]        list_write,
+  output logic [7:0][7:0]   list_index,
+  output logic [7:0][31:0]  list_data,
+  input  logic [7:0][31:0]  link_rdata,
+
+  output logic              busy
+);
+
+  localparam logic [1:0] LENGTH_DONE    = 2'd0;   // written with the data
+  localparam logic [1:0] LENGTH_SEND    = 2'd1;   // goes to the drain on bm_len
+  localparam logic [1:0] LENGTH_REWRITE = 2'd2;   // start cell entry to be rewritten
+
+  // FREED CELL STAGE
+  logic        freed_valid;
+  logic [10:0] freed_cell;
+  logic [1:0]  freed_port;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      freed_valid <= 1'b0;
+    end else begin
+      freed_valid <= dr_rd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    freed_cell <= dr_rd_cell;
+    freed_port <= dr_rd_port;
+  end
+
+  assign read_slice = freed_cell[10:8];
+
+  // PER-PORT STATE
+  logic [11:0]           length_count [4];      // bytes of the open snippet so far
+  logic [10:0]           start_cell [4];
+  logic [17:0]           start_base [4];
+  logic [3:0]            start_read;
+  logic [1:0]            queue_state [4][2];
+  logic [10:0]           queue_cell [4][2];
+  logic [17:0]           queue_base [4][2];
+  logic [11:0]           queue_length [4][2];
+  logic [1:0]            queue_count [4];
+  logic [3:0]            done_event;
+  logic [11:0]           complete_count [4];
+  logic [11:0]           written [4];
+
+  logic [3:0]            start_freed;
+  logic [1:0]            cancel [4];
+  logic [3:0]            front_valid;
+  logic [3:0]            send_request;
+  logic [3:0]            rewrite_request;
+  logic [3:0]            rewrite_done;
+  logic [3:0]            send_grant;
+  logic [1:0]            send_index;
+  logic [3:0]            pop;
+  logic [3:0]            push;
+  logic [3:0]            push_slot;
+  logic [1:0]            push_state [4];
+  logic [11:0]           push_length [4];
+  logic [3:0]            end_here;
+  logic [17:0]           base_in [4];
+  logic [4:0]            end_offset [4];
+  logic [3:0]            flushed;
+  logic [3:0]            start_here;
+  logic [3:0]            drain_take;
+
+  // PER-SLICE STATE
+  logic [3:0]            rewrite_slice_request [8];
+  logic [3:0]            rewrite_grant [8];
+  logic [1:0]            rewrite_index [8];
+  logic [7:0]            rewrite_any;
+  logic [7:0]            rewrite_go;
+  logic [7:0]            list_go;
+  logic [7:0]            push_request;
+  logic [7:0]            push_done;
+  logic [7:0]            push_index [8];
+  logic [7:0]            refill_request;
+  logic [7:0]            refill_done;
+  logic [7:0]            refill_wait;
+  logic [7:0]            list_head [8];
+  logic [31:0]           push_entry [8];
+  logic [31:0]           rewrite_entry [4];
+  logic [7:0]            pool_busy;
+  logic [7:0]            parity_check;
+  logic [7:0]            parity_bad;
+
+  // LENGTH QUEUE FRONT
+  // A drain read of a start cell whose rewrite is still queued turns the
+  // rewrite into a bm_len pulse. The read cell is compared one cycle late, from
+  // the freed stage, which is safe because the drain held the slice in the read
+  // cycle and no rewrite could take it then.
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      start_freed[port] = freed_valid && (freed_cell == start_cell[port]);
+      for (int slot = 0; slot < 2; slot++) begin
+        cancel[port][slot] = freed_valid && (queue_state[port][slot] == LENGTH_REWRITE) && (freed_cell == queue_cell[port][slot]);
+      end
+      front_valid[port]     = queue_count[port] != 2'd0;
+      send_request[port]    = front_valid[port] && (queue_state[port][0] == LENGTH_SEND);
+      rewrite_request[port] = front_valid[port] && (queue_state[port][0] == LENGTH_REWRITE) && !cancel[port][0];
+      length_room[port]     = queue_count[port] != 2'd2;
+    end
+  end
+
+  // LINK WORK PER SLICE
+  // A slice takes link work only in a cycle without a cell write. Free-list
+  // pushes go first because the cache has only four spare entries, then length
+  // rewrites, then refills.
+  always_comb begin
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int port = 0; port < 4; port++) begin
+        rewrite_slice_request[slice][port] = rewrite_request[port] && (queue_cell[port][0][10:8] == 3'(slice));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slice = 0; slice < 8; slice++) begin
+      rewrite_any[slice] = |rewrite_slice_request[slice];
+
+      list_valid[slice] = !slice_write_valid[slice] && (push_request[slice] || rewrite_any[slice] || refill_request[slice]);
+      list_write[slice] = push_request[slice] || rewrite_any[slice];
+      list_go[slice]    = list_valid[slice] && !drain_select[slice];
+
+      push_done[slice]   = list_go[slice] && push_request[slice];
+      rewrite_go[slice]  = list_go[slice] && !push_request[slice] && rewrite_any[slice];
+      refill_done[slice] = list_go[slice] && !push_request[slice] && !rewrite_any[slice];
+
+      push_entry[slice] = {^{3'(slice), list_head[slice]}, 20'd0, 3'(slice), list_head[slice]};
+
+      if (push_request[slice]) begin
+        list_index[slice] = push_index[slice];
+        list_data[slice]  = push_entry[slice];
+      end else if (rewrite_any[slice]) begin
+        list_index[slice] = queue_cell[rewrite_index[slice]][0][7:0];
+        list_data[slice]  = rewrite_entry[rewrite_index[slice]];
+      end else begin
+        list_index[slice] = list_head[slice];
+        list_data[slice]  = push_entry[slice];
+      end
+    end
+  end
+
+  // Start cell entry with its length, parity recomputed
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      rewrite_entry[port] = {^{1'b1, queue_length[port][0], queue_base[port][0]}, 1'b1, queue_length[port][0], queue_base[port][0]};
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      rewrite_done[port] = 1'b0;
+      for (int slice = 0; slice < 8; slice++) begin
+        rewrite_done[port] = rewrite_done[port] || (rewrite_go[slice] && rewrite_grant[slice][port]);
+      end
+    end
+  end
+
+  for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+    slb_round_robin u_rewrite_arbiter (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .request     (rewrite_slice_request[slice]),
+      .advance     (rewrite_go[slice]),
+      .grant       (rewrite_grant[slice]),
+      .grant_index (rewrite_index[slice])
+    );
+
+    slb_free_pool u_pool (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .available      (available[slice]),
+      .offer          (offer[slice]),
+      .take           (take[slice]),
+      .freed_valid    (freed_valid && (freed_cell[10:8] == 3'(slice))),
+      .freed_index    (freed_cell[7:0]),
+      .push_request   (push_request[slice]),
+      .push_index     (push_index[slice]),
+      .refill_request (refill_request[slice]),
+      .list_head      (list_head[slice]),
+      .refill_wait    (refill_wait[slice]),
+      .push_done      (push_done[slice]),
+      .refill_done    (refill_done[slice]),
+      .link_next      (link_rdata[slice][7:0]),
+      .write_done     (slice_write_valid[slice] && !drain_select[slice]),
+      .write_index    (slice_write_index[slice]),
+      .busy           (pool_busy[slice])
+    );
+  end
+
+  // LENGTH PULSES
+  slb_round_robin u_send_arbiter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (send_request),
+    .advance     (|send_request),
+    .grant       (send_grant),
+    .grant_index (send_index)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bm_len_valid <= 1'b0;
+    end else begin
+      bm_len_valid <= |send_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bm_len_port <= send_index;
+    bm_len      <= queue_length[send_index][0];
+  end
+
+  // LENGTH QUEUE
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      base_in[port]    = write_base[port];
+      end_here[port]   = base_in[port][12];
+      end_offset[port] = base_in[port][17:13];
+      flushed[port]    = base_in[port][11];
+      start_here[port] = (start_zero[port] && !end_here[port]) || (end_here[port] && (end_offset[port] != 5'd31) && !flushed[port]);
+
+      pop[port] = front_valid[port] && ((queue_state[port][0] == LENGTH_DONE) || send_grant[port] || rewrite_done[port]);
+
+      push[port]        = write_grant[port] && end_here[port];
+      push_slot[port]   = (queue_count[port] == 2'd1) && !pop[port];
+      push_length[port] = length_count[port] + 12'(end_offset[port]) + 12'd1;
+      if (start_zero[port]) begin
+        push_state[port] = LENGTH_DONE;
+      end else if (start_read[port] || start_freed[port]) begin
+        push_state[port] = LENGTH_SEND;
+      end else begin
+        push_state[port] = LENGTH_REWRITE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int port = 0; port < 4; port++) begin
+        queue_count[port] <= 2'd0;
+      end
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        queue_count[port] <= queue_count[port] + 2'(push[port]) - 2'(pop[port]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (cancel[port][slot]) begin
+          queue_state[port][slot] <= LENGTH_SEND;
+        end
+      end
+
+      if (pop[port]) begin
+        queue_state[port][0]  <= cancel[port][1] ? LENGTH_SEND : queue_state[port][1];
+        queue_cell[port][0]   <= queue_cell[port][1];
+        queue_base[port][0]   <= queue_base[port][1];
+        queue_length[port][0] <= queue_length[port][1];
+      end
+
+      if (push[port]) begin
+        queue_state[port][push_slot[port]]  <= push_state[port];
+        queue_cell[port][push_slot[port]]   <= start_cell[port];
+        queue_base[port][push_slot[port]]   <= start_base[port];
+        queue_length[port][push_slot[port]] <= push_length[port];
+      end
+    end
+  end
+
+  // SNIPPET START AND LENGTH COUNT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_zero <= '1;
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        if (write_grant[port]) begin
+          start_zero[port] <= end_here[port] && ((end_offset[port] == 5'd31) || flushed[port]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      if (write_grant[port]) begin
+        if (end_here[port]) begin
+          length_count[port] <= 12'(5'd31 - end_offset[port]);
+        end else if (start_zero[port]) begin
+          length_count[port] <= 12'(write_fill[port]);
+        end else begin
+          length_count[port] <= length_count[port] + 12'(write_fill[port]);
+        end
+      end
+
+      if (write_grant[port] && start_here[port]) begin
+        start_cell[port] <= write_cell[port];
+        start_base[port] <= write_base[port];
+        start_read[port] <= 1'b0;
+      end else if (start_freed[port]) begin
+        start_read[port] <= 1'b1;
+      end
+    end
+  end
+
+  // COMPLETE SNIPPETS
+  // A completion is counted one cycle after its queue entry leaves, so that
+  // bm_len reaches the drain a cycle before bm_complete rises for it.
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      drain_take[port] = dr_take_valid && (dr_take_port == 2'(port));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int port = 0; port < 4; port++) begin
+        complete_count[port] <= 12'd0;
+      end
+      done_event  <= '0;
+      bm_complete <= '0;
+    end else begin
+      done_event <= pop;
+      for (int port = 0; port < 4; port++) begin
+        complete_count[port] <= complete_count[port] + 12'(done_event[port]) - 12'(drain_take[port]);
+        bm_complete[port]    <= done_event[port] || !((complete_count[port] == 12'd0) || ((complete_count[port] == 12'd1) && drain_take[port]));
+      end
+    end
+  end
+
+  // CELL COUNTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int port = 0; port < 4; port++) begin
+        written[port] <= 12'd0;
+      end
+      cr_freed <= '0;
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        written[port]  <= written[port] + 12'(write_grant[port]);
+        cr_freed[port] <= cr_freed[port] + 12'(freed_valid && (freed_port == 2'(port)));
+      end
+    end
+  end
+
+  // LINK PARITY
+  // Each slice's check is registered before the OR so that only the parity
+  // tree follows the macro output.
+  always_comb begin
+    for (int slice = 0; slice < 8; slice++) begin
+      parity_check[slice] = (freed_valid && (read_slice == 3'(slice))) || refill_wait[slice];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parity_bad      <= '0;
+      bm_parity_error <= 1'b0;
+    end else begin
+      for (int slice = 0; slice < 8; slice++) begin
+        parity_bad[slice] <= parity_check[slice] && (^link_rdata[slice]);
+      end
+      bm_parity_error <= |parity_bad;
+    end
+  end
+
+  // BUSY
+  always_comb begin
+    busy = freed_valid || bm_len_valid || bm_parity_error || (|parity_bad) || (|pool_busy) || (|done_event);
+    for (int port = 0; port < 4; port++) begin
+      busy = busy || (queue_count[port] != 2'd0) || (written[port] != cr_freed[port]);
+    end
+  end
+
+  // CHECKS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(dr_take_valid && !bm_complete[dr_take_port]))
+        else $error("drain took a snippet of a port with none complete");
+      for (int port = 0; port < 4; port++) begin
+        assert (!(push[port] && queue_count[port] == 2'd2))
+          else $error("length queue overflow");
+        assert (!(write_grant[port] && start_zero[port] && end_here[port] && ((end_offset[port] != 5'd31) || flushed[port])))
+          else $error("snippet shorter than 32 bytes");
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,274 @@
+// Per-port write buffers, cells allocated ahead and slice arbitration.
+module slb_xbar (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                bank_open,
+
+  // CELL WRITE PORTS
+  input  logic [3:0]          cw_valid,
+  output logic [3:0]          cw_ready,
+  input  logic [3:0][255:0]   cw_data,
+  input  logic [3:0][5:0]     cw_fill,
+  input  logic [3:0]          cw_end,
+  input  logic [3:0][4:0]     cw_end_offset,
+
+  input  logic [7:0]          drain_select,
+
+  // LIST MANAGER
+  output logic [3:0]          write_grant,
+  output logic [3:0][10:0]    write_cell,
+  output logic [3:0][17:0]    write_base,
+  output logic [3:0][5:0]     write_fill,
+  input  logic [3:0]          start_zero,
+  input  logic [3:0]          length_room,
+  input  logic [7:0]          available,
+  input  logic [7:0][7:0]     offer,
+  output logic [7:0]          take,
+
+  // SLICES
+  output logic [7:0]          slice_write_valid,
+  output logic [7:0][7:0]     slice_write_index,
+  output logic [7:0][255:0]   slice_write_data,
+  output logic [7:0][31:0]    slice_write_link,
+
+  output logic                busy
+);
+
+  // WRITE BUFFERS
+  logic [255:0]           buffer_data [4][2];
+  logic [5:0]             buffer_fill [4][2];
+  logic                   buffer_end [4][2];
+  logic [4:0]             buffer_offset [4][2];
+  logic [1:0]             buffer_count [4];
+  logic [1:0]             count_next [4];
+  logic [3:0]             read_slot;
+  logic [3:0]             write_slot;
+  logic [255:0]           head_data [4];
+  logic [5:0]             head_fill [4];
+  logic [3:0]             head_end;
+  logic [4:0]             head_offset [4];
+  logic [3:0]             ready;
+  logic [3:0]             accept;
+
+  // CELLS ALLOCATED AHEAD
+  logic [10:0]            cur [4];
+  logic [10:0]            nxt [4];
+  logic [3:0]             nxt_valid;
+  logic [2:0]             last_slice [4];  // slice of the latest allocation
+
+  logic [3:0]             candidate;
+  logic [2:0]             cur_slice [4];
+  logic [3:0]             slice_request [8];
+  logic [3:0]             write_winner [8];
+  logic [1:0]             winner_index [8];
+  logic [3:0]             won;
+  logic [3:0]             direct;
+  logic [11:0]            direct_length [4];
+  logic [17:0]            base [4];
+  logic [31:0]            link_entry [4];
+
+  logic [3:0]             want;
+  logic [15:0]            available_twice [4];
+  logic [7:0]             rotated [4];
+  logic [2:0]             step [4];
+  logic [2:0]             target_index [4];
+  logic [7:0]             target [4];
+  logic [7:0]             claimed;
+  logic [3:0]             alloc_won;
+  logic [3:0]             commit;
+  logic [10:0]            new_cell [4];
+
+  // ACCEPT
+  // Ready is a register, qualified only by the gate enable and the reset.
+  assign cw_ready = {4{bank_open && rst_n}} & ready;
+  assign accept   = cw_valid & cw_ready;
+
+  // WRITE CANDIDATES
+  // The buffers are read and written through slot pointers, so that the late
+  // grant moves a pointer rather than 268 bits of each buffer.
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      head_data[port]   = buffer_data[port][read_slot[port]];
+      head_fill[port]   = buffer_fill[port][read_slot[port]];
+      head_end[port]    = buffer_end[port][read_slot[port]];
+      head_offset[port] = buffer_offset[port][read_slot[port]];
+    end
+  end
+
+  // An end cell waits for room in its port's length queue.
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      candidate[port] = (buffer_count[port] != 2'd0) && nxt_valid[port] && (!head_end[port] || length_room[port]);
+      cur_slice[port] = cur[port][10:8];
+      for (int slice = 0; slice < 8; slice++) begin
+        slice_request[slice][port] = candidate[port] && (cur_slice[port] == 3'(slice));
+      end
+    end
+  end
+
+  // SLICE ARBITRATION
+  for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+    assign slice_write_valid[slice] = |slice_request[slice];
+
+    slb_round_robin u_write_arbiter (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .request     (slice_request[slice]),
+      .advance     (slice_write_valid[slice] && !drain_select[slice]),
+      .grant       (write_winner[slice]),
+      .grant_index (winner_index[slice])
+    );
+  end
+
+  // The drain's slice is the last term of the grant.
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      won[port] = 1'b0;
+      for (int slice = 0; slice < 8; slice++) begin
+        won[port] = won[port] || write_winner[slice][port];
+      end
+      write_grant[port] = won[port] && !drain_select[cur_slice[port]];
+    end
+  end
+
+  // LINK ENTRIES
+  // Only a snippet of exactly one whole cell has its length written with the data.
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      write_cell[port] = cur[port];
+      write_fill[port] = head_fill[port];
+      base[port]       = {head_offset[port], head_end[port], !head_fill[port][5], nxt[port]};
+      write_base[port] = base[port];
+
+      direct[port]        = start_zero[port] && head_end[port];
+      direct_length[port] = direct[port] ? 12'(head_offset[port]) + 12'd1 : 12'd0;
+      link_entry[port]    = {^{direct[port], direct_length[port], base[port]}, direct[port], direct_length[port], base[port]};
+    end
+  end
+
+  always_comb begin
+    for (int slice = 0; slice < 8; slice++) begin
+      slice_write_index[slice] = cur[winner_index[slice]][7:0];
+      slice_write_link[slice]  = link_entry[winner_index[slice]];
+      slice_write_data[slice]  = '0;
+      for (int port = 0; port < 4; port++) begin
+        slice_write_data[slice] = slice_write_data[slice] | ({256{write_winner[slice][port]}} & head_data[port]);
+      end
+    end
+  end
+
+  // ALLOCATION
+  // Each port looks for the first slice with a cell available after its latest
+  // one, its own slice last. A slice hands out one cell a cycle, and a clash
+  // goes to the lower port number; the loser retries next cycle. A port that
+  // may write claims its cell before the drain's slice is known, and gives it
+  // back if the write is refused.
+  always_comb begin
+    claimed = '0;
+    for (int port = 0; port < 4; port++) begin
+      want[port]            = !nxt_valid[port] || won[port];
+      available_twice[port] = {available, available} >> (last_slice[port] + 3'd1);
+      rotated[port]         = available_twice[port][7:0];
+      step[port]            = 3'd0;
+      for (int offset = 7; offset >= 0; offset--) begin
+        if (rotated[port][offset]) begin
+          step[port] = 3'(offset);
+        end
+      end
+      target_index[port] = last_slice[port] + 3'd1 + step[port];
+      target[port]       = (|available) ? (8'd1 << target_index[port]) : 8'd0;
+
+      alloc_won[port] = want[port] && (|target[port]) && !(|(target[port] & claimed));
+      if (want[port]) begin
+        claimed = claimed | target[port];
+      end
+
+      commit[port]   = alloc_won[port] && (!nxt_valid[port] || write_grant[port]);
+      new_cell[port] = {target_index[port], offer[target_index[port]]};
+    end
+  end
+
+  always_comb begin
+    take = '0;
+    for (int port = 0; port < 4; port++) begin
+      take = take | ({8{commit[port]}} & target[port]);
+    end
+  end
+
+  // PORT STATE
+  // Port p starts with cell 0 of slices 2p and 2p+1 allocated.
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      count_next[port] = buffer_count[port] + 2'(accept[port]) - 2'(write_grant[port]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int port = 0; port < 4; port++) begin
+        cur[port]          <= {3'(2 * port), 8'd0};
+        nxt[port]          <= {3'(2 * port + 1), 8'd0};
+        last_slice[port]   <= 3'(2 * port + 1);
+        buffer_count[port] <= 2'd0;
+      end
+      nxt_valid  <= '1;
+      ready      <= '1;
+      read_slot  <= '0;
+      write_slot <= '0;
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        if (write_grant[port]) begin
+          cur[port] <= nxt[port];
+        end
+        if (commit[port]) begin
+          nxt[port]        <= new_cell[port];
+          nxt_valid[port]  <= 1'b1;
+          last_slice[port] <= target_index[port];
+        end else if (write_grant[port]) begin
+          nxt_valid[port] <= 1'b0;
+        end
+        buffer_count[port] <= count_next[port];
+        ready[port]        <= (count_next[port] != 2'd2) && length_room[port];
+        read_slot[port]    <= read_slot[port] ^ write_grant[port];
+        write_slot[port]   <= write_slot[port] ^ accept[port];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      if (accept[port]) begin
+        buffer_data[port][write_slot[port]]   <= cw_data[port];
+        buffer_fill[port][write_slot[port]]   <= cw_fill[port];
+        buffer_end[port][write_slot[port]]    <= cw_end[port];
+        buffer_offset[port][write_slot[port]] <= cw_end_offset[port];
+      end
+    end
+  end
+
+  always_comb begin
+    busy = !(&nxt_valid);
+    for (int port = 0; port < 4; port++) begin
+      busy = busy || (buffer_count[port] != 2'd0);
+    end
+  end
+
+  // CHECKS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int port = 0; port < 4; port++) begin
+        assert (!(write_grant[port] && drain_select[cur_slice[port]]))
+          else $error("write granted on the slice that the drain reads");
+        for (int other = 0; other < 4; other++) begin
+          assert (!(commit[port] && new_cell[port] == cur[other]))
+            else $error("cell allocated twice");
+          assert (!(commit[port] && nxt_valid[other] && new_cell[port] == nxt[other]))
+            else $error("cell allocated twice");
+          assert (!(commit[port] && commit[other] && other != port && new_cell[port] == new_cell[other]))
+            else $error("cell allocated twice in one cycle");
+        end
+      end
+    end
+  end
+
+endmodule
