@@ -1,0 +1,158 @@
+Irtysh-SLB verification
+=======================
+
+Own checks
+----------
+
+Two properties are not measured by the sign-off command, so we check them
+with short Icarus simulations of our own. They run with ``make wake`` and
+``make fourstate``. Each bench ends with a line that reads ``PASS`` or
+``FAIL``, and the target fails unless it reads ``PASS``.
+Both replace the ASAP7 clock gating cell with a behavioural model
+(``tests/wake/ICGx1_ASAP7_75t_R.sv``), which is a latch that is open while the
+clock is low, followed by an AND.
+
+Icarus cannot run concurrent assertions, so the RTL's concurrent assertions
+are left out of these runs. This includes the receive FIFO's own wake
+assertion. The immediate assertions stay in.
+
+Wake latency
+~~~~~~~~~~~~
+
+The testbench holds one ``slb_port`` at its default ``RX_FIFO_DEPTH`` and acts
+as the top towards it. Every cell is taken and freed at once, so the port
+returns to two held cells and its gate closes between trials. A trial waits
+until the gate enable has been low for four core cycles and then writes the
+first beat of a 64-byte packet. The write edge is where the FIFO's write
+pointer changes, and the read is where its read pointer changes. The latency
+is the number of ``clk_core`` rising edges after the write edge, up to and
+including the read edge.
+
+- The write edge is placed at a set phase after a ``clk_core`` edge, in 111
+  steps over the core period and at 0.2, 1 and 3 ps on either side of an
+  edge. This is repeated at ``rx_clk`` periods of 1,990, 2,000 and 2,010 ps.
+- Every trial is run a second time with a metastable capture. The first
+  synchroniser flop of the write pointer is forced to its old value at its
+  capture edge and released in the low phase that follows, so it takes the
+  new value one edge late.
+- The gate must still be closed at the write edge, and the first cell that
+  leaves the partition must carry the first beat.
+
+The sustained run starts from a sleeping port and sends 100 packets of 112
+bytes back to back, one beat every ``rx_clk`` cycle, at 12 phases and the
+same three periods. In its late variant the first write pointer capture and
+the first read pointer capture on the ``rx_clk`` side are both one edge late.
+We count the ``rx_clk`` edges at which ``rx_valid`` is high and ``rx_ready``
+is low, and record the peak occupancy that the writer sees (its write pointer
+against the synchronised read pointer).
+
+The check passes when the worst latency is at most 7 core cycles, no stall
+is counted, and every trial passes its own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - count
+     - worst
+     - mean
+     - write to read
+   * - wake, clean capture
+     - 351 trials
+     - 4 cycles
+     - 4.00 cycles
+     - 3.000 to 4.000 periods
+   * - wake, late capture
+     - 351 trials
+     - 5 cycles
+     - 5.00 cycles
+     - 4.000 to 5.000 periods
+
+.. list-table::
+   :header-rows: 1
+
+   * - sustained run
+     - beats
+     - stall cycles
+     - peak occupancy
+   * - clean captures, 36 runs
+     - 14,400
+     - 0
+     - 3 of 6
+   * - late captures on both pointers, 36 runs
+     - 14,400
+     - 0
+     - 5 of 6
+
+These agree with the derivation in Irtysh-SLB plan, Receive FIFO depth and
+wake. The same bench built with Verilator (``--binary --timing --assert``)
+gives the same figures, and there the FIFO's own wake assertion runs and
+stays silent.
+
+We saw the check fail on two broken copies of the partition RTL, kept out of
+the repository:
+
+- With every synchroniser five flops deep, the worst latency was 7 cycles
+  clean and 8 late, and the sustained runs counted 5,190 and 5,253 stall
+  cycles with the writer seeing the FIFO full. The bench printed ``FAIL``.
+  Under Verilator the FIFO's wake assertion stopped the run at the first late
+  trial.
+- With the write pointer synchroniser on the gated clock, the port never
+  woke. The bench stopped at the first trial with ``FAIL: no read within 64
+  core cycles of the write``.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+The testbench runs the whole ``slb_top`` RTL with the SRAM models in
+``model/``. Every input is driven to a known value from time zero, and X is
+never randomised. All six resets are asserted 0.31 core periods after power-up,
+before the first clock edge, and held for 40 core cycles. They are then
+released away from clock edges in this order: ``rst_cfg_n``, ``rx_rst_n2``,
+``rst_core_n``, ``rx_rst_n0`` with ``rx_rst_n3``, and ``rx_rst_n1``.
+
+- While the resets are held, from 1 ps after assertion and then every core
+  cycle, ``rx_ready0`` to ``rx_ready3``, ``eg_valid``, ``s_axi_awready``,
+  ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid``
+  must be 0.
+- From 300 to 400 core cycles after the last release, with the block idle,
+  none of those outputs nor ``eg_last`` may be X or Z. ``s_axi_bresp`` and
+  ``s_axi_rresp`` are checked while their valid is high.
+- The same check then runs every cycle through a short stretch of traffic.
+  It has AXI4-Lite accesses with their responses checked (``ID``,
+  ``FLUSH_CYCLES``, a write to a read-only register and a read of an unmapped
+  address) and two packets on every port, and it lasts until a frame has left
+  on egress and 200 cycles more.
+- Finally every reset is asserted again from this running state, and the
+  readies and valids must be 0 1 ps later and while the reset is held.
+
+The check passes when every one of these holds and at least one frame leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - result
+   * - ``slb_top`` RTL as it stands
+     - FAIL. Readies and valids were 0 in all 52 reset samples, but
+       ``eg_last`` is unknown whenever ``eg_valid`` is low after the first
+       reset (100 of 100 idle samples, 213 in traffic)
+   * - the same with ``eg_last`` qualified by the skid buffer's stage 0
+       valid
+     - PASS, with no unknown control output from the first reset assertion on
+
+The skid buffer's last flags have no reset, and stage 0 takes the flag of
+an empty stage 1 when its beat is taken. So ``eg_last`` stays X while no beat
+is offered. The second row is a scratch copy that shows the bench passing,
+and the RTL itself has not been changed.
+
+We saw the check fail on two more broken copies, both built on that second
+row:
+
+- ``rx_ready`` without the synchronised receive and core resets, which is
+  the failing case DR-13 of the Irtysh-SLB design review. Here 33 of 52 reset
+  samples were not 0. All four ``rx_ready`` outputs still read 1 at 1 ps
+  after the second assertion, and they were X at the first.
+- The register behind ``s_axi_bvalid`` without its reset. ``s_axi_bvalid``
+  and ``s_axi_bresp`` were unknown after release, the first write never
+  completed, and the bench stopped on its watchdog with ``FAIL``.

@@ -1,0 +1,30 @@
+# OWN CHECKS
+# Icarus cannot run the RTL's concurrent assertions, so they are left out
+# with -gsupported-assertions. The immediate assertions stay in.
+ICARUS := iverilog -g2012 -gsupported-assertions
+ICG_MODEL := tests/wake/ICGx1_ASAP7_75t_R.sv
+
+# The bench goes first because its timescale carries over to the RTL files.
+WAKE_SOURCES = tests/wake/slb_wake_tb.sv $(ICG_MODEL) $(RTL_slb_port)
+FOURSTATE_SOURCES = tests/fourstate/slb_fourstate_tb.sv $(ICG_MODEL) $(RTL_slb_top) \
+  $(sort $(wildcard model/fakeram7_*.v))
+
+build/checks/wake/wake.vvp: $$(WAKE_SOURCES)
+	mkdir -p $(@D)
+	$(ICARUS) -s slb_wake_tb -o $@ $^
+
+build/checks/fourstate/fourstate.vvp: $$(FOURSTATE_SOURCES)
+	mkdir -p $(@D)
+	$(ICARUS) -s slb_fourstate_tb -o $@ $^
+
+# WAKE LATENCY
+wake: build/checks/wake/wake.vvp
+	vvp -n $< | tee build/checks/wake/wake.log
+	grep -qx PASS build/checks/wake/wake.log
+
+# FOUR-STATE RESET
+fourstate: build/checks/fourstate/fourstate.vvp
+	vvp -n $< | tee build/checks/fourstate/fourstate.log
+	grep -qx PASS build/checks/fourstate/fourstate.log
+
+.PHONY: wake fourstate
