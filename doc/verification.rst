@@ -156,3 +156,29 @@ row:
 - The register behind ``s_axi_bvalid`` without its reset. ``s_axi_bvalid``
   and ``s_axi_bresp`` were unknown after release, the first write never
   completed, and the bench stopped on its watchdog with ``FAIL``.
+
+Floorplan and scan check
+------------------------
+
+``tests/floorplan/check.tcl`` reads a level's placed database and the flow's
+settings and holds them to the floorplan and scan targets:
+
+- the flow's utilisation setting (58% in the partition, 52% at the top), its
+  top routing layer (M6, M7) and its chain numbering (partition chains 0 and
+  1, top chains 8 and 9)
+- the measured utilisation of the rows, within 3 points of the target
+- no standard-cell row within the macro halo of any macro or partition
+- every MAC pin on the north edge, every other partition pin on the south
+  edge, egress on the east edge and the rest of the top's pins on the west
+  edge, with the clocks and resets in its lower half
+- every SRAM's pins facing west, eight cell macros with channels of at most
+  12 um, and the partitions west to east above the cell macros
+- every flop a scan flop except the synchroniser stages, which must not be
+
+CI runs it on the partition after global placement and on the top's
+floorplan (``make ci-floorplan``). It was seen to fail on a copy of the flow
+settings whose partition top layer was M7 (``FAIL setting max_layer M7,
+target M6``, exit status 1), and, in its first form, on the top's clock pins,
+which the floorplan places above the cell macro row. The rule was then set to
+the lower half of the west edge, since the macro row fills the lowest 84 um.
+Chain stitching is not placed yet, so the check does not trace chains.
