@@ -238,6 +238,23 @@ List manager and drain
      - the length of the port's next snippet, whose start cell the drain has
        already read
 
+The Murphi models (see the model-check note) added three rules that the
+contract above leaves open:
+
+- The end-cell write of a snippet compares the drain's read address of the
+  same cycle with the port's start cell. On a match the length goes to the
+  drain, because a registered flag would miss that read and queue a rewrite
+  of a cell that the drain has just freed.
+- ``bm_len`` may reach the drain in the same cycle as the link entry of the
+  boundary cell in which that snippet starts, so the drain takes the link
+  entry first and then the length.
+- A freed cell waits in a push queue when its slice's cache is full, and
+  pushes use only idle link cycles. The buffer manager holds four cached and
+  four queued cells per slice, and an assertion fires if a fifth freed cell
+  finds both full. The model shows the loss at a cache of one entry. We have
+  not shown that eight consecutive frees into one slice without an idle link
+  cycle on it are unreachable at full size, and list that as open.
+
 The drain walks one cell a cycle. Within a snippet the next address is the
 link entry's ``next``, read the cycle before; this one-cycle loop through the
 slice decode is the top's critical path. A port's residue (the bytes of a

@@ -1,0 +1,270 @@
+Buffer manager model check
+==========================
+
+The buffer manager covers cell ownership, credit, per-port order and progress
+in ``slb_xbar``, ``slb_list_mgr`` and ``slb_drain``. We check it with two
+Murphi models at two ports and two slices, which is the smallest size at which
+two ports and the drain compete for one slice. ``make model`` generates each
+verifier with rumur, compiles it with ``cc -O2 -mcx16`` and runs it on two
+threads. It fails on any assertion, invariant or liveness failure. The run is
+not part of CI.
+
+In both models a cell holds two units of 16 bytes. A snippet is 2 to 4 units,
+so it touches one to three cells, and a cell holds at most one snippet end and
+one snippet start, as in the design.
+
+Models
+------
+
+``murphi/slb_messages.m`` works at the message level. Each step is one atomic
+event of a unit:
+
+- the slicer's first beat with its reservation, its view of ``cr_freed`` and
+  of the quota in use
+- the packer's cells and flushes
+- the crossbar write into ``cur`` with its link entry, and ``nxt`` allocation
+- the list manager's length write, ``bm_len``, and free-list refills of the
+  cache
+- the drain's take and its cell reads
+- quota posts and activation
+
+The model covers cut (2 cells reserved) and keep (3 cells reserved) decisions.
+Quota sets are (4, 4) at reset, and the posted sets are (6, 2) and (2, 6).
+A second post replaces a pending set.
+
+``murphi/slb_pipeline.m`` works at the cycle level. One rule is one core cycle
+with the packers' and drain's choices as inputs. The cycle holds these steps,
+in order:
+
+- the drain takes the link entry of last cycle's read and then any ``bm_len``
+- the take, using the registered complete count
+- the drain's read, which owns its slice
+- free-list pushes
+- port writes by rotating priority with retry
+- ``nxt`` allocation
+- length writes and pop reads in the link cycles left over
+- cache updates at the edge
+
+The pipeline model holds every table of the list manager: heads, caches,
+never-used counters, link entries (next, flushed, end, offset, length,
+length valid), ``cur`` and ``nxt``, the pending length writes, start copies
+and ``bm_len``.
+
+Both models check the following:
+
+- Every cell is reached from exactly one of: ``cur``, ``nxt``, a port list
+  walked from the drain's head, a cache, a free list walked through the link
+  entries, the never-used range, or a push register. Every port list ends at
+  its ``cur``.
+- A cell is written only as its port's ``cur`` and read only as the head of
+  its port's list. A length is written only into a cell of that port's list.
+- Snippets leave each port in order, and the drain's length equals the
+  snippet's true length, whether it comes from the link entry, the residue or
+  ``bm_len``.
+- The drain never reads a start cell, or takes a snippet from a residue,
+  before its length is valid or delivered.
+- ``held`` equals 2 plus the cells written and not freed, reserved, packed and
+  queued, so it never leaks. The sum of ``held`` is at most the number of cells.
+- Liveness. From every state, the state in which every snippet has drained is
+  reachable, and every port gets a ``nxt`` again.
+
+Size and run time
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - ports, slices, cells
+     - workload
+     - states
+     - run time (2 threads)
+   * - message
+     - 2, 2, 8 (cache depth 1)
+     - 2 snippets per port, one quota activation
+     - 1,176,221
+     - 58 s
+   * - pipeline
+     - 2, 2, 8 (cache depth 1)
+     - 2 snippets per port, 2 or 3 units, shared credit
+     - 45,201
+     - 36 s
+
+Idle fields are undefined, and snippet numbers are kept relative to the oldest
+snippet of each port. Without a workload bound the message model passed
+10 million states in five minutes and did not finish, so we cut it down.
+
+What the models leave out
+-------------------------
+
+- Each port sends at most two snippets a run. At most one quota set is
+  activated a run.
+- Four ports, eight slices, parity, resets, clock gates, frame building and
+  egress are not modeled. The drain's choice of port and its frame close are
+  free choices.
+- In the message model the cell queue is merged into the write, and a freed
+  cell goes back to its slice at the read. Three-cell snippets are not reached.
+  Only a keep that starts in a boundary cell touches three cells, and it needs
+  a quota of 7.
+- The pipeline model replaces per-port quotas with one shared pool and uses
+  cut snippets of one or two cells only. The cancellation of a queued length
+  write by a drain read is not reached at this size. The same-cycle case below
+  is reached, and the message model reaches the cancellation.
+- rumur's liveness asks only that progress is possible. Starvation, for
+  example a length write that is kept from its slice by writes and the drain
+  for ever, is not checked.
+- Deadlock detection is off, because a spent workload ends in drained states.
+  A state stuck with work left fails the first liveness property.
+
+Decisions not stated in the plan
+--------------------------------
+
+- The reset state at two slices is ``cur`` = {0, 0} and ``nxt`` = {1, 0} for
+  port 0, and ``cur`` = {1, 1} and ``nxt`` = {0, 1} for port 1. Both
+  never-used counters start at 2.
+- A snippet that ends in a partial cell keeps that cell counted in
+  ``committed`` until the cell is written. A snippet that starts in that
+  boundary cell reserves its full worst case, but it releases at its end
+  everything except the cells after its start cell that it filled. Then
+  ``held`` returns to exactly 2 when the port is idle and drained.
+- Each port has one start copy and one pending length write. A cell write that
+  ends a snippet, a boundary cell included, waits while that port's previous
+  length write is still pending.
+- A length write uses a free link cycle no earlier than the cycle after its
+  end cell is written. When two ports have length writes queued for one slice,
+  port 0 goes first.
+- The list manager raises the complete count in the same cycle as it registers
+  ``bm_len``. The drain applies ``bm_len`` before its take decision, so the
+  snippet can be taken in the cycle the length arrives.
+- Allocation takes from the cache first, then from the never-used counter. The
+  free list refills the cache with a pop only when the cache is empty. At most
+  one ``nxt`` is allocated from a slice per cycle, in port order. A port
+  without ``nxt`` cannot write and tries again the next cycle.
+- A free-list push waits while a pop read of the same slice is in flight. A
+  pop whose cell no longer fits in the cache when its data returns is dropped,
+  and the cell stays at the head of the free list.
+- Rotating priority is kept per slice, and the port granted gets the lower
+  priority.
+- A quota set is activated only after every slicer uses the lower of its
+  active and posted quota. In the model this stands in for the 16-cycle wait of
+  the Irtysh-SLB interface, Quotas.
+
+Findings
+--------
+
+The pipeline model gave three counterexamples. The last two came up in its
+first runs. The first is the plan's rule for ``bm_len`` taken word for word,
+run as a broken copy. The models in the repository contain the fixes below,
+and both pass.
+
+**Drain read in the cycle the length becomes known.** The plan sends
+``bm_len`` when the drain has read the start cell before the length is known,
+or in the cycle of the length write. It says nothing about a drain read in the
+cycle in which the snippet's end cell is written. With a registered "start
+read" flag, that case queues a length write to a cell that the drain has just
+freed. The trace runs over 11 cycles:
+
+- Port 0 writes snippet A, 48 bytes from byte 0 of cell 0. A ends at byte 15
+  of cell 4, and snippet B starts at byte 16 of the same cell. A's length is
+  written to cell 0.
+- The drain takes A and reads cell 0.
+- In the next cycle the drain reads cell 4, and port 0 writes B's flushed end
+  cell. The flag is still clear, so B's length is queued for cell 4, which has
+  just gone into slice 1's cache.
+- The next cycle writes a length into a free cell. If the cell had been
+  allocated again, the length write would corrupt another port's link entry.
+
+Rule: the end-cell write compares ``dr_rd_cell`` with the port's start cell
+in the same cycle, and on a match it sends ``bm_len`` instead.
+
+**bm_len with the boundary cell's link entry.** With that rule, ``bm_len``
+reaches the drain in the same cycle as ``bm_rd_link`` of the boundary cell in
+which the snippet starts. The residue does not exist until that link entry has
+been taken. A drain that accepts ``bm_len`` only for a residue it already
+holds drops the length and takes the snippet without it.
+
+Rule: in one cycle the drain takes ``bm_rd_link`` first and then
+``bm_len``.
+
+**Free-cell cache overflow.** The plan pushes freed cells to the free list
+only in link cycles that neither the drain nor a write uses. The drain owns
+its slice while it reads, so a drain that reads one slice on consecutive
+cycles frees cells faster than they can be pushed. At cache depth 1:
+
+- Port 1's list is cells 5, 1 and 6, in slices 1, 0 and 1. The drain reads
+  all three, so cell 5 fills slice 1's cache and cell 6 waits in the push
+  register.
+- In the next cycle the drain reads port 0's cell 4, also in slice 1. The push
+  has no cycle, and cell 4 has nowhere to go.
+
+With a 4-entry cache the same loss needs five cells of one slice to be freed
+without an idle link cycle on that slice. We have not shown that this is
+unreachable.
+
+Rule: the drain waits before it reads a slice whose cache is full while a
+freed cell of that slice waits for its push. The push takes the link RAM
+ahead of a port write, which retries.
+
+Checks shown to fail
+--------------------
+
+Each property below was run on a deliberately broken copy of a model, kept in
+the build folder only. rumur reported the error and printed its
+counterexample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - change
+     - failure reported
+     - trace
+   * - message
+     - credit is quota less ``committed``, without the 2 cells allocated
+       ahead
+     - invariant "ports never hold more cells than exist"
+     - 2 steps: port 0 reserves a cut, then port 1 reserves a keep at
+       quota 4
+   * - message
+     - a quota set is activated without waiting for the slicers
+     - invariant "slicer quota never above the quota in use". Without that
+       invariant, "ports never hold more cells than exist" fails after 8
+       steps
+     - post (6, 2) and activate at once, while port 1 still uses 4
+   * - message
+     - a drain read does not cancel a pending length write
+     - assertion "length written to a cell the port does not own"
+     - 15 steps
+   * - pipeline
+     - the end-cell write uses the registered "start read" flag only
+     - assertion "length written to a cell the port does not own"
+     - 11 cycles, as above
+
+Bench tests to add
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - stimulus and check
+   * - drain read in the cycle the length becomes known
+     - Send two back-to-back packets on one port whose snippets both end
+       mid-cell, for example 72 then 64 bytes, and then keep the port idle.
+       Sweep ``FLUSH_CYCLES`` from 8 to 40 and the gap before the pair, so
+       that the flushed end cell of the second snippet is written in the cycle
+       the drain reads the shared cell. Check both captured lengths at
+       egress, that ``CELLS_HELD`` returns to 2, and that ``STATUS`` bit 2
+       stays 0. An assertion in ``slb_list_mgr`` checks that every length
+       write goes to a cell of that port's list.
+   * - ``bm_len`` with the boundary cell's link entry
+     - Use the same stimulus. Check that the second snippet is placed in its
+       frame with its true length, and that a frame closes at the right
+       snippet when that length decides the fit.
+   * - free-cell cache overflow
+     - Hold ``eg_ready`` low with all four ports sending until the credits
+       are nearly spent, so that allocation skips empty slices and runs of
+       cells share a slice. Then raise ``eg_ready`` while the ports keep
+       writing. An assertion checks that no cache overflows, and the
+       testbench checks that free, cached, allocated and listed cells always
+       add up to 2,048.
