@@ -224,17 +224,17 @@ Reset bounds, pin to every endpoint and through the clear arcs:
    * - any reset pin of the top, to every endpoint
      - 1777.778
      - 10000
-   * - top reset pin to the partition's ``rst_core_n`` or ``rx_rst_n``
-     - 600
-     - 5000
    * - partition reset pin, to every endpoint
      - 1000
      - 5000
 
 The reset pins are at the southwest corner, up to about 430 um from the
 partitions and the egress pins, so one ``clk_core`` period is too little. We
-give each reset two ``clk_core`` periods (one ``clk_cfg`` period) and split
-them as 600 ps at the top and 1000 ps in the partition.
+give each reset two ``clk_core`` periods (one ``clk_cfg`` period). The
+partition keeps up to 1000 ps of it, which its timing view carries as a setup
+time at the reset pins, so the top's bound to those pins is the whole two
+periods. An earlier split that also bounded the top's part to 600 ps counted
+the partition's share twice and failed by 344 ps at global placement.
 
 The outputs that a reset pulls low without a clock edge must fall within one
 period of their own clock, pin to pin: ``rx_ready{p}`` within 2000 ps,

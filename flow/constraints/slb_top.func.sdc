@@ -117,9 +117,9 @@ set resets [get_ports {rst_core_n rst_cfg_n rx_rst_n*}]
 set_max_delay 1777.778 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
-# The partitions keep 1000 ps of that for their own reset paths, and the top
-# brings rst_core_n and rx_rst_n to their pins in 600 ps.
-set_max_delay 600 -ignore_clock_latency -from [get_ports {rst_core_n rx_rst_n*}] -to [get_pins {u_port*/rst_core_n u_port*/rx_rst_n}]
+# The partitions keep up to 1000 ps of that for their own reset paths. Their
+# timing views carry it as a setup time at the reset pins, so the two-period
+# bound above already covers the top's wire plus the partition's share.
 
 # The ready and valid outputs that a reset pulls low without a clock edge fall
 # within one period of their own clock, pin to pin. OpenSTA takes the output

@@ -116,6 +116,5 @@ set resets [get_ports {rst_core_n rst_cfg_n rx_rst_n*}]
 set_max_delay 10000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
-# The partitions keep half of the shift period for their own reset paths, so
-# the top brings rst_core_n and rx_rst_n to their pins in the other half.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_core_n rx_rst_n*}] -to [get_pins {u_port*/rst_core_n u_port*/rx_rst_n}]
+# The partitions' timing views carry their share of the reset bound as a
+# setup time at the reset pins, so the bound above covers the whole path.
