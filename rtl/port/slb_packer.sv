@@ -61,8 +61,16 @@ module slb_packer (
   assign chunk_ready = !place_valid || merge_take;
   assign chunk_take  = chunk_valid && chunk_ready;
 
-  // The partial cell is written once no bytes have come for cfg_flush_cycles.
-  assign flush_due  = tail && {1'b0, idle_cycles} + 9'd1 >= {1'b0, cfg_flush_cycles};
+  // The flush time comes from a top register far away, so it is taken into a
+  // local register first. A write reaches the compare one cycle later.
+  logic [7:0] flush_cycles;
+
+  always_ff @(posedge clk_gated) begin
+    flush_cycles <= cfg_flush_cycles;
+  end
+
+  // The partial cell is written once no bytes have come for the flush time.
+  assign flush_due  = tail && {1'b0, idle_cycles} + 9'd1 >= {1'b0, flush_cycles};
   assign flush_take = !chunk_valid && chunk_ready && flush_due;
 
   // PLACEMENT
