@@ -68,12 +68,14 @@ module slb_xbar (
   logic [31:0]            link_entry [4];
 
   logic [3:0]             want;
-  logic [15:0]            available_twice [4];
-  logic [7:0]             rotated [4];
+  logic [2:0]             stride [4];
+  logic [7:0]             ordered [4];     // slices in the port's search order
   logic [2:0]             step [4];
   logic [2:0]             target_index [4];
   logic [7:0]             target [4];
-  logic [7:0]             claimed;
+  logic [1:0]             clash_first;     // port that wins the next clash
+  logic [1:0]             clash_rank [4];
+  logic [3:0]             clash_lost;
   logic [3:0]             alloc_won;
   logic [3:0]             commit;
   logic [10:0]            new_cell [4];
@@ -158,33 +160,48 @@ module slb_xbar (
   end
 
   // ALLOCATION
-  // Each port looks for the first slice with a cell available after its latest
-  // one, its own slice last. A slice hands out one cell a cycle, and a clash
-  // goes to the lower port number; the loser retries next cycle. A port that
-  // may write claims its cell before the drain's slice is known, and gives it
-  // back if the write is refused.
+  // Each port takes the first slice with a cell available, stepping from its
+  // latest slice by its own odd stride (2p + 1), so that two ports that meet on
+  // a slice head for different slices next. With one stride for all ports a
+  // clash loser fell in behind the winner and shared every later slice with it,
+  // which starved the higher port at line rate.
+  //
+  // A slice hands out one cell a cycle. A clash goes to the first port from
+  // clash_first, which moves on after every cycle with a clash, so no port loses
+  // more than three in a row. A port that may write claims its cell before the
+  // drain's slice is known, and gives it back if the write is refused.
   always_comb begin
-    claimed = '0;
     for (int port = 0; port < 4; port++) begin
-      want[port]            = !nxt_valid[port] || won[port];
-      available_twice[port] = {available, available} >> (last_slice[port] + 3'd1);
-      rotated[port]         = available_twice[port][7:0];
-      step[port]            = 3'd0;
+      want[port]   = !nxt_valid[port] || won[port];
+      stride[port] = 3'(2 * port + 1);
+      for (int offset = 0; offset < 8; offset++) begin
+        ordered[port][offset] = available[last_slice[port] + stride[port] * 3'(offset + 1)];
+      end
+      step[port] = 3'd0;
       for (int offset = 7; offset >= 0; offset--) begin
-        if (rotated[port][offset]) begin
+        if (ordered[port][offset]) begin
           step[port] = 3'(offset);
         end
       end
-      target_index[port] = last_slice[port] + 3'd1 + step[port];
+      target_index[port] = last_slice[port] + stride[port] * (step[port] + 3'd1);
       target[port]       = (|available) ? (8'd1 << target_index[port]) : 8'd0;
+      clash_rank[port]   = 2'(port) - clash_first;
+    end
+  end
 
-      alloc_won[port] = want[port] && (|target[port]) && !(|(target[port] & claimed));
-      if (want[port]) begin
-        claimed = claimed | target[port];
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      clash_lost[port] = 1'b0;
+      for (int other = 0; other < 4; other++) begin
+        if (other != port && want[other] && target_index[other] == target_index[port]
+            && clash_rank[other] < clash_rank[port]) begin
+          clash_lost[port] = 1'b1;
+        end
       end
 
-      commit[port]   = alloc_won[port] && (!nxt_valid[port] || write_grant[port]);
-      new_cell[port] = {target_index[port], offer[target_index[port]]};
+      alloc_won[port] = want[port] && (|available) && !clash_lost[port];
+      commit[port]    = alloc_won[port] && (!nxt_valid[port] || write_grant[port]);
+      new_cell[port]  = {target_index[port], offer[target_index[port]]};
     end
   end
 
@@ -211,11 +228,15 @@ module slb_xbar (
         last_slice[port]   <= 3'(2 * port + 1);
         buffer_count[port] <= 2'd0;
       end
-      nxt_valid  <= '1;
-      ready      <= '1;
-      read_slot  <= '0;
-      write_slot <= '0;
+      nxt_valid   <= '1;
+      clash_first <= 2'd0;
+      ready       <= '1;
+      read_slot   <= '0;
+      write_slot  <= '0;
     end else begin
+      if (|(want & clash_lost)) begin
+        clash_first <= clash_first + 2'd1;
+      end
       for (int port = 0; port < 4; port++) begin
         if (write_grant[port]) begin
           cur[port] <= nxt[port];
@@ -266,6 +287,9 @@ module slb_xbar (
             else $error("cell allocated twice");
           assert (!(commit[port] && commit[other] && other != port && new_cell[port] == new_cell[other]))
             else $error("cell allocated twice in one cycle");
+          assert (!(other != port && (&available) && want[port] && want[other] && last_slice[port] == last_slice[other]
+                    && target_index[port] == target_index[other]))
+            else $error("two ports on one slice go for the same slice next, their searches have merged");
         end
       end
     end
