@@ -11,7 +11,9 @@ module slb_drain (
   output logic         dr_take_valid,
   output logic [1:0]   dr_take_port,
   input  logic [255:0] bm_rd_data,
-  input  logic [31:0]  bm_rd_link,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]  bm_rd_link,         // bit 31 is parity, checked by the buffer manager
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0]   bm_complete,
   input  logic         bm_len_valid,
   input  logic [1:0]   bm_len_port,
@@ -32,7 +34,6 @@ module slb_drain (
 );
 
   // LINK ENTRY
-  // Bit 31 is the entry's parity, which the buffer manager checks.
   logic [10:0] link_next;
   logic        link_flushed;
   logic        link_end;
@@ -48,80 +49,106 @@ module slb_drain (
   assign link_length_valid = bm_rd_link[30];
 
   // LIST WALK
-  logic        item_valid;
   logic        item_read;
-  logic        item_residue;
-  logic        item_marker;
   logic [1:0]  item_port;
   logic        item_first;
-  logic [4:0]  item_residue_start;
-  logic [11:0] item_residue_length;
-  logic [1:0]  queue_count;
+  logic        item_prefix;
+  logic [4:0]  item_start;
+  logic [11:0] item_length;
+  logic        item_close;
+  logic [2:0]  queue_count;
+  logic        pop_soon;
   logic        walk_busy;
 
   slb_drain_walk u_walk (
-    .clk                 (clk),
-    .rst_n               (rst_n),
-    .bank_open           (bank_open),
-    .dr_rd_valid         (dr_rd_valid),
-    .dr_rd_cell          (dr_rd_cell),
-    .dr_rd_port          (dr_rd_port),
-    .dr_take_valid       (dr_take_valid),
-    .dr_take_port        (dr_take_port),
-    .link_next           (link_next),
-    .link_flushed        (link_flushed),
-    .link_end            (link_end),
-    .link_offset         (link_offset),
-    .link_length         (link_length),
-    .link_length_valid   (link_length_valid),
-    .bm_complete         (bm_complete),
-    .bm_len_valid        (bm_len_valid),
-    .bm_len_port         (bm_len_port),
-    .bm_len              (bm_len),
-    .queue_count         (queue_count),
-    .item_valid          (item_valid),
-    .item_read           (item_read),
-    .item_residue        (item_residue),
-    .item_marker         (item_marker),
-    .item_port           (item_port),
-    .item_first          (item_first),
-    .item_residue_start  (item_residue_start),
-    .item_residue_length (item_residue_length),
-    .walk_busy           (walk_busy)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .bank_open         (bank_open),
+    .dr_rd_valid       (dr_rd_valid),
+    .dr_rd_cell        (dr_rd_cell),
+    .dr_rd_port        (dr_rd_port),
+    .dr_take_valid     (dr_take_valid),
+    .dr_take_port      (dr_take_port),
+    .link_next         (link_next),
+    .link_flushed      (link_flushed),
+    .link_end          (link_end),
+    .link_offset       (link_offset),
+    .link_length       (link_length),
+    .link_length_valid (link_length_valid),
+    .bm_complete       (bm_complete),
+    .bm_len_valid      (bm_len_valid),
+    .bm_len_port       (bm_len_port),
+    .bm_len            (bm_len),
+    .queue_count       (queue_count),
+    .pop_soon          (pop_soon),
+    .item_read         (item_read),
+    .item_port         (item_port),
+    .item_first        (item_first),
+    .item_prefix       (item_prefix),
+    .item_start        (item_start),
+    .item_length       (item_length),
+    .item_close        (item_close),
+    .walk_busy         (walk_busy)
   );
 
-  // ITEM QUEUE
-  logic         pop;
-  logic         head_valid;
-  logic         head_marker;
-  logic         head_first;
-  logic [5:0]   head_bytes;
-  logic [11:0]  head_length;
+  // CELL QUEUE
+  logic [1:0]   pop;
   logic [255:0] head_data;
+  logic [1:0]   head_port;
+  logic         head_prefix;
+  logic [4:0]   head_start;
+  logic [5:0]   head_bytes;
+  logic         head_save;
+  logic         head_close;
+  logic         head_break;
+  logic         head_settled;
+  logic [255:0] next_data;
+  logic [1:0]   next_port;
+  logic         next_prefix;
+  logic [4:0]   next_start;
+  logic [5:0]   next_bytes;
+  logic         next_save;
+  logic         next_close;
+  logic         next_break;
+  logic         next_bypass;
+  logic         third_break;
 
   slb_drain_queue u_queue (
-    .clk                 (clk),
-    .rst_n               (rst_n),
-    .item_valid          (item_valid),
-    .item_read           (item_read),
-    .item_residue        (item_residue),
-    .item_marker         (item_marker),
-    .item_port           (item_port),
-    .item_first          (item_first),
-    .item_residue_start  (item_residue_start),
-    .item_residue_length (item_residue_length),
-    .bm_rd_data          (bm_rd_data),
-    .link_end            (link_end),
-    .link_offset         (link_offset),
-    .link_length         (link_length),
-    .pop                 (pop),
-    .count               (queue_count),
-    .head_valid          (head_valid),
-    .head_marker         (head_marker),
-    .head_first          (head_first),
-    .head_bytes          (head_bytes),
-    .head_length         (head_length),
-    .head_data           (head_data)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .item_read    (item_read),
+    .item_port    (item_port),
+    .item_first   (item_first),
+    .item_prefix  (item_prefix),
+    .item_start   (item_start),
+    .item_length  (item_length),
+    .item_close   (item_close),
+    .bm_rd_data   (bm_rd_data),
+    .link_flushed (link_flushed),
+    .link_end     (link_end),
+    .link_offset  (link_offset),
+    .link_length  (link_length),
+    .count        (queue_count),
+    .pop          (pop),
+    .head_data    (head_data),
+    .head_port    (head_port),
+    .head_prefix  (head_prefix),
+    .head_start   (head_start),
+    .head_bytes   (head_bytes),
+    .head_save    (head_save),
+    .head_close   (head_close),
+    .head_break   (head_break),
+    .head_settled (head_settled),
+    .next_data    (next_data),
+    .next_port    (next_port),
+    .next_prefix  (next_prefix),
+    .next_start   (next_start),
+    .next_bytes   (next_bytes),
+    .next_save    (next_save),
+    .next_close   (next_close),
+    .next_break   (next_break),
+    .next_bypass  (next_bypass),
+    .third_break  (third_break)
   );
 
   // FRAME BUILD
@@ -138,13 +165,28 @@ module slb_drain (
   slb_drain_build u_build (
     .clk             (clk),
     .rst_n           (rst_n),
-    .head_valid      (head_valid),
-    .head_marker     (head_marker),
-    .head_first      (head_first),
-    .head_bytes      (head_bytes),
-    .head_length     (head_length),
+    .count           (queue_count),
     .head_data       (head_data),
+    .head_port       (head_port),
+    .head_prefix     (head_prefix),
+    .head_start      (head_start),
+    .head_bytes      (head_bytes),
+    .head_save       (head_save),
+    .head_close      (head_close),
+    .head_break      (head_break),
+    .head_settled    (head_settled),
+    .next_data       (next_data),
+    .next_port       (next_port),
+    .next_prefix     (next_prefix),
+    .next_start      (next_start),
+    .next_bytes      (next_bytes),
+    .next_save       (next_save),
+    .next_close      (next_close),
+    .next_break      (next_break),
+    .next_bypass     (next_bypass),
+    .third_break     (third_break),
     .pop             (pop),
+    .pop_soon        (pop_soon),
     .write_valid     (write_valid),
     .write_bank      (write_bank),
     .write_address   (write_address),
@@ -270,7 +312,7 @@ module slb_drain (
     if (!rst_n) begin
       dr_busy <= 1'b0;
     end else begin
-      dr_busy <= (|bm_complete) || walk_busy || (queue_count != 2'd0) || frame_open || (|frame_full)
+      dr_busy <= (|bm_complete) || walk_busy || (queue_count != 3'd0) || frame_open || (|frame_full)
                  || read_valid || beat_valid || (skid_count != 2'd0) || (ready_low_cycles != 16'd0);
     end
   end

@@ -1,83 +1,97 @@
-// Item queue between the list walk and the frame builder, three entries.
+// Cell queue between the list walk and the frame builder, four entries, with the frame planner.
 module slb_drain_queue (
   input  logic         clk,
   input  logic         rst_n,
 
   // LIST WALK
-  input  logic         item_valid,
   input  logic         item_read,
-  input  logic         item_residue,
-  input  logic         item_marker,
   input  logic [1:0]   item_port,
   input  logic         item_first,
-  input  logic [4:0]   item_residue_start,
-  input  logic [11:0]  item_residue_length,
+  input  logic         item_prefix,
+  input  logic [4:0]   item_start,
+  input  logic [11:0]  item_length,
+  input  logic         item_close,
   input  logic [255:0] bm_rd_data,
+  input  logic         link_flushed,
   input  logic         link_end,
   input  logic [4:0]   link_offset,
   input  logic [11:0]  link_length,
+  output logic [2:0]   count,
 
   // FRAME BUILDER
-  input  logic         pop,
-  output logic [1:0]   count,
-  output logic         head_valid,
-  output logic         head_marker,
-  output logic         head_first,
-  output logic [5:0]   head_bytes,          // 1 to 32, from byte 0
-  output logic [11:0]  head_length,         // snippet length, with head_first
-  output logic [255:0] head_data
+  input  logic [1:0]   pop,
+  output logic [255:0] head_data,
+  output logic [1:0]   head_port,
+  output logic         head_prefix,
+  output logic [4:0]   head_start,
+  output logic [5:0]   head_bytes,
+  output logic         head_save,
+  output logic         head_close,
+  output logic         head_break,
+  output logic         head_settled,        // head_break is a register, not the planner's result of this cycle
+  output logic [255:0] next_data,
+  output logic [1:0]   next_port,
+  output logic         next_prefix,
+  output logic [4:0]   next_start,
+  output logic [5:0]   next_bytes,
+  output logic         next_save,
+  output logic         next_close,
+  output logic         next_break,
+  output logic         next_bypass,
+  output logic         third_break
 );
 
-  // RESIDUE CELLS
-  // The last cell read of each port is kept, because a port reads no other cell before the
-  // snippet that starts in its residue is taken. Byte 0 is never residue.
-  logic [255:8] residue_cell [4];
-  logic [255:0] residue_item;
-
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < 4; port++) begin
-      if (item_read && (item_port == 2'(port))) begin
-        residue_cell[port] <= bm_rd_data[255:8];
-      end
-    end
-  end
-
-  assign residue_item = {residue_cell[item_port], 8'h00} >> {item_residue_start, 3'b000};
-
-  // NEW ENTRY
-  logic [255:0] new_data;
-  logic [5:0]   new_bytes;
-  logic [11:0]  new_length;
-
-  assign new_data = item_residue ? residue_item : bm_rd_data;
-  assign new_length = item_residue ? item_residue_length : link_length;
-
-  always_comb begin
-    if (item_residue) begin
-      new_bytes = 6'd32 - {1'b0, item_residue_start};
-    end else if (link_end) begin
-      new_bytes = {1'b0, link_offset} + 6'd1;
-    end else begin
-      new_bytes = 6'd32;
-    end
-  end
-
   // ENTRIES
-  logic [255:0] entry_data [3];
-  logic [5:0]   entry_bytes [3];
-  logic [11:0]  entry_length [3];
-  logic [2:0]   entry_first;
-  logic [2:0]   entry_marker;
+  // An entry is one cell read, written straight from the RAM output. A snippet starts only at
+  // the first byte of an entry, either in the port's residue (prefix) or at byte 0.
+  logic [255:0] entry_data [4];
+  logic [1:0]   entry_port [4];
+  logic [3:0]   entry_prefix;
+  logic [4:0]   entry_start [4];            // first residue byte
+  logic [5:0]   entry_bytes [4];            // bytes of the cell itself that go into frames
+  logic [3:0]   entry_save;                 // the cell holds the start of the port's next snippet
+  logic [3:0]   entry_close;                // the frame ends after this entry
+  logic [3:0]   entry_break;                // the frame ends before this entry
+  logic [3:0]   entry_bypass;               // the residue is in the entry before, not yet in the store
   logic [1:0]   write_slot;
   logic [1:0]   read_slot;
 
+  // PLANNER STATE
+  logic        plan_valid;
+  logic [1:0]  plan_slot;
+  logic        plan_first;
+  logic [11:0] plan_length;
+  logic        plan_close;
+  logic [11:0] room;
+  logic        plan_fits;
+  logic        plan_break;
+
+  // NEW ENTRY
+  logic [4:0] last_byte;
+  logic [4:0] low_byte;
+  logic       save;
+  logic [1:0] previous_port;
+  logic       previous_save;
+
+  assign last_byte = link_end ? link_offset : 5'd31;
+  assign low_byte = item_prefix ? item_start : 5'd0;
+  assign save = link_end && !link_flushed && (link_offset != 5'd31);
+
   always_ff @(posedge clk) begin
-    if (item_valid) begin
-      entry_data[write_slot] <= new_data;
-      entry_bytes[write_slot] <= new_bytes;
-      entry_length[write_slot] <= new_length;
-      entry_first[write_slot] <= item_first;
-      entry_marker[write_slot] <= item_marker;
+    if (item_read) begin
+      entry_data[write_slot] <= bm_rd_data;
+      entry_port[write_slot] <= item_port;
+      entry_prefix[write_slot] <= item_prefix;
+      entry_start[write_slot] <= item_start;
+      entry_bytes[write_slot] <= {1'b0, last_byte} + 6'd1 - {1'b0, low_byte};
+      entry_save[write_slot] <= save;
+      entry_close[write_slot] <= item_close;
+      entry_bypass[write_slot] <= item_prefix && previous_save && (previous_port == item_port);
+      previous_port <= item_port;
+      previous_save <= save;
+    end
+    if (plan_valid) begin
+      entry_break[plan_slot] <= plan_break;
     end
   end
 
@@ -85,33 +99,135 @@ module slb_drain_queue (
     if (!rst_n) begin
       write_slot <= 2'd0;
       read_slot <= 2'd0;
-      count <= 2'd0;
+      count <= 3'd0;
     end else begin
-      if (item_valid) begin
-        write_slot <= (write_slot == 2'd2) ? 2'd0 : write_slot + 2'd1;
+      if (item_read) begin
+        write_slot <= write_slot + 2'd1;
       end
-      if (pop) begin
-        read_slot <= (read_slot == 2'd2) ? 2'd0 : read_slot + 2'd1;
-      end
-      count <= count + {1'b0, item_valid} - {1'b0, pop};
+      read_slot <= read_slot + pop;
+      count <= count + {2'b00, item_read} - {1'b0, pop};
     end
   end
 
-  // HEAD
-  assign head_valid = count != 2'd0;
-  assign head_marker = entry_marker[read_slot];
-  assign head_first = entry_first[read_slot];
-  assign head_bytes = entry_bytes[read_slot];
-  assign head_length = entry_length[read_slot];
-  assign head_data = entry_data[read_slot];
+  // FRAME PLANNER
+  // Snippet lengths are checked against the room left in the frame one cycle after their cell is
+  // written, in queue order. The result goes to the builder at once for the newest entry.
+  assign plan_fits = plan_length <= room;
+  assign plan_break = plan_first && !plan_fits;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      plan_valid <= 1'b0;
+      room <= 12'd2048;
+    end else begin
+      plan_valid <= item_read;
+      if (plan_valid) begin
+        if (plan_close) begin
+          room <= 12'd2048;
+        end else if (plan_first) begin
+          room <= (plan_fits ? room : 12'd2048) - plan_length;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    plan_slot <= write_slot;
+    plan_first <= item_first;
+    plan_length <= item_prefix ? item_length : link_length;
+    plan_close <= item_close;
+  end
+
+  // HEAD, NEXT AND THIRD
+  logic [3:0] break_now;
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      break_now[slot] = (plan_valid && (plan_slot == 2'(slot))) ? plan_break : entry_break[slot];
+    end
+  end
+
+  // Head and next always sit in slots of opposite parity, so each data word is read from a
+  // pair of slots and then swapped.
+  logic         even_row;
+  logic [255:0] even_data;
+  logic [255:0] odd_data;
+
+  assign even_row = read_slot[1] ^ read_slot[0];
+  assign even_data = entry_data[{even_row, 1'b0}];
+  assign odd_data = entry_data[{read_slot[1], 1'b1}];
+  assign head_data = read_slot[0] ? odd_data : even_data;
+  assign next_data = read_slot[0] ? even_data : odd_data;
+
+  // The builder's decisions start from these fields, so they are read through one-hot copies of
+  // the read pointer that drive nothing else.
+  logic [3:0] head_select;
+  logic [3:0] next_select;
+  logic [3:0] third_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_select <= 4'b0001;
+    end else begin
+      head_select <= 4'((8'({head_select, head_select}) << pop) >> 4);
+    end
+  end
+
+  assign next_select = {head_select[2:0], head_select[3]};
+  assign third_select = {head_select[1:0], head_select[3:2]};
+
+  always_comb begin
+    head_port = 2'd0;
+    head_prefix = 1'b0;
+    head_start = 5'd0;
+    head_bytes = 6'd0;
+    head_save = 1'b0;
+    head_close = 1'b0;
+    head_break = 1'b0;
+    head_settled = 1'b0;
+    next_port = 2'd0;
+    next_prefix = 1'b0;
+    next_start = 5'd0;
+    next_bytes = 6'd0;
+    next_save = 1'b0;
+    next_close = 1'b0;
+    next_break = 1'b0;
+    next_bypass = 1'b0;
+    third_break = 1'b0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (head_select[slot]) begin
+        head_port = head_port | entry_port[slot];
+        head_prefix = head_prefix | entry_prefix[slot];
+        head_start = head_start | entry_start[slot];
+        head_bytes = head_bytes | entry_bytes[slot];
+        head_save = head_save | entry_save[slot];
+        head_close = head_close | entry_close[slot];
+        head_break = head_break | break_now[slot];
+        head_settled = head_settled | (!entry_break[slot] && !(plan_valid && (plan_slot == 2'(slot))));
+      end
+      if (next_select[slot]) begin
+        next_port = next_port | entry_port[slot];
+        next_prefix = next_prefix | entry_prefix[slot];
+        next_start = next_start | entry_start[slot];
+        next_bytes = next_bytes | entry_bytes[slot];
+        next_save = next_save | entry_save[slot];
+        next_close = next_close | entry_close[slot];
+        next_break = next_break | break_now[slot];
+        next_bypass = next_bypass | entry_bypass[slot];
+      end
+      if (third_select[slot]) begin
+        third_break = third_break | break_now[slot];
+      end
+    end
+  end
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      no_overflow: assert (!(item_valid && count == 2'd3 && !pop))
-        else $error("drain item queue overflow");
-      no_underflow: assert (!(pop && count == 2'd0))
-        else $error("drain item queue popped while empty");
+      no_overflow: assert (!(item_read && (count == 3'd4) && (pop == 2'd0)))
+        else $error("drain cell queue overflow");
+      no_underflow: assert ({1'b0, pop} <= count)
+        else $error("drain cell queue popped past its last entry");
     end
   end
 
