@@ -200,7 +200,13 @@ Reset state
 ~~~~~~~~~~~
 
 Port ``p`` starts with ``cur`` = cell ``{2p, 0}`` and ``nxt`` = cell
-``{2p+1, 0}``, and the drain's head of port ``p`` is ``{2p, 0}``. Each slice's
+``{2p+1, 0}``, and the drain's head of port ``p`` is ``{2p, 0}``. Each port then
+takes its next ``nxt`` by stepping through the slices with its own stride,
+``2p + 1`` (1, 3, 5 and 7), skipping slices with no cell at hand and trying its
+own slice last. When two ports want one slice in a cycle, the priority between
+them rotates after every such clash. With a common stride of 1, ports that met
+once on a slice kept meeting, moved round the slices together and starved the
+port that lost every clash; the distinct strides send them apart at once. Each slice's
 never-used counter starts at 1 for slices that gave a cell at reset and at 0
 for the others, and hands out cells in index order before the slice's free
 list is used.
