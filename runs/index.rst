@@ -1,0 +1,61 @@
+Irtysh-SLB runs
+===============
+
+One row for each run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV, the specification's uncertainties and the
+scan flops in, at 888.889 ps. A dash means the stage was not reached or the
+figure was not measured in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - R01
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slb_port 21,363 cells, 2,830 um2; slb_top 62,214 cells
+     - r01_first_synthesis
+   * - R02
+     - slb_port
+     - detailed placement
+     - -98.0
+     - -4,575
+     - 
+     - 
+     - 
+     - 20,905 cells, 3,244 um2, 59.7% of rows
+     - r02_port_placement
+   * - R03
+     - slb_top
+     - global placement
+     - -1,219
+     - -3,225,531
+     - 
+     - 
+     - 
+     - die 340.16 x 221.94 um, 52.2% of rows at floorplan
+     - r03_top_global_placement
+   * - R04
+     - slb_top
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r04_bench_review_frames
