@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 4
 ci: ci-function ci-early ci-place ci-floorplan
 
 ci-function:
-	signoff run signoff/slb_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_slb_top
+	signoff run signoff/slb_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_slb_top
 	signoff run signoff/slb_port.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_slb_port
 
 ci-early: build/slb_port/3_global_place.odb build/slb_top/1_synth.v

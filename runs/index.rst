@@ -59,3 +59,13 @@ figure was not measured in that run.
      - 
      - 
      - r04_bench_review_frames
+   * - R05
+     - slb_top
+     - RTL coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r05_coverage_mutants
