@@ -175,8 +175,9 @@ settings and holds them to the floorplan and scan targets:
   12 um, and the partitions west to east above the cell macros
 - every flop a scan flop except the synchroniser stages, which must not be
 
-CI runs it on the partition after global placement and on the top's
-floorplan (``make ci-floorplan``). It was seen to fail on a copy of the flow
+CI runs it on the partition after global placement, and on the top's
+settings alone, since CI does not floorplan the top (``make ci-floorplan``).
+``make signoff`` runs it on both placed levels. It was seen to fail on a copy of the flow
 settings whose partition top layer was M7 (``FAIL setting max_layer M7,
 target M6``, exit status 1), and, in its first form, on the top's clock pins,
 which the floorplan places above the cell macro row. The rule was then set to

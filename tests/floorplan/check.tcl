@@ -1,8 +1,9 @@
 # Holds a placed level and the flow's settings to the floorplan and scan targets.
 # Run: LEVEL=slb_port ODB=build/slb_port/3_global_place.odb openroad -no_init -exit tests/floorplan/check.tcl
+# With ODB unset only the flow's settings are checked.
 
 set level $::env(LEVEL)
-set odb $::env(ODB)
+set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : ""}]
 set settings_dir [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow"}]
 set failures 0
 
@@ -45,6 +46,15 @@ if {$scan_chains ne [dict get $target_chains $level]} {
 }
 if {$level eq "slb_top" && $cell_macro_channel > $max_channel} {
   fail "setting cell_macro_channel $cell_macro_channel um, at most $max_channel"
+}
+
+if {$odb eq ""} {
+  if {$failures > 0} {
+    puts "FLOORPLAN CHECK FAIL $level settings: $failures failures"
+    exit 1
+  }
+  puts "FLOORPLAN CHECK PASS $level settings only"
+  exit 0
 }
 
 # DATABASE
