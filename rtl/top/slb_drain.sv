@@ -227,7 +227,8 @@ module slb_drain (
 
   // FRAME BANKS
   // A bank is written only while it holds no complete frame and read only while it does,
-  // so the builder and the sender never meet on one bank.
+  // so the builder and the sender never meet on one bank. The address select uses that rule
+  // instead of the write enable, which keeps the builder's decision off the address pins.
   logic [1:0]   bank_write;
   logic [1:0]   bank_enable;
   logic [5:0]   bank_address [2];
@@ -237,7 +238,7 @@ module slb_drain (
     for (int bank = 0; bank < 2; bank++) begin
       bank_write[bank] = write_valid && (write_bank == 1'(bank));
       bank_enable[bank] = bank_write[bank] || (read_valid && (read_bank == 1'(bank)));
-      bank_address[bank] = bank_write[bank] ? write_address : read_address;
+      bank_address[bank] = ((write_bank == 1'(bank)) && !frame_full[bank]) ? write_address : read_address;
     end
   end
 

@@ -25,8 +25,10 @@ module slb_egress_skid (
 
   assign eg_valid = stage_valid[0];
   assign eg_data = stage_data[0];
-  assign eg_last = stage_last[0];
-  assign eg_empty = stage_empty[0];
+  // The last and empty bits of an empty stage are unknown after reset, so they are gated with
+  // its valid bit to keep eg_last and eg_empty at 0 between beats.
+  assign eg_last = stage_valid[0] && stage_last[0];
+  assign eg_empty = stage_valid[0] ? stage_empty[0] : 5'd0;
   assign count = {1'b0, stage_valid[0]} + {1'b0, stage_valid[1]} + {1'b0, stage_valid[2]};
 
   // SHIFT AND FILL
