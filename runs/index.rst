@@ -69,3 +69,13 @@ figure was not measured in that run.
      - 
      - 
      - r05_coverage_mutants
+   * - R06
+     - slb_port
+     - detailed placement
+     - -35.7
+     - -174
+     - 
+     - 
+     - 
+     - 20,940 cells, 3,250 um2, 59.9% of rows
+     - r06_port_placement_flush_register
