@@ -127,8 +127,18 @@ module slb_slicer (
   logic decide_keep;
   logic decide_cut;
 
-  assign decide_keep  = cfg_enable && !cfg_backpressure && keep_room;
-  assign decide_cut   = cfg_enable && !decide_keep && cut_room;
+  // The enable and the backpressure level come from top registers far away,
+  // so they are staged on the ungated clock, as the quota is, before use.
+  logic enable_stage;
+  logic backpressure_stage;
+
+  always_ff @(posedge clk_core) begin
+    enable_stage       <= cfg_enable;
+    backpressure_stage <= cfg_backpressure;
+  end
+
+  assign decide_keep  = enable_stage && !backpressure_stage && keep_room;
+  assign decide_cut   = enable_stage && !decide_keep && cut_room;
   assign reserve_keep = start && decide_keep;
   assign reserve_cut  = start && decide_cut;
 
