@@ -70,7 +70,8 @@
       "+test=registers",
       "+test=gating",
       "+test=review_frames",
-      "+test=review_quota"
+      "+test=review_quota",
+      "+test=limits"
     ]
   },
   "spec": "doc/interface.rst",

@@ -58,6 +58,12 @@ package slb_ref_pkg;
   longint port_stalls[PORTS] = '{default: 0};
   realtime first_stall_ns[PORTS] = '{default: 0.0};
 
+  // A MAC clock faster than clk_core can fill a receive FIFO, so rx_ready may
+  // fall on such a port and its FIFO_FULL may count.
+  bit rx_fast[PORTS] = '{default: 1'b0};
+  bit rx_overrun[PORTS] = '{default: 1'b0};
+  longint fast_stalls[PORTS] = '{default: 0};
+
   int error_count = 0;
 
   // Both frame banks full is tool backpressure too. It can only hold while a
@@ -214,6 +220,7 @@ package slb_ref_pkg;
       epoch++;
       frames_epoch = 0;
       for (int p = 0; p < PORTS; p++) begin
+        rx_overrun[p] = 1'b0;
         epoch_start[p] = packets[p].size();
         last_index[p] = packets[p].size() - 1;
         last_sequence[p] = 16'hFFFF;
@@ -514,7 +521,7 @@ package slb_ref_pkg;
         report_error($sformatf("port %0d: ABORTED %0d, expected %0d to %0d", port, counter[5],
                                aborted_low, aborted_high));
       end
-      if (counter[6] != 0) begin
+      if (!rx_overrun[port] && counter[6] != 0) begin
         report_error($sformatf("port %0d: FIFO_FULL %0d", port, counter[6]));
       end
     endfunction

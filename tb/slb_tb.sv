@@ -16,6 +16,7 @@ module slb_tb;
   localparam logic [11:0] PACKETS = 12'h10;
   localparam logic [11:0] CUT = 12'h1C;
   localparam logic [11:0] DROPPED = 12'h20;
+  localparam logic [11:0] FIFO_FULL = 12'h28;
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
 
@@ -193,6 +194,8 @@ module slb_tb;
                                      p, RESET_READY_CYCLES));
             end
           end
+        end else if (rx_valid[p] && !rx_ready[p] && rx_fast[p]) begin
+          fast_stalls[p]++;
         end else if (rx_valid[p] && !rx_ready[p]) begin
           if (port_stalls[p] == 0) first_stall_ns[p] = $realtime;
           port_stalls[p]++;
@@ -1559,6 +1562,168 @@ module slb_tb;
     check_accounts();
   endtask
 
+  // CUT ON A SMALL QUOTA
+  // A quota of 8 cells leaves a credit of 6 on an idle port: too little for a
+  // keep, enough for a cut at a 64-byte snap length.
+  function automatic int cut_cells_of(int snap);
+    return 1 + (snap + TRAILER_BYTES - 1 + BEAT_BYTES - 1) / BEAT_BYTES;
+  endfunction
+
+  task automatic wait_first_beat(input int port, input int count_before);
+    while (scoreboard.sent_count(port) == count_before) wait_core(1);
+  endtask
+
+  task automatic small_quota_cuts();
+    int quota[PORTS] = '{8, 8, 8, 8};
+    int held_open = 2 + cut_cells_of(64);
+    int count_before;
+    logic [31:0] data;
+    slb_packet packet;
+
+    commit_quotas(quota);
+    for (int p = 0; p < PORTS; p++) write_snap(p, 64, 64);
+    egress_ready_percent = 0;
+    set_policy(4'hF, POLICY_NO_KEEP, 1'b1);
+
+    // The reservation is read while the packet is still arriving.
+    for (int p = 0; p < PORTS; p++) begin
+      count_before = scoreboard.sent_count(p);
+      send(p, 3000, 0);
+      wait_first_beat(p, count_before);
+      wait_core(30);
+      read_register(port_register(p, CELLS_HELD), data);
+      $display("limits: port %0d holds %0d cells while a cut packet arrives on a quota of 8", p, data);
+      if (data != 32'(held_open)) begin
+        report_error($sformatf("port %0d: CELLS_HELD %0d while a cut packet arrives, expected %0d", p, data,
+                               held_open));
+      end
+      if (data > 32'(quota[p])) begin
+        report_error($sformatf("port %0d: CELLS_HELD %0d above its quota of %0d", p, data, quota[p]));
+      end
+      wait_sources_idle();
+      wait_core(100);
+    end
+
+    egress_ready_percent = 100;
+    wait_egress_idle(200);
+    for (int p = 0; p < PORTS; p++) begin
+      packet = scoreboard.packets[p][scoreboard.packets[p].size() - 1];
+      if (!packet.delivered || !packet.flags[0] || packet.captured != 64) begin
+        report_error($sformatf("port %0d: a 3,000-byte packet on a quota of 8 cells was not cut to 64 bytes", p));
+      end
+    end
+
+    set_policy(4'hF, POLICY_ANY);
+    quota = '{512, 512, 512, 512};
+    drain();
+    commit_quotas(quota);
+    for (int p = 0; p < PORTS; p++) write_snap(p, 128, 128);
+  endtask
+
+  // FLUSH TIME
+  // A lone 100-byte packet ends in a partial cell, so the time from its last
+  // beat to the end of its frame follows FLUSH_CYCLES. The shortest of three
+  // tries is kept to take out the clock crossing.
+  task automatic flush_steps();
+    int settings[4] = '{8, 12, 16, 20};
+    int latency[4];
+    int step;
+    int expected;
+    slb_packet packet;
+
+    set_policy(4'hF, POLICY_KEEP, 1'b1);
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (settings[k]) begin
+        write_register(FLUSH_CYCLES, settings[k]);
+        flush_setting = settings[k];
+        latency[k] = 1 << 30;
+        for (int n = 0; n < 3; n++) begin
+          wait_core(100);
+          send(p, 100, 0);
+          wait_sources_idle();
+          wait_egress_idle(150);
+          packet = scoreboard.packets[p][scoreboard.packets[p].size() - 1];
+          check_latency(packet, "flush time");
+          if (packet.delivered && latency_cycles(packet) < latency[k]) latency[k] = latency_cycles(packet);
+        end
+      end
+      $display("limits: port %0d, last beat to frame end at FLUSH_CYCLES 8, 12, 16 and 20: %0d %0d %0d %0d cycles",
+               p, latency[0], latency[1], latency[2], latency[3]);
+      for (int k = 1; k < 4; k++) begin
+        step = latency[k] - latency[k - 1];
+        expected = settings[k] - settings[k - 1];
+        if (step < expected - 2 || step > expected + 2) begin
+          report_error($sformatf("port %0d: FLUSH_CYCLES %0d to %0d moved the latency by %0d cycles, expected %0d",
+                                 p, settings[k - 1], settings[k], step, expected));
+        end
+      end
+    end
+    write_register(FLUSH_CYCLES, 16);
+    flush_setting = 16;
+  endtask
+
+  // FAST MAC CLOCK
+  // rx_clk at 0.8 ns brings 1.11 beats a core cycle against a read of at most
+  // one, so the receive FIFO fills and rx_ready must fall. Long and short
+  // packets both run, and every beat taken is checked at egress.
+  task automatic fast_mac(input int port);
+    real nominal = rx_period_ns[port];
+    longint stalls_before = fast_stalls[port];
+    logic [31:0] full_before;
+    logic [31:0] full_after;
+
+    read_register(port_register(port, FIFO_FULL), full_before);
+    set_policy(4'hF, POLICY_ANY);
+    rx_fast[port] = 1'b1;
+    rx_overrun[port] = 1'b1;
+    rx_period_ns[port] = 0.8;
+    stream(4'(1 << port), 300, 2000, 0);
+    wait_core(1500);
+    stream(4'(1 << port), 40, 90, 0);
+    wait_core(1500);
+    wait_sources_idle();
+    rx_period_ns[port] = nominal;
+    wait_core(20);
+    rx_fast[port] = 1'b0;
+    read_register(port_register(port, FIFO_FULL), full_after);
+
+    $display("limits: port %0d with rx_clk at 0.8 ns: rx_ready low in %0d offered cycles, FIFO_FULL %0d",
+             port, fast_stalls[port] - stalls_before, full_after - full_before);
+    if (fast_stalls[port] == stalls_before) begin
+      report_error($sformatf("rx_ready%0d never fell while its MAC clock ran faster than clk_core", port));
+    end
+  endtask
+
+  // SNIPPET ENDS INSIDE A BEAT
+  // Back-to-back packets share boundary cells, so snippets start in a port's
+  // residue and frames join ports at any byte of a beat.
+  task automatic mixed_offsets();
+    set_policy(4'hF, POLICY_ANY);
+    egress_ready_percent = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 30; k++) send(p, 17 + int'($urandom_range(200)), 0);
+    end
+    wait_sources_idle();
+    egress_ready_percent = 100;
+    wait_egress_idle(100);
+
+    stream(4'hF, 17, 250, 0);
+    wait_core(3000);
+    egress_ready_percent = 60;
+    wait_core(3000);
+    wait_sources_idle();
+    egress_ready_percent = 100;
+    wait_egress_idle(100);
+  endtask
+
+  task automatic test_limits();
+    small_quota_cuts();
+    flush_steps();
+    mixed_offsets();
+    for (int p = 0; p < PORTS; p++) fast_mac(p);
+    check_accounts();
+  endtask
+
   // RUN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1595,6 +1760,7 @@ module slb_tb;
       "gating": test_gating();
       "review_frames": test_review_frames();
       "review_quota": test_review_quota();
+      "limits": test_limits();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 
