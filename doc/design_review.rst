@@ -29,7 +29,8 @@ that covers the row; a run that is not built yet is marked so.
        handshake. ``rx_ready`` stays low until the core side's release is
        seen. The synchronised receive reset aborts the open snippet and holds
        the port's gate open.
-     - bench ``test=reset_rx``, ``test=reset_core``
+     - bench ``test=rx_reset`` (idle port at a non-zero pointer, then
+       traffic), ``test=core_reset``
    * - DR-2
      - serious
      - Credit ignored the two cells allocated ahead per port, so quotas
@@ -40,8 +41,9 @@ that covers the row; a run that is not built yet is marked so.
        at 0. Quotas reach the core only by ``QUOTA_COMMIT`` and become active
        only when the sum of max(posted, held) fits 2,048. ``rst_cfg_n`` alone
        changes no active quota.
-     - bench ``test=backpressure``, ``test=registers``, ``test=reset_cfg``;
-       Murphi message model
+     - bench ``test=backpressure`` (until every credit is spent, with no
+       ``rx_ready`` stall), ``test=review_quota``, ``test=cfg_reset``; Murphi
+       message model
    * - DR-3
      - serious
      - The frame-closing rule needs the next snippet's length, which sat only
@@ -50,7 +52,8 @@ that covers the row; a run that is not built yet is marked so.
      - The top counts ``cw_fill`` per port and writes the length into the
        link entry of the snippet's first cell. The snippet is complete only
        after that write.
-     - bench ``test=mixed``; Murphi pipeline model
+     - bench ``test=review_frames`` (kept and cut snippets around the
+       2,048-byte frame boundary); Murphi pipeline model
    * - DR-4
      - serious
      - A cell offered while the bank gate is closed is lost, because the
@@ -60,6 +63,7 @@ that covers the row; a run that is not built yet is marked so.
        ``cw_valid`` is a term of that enable. Statistics requests likewise.
        The drain gate stays open while ``eg_valid`` is high.
      - bench ``test=gating``; assertions in the buffer manager and drain
+       (no read while the bank gate is closed)
    * - DR-5
      - serious
      - One-port frames under unequal load: a backlogged port makes 63-beat
@@ -67,7 +71,8 @@ that covers the row; a run that is not built yet is marked so.
        cycles.
      - A frame carries complete snippets of every port in round robin and
        closes only when the next snippet would not fit or none is complete.
-     - bench ``test=mixed`` (heavy and light port phase)
+     - bench ``test=review_frames`` (one heavy and one light port: 998
+       beats per 1,000 cycles)
    * - DR-6
      - serious
      - Flushing a partial cell whenever the FIFO looks empty fires on every
@@ -75,8 +80,8 @@ that covers the row; a run that is not built yet is marked so.
        80-byte snippets then take 3 cells each.
      - A partial cell is flushed only after a programmed number of idle core
        cycles, at least 8, counted from the snippet's end.
-     - bench ``test=workload`` (``drain_beats_per_kcycle``), ``test=mixed``
-       (64-byte line-rate phase)
+     - bench ``test=workload`` (``drain_beats_per_kcycle``),
+       ``test=review_frames`` (cells per 80-byte snippet)
    * - DR-7
      - serious
      - The drain's one-cycle walk spanned 280 to 315 um with link RAMs above
@@ -92,7 +97,7 @@ that covers the row; a run that is not built yet is marked so.
        write, and the FIFOs fill.
      - Each slice hands out its never-used cells from a counter before it
        uses its free list.
-     - bench ``test=reset_core`` (``rx_ready`` and stall count after release)
+     - bench ``test=core_reset`` (``rx_ready`` and stalls after release)
    * - DR-9
      - moderate
      - Pointer synchroniser stages stitched into scan chains feed two flops,
@@ -117,7 +122,8 @@ that covers the row; a run that is not built yet is marked so.
        so variable frame lengths cannot give one beat every cycle.
      - The plan derives the egress efficiency for snippet mixes. The
        throughput point is 112-byte packets, which give 2,048-byte frames.
-     - bench ``test=workload``; ``test=mixed`` reports its own efficiency
+     - bench ``test=workload``; ``test=review_frames`` reports the mixed
+       efficiency
    * - DR-13
      - serious
      - With synchronous reset a port accepts a transfer while in reset:
@@ -126,9 +132,8 @@ that covers the row; a run that is not built yet is marked so.
      - Every ready output and ``eg_valid`` is gated at once by the
        asynchronously asserted synchroniser outputs of every domain behind
        it, with a bounded delay in the SDC.
-     - bench ``test=reset_rx``, ``test=reset_core``, ``test=reset_cfg``
-       (resets between clock edges); the four-state reset simulation (not
-       yet run)
+     - bench ``test=rx_reset``, ``test=core_reset``, ``test=cfg_reset``
+       (resets between clock edges); the four-state reset simulation
    * - SR-1
      - serious
      - A snippet's length is written into a boundary cell that the drain has
@@ -139,8 +144,8 @@ that covers the row; a run that is not built yet is marked so.
        length write, the length goes to a per-port register in the drain
        beside the residue instead of the link RAM. A pending write is
        cancelled when the drain reads its cell first.
-     - bench ``test=review`` (100-byte packets with the drain keeping up);
-       Murphi pipeline model
+     - bench ``test=review_frames`` (100-byte packets with the drain keeping
+       up); Murphi pipeline model
    * - SR-2
      - serious
      - The receive reset's core-side synchroniser output asserts
@@ -150,7 +155,8 @@ that covers the row; a run that is not built yet is marked so.
        uses the receive reset after two synchroniser flops and two more
        registers, and the write pointer is reset only after the core side
        has stopped reading.
-     - bench ``test=reset_rx``; crossings check (not yet run)
+     - bench ``test=rx_reset``; crossings check of the partition (run on
+       an unplaced database; not yet after scan)
    * - SR-3
      - serious
      - A quota change ignores reserved cells: port 0 holds 256 cells and has
@@ -159,21 +165,24 @@ that covers the row; a run that is not built yet is marked so.
      - Each port sends ``cr_held``, which counts its reserved cells, and the
        sum is tested only 16 core cycles after the set is posted, once lower
        quotas have reached the slicers.
-     - bench ``test=review``; Murphi message model
+     - bench ``test=review_quota`` (quota lowered while a 2,032-byte packet
+       is reserved); Murphi message model
    * - SR-4
      - serious
      - Packets under 16 bytes put two snippet ends in one cell, which the link
        entry cannot record.
      - Payloads under 16 bytes are padded to 16, so every snippet is at least
        32 bytes and a cell holds at most one end.
-     - bench ``test=mixed`` (1, 8 and 15-byte packets)
+     - bench ``test=sizes`` and ``test=review_frames`` (1, 8 and 15-byte
+       packets between others)
    * - SR-5
      - serious
      - A quota reduction never takes effect while the ports stay overloaded,
        because the lowered port keeps refilling to its old quota.
      - While a set is pending each port uses the lower of its old and new
        quotas, so its holding falls and the set becomes active.
-     - bench ``test=review``; Murphi message model
+     - bench ``test=review_quota`` (reduction with every port
+       overloaded); Murphi message model
    * - SR-6
      - serious
      - A finished snippet's tail waits in the packer while later packets are
@@ -181,4 +190,4 @@ that covers the row; a run that is not built yet is marked so.
        never fires.
      - The flush timer starts at a snippet's end and restarts only when new
        bytes enter the packer.
-     - bench ``test=review`` (port disabled after a kept packet)
+     - bench ``test=review_quota`` (port disabled after a kept packet)
