@@ -379,8 +379,16 @@ FIFO (t = 0):
   times the write rate, keeps the writer's view at 3 or below.
 
 The peak is 5 entries, so 6 is the least depth at which ``rx_ready`` never falls
-in sustained traffic. ``RX_FIFO_DEPTH`` may go to 8 to bring the partition
-nearer its planned size; the first synthesis keeps 6.
+in sustained traffic. The first synthesis at depth 6 gave 21,363 cells and the
+first placement 21,790 with taps. Each further entry adds about 700 cells
+(328 flops and their read mux), so depth 8 comes nearest the planned 24,000
+placed cells, and ``RX_FIFO_DEPTH`` is 8. The wake test measured a peak of 5
+entries seen by the writer with late captures on both crossings, 3 without.
+
+The pointers are Johnson counters of ``RX_FIFO_DEPTH`` bits rather than binary
+Gray counters. Like a Gray count, they change one bit a step, so a
+synchroniser never captures a mixed value, and a slot is selected with one
+XOR of two neighbouring bits.
 
 Reservations
 ------------

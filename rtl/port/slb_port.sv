@@ -1,6 +1,6 @@
 // Port partition: receive FIFO, slicer, packer, cell queue and statistics behind one clock gate.
 module slb_port #(
-  parameter int RX_FIFO_DEPTH = 6            // 6 to 8
+  parameter int RX_FIFO_DEPTH = 8            // 6 to 8
 ) (
   // CLOCK AND RESET
   input  logic         clk_core,

@@ -3,7 +3,7 @@
 module slb_wake_tb;
 
   localparam real CORE_PERIOD = 888.889;
-  localparam int DEPTH = 6;                  // RX_FIFO_DEPTH default
+  localparam int DEPTH = 8;                  // RX_FIFO_DEPTH default
   localparam int LATENCY_LIMIT = 7;
   localparam int READ_TIMEOUT = 64;          // core cycles
   localparam int SLEEP_TIMEOUT = 2000;       // core cycles
