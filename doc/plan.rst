@@ -187,14 +187,36 @@ Link entry
    * - 31
      - even parity over bits 30:0
 
-A cell's link entry is written with its data, in the same cycle, slice and
-address, with ``next`` = the port's ``nxt``. When a snippet starts and ends in
-one cell (32 bytes from byte 0), its length is written with the data.
-Otherwise the length is written later, whole, from a per-port copy of the
-start cell's entry, in a link cycle that neither the drain nor a write uses.
-If the drain has read the start cell before the length is known, or reads it
-in the cycle of the length write, the length is sent to the drain instead
-(``bm_len_*``). A snippet counts as complete only after one of these.
+A granted cell is placed with its link entry (``next`` = the port's ``nxt``)
+and index in its slice's write stage, and both reach the macros together
+from that stage, in the next cycle that the drain leaves to the slice. When
+a snippet starts and ends in one cell (32 bytes from byte 0), its length is
+written with the data. Otherwise the length is written later, whole, from a
+per-port copy of the start cell's entry, in a cycle with an empty stage and
+no drain read on that slice, and only once every cell of the snippet is in
+the macros. If the drain has read the start cell before the length is
+known, or reads it in the cycle of the length write, the length is sent to
+the drain instead (``bm_len_*``). A snippet counts as complete only after
+one of these.
+
+Write stage
+~~~~~~~~~~~
+
+Each slice holds one write stage of 297 bits (data, link entry, index and
+port) beside its macros, so that the long wires from the per-port write
+buffers to the macro row get a cycle of their own.
+
+- A grant is made from registers only and loads the stage at its edge. It may
+  go to a full stage, because that stage is normally written at the same edge.
+- When the drain reads the slice, a full stage holds. A cell granted to it in
+  that cycle stays in its port's write buffer, and the slice keeps its link
+  entry and index until the cell enters. Neither that port nor that slice
+  takes another grant meanwhile.
+- The macro pins see only the drain's index and decode against the stage or
+  the list work, which come from registers.
+- Each length queue entry keeps a mask of the slices that hold cells of its
+  port outside the macros when its end cell is granted. It acts only when the
+  mask is empty. The mask clears from registers, one cycle after the write.
 
 Reset state
 ~~~~~~~~~~~
@@ -247,19 +269,22 @@ List manager and drain
 The Murphi models (see the model-check note) added three rules that the
 contract above leaves open:
 
-- The end-cell write of a snippet compares the drain's read address of the
-  same cycle with the port's start cell. On a match the length goes to the
-  drain, because a registered flag would miss that read and queue a rewrite
-  of a cell that the drain has just freed.
+- The grant of a snippet's end cell compares the drain's read address of
+  the same cycle with the port's start cell. On a match the length goes to
+  the drain, because a registered flag would miss that read and queue a
+  rewrite of a cell that the drain has just freed. A rewrite that issues in
+  the cycle of such a cancel lands in the freed cell's own entry and does
+  not count as done.
 - ``bm_len`` may reach the drain in the same cycle as the link entry of the
   boundary cell in which that snippet starts, so the drain takes the link
   entry first and then the length.
 - A freed cell waits in a push queue when its slice's cache is full, and
-  pushes use only idle link cycles. The buffer manager holds four cached and
+  pushes use only link cycles with an empty stage and no drain read. The buffer manager holds four cached and
   four queued cells per slice, and an assertion fires if a fifth freed cell
   finds both full. The model shows the loss at a cache of one entry. We have
-  not shown that eight consecutive frees into one slice without an idle link
-  cycle on it are unreachable at full size, and list that as open.
+  not shown that eight consecutive frees into one slice without such a cycle
+  are unreachable at full size, and list that as open. The cycle model does
+  not yet contain the write stage.
 
 The drain walks one cell a cycle. Within a snippet the next address is the
 link entry's ``next``, read the cycle before; this one-cycle loop through the

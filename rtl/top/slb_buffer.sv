@@ -40,10 +40,19 @@ module slb_buffer (
   logic [7:0]         available;
   logic [7:0][7:0]    offer;
   logic [7:0]         take;
-  logic [7:0]         slice_write_valid;
-  logic [7:0][7:0]    slice_write_index;
-  logic [7:0][255:0]  slice_write_data;
-  logic [7:0][31:0]   slice_write_link;
+  logic [7:0][3:0]    slice_grant;
+  logic [7:0][1:0]    slice_grant_index;
+  logic [3:0][255:0]  port_data;
+  logic [3:0][31:0]   port_link;
+  logic [3:0][7:0]    port_index;
+  logic [7:0]         stage_full;
+  logic [7:0][1:0]    stage_port;
+  logic [7:0][7:0]    stage_index;
+  logic [7:0]         stage_write;
+  logic [7:0]         slice_waiting;
+  logic [7:0][1:0]    waiting_port;
+  logic [7:0]         transfer;
+  logic [7:0][1:0]    transfer_port;
   logic [7:0]         list_valid;
   logic [7:0]         list_write;
   logic [7:0][7:0]    list_index;
@@ -53,15 +62,6 @@ module slb_buffer (
   logic [2:0]         read_slice;
   logic               xbar_busy;
   logic               list_busy;
-
-  // DRAIN SLICE DECODE
-  // This decode sits on the drain's one-cycle list walk and steers every
-  // slice's address, write enable and chip enable. Nothing else waits on it.
-  always_comb begin
-    for (int slice = 0; slice < 8; slice++) begin
-      drain_select[slice] = dr_rd_valid && (dr_rd_cell[10:8] == 3'(slice));
-    end
-  end
 
   slb_xbar u_xbar (
     .clk               (clk),
@@ -73,7 +73,9 @@ module slb_buffer (
     .cw_fill           (cw_fill),
     .cw_end            (cw_end),
     .cw_end_offset     (cw_end_offset),
-    .drain_select      (drain_select),
+    .slice_waiting     (slice_waiting),
+    .transfer          (transfer),
+    .transfer_port     (transfer_port),
     .write_grant       (write_grant),
     .write_cell        (write_cell),
     .write_base        (write_base),
@@ -83,10 +85,11 @@ module slb_buffer (
     .available         (available),
     .offer             (offer),
     .take              (take),
-    .slice_write_valid (slice_write_valid),
-    .slice_write_index (slice_write_index),
-    .slice_write_data  (slice_write_data),
-    .slice_write_link  (slice_write_link),
+    .slice_grant       (slice_grant),
+    .slice_grant_index (slice_grant_index),
+    .port_data         (port_data),
+    .port_link         (port_link),
+    .port_index        (port_index),
     .busy              (xbar_busy)
   );
 
@@ -112,8 +115,12 @@ module slb_buffer (
     .write_fill        (write_fill),
     .start_zero        (start_zero),
     .length_room       (length_room),
-    .slice_write_valid (slice_write_valid),
-    .slice_write_index (slice_write_index),
+    .stage_full        (stage_full),
+    .stage_port        (stage_port),
+    .stage_index       (stage_index),
+    .stage_write       (stage_write),
+    .slice_waiting     (slice_waiting),
+    .waiting_port      (waiting_port),
     .available         (available),
     .offer             (offer),
     .take              (take),
@@ -126,132 +133,222 @@ module slb_buffer (
   );
 
   // SLICES
-  slb_slice u_slice0 (
-    .clk          (clk),
-    .drain_select (drain_select[0]),
-    .drain_index  (dr_rd_cell[7:0]),
-    .write_valid  (slice_write_valid[0]),
-    .write_index  (slice_write_index[0]),
-    .write_data   (slice_write_data[0]),
-    .write_link   (slice_write_link[0]),
-    .list_valid   (list_valid[0]),
-    .list_write   (list_write[0]),
-    .list_index   (list_index[0]),
-    .list_data    (list_data[0]),
-    .cell_rdata   (cell_rdata[0]),
-    .link_rdata   (link_rdata[0])
+  // Each slice decodes the drain's cell itself. That decode and the drain's
+  // index are the only late inputs in front of the macro pins.
+  slb_slice #(.SLICE(0)) u_slice0 (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .drain_valid       (dr_rd_valid),
+    .drain_cell        (dr_rd_cell),
+    .drain_select      (drain_select[0]),
+    .grant             (slice_grant[0]),
+    .grant_index       (slice_grant_index[0]),
+    .port_data         (port_data),
+    .port_link         (port_link),
+    .port_index        (port_index),
+    .transfer          (transfer[0]),
+    .transfer_port     (transfer_port[0]),
+    .stage_full        (stage_full[0]),
+    .stage_port        (stage_port[0]),
+    .stage_index       (stage_index[0]),
+    .stage_write       (stage_write[0]),
+    .waiting           (slice_waiting[0]),
+    .waiting_port      (waiting_port[0]),
+    .list_valid        (list_valid[0]),
+    .list_write        (list_write[0]),
+    .list_index        (list_index[0]),
+    .list_data         (list_data[0]),
+    .cell_rdata        (cell_rdata[0]),
+    .link_rdata        (link_rdata[0])
   );
 
-  slb_slice u_slice1 (
-    .clk          (clk),
-    .drain_select (drain_select[1]),
-    .drain_index  (dr_rd_cell[7:0]),
-    .write_valid  (slice_write_valid[1]),
-    .write_index  (slice_write_index[1]),
-    .write_data   (slice_write_data[1]),
-    .write_link   (slice_write_link[1]),
-    .list_valid   (list_valid[1]),
-    .list_write   (list_write[1]),
-    .list_index   (list_index[1]),
-    .list_data    (list_data[1]),
-    .cell_rdata   (cell_rdata[1]),
-    .link_rdata   (link_rdata[1])
+  slb_slice #(.SLICE(1)) u_slice1 (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .drain_valid       (dr_rd_valid),
+    .drain_cell        (dr_rd_cell),
+    .drain_select      (drain_select[1]),
+    .grant             (slice_grant[1]),
+    .grant_index       (slice_grant_index[1]),
+    .port_data         (port_data),
+    .port_link         (port_link),
+    .port_index        (port_index),
+    .transfer          (transfer[1]),
+    .transfer_port     (transfer_port[1]),
+    .stage_full        (stage_full[1]),
+    .stage_port        (stage_port[1]),
+    .stage_index       (stage_index[1]),
+    .stage_write       (stage_write[1]),
+    .waiting           (slice_waiting[1]),
+    .waiting_port      (waiting_port[1]),
+    .list_valid        (list_valid[1]),
+    .list_write        (list_write[1]),
+    .list_index        (list_index[1]),
+    .list_data         (list_data[1]),
+    .cell_rdata        (cell_rdata[1]),
+    .link_rdata        (link_rdata[1])
   );
 
-  slb_slice u_slice2 (
-    .clk          (clk),
-    .drain_select (drain_select[2]),
-    .drain_index  (dr_rd_cell[7:0]),
-    .write_valid  (slice_write_valid[2]),
-    .write_index  (slice_write_index[2]),
-    .write_data   (slice_write_data[2]),
-    .write_link   (slice_write_link[2]),
-    .list_valid   (list_valid[2]),
-    .list_write   (list_write[2]),
-    .list_index   (list_index[2]),
-    .list_data    (list_data[2]),
-    .cell_rdata   (cell_rdata[2]),
-    .link_rdata   (link_rdata[2])
+  slb_slice #(.SLICE(2)) u_slice2 (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .drain_valid       (dr_rd_valid),
+    .drain_cell        (dr_rd_cell),
+    .drain_select      (drain_select[2]),
+    .grant             (slice_grant[2]),
+    .grant_index       (slice_grant_index[2]),
+    .port_data         (port_data),
+    .port_link         (port_link),
+    .port_index        (port_index),
+    .transfer          (transfer[2]),
+    .transfer_port     (transfer_port[2]),
+    .stage_full        (stage_full[2]),
+    .stage_port        (stage_port[2]),
+    .stage_index       (stage_index[2]),
+    .stage_write       (stage_write[2]),
+    .waiting           (slice_waiting[2]),
+    .waiting_port      (waiting_port[2]),
+    .list_valid        (list_valid[2]),
+    .list_write        (list_write[2]),
+    .list_index        (list_index[2]),
+    .list_data         (list_data[2]),
+    .cell_rdata        (cell_rdata[2]),
+    .link_rdata        (link_rdata[2])
   );
 
-  slb_slice u_slice3 (
-    .clk          (clk),
-    .drain_select (drain_select[3]),
-    .drain_index  (dr_rd_cell[7:0]),
-    .write_valid  (slice_write_valid[3]),
-    .write_index  (slice_write_index[3]),
-    .write_data   (slice_write_data[3]),
-    .write_link   (slice_write_link[3]),
-    .list_valid   (list_valid[3]),
-    .list_write   (list_write[3]),
-    .list_index   (list_index[3]),
-    .list_data    (list_data[3]),
-    .cell_rdata   (cell_rdata[3]),
-    .link_rdata   (link_rdata[3])
+  slb_slice #(.SLICE(3)) u_slice3 (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .drain_valid       (dr_rd_valid),
+    .drain_cell        (dr_rd_cell),
+    .drain_select      (drain_select[3]),
+    .grant             (slice_grant[3]),
+    .grant_index       (slice_grant_index[3]),
+    .port_data         (port_data),
+    .port_link         (port_link),
+    .port_index        (port_index),
+    .transfer          (transfer[3]),
+    .transfer_port     (transfer_port[3]),
+    .stage_full        (stage_full[3]),
+    .stage_port        (stage_port[3]),
+    .stage_index       (stage_index[3]),
+    .stage_write       (stage_write[3]),
+    .waiting           (slice_waiting[3]),
+    .waiting_port      (waiting_port[3]),
+    .list_valid        (list_valid[3]),
+    .list_write        (list_write[3]),
+    .list_index        (list_index[3]),
+    .list_data         (list_data[3]),
+    .cell_rdata        (cell_rdata[3]),
+    .link_rdata        (link_rdata[3])
   );
 
-  slb_slice u_slice4 (
-    .clk          (clk),
-    .drain_select (drain_select[4]),
-    .drain_index  (dr_rd_cell[7:0]),
-    .write_valid  (slice_write_valid[4]),
-    .write_index  (slice_write_index[4]),
-    .write_data   (slice_write_data[4]),
-    .write_link   (slice_write_link[4]),
-    .list_valid   (list_valid[4]),
-    .list_write   (list_write[4]),
-    .list_index   (list_index[4]),
-    .list_data    (list_data[4]),
-    .cell_rdata   (cell_rdata[4]),
-    .link_rdata   (link_rdata[4])
+  slb_slice #(.SLICE(4)) u_slice4 (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .drain_valid       (dr_rd_valid),
+    .drain_cell        (dr_rd_cell),
+    .drain_select      (drain_select[4]),
+    .grant             (slice_grant[4]),
+    .grant_index       (slice_grant_index[4]),
+    .port_data         (port_data),
+    .port_link         (port_link),
+    .port_index        (port_index),
+    .transfer          (transfer[4]),
+    .transfer_port     (transfer_port[4]),
+    .stage_full        (stage_full[4]),
+    .stage_port        (stage_port[4]),
+    .stage_index       (stage_index[4]),
+    .stage_write       (stage_write[4]),
+    .waiting           (slice_waiting[4]),
+    .waiting_port      (waiting_port[4]),
+    .list_valid        (list_valid[4]),
+    .list_write        (list_write[4]),
+    .list_index        (list_index[4]),
+    .list_data         (list_data[4]),
+    .cell_rdata        (cell_rdata[4]),
+    .link_rdata        (link_rdata[4])
   );
 
-  slb_slice u_slice5 (
-    .clk          (clk),
-    .drain_select (drain_select[5]),
-    .drain_index  (dr_rd_cell[7:0]),
-    .write_valid  (slice_write_valid[5]),
-    .write_index  (slice_write_index[5]),
-    .write_data   (slice_write_data[5]),
-    .write_link   (slice_write_link[5]),
-    .list_valid   (list_valid[5]),
-    .list_write   (list_write[5]),
-    .list_index   (list_index[5]),
-    .list_data    (list_data[5]),
-    .cell_rdata   (cell_rdata[5]),
-    .link_rdata   (link_rdata[5])
+  slb_slice #(.SLICE(5)) u_slice5 (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .drain_valid       (dr_rd_valid),
+    .drain_cell        (dr_rd_cell),
+    .drain_select      (drain_select[5]),
+    .grant             (slice_grant[5]),
+    .grant_index       (slice_grant_index[5]),
+    .port_data         (port_data),
+    .port_link         (port_link),
+    .port_index        (port_index),
+    .transfer          (transfer[5]),
+    .transfer_port     (transfer_port[5]),
+    .stage_full        (stage_full[5]),
+    .stage_port        (stage_port[5]),
+    .stage_index       (stage_index[5]),
+    .stage_write       (stage_write[5]),
+    .waiting           (slice_waiting[5]),
+    .waiting_port      (waiting_port[5]),
+    .list_valid        (list_valid[5]),
+    .list_write        (list_write[5]),
+    .list_index        (list_index[5]),
+    .list_data         (list_data[5]),
+    .cell_rdata        (cell_rdata[5]),
+    .link_rdata        (link_rdata[5])
   );
 
-  slb_slice u_slice6 (
-    .clk          (clk),
-    .drain_select (drain_select[6]),
-    .drain_index  (dr_rd_cell[7:0]),
-    .write_valid  (slice_write_valid[6]),
-    .write_index  (slice_write_index[6]),
-    .write_data   (slice_write_data[6]),
-    .write_link   (slice_write_link[6]),
-    .list_valid   (list_valid[6]),
-    .list_write   (list_write[6]),
-    .list_index   (list_index[6]),
-    .list_data    (list_data[6]),
-    .cell_rdata   (cell_rdata[6]),
-    .link_rdata   (link_rdata[6])
+  slb_slice #(.SLICE(6)) u_slice6 (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .drain_valid       (dr_rd_valid),
+    .drain_cell        (dr_rd_cell),
+    .drain_select      (drain_select[6]),
+    .grant             (slice_grant[6]),
+    .grant_index       (slice_grant_index[6]),
+    .port_data         (port_data),
+    .port_link         (port_link),
+    .port_index        (port_index),
+    .transfer          (transfer[6]),
+    .transfer_port     (transfer_port[6]),
+    .stage_full        (stage_full[6]),
+    .stage_port        (stage_port[6]),
+    .stage_index       (stage_index[6]),
+    .stage_write       (stage_write[6]),
+    .waiting           (slice_waiting[6]),
+    .waiting_port      (waiting_port[6]),
+    .list_valid        (list_valid[6]),
+    .list_write        (list_write[6]),
+    .list_index        (list_index[6]),
+    .list_data         (list_data[6]),
+    .cell_rdata        (cell_rdata[6]),
+    .link_rdata        (link_rdata[6])
   );
 
-  slb_slice u_slice7 (
-    .clk          (clk),
-    .drain_select (drain_select[7]),
-    .drain_index  (dr_rd_cell[7:0]),
-    .write_valid  (slice_write_valid[7]),
-    .write_index  (slice_write_index[7]),
-    .write_data   (slice_write_data[7]),
-    .write_link   (slice_write_link[7]),
-    .list_valid   (list_valid[7]),
-    .list_write   (list_write[7]),
-    .list_index   (list_index[7]),
-    .list_data    (list_data[7]),
-    .cell_rdata   (cell_rdata[7]),
-    .link_rdata   (link_rdata[7])
+  slb_slice #(.SLICE(7)) u_slice7 (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .drain_valid       (dr_rd_valid),
+    .drain_cell        (dr_rd_cell),
+    .drain_select      (drain_select[7]),
+    .grant             (slice_grant[7]),
+    .grant_index       (slice_grant_index[7]),
+    .port_data         (port_data),
+    .port_link         (port_link),
+    .port_index        (port_index),
+    .transfer          (transfer[7]),
+    .transfer_port     (transfer_port[7]),
+    .stage_full        (stage_full[7]),
+    .stage_port        (stage_port[7]),
+    .stage_index       (stage_index[7]),
+    .stage_write       (stage_write[7]),
+    .waiting           (slice_waiting[7]),
+    .waiting_port      (waiting_port[7]),
+    .list_valid        (list_valid[7]),
+    .list_write        (list_write[7]),
+    .list_index        (list_index[7]),
+    .list_data         (list_data[7]),
+    .cell_rdata        (cell_rdata[7]),
+    .link_rdata        (link_rdata[7])
   );
 
   // READ DATA, STRAIGHT FROM THE MACROS
@@ -266,15 +363,7 @@ module slb_buffer (
     if (!rst_n) begin
       bm_busy <= 1'b0;
     end else begin
-      bm_busy <= xbar_busy || list_busy || (|(cw_valid & cw_ready)) || dr_rd_valid;
-    end
-  end
-
-  // CHECKS
-  always @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(|(slice_write_valid & list_valid)))
-        else $error("slice given a cell write and link work together");
+      bm_busy <= xbar_busy || list_busy || (|stage_full) || (|(cw_valid & cw_ready)) || dr_rd_valid;
     end
   end
 

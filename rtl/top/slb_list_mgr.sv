@@ -25,8 +25,14 @@ module slb_list_mgr (
   input  logic [3:0][5:0]   write_fill,
   output logic [3:0]        start_zero,         // next cell starts a snippet at byte 0
   output logic [3:0]        length_room,
-  input  logic [7:0]        slice_write_valid,
-  input  logic [7:0][7:0]   slice_write_index,
+
+  // SLICE WRITE STAGES
+  input  logic [7:0]        stage_full,
+  input  logic [7:0][1:0]   stage_port,
+  input  logic [7:0][7:0]   stage_index,
+  input  logic [7:0]        stage_write,
+  input  logic [7:0]        slice_waiting,
+  input  logic [7:0][1:0]   waiting_port,
 
   // ALLOCATION
   output logic [7:0]        available,
@@ -76,6 +82,13 @@ module slb_list_mgr (
   logic [10:0]           queue_cell [4][2];
   logic [17:0]           queue_base [4][2];
   logic [11:0]           queue_length [4][2];
+  logic                  queue_parity [4][2];   // parity of the rewritten start cell entry
+  logic [3:0]            rewrite_ready;         // front entry is a settled rewrite
+  logic [3:0]            ready_next;
+  logic                  push_parity [4];
+  logic [7:0]            queue_wait [4][2];     // slices that may hold cells of the snippet outside the macros
+  logic [7:0]            holding [4];           // slices that hold cells of the port outside the macros
+  logic [7:0]            push_wait [4];
   logic [1:0]            queue_count [4];
   logic [3:0]            done_event;
   logic [11:0]           complete_count [4];
@@ -125,22 +138,29 @@ module slb_list_mgr (
   // A drain read of a start cell whose rewrite is still queued turns the
   // rewrite into a bm_len pulse. The read cell is compared one cycle late, from
   // the freed stage, which is safe because the drain held the slice in the read
-  // cycle and no rewrite could take it then.
+  // cycle and no rewrite could take it then. The compare stays out of the link
+  // address and data: a rewrite issued in the cycle of its cancel goes to the
+  // freed cell's own entry, which nothing reads before the cell is pushed or
+  // written again, and it does not count as done.
+  //
+  // An entry acts only once every cell of its snippet is in the macros. Until
+  // then a cell may still sit in a write stage or wait for one, and the start
+  // cell's own write would overwrite a length rewritten before it.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
       start_freed[port] = freed_valid && (freed_cell == start_cell[port]);
       for (int slot = 0; slot < 2; slot++) begin
         cancel[port][slot] = freed_valid && (queue_state[port][slot] == LENGTH_REWRITE) && (freed_cell == queue_cell[port][slot]);
       end
-      front_valid[port]     = queue_count[port] != 2'd0;
+      front_valid[port]     = (queue_count[port] != 2'd0) && (queue_wait[port][0] == 8'd0);
       send_request[port]    = front_valid[port] && (queue_state[port][0] == LENGTH_SEND);
-      rewrite_request[port] = front_valid[port] && (queue_state[port][0] == LENGTH_REWRITE) && !cancel[port][0];
+      rewrite_request[port] = rewrite_ready[port];
       length_room[port]     = queue_count[port] != 2'd2;
     end
   end
 
   // LINK WORK PER SLICE
-  // A slice takes link work only in a cycle without a cell write. Free-list
+  // A slice takes link work only in a cycle with an empty stage. Free-list
   // pushes go first because the cache has only four spare entries, then length
   // rewrites, then refills.
   always_comb begin
@@ -155,7 +175,7 @@ module slb_list_mgr (
     for (int slice = 0; slice < 8; slice++) begin
       rewrite_any[slice] = |rewrite_slice_request[slice];
 
-      list_valid[slice] = !slice_write_valid[slice] && (push_request[slice] || rewrite_any[slice] || refill_request[slice]);
+      list_valid[slice] = !stage_full[slice] && (push_request[slice] || rewrite_any[slice] || refill_request[slice]);
       list_write[slice] = push_request[slice] || rewrite_any[slice];
       list_go[slice]    = list_valid[slice] && !drain_select[slice];
 
@@ -178,10 +198,10 @@ module slb_list_mgr (
     end
   end
 
-  // Start cell entry with its length, parity recomputed
+  // Start cell entry with its length
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      rewrite_entry[port] = {^{1'b1, queue_length[port][0], queue_base[port][0]}, 1'b1, queue_length[port][0], queue_base[port][0]};
+      rewrite_entry[port] = {queue_parity[port][0], 1'b1, queue_length[port][0], queue_base[port][0]};
     end
   end
 
@@ -189,7 +209,7 @@ module slb_list_mgr (
     for (int port = 0; port < 4; port++) begin
       rewrite_done[port] = 1'b0;
       for (int slice = 0; slice < 8; slice++) begin
-        rewrite_done[port] = rewrite_done[port] || (rewrite_go[slice] && rewrite_grant[slice][port]);
+        rewrite_done[port] = rewrite_done[port] || (rewrite_go[slice] && rewrite_grant[slice][port] && !cancel[port][0]);
       end
     end
   end
@@ -220,8 +240,8 @@ module slb_list_mgr (
       .push_done      (push_done[slice]),
       .refill_done    (refill_done[slice]),
       .link_next      (link_rdata[slice][7:0]),
-      .write_done     (slice_write_valid[slice] && !drain_select[slice]),
-      .write_index    (slice_write_index[slice]),
+      .write_done     (stage_write[slice]),
+      .write_index    (stage_index[slice]),
       .busy           (pool_busy[slice])
     );
   end
@@ -260,9 +280,16 @@ module slb_list_mgr (
 
       pop[port] = front_valid[port] && ((queue_state[port][0] == LENGTH_DONE) || send_grant[port] || rewrite_done[port]);
 
+      for (int slice = 0; slice < 8; slice++) begin
+        holding[port][slice]   = (stage_full[slice] && (stage_port[slice] == 2'(port)))
+                              || (slice_waiting[slice] && (waiting_port[slice] == 2'(port)));
+        push_wait[port][slice] = holding[port][slice] || (3'(write_cell[port] >> 8) == 3'(slice));
+      end
+
       push[port]        = write_grant[port] && end_here[port];
       push_slot[port]   = (queue_count[port] == 2'd1) && !pop[port];
       push_length[port] = length_count[port] + 12'(end_offset[port]) + 12'd1;
+      push_parity[port] = ^{1'b1, push_length[port], start_base[port]};
       if (start_zero[port]) begin
         push_state[port] = LENGTH_DONE;
       end else if (start_read[port] || start_freed[port]) begin
@@ -273,15 +300,34 @@ module slb_list_mgr (
     end
   end
 
+  // The rewrite request is registered to keep the queue state out of the link
+  // address and data. An entry pushed into the front is never settled in its
+  // first cycle, because its own end cell is still in a stage.
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      if (push[port] && !push_slot[port]) begin
+        ready_next[port] = 1'b0;
+      end else if (pop[port]) begin
+        ready_next[port] = (queue_count[port] == 2'd2) && ((queue_wait[port][1] & holding[port]) == 8'd0)
+                        && !cancel[port][1] && (queue_state[port][1] == LENGTH_REWRITE);
+      end else begin
+        ready_next[port] = (queue_count[port] != 2'd0) && ((queue_wait[port][0] & holding[port]) == 8'd0)
+                        && !cancel[port][0] && (queue_state[port][0] == LENGTH_REWRITE);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int port = 0; port < 4; port++) begin
         queue_count[port] <= 2'd0;
       end
+      rewrite_ready <= '0;
     end else begin
       for (int port = 0; port < 4; port++) begin
         queue_count[port] <= queue_count[port] + 2'(push[port]) - 2'(pop[port]);
       end
+      rewrite_ready <= ready_next;
     end
   end
 
@@ -298,6 +344,7 @@ module slb_list_mgr (
         queue_cell[port][0]   <= queue_cell[port][1];
         queue_base[port][0]   <= queue_base[port][1];
         queue_length[port][0] <= queue_length[port][1];
+        queue_parity[port][0] <= queue_parity[port][1];
       end
 
       if (push[port]) begin
@@ -305,6 +352,33 @@ module slb_list_mgr (
         queue_cell[port][push_slot[port]]   <= start_cell[port];
         queue_base[port][push_slot[port]]   <= start_base[port];
         queue_length[port][push_slot[port]] <= push_length[port];
+        queue_parity[port][push_slot[port]] <= push_parity[port];
+      end
+    end
+  end
+
+  // A slice bit clears in the first cycle in which that slice holds no cell of
+  // the port outside the macros. It is taken from registers only, one cycle
+  // after the write, to keep the drain's decode out of the queue. A later cell
+  // of the port on the same slice can only delay the clear. The mask is reset
+  // because an empty slot must read as settled.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int port = 0; port < 4; port++) begin
+        queue_wait[port][0] <= '0;
+        queue_wait[port][1] <= '0;
+      end
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        queue_wait[port][0] <= queue_wait[port][0] & holding[port];
+        queue_wait[port][1] <= queue_wait[port][1] & holding[port];
+        if (pop[port]) begin
+          queue_wait[port][0] <= queue_wait[port][1] & holding[port];
+          queue_wait[port][1] <= '0;
+        end
+        if (push[port]) begin
+          queue_wait[port][push_slot[port]] <= push_wait[port];
+        end
       end
     end
   end
@@ -419,6 +493,8 @@ module slb_list_mgr (
       assert (!(dr_take_valid && !bm_complete[dr_take_port]))
         else $error("drain took a snippet of a port with none complete");
       for (int port = 0; port < 4; port++) begin
+        assert (rewrite_ready[port] == (front_valid[port] && (queue_state[port][0] == LENGTH_REWRITE)))
+          else $error("registered rewrite request out of step with the length queue");
         assert (!(push[port] && queue_count[port] == 2'd2))
           else $error("length queue overflow");
         assert (!(write_grant[port] && start_zero[port] && end_here[port] && ((end_offset[port] != 5'd31) || flushed[port])))

@@ -12,7 +12,9 @@ module slb_xbar (
   input  logic [3:0]          cw_end,
   input  logic [3:0][4:0]     cw_end_offset,
 
-  input  logic [7:0]          drain_select,
+  input  logic [7:0]          slice_waiting,    // a granted cell waits for the slice's stage
+  input  logic [7:0]          transfer,
+  input  logic [7:0][1:0]     transfer_port,
 
   // LIST MANAGER
   output logic [3:0]          write_grant,
@@ -25,11 +27,12 @@ module slb_xbar (
   input  logic [7:0][7:0]     offer,
   output logic [7:0]          take,
 
-  // SLICES
-  output logic [7:0]          slice_write_valid,
-  output logic [7:0][7:0]     slice_write_index,
-  output logic [7:0][255:0]   slice_write_data,
-  output logic [7:0][31:0]    slice_write_link,
+  // SLICE WRITE STAGES
+  output logic [7:0][3:0]     slice_grant,
+  output logic [7:0][1:0]     slice_grant_index,
+  output logic [3:0][255:0]   port_data,
+  output logic [3:0][31:0]    port_link,
+  output logic [3:0][7:0]     port_index,
 
   output logic                busy
 );
@@ -49,6 +52,8 @@ module slb_xbar (
   logic [4:0]             head_offset [4];
   logic [3:0]             ready;
   logic [3:0]             accept;
+  logic [3:0]             pop;             // the head cell has entered a stage
+  logic [3:0]             port_wait;       // granted, head cell not yet in its stage
 
   // CELLS ALLOCATED AHEAD
   logic [10:0]            cur [4];
@@ -61,7 +66,6 @@ module slb_xbar (
   logic [3:0]             slice_request [8];
   logic [3:0]             write_winner [8];
   logic [1:0]             winner_index [8];
-  logic [3:0]             won;
   logic [3:0]             direct;
   logic [11:0]            direct_length [4];
   logic [17:0]            base [4];
@@ -76,7 +80,6 @@ module slb_xbar (
   logic [1:0]             clash_first;     // port that wins the next clash
   logic [1:0]             clash_rank [4];
   logic [3:0]             clash_lost;
-  logic [3:0]             alloc_won;
   logic [3:0]             commit;
   logic [10:0]            new_cell [4];
 
@@ -97,39 +100,42 @@ module slb_xbar (
     end
   end
 
-  // An end cell waits for room in its port's length queue.
+  // An end cell waits for room in its port's length queue. A port whose last
+  // granted cell is still in its buffer waits for that cell to leave.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      candidate[port] = (buffer_count[port] != 2'd0) && nxt_valid[port] && (!head_end[port] || length_room[port]);
+      candidate[port] = (buffer_count[port] != 2'd0) && nxt_valid[port] && !port_wait[port] && (!head_end[port] || length_room[port]);
       cur_slice[port] = cur[port][10:8];
       for (int slice = 0; slice < 8; slice++) begin
-        slice_request[slice][port] = candidate[port] && (cur_slice[port] == 3'(slice));
+        slice_request[slice][port] = candidate[port] && !slice_waiting[slice] && (cur_slice[port] == 3'(slice));
       end
     end
   end
 
   // SLICE ARBITRATION
+  // Every grant loads a stage, so the drain takes no part here.
   for (genvar slice = 0; slice < 8; slice++) begin : g_slice
-    assign slice_write_valid[slice] = |slice_request[slice];
-
     slb_round_robin u_write_arbiter (
       .clk         (clk),
       .rst_n       (rst_n),
       .request     (slice_request[slice]),
-      .advance     (slice_write_valid[slice] && !drain_select[slice]),
+      .advance     (|slice_request[slice]),
       .grant       (write_winner[slice]),
       .grant_index (winner_index[slice])
     );
+
+    assign slice_grant[slice]       = write_winner[slice];
+    assign slice_grant_index[slice] = winner_index[slice];
   end
 
-  // The drain's slice is the last term of the grant.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      won[port] = 1'b0;
+      write_grant[port] = 1'b0;
+      pop[port]         = 1'b0;
       for (int slice = 0; slice < 8; slice++) begin
-        won[port] = won[port] || write_winner[slice][port];
+        write_grant[port] = write_grant[port] || write_winner[slice][port];
+        pop[port]         = pop[port] || (transfer[slice] && (transfer_port[slice] == 2'(port)));
       end
-      write_grant[port] = won[port] && !drain_select[cur_slice[port]];
     end
   end
 
@@ -145,17 +151,10 @@ module slb_xbar (
       direct[port]        = start_zero[port] && head_end[port];
       direct_length[port] = direct[port] ? 12'(head_offset[port]) + 12'd1 : 12'd0;
       link_entry[port]    = {^{direct[port], direct_length[port], base[port]}, direct[port], direct_length[port], base[port]};
-    end
-  end
 
-  always_comb begin
-    for (int slice = 0; slice < 8; slice++) begin
-      slice_write_index[slice] = cur[winner_index[slice]][7:0];
-      slice_write_link[slice]  = link_entry[winner_index[slice]];
-      slice_write_data[slice]  = '0;
-      for (int port = 0; port < 4; port++) begin
-        slice_write_data[slice] = slice_write_data[slice] | ({256{write_winner[slice][port]}} & head_data[port]);
-      end
+      port_data[port]  = head_data[port];
+      port_link[port]  = link_entry[port];
+      port_index[port] = cur[port][7:0];
     end
   end
 
@@ -168,11 +167,10 @@ module slb_xbar (
   //
   // A slice hands out one cell a cycle. A clash goes to the first port from
   // clash_first, which moves on after every cycle with a clash, so no port loses
-  // more than three in a row. A port that may write claims its cell before the
-  // drain's slice is known, and gives it back if the write is refused.
+  // more than three in a row.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      want[port]   = !nxt_valid[port] || won[port];
+      want[port]   = !nxt_valid[port] || write_grant[port];
       stride[port] = 3'(2 * port + 1);
       for (int offset = 0; offset < 8; offset++) begin
         ordered[port][offset] = available[last_slice[port] + stride[port] * 3'(offset + 1)];
@@ -199,8 +197,7 @@ module slb_xbar (
         end
       end
 
-      alloc_won[port] = want[port] && (|available) && !clash_lost[port];
-      commit[port]    = alloc_won[port] && (!nxt_valid[port] || write_grant[port]);
+      commit[port]    = want[port] && (|available) && !clash_lost[port];
       new_cell[port]  = {target_index[port], offer[target_index[port]]};
     end
   end
@@ -216,7 +213,7 @@ module slb_xbar (
   // Port p starts with cell 0 of slices 2p and 2p+1 allocated.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      count_next[port] = buffer_count[port] + 2'(accept[port]) - 2'(write_grant[port]);
+      count_next[port] = buffer_count[port] + 2'(accept[port]) - 2'(pop[port]);
     end
   end
 
@@ -229,6 +226,7 @@ module slb_xbar (
         buffer_count[port] <= 2'd0;
       end
       nxt_valid   <= '1;
+      port_wait   <= '0;
       clash_first <= 2'd0;
       ready       <= '1;
       read_slot   <= '0;
@@ -250,7 +248,8 @@ module slb_xbar (
         end
         buffer_count[port] <= count_next[port];
         ready[port]        <= (count_next[port] != 2'd2) && length_room[port];
-        read_slot[port]    <= read_slot[port] ^ write_grant[port];
+        read_slot[port]    <= read_slot[port] ^ pop[port];
+        port_wait[port]    <= (port_wait[port] || write_grant[port]) && !pop[port];
         write_slot[port]   <= write_slot[port] ^ accept[port];
       end
     end
@@ -278,8 +277,8 @@ module slb_xbar (
   always @(posedge clk) begin
     if (rst_n) begin
       for (int port = 0; port < 4; port++) begin
-        assert (!(write_grant[port] && drain_select[cur_slice[port]]))
-          else $error("write granted on the slice that the drain reads");
+        assert (!(pop[port] && !port_wait[port] && !write_grant[port]))
+          else $error("cell left a write buffer without a grant");
         for (int other = 0; other < 4; other++) begin
           assert (!(commit[port] && new_cell[port] == cur[other]))
             else $error("cell allocated twice");
