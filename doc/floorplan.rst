@@ -1,0 +1,250 @@
+Irtysh-SLB floorplan
+====================
+
+The die follows the data flow from north to south. The four port partitions
+stand in a band along the north edge, each straight below its MAC pins. The
+eight cell macros stand in one row on the south edge, and the top logic fills
+the band between them, with the link RAMs at its middle and the frame banks at
+its east end beside the egress pins. Every size below is computed by the
+floorplan scripts from the synthesised netlist and a few named margins, so
+the outline follows the measured cell area.
+
+Margins
+-------
+
+These are the only sizes that the scripts take as given. Everything else is
+derived from them and from the macro and cell areas.
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - value
+     - reason
+   * - cell macro channel
+     - 9.0 um
+     - west of each cell macro, where its 523 pins face. It holds their hold
+       buffers and the escape on M3, M5 and M7
+   * - link RAM channel
+     - 4.0 um
+     - west of each link RAM, for its 75 pins
+   * - macro halo
+     - 2.0 um
+     - no standard-cell row within this distance of a macro or partition
+   * - partition gap
+     - 2.5 um
+     - between neighbouring partitions, crossed only by the top's M7 straps
+   * - north strip
+     - 4.32 um
+     - between the partitions and the core's north edge. After the halo it
+       leaves 8 rows for the port buffers of the 1,328 MAC pins
+   * - band margin
+     - 1.2 um
+     - between the frame banks' halo and the partitions
+   * - egress strip
+     - 10.0 um
+     - east of the frame banks, for the egress registers and skid buffer
+   * - core margin
+     - 1.08 um
+     - between die and core on every side, at both levels
+
+Partition
+---------
+
+The partition is sized first, because the top places it as a fixed block.
+
+- The cell area is measured after the scan flops are swapped in, so that it
+  includes scan. With the current RTL it is 3,148 um2 (21,405 cells from
+  synthesis).
+- At 58% utilisation this needs 5,428 um2 of core.
+- The width is set by the bank below the partition. Two cell macros of
+  33.25 um with their 9.0 um channels give a bank pitch of 84.5 um, and the
+  partition takes the pitch less the 2.5 um gap, 82.0 um, which rounds down to
+  81.972 um on the site grid.
+- The height is the core area over the core width plus the margins, rounded up
+  to whole rows. This gives 70.2 um.
+
+MAC pins (``rx_*``) are on the north edge. Every other pin (``cw_``, ``cr_``,
+``cfg_``, ``st_``, the clock, the reset and the test pins) is on the south edge,
+facing the top logic. Pins on these edges are on M5, and the pin order along
+each edge follows the placement. Signals route on M2 to M6.
+
+The partition grid has M1 and M2 rails and M5 and M6 stripes at a 5.4 um
+pitch. Its M6 stripes are its supply pins, on which the top's M7 straps land.
+
+Top outline
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - core width
+     - four bank pitches
+     - 338.0 um
+   * - cell macro row
+     - cell macro height, flush with the core's south edge
+     - 84.0 um
+   * - band, least
+     - frame bank 46.8 um, two halos, band margin
+     - 52.0 um
+   * - band, used
+     - grown until the top's cells fill 52% of the free rows
+     - 65.50 um
+   * - partition band
+     - partition height and north strip
+     - 74.52 um
+   * - die
+     - core and margins
+     - 340.16 x 226.26 um
+
+The top's cell area after the scan swap is about 8,840 um2 with its taps, far
+above the 16,000 cells that the plan foresaw (synthesis gives about 68,000
+cells). With the band at its least height the free rows would hold the top at
+about 70%. We keep the macro row and the partitions fixed and let the band
+grow, since each um of band adds a whole core width of rows. The script
+measures the free rows after the taps are placed and repeats until the
+utilisation is within one row of 52%. The result is 52.2% of 16,935 um2 of
+rows, and the outline comes out at 1.50 to 1 instead of 1.6 to 1. Wider cell
+macro channels would bring the ratio back up, at the cost of longer pin
+escapes.
+
+Macro placement
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - place
+     - orientation
+   * - ``fakeram7_256x256`` (8)
+     - one row on the south edge, slice 0 at the west, one 9.0 um channel west
+       of each
+     - R0, pins facing west
+   * - ``fakeram7_256x32`` (8)
+     - a cluster centred on the die's middle at the band's floor, slice 0 at
+       the west, a 4.0 um channel west of each
+     - R0, pins facing west
+   * - ``fakeram7_64x256`` (2)
+     - the band's east end, bank 0 at the west, a 9.0 um channel between them
+       and the egress strip east of them
+     - R0, pins facing west
+   * - ``slb_port`` (4)
+     - the north band, port 0 at the west, each above its own bank
+     - R0
+
+Macros are snapped to 0.432 um in x, a common multiple of the site and the M5
+track pitch, and to 0.048 um in y, the M4 track pitch of their pins. A
+partition's pins then fall on the top's tracks. Snapping leaves the cell
+macro channels between 8.65 and 9.09 um, the link RAM channels between 3.74
+and 4.17 um and the egress strip at 10.33 um, all within the specification's
+12 um.
+
+The drain's list walk runs from a link RAM's read data through the next-cell
+select to the address pins of all 16 buffer macros. With the cluster at the
+middle, the farthest cell macro address pins (slice 0, near its north-west
+corner) lie about 190 um from the cluster's centre, measured along x and y. From
+the outermost link RAM through a select at the centre to those pins the route
+is about 230 um, which is above the plan's 200 um.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - side
+     - layer
+   * - MAC port p (``rx_*p``)
+     - north, each exactly above the partition pin that it feeds
+     - M5
+   * - ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``
+     - west, the lowest 4 um of the band
+     - M4
+   * - AXI4-Lite (``s_axi_*``)
+     - west, above the clocks up to 12 um below the partitions
+     - M4
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - west, the top 12 um of the band
+     - M4
+   * - egress (``eg_*``)
+     - east, over the height of the band
+     - M4
+
+Power grid
+----------
+
+The top repeats the partition grid on M1 to M6 outside the partitions, and
+adds straps above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch of a VDD and VSS pair
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 25 um
+   * - M9
+     - vertical
+     - 1.6 um
+     - 25 um
+
+- The M7 straps cross the partitions and connect to their M6 supply pins.
+- The SRAMs' supply pins are M4 bars, which the M5 stripes cross and connect.
+- The via arrays from M6 to M7 and from M8 to M9 use cut pitches of 0.078 um
+  and 0.114 um. The default arrays break the cut spacing of V6 and V8.
+- Each rail is fed from bumps on a 50 um grid, one on every other M9 strap of
+  that rail. A bump is entered as four points along the 12 um of strap under
+  its 16 um pad. The floorplan writes the points to
+  ``build/slb_top/reports/feed_points.txt``.
+- The IR drop budget is 1.0% inside a partition and 2.0% at the top. It is not
+  yet analysed.
+
+Scan
+----
+
+Plain flops are swapped for SDFH scan flops right after the netlist is read,
+so the outline, placement and timing include scan. Flops of ``slb_sync`` and
+``slb_reset_sync`` instances (names ``u_*_sync.stage*`` and
+``u_*reset*.stage*``) are never swapped. After the first global placement the
+chains are stitched by location, one for each clock domain, with the ungated
+flops at the tail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chain
+     - domain
+   * - partition
+     - 0
+     - ``clk_core``
+   * - partition
+     - 1
+     - ``rx_clk``
+   * - top
+     - 8
+     - ``clk_core``
+   * - top
+     - 9
+     - ``clk_cfg``
