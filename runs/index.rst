@@ -79,3 +79,13 @@ figure was not measured in that run.
      - 
      - 20,940 cells, 3,250 um2, 59.9% of rows
      - r06_port_placement_flush_register
+   * - R07
+     - both
+     - detailed placement with setup repair
+     - -35.7 / -519.6
+     - -174 / -1,924,000
+     - 
+     - 
+     - 
+     - slb_port 20,940 cells; slb_top 80,369 cells, 10,836 um2, 64.0% of rows
+     - r07_top_placement
