@@ -89,3 +89,13 @@ figure was not measured in that run.
      - 
      - slb_port 20,940 cells; slb_top 80,369 cells, 10,836 um2, 64.0% of rows
      - r07_top_placement
+   * - R08
+     - slb_port
+     - detailed placement with setup repair
+     - +0.8
+     - 0
+     - 
+     - 
+     - 
+     - 23,427 cells and 1,007 taps, 3,692 um2, 59.7% of rows
+     - r08_port_depth8_and_ci
