@@ -1,0 +1,72 @@
+# Irtysh-SLB
+
+Irtysh-SLB is the four-port slicing and truncation buffer of a 3.2T packet
+broker. It takes four 100GbE MAC receive streams, keeps or cuts each packet at
+its first beat, appends a 16-byte trailer (lengths, timestamp, port, flags,
+sequence number), stores the snippets in a shared 64 KB cell buffer and sends
+them as frames of up to 2 KB on one 256-bit egress stream. It is built in
+ASAP7 at 1.125 GHz as two levels: the port partition `slb_port`, hardened once
+and placed four times, and the top `slb_top` with 18 SRAMs.
+
+![slb_top after placement](doc/images/slb_top_place.png)
+
+The design is **not signed off**. Both levels are synthesised at full size and
+placed on the designed floorplan; clock trees, routing, GDS and a full
+`signoff run` are not done yet. The open items are in `signoff/pending`.
+
+## Targets and measured results
+
+Figures name the run record in `runs/` that produced them.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| egress beats per 1,000 core cycles, 112-byte workload | at least 1000 | 1000 | bench `test=workload` (R08) |
+| `rx_ready` stall cycles in the workload | 0 | 0 | bench `test=workload` (R08) |
+| one-port 80-byte backlog, 64-byte packets on every port | one beat a cycle with equal frames | 998, 996 | bench `test=review_frames` (R04) |
+| receive FIFO wake latency | at most 7 core cycles | 4, 5 with a late capture | `make wake` (R08) |
+| `RX_FIFO_DEPTH` | 6 to 8, nearest 24,000 placed cells | 8: 24,434 placed cells | R08 |
+| top cells | about 16,000 | 68,048 at synthesis, with the partitions and SRAMs | R07 |
+| partition utilisation | 58% | 58.4% at floorplan | R08 |
+| top utilisation | 52% | 52.2% at floorplan | R07 |
+| outline | near 1.6:1 | 340.16 x 226.26 um, 1.50:1 (before depth 8) | R07 |
+| cell macro channels | at most 12 um | 8.65 to 9.09 um | R07 |
+| placed setup WNS at SS, partition | within about 45 ps | +0.8 ps | R08 |
+| placed setup WNS at SS, top | within about 45 ps | -519.6 ps | R07 |
+| coverage, lines and branches | 90% | passed | R05, R08 |
+| mutants | 26 of 30, 14 of 20 | passed | R05, R08 |
+| SLVT share | at most 28% | 3.5% partition, 11.2% top, placed | R08, R07 |
+| `clk_core` insertion and skew, `rx_clk`, partition pin arrivals, gated share | 595/100 ps, 350/80 ps, 30 ps, 85% | not measured: no clock tree yet | |
+| static IR drop | 1.0% partition, 2.0% top | not measured | |
+
+## Layout of the repository
+
+| path | contents |
+|---|---|
+| `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the review table, the floorplan, constraints, model-check and verification notes |
+| `rtl/` | SystemVerilog: `common/` wrappers, `port/` the partition, `top/` the top |
+| `model/` | the reference model used by the bench, and the project's SRAM models |
+| `tb/` | the self-checking top-level testbench (eleven runs) |
+| `murphi/` | message-level and cycle-level models of the buffer manager |
+| `flow/` | the Tcl flow library, per-level settings, floorplan, grid and placement scripts, and the constraints by mode |
+| `signoff/` | the sign-off configurations and the specification's limits |
+| `tests/` | the project's own checks: wake latency, four-state reset, floorplan and scan |
+| `runs/` | the table of runs and a record of each run that decided something |
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off:
+only `SIGNOFF PASS` from it signs a level off. It also needs OpenROAD, Yosys
+(with read_slang), Verilator, Icarus Verilog, KLayout, the ASAP7 platform of
+the OpenROAD flow scripts (`FLOW_HOME`), and Debian's `rumur` for `make model`.
+
+## Building and testing
+
+| command | what it does |
+|---|---|
+| `make -j 4 ci` | the landing checks, as `.ci/run` calls them: lock, design, bench, coverage and mutants at the top, the partition's bench, `--early` on both levels, the partition through global placement, and the floorplan and scan check |
+| `make port`, `make top` | synthesis, floorplan and placement of a level, with its report and picture |
+| `make wake`, `make fourstate` | the wake latency test and the four-state reset simulation |
+| `make model` | the Murphi models (outside CI) |
+
+A stage is rebuilt when the content of its inputs changes. `build/` holds
+every result and is never committed.
