@@ -133,21 +133,21 @@ The check passes when every one of these holds and at least one frame leaves.
 
    * - design
      - result
-   * - ``slb_top`` RTL as it stands
+   * - ``slb_top`` RTL before commit "Egress: eg_last and eg_empty known
+       while eg_valid is low"
      - FAIL. Readies and valids were 0 in all 52 reset samples, but
-       ``eg_last`` is unknown whenever ``eg_valid`` is low after the first
+       ``eg_last`` was unknown whenever ``eg_valid`` was low after the first
        reset (100 of 100 idle samples, 213 in traffic)
-   * - the same with ``eg_last`` qualified by the skid buffer's stage 0
-       valid
+   * - ``slb_top`` RTL from that commit on
      - PASS, with no unknown control output from the first reset assertion on
 
-The skid buffer's last flags have no reset, and stage 0 takes the flag of
-an empty stage 1 when its beat is taken. So ``eg_last`` stays X while no beat
-is offered. The second row is a scratch copy that shows the bench passing,
-and the RTL itself has not been changed.
+The skid buffer's last flags have no reset, and stage 0 took the flag of an
+empty stage 1 when its beat was taken, so ``eg_last`` stayed X while no beat
+was offered. The RTL now gates ``eg_last`` and ``eg_empty`` with the stage's
+valid.
 
-We saw the check fail on two more broken copies, both built on that second
-row:
+We saw the check fail on two more broken copies, both built on the fixed
+RTL:
 
 - ``rx_ready`` without the synchronised receive and core resets, which is
   the failing case DR-13 of the Irtysh-SLB design review. Here 33 of 52 reset
