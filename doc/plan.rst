@@ -287,10 +287,29 @@ contract above leaves open:
   not yet contain the write stage.
 
 The drain walks one cell a cycle. Within a snippet the next address is the
-link entry's ``next``, read the cycle before; this one-cycle loop through the
-slice decode is the top's critical path. A port's residue (the bytes of a
-boundary cell after a snippet end) is held in the drain with the length of
-the snippet that starts there. The drain never reads a cell twice.
+link entry's ``next``, read the cycle before, and this one-cycle loop through
+the slice decode is the top's critical path. Each cell read enters a
+five-entry queue as it leaves the RAM. In that same cycle the frame planner
+checks the length of any snippet that starts in the cell against the room
+left in the frame, so the frame break is kept as a flag with the entry. The
+walk issues a read only while the queue holds at most four cells, counting
+the one in flight.
+
+The builder then works in two stages. In the decision stage it looks only at
+registers (the fields of the head, next and third entries, the byte offset in
+the unfinished beat and the frame state). It settles which bytes fill the
+beat, whether a beat is written, whether the frame closes and how many entries
+leave the queue. In the placement stage, one cycle later, it rotates and
+merges those bytes and writes the beat to the frame bank. The bytes come from
+copies of the head and next words taken at the decision edge, and from the
+port's residue, read a cycle early.
+
+A bank may be read for sending from the cycle after its last beat is written.
+A new frame may be decided into a bank in the cycle in which the sender reads
+that bank's last beat, so the placement stage costs no turnaround cycle. A
+port's residue (the bytes of a boundary cell after a snippet end) is held in
+the drain with the length of the snippet that starts there. The drain never
+reads a cell twice.
 
 Clock gates and enables
 -----------------------

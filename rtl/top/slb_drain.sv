@@ -57,7 +57,6 @@ module slb_drain (
   logic [11:0] item_length;
   logic        item_close;
   logic [2:0]  queue_count;
-  logic        pop_soon;
   logic        walk_busy;
 
   slb_drain_walk u_walk (
@@ -80,7 +79,6 @@ module slb_drain (
     .bm_len_port       (bm_len_port),
     .bm_len            (bm_len),
     .queue_count       (queue_count),
-    .pop_soon          (pop_soon),
     .item_read         (item_read),
     .item_port         (item_port),
     .item_first        (item_first),
@@ -93,7 +91,8 @@ module slb_drain (
 
   // CELL QUEUE
   logic [1:0]   pop;
-  logic [255:0] head_data;
+  logic [255:0] place_head_data;
+  logic [255:0] place_next_data;
   logic [1:0]   head_port;
   logic         head_prefix;
   logic [4:0]   head_start;
@@ -101,12 +100,10 @@ module slb_drain (
   logic         head_save;
   logic         head_close;
   logic         head_break;
-  logic         head_settled;
-  logic [255:0] next_data;
   logic [1:0]   next_port;
   logic         next_prefix;
   logic [4:0]   next_start;
-  logic [5:0]   next_bytes;
+  logic [5:0]   next_pair;
   logic         next_save;
   logic         next_close;
   logic         next_break;
@@ -114,41 +111,40 @@ module slb_drain (
   logic         third_break;
 
   slb_drain_queue u_queue (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .item_read    (item_read),
-    .item_port    (item_port),
-    .item_first   (item_first),
-    .item_prefix  (item_prefix),
-    .item_start   (item_start),
-    .item_length  (item_length),
-    .item_close   (item_close),
-    .bm_rd_data   (bm_rd_data),
-    .link_flushed (link_flushed),
-    .link_end     (link_end),
-    .link_offset  (link_offset),
-    .link_length  (link_length),
-    .count        (queue_count),
-    .pop          (pop),
-    .head_data    (head_data),
-    .head_port    (head_port),
-    .head_prefix  (head_prefix),
-    .head_start   (head_start),
-    .head_bytes   (head_bytes),
-    .head_save    (head_save),
-    .head_close   (head_close),
-    .head_break   (head_break),
-    .head_settled (head_settled),
-    .next_data    (next_data),
-    .next_port    (next_port),
-    .next_prefix  (next_prefix),
-    .next_start   (next_start),
-    .next_bytes   (next_bytes),
-    .next_save    (next_save),
-    .next_close   (next_close),
-    .next_break   (next_break),
-    .next_bypass  (next_bypass),
-    .third_break  (third_break)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .item_read       (item_read),
+    .item_port       (item_port),
+    .item_first      (item_first),
+    .item_prefix     (item_prefix),
+    .item_start      (item_start),
+    .item_length     (item_length),
+    .item_close      (item_close),
+    .bm_rd_data      (bm_rd_data),
+    .link_flushed    (link_flushed),
+    .link_end        (link_end),
+    .link_offset     (link_offset),
+    .link_length     (link_length),
+    .count           (queue_count),
+    .pop             (pop),
+    .place_head_data (place_head_data),
+    .place_next_data (place_next_data),
+    .head_port       (head_port),
+    .head_prefix     (head_prefix),
+    .head_start      (head_start),
+    .head_bytes      (head_bytes),
+    .head_save       (head_save),
+    .head_close      (head_close),
+    .head_break      (head_break),
+    .next_port       (next_port),
+    .next_prefix     (next_prefix),
+    .next_start      (next_start),
+    .next_pair       (next_pair),
+    .next_save       (next_save),
+    .next_close      (next_close),
+    .next_break      (next_break),
+    .next_bypass     (next_bypass),
+    .third_break     (third_break)
   );
 
   // FRAME BUILD
@@ -166,7 +162,7 @@ module slb_drain (
     .clk             (clk),
     .rst_n           (rst_n),
     .count           (queue_count),
-    .head_data       (head_data),
+    .place_head_data (place_head_data),
     .head_port       (head_port),
     .head_prefix     (head_prefix),
     .head_start      (head_start),
@@ -174,19 +170,17 @@ module slb_drain (
     .head_save       (head_save),
     .head_close      (head_close),
     .head_break      (head_break),
-    .head_settled    (head_settled),
-    .next_data       (next_data),
+    .place_next_data (place_next_data),
     .next_port       (next_port),
     .next_prefix     (next_prefix),
     .next_start      (next_start),
-    .next_bytes      (next_bytes),
+    .next_pair       (next_pair),
     .next_save       (next_save),
     .next_close      (next_close),
     .next_break      (next_break),
     .next_bypass     (next_bypass),
     .third_break     (third_break),
     .pop             (pop),
-    .pop_soon        (pop_soon),
     .write_valid     (write_valid),
     .write_bank      (write_bank),
     .write_address   (write_address),
@@ -277,15 +271,20 @@ module slb_drain (
   );
 
   // FRAME COUNT
+  // The count is split at bit 16 and the carry comes from a register, to keep the increment short.
   logic frame_taken;
+  logic low_full;                           // frames[15:0] is all ones
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_taken <= 1'b0;
+      low_full <= 1'b0;
       frames <= 32'd0;
     end else begin
       frame_taken <= eg_valid && eg_ready && eg_last;
-      frames <= frames + {31'd0, frame_taken};
+      low_full <= frame_taken ? (frames[15:0] == 16'hfffe) : (frames[15:0] == 16'hffff);
+      frames[15:0] <= frames[15:0] + {15'd0, frame_taken};
+      frames[31:16] <= frames[31:16] + {15'd0, frame_taken && low_full};
     end
   end
 

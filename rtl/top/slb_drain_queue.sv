@@ -1,4 +1,4 @@
-// Cell queue between the list walk and the frame builder, four entries, with the frame planner.
+// Cell queue between the list walk and the frame builder, five entries, with the frame planner.
 module slb_drain_queue (
   input  logic         clk,
   input  logic         rst_n,
@@ -20,7 +20,8 @@ module slb_drain_queue (
 
   // FRAME BUILDER
   input  logic [1:0]   pop,
-  output logic [255:0] head_data,
+  output logic [255:0] place_head_data,     // head and next words of the previous cycle, for byte placement
+  output logic [255:0] place_next_data,
   output logic [1:0]   head_port,
   output logic         head_prefix,
   output logic [4:0]   head_start,
@@ -28,12 +29,10 @@ module slb_drain_queue (
   output logic         head_save,
   output logic         head_close,
   output logic         head_break,
-  output logic         head_settled,        // head_break is a register, not the planner's result of this cycle
-  output logic [255:0] next_data,
   output logic [1:0]   next_port,
   output logic         next_prefix,
   output logic [4:0]   next_start,
-  output logic [5:0]   next_bytes,
+  output logic [5:0]   next_pair,
   output logic         next_save,
   output logic         next_close,
   output logic         next_break,
@@ -44,25 +43,24 @@ module slb_drain_queue (
   // ENTRIES
   // An entry is one cell read, written straight from the RAM output. A snippet starts only at
   // the first byte of an entry, either in the port's residue (prefix) or at byte 0.
-  logic [255:0] entry_data [4];
-  logic [1:0]   entry_port [4];
-  logic [3:0]   entry_prefix;
-  logic [4:0]   entry_start [4];            // first residue byte
-  logic [5:0]   entry_bytes [4];            // bytes of the cell itself that go into frames
-  logic [3:0]   entry_save;                 // the cell holds the start of the port's next snippet
-  logic [3:0]   entry_close;                // the frame ends after this entry
-  logic [3:0]   entry_break;                // the frame ends before this entry
-  logic [3:0]   entry_bypass;               // the residue is in the entry before, not yet in the store
-  logic [1:0]   write_slot;
-  logic [1:0]   read_slot;
+  logic [255:0] entry_data [5];
+  logic [1:0]   entry_port [5];
+  logic [4:0]   entry_prefix;
+  logic [4:0]   entry_start [5];            // first residue byte
+  logic [5:0]   entry_bytes [5];            // bytes of the cell itself that go into frames
+  logic [5:0]   entry_pair [5];             // bytes of the entry before plus the bytes this one adds after it
+  logic [4:0]   entry_save;                 // the cell holds the start of the port's next snippet
+  logic [4:0]   entry_close;                // the frame ends after this entry
+  logic [4:0]   entry_break;                // the frame ends before this entry
+  logic [4:0]   entry_bypass;               // the residue is in the entry before, not yet in the store
+  logic [4:0]   write_select;               // one-hot slot pointers
+  logic [4:0]   head_select;
+  logic [4:0]   next_select;
+  logic [4:0]   third_select;
 
   // PLANNER STATE
-  logic        plan_valid;
-  logic [1:0]  plan_slot;
-  logic        plan_first;
+  logic [11:0] room;                        // bytes left in the frame ahead of the arriving entry
   logic [11:0] plan_length;
-  logic        plan_close;
-  logic [11:0] room;
   logic        plan_fits;
   logic        plan_break;
 
@@ -72,109 +70,145 @@ module slb_drain_queue (
   logic       save;
   logic [1:0] previous_port;
   logic       previous_save;
+  logic [5:0] previous_bytes;
+  logic [5:0] new_bytes;
 
   assign last_byte = link_end ? link_offset : 5'd31;
   assign low_byte = item_prefix ? item_start : 5'd0;
   assign save = link_end && !link_flushed && (link_offset != 5'd31);
+  assign new_bytes = {1'b0, last_byte} + 6'd1 - {1'b0, low_byte};
 
   always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 5; slot++) begin
+      if (item_read && write_select[slot]) begin
+        entry_data[slot] <= bm_rd_data;
+        entry_port[slot] <= item_port;
+        entry_prefix[slot] <= item_prefix;
+        entry_start[slot] <= item_start;
+        entry_bytes[slot] <= new_bytes;
+        entry_pair[slot] <= previous_bytes + (item_prefix ? 6'd32 : {1'b0, last_byte} + 6'd1);
+        entry_save[slot] <= save;
+        entry_close[slot] <= item_close;
+        entry_bypass[slot] <= item_prefix && previous_save && (previous_port == item_port);
+        entry_break[slot] <= plan_break;
+      end
+    end
     if (item_read) begin
-      entry_data[write_slot] <= bm_rd_data;
-      entry_port[write_slot] <= item_port;
-      entry_prefix[write_slot] <= item_prefix;
-      entry_start[write_slot] <= item_start;
-      entry_bytes[write_slot] <= {1'b0, last_byte} + 6'd1 - {1'b0, low_byte};
-      entry_save[write_slot] <= save;
-      entry_close[write_slot] <= item_close;
-      entry_bypass[write_slot] <= item_prefix && previous_save && (previous_port == item_port);
       previous_port <= item_port;
       previous_save <= save;
-    end
-    if (plan_valid) begin
-      entry_break[plan_slot] <= plan_break;
+      previous_bytes <= new_bytes;
     end
   end
 
+  // The builder's decisions start from the entry fields, so the read pointer is kept one-hot. The
+  // count is worked out ahead of the pop, which arrives late.
+  logic [2:0] count_in;
+
+  assign count_in = count + {2'b00, item_read};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_slot <= 2'd0;
-      read_slot <= 2'd0;
+      write_select <= 5'b00001;
+      head_select <= 5'b00001;
       count <= 3'd0;
     end else begin
       if (item_read) begin
-        write_slot <= write_slot + 2'd1;
+        write_select <= {write_select[3:0], write_select[4]};
       end
-      read_slot <= read_slot + pop;
-      count <= count + {2'b00, item_read} - {1'b0, pop};
+      case (pop)
+        2'd1: head_select <= {head_select[3:0], head_select[4]};
+        2'd2: head_select <= {head_select[2:0], head_select[4:3]};
+        default: head_select <= head_select;
+      endcase
+      case (pop)
+        2'd1: count <= count_in - 3'd1;
+        2'd2: count <= count_in - 3'd2;
+        default: count <= count_in;
+      endcase
     end
   end
 
+  assign next_select = {head_select[3:0], head_select[4]};
+  assign third_select = {head_select[2:0], head_select[4:3]};
+
   // FRAME PLANNER
-  // Snippet lengths are checked against the room left in the frame one cycle after their cell is
-  // written, in queue order. The result goes to the builder at once for the newest entry.
-  assign plan_fits = plan_length <= room;
-  assign plan_break = plan_first && !plan_fits;
+  // Each snippet length is checked against the room left in the frame as its first cell arrives
+  // from the RAM, so the builder reads every break from a register. The room after the previous
+  // entry is worked out from registers while the RAM is read, and the compare is split into
+  // groups of three bits, to keep only a few gates behind the RAM output.
+  logic [11:0] room_before;                 // room ahead of the previous entry
+  logic        held_first;                  // previous entry, as planned
+  logic        held_fits;
+  logic        held_close;
+  logic [11:0] held_length;
+  logic [11:0] held_rest;                   // 2048 less held_length
+  logic [3:0]  group_greater;
+  logic [3:0]  group_equal;
+
+  always_comb begin
+    if (held_close) begin
+      room = 12'd2048;
+    end else if (held_first && held_fits) begin
+      room = room_before - held_length;
+    end else if (held_first) begin
+      room = held_rest;
+    end else begin
+      room = room_before;
+    end
+  end
+
+  assign plan_length = item_prefix ? item_length : link_length;
+
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      group_greater[group] = room[3*group +: 3] > plan_length[3*group +: 3];
+      group_equal[group] = room[3*group +: 3] == plan_length[3*group +: 3];
+    end
+  end
+
+  assign plan_fits = group_greater[3] || (group_equal[3] && (group_greater[2] || (group_equal[2]
+                     && (group_greater[1] || (group_equal[1] && (group_greater[0] || group_equal[0]))))));
+  assign plan_break = item_first && !plan_fits;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      plan_valid <= 1'b0;
-      room <= 12'd2048;
-    end else begin
-      plan_valid <= item_read;
-      if (plan_valid) begin
-        if (plan_close) begin
-          room <= 12'd2048;
-        end else if (plan_first) begin
-          room <= (plan_fits ? room : 12'd2048) - plan_length;
-        end
-      end
+      room_before <= 12'd2048;
+      held_first <= 1'b0;
+      held_close <= 1'b0;
+    end else if (item_read) begin
+      room_before <= room;
+      held_first <= item_first;
+      held_close <= item_close;
     end
   end
 
   always_ff @(posedge clk) begin
-    plan_slot <= write_slot;
-    plan_first <= item_first;
-    plan_length <= item_prefix ? item_length : link_length;
-    plan_close <= item_close;
+    if (item_read) begin
+      held_fits <= plan_fits;
+      held_length <= plan_length;
+      held_rest <= 12'd2048 - plan_length;
+    end
   end
 
   // HEAD, NEXT AND THIRD
-  logic [3:0] break_now;
+  // The builder places bytes one cycle after it decides, from copies of the head and next words
+  // taken at the decision edge, so the slot select stays off the frame-bank data path.
+  logic [255:0] head_data;
+  logic [255:0] next_data;
 
   always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      break_now[slot] = (plan_valid && (plan_slot == 2'(slot))) ? plan_break : entry_break[slot];
+    head_data = '0;
+    next_data = '0;
+    for (int slot = 0; slot < 5; slot++) begin
+      head_data = head_data | (entry_data[slot] & {256{head_select[slot]}});
+      next_data = next_data | (entry_data[slot] & {256{next_select[slot]}});
     end
   end
-
-  // Head and next always sit in slots of opposite parity, so each data word is read from a
-  // pair of slots and then swapped.
-  logic         even_row;
-  logic [255:0] even_data;
-  logic [255:0] odd_data;
-
-  assign even_row = read_slot[1] ^ read_slot[0];
-  assign even_data = entry_data[{even_row, 1'b0}];
-  assign odd_data = entry_data[{read_slot[1], 1'b1}];
-  assign head_data = read_slot[0] ? odd_data : even_data;
-  assign next_data = read_slot[0] ? even_data : odd_data;
-
-  // The builder's decisions start from these fields, so they are read through one-hot copies of
-  // the read pointer that drive nothing else.
-  logic [3:0] head_select;
-  logic [3:0] next_select;
-  logic [3:0] third_select;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_select <= 4'b0001;
-    end else begin
-      head_select <= 4'((8'({head_select, head_select}) << pop) >> 4);
-    end
+    place_head_data <= head_data;
+    place_next_data <= next_data;
   end
-
-  assign next_select = {head_select[2:0], head_select[3]};
-  assign third_select = {head_select[1:0], head_select[3:2]};
 
   always_comb begin
     head_port = 2'd0;
@@ -184,17 +218,16 @@ module slb_drain_queue (
     head_save = 1'b0;
     head_close = 1'b0;
     head_break = 1'b0;
-    head_settled = 1'b0;
     next_port = 2'd0;
     next_prefix = 1'b0;
     next_start = 5'd0;
-    next_bytes = 6'd0;
+    next_pair = 6'd0;
     next_save = 1'b0;
     next_close = 1'b0;
     next_break = 1'b0;
     next_bypass = 1'b0;
     third_break = 1'b0;
-    for (int slot = 0; slot < 4; slot++) begin
+    for (int slot = 0; slot < 5; slot++) begin
       if (head_select[slot]) begin
         head_port = head_port | entry_port[slot];
         head_prefix = head_prefix | entry_prefix[slot];
@@ -202,21 +235,20 @@ module slb_drain_queue (
         head_bytes = head_bytes | entry_bytes[slot];
         head_save = head_save | entry_save[slot];
         head_close = head_close | entry_close[slot];
-        head_break = head_break | break_now[slot];
-        head_settled = head_settled | (!entry_break[slot] && !(plan_valid && (plan_slot == 2'(slot))));
+        head_break = head_break | entry_break[slot];
       end
       if (next_select[slot]) begin
         next_port = next_port | entry_port[slot];
         next_prefix = next_prefix | entry_prefix[slot];
         next_start = next_start | entry_start[slot];
-        next_bytes = next_bytes | entry_bytes[slot];
+        next_pair = next_pair | entry_pair[slot];
         next_save = next_save | entry_save[slot];
         next_close = next_close | entry_close[slot];
-        next_break = next_break | break_now[slot];
+        next_break = next_break | entry_break[slot];
         next_bypass = next_bypass | entry_bypass[slot];
       end
       if (third_select[slot]) begin
-        third_break = third_break | break_now[slot];
+        third_break = third_break | entry_break[slot];
       end
     end
   end
@@ -224,7 +256,7 @@ module slb_drain_queue (
   // ASSERTIONS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      no_overflow: assert (!(item_read && (count == 3'd4) && (pop == 2'd0)))
+      no_overflow: assert (!(item_read && (count == 3'd5) && (pop == 2'd0)))
         else $error("drain cell queue overflow");
       no_underflow: assert ({1'b0, pop} <= count)
         else $error("drain cell queue popped past its last entry");

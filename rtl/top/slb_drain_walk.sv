@@ -23,7 +23,6 @@ module slb_drain_walk (
 
   // ITEM QUEUE
   input  logic [2:0]  queue_count,
-  input  logic        pop_soon,             // the builder frees an entry this cycle or the next
   output logic        item_read,            // the cell read last cycle is on bm_rd_data now
   output logic [1:0]  item_port,
   output logic        item_first,           // a snippet starts with this cell
@@ -92,7 +91,7 @@ module slb_drain_walk (
   assign take_candidate = candidate_valid && (end_here || (!item_read && !pending));
   assign take = take_same || take_candidate || (!item_read && pending && pending_take);
   assign want = item_read ? (follow_link || candidate_valid) : (pending || candidate_valid);
-  assign credit = ({1'b0, queue_count} + {3'b000, item_read}) <= (4'd3 + {3'b000, pop_soon});
+  assign credit = ({1'b0, queue_count} + {3'b000, item_read}) <= 4'd4;
   assign go = bank_open && credit;
 
   assign dr_rd_valid = want && go;
