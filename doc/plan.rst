@@ -214,6 +214,9 @@ buffers to the macro row get a cycle of their own.
   takes another grant meanwhile.
 - The macro pins see only the drain's index and decode against the stage or
   the list work, which come from registers.
+- A port has at most one granted cell outside the stages, and the slice that
+  it enters is known from registers, so that only the drain's read slice is
+  compared late when the cell leaves the port's write buffer.
 - Each length queue entry keeps a mask of the slices that hold cells of its
   port outside the macros when its end cell is granted. It acts only when the
   mask is empty. The mask clears from registers, one cycle after the write.
@@ -225,13 +228,20 @@ Port ``p`` starts with ``cur`` = cell ``{2p, 0}`` and ``nxt`` = cell
 ``{2p+1, 0}``, and the drain's head of port ``p`` is ``{2p, 0}``. Each port then
 takes its next ``nxt`` by stepping through the slices with its own stride,
 ``2p + 1`` (1, 3, 5 and 7), skipping slices with no cell at hand and trying its
-own slice last. When two ports want one slice in a cycle, the priority between
-them rotates after every such clash. With a common stride of 1, ports that met
-once on a slice kept meeting, moved round the slices together and starved the
-port that lost every clash; the distinct strides send them apart at once. Each slice's
-never-used counter starts at 1 for slices that gave a cell at reset and at 0
-for the others, and hands out cells in index order before the slice's free
-list is used.
+own slice last. With a common stride of 1, ports that met once on a slice kept
+meeting, moved round the slices together and starved the port that lost every
+clash; the distinct strides send them apart at once. The search runs one cycle
+ahead, from registers, and leaves the chosen slice in the port's ``aim``. A
+port whose ``nxt`` is empty takes a cell from its aimed slice, and may be
+granted in the same cycle with that cell as the link entry's ``next``, so that
+a take never waits for a grant. Write requests come from registers only, and a
+grant to a port with neither ``nxt`` nor a take in that cycle is dropped after
+the arbiter. When the aimed slice has run dry since the search, the take fails
+and the port searches again. When two ports aim at one slice in a cycle, the
+priority between them rotates after every such clash. Each slice's never-used
+counter starts at 1 for slices that gave a cell at reset and at 0 for the
+others, and hands out cells in index order before the slice's free list is
+used.
 
 List manager and drain
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -285,6 +295,20 @@ contract above leaves open:
   not shown that eight consecutive frees into one slice without such a cycle
   are unreachable at full size, and list that as open. The cycle model does
   not yet contain the write stage.
+
+Link work (free-list pushes, length rewrites and refills) is offered to a
+slice from registers, without the drain's read address. The drain wins at the
+link RAM pins, and the work counts as done in the next cycle only if the freed
+stage shows that the drain read another slice then. A push, a refill or a
+port's rewrite is not offered again in the cycle after it was offered, because
+its effects reach the registers only at the end of that cycle. A refilled cell
+therefore shows in the cache two cycles after the refill is offered, and a
+slice refills below three cached cells. Freed and refilled cells enter the
+cache at the front, where cells are also taken, and pushes leave from the
+back. A rewrite that completes in a cycle makes room in its port's length
+queue for an end cell granted in that cycle. A port's write buffer keeps
+accepting cells while the length queue is full, and only the end cell at its
+head waits.
 
 The drain walks one cell a cycle. Within a snippet the next address is the
 link entry's ``next``, read the cycle before, and this one-cycle loop through

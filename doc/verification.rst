@@ -14,7 +14,9 @@ clock is low, followed by an AND.
 
 Icarus cannot run concurrent assertions, so the RTL's concurrent assertions
 are left out of these runs. This includes the receive FIFO's own wake
-assertion. The immediate assertions stay in.
+assertion. The wake test keeps the immediate assertions. The four-state run
+leaves every assertion out, because some of the top's immediate assertions
+use ``$past``, which Icarus lacks; the Verilator bench runs them all.
 
 Wake latency
 ~~~~~~~~~~~~

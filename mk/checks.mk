@@ -1,7 +1,10 @@
 # OWN CHECKS
-# Icarus cannot run the RTL's concurrent assertions, so they are left out
-# with -gsupported-assertions. The immediate assertions stay in.
+# Icarus cannot run the RTL's concurrent assertions, so the wake test leaves
+# them out with -gsupported-assertions and keeps the immediate ones. The top
+# also has immediate assertions on $past, which Icarus lacks, so the
+# four-state run leaves every assertion out; the Verilator bench runs them.
 ICARUS := iverilog -g2012 -gsupported-assertions
+ICARUS_FOURSTATE := iverilog -g2012 -gno-assertions
 ICG_MODEL := tests/wake/ICGx1_ASAP7_75t_R.sv
 
 # The bench goes first because its timescale carries over to the RTL files.
@@ -15,7 +18,7 @@ build/checks/wake/wake.vvp: $$(WAKE_SOURCES)
 
 build/checks/fourstate/fourstate.vvp: $$(FOURSTATE_SOURCES)
 	mkdir -p $(@D)
-	$(ICARUS) -s slb_fourstate_tb -o $@ $^
+	$(ICARUS_FOURSTATE) -s slb_fourstate_tb -o $@ $^
 
 # WAKE LATENCY
 wake: build/checks/wake/wake.vvp

@@ -13,13 +13,14 @@ module slb_free_pool (
   input  logic [7:0] freed_index,
 
   // FREE LIST WORK ON THE LINK RAM
+  input  logic       push_issued,    // offered last cycle, not offered again now
+  input  logic       refill_issued,
   output logic       push_request,
   output logic [7:0] push_index,
   output logic       refill_request,
   output logic [7:0] list_head,
-  output logic       refill_wait,    // link RAM read data of a refill is due this cycle
-  input  logic       push_done,
-  input  logic       refill_done,
+  input  logic       push_done,      // the push issued last cycle reached the link RAM
+  input  logic       refill_done,    // the refill issued last cycle is read back now
   input  logic [7:0] link_next,
 
   // WRITE OF THIS SLICE, FOR CHECKS ONLY
@@ -41,41 +42,52 @@ module slb_free_pool (
   logic [7:0] append_index;
   logic [2:0] back;
   logic [2:0] write_slot;
+  logic [3:0] count_kept;          // count before this cycle's take
+  logic [3:0] count_next;
+  logic [8:0] fresh_next;
 
   // OFFER
   // Cached cells go first, then never-used ones, and the free list only
-  // through the cache.
+  // through the cache. Available is loaded from the next count, because the
+  // allocation reads it early in the cycle.
   assign cache_ready = count != 4'd0;
-  assign available   = cache_ready || !fresh[8];
   assign offer       = cache_ready ? entry[front] : fresh[7:0];
 
   // LINK WORK REQUESTS
   // Entries beyond four are pushed to the free list from the back, and the
-  // cache is refilled below two once the never-used cells are gone.
+  // cache is refilled below three once the never-used cells are gone. A refill
+  // reaches the count two cycles after it is offered, so the threshold leaves
+  // one cell for a take in between.
   assign back           = front + count[2:0] - 3'd1;
   assign push_index     = entry[back];
-  assign push_request   = (count > 4'd4) && !refill_wait;
-  assign refill_request = (count < 4'd2) && fresh[8] && (list_count != 9'd0) && !refill_wait && !freed_valid;
+  assign push_request   = (count > 4'd4) && !push_issued;
+  assign refill_request = (count < 4'd3) && fresh[8] && (list_count != 9'd0) && !refill_issued;
 
-  // A refill appends the old head at once; the new head is read back next cycle.
+  // CACHE
+  // Freed and refilled cells enter at the front and takes leave from there,
+  // while pushes leave from the back. A push completes a cycle after its
+  // issue, and the back entry stays put meanwhile whatever enters or leaves
+  // at the front.
   assign pop_front    = take && cache_ready;
   assign append       = freed_valid || refill_done;
   assign append_index = freed_valid ? freed_index : list_head;
-  assign write_slot   = front + count[2:0] - 3'(push_done);
+  assign write_slot   = pop_front ? front : front - 3'd1;
+  assign count_kept   = count + 4'(append) - 4'(push_done);
+
+  assign count_next = pop_front ? count_kept - 4'd1 : count_kept;
+  assign fresh_next = (take && !cache_ready) ? fresh + 9'd1 : fresh;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fresh <= 9'd1;
-      front <= 3'd0;
-      count <= 4'd0;
+      fresh     <= 9'd1;
+      front     <= 3'd0;
+      count     <= 4'd0;
+      available <= 1'b1;
     end else begin
-      if (take && !cache_ready) begin
-        fresh <= fresh + 9'd1;
-      end
-      if (pop_front) begin
-        front <= front + 3'd1;
-      end
-      count <= count + 4'(append) - 4'(pop_front) - 4'(push_done);
+      fresh     <= fresh_next;
+      front     <= front + 3'(pop_front) - 3'(append);
+      count     <= count_next;
+      available <= (count_next != 4'd0) || !fresh_next[8];
     end
   end
 
@@ -88,11 +100,9 @@ module slb_free_pool (
   // FREE LIST
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      list_count  <= 9'd0;
-      refill_wait <= 1'b0;
+      list_count <= 9'd0;
     end else begin
-      list_count  <= list_count + 9'(push_done) - 9'(refill_done);
-      refill_wait <= refill_done;
+      list_count <= list_count + 9'(push_done) - 9'(refill_done);
     end
   end
 
@@ -103,22 +113,26 @@ module slb_free_pool (
       list_head <= 8'd0;
     end else if (push_done) begin
       list_head <= push_index;
-    end else if (refill_wait) begin
+    end else if (refill_done) begin
       list_head <= link_next;
     end
   end
 
-  assign busy = push_request || refill_request || refill_wait;
+  assign busy = push_request || refill_request;
 
   // CHECKS
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(take && !available))
         else $error("cell taken from a slice with none available");
+      assert (available == ((count != 4'd0) || !fresh[8]))
+        else $error("available flag out of step with the cache and counter");
       assert (!(append && count == 4'd8 && !pop_front && !push_done))
         else $error("free cell cache overflow");
       assert (!(freed_valid && refill_done))
         else $error("two cells appended to the cache in one cycle");
+      assert (!(freed_valid && push_done))
+        else $error("push completed on a slice that the drain held");
       for (int slot = 0; slot < 8; slot++) begin
         if (4'(3'(slot) - front) < count) begin
           assert (!(freed_valid && entry[slot] == freed_index))

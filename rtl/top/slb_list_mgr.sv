@@ -9,7 +9,6 @@ module slb_list_mgr (
   input  logic [1:0]        dr_rd_port,
   input  logic              dr_take_valid,
   input  logic [1:0]        dr_take_port,
-  input  logic [7:0]        drain_select,
   output logic [2:0]        read_slice,         // slice that the drain read last cycle
   output logic [3:0][11:0]  cr_freed,
   output logic [3:0]        bm_complete,
@@ -93,6 +92,7 @@ module slb_list_mgr (
   logic [3:0]            done_event;
   logic [11:0]           complete_count [4];
   logic [11:0]           written [4];
+  logic [11:0]           written_next [4];
 
   logic [3:0]            start_freed;
   logic [1:0]            cancel [4];
@@ -119,14 +119,15 @@ module slb_list_mgr (
   logic [3:0]            rewrite_grant [8];
   logic [1:0]            rewrite_index [8];
   logic [7:0]            rewrite_any;
-  logic [7:0]            rewrite_go;
-  logic [7:0]            list_go;
+  logic [7:0]            drain_held;         // the drain read the slice last cycle
+  logic [7:0]            push_issued;
+  logic [7:0]            refill_issued;
+  logic [3:0]            rewrite_issued;
   logic [7:0]            push_request;
   logic [7:0]            push_done;
   logic [7:0]            push_index [8];
   logic [7:0]            refill_request;
   logic [7:0]            refill_done;
-  logic [7:0]            refill_wait;
   logic [7:0]            list_head [8];
   logic [31:0]           push_entry [8];
   logic [31:0]           rewrite_entry [4];
@@ -146,6 +147,10 @@ module slb_list_mgr (
   // An entry acts only once every cell of its snippet is in the macros. Until
   // then a cell may still sit in a write stage or wait for one, and the start
   // cell's own write would overwrite a length rewritten before it.
+  //
+  // A rewrite that completes in this cycle leaves room for an end cell granted
+  // in it, because the completion is known from registers a cycle after the
+  // rewrite reached the macros.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
       start_freed[port] = freed_valid && (freed_cell == start_cell[port]);
@@ -154,8 +159,8 @@ module slb_list_mgr (
       end
       front_valid[port]     = (queue_count[port] != 2'd0) && (queue_wait[port][0] == 8'd0);
       send_request[port]    = front_valid[port] && (queue_state[port][0] == LENGTH_SEND);
-      rewrite_request[port] = rewrite_ready[port];
-      length_room[port]     = queue_count[port] != 2'd2;
+      rewrite_request[port] = rewrite_ready[port] && !rewrite_issued[port];
+      length_room[port]     = (queue_count[port] != 2'd2) || rewrite_done[port];
     end
   end
 
@@ -163,6 +168,13 @@ module slb_list_mgr (
   // A slice takes link work only in a cycle with an empty stage. Free-list
   // pushes go first because the cache has only four spare entries, then length
   // rewrites, then refills.
+  //
+  // Work is offered without looking at the drain, whose read address arrives
+  // late. The slice lets the drain win at the macro pins, and the work counts
+  // as done in the next cycle only if the freed stage shows that the drain
+  // read another slice. A push, a refill or a port's rewrite is not offered
+  // again in that next cycle, because its effects are not yet in the
+  // registers, but other work on the slice may go ahead.
   always_comb begin
     for (int slice = 0; slice < 8; slice++) begin
       for (int port = 0; port < 4; port++) begin
@@ -175,13 +187,12 @@ module slb_list_mgr (
     for (int slice = 0; slice < 8; slice++) begin
       rewrite_any[slice] = |rewrite_slice_request[slice];
 
+      drain_held[slice]  = freed_valid && (read_slice == 3'(slice));
+      push_done[slice]   = push_issued[slice] && !drain_held[slice];
+      refill_done[slice] = refill_issued[slice] && !drain_held[slice];
+
       list_valid[slice] = !stage_full[slice] && (push_request[slice] || rewrite_any[slice] || refill_request[slice]);
       list_write[slice] = push_request[slice] || rewrite_any[slice];
-      list_go[slice]    = list_valid[slice] && !drain_select[slice];
-
-      push_done[slice]   = list_go[slice] && push_request[slice];
-      rewrite_go[slice]  = list_go[slice] && !push_request[slice] && rewrite_any[slice];
-      refill_done[slice] = list_go[slice] && !push_request[slice] && !rewrite_any[slice];
 
       push_entry[slice] = {^{3'(slice), list_head[slice]}, 20'd0, 3'(slice), list_head[slice]};
 
@@ -205,12 +216,32 @@ module slb_list_mgr (
     end
   end
 
+  // A rewrite offered in the cycle of its cancel is not recorded, so it
+  // never counts as done.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_issued    <= '0;
+      refill_issued  <= '0;
+      rewrite_issued <= '0;
+    end else begin
+      push_issued   <= list_valid & push_request;
+      refill_issued <= list_valid & ~push_request & ~rewrite_any & refill_request;
+      for (int port = 0; port < 4; port++) begin
+        rewrite_issued[port] <= 1'b0;
+        for (int slice = 0; slice < 8; slice++) begin
+          if (list_valid[slice] && !push_request[slice] && rewrite_grant[slice][port] && !cancel[port][0]) begin
+            rewrite_issued[port] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // The front entry cannot move while its rewrite is in flight, so its own
+  // cell names the slice to check.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      rewrite_done[port] = 1'b0;
-      for (int slice = 0; slice < 8; slice++) begin
-        rewrite_done[port] = rewrite_done[port] || (rewrite_go[slice] && rewrite_grant[slice][port] && !cancel[port][0]);
-      end
+      rewrite_done[port] = rewrite_issued[port] && !drain_held[queue_cell[port][0][10:8]];
     end
   end
 
@@ -219,7 +250,7 @@ module slb_list_mgr (
       .clk         (clk),
       .rst_n       (rst_n),
       .request     (rewrite_slice_request[slice]),
-      .advance     (rewrite_go[slice]),
+      .advance     (list_valid[slice] && !push_request[slice] && rewrite_any[slice]),
       .grant       (rewrite_grant[slice]),
       .grant_index (rewrite_index[slice])
     );
@@ -232,11 +263,12 @@ module slb_list_mgr (
       .take           (take[slice]),
       .freed_valid    (freed_valid && (freed_cell[10:8] == 3'(slice))),
       .freed_index    (freed_cell[7:0]),
+      .push_issued    (push_issued[slice]),
+      .refill_issued  (refill_issued[slice]),
       .push_request   (push_request[slice]),
       .push_index     (push_index[slice]),
       .refill_request (refill_request[slice]),
       .list_head      (list_head[slice]),
-      .refill_wait    (refill_wait[slice]),
       .push_done      (push_done[slice]),
       .refill_done    (refill_done[slice]),
       .link_next      (link_rdata[slice][7:0]),
@@ -287,7 +319,7 @@ module slb_list_mgr (
       end
 
       push[port]        = write_grant[port] && end_here[port];
-      push_slot[port]   = (queue_count[port] == 2'd1) && !pop[port];
+      push_slot[port]   = (queue_count[port] == 2'd2) || ((queue_count[port] == 2'd1) && !pop[port]);
       push_length[port] = length_count[port] + 12'(end_offset[port]) + 12'd1;
       push_parity[port] = ^{1'b1, push_length[port], start_base[port]};
       if (start_zero[port]) begin
@@ -444,6 +476,12 @@ module slb_list_mgr (
   end
 
   // CELL COUNTS
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      written_next[port] = written[port] + 12'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int port = 0; port < 4; port++) begin
@@ -452,7 +490,9 @@ module slb_list_mgr (
       cr_freed <= '0;
     end else begin
       for (int port = 0; port < 4; port++) begin
-        written[port]  <= written[port] + 12'(write_grant[port]);
+        if (write_grant[port]) begin
+          written[port] <= written_next[port];
+        end
         cr_freed[port] <= cr_freed[port] + 12'(freed_valid && (freed_port == 2'(port)));
       end
     end
@@ -463,7 +503,7 @@ module slb_list_mgr (
   // tree follows the macro output.
   always_comb begin
     for (int slice = 0; slice < 8; slice++) begin
-      parity_check[slice] = (freed_valid && (read_slice == 3'(slice))) || refill_wait[slice];
+      parity_check[slice] = drain_held[slice] || refill_done[slice];
     end
   end
 
@@ -481,7 +521,7 @@ module slb_list_mgr (
 
   // BUSY
   always_comb begin
-    busy = freed_valid || bm_len_valid || bm_parity_error || (|parity_bad) || (|pool_busy) || (|done_event);
+    busy = freed_valid || bm_len_valid || bm_parity_error || (|parity_bad) || (|pool_busy) || (|done_event) || (|push_issued) || (|refill_issued) || (|rewrite_issued);
     for (int port = 0; port < 4; port++) begin
       busy = busy || (queue_count[port] != 2'd0) || (written[port] != cr_freed[port]);
     end
@@ -495,7 +535,7 @@ module slb_list_mgr (
       for (int port = 0; port < 4; port++) begin
         assert (rewrite_ready[port] == (front_valid[port] && (queue_state[port][0] == LENGTH_REWRITE)))
           else $error("registered rewrite request out of step with the length queue");
-        assert (!(push[port] && queue_count[port] == 2'd2))
+        assert (!(push[port] && queue_count[port] == 2'd2 && !pop[port]))
           else $error("length queue overflow");
         assert (!(write_grant[port] && start_zero[port] && end_here[port] && ((end_offset[port] != 5'd31) || flushed[port])))
           else $error("snippet shorter than 32 bytes");

@@ -9,22 +9,26 @@ module slb_round_robin (
 );
 
   logic [1:0] first;               // requester with the highest priority
-  logic [1:0] candidate;
+  logic [3:0] upper;               // requesters at or after first
+  logic [3:0] selected;
 
   // FIRST REQUESTER AT OR AFTER first
+  // The lowest request at or above first wins, or else the lowest request of
+  // all, so that no chain runs through the four offsets.
   always_comb begin
-    grant_index = first;
-    for (int offset = 3; offset >= 0; offset--) begin
-      candidate = first + 2'(offset);
-      if (request[candidate]) begin
-        grant_index = candidate;
-      end
+    for (int index = 0; index < 4; index++) begin
+      upper[index] = request[index] && (2'(index) >= first);
     end
+    selected = (|upper) ? upper : request;
+    grant    = selected & (~selected + 4'd1);
   end
 
   always_comb begin
-    for (int index = 0; index < 4; index++) begin
-      grant[index] = request[index] && (grant_index == 2'(index));
+    grant_index = first;
+    for (int index = 3; index >= 0; index--) begin
+      if (grant[index]) begin
+        grant_index = 2'(index);
+      end
     end
   end
 

@@ -8,7 +8,6 @@ module slb_slice #(
   // DRAIN, LATE ARRIVING
   input  logic                drain_valid,
   input  logic [10:0]         drain_cell,
-  output logic                drain_select,     // the drain owns the slice this cycle
 
   // GRANT FROM THE CROSSBAR
   input  logic [3:0]          grant,
@@ -16,8 +15,6 @@ module slb_slice #(
   input  logic [3:0][255:0]   port_data,        // head cell of each port's write buffer
   input  logic [3:0][31:0]    port_link,
   input  logic [3:0][7:0]     port_index,
-  output logic                transfer,         // a port's head cell enters the stage
-  output logic [1:0]          transfer_port,
 
   // WRITE STAGE
   output logic                stage_full,
@@ -37,7 +34,10 @@ module slb_slice #(
   output logic [31:0]         link_rdata
 );
 
+  logic         drain_select;     // the drain owns the slice this cycle
   logic         source_valid;
+  logic         transfer;         // a port's head cell enters the stage
+  logic [1:0]   transfer_port;
   logic [3:0]   source;
   logic [255:0] stage_data;
   logic [31:0]  stage_link;

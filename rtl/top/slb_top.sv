@@ -342,10 +342,22 @@ module slb_top (
     .scan_out         (scan_out[7:6])
   );
 
+  // RESET DISTRIBUTION
+  // The synchronised core reset reaches some thousand flops across the band,
+  // so the buffer and the drain take it through a register of their own. The
+  // ports and eg_valid still use the synchroniser output, which falls at once.
+  logic rst_buffer_n;
+  logic rst_drain_n;
+
+  always_ff @(posedge clk_core) begin
+    rst_buffer_n <= rst_core_sync_n;
+    rst_drain_n  <= rst_core_sync_n;
+  end
+
   // CELL BUFFER
   slb_buffer u_buffer (
     .clk             (clk_bank),
-    .rst_n           (rst_core_sync_n),
+    .rst_n           (rst_buffer_n),
     .bank_open       (bank_enable),
     .cw_valid        (cw_valid),
     .cw_ready        (cw_ready),
@@ -372,7 +384,7 @@ module slb_top (
   // DRAIN AND EGRESS
   slb_drain u_drain (
     .clk           (clk_drain),
-    .rst_n         (rst_core_sync_n),
+    .rst_n         (rst_drain_n),
     .bank_open     (bank_enable),
     .dr_rd_valid   (dr_rd_valid),
     .dr_rd_cell    (dr_rd_cell),

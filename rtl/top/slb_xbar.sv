@@ -12,9 +12,12 @@ module slb_xbar (
   input  logic [3:0]          cw_end,
   input  logic [3:0][4:0]     cw_end_offset,
 
+  // DRAIN READ, LATE ARRIVING
+  input  logic                dr_rd_valid,
+  input  logic [2:0]          dr_rd_slice,
+
+  input  logic [7:0]          stage_full,
   input  logic [7:0]          slice_waiting,    // a granted cell waits for the slice's stage
-  input  logic [7:0]          transfer,
-  input  logic [7:0][1:0]     transfer_port,
 
   // LIST MANAGER
   output logic [3:0]          write_grant,
@@ -48,20 +51,31 @@ module slb_xbar (
   logic [3:0]             write_slot;
   logic [255:0]           head_data [4];
   logic [5:0]             head_fill [4];
-  logic [3:0]             head_end;
+  logic [3:0]             head_end;        // end flag of the head cell, kept as a register
+  logic [3:0]             end_same;
+  logic [3:0]             end_other;
   logic [4:0]             head_offset [4];
   logic [3:0]             ready;
   logic [3:0]             accept;
   logic [3:0]             pop;             // the head cell has entered a stage
   logic [3:0]             port_wait;       // granted, head cell not yet in its stage
+  logic [2:0]             wait_slice [4];
+  logic [2:0]             entry_slice [4]; // slice that the head cell enters
+  logic [3:0]             entering;
+  logic [3:0]             held_off;        // the drain holds that slice and its full stage
+  logic [1:0]             count_hold [4];
+  logic [1:0]             count_pop [4];
 
   // CELLS ALLOCATED AHEAD
   logic [10:0]            cur [4];
   logic [10:0]            nxt [4];
   logic [3:0]             nxt_valid;
   logic [2:0]             last_slice [4];  // slice of the latest allocation
+  logic [2:0]             aim [4];         // slice of the next allocation, searched last cycle
+  logic [10:0]            link_next [4];
 
   logic [3:0]             candidate;
+  logic [3:0]             allocated;       // nxt is held or taken in this cycle
   logic [2:0]             cur_slice [4];
   logic [3:0]             slice_request [8];
   logic [3:0]             write_winner [8];
@@ -72,11 +86,11 @@ module slb_xbar (
   logic [31:0]            link_entry [4];
 
   logic [3:0]             want;
+  logic [3:0]             aim_ready;
   logic [2:0]             stride [4];
-  logic [7:0]             ordered [4];     // slices in the port's search order
-  logic [2:0]             step [4];
-  logic [2:0]             target_index [4];
-  logic [7:0]             target [4];
+  logic [2:0]             aim_hold [4];    // searched from the latest allocation
+  logic [2:0]             aim_step [4];    // searched from the slice taken now
+  logic [2:0]             aim_next [4];
   logic [1:0]             clash_first;     // port that wins the next clash
   logic [1:0]             clash_rank [4];
   logic [3:0]             clash_lost;
@@ -95,16 +109,20 @@ module slb_xbar (
     for (int port = 0; port < 4; port++) begin
       head_data[port]   = buffer_data[port][read_slot[port]];
       head_fill[port]   = buffer_fill[port][read_slot[port]];
-      head_end[port]    = buffer_end[port][read_slot[port]];
       head_offset[port] = buffer_offset[port][read_slot[port]];
     end
   end
 
   // An end cell waits for room in its port's length queue. A port whose last
   // granted cell is still in its buffer waits for that cell to leave.
+  //
+  // Requests come from registers only. A port without a cell for the link's
+  // next pointer still requests, and its grant is dropped after the arbiter,
+  // to keep the take out of the request path.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      candidate[port] = (buffer_count[port] != 2'd0) && nxt_valid[port] && !port_wait[port] && (!head_end[port] || length_room[port]);
+      candidate[port] = (buffer_count[port] != 2'd0) && !port_wait[port] && (!head_end[port] || length_room[port]);
+      allocated[port] = nxt_valid[port] || commit[port];
       cur_slice[port] = cur[port][10:8];
       for (int slice = 0; slice < 8; slice++) begin
         slice_request[slice][port] = candidate[port] && !slice_waiting[slice] && (cur_slice[port] == 3'(slice));
@@ -124,18 +142,30 @@ module slb_xbar (
       .grant_index (winner_index[slice])
     );
 
-    assign slice_grant[slice]       = write_winner[slice];
+    assign slice_grant[slice]       = write_winner[slice] & allocated;
     assign slice_grant_index[slice] = winner_index[slice];
   end
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
       write_grant[port] = 1'b0;
-      pop[port]         = 1'b0;
       for (int slice = 0; slice < 8; slice++) begin
         write_grant[port] = write_grant[port] || write_winner[slice][port];
-        pop[port]         = pop[port] || (transfer[slice] && (transfer_port[slice] == 2'(port)));
       end
+      write_grant[port] = write_grant[port] && allocated[port];
+    end
+  end
+
+  // HEAD CELL INTO ITS STAGE
+  // A port has at most one granted cell outside the stages, so the slice that
+  // it enters is known from registers. The drain's read slice is the only late
+  // term, and it comes in at the last gate before the buffer state.
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      entry_slice[port] = port_wait[port] ? wait_slice[port] : cur_slice[port];
+      entering[port]    = port_wait[port] || write_grant[port];
+      held_off[port]    = stage_full[entry_slice[port]] && dr_rd_valid && (dr_rd_slice == entry_slice[port]);
+      pop[port]         = entering[port] && !held_off[port];
     end
   end
 
@@ -143,9 +173,10 @@ module slb_xbar (
   // Only a snippet of exactly one whole cell has its length written with the data.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
+      link_next[port]  = nxt_valid[port] ? nxt[port] : new_cell[port];
       write_cell[port] = cur[port];
       write_fill[port] = head_fill[port];
-      base[port]       = {head_offset[port], head_end[port], !head_fill[port][5], nxt[port]};
+      base[port]       = {head_offset[port], head_end[port], !head_fill[port][5], link_next[port]};
       write_base[port] = base[port];
 
       direct[port]        = start_zero[port] && head_end[port];
@@ -165,25 +196,20 @@ module slb_xbar (
   // clash loser fell in behind the winner and shared every later slice with it,
   // which starved the higher port at line rate.
   //
+  // The search runs a cycle ahead into aim, so that a take depends on
+  // registers only. A port whose nxt is empty takes from its aimed slice and
+  // may be granted in the same cycle, with the new cell as the link's next.
+  // A slice that ran dry since the search fails the take, and the port
+  // searches again.
+  //
   // A slice hands out one cell a cycle. A clash goes to the first port from
   // clash_first, which moves on after every cycle with a clash, so no port loses
   // more than three in a row.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      want[port]   = !nxt_valid[port] || write_grant[port];
-      stride[port] = 3'(2 * port + 1);
-      for (int offset = 0; offset < 8; offset++) begin
-        ordered[port][offset] = available[last_slice[port] + stride[port] * 3'(offset + 1)];
-      end
-      step[port] = 3'd0;
-      for (int offset = 7; offset >= 0; offset--) begin
-        if (ordered[port][offset]) begin
-          step[port] = 3'(offset);
-        end
-      end
-      target_index[port] = last_slice[port] + stride[port] * (step[port] + 3'd1);
-      target[port]       = (|available) ? (8'd1 << target_index[port]) : 8'd0;
-      clash_rank[port]   = 2'(port) - clash_first;
+      want[port]       = !nxt_valid[port];
+      aim_ready[port]  = want[port] && available[aim[port]];
+      clash_rank[port] = 2'(port) - clash_first;
     end
   end
 
@@ -191,21 +217,41 @@ module slb_xbar (
     for (int port = 0; port < 4; port++) begin
       clash_lost[port] = 1'b0;
       for (int other = 0; other < 4; other++) begin
-        if (other != port && want[other] && target_index[other] == target_index[port]
-            && clash_rank[other] < clash_rank[port]) begin
+        if (other != port && aim_ready[other] && aim[other] == aim[port] && clash_rank[other] < clash_rank[port]) begin
           clash_lost[port] = 1'b1;
         end
       end
 
-      commit[port]    = want[port] && (|available) && !clash_lost[port];
-      new_cell[port]  = {target_index[port], offer[target_index[port]]};
+      commit[port]   = aim_ready[port] && !clash_lost[port];
+      new_cell[port] = {aim[port], offer[aim[port]]};
     end
   end
 
   always_comb begin
     take = '0;
     for (int port = 0; port < 4; port++) begin
-      take = take | ({8{commit[port]}} & target[port]);
+      take = take | ({8{commit[port]}} & (8'd1 << aim[port]));
+    end
+  end
+
+  // Both searches run in parallel, so that the take only selects between them.
+  function automatic logic [2:0] search(input logic [2:0] origin, input logic [2:0] jump, input logic [7:0] open_slices);
+    logic [2:0] step;
+    step = 3'd7;
+    for (int offset = 6; offset >= 0; offset--) begin
+      if (open_slices[origin + jump * 3'(offset + 1)]) begin
+        step = 3'(offset);
+      end
+    end
+    return origin + jump * (step + 3'd1);
+  endfunction
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      stride[port]   = 3'(2 * port + 1);
+      aim_hold[port] = search(last_slice[port], stride[port], available);
+      aim_step[port] = search(aim[port], stride[port], available);
+      aim_next[port] = commit[port] ? aim_step[port] : aim_hold[port];
     end
   end
 
@@ -213,7 +259,9 @@ module slb_xbar (
   // Port p starts with cell 0 of slices 2p and 2p+1 allocated.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      count_next[port] = buffer_count[port] + 2'(accept[port]) - 2'(pop[port]);
+      count_hold[port] = buffer_count[port] + 2'(accept[port]);
+      count_pop[port]  = count_hold[port] - 2'd1;
+      count_next[port] = pop[port] ? count_pop[port] : count_hold[port];
     end
   end
 
@@ -232,25 +280,45 @@ module slb_xbar (
       read_slot   <= '0;
       write_slot  <= '0;
     end else begin
-      if (|(want & clash_lost)) begin
+      if (|(aim_ready & clash_lost)) begin
         clash_first <= clash_first + 2'd1;
       end
       for (int port = 0; port < 4; port++) begin
         if (write_grant[port]) begin
-          cur[port] <= nxt[port];
+          cur[port] <= link_next[port];
         end
         if (commit[port]) begin
           nxt[port]        <= new_cell[port];
-          nxt_valid[port]  <= 1'b1;
-          last_slice[port] <= target_index[port];
-        end else if (write_grant[port]) begin
-          nxt_valid[port] <= 1'b0;
+          last_slice[port] <= aim[port];
         end
+        nxt_valid[port]    <= (nxt_valid[port] || commit[port]) && !write_grant[port];
         buffer_count[port] <= count_next[port];
-        ready[port]        <= (count_next[port] != 2'd2) && length_room[port];
+        ready[port]        <= count_next[port] != 2'd2;
         read_slot[port]    <= read_slot[port] ^ pop[port];
         port_wait[port]    <= (port_wait[port] || write_grant[port]) && !pop[port];
         write_slot[port]   <= write_slot[port] ^ accept[port];
+      end
+    end
+  end
+
+  // The head end flag is loaded with the flag that the buffer will show at
+  // the next read slot, so that the requests need not wait for the slot mux.
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      end_same[port]  = (accept[port] && (write_slot[port] == read_slot[port])) ? cw_end[port] : buffer_end[port][read_slot[port]];
+      end_other[port] = (accept[port] && (write_slot[port] != read_slot[port])) ? cw_end[port] : buffer_end[port][!read_slot[port]];
+    end
+  end
+
+  // These registers need no reset. No port wants a cell in the first cycle
+  // and the search runs in every cycle, and the other two are read only while
+  // the port has a cell in its buffer or granted.
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      aim[port]      <= aim_next[port];
+      head_end[port] <= pop[port] ? end_other[port] : end_same[port];
+      if (write_grant[port]) begin
+        wait_slice[port] <= cur_slice[port];
       end
     end
   end
@@ -279,6 +347,8 @@ module slb_xbar (
       for (int port = 0; port < 4; port++) begin
         assert (!(pop[port] && !port_wait[port] && !write_grant[port]))
           else $error("cell left a write buffer without a grant");
+        assert (!((buffer_count[port] != 2'd0) && head_end[port] != buffer_end[port][read_slot[port]]))
+          else $error("head end flag out of step with the write buffer");
         for (int other = 0; other < 4; other++) begin
           assert (!(commit[port] && new_cell[port] == cur[other]))
             else $error("cell allocated twice");
@@ -286,8 +356,8 @@ module slb_xbar (
             else $error("cell allocated twice");
           assert (!(commit[port] && commit[other] && other != port && new_cell[port] == new_cell[other]))
             else $error("cell allocated twice in one cycle");
-          assert (!(other != port && (&available) && want[port] && want[other] && last_slice[port] == last_slice[other]
-                    && target_index[port] == target_index[other]))
+          assert (!(other != port && $past(&available) && want[port] && want[other] && last_slice[port] == last_slice[other]
+                    && aim[port] == aim[other]))
             else $error("two ports on one slice go for the same slice next, their searches have merged");
         end
       end
