@@ -159,6 +159,85 @@ RTL:
   and ``s_axi_bresp`` were unknown after release, the first write never
   completed, and the bench stopped on its watchdog with ``FAIL``.
 
+Scan shift
+~~~~~~~~~~
+
+``make scan-shift`` shifts a pseudo-random pattern through every chain of
+each level's placed netlist. The netlist is written from the level's
+``3_place.odb``. The same script traces each chain in the database from
+``scan_in`` through the ``SI`` pins, passing buffers, to ``scan_out``. The
+traced length must equal the number of scan flops that the swap marked with
+that chain's clock domain, and every scan flop must belong to a chain domain.
+That count is the length the bench expects, so a broken link cannot hide
+behind a shorter chain.
+
+The testbench holds ``test_mode`` and ``scan_en`` at 1 and every reset
+inactive, and runs each chain on its own 10 ns clock, with the second domain
+3 ns late. Each chain gets its own 32-bit LFSR sequence of twice its length
+plus 64 bits. After each rising edge ``n`` from the chain length ``L`` on,
+``scan_out`` must equal input bit ``n - L``, inverted when ``L`` is odd,
+because every SDFH flop has only a ``QN`` output. A chain passes when no bit
+differs and more bits than its length were checked.
+
+The run uses Verilator with the kit's combinational cell models, read in
+place and renamed for the LVT and SLVT flavours. The kit's flip-flop and
+clock gate models are built on UDPs, so our own models in ``tests/scan/``
+and the clock gate model of the wake test stand in for them. Verilator folds
+the constant scan enable into the flops, so the functional logic drops out
+and the chains, clock gates and clock buffers are what is simulated. The
+partition was also run once under Icarus with the kit's own four-state
+models, including the UDP flops and clock gate. It gave the same figures in
+7.5 minutes, against about 65 s of Verilator build and 0.05 s of run.
+
+The top's partitions are black boxes with ports only, so the top run covers
+chains 8 and 9. Chains 0 to 7 are the partition's chains 0 and 1 in each
+instance, which the partition run covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chain
+     - clock
+     - length
+     - bits checked
+     - mismatches
+   * - ``slb_port``
+     - 0
+     - ``clk_core``
+     - 2,295
+     - 2,360
+     - 0
+   * - ``slb_port``
+     - 1
+     - ``rx_clk``
+     - 2,634
+     - 2,699
+     - 0
+   * - ``slb_top``
+     - 8
+     - ``clk_core``
+     - 7,638
+     - 7,703
+     - 0
+   * - ``slb_top``
+     - 9
+     - ``clk_cfg``
+     - 164
+     - 229
+     - 0
+
+The top figures come from an earlier placement of the top. The current top
+RTL gives 11,442 scan flops on ``clk_core`` at floorplan and has not been
+run through this check yet.
+
+We saw the check fail on a copy of the partition netlist in which the ``SI``
+pins of the 500th and 1,500th flops of chain 0 were swapped. Chain 0 then
+runs through 1,295 flops and the other 1,000 form a closed loop. The bench
+reported ``chain 0: first mismatch after shift 2297, scan_out 0, expected 1``
+and 1,212 of 2,360 bits wrong, chain 1 stayed clean, and the run ended with
+``FAIL``.
+
 Floorplan and scan check
 ------------------------
 
