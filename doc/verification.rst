@@ -4,11 +4,13 @@ Irtysh-SLB verification
 Own checks
 ----------
 
-Two properties are not measured by the sign-off command, so we check them
-with short Icarus simulations of our own. They run with ``make wake`` and
-``make fourstate``. Each bench ends with a line that reads ``PASS`` or
+The sign-off command does not measure the receive FIFO's wake latency, the
+state of the control outputs after reset, the scan chains or the floorplan
+targets, so we check them with short scripts of our own: ``make wake``,
+``make fourstate``, ``make scan-shift`` and the floorplan check in
+``make ci-floorplan``. Each bench ends with a line that reads ``PASS`` or
 ``FAIL``, and the target fails unless it reads ``PASS``.
-Both replace the ASAP7 clock gating cell with a behavioural model
+The wake and four-state runs use Icarus. Both replace the ASAP7 clock gating cell with a behavioural model
 (``tests/wake/ICGx1_ASAP7_75t_R.sv``), which is a latch that is open while the
 clock is low, followed by an AND.
 
