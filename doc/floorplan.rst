@@ -54,15 +54,15 @@ Partition
 The partition is sized first, because the top places it as a fixed block.
 
 - The cell area is measured after the scan flops are swapped in, so that it
-  includes scan. With the current RTL it is 3,148 um2 (21,405 cells from
-  synthesis).
-- At 58% utilisation this needs 5,428 um2 of core.
+  includes scan. At ``RX_FIFO_DEPTH`` 8 it is 3,585 um2 (24,015 cells from
+  synthesis, run R08).
+- At 58% utilisation this needs 6,180 um2 of core.
 - The width is set by the bank below the partition. Two cell macros of
   33.25 um with their 9.0 um channels give a bank pitch of 84.5 um, and the
   partition takes the pitch less the 2.5 um gap, 82.0 um, which rounds down to
   81.972 um on the site grid.
 - The height is the core area over the core width plus the margins, rounded up
-  to whole rows. This gives 70.2 um.
+  to whole rows. This gives 79.65 um (70.2 um at depth 6, run R07).
 
 MAC pins (``rx_*``) are on the north edge. Every other pin (``cw_``, ``cr_``,
 ``cfg_``, ``st_``, the clock, the reset and the test pins) is on the south edge,
@@ -92,22 +92,24 @@ Top outline
      - 52.0 um
    * - band, used
      - grown until the top's cells fill 52% of the free rows
-     - 65.50 um
+     - 77.38 um
    * - partition band
      - partition height and north strip
-     - 74.52 um
+     - 83.97 um
    * - die
      - core and margins
-     - 340.16 x 226.26 um
+     - 340.16 x 247.59 um
 
-The top's cell area after the scan swap is about 8,840 um2 with its taps, far
-above the 16,000 cells that the plan foresaw (synthesis gives about 68,000
-cells). With the band at its least height the free rows would hold the top at
-about 70%. We keep the macro row and the partitions fixed and let the band
+The values in the table are from run R10. The top's cells after the scan swap
+(79,463 cells from synthesis with the partitions and SRAMs, 11,607 scan flops)
+are far above the 16,000 cells that the plan foresaw, because of the buffer's
+write buffers, write stages and crossbar and the drain's rotators. With the
+band at its least height the free rows would hold the top well above 52%. We keep the macro row and the partitions fixed and let the band
 grow, since each um of band adds a whole core width of rows. The script
 measures the free rows after the taps are placed and repeats until the
-utilisation is within one row of 52%. The result is 52.2% of 16,935 um2 of
-rows, and the outline comes out at 1.50 to 1 instead of 1.6 to 1. Wider cell
+utilisation is within one row of 52%. The result is 52.2% of 20,951 um2 of
+rows, and the outline comes out at 1.37 to 1 instead of 1.6 to 1 (1.53 to 1 in
+run R03 and 1.50 in R07, before the write stages and depth 8). Wider cell
 macro channels would bring the ratio back up, at the cost of longer pin
 escapes.
 
@@ -148,7 +150,7 @@ select to the address pins of all 16 buffer macros. With the cluster at the
 middle, the farthest cell macro address pins (slice 0, near its north-west
 corner) lie about 190 um from the cluster's centre, measured along x and y. From
 the outermost link RAM through a select at the centre to those pins the route
-is about 230 um, which is above the plan's 200 um.
+is about 230 um in run R07, which is above the plan's 200 um.
 
 Pins
 ----
