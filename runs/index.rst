@@ -99,3 +99,23 @@ figure was not measured in that run.
      - 
      - 23,427 cells and 1,007 taps, 3,692 um2, 59.7% of rows
      - r08_port_depth8_and_ci
+   * - R09
+     - both
+     - RTL bench, coverage, mutants, CI
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r09_final_rtl_ci
+   * - R10
+     - slb_top
+     - detailed placement with setup repair
+     - -225.5
+     - -481,990
+     - 
+     - 
+     - 
+     - 88,400 cells and 7,800 taps, 12,405 um2, 59.2% of rows
+     - r10_top_placement_final_rtl

@@ -11,8 +11,11 @@ and placed four times, and the top `slb_top` with 18 SRAMs.
 ![slb_top after placement](doc/images/slb_top_place.png)
 
 The design is **not signed off**. Both levels are synthesised at full size and
-placed on the designed floorplan; clock trees, routing, GDS and a full
-`signoff run` are not done yet. The open items are in `signoff/pending`.
+placed on the designed floorplan. The partition meets placed timing at the
+slow corner; the top misses it by a wide margin and is about four times its
+planned size. Clock trees, routing, GDS, the hand-off views and a whole
+`signoff run` are not done yet, and RTL freeze is not declared. Every open
+item is in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -25,16 +28,16 @@ Figures name the run record in `runs/` that produced them.
 | one-port 80-byte backlog, 64-byte packets on every port | one beat a cycle with equal frames | 998, 996 | bench `test=review_frames` (R04) |
 | receive FIFO wake latency | at most 7 core cycles | 4, 5 with a late capture | `make wake` (R08) |
 | `RX_FIFO_DEPTH` | 6 to 8, nearest 24,000 placed cells | 8: 24,434 placed cells | R08 |
-| top cells | about 16,000 | 68,048 at synthesis, with the partitions and SRAMs | R07 |
+| top cells | about 16,000 | 79,463 at synthesis with the partitions and SRAMs; 88,400 placed | R10 |
 | partition utilisation | 58% | 58.4% at floorplan | R08 |
-| top utilisation | 52% | 52.2% at floorplan | R07 |
-| outline | near 1.6:1 | 340.16 x 226.26 um, 1.50:1 (before depth 8) | R07 |
+| top utilisation | 52% | 52.2% at floorplan | R10 |
+| outline | near 1.6:1 | 340.16 x 247.59 um, 1.37:1 | R10 |
 | cell macro channels | at most 12 um | 8.65 to 9.09 um | R07 |
 | placed setup WNS at SS, partition | within about 45 ps | +0.8 ps | R08 |
-| placed setup WNS at SS, top | within about 45 ps | -519.6 ps | R07 |
-| coverage, lines and branches | 90% | passed | R05, R08 |
-| mutants | 26 of 30, 14 of 20 | passed | R05, R08 |
-| SLVT share | at most 28% | 3.5% partition, 11.2% top, placed | R08, R07 |
+| placed setup WNS at SS, top | within about 45 ps | -225.5 ps | R10 |
+| coverage, lines and branches | 90% | passed | R09 |
+| mutants | 26 of 30, 14 of 20 | passed, four survivors open | R09 |
+| SLVT share | at most 28% | 3.5% partition, 11.9% top, placed | R08, R10 |
 | `clk_core` insertion and skew, `rx_clk`, partition pin arrivals, gated share | 595/100 ps, 350/80 ps, 30 ps, 85% | not measured: no clock tree yet | |
 | static IR drop | 1.0% partition, 2.0% top | not measured | |
 
