@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .PHONY: FORCE
 
 THREADS ?= 4
+PYTHON_EXE ?= python3
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must point at the OpenROAD flow scripts' flow folder)
 endif
@@ -52,11 +53,29 @@ build/%/3_place.hash: build/%/3_global_place.odb $$(SDC_$$*) $$(VIEWS_$$*) $(FLO
   flow/$$*/setup.tcl flow/$$*/detail_place.tcl FORCE
 	$(stamp)
 
+build/%/4_cts.hash: build/%/3_place.odb $$(SDC_$$*) $$(VIEWS_$$*) $(FLOW_LIB) flow/$$*/setup.tcl flow/$$*/clock.tcl FORCE
+	$(stamp)
+
+build/%/5_global_route.hash: build/%/4_cts.odb $$(SDC_$$*) $$(VIEWS_$$*) $(FLOW_LIB) flow/$$*/setup.tcl \
+  flow/lib/global_route.tcl FORCE
+	$(stamp)
+
+build/%/5_route.hash: build/%/5_global_route.odb $$(SDC_$$*) $$(VIEWS_$$*) $(FLOW_LIB) flow/$$*/setup.tcl \
+  flow/lib/detail_route.tcl FORCE
+	$(stamp)
+
+build/%/final.hash: build/%/5_route.odb $$(SDC_$$*) $$(VIEWS_$$*) $(FLOW_LIB) flow/$$*/setup.tcl \
+  flow/lib/final.tcl FORCE
+	$(stamp)
+
+build/%/gds.hash: build/%/final.def $$(GDS_$$*) FORCE
+	$(stamp)
+
 build/%/report.hash: build/%/3_place.odb $$(SDC_$$*) $$(VIEWS_$$*) $(FLOW_LIB) flow/lib/report.tcl \
   flow/lib/image.tcl FORCE
 	$(stamp)
 
-build/slb_port/views.hash: build/slb_port/3_place.odb $(SDC_slb_port) $(FLOW_LIB) flow/lib/views.tcl FORCE
+build/slb_port/views.hash: build/slb_port/final.odb $(SDC_slb_port) $(FLOW_LIB) flow/lib/views.tcl FORCE
 	$(stamp)
 
 # STAGES
@@ -72,6 +91,29 @@ build/%/3_global_place.odb: build/%/3_global_place.hash
 build/%/3_place.odb: build/%/3_place.hash
 	$(call openroad,$*,3_place) flow/$*/detail_place.tcl
 
+build/%/4_cts.odb: build/%/4_cts.hash
+	$(call openroad,$*,4_cts) flow/$*/clock.tcl
+
+build/%/5_global_route.odb: build/%/5_global_route.hash
+	$(call openroad,$*,5_global_route) flow/lib/global_route.tcl
+
+build/%/5_route.odb: build/%/5_route.hash
+	$(call openroad,$*,5_route) flow/lib/detail_route.tcl
+
+build/%/final.odb build/%/final.def build/%/final.v: build/%/final.hash
+	$(call openroad,$*,final) flow/lib/final.tcl
+
+# The fakeram macros have no layout in the kit, so their cells stay empty
+build/%/final.gds: build/%/gds.hash
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output build/$*/klayout.lyt --reference-dir build/$* \
+	  --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(LEFS_$*)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* -rd in_def=build/$*/final.def \
+	  -rd in_files="$(GDS_$*)" -rd seal_file= -rd out_file=build/$*/final.gds \
+	  -rd tech_file=build/$*/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > build/$*/logs/gds.log 2>&1 || { tail -20 build/$*/logs/gds.log; exit 1; }
+	! grep -E '^\[(ERROR|WARNING)\]' build/$*/logs/gds.log
+
 build/%/reports/place.rpt: build/%/report.hash
 	$(call openroad,$*,report) flow/lib/report.tcl
 
@@ -84,6 +126,15 @@ build/slb_port/views/slb_port_%.lib: build/slb_port/views.hash
 
 build/slb_port/views/slb_port.lef: $(foreach corner,slow typical fast,build/slb_port/views/slb_port_$(corner).lib)
 
+# LAYOUT VIEWS FOR GDS
+CELL_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS := $(foreach macro,fakeram7_256x256 fakeram7_256x32 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+LEFS_slb_port :=
+LEFS_slb_top := $(MACRO_LEFS) build/slb_port/views/slb_port.lef
+GDS_slb_port := $(CELL_GDS)
+GDS_slb_top := $(CELL_GDS) build/slb_port/final.gds
+
 # TARGETS
 synth: $(foreach level,$(LEVELS),build/$(level)/1_synth.v)
 floorplan: $(foreach level,$(LEVELS),build/$(level)/2_floorplan.odb)
@@ -92,6 +143,8 @@ report: $(foreach level,$(LEVELS),build/$(level)/reports/place.rpt build/$(level
 port: build/slb_port/reports/place.rpt build/slb_port/place.png
 top: build/slb_top/reports/place.rpt build/slb_top/place.png
 views: $(VIEWS_slb_top)
+route: $(foreach level,$(LEVELS),build/$(level)/final.odb build/$(level)/final.gds)
+port-route: build/slb_port/final.odb build/slb_port/final.gds
 
 # The landing check: the partition through global placement
 ci-place: build/slb_port/3_global_place.odb
@@ -99,4 +152,4 @@ ci-place: build/slb_port/3_global_place.odb
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
 
-.PHONY: all synth floorplan place report port top views ci-place clean
+.PHONY: all synth floorplan place report port top views route port-route ci-place clean

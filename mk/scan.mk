@@ -1,5 +1,5 @@
 # SCAN SHIFT
-# Each level's placed netlist is shifted through every chain that the level
+# Each level's routed netlist is shifted through every chain that the level
 # stitches. The top's partitions are black boxes, so its run covers chains 8
 # and 9 only.
 SCAN_BUILD := build/scan
@@ -31,9 +31,9 @@ $(SCAN_BUILD)/sequential.v: $(SEQUENTIAL_MODELS)
 	done > $@
 
 # NETLISTS AND CHAIN LENGTHS
-# The netlist rule first brings the level's placement up to date, so do not
+# The netlist rule first brings the level's routed database up to date, so do not
 # run this while another make is building the same level.
-$(SCAN_BUILD)/%.v $(SCAN_BUILD)/%.chains: build/%/3_place.odb tests/scan/chains.tcl flow/$$*/setup.tcl
+$(SCAN_BUILD)/%.v $(SCAN_BUILD)/%.chains: build/%/final.odb tests/scan/chains.tcl flow/$$*/setup.tcl
 	mkdir -p $(SCAN_BUILD)
 	LEVEL=$* ODB=$< OUT=$(SCAN_BUILD) openroad -threads $(SCAN_THREADS) -no_init -no_splash -exit \
 	  -log $(SCAN_BUILD)/$*_chains.log tests/scan/chains.tcl

@@ -84,13 +84,19 @@ proc load_netlist {} {
   link_design $::design
   read_constraints
   source $::platform_dir/setRC.tcl
+  # The platform's clock estimate is 51 ohm/um, and the trees run on M4 and up
+  set_wire_rc -clock -layer M5
 }
 
-proc load_stage {stage {corner slow}} {
-  read_views $corner
+# Stages after the clock tree read the constraints with propagated clocks
+proc load_stage {stage {corners slow}} {
+  read_views $corners
   read_db $::out/$stage.odb
+  set ::clock_tree_built [expr {$stage ni {2_floorplan 3_global_place 3_place}}]
   read_constraints
   source $::platform_dir/setRC.tcl
+  # The platform's clock estimate is 51 ohm/um, and the trees run on M4 and up
+  set_wire_rc -clock -layer M5
 }
 
 proc save_stage {stage} {

@@ -1,7 +1,15 @@
 source flow/lib/flow.tcl
-load_stage 3_place
-estimate_parasitics -placement
-set report [open $out/reports/place.rpt w]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
+set name [dict get {3_place place 4_cts cts 5_global_route grt 5_route route final final} $stage]
+load_stage $stage {slow fast}
+if {$stage in {3_place 4_cts}} {
+  estimate_parasitics -placement
+} elseif {$stage eq "5_global_route"} {
+  estimate_parasitics -global_routing
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+}
+set report [open $out/reports/$name.rpt w]
 
 proc note {line} {
   puts $line
@@ -43,6 +51,10 @@ note [format "utilisation          %.1f%% of %.1f um2 of rows" [expr {100 * [std
 # TIMING
 note [format "setup WNS            %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
 note [format "setup TNS            %.1f ps" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+if {$::clock_tree_built} {
+  note [format "hold WNS             %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  note [format "hold TNS             %.1f ps" [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+}
 
 # Input, register and output paths are listed apart, because a port budget
 # and a register path are answered by different owners
@@ -69,6 +81,11 @@ worst_paths "input to register" -from [all_inputs] -to [all_registers]
 worst_paths "register to output" -from [all_registers] -to [all_outputs]
 close $report
 
-report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out/reports/place_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/place_electrical.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out/reports/${name}_paths.rpt
+if {$::clock_tree_built} {
+  report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out/reports/${name}_hold.rpt
+  report_clock_skew > $out/reports/${name}_clock.rpt
+  report_clock_latency >> $out/reports/${name}_clock.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/${name}_electrical.rpt
 report_design_area

@@ -4,10 +4,11 @@
 set ::env(VIEWS_WITHOUT_DRIVERS) 1
 source flow/lib/flow.tcl
 set corner $::env(CORNER)
-load_stage 3_place $corner
-estimate_parasitics -placement
+load_stage final $corner
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/views/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
+  write_sdc -no_timestamp $out/views/$design.sdc
 }

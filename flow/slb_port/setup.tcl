@@ -23,3 +23,6 @@ set scan_excluded {*u_*_sync.stage* *u_*reset*.stage*}   ;# slb_sync and slb_res
 
 # PLACEMENT
 set place_density 0.68
+
+# ROUTING
+set route_adjustment 0.25

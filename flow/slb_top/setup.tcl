@@ -23,3 +23,6 @@ set scan_excluded {*u_*_sync.stage*}   ;# slb_reset_sync flops
 
 # PLACEMENT
 set place_density 0.6
+
+# ROUTING
+set route_adjustment 0.25

@@ -1,0 +1,296 @@
+source flow/lib/flow.tcl
+load_stage 3_place {slow fast}
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# CLOCK WIRES
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+set trunk_cell [primary_cell BUFx24]
+set branch_cell [primary_cell BUFx10]
+
+proc pin_center {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+
+proc move_inst {name x y} {
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [ord::microns_to_dbu [snap $x 0.054]] [ord::microns_to_dbu [snap $y 0.27]]
+}
+
+# Each buffer is named after its place in the plan, and the tool appends a
+# number to the names. The buffer's input pin and output net are returned.
+set trunk_nets {}
+set trunk_buffers {}
+proc add_buffer {cell net loads x y name} {
+  set buffer [insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [list $x $y] \
+    -buffer_name $name -net_name $name]
+  lappend ::trunk_buffers [sta::sta_to_db_inst $buffer]
+  set output [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  set input [get_pins -of_objects $buffer -filter "direction == input"]
+  return [list $input [get_full_name $output]]
+}
+
+# SINKS OF clk_core
+set partition_pins {}
+set ungated {}
+foreach pin [get_pins -of_objects [get_nets clk_core] -filter "direction == input"] {
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {$master eq "slb_port"} {
+    regexp {u_port(\d+)} [get_full_name $cell] -> port
+    lappend partition_pins [list $port $pin]
+  } elseif {![string match ICG* $master]} {
+    lappend ungated $pin
+  }
+}
+set partition_pins [lmap pair [lsort -integer -index 0 $partition_pins] {lindex $pair 1}]
+
+# Macros and partitions give the band's edges
+set band_bottom 0
+set band_top 1e9
+set frame_east 0
+set frame_west 1e9
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  switch [[$inst getMaster] getName] {
+    fakeram7_256x256 { set band_bottom [expr {max($band_bottom, [ord::dbu_to_microns [$box yMax]])}] }
+    slb_port { set band_top [expr {min($band_top, [ord::dbu_to_microns [$box yMin]])}] }
+    fakeram7_64x256 {
+      set frame_west [expr {min($frame_west, [ord::dbu_to_microns [$box xMin]])}]
+      set frame_east [expr {max($frame_east, [ord::dbu_to_microns [$box xMax]])}]
+      set frame_top [ord::dbu_to_microns [$box yMax]]
+    }
+  }
+}
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+
+# REGIONAL GATES
+# The bank gate stands at the middle of the band above the link RAMs, the
+# drain gate above the frame banks. Each enable flop sits beside its gate.
+set bank_x [expr {$die_width / 2}]
+set bank_y [expr {$frame_top + 3}]
+set drain_x [expr {($frame_west + $frame_east) / 2}]
+set drain_y [expr {$frame_top + 3}]
+set bank_flop [get_cells bank_enable*]
+set drain_flop [get_cells drain_enable*]
+
+# Each gate drives the root of a whole region's tree, so it is upsized
+foreach gate {u_gate_bank.u_icg u_gate_drain.u_icg} {
+  [$block findInst $gate] swapMaster [[ord::get_db] findMaster [primary_cell ICGx4]]
+}
+move_inst u_gate_bank.u_icg $bank_x $bank_y
+move_inst [get_full_name $bank_flop] [expr {$bank_x - 3}] $bank_y
+move_inst u_gate_drain.u_icg $drain_x $drain_y
+move_inst [get_full_name $drain_flop] [expr {$drain_x - 3}] $drain_y
+detailed_placement
+estimate_parasitics -placement
+
+# TRUNK
+# From the southwest pin east along the band's floor, then north to the root
+# below the middle of the partitions' south edge. Buffers stand about 100 um apart.
+lassign [pin_center [lindex $partition_pins 1]] pin1_x
+lassign [pin_center [lindex $partition_pins 2]] pin2_x
+set root_x [expr {($pin1_x + $pin2_x) / 2}]
+set root_y [expr {$band_top - 4}]
+set clock_pin [$block findBTerm clk_core]
+set pin_box [$clock_pin getBBox]
+set pin_y [ord::dbu_to_microns [$pin_box yMin]]
+
+set root_loads [concat $partition_pins [get_pins u_gate_bank.u_icg/CLK] [get_pins u_gate_drain.u_icg/CLK] $ungated]
+lassign [add_buffer $trunk_cell clk_core $root_loads $root_x $root_y clock_root] load root_net
+lappend trunk_nets $root_net
+set trunk_length [expr {$root_x + ($root_y - $pin_y)}]
+set stages [expr {int(ceil($trunk_length / 100.0))}]
+for {set stage [expr {$stages - 1}]} {$stage >= 1} {incr stage -1} {
+  set distance [expr {$stage * $trunk_length / $stages}]
+  if {$distance <= $root_x} {
+    set x $distance
+    set y $pin_y
+  } else {
+    set x $root_x
+    set y [expr {$pin_y + $distance - $root_x}]
+  }
+  lassign [add_buffer $trunk_cell clk_core $load [expr {max($x, 3.0)}] $y clock_trunk$stage] load net
+  lappend trunk_nets $net
+}
+
+# H-TREE TO THE PARTITIONS
+# One buffer serves each pair of partitions from the middle between their pins
+foreach pair {{0 1} {2 3}} side {west east} {
+  set loads {}
+  set x 0
+  foreach port $pair {
+    lappend loads [lindex $partition_pins $port]
+    set x [expr {$x + [lindex [pin_center [lindex $partition_pins $port]] 0] / 2}]
+  }
+  lappend trunk_nets [lindex [add_buffer $trunk_cell $root_net $loads $x $root_y clock_partition_$side] 1]
+}
+
+# BRANCHES TO THE GATES
+set bank_flop_clock [get_pins -of_objects $bank_flop -filter "name == CLK"]
+set drain_flop_clock [get_pins -of_objects $drain_flop -filter "name == CLK"]
+lappend trunk_nets [lindex [add_buffer $branch_cell $root_net [list [get_pins u_gate_bank.u_icg/CLK] $bank_flop_clock] \
+  $bank_x [expr {$bank_y + 2}] clock_bank] 1]
+lappend trunk_nets [lindex [add_buffer $branch_cell $root_net [list [get_pins u_gate_drain.u_icg/CLK] $drain_flop_clock] \
+  $drain_x [expr {$drain_y + 2}] clock_drain] 1]
+set ungated [lsearch -all -inline -not -exact $ungated $bank_flop_clock]
+set ungated [lsearch -all -inline -not -exact $ungated $drain_flop_clock]
+set ungated_net [lindex [add_buffer $branch_cell $root_net $ungated $root_x [expr {$root_y - 4}] clock_ungated] 1]
+
+# Trunk buffers stay where they were legalised, and trunk nets get the double rule
+detailed_placement
+foreach inst $trunk_buffers {
+  $inst setPlacementStatus FIRM
+}
+foreach net [concat clk_core $trunk_nets] {
+  assign_ndr -ndr clock_trunk -net $net
+}
+
+# MACRO BRANCHES
+# Buffer and frame macros hang on a small branch of their own behind each
+# gate: one buffer for the link RAMs, one for each pair of cell macros and one
+# for the frame banks. Once the flop trees stand, the branch is delayed to
+# about 50 ps ahead of its region's flops, which meets most of the macros'
+# 50 ps hold without hold buffers. Branch buffers are of a size that the tree
+# builder does not use, so that it takes them for sinks.
+proc gated_net {gate} {
+  foreach iterm [[[ord::get_db_block] findInst $gate] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+}
+proc centre {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [pin_center $pin] pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $pins]}]
+    set y [expr {$y + $pin_y / [llength $pins]}]
+  }
+  return [list $x $y]
+}
+set tree_nets [list $ungated_net]
+set macro_roots {}
+foreach gate {u_gate_bank.u_icg u_gate_drain.u_icg} region {bank drain} {
+  set net [[gated_net $gate] getName]
+  lappend tree_nets $net
+  set groups [dict create]
+  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {$master eq "fakeram7_256x256"} {
+      regexp {u_slice(\d+)} [get_full_name $cell] -> slice
+      dict lappend groups cells[expr {$slice / 2}] $pin
+    } elseif {[string match fakeram7_* $master]} {
+      dict lappend groups $master $pin
+    }
+  }
+  set group_inputs {}
+  dict for {group pins} $groups {
+    lassign [centre $pins] x y
+    lappend group_inputs [lindex [add_buffer $branch_cell $net $pins $x $y clock_macro_$region] 0]
+  }
+  lassign [centre $group_inputs] x y
+  lassign [add_buffer $branch_cell $net $group_inputs $x $y clock_macro_$region] root_input
+  lappend macro_roots [list $region $net $root_input]
+}
+
+# clk_cfg reaches only slb_regs, near its pin
+lappend tree_nets clk_cfg
+detailed_placement
+
+# TREES BELOW THE GATES
+utl::info FLW 40 "tree nets: $tree_nets"
+clock_tree_synthesis -clk_nets $tree_nets -root_buf [primary_cell BUFx12f] \
+  -buf_list [list [primary_cell BUFx8] [primary_cell BUFx12f] [primary_cell BUFx16f]] \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -repair_clock_nets
+detailed_placement
+
+# Port delays count from the mean clock arrival once the trees stand
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# clk_cfg BALANCE
+# clk_cfg meets clk_core only in slb_regs, where the clk_core flops hang on the
+# ungated branch behind the trunk. Buffers at the clk_cfg pin bring its tree
+# to their mean arrival.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set core_pins [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "is_clock == 1"]
+set core_pins [lsearch -all -inline -glob [lmap pin $core_pins {get_full_name $pin}] u_regs.*]
+set core_pins [get_pins $core_pins]
+set config_pins [get_pins -of_objects [all_registers -clock clk_cfg -edge_triggered] -filter "is_clock == 1"]
+set config_box [[$block findBTerm clk_cfg] getBBox]
+set config_x [expr {[ord::dbu_to_microns [$config_box xMax]] + 2}]
+set config_y [ord::dbu_to_microns [$config_box yMin]]
+set step 0
+while {[mean_arrival $core_pins] - [mean_arrival $config_pins] > 15 && $step < 40} {
+  set loads [get_pins -of_objects [get_nets clk_cfg] -filter "direction == input"]
+  add_buffer [primary_cell BUFx4f] clk_cfg $loads $config_x $config_y clock_config_delay
+  estimate_parasitics -placement
+  incr step
+}
+utl::info FLW 41 [format "clk_cfg delayed by %d buffers: clk_core %.1f ps, clk_cfg %.1f ps at slb_regs" \
+  $step [mean_arrival $core_pins] [mean_arrival $config_pins]]
+
+# MACRO BALANCE
+# Each macro branch is delayed at its root until its macros are clocked about
+# 50 ps ahead of the mean flop of their region
+foreach root $macro_roots {
+  lassign $root region net root_input
+  set macro_clocks {}
+  set flop_clocks {}
+  foreach pin [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "is_clock == 1"] {
+    set clock_net [get_full_name [get_nets -of_objects $pin]]
+    set cell [get_cells -of_objects $pin]
+    if {[string match fakeram* [get_property $cell ref_name]]} {
+      if {[string match clock_macro_$region* $clock_net]} {
+        lappend macro_clocks $pin
+      }
+    } elseif {[string match *${net}* $clock_net]} {
+      lappend flop_clocks $pin
+    }
+  }
+  set target [expr {[mean_arrival $flop_clocks] - 50}]
+  set step 0
+  while {[mean_arrival $macro_clocks] < $target - 10 && $step < 40} {
+    lassign [pin_center $root_input] x y
+    set feed [get_full_name [get_nets -of_objects $root_input]]
+    lassign [add_buffer [primary_cell BUFx4f] $feed $root_input $x $y clock_macro_delay_$region] root_input
+    estimate_parasitics -placement
+    incr step
+  }
+  utl::info FLW 43 [format "%s macros delayed by %d buffers: macros %.1f ps, %d flops %.1f ps" $region $step \
+    [mean_arrival $macro_clocks] [llength $flop_clocks] [mean_arrival $flop_clocks]]
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
+
+# REPAIR
+# Scan enable is free here, so that the shift paths get hold repair too
+repair_timing -setup -repair_tns 100 -setup_margin 10
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supplies
+estimate_parasitics -placement
+report_wns
+report_tns
+report_worst_slack -min
+save_stage 4_cts
