@@ -19,7 +19,8 @@ RTL_slb_top = $(sort $(wildcard rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv))
 
 # The top places the partition by its placed abstract, one Liberty file a corner
 VIEWS_slb_port :=
-VIEWS_slb_top := build/slb_port/views/slb_port.lef build/slb_port/views/slb_port_slow.lib
+VIEWS_slb_top := build/slb_port/views/slb_port.lef build/slb_port/views/slb_port_slow.lib \
+  build/slb_port/views/slb_port_fast.lib
 
 openroad = DESIGN=$(1) OUT=build/$(1) SDC=$(SDC_$(1)) THREADS=$(THREADS) BLOCK_VIEWS=build/slb_port/views \
   openroad -threads $(THREADS) -no_init -no_splash -exit -log build/$(1)/logs/$(2).log
@@ -75,7 +76,7 @@ build/%/report.hash: build/%/3_place.odb $$(SDC_$$*) $$(VIEWS_$$*) $(FLOW_LIB) f
   flow/lib/image.tcl FORCE
 	$(stamp)
 
-build/slb_port/views.hash: build/slb_port/final.odb $(SDC_slb_port) $(FLOW_LIB) flow/lib/views.tcl FORCE
+build/%/views.hash: build/%/final.odb $$(SDC_$$*) $$(VIEWS_$$*) $(FLOW_LIB) flow/lib/views.tcl FORCE
 	$(stamp)
 
 # STAGES
@@ -120,11 +121,27 @@ build/%/reports/place.rpt: build/%/report.hash
 build/%/place.png: build/%/report.hash
 	QT_QPA_PLATFORM=offscreen $(call openroad,$*,image) -gui flow/lib/image.tcl
 
-build/slb_port/views/slb_port_%.lib: build/slb_port/views.hash
-	mkdir -p build/slb_port/views
-	CORNER=$* $(call openroad,slb_port,views_$*) flow/lib/views.tcl
+# TIMING VIEWS AND ABSTRACTS
+# One corner a session. The top's views are hand-off views only.
+define level_views
+build/$(1)/views/$(1)_%.lib: build/$(1)/views.hash
+	mkdir -p build/$(1)/views
+	CORNER=$$* $$(call openroad,$(1),views_$$*) flow/lib/views.tcl
 
-build/slb_port/views/slb_port.lef: $(foreach corner,slow typical fast,build/slb_port/views/slb_port_$(corner).lib)
+build/$(1)/views/$(1).lef: $(foreach corner,slow typical fast,build/$(1)/views/$(1)_$(corner).lib)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_views,$(level))))
+
+# HAND-OFF VIEWS
+# GDS, abstract, timing views, netlist, parasitics and constraints of each level
+HANDOFF_FILES = build/$(1)/final.gds build/$(1)/views/$(1).lef \
+  $(foreach corner,slow typical fast,build/$(1)/views/$(1)_$(corner).lib) build/$(1)/final.v build/$(1)/final.spef \
+  flow/constraints/$(1).func.sdc flow/constraints/$(1).shift.sdc
+
+build/handoff/%.done: $$(call HANDOFF_FILES,$$*)
+	mkdir -p build/handoff/$*
+	cp $^ build/handoff/$*/
+	touch $@
 
 # LAYOUT VIEWS FOR GDS
 CELL_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -143,6 +160,7 @@ report: $(foreach level,$(LEVELS),build/$(level)/reports/place.rpt build/$(level
 port: build/slb_port/reports/place.rpt build/slb_port/place.png
 top: build/slb_top/reports/place.rpt build/slb_top/place.png
 views: $(VIEWS_slb_top)
+handoff: $(foreach level,$(LEVELS),build/handoff/$(level).done)
 route: $(foreach level,$(LEVELS),build/$(level)/final.odb build/$(level)/final.gds)
 port-route: build/slb_port/final.odb build/slb_port/final.gds
 
@@ -152,4 +170,4 @@ ci-place: build/slb_port/3_global_place.odb
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
 
-.PHONY: all synth floorplan place report port top views route port-route ci-place clean
+.PHONY: all synth floorplan place report port top views handoff route port-route ci-place clean
