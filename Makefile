@@ -121,6 +121,16 @@ build/%/reports/place.rpt: build/%/report.hash
 build/%/place.png: build/%/report.hash
 	QT_QPA_PLATFORM=offscreen $(call openroad,$*,image) -gui flow/lib/image.tcl
 
+build/%/final.png: build/%/final.odb flow/lib/image.tcl
+	STAGE=final QT_QPA_PLATFORM=offscreen $(call openroad,$*,image_final) -gui flow/lib/image.tcl
+
+build/%/reports/final.rpt: build/%/final.odb flow/lib/report.tcl
+	STAGE=final $(call openroad,$*,report_final) flow/lib/report.tcl
+
+# The sign-off configuration takes the top's bump feed points from the floorplan
+signoff/slb_top.power.toml: build/slb_top/2_floorplan.odb
+	cp build/slb_top/power.toml $@
+
 # TIMING VIEWS AND ABSTRACTS
 # One corner a session. The top's views are hand-off views only.
 define level_views

@@ -119,3 +119,13 @@ figure was not measured in that run.
      - 
      - 88,400 cells and 7,800 taps, 12,405 um2, 59.2% of rows
      - r10_top_placement_final_rtl
+   * - R11
+     - slb_port
+     - GDS and sign-off run
+     - +12.5
+     - 0
+     - +7.5 (FF)
+     - 
+     - 0
+     - 24,049 placed cells, 3,746 um2, 61.1%
+     - r11_port_routed_signoff

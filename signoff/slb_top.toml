@@ -1,4 +1,4 @@
-include = "signoff/slb_top.limits.toml"
+include = ["signoff/slb_top.limits.toml", "signoff/slb_top.power.toml"]
 design = "design.json"
 related_clocks = [["clk_core", "clk_cfg"]]
 
@@ -15,6 +15,12 @@ sdc = ["flow/constraints/slb_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/slb_top.shift.sdc"]
+
+# POWER SOURCES
+# The bump feed points are written by the floorplan stage and copied here
+[[rebuilt]]
+committed = "signoff/slb_top.power.toml"
+built = "build/slb_top/power.toml"
 
 # MACROS
 [[macro]]

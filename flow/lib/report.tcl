@@ -25,7 +25,9 @@ array set vt_count {L 0 R 0 SL 0}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
-  if {$type eq "CORE_WELLTAP"} {
+  if {$type eq "CORE_SPACER"} {
+    continue
+  } elseif {$type eq "CORE_WELLTAP"} {
     incr taps
   } elseif {[string match BLOCK* $type]} {
     incr macros

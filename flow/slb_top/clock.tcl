@@ -27,7 +27,7 @@ set trunk_nets {}
 set trunk_buffers {}
 proc add_buffer {cell net loads x y name} {
   set buffer [insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [list $x $y] \
-    -buffer_name $name -net_name $name]
+    -buffer_name $name -net_name ${name}_net]
   lappend ::trunk_buffers [sta::sta_to_db_inst $buffer]
   set output [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
   set input [get_pins -of_objects $buffer -filter "direction == input"]
@@ -100,9 +100,14 @@ set clock_pin [$block findBTerm clk_core]
 set pin_box [$clock_pin getBBox]
 set pin_y [ord::dbu_to_microns [$pin_box yMin]]
 
-set root_loads [concat $partition_pins [get_pins u_gate_bank.u_icg/CLK] [get_pins u_gate_drain.u_icg/CLK] $ungated]
-lassign [add_buffer $trunk_cell clk_core $root_loads $root_x $root_y clock_root] load root_net
-lappend trunk_nets $root_net
+# The root drives the partitions' H-tree alone, so that its wire is symmetric.
+# A second buffer beside it serves the gates and the ungated flops.
+lassign [add_buffer $trunk_cell clk_core $partition_pins $root_x $root_y clock_root] root_input root_net
+set region_loads [concat [get_pins u_gate_bank.u_icg/CLK] [get_pins u_gate_drain.u_icg/CLK] $ungated]
+lassign [add_buffer $trunk_cell clk_core $region_loads $root_x [expr {$root_y - 2}] clock_regions] \
+  regions_input regions_net
+lappend trunk_nets $root_net $regions_net
+set load [list $root_input $regions_input]
 set trunk_length [expr {$root_x + ($root_y - $pin_y)}]
 set stages [expr {int(ceil($trunk_length / 100.0))}]
 for {set stage [expr {$stages - 1}]} {$stage >= 1} {incr stage -1} {
@@ -133,13 +138,13 @@ foreach pair {{0 1} {2 3}} side {west east} {
 # BRANCHES TO THE GATES
 set bank_flop_clock [get_pins -of_objects $bank_flop -filter "name == CLK"]
 set drain_flop_clock [get_pins -of_objects $drain_flop -filter "name == CLK"]
-lappend trunk_nets [lindex [add_buffer $branch_cell $root_net [list [get_pins u_gate_bank.u_icg/CLK] $bank_flop_clock] \
+lappend trunk_nets [lindex [add_buffer $branch_cell $regions_net [list [get_pins u_gate_bank.u_icg/CLK] $bank_flop_clock] \
   $bank_x [expr {$bank_y + 2}] clock_bank] 1]
-lappend trunk_nets [lindex [add_buffer $branch_cell $root_net [list [get_pins u_gate_drain.u_icg/CLK] $drain_flop_clock] \
+lappend trunk_nets [lindex [add_buffer $branch_cell $regions_net [list [get_pins u_gate_drain.u_icg/CLK] $drain_flop_clock] \
   $drain_x [expr {$drain_y + 2}] clock_drain] 1]
 set ungated [lsearch -all -inline -not -exact $ungated $bank_flop_clock]
 set ungated [lsearch -all -inline -not -exact $ungated $drain_flop_clock]
-set ungated_net [lindex [add_buffer $branch_cell $root_net $ungated $root_x [expr {$root_y - 4}] clock_ungated] 1]
+set ungated_net [lindex [add_buffer $branch_cell $regions_net $ungated $root_x [expr {$root_y - 4}] clock_ungated] 1]
 
 # Trunk buffers stay where they were legalised, and trunk nets get the double rule
 detailed_placement
@@ -208,7 +213,7 @@ detailed_placement
 utl::info FLW 40 "tree nets: $tree_nets"
 clock_tree_synthesis -clk_nets $tree_nets -root_buf [primary_cell BUFx12f] \
   -buf_list [list [primary_cell BUFx8] [primary_cell BUFx12f] [primary_cell BUFx16f]] \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -sink_clustering_enable -sink_clustering_size 50 -sink_clustering_max_diameter 80 \
   -repair_clock_nets
 detailed_placement
 
