@@ -266,3 +266,41 @@ target M6``, exit status 1), and, in its first form, on the top's clock pins,
 which the floorplan places above the cell macro row. The rule was then set to
 the lower half of the west edge, since the macro row fills the lowest 84 um.
 Chain stitching is not placed yet, so the check does not trace chains.
+
+Flat timing and the clock, layout and IR targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command times each level alone, with the partition as a timing
+view. ``make flat-timing`` reads both routed netlists in ``sta``, the
+partition linked as a module, with the top's SPEF first and then the
+partition's once for each copy (``read_spef -path u_portN``), all before the
+first timing query, because a query in between leaves the wire beyond each
+partition pin unannotated. It reports setup and hold at SS and FF in both
+modes. The run adds the partitions' receive FIFO crossing bounds, which the
+top's SDC sees only inside the timing views.
+
+The function-mode run at SS also gives the clock figures (``make
+clock-targets``): ``clk_core`` insertion and skew over every ``clk_core``
+flop of both levels, ``rx_clk`` insertion and skew per port, the spread of
+the four partition clock pin arrivals, ``clk_cfg`` against ``clk_core`` at
+the flops that exchange data, the share of ``clk_core`` flops behind a
+regional gate, and the clock-gating setup of every gate with no exception on
+it. Skew is the latest less the earliest arrival over all flops, the ungated
+enable flops included.
+
+``make floorplan-targets`` reads both routed databases for the SLVT share,
+the utilisation of the rows and the macro channels. ``make ir-split`` reads
+each level's IR drop from its last sign-off run and checks the 1.0% and 2.0%
+shares and their 3% sum. ``make trunk-report`` writes the trunk latency
+report for the chip clock team.
+
+Every script prints one ``FIGURE name value limit PASS|FAIL`` line for each
+figure and fails on a miss, on a missing input or on a net left without
+parasitics. We saw each fail on a bad input: a SPEF cut in the middle of a
+net (a syntax error), a SPEF cut at a net boundary (50,675 nets without
+parasitics), a missing netlist, an SLVT limit of 5% given by
+``LIMIT_slvt_share_design_pct`` (7.7% measured), a missing sign-off report,
+and an IR sum limit of 2.5% against 2.7%. In shift mode the clock gates'
+test enable is held at 1, which OpenSTA does not pass, so about 30,000
+gated endpoints are untimed in the flat shift runs; the sign-off command
+times shift mode in full.

@@ -13,9 +13,11 @@ report_wns
 report_tns
 
 # REPAIR
-# Scan enable and test mode are free for slew and hold repair, as at placement
+# Scan enable and test mode are free for slew and hold repair, as at placement.
+# Slew is repaired with a margin, because the router's wires load some nets of
+# about a hundred pins more than global routing foresees (R11).
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
