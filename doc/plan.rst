@@ -567,6 +567,28 @@ Clock plan
   within 60 ps.
 - ``rx_clk`` trees are local to each partition: 350 ps insertion, 80 ps skew.
 
+The trunk is built by ``flow/slb_top/clock.tcl`` on the placed top:
+
+- Two BUFx24 stages about 100 um apart run from the pin east along the band's
+  floor and north to the root below the middle of the partitions' south
+  edge. The root drives only the H-tree, a BUFx24 midway between each pair of
+  partition pins, so that its wire is symmetric. A second buffer beside the
+  root drives one branch to each gate and one to the ungated flops.
+- Each top gate is upsized to ICGx4 and placed at its region's centre with its
+  enable flop beside it, on the gate's own branch: the bank gate above the
+  link RAMs, the drain gate above the frame banks.
+- The tree builder runs only on the gated nets, the ungated branch and
+  ``clk_cfg``. Branch buffers are of a size it does not use, so it takes
+  them for sinks and leaves them alone.
+- The macros leave their gate's net during the tree build and hang on a small
+  branch of their own (one buffer for the link RAMs, one for each pair of
+  cell macros, one for the frame banks). After the tree, buffers at the
+  branch root delay it to within 10 ps of 50 ps ahead of its region's flops.
+- Buffers at the ``clk_cfg`` pin delay its tree to the mean arrival of the
+  ``clk_core`` flops in ``slb_regs``.
+- Inside a partition the tree builder runs from the clock pin, so the trunk
+  ends at ``u_gate``'s clock pin through two buffers.
+
 Power and IR drop
 -----------------
 

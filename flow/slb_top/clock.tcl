@@ -285,8 +285,10 @@ estimate_parasitics -placement
 report_clock_skew
 
 # REPAIR
-# Scan enable is free here, so that the shift paths get hold repair too
-repair_timing -setup -repair_tns 100 -setup_margin 10
+# Scan enable is free here, so that the shift paths get hold repair too. Setup
+# repair takes the worst path only, as at placement, because the top's misses
+# need RTL changes.
+repair_timing -setup -repair_tns 0 -setup_margin 10
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
