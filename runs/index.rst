@@ -129,3 +129,13 @@ figure was not measured in that run.
      - 0
      - 24,049 placed cells, 3,746 um2, 61.1%
      - r11_port_routed_signoff
+   * - R12
+     - slb_top
+     - clock trunk and trees, setup and hold repair
+     - -349.2
+     - -669,682
+     - -1.1 (FF)
+     - 
+     - 
+     - 88,174 placed cells before the tree, 17,693 hold buffers after it
+     - r12_top_trunk_and_trees

@@ -24,9 +24,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
-# Setup repair takes the worst path only, because the top's misses need RTL
-# changes and a repair of all its endpoints does not finish
-repair_timing -setup -repair_tns 0 -setup_margin 10
+# Setup repair takes the worst path only and a few passes, because the top's
+# misses need RTL changes, and a repair of its worst path alone ran for over
+# ten minutes after the tree
+repair_timing -setup -repair_tns 0 -max_passes 10 -setup_margin 10
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -10,36 +10,39 @@ and placed four times, and the top `slb_top` with 18 SRAMs.
 
 ![slb_top after placement](doc/images/slb_top_place.png)
 
-The design is **not signed off**. Both levels are synthesised at full size and
-placed on the designed floorplan. The partition meets placed timing at the
-slow corner; the top misses it by a wide margin and is about four times its
-planned size. Clock trees, routing, GDS, the hand-off views and a whole
-`signoff run` are not done yet, and RTL freeze is not declared. Every open
-item is in `signoff/pending`.
+The design is **not signed off**. The partition is routed, streamed to GDS
+and has had a whole `signoff run` (R11): every layout, timing, power and
+IR check passes, and three items stay open (the netlist bench runs stop at
+time 0 under random initialisation, 36 slew pins, the record). The top is
+about four times its planned size and misses setup at the slow corner by
+about 200 ps, on paths that need RTL changes; its clock trunk, trees and
+routing are built by the flow, and its sign-off state is in the last run
+record. RTL freeze is not declared. Every open item is in `signoff/pending`.
 
 ## Targets and measured results
 
-Figures name the run record in `runs/` that produced them.
+Figures name the run record in `runs/` that produced them. Figures through
+the fakeram macros rest on their typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| egress beats per 1,000 core cycles, 112-byte workload | at least 1000 | 1000 | bench `test=workload` (R08) |
-| `rx_ready` stall cycles in the workload | 0 | 0 | bench `test=workload` (R08) |
+| egress beats per 1,000 core cycles, 112-byte workload | at least 1000 | 1000 | bench `test=workload` (R08, R11) |
+| `rx_ready` stall cycles in the workload | 0 | 0 | bench `test=workload` (R08, R11) |
 | one-port 80-byte backlog, 64-byte packets on every port | one beat a cycle with equal frames | 998, 996 | bench `test=review_frames` (R04) |
 | receive FIFO wake latency | at most 7 core cycles | 4, 5 with a late capture | `make wake` (R08) |
-| `RX_FIFO_DEPTH` | 6 to 8, nearest 24,000 placed cells | 8: 24,434 placed cells | R08 |
+| `RX_FIFO_DEPTH` | 6 to 8, nearest 24,000 placed cells | 8: 24,049 placed cells after routing | R11 |
 | top cells | about 16,000 | 79,463 at synthesis with the partitions and SRAMs; 88,400 placed | R10 |
-| partition utilisation | 58% | 58.4% at floorplan | R08 |
+| partition utilisation | 58% | 58.4% at floorplan, 61.1% routed | R11 |
 | top utilisation | 52% | 52.2% at floorplan | R10 |
 | outline | near 1.6:1 | 340.16 x 247.59 um, 1.37:1 | R10 |
 | cell macro channels | at most 12 um | 8.65 to 9.09 um | R07 |
-| placed setup WNS at SS, partition | within about 45 ps | +0.8 ps | R08 |
-| placed setup WNS at SS, top | within about 45 ps | -225.5 ps | R10 |
-| coverage, lines and branches | 90% | passed | R09 |
-| mutants | 26 of 30, 14 of 20 | passed, four survivors open | R09 |
-| SLVT share | at most 28% | 3.5% partition, 11.9% top, placed | R08, R10 |
-| `clk_core` insertion and skew, `rx_clk`, partition pin arrivals, gated share | 595/100 ps, 350/80 ps, 30 ps, 85% | not measured: no clock tree yet | |
-| static IR drop | 1.0% partition, 2.0% top | not measured | |
+| setup WNS at SS, partition | 0 at sign-off | +12.5 ps routed | R11 |
+| hold WNS at FF, partition | 0 at sign-off | +7.5 ps routed | R11 |
+| setup WNS at SS, top | 0 at sign-off | -207 ps placed | R12 |
+| coverage, lines and branches | 90% | 99.7% and 98.5% | R11 |
+| SLVT share | at most 28% | 3.9% partition routed, 11.9% top placed | R11, R10 |
+| static IR drop | 1.0% partition, 2.0% top | 0.36% partition | R11 |
+| `clk_core` insertion and skew, `rx_clk`, partition pin arrivals, gated share | 595/100 ps, 350/80 ps, 30 ps, 85% | partition alone: 230 ps from its pin, 14 ps skew; flat figures in R12 | R11, R12 |
 
 ## Layout of the repository
 
@@ -68,6 +71,8 @@ the OpenROAD flow scripts (`FLOW_HOME`), and Debian's `rumur` for `make model`.
 |---|---|
 | `make -j 4 ci` | the landing checks, as `.ci/run` calls them: lock, design, bench, coverage and mutants at the top, the partition's bench, `--early` on both levels, the partition through global placement, and the floorplan and scan check |
 | `make port`, `make top` | synthesis, floorplan and placement of a level, with its report and picture |
+| `make route`, `make views`, `make handoff` | each level to GDS, the partition's timing views, and the hand-off views of both levels |
+| `make signoff` | both levels from their RTL to GDS, `signoff run` on each, then the project's own scripts (flat timing, clock targets, trunk report, layout figures, IR split, scan shift, wake, four-state) |
 | `make wake`, `make fourstate` | the wake latency test and the four-state reset simulation |
 | `make model` | the Murphi models (outside CI) |
 
