@@ -67,6 +67,19 @@ still fails:
   global routing estimated below the limit.
 - ``record``: no whole run with ``--record`` yet.
 
+The bench then turns the design's assertions off until every clock has run
+eight edges in reset (``$assertoff``, ``$asserton``), and fails if they are
+still off at the first reset release. ``signoff run --only gatesim`` then
+passed all 20 items on both netlists, seeds 1 to 3 and all ones. A broken
+copy of the skid buffer (``no_overflow`` inverted) still stops the runs at
+its first drain edge after reset. A sweep of seeds 1 to 40 with the normal
+build found one real fault, listed in ``signoff/pending`` as
+``drain_empty_frame``: ``test=rx_reset`` on seed 34 gets a duplicate
+2,048-byte frame, because the frame builder closes an empty frame after a
+break planned for the frame before. The same sweep found the bench's own
+``rx_reset`` check too strict when two ports' reset pulses fall 6 ps apart;
+the check now skips a port whose own reset or clock moved in its window.
+
 A first ECO stage (extracted parasitics, repair, locked placement, the
 touched nets' wires destroyed, detailed route) found the slew nets, added two
 buffers, and then reported 281,608 violations in the router's first

@@ -25,6 +25,7 @@ module slb_tb;
   // over a window of SETTLE_CYCLES around every change.
   localparam int SETTLE_CYCLES = 64;
   localparam int RESET_READY_CYCLES = 16;
+  localparam int RESET_ASSERT_EDGES = 8;
   localparam realtime WATCHDOG_NS = 150000.0;
 
   // CLOCKS AND RESETS
@@ -230,6 +231,27 @@ module slb_tb;
       #(period_ns / 2.0);
       clk_core = 1'b0;
     end
+  end
+
+  // DESIGN ASSERTIONS
+  // The design's assertions stay off until every clock has run
+  // RESET_ASSERT_EDGES edges in reset. With random initial state, the block
+  // reset registers can read 1 at the first two clk_core edges, and the
+  // assertions would then judge state that no reset has reached yet.
+  bit design_assertions_on = 1'b0;
+
+  initial begin
+    $assertoff;
+    fork
+      repeat (RESET_ASSERT_EDGES) @(posedge clk_core);
+      repeat (RESET_ASSERT_EDGES) @(posedge clk_cfg);
+      repeat (RESET_ASSERT_EDGES) @(posedge rx_clk[0]);
+      repeat (RESET_ASSERT_EDGES) @(posedge rx_clk[1]);
+      repeat (RESET_ASSERT_EDGES) @(posedge rx_clk[2]);
+      repeat (RESET_ASSERT_EDGES) @(posedge rx_clk[3]);
+    join
+    $asserton;
+    design_assertions_on = 1'b1;
   end
 
   // RESET MONITORS
@@ -607,14 +629,24 @@ module slb_tb;
   // from any edge of its own clock.
   task automatic pulse_rx_reset(input int port, input int cycles);
     logic ready_before[PORTS];
+    logic clock_before[PORTS];
+    logic reset_before[PORTS];
     @(posedge rx_clk[port]);
     #(rx_period_ns[port] * 0.35);
-    for (int p = 0; p < PORTS; p++) ready_before[p] = rx_ready[p];
+    for (int p = 0; p < PORTS; p++) begin
+      ready_before[p] = rx_ready[p];
+      clock_before[p] = rx_clk[p];
+      reset_before[p] = rx_rst_n[p];
+    end
     rx_rst_n[port] = 1'b0;
     #0.01;
     if (rx_ready[port]) report_error($sformatf("rx_ready%0d did not fall at once with rx_rst_n%0d", port, port));
+
+    // Another port's ready may still move in this window at its own clock
+    // edge, or with its own reset when two pulses run together.
     for (int p = 0; p < PORTS; p++) begin
-      if (p != port && rx_ready[p] !== ready_before[p]) begin
+      if (p != port && rx_ready[p] !== ready_before[p] && rx_rst_n[p] === reset_before[p]
+          && !(rx_clk[p] && !clock_before[p])) begin
         report_error($sformatf("rx_ready%0d moved with rx_rst_n%0d", p, port));
       end
     end
@@ -1742,6 +1774,7 @@ module slb_tb;
     rst_cfg_n = 1'b0;
     for (int p = 0; p < PORTS; p++) rx_rst_n[p] = 1'b0;
     #40.3;
+    if (!design_assertions_on) report_error("design assertions still off at the first reset release");
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
     for (int p = 0; p < PORTS; p++) rx_rst_n[p] = 1'b1;
