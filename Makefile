@@ -142,6 +142,18 @@ build/$(1)/views/$(1).lef: $(foreach corner,slow typical fast,build/$(1)/views/$
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_views,$(level))))
 
+# The top's early check in CI reads views of the placed partition
+build/slb_port/placed_views.hash: build/slb_port/3_place.odb $(SDC_slb_port) $(FLOW_LIB) flow/lib/views.tcl FORCE
+	$(stamp)
+
+build/slb_port/placed_views/slb_port_%.lib: build/slb_port/placed_views.hash
+	mkdir -p build/slb_port/placed_views
+	STAGE=3_place VIEWS_DIR=build/slb_port/placed_views CORNER=$* \
+	  $(call openroad,slb_port,placed_views_$*) flow/lib/views.tcl
+
+build/slb_port/placed_views/slb_port.lef: \
+  $(foreach corner,slow typical fast,build/slb_port/placed_views/slb_port_$(corner).lib)
+
 # HAND-OFF VIEWS
 # GDS, abstract, timing views, netlist, parasitics and constraints of each level
 HANDOFF_FILES = build/$(1)/final.gds build/$(1)/views/$(1).lef \

@@ -17,8 +17,9 @@ ci-function-port:
 ci-early-port: build/slb_port/3_global_place.odb
 	signoff run signoff/slb_port.toml --early build/slb_port/3_global_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_early_slb_port
 
-ci-early-top: build/slb_top/1_synth.v build/slb_port/views/slb_port.lef
-	signoff run signoff/slb_top.toml --early build/slb_top/1_synth.v -j $(SIGNOFF_JOBS) --out build/signoff/ci_early_slb_top
+ci-early-top: build/slb_top/1_synth.v build/slb_port/placed_views/slb_port.lef
+	signoff run signoff/slb_top.toml --early build/slb_top/1_synth.v -D views=build/slb_port/placed_views \
+	  -j $(SIGNOFF_JOBS) --out build/signoff/ci_early_slb_top
 
 # The placed partition and the top's settings against the floorplan and scan targets
 ci-floorplan: build/slb_port/3_global_place.odb

@@ -2,6 +2,10 @@ include = ["signoff/slb_top.limits.toml", "signoff/slb_top.power.toml"]
 design = "design.json"
 related_clocks = [["clk_core", "clk_cfg"]]
 
+# The partition's views: the routed ones, or the placed ones for the early check
+[vars]
+views = "build/slb_port/views"
+
 [files]
 synth = "build/slb_top/1_synth.v"
 odb = "build/slb_top/final.odb"
@@ -37,9 +41,9 @@ model = ["model/fakeram7_64x256.v"]
 
 [[macro]]
 name = "slb_port"
-lef = "build/slb_port/views/slb_port.lef"
+lef = "$views/slb_port.lef"
 gds = "build/slb_port/final.gds"
-lib = { slow = "build/slb_port/views/slb_port_slow.lib", typical = "build/slb_port/views/slb_port_typical.lib", fast = "build/slb_port/views/slb_port_fast.lib" }
+lib = { slow = "$views/slb_port_slow.lib", typical = "$views/slb_port_typical.lib", fast = "$views/slb_port_fast.lib" }
 
 # PORT BUDGETS
 # The specification gives function-mode budgets only. Shift mode keeps the

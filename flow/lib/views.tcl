@@ -4,11 +4,20 @@
 set ::env(VIEWS_WITHOUT_DRIVERS) 1
 source flow/lib/flow.tcl
 set corner $::env(CORNER)
-load_stage final $corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $out/views/${design}_$corner.lib
+# The hand-off views come from the routed database. Views of the placed
+# partition serve only the top's early check in CI.
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$out/views"}]
+load_stage $stage $corner
+if {$stage eq "final"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
-  write_sdc -no_timestamp $out/views/$design.sdc
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  write_sdc -no_timestamp $views_dir/$design.sdc
 }
