@@ -139,3 +139,13 @@ figure was not measured in that run.
      - 
      - 88,174 placed cells before the tree, 17,693 hold buffers after it
      - r12_top_trunk_and_trees
+   * - R13
+     - slb_top
+     - global route, stopped with overflow
+     - 
+     - 
+     - 
+     - overflow after 9 of 10 extra iterations
+     - 
+     - 106,326 cells, 65.9% of rows after the tree
+     - r13_top_global_route_congestion

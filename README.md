@@ -11,13 +11,14 @@ and placed four times, and the top `slb_top` with 18 SRAMs.
 ![slb_top after placement](doc/images/slb_top_place.png)
 
 The design is **not signed off**. The partition is routed, streamed to GDS
-and has had a whole `signoff run` (R11): every layout, timing, power and
-IR check passes, and three items stay open (the netlist bench runs stop at
-time 0 under random initialisation, 36 slew pins, the record). The top is
-about four times its planned size and misses setup at the slow corner by
-about 200 ps, on paths that need RTL changes; its clock trunk, trees and
-routing are built by the flow, and its sign-off state is in the last run
-record. RTL freeze is not declared. Every open item is in `signoff/pending`.
+and has had a whole `signoff run` (R11): every layout, timing, power, IR and
+netlist-simulation check passes, and two items stay open (36 slew pins and
+the record). The top is about four times its planned size and misses setup
+at the slow corner by about 225 ps after placement, on paths that need RTL
+changes. Its planned clock trunk and trees are built (R12), but the spread
+between its regions took 17,693 hold buffers, and its global route then
+overflowed (R13), so the top has no routing, GDS or sign-off run yet. RTL
+freeze is not declared. Every open item is in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -33,7 +34,7 @@ the fakeram macros rest on their typical-only views and are estimates.
 | `RX_FIFO_DEPTH` | 6 to 8, nearest 24,000 placed cells | 8: 24,049 placed cells after routing | R11 |
 | top cells | about 16,000 | 79,463 at synthesis with the partitions and SRAMs; 88,400 placed | R10 |
 | partition utilisation | 58% | 58.4% at floorplan, 61.1% routed | R11 |
-| top utilisation | 52% | 52.2% at floorplan | R10 |
+| top utilisation | 52% | 52.2% at floorplan, 59.1% placed, 65.9% after the tree and hold repair | R10, R13 |
 | outline | near 1.6:1 | 340.16 x 247.59 um, 1.37:1 | R10 |
 | cell macro channels | at most 12 um | 8.65 to 9.09 um | R07 |
 | setup WNS at SS, partition | 0 at sign-off | +12.5 ps routed | R11 |
@@ -42,7 +43,11 @@ the fakeram macros rest on their typical-only views and are estimates.
 | coverage, lines and branches | 90% | 99.7% and 98.5% | R11 |
 | SLVT share | at most 28% | 3.9% partition routed, 11.9% top placed | R11, R10 |
 | static IR drop | 1.0% partition, 2.0% top | 0.36% partition | R11 |
-| `clk_core` insertion and skew, `rx_clk`, partition pin arrivals, gated share | 595/100 ps, 350/80 ps, 30 ps, 85% | partition alone: 230 ps from its pin, 14 ps skew; flat figures in R12 | R11, R12 |
+| `clk_core` insertion and skew | 595 ps, 100 ps | 743 ps, about 340 ps (top placed, placement parasitics) | R12 |
+| partition clock pin arrivals | within 30 ps | 1.8 ps | R12 |
+| `clk_cfg` against `clk_core` at crossing flops | within 60 ps | 8 ps | R12 |
+| `rx_clk` insertion and skew | 350 ps, 80 ps | 230 ps and 14 ps in the partition alone | R11 |
+| scan shift through every chain | no mismatch | partition routed: 0 mismatches on both chains | R13 |
 
 ## Layout of the repository
 
