@@ -202,24 +202,25 @@ one of these.
 Write stage
 ~~~~~~~~~~~
 
-Each slice holds one write stage of 297 bits (data, link entry, index and
-port) beside its macros, so that the long wires from the per-port write
-buffers to the macro row get a cycle of their own.
+Each slice holds a write stage of two entries of 297 bits (data, link entry,
+index and port) beside its macros, so that the long wires from the per-port
+write buffers to the macro row get a cycle of their own.
 
-- A grant is made from registers only and loads the stage at its edge. It may
-  go to a full stage, because that stage is normally written at the same edge.
-- When the drain reads the slice, a full stage holds. A cell granted to it in
-  that cycle stays in its port's write buffer, and the slice keeps its link
-  entry and index until the cell enters. Neither that port nor that slice
-  takes another grant meanwhile.
+- Each slice's arbiter picks among requests made from registers only. A pick
+  is granted when the stage has a free entry and the port has a cell for the
+  link entry's ``next``, and is dropped after the arbiter otherwise.
+- A granted cell always enters the free entry at its edge and leaves its
+  port's write buffer in the same cycle. The free entry is known from
+  registers, so neither the pick nor the drain's decode reaches an entry's
+  enable. A dropped pick loads an entry that stays empty.
+- The older full entry goes into the macros in every cycle that the drain
+  leaves to the slice. While the drain holds the slice, both entries keep
+  their cells.
 - The macro pins see only the drain's index and decode against the stage or
   the list work, which come from registers.
-- A port has at most one granted cell outside the stages, and the slice that
-  it enters is known from registers, so that only the drain's read slice is
-  compared late when the cell leaves the port's write buffer.
-- Each length queue entry keeps a mask of the slices that hold cells of its
-  port outside the macros when its end cell is granted. It acts only when the
-  mask is empty. The mask clears from registers, one cycle after the write.
+- Each length queue entry keeps a mask of the slices whose stage holds cells
+  of its port when its end cell is granted. It acts only when the mask is
+  empty. The mask clears from registers, one cycle after the write.
 
 Reset state
 ~~~~~~~~~~~
@@ -235,8 +236,8 @@ ahead, from registers, and leaves the chosen slice in the port's ``aim``. A
 port whose ``nxt`` is empty takes a cell from its aimed slice, and may be
 granted in the same cycle with that cell as the link entry's ``next``, so that
 a take never waits for a grant. Write requests come from registers only, and a
-grant to a port with neither ``nxt`` nor a take in that cycle is dropped after
-the arbiter. When the aimed slice has run dry since the search, the take fails
+grant to a port with neither ``nxt`` nor a take in that cycle, or whose
+slice's stage has no free entry, is dropped after the arbiter. When the aimed slice has run dry since the search, the take fails
 and the port searches again. When two ports aim at one slice in a cycle, the
 priority between them rotates after every such clash. Each slice's never-used
 counter starts at 1 for slices that gave a cell at reset and at 0 for the
@@ -262,9 +263,17 @@ List manager and drain
      - drain
      - same cycle
      - the drain starts this port's oldest complete snippet
+   * - ``dr_walk_link``, ``dr_walk_stay``, ``dr_walk_go``, ``dr_walk_other``,
+       ``dr_walk_cell[10:0]``
+     - drain
+     - same cycle, a few gates from registers
+     - the terms of this cycle's read: a link entry arrives and is followed
+       unless it ends a snippet, it is followed at a snippet end too, a read
+       may issue, and the read to make when the entry is not followed. Each
+       slice decodes its ownership and index from these and ``bm_rd_link``
    * - ``bm_rd_data[255:0]``, ``bm_rd_link[31:0]``
      - list manager
-     - the cycle after ``dr_rd_valid``, for one cycle
+     - the cycle after ``dr_rd_valid``, for one cycle, and zero otherwise
      - the cell's data and link entry
    * - ``bm_complete[3:0]``
      - list manager
@@ -298,8 +307,9 @@ contract above leaves open:
 
 Link work (free-list pushes, length rewrites and refills) is offered to a
 slice from registers, without the drain's read address. The drain wins at the
-link RAM pins, and the work counts as done in the next cycle only if the freed
-stage shows that the drain read another slice then. A push, a refill or a
+link RAM pins, and the work counts as done in the next cycle only if the drain
+read another slice in the cycle of the offer. That outcome is loaded into a
+register of its own at the offer. A push, a refill or a
 port's rewrite is not offered again in the cycle after it was offered, because
 its effects reach the registers only at the end of that cycle. A refilled cell
 therefore shows in the cache two cycles after the refill is offered, and a
@@ -311,8 +321,11 @@ accepting cells while the length queue is full, and only the end cell at its
 head waits.
 
 The drain walks one cell a cycle. Within a snippet the next address is the
-link entry's ``next``, read the cycle before, and this one-cycle loop through
-the slice decode is the top's critical path. Each cell read enters a
+link entry's ``next``, read the cycle before, and this one-cycle loop is the
+top's critical path. Each slice decodes the read itself from the link entry
+and the ``dr_walk_*`` terms, so the entry goes from the link RAMs straight to
+the slices. The slice registers its decode as two read flags that gate its
+link word and its data word into ``bm_rd_link`` and ``bm_rd_data``. Each cell read enters a
 five-entry queue as it leaves the RAM. In that same cycle the frame planner
 checks the length of any snippet that starts in the cell against the room
 left in the frame, so the frame break is kept as a flag with the entry. The
@@ -536,8 +549,7 @@ the slow corner:
      - about 540
 
 The eight link RAMs are placed in a cluster at the middle of the top band,
-with the drain's next-address select and the list manager's slice muxes beside
-them. The longest wire, from a link RAM to the select and on to the farthest
+with the AND-OR of their words beside them. The longest wire, from a link RAM to the select and on to the farthest
 cell macro's address pins, stays under about 200 um, which costs about 80 ps
 buffered on M4 and M5. The run records give the placed and routed figures.
 

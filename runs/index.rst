@@ -149,3 +149,13 @@ figure was not measured in that run.
      - 
      - 106,326 cells, 65.9% of rows after the tree
      - r13_top_global_route_congestion
+   * - R14
+     - slb_top
+     - detailed placement with setup repair, reworked RTL
+     - -26.8
+     - -1,285
+     - 
+     - 
+     - 
+     - 97,505 cells and 8,106 taps, 14,012 um2, 57.8% of rows
+     - r14_top_rtl_timing

@@ -17,6 +17,11 @@ module slb_buffer (
   input  logic              dr_rd_valid,
   input  logic [10:0]       dr_rd_cell,
   input  logic [1:0]        dr_rd_port,
+  input  logic              dr_walk_link,      // the read of this cycle, decoded again in each slice
+  input  logic              dr_walk_stay,
+  input  logic              dr_walk_go,
+  input  logic              dr_walk_other,
+  input  logic [10:0]       dr_walk_cell,
   input  logic              dr_take_valid,
   input  logic [1:0]        dr_take_port,
   output logic [255:0]      bm_rd_data,
@@ -39,24 +44,25 @@ module slb_buffer (
   logic [7:0]         available;
   logic [7:0][7:0]    offer;
   logic [7:0]         take;
-  logic [7:0][3:0]    slice_grant;
-  logic [7:0][1:0]    slice_grant_index;
+  logic [7:0][3:0]    slice_pick;
+  logic [7:0][1:0]    slice_pick_index;
+  logic [3:0]         allocated;
   logic [3:0][255:0]  port_data;
   logic [3:0][31:0]   port_link;
   logic [3:0][7:0]    port_index;
-  logic [7:0]         stage_full;
-  logic [7:0][1:0]    stage_port;
+  logic [7:0]         stage_room;
+  logic [7:0]         stage_busy;
+  logic [7:0][3:0]    stage_holding;
   logic [7:0][7:0]    stage_index;
   logic [7:0]         stage_write;
-  logic [7:0]         slice_waiting;
-  logic [7:0][1:0]    waiting_port;
   logic [7:0]         list_valid;
   logic [7:0]         list_write;
   logic [7:0][7:0]    list_index;
   logic [7:0][31:0]   list_data;
-  logic [7:0][255:0]  cell_rdata;
   logic [7:0][31:0]   link_rdata;
-  logic [2:0]         read_slice;
+  logic [7:0][255:0]  read_data;
+  logic [7:0][31:0]   read_link;
+  logic [7:0]         slice_read;
   logic               xbar_busy;
   logic               list_busy;
 
@@ -70,10 +76,7 @@ module slb_buffer (
     .cw_fill           (cw_fill),
     .cw_end            (cw_end),
     .cw_end_offset     (cw_end_offset),
-    .dr_rd_valid       (dr_rd_valid),
-    .dr_rd_slice       (dr_rd_cell[10:8]),
-    .stage_full        (stage_full),
-    .slice_waiting     (slice_waiting),
+    .stage_room        (stage_room),
     .write_grant       (write_grant),
     .write_cell        (write_cell),
     .write_base        (write_base),
@@ -83,8 +86,9 @@ module slb_buffer (
     .available         (available),
     .offer             (offer),
     .take              (take),
-    .slice_grant       (slice_grant),
-    .slice_grant_index (slice_grant_index),
+    .slice_pick        (slice_pick),
+    .slice_pick_index  (slice_pick_index),
+    .allocated         (allocated),
     .port_data         (port_data),
     .port_link         (port_link),
     .port_index        (port_index),
@@ -99,7 +103,6 @@ module slb_buffer (
     .dr_rd_port        (dr_rd_port),
     .dr_take_valid     (dr_take_valid),
     .dr_take_port      (dr_take_port),
-    .read_slice        (read_slice),
     .cr_freed          (cr_freed),
     .bm_complete       (bm_complete),
     .bm_len_valid      (bm_len_valid),
@@ -112,12 +115,10 @@ module slb_buffer (
     .write_fill        (write_fill),
     .start_zero        (start_zero),
     .length_room       (length_room),
-    .stage_full        (stage_full),
-    .stage_port        (stage_port),
+    .stage_busy        (stage_busy),
+    .stage_holding     (stage_holding),
     .stage_index       (stage_index),
     .stage_write       (stage_write),
-    .slice_waiting     (slice_waiting),
-    .waiting_port      (waiting_port),
     .available         (available),
     .offer             (offer),
     .take              (take),
@@ -130,203 +131,266 @@ module slb_buffer (
   );
 
   // SLICES
-  // Each slice decodes the drain's cell itself. That decode and the drain's
-  // index are the only late inputs in front of the macro pins.
+  // Each slice decodes the drain's read itself, from the link entry and the
+  // walk's registered terms. That decode and the drain's index are the only
+  // late inputs in front of the macro pins.
   slb_slice #(.SLICE(0)) u_slice0 (
     .clk               (clk),
     .rst_n             (rst_n),
-    .drain_valid       (dr_rd_valid),
-    .drain_cell        (dr_rd_cell),
-    .grant             (slice_grant[0]),
-    .grant_index       (slice_grant_index[0]),
+    .read_next         (bm_rd_link[10:0]),
+    .read_end          (bm_rd_link[12]),
+    .walk_link         (dr_walk_link),
+    .walk_stay         (dr_walk_stay),
+    .walk_go           (dr_walk_go),
+    .walk_other        (dr_walk_other),
+    .walk_cell         (dr_walk_cell),
+    .drain_select      (slice_read[0]),
+    .pick              (slice_pick[0]),
+    .pick_index        (slice_pick_index[0]),
+    .allocated         (allocated),
     .port_data         (port_data),
     .port_link         (port_link),
     .port_index        (port_index),
-    .stage_full        (stage_full[0]),
-    .stage_port        (stage_port[0]),
+    .stage_room        (stage_room[0]),
+    .stage_busy        (stage_busy[0]),
+    .holding           (stage_holding[0]),
     .stage_index       (stage_index[0]),
     .stage_write       (stage_write[0]),
-    .waiting           (slice_waiting[0]),
-    .waiting_port      (waiting_port[0]),
     .list_valid        (list_valid[0]),
     .list_write        (list_write[0]),
     .list_index        (list_index[0]),
     .list_data         (list_data[0]),
-    .cell_rdata        (cell_rdata[0]),
-    .link_rdata        (link_rdata[0])
+    .link_rdata        (link_rdata[0]),
+    .read_data         (read_data[0]),
+    .read_link         (read_link[0])
   );
 
   slb_slice #(.SLICE(1)) u_slice1 (
     .clk               (clk),
     .rst_n             (rst_n),
-    .drain_valid       (dr_rd_valid),
-    .drain_cell        (dr_rd_cell),
-    .grant             (slice_grant[1]),
-    .grant_index       (slice_grant_index[1]),
+    .read_next         (bm_rd_link[10:0]),
+    .read_end          (bm_rd_link[12]),
+    .walk_link         (dr_walk_link),
+    .walk_stay         (dr_walk_stay),
+    .walk_go           (dr_walk_go),
+    .walk_other        (dr_walk_other),
+    .walk_cell         (dr_walk_cell),
+    .drain_select      (slice_read[1]),
+    .pick              (slice_pick[1]),
+    .pick_index        (slice_pick_index[1]),
+    .allocated         (allocated),
     .port_data         (port_data),
     .port_link         (port_link),
     .port_index        (port_index),
-    .stage_full        (stage_full[1]),
-    .stage_port        (stage_port[1]),
+    .stage_room        (stage_room[1]),
+    .stage_busy        (stage_busy[1]),
+    .holding           (stage_holding[1]),
     .stage_index       (stage_index[1]),
     .stage_write       (stage_write[1]),
-    .waiting           (slice_waiting[1]),
-    .waiting_port      (waiting_port[1]),
     .list_valid        (list_valid[1]),
     .list_write        (list_write[1]),
     .list_index        (list_index[1]),
     .list_data         (list_data[1]),
-    .cell_rdata        (cell_rdata[1]),
-    .link_rdata        (link_rdata[1])
+    .link_rdata        (link_rdata[1]),
+    .read_data         (read_data[1]),
+    .read_link         (read_link[1])
   );
 
   slb_slice #(.SLICE(2)) u_slice2 (
     .clk               (clk),
     .rst_n             (rst_n),
-    .drain_valid       (dr_rd_valid),
-    .drain_cell        (dr_rd_cell),
-    .grant             (slice_grant[2]),
-    .grant_index       (slice_grant_index[2]),
+    .read_next         (bm_rd_link[10:0]),
+    .read_end          (bm_rd_link[12]),
+    .walk_link         (dr_walk_link),
+    .walk_stay         (dr_walk_stay),
+    .walk_go           (dr_walk_go),
+    .walk_other        (dr_walk_other),
+    .walk_cell         (dr_walk_cell),
+    .drain_select      (slice_read[2]),
+    .pick              (slice_pick[2]),
+    .pick_index        (slice_pick_index[2]),
+    .allocated         (allocated),
     .port_data         (port_data),
     .port_link         (port_link),
     .port_index        (port_index),
-    .stage_full        (stage_full[2]),
-    .stage_port        (stage_port[2]),
+    .stage_room        (stage_room[2]),
+    .stage_busy        (stage_busy[2]),
+    .holding           (stage_holding[2]),
     .stage_index       (stage_index[2]),
     .stage_write       (stage_write[2]),
-    .waiting           (slice_waiting[2]),
-    .waiting_port      (waiting_port[2]),
     .list_valid        (list_valid[2]),
     .list_write        (list_write[2]),
     .list_index        (list_index[2]),
     .list_data         (list_data[2]),
-    .cell_rdata        (cell_rdata[2]),
-    .link_rdata        (link_rdata[2])
+    .link_rdata        (link_rdata[2]),
+    .read_data         (read_data[2]),
+    .read_link         (read_link[2])
   );
 
   slb_slice #(.SLICE(3)) u_slice3 (
     .clk               (clk),
     .rst_n             (rst_n),
-    .drain_valid       (dr_rd_valid),
-    .drain_cell        (dr_rd_cell),
-    .grant             (slice_grant[3]),
-    .grant_index       (slice_grant_index[3]),
+    .read_next         (bm_rd_link[10:0]),
+    .read_end          (bm_rd_link[12]),
+    .walk_link         (dr_walk_link),
+    .walk_stay         (dr_walk_stay),
+    .walk_go           (dr_walk_go),
+    .walk_other        (dr_walk_other),
+    .walk_cell         (dr_walk_cell),
+    .drain_select      (slice_read[3]),
+    .pick              (slice_pick[3]),
+    .pick_index        (slice_pick_index[3]),
+    .allocated         (allocated),
     .port_data         (port_data),
     .port_link         (port_link),
     .port_index        (port_index),
-    .stage_full        (stage_full[3]),
-    .stage_port        (stage_port[3]),
+    .stage_room        (stage_room[3]),
+    .stage_busy        (stage_busy[3]),
+    .holding           (stage_holding[3]),
     .stage_index       (stage_index[3]),
     .stage_write       (stage_write[3]),
-    .waiting           (slice_waiting[3]),
-    .waiting_port      (waiting_port[3]),
     .list_valid        (list_valid[3]),
     .list_write        (list_write[3]),
     .list_index        (list_index[3]),
     .list_data         (list_data[3]),
-    .cell_rdata        (cell_rdata[3]),
-    .link_rdata        (link_rdata[3])
+    .link_rdata        (link_rdata[3]),
+    .read_data         (read_data[3]),
+    .read_link         (read_link[3])
   );
 
   slb_slice #(.SLICE(4)) u_slice4 (
     .clk               (clk),
     .rst_n             (rst_n),
-    .drain_valid       (dr_rd_valid),
-    .drain_cell        (dr_rd_cell),
-    .grant             (slice_grant[4]),
-    .grant_index       (slice_grant_index[4]),
+    .read_next         (bm_rd_link[10:0]),
+    .read_end          (bm_rd_link[12]),
+    .walk_link         (dr_walk_link),
+    .walk_stay         (dr_walk_stay),
+    .walk_go           (dr_walk_go),
+    .walk_other        (dr_walk_other),
+    .walk_cell         (dr_walk_cell),
+    .drain_select      (slice_read[4]),
+    .pick              (slice_pick[4]),
+    .pick_index        (slice_pick_index[4]),
+    .allocated         (allocated),
     .port_data         (port_data),
     .port_link         (port_link),
     .port_index        (port_index),
-    .stage_full        (stage_full[4]),
-    .stage_port        (stage_port[4]),
+    .stage_room        (stage_room[4]),
+    .stage_busy        (stage_busy[4]),
+    .holding           (stage_holding[4]),
     .stage_index       (stage_index[4]),
     .stage_write       (stage_write[4]),
-    .waiting           (slice_waiting[4]),
-    .waiting_port      (waiting_port[4]),
     .list_valid        (list_valid[4]),
     .list_write        (list_write[4]),
     .list_index        (list_index[4]),
     .list_data         (list_data[4]),
-    .cell_rdata        (cell_rdata[4]),
-    .link_rdata        (link_rdata[4])
+    .link_rdata        (link_rdata[4]),
+    .read_data         (read_data[4]),
+    .read_link         (read_link[4])
   );
 
   slb_slice #(.SLICE(5)) u_slice5 (
     .clk               (clk),
     .rst_n             (rst_n),
-    .drain_valid       (dr_rd_valid),
-    .drain_cell        (dr_rd_cell),
-    .grant             (slice_grant[5]),
-    .grant_index       (slice_grant_index[5]),
+    .read_next         (bm_rd_link[10:0]),
+    .read_end          (bm_rd_link[12]),
+    .walk_link         (dr_walk_link),
+    .walk_stay         (dr_walk_stay),
+    .walk_go           (dr_walk_go),
+    .walk_other        (dr_walk_other),
+    .walk_cell         (dr_walk_cell),
+    .drain_select      (slice_read[5]),
+    .pick              (slice_pick[5]),
+    .pick_index        (slice_pick_index[5]),
+    .allocated         (allocated),
     .port_data         (port_data),
     .port_link         (port_link),
     .port_index        (port_index),
-    .stage_full        (stage_full[5]),
-    .stage_port        (stage_port[5]),
+    .stage_room        (stage_room[5]),
+    .stage_busy        (stage_busy[5]),
+    .holding           (stage_holding[5]),
     .stage_index       (stage_index[5]),
     .stage_write       (stage_write[5]),
-    .waiting           (slice_waiting[5]),
-    .waiting_port      (waiting_port[5]),
     .list_valid        (list_valid[5]),
     .list_write        (list_write[5]),
     .list_index        (list_index[5]),
     .list_data         (list_data[5]),
-    .cell_rdata        (cell_rdata[5]),
-    .link_rdata        (link_rdata[5])
+    .link_rdata        (link_rdata[5]),
+    .read_data         (read_data[5]),
+    .read_link         (read_link[5])
   );
 
   slb_slice #(.SLICE(6)) u_slice6 (
     .clk               (clk),
     .rst_n             (rst_n),
-    .drain_valid       (dr_rd_valid),
-    .drain_cell        (dr_rd_cell),
-    .grant             (slice_grant[6]),
-    .grant_index       (slice_grant_index[6]),
+    .read_next         (bm_rd_link[10:0]),
+    .read_end          (bm_rd_link[12]),
+    .walk_link         (dr_walk_link),
+    .walk_stay         (dr_walk_stay),
+    .walk_go           (dr_walk_go),
+    .walk_other        (dr_walk_other),
+    .walk_cell         (dr_walk_cell),
+    .drain_select      (slice_read[6]),
+    .pick              (slice_pick[6]),
+    .pick_index        (slice_pick_index[6]),
+    .allocated         (allocated),
     .port_data         (port_data),
     .port_link         (port_link),
     .port_index        (port_index),
-    .stage_full        (stage_full[6]),
-    .stage_port        (stage_port[6]),
+    .stage_room        (stage_room[6]),
+    .stage_busy        (stage_busy[6]),
+    .holding           (stage_holding[6]),
     .stage_index       (stage_index[6]),
     .stage_write       (stage_write[6]),
-    .waiting           (slice_waiting[6]),
-    .waiting_port      (waiting_port[6]),
     .list_valid        (list_valid[6]),
     .list_write        (list_write[6]),
     .list_index        (list_index[6]),
     .list_data         (list_data[6]),
-    .cell_rdata        (cell_rdata[6]),
-    .link_rdata        (link_rdata[6])
+    .link_rdata        (link_rdata[6]),
+    .read_data         (read_data[6]),
+    .read_link         (read_link[6])
   );
 
   slb_slice #(.SLICE(7)) u_slice7 (
     .clk               (clk),
     .rst_n             (rst_n),
-    .drain_valid       (dr_rd_valid),
-    .drain_cell        (dr_rd_cell),
-    .grant             (slice_grant[7]),
-    .grant_index       (slice_grant_index[7]),
+    .read_next         (bm_rd_link[10:0]),
+    .read_end          (bm_rd_link[12]),
+    .walk_link         (dr_walk_link),
+    .walk_stay         (dr_walk_stay),
+    .walk_go           (dr_walk_go),
+    .walk_other        (dr_walk_other),
+    .walk_cell         (dr_walk_cell),
+    .drain_select      (slice_read[7]),
+    .pick              (slice_pick[7]),
+    .pick_index        (slice_pick_index[7]),
+    .allocated         (allocated),
     .port_data         (port_data),
     .port_link         (port_link),
     .port_index        (port_index),
-    .stage_full        (stage_full[7]),
-    .stage_port        (stage_port[7]),
+    .stage_room        (stage_room[7]),
+    .stage_busy        (stage_busy[7]),
+    .holding           (stage_holding[7]),
     .stage_index       (stage_index[7]),
     .stage_write       (stage_write[7]),
-    .waiting           (slice_waiting[7]),
-    .waiting_port      (waiting_port[7]),
     .list_valid        (list_valid[7]),
     .list_write        (list_write[7]),
     .list_index        (list_index[7]),
     .list_data         (list_data[7]),
-    .cell_rdata        (cell_rdata[7]),
-    .link_rdata        (link_rdata[7])
+    .link_rdata        (link_rdata[7]),
+    .read_data         (read_data[7]),
+    .read_link         (read_link[7])
   );
 
   // READ DATA, STRAIGHT FROM THE MACROS
-  assign bm_rd_data = cell_rdata[read_slice];
-  assign bm_rd_link = link_rdata[read_slice];
+  always_comb begin
+    bm_rd_data = '0;
+    bm_rd_link = '0;
+    for (int slice = 0; slice < 8; slice++) begin
+      bm_rd_data = bm_rd_data | read_data[slice];
+      bm_rd_link = bm_rd_link | read_link[slice];
+    end
+  end
 
   // BUSY
   // Busy is loaded from the work in hand and from the work that arrives at
@@ -336,7 +400,17 @@ module slb_buffer (
     if (!rst_n) begin
       bm_busy <= 1'b0;
     end else begin
-      bm_busy <= xbar_busy || list_busy || (|stage_full) || (|(cw_valid & cw_ready)) || dr_rd_valid;
+      bm_busy <= xbar_busy || list_busy || (|stage_busy) || (|(cw_valid & cw_ready)) || dr_rd_valid;
+    end
+  end
+
+  // CHECKS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        assert (slice_read[slice] == (dr_rd_valid && (dr_rd_cell[10:8] == 3'(slice))))
+          else $error("slice decode of the drain read differs from the drain's own");
+      end
     end
   end
 

@@ -10,6 +10,11 @@ module slb_drain (
   output logic [1:0]   dr_rd_port,
   output logic         dr_take_valid,
   output logic [1:0]   dr_take_port,
+  output logic         dr_walk_link,
+  output logic         dr_walk_stay,
+  output logic         dr_walk_go,
+  output logic         dr_walk_other,
+  output logic [10:0]  dr_walk_cell,
   input  logic [255:0] bm_rd_data,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]  bm_rd_link,         // bit 31 is parity, checked by the buffer manager
@@ -68,6 +73,11 @@ module slb_drain (
     .dr_rd_port        (dr_rd_port),
     .dr_take_valid     (dr_take_valid),
     .dr_take_port      (dr_take_port),
+    .dr_walk_link      (dr_walk_link),
+    .dr_walk_stay      (dr_walk_stay),
+    .dr_walk_go        (dr_walk_go),
+    .dr_walk_other     (dr_walk_other),
+    .dr_walk_cell      (dr_walk_cell),
     .link_next         (link_next),
     .link_flushed      (link_flushed),
     .link_end          (link_end),
@@ -271,20 +281,30 @@ module slb_drain (
   );
 
   // FRAME COUNT
-  // The count is split at bit 16 and the carry comes from a register, to keep the increment short.
-  logic frame_taken;
-  logic low_full;                           // frames[15:0] is all ones
+  // The count is split into bytes, and the carry into each byte comes from registers, to keep
+  // the increments short.
+  logic       frame_taken;
+  logic [2:0] byte_full;                    // that byte of frames is all ones
+  logic [3:0] byte_carry;
+
+  assign byte_carry[0] = frame_taken;
+  assign byte_carry[1] = frame_taken && byte_full[0];
+  assign byte_carry[2] = frame_taken && byte_full[0] && byte_full[1];
+  assign byte_carry[3] = frame_taken && byte_full[0] && byte_full[1] && byte_full[2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_taken <= 1'b0;
-      low_full <= 1'b0;
+      byte_full <= 3'b000;
       frames <= 32'd0;
     end else begin
       frame_taken <= eg_valid && eg_ready && eg_last;
-      low_full <= frame_taken ? (frames[15:0] == 16'hfffe) : (frames[15:0] == 16'hffff);
-      frames[15:0] <= frames[15:0] + {15'd0, frame_taken};
-      frames[31:16] <= frames[31:16] + {15'd0, frame_taken && low_full};
+      for (int index = 0; index < 4; index++) begin
+        frames[8*index +: 8] <= frames[8*index +: 8] + {7'd0, byte_carry[index]};
+      end
+      for (int index = 0; index < 3; index++) begin
+        byte_full[index] <= byte_carry[index] ? (frames[8*index +: 8] == 8'hfe) : (frames[8*index +: 8] == 8'hff);
+      end
     end
   end
 

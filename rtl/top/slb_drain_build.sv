@@ -50,16 +50,26 @@ module slb_drain_build (
 
   // RESIDUE STORE
   // The last boundary cell of each port, written from the queue in stream order, so that a
-  // residue is always read after it is stored. Byte 0 is never residue.
-  logic [255:8] residue [4];
+  // residue is always read after it is stored. Byte 0 is never residue. The store is a packed
+  // array, because synthesis would take an unpacked one for a memory and move the residue_word
+  // register in front of its read mux, onto the placement path.
+  logic [3:0][255:8] residue;
   logic [255:8] residue_word;               // residue used by the placement
 
-  function automatic logic [255:0] rotate_left(input logic [255:0] data, input logic [4:0] bytes);
+  // Rotation by whole bytes. The low and high halves of the result follow two copies of the
+  // amount, each with half the fanout.
+  function automatic logic [255:0] rotate_left(input logic [255:0] data, input logic [4:0] low_bytes,
+                                               input logic [4:0] high_bytes);
     logic [255:0] result;
+    logic [255:0] shifted;
     result = data;
     for (int level = 0; level < 5; level++) begin
-      if (bytes[level]) begin
-        result = (result << (8 << level)) | (result >> (256 - (8 << level)));
+      shifted = (result << (8 << level)) | (result >> (256 - (8 << level)));
+      if (low_bytes[level]) begin
+        result[127:0] = shifted[127:0];
+      end
+      if (high_bytes[level]) begin
+        result[255:128] = shifted[255:128];
       end
     end
     return result;
@@ -277,6 +287,10 @@ module slb_drain_build (
   logic [31:1]  place_b_residue;            // source b byte from the residue store, else the next entry
   logic [4:0]   place_rotate_a;
   logic [4:0]   place_rotate_b;
+  logic [4:0]   place_rotate_a_high;        // copies for the high half of the beat
+  logic [4:0]   place_rotate_b_high;
+  logic [4:0]   rotate_a_next;
+  logic [4:0]   rotate_b_next;
   logic [31:0]  place_below_offset;         // bytes already in partial
   logic [31:0]  place_below_head;
   logic [31:0]  place_below_next;
@@ -304,6 +318,21 @@ module slb_drain_build (
     end
   end
 
+  assign rotate_a_next = offset - head_low;
+  assign rotate_b_next = window ? (offset - head_low) : (end_head[4:0] - next_low);
+
+  // Only the high copies of the rotate amounts are reset, which keeps synthesis from merging
+  // them with the low ones.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      place_rotate_a_high <= 5'd0;
+      place_rotate_b_high <= 5'd0;
+    end else begin
+      place_rotate_a_high <= rotate_a_next;
+      place_rotate_b_high <= rotate_b_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     place_bank <= build_bank;
     place_address <= beat_index;
@@ -313,8 +342,8 @@ module slb_drain_build (
       place_b_head[index] <= window || (next_prefix && next_bypass && (5'(index) >= next_start));
       place_b_residue[index] <= !window && next_prefix && !next_bypass && (5'(index) >= next_start);
     end
-    place_rotate_a <= offset - head_low;
-    place_rotate_b <= window ? (offset - head_low) : (end_head[4:0] - next_low);
+    place_rotate_a <= rotate_a_next;
+    place_rotate_b <= rotate_b_next;
     place_below_offset <= below_offset;
     place_below_head <= below_head;
     place_below_next <= below_next;
@@ -353,8 +382,8 @@ module slb_drain_build (
     end
   end
 
-  assign rotated_a = rotate_left(source_a, place_rotate_a);
-  assign rotated_b = rotate_left(source_b, place_rotate_b);
+  assign rotated_a = rotate_left(source_a, place_rotate_a, place_rotate_a_high);
+  assign rotated_b = rotate_left(source_b, place_rotate_b, place_rotate_b_high);
 
   // BEAT ASSEMBLY
   // Bytes past the end of a frame are sent as zero.

@@ -61,6 +61,8 @@ module slb_drain_queue (
   // PLANNER STATE
   logic [11:0] room;                        // bytes left in the frame ahead of the arriving entry
   logic [11:0] plan_length;
+  logic        prefix_fits;
+  logic        link_fits;
   logic        plan_fits;
   logic        plan_break;
 
@@ -134,8 +136,9 @@ module slb_drain_queue (
   // FRAME PLANNER
   // Each snippet length is checked against the room left in the frame as its first cell arrives
   // from the RAM, so the builder reads every break from a register. The room after the previous
-  // entry is worked out from registers while the RAM is read, and the compare is split into
-  // groups of three bits, to keep only a few gates behind the RAM output.
+  // entry is worked out from registers while the RAM is read. The length from the link entry
+  // and the length of a residue snippet are compared apart, and the compare of the link length
+  // is split into groups of three bits, to keep only a few gates behind the RAM output.
   logic [11:0] room_before;                 // room ahead of the previous entry
   logic        held_first;                  // previous entry, as planned
   logic        held_fits;
@@ -158,16 +161,18 @@ module slb_drain_queue (
   end
 
   assign plan_length = item_prefix ? item_length : link_length;
+  assign prefix_fits = room >= item_length;
 
   always_comb begin
     for (int group = 0; group < 4; group++) begin
-      group_greater[group] = room[3*group +: 3] > plan_length[3*group +: 3];
-      group_equal[group] = room[3*group +: 3] == plan_length[3*group +: 3];
+      group_greater[group] = room[3*group +: 3] > link_length[3*group +: 3];
+      group_equal[group] = room[3*group +: 3] == link_length[3*group +: 3];
     end
   end
 
-  assign plan_fits = group_greater[3] || (group_equal[3] && (group_greater[2] || (group_equal[2]
+  assign link_fits = group_greater[3] || (group_equal[3] && (group_greater[2] || (group_equal[2]
                      && (group_greater[1] || (group_equal[1] && (group_greater[0] || group_equal[0]))))));
+  assign plan_fits = item_prefix ? prefix_fits : link_fits;
   assign plan_break = item_first && !plan_fits;
 
   always_ff @(posedge clk) begin

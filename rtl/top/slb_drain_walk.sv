@@ -10,6 +10,11 @@ module slb_drain_walk (
   output logic [1:0]  dr_rd_port,
   output logic        dr_take_valid,
   output logic [1:0]  dr_take_port,
+  output logic        dr_walk_link,         // the read of this cycle as the slices decode it
+  output logic        dr_walk_stay,
+  output logic        dr_walk_go,
+  output logic        dr_walk_other,
+  output logic [10:0] dr_walk_cell,
   input  logic [10:0] link_next,            // link entry of the cell read last cycle
   input  logic        link_flushed,
   input  logic        link_end,
@@ -71,11 +76,15 @@ module slb_drain_walk (
   endfunction
 
   // ISSUE
-  // The loop from the link RAM to dr_rd_cell is the top's critical path. Only link_end and
-  // link_next come from the RAM here, every other term is a few gates from registers. The same
-  // port is taken again without a lost cycle, because its bm_complete already shows its last take.
+  // The loop from the link RAM to the slices' address pins is the top's critical path. Only
+  // link_end and link_next come from the RAM here, every other term is a few gates from
+  // registers. The slices decode the read again from the same terms, so that the link entry
+  // does not pass through the walk on its way to the macros. The same port is taken again
+  // without a lost cycle, because its bm_complete already shows its last take.
   logic end_here;
   logic same_ready;
+  logic stay;
+  logic other_want;
   logic follow_link;
   logic take_same;
   logic take_candidate;
@@ -86,11 +95,13 @@ module slb_drain_walk (
 
   assign end_here = item_read && link_end;
   assign same_ready = bm_complete[current_port];
-  assign follow_link = item_read && (!link_end || (!candidate_valid && same_ready));
-  assign take_same = end_here && !candidate_valid && same_ready;
+  assign stay = !candidate_valid && same_ready;
+  assign other_want = candidate_valid || (!item_read && pending);
+  assign follow_link = item_read && (!link_end || stay);
+  assign take_same = end_here && stay;
   assign take_candidate = candidate_valid && (end_here || (!item_read && !pending));
   assign take = take_same || take_candidate || (!item_read && pending && pending_take);
-  assign want = item_read ? (follow_link || candidate_valid) : (pending || candidate_valid);
+  assign want = follow_link || other_want;
   assign credit = ({1'b0, queue_count} + {3'b000, item_read}) <= 4'd4;
   assign go = bank_open && credit;
 
@@ -99,6 +110,12 @@ module slb_drain_walk (
   assign dr_rd_port = take_candidate ? candidate_port : current_port;
   assign dr_take_valid = take && go;
   assign dr_take_port = dr_rd_port;
+
+  assign dr_walk_link = item_read;
+  assign dr_walk_stay = stay;
+  assign dr_walk_go = go;
+  assign dr_walk_other = go && other_want;
+  assign dr_walk_cell = other_cell;
 
   // ITEM DESCRIPTOR
   logic        residue_here;                // the end cell read last cycle holds the start of the next snippet

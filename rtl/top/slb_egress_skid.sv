@@ -16,67 +16,91 @@ module slb_egress_skid (
   output logic [4:0]   eg_empty
 );
 
-  // STAGES
-  // Stage 0 drives the port. eg_ready reaches only the selects of these registers.
-  logic [2:0]   stage_valid;
-  logic [255:0] stage_data [3];
-  logic [2:0]   stage_last;
-  logic [4:0]   stage_empty [3];
+  // OUTPUT REGISTER
+  logic         out_valid;
+  logic [255:0] out_data;
+  logic         out_last;
+  logic [4:0]   out_empty;
 
-  assign eg_valid = stage_valid[0];
-  assign eg_data = stage_data[0];
-  // The last and empty bits of an empty stage are unknown after reset, so they are gated with
-  // its valid bit to keep eg_last and eg_empty at 0 between beats.
-  assign eg_last = stage_valid[0] && stage_last[0];
-  assign eg_empty = stage_valid[0] ? stage_empty[0] : 5'd0;
-  assign count = {1'b0, stage_valid[0]} + {1'b0, stage_valid[1]} + {1'b0, stage_valid[2]};
+  assign eg_valid = out_valid;
+  assign eg_data = out_data;
+  // The last and empty bits of an empty register are unknown after reset, so they are gated
+  // with its valid bit to keep eg_last and eg_empty at 0 between beats.
+  assign eg_last = out_valid && out_last;
+  assign eg_empty = out_valid ? out_empty : 5'd0;
 
-  // SHIFT AND FILL
-  logic         take;
-  logic [2:0]   moved_valid;
-  logic [2:0]   fill_here;
-  logic [2:0]   next_valid;
+  // SKID ENTRIES
+  logic [255:0] slot_data [2];
+  logic         slot_last [2];
+  logic [4:0]   slot_empty [2];
+  logic [1:0]   slot_count;
+  logic         slot_read;
+  logic         slot_write;
 
-  assign take = stage_valid[0] && eg_ready;
-  assign moved_valid = take ? {1'b0, stage_valid[2:1]} : stage_valid;
-  assign fill_here = {moved_valid[1] && !moved_valid[2], moved_valid[0] && !moved_valid[1], !moved_valid[0]}
-                     & {3{in_valid}};
-  assign next_valid = moved_valid | fill_here;
+  assign count = {1'b0, out_valid} + slot_count;
+
+  // LOAD
+  // eg_ready selects only whether the output register loads. The word that it would load, the
+  // oldest entry or else the arriving beat, is chosen from registers and the bank output.
+  logic         load;
+  logic         from_slot;
+  logic         direct;
+  logic         keep;
+  logic         pop;
+  logic [255:0] load_data;
+  logic         load_last;
+  logic [4:0]   load_empty;
+
+  assign load = !out_valid || eg_ready;
+  assign from_slot = slot_count != 2'd0;
+  assign direct = load && !from_slot;
+  assign keep = in_valid && !direct;
+  assign pop = load && from_slot;
+  assign load_data = from_slot ? slot_data[slot_read] : in_data;
+  assign load_last = from_slot ? slot_last[slot_read] : in_last;
+  assign load_empty = from_slot ? slot_empty[slot_read] : in_empty;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_valid <= 3'b000;
+      out_valid <= 1'b0;
+      slot_count <= 2'd0;
+      slot_read <= 1'b0;
+      slot_write <= 1'b0;
     end else begin
-      stage_valid <= next_valid;
+      if (load) begin
+        out_valid <= from_slot || in_valid;
+      end
+      slot_count <= slot_count + 2'(keep) - 2'(pop);
+      slot_read <= slot_read ^ pop;
+      slot_write <= slot_write ^ keep;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int stage = 0; stage < 2; stage++) begin
-      if (fill_here[stage]) begin
-        stage_data[stage] <= in_data;
-        stage_last[stage] <= in_last;
-        stage_empty[stage] <= in_empty;
-      end else if (take) begin
-        stage_data[stage] <= stage_data[stage + 1];
-        stage_last[stage] <= stage_last[stage + 1];
-        stage_empty[stage] <= stage_empty[stage + 1];
-      end
+    if (load) begin
+      out_data <= load_data;
+      out_last <= load_last;
+      out_empty <= load_empty;
     end
-    if (fill_here[2]) begin
-      stage_data[2] <= in_data;
-      stage_last[2] <= in_last;
-      stage_empty[2] <= in_empty;
+  end
+
+  // Every arriving beat is written into the free entry, and counts there only when the output
+  // register does not take it at once. The sender's credit leaves an entry free for it.
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      slot_data[slot_write] <= in_data;
+      slot_last[slot_write] <= in_last;
+      slot_empty[slot_write] <= in_empty;
     end
   end
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      no_overflow: assert (!(in_valid && moved_valid[2]))
+      no_overflow: assert (!(in_valid && (slot_count == 2'd2)))
         else $error("egress skid buffer overflow");
-      beat_held: assert (!(eg_valid && !eg_ready) || (next_valid[0] && !fill_here[0]))
-        else $error("egress beat changed before it was taken");
+      empty_output: assert (out_valid || (slot_count == 2'd0))
+        else $error("egress skid entry held behind an empty output register");
     end
   end
 

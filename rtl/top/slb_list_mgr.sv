@@ -9,7 +9,6 @@ module slb_list_mgr (
   input  logic [1:0]        dr_rd_port,
   input  logic              dr_take_valid,
   input  logic [1:0]        dr_take_port,
-  output logic [2:0]        read_slice,         // slice that the drain read last cycle
   output logic [3:0][11:0]  cr_freed,
   output logic [3:0]        bm_complete,
   output logic              bm_len_valid,
@@ -26,12 +25,10 @@ module slb_list_mgr (
   output logic [3:0]        length_room,
 
   // SLICE WRITE STAGES
-  input  logic [7:0]        stage_full,
-  input  logic [7:0][1:0]   stage_port,
+  input  logic [7:0]        stage_busy,
+  input  logic [7:0][3:0]   stage_holding,      // ports with a cell in the slice's stage
   input  logic [7:0][7:0]   stage_index,
   input  logic [7:0]        stage_write,
-  input  logic [7:0]        slice_waiting,
-  input  logic [7:0][1:0]   waiting_port,
 
   // ALLOCATION
   output logic [7:0]        available,
@@ -56,6 +53,7 @@ module slb_list_mgr (
   logic        freed_valid;
   logic [10:0] freed_cell;
   logic [1:0]  freed_port;
+  logic [2:0]  read_slice;                      // slice that the drain read last cycle
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -87,6 +85,7 @@ module slb_list_mgr (
   logic                  push_parity [4];
   logic [7:0]            queue_wait [4][2];     // slices that may hold cells of the snippet outside the macros
   logic [7:0]            holding [4];           // slices that hold cells of the port outside the macros
+  logic [3:0]            slice_holding;
   logic [7:0]            push_wait [4];
   logic [1:0]            queue_count [4];
   logic [3:0]            done_event;
@@ -120,6 +119,7 @@ module slb_list_mgr (
   logic [1:0]            rewrite_index [8];
   logic [7:0]            rewrite_any;
   logic [7:0]            drain_held;         // the drain read the slice last cycle
+  logic [7:0]            drain_now;          // the drain reads the slice this cycle
   logic [7:0]            push_issued;
   logic [7:0]            refill_issued;
   logic [3:0]            rewrite_issued;
@@ -145,12 +145,12 @@ module slb_list_mgr (
   // written again, and it does not count as done.
   //
   // An entry acts only once every cell of its snippet is in the macros. Until
-  // then a cell may still sit in a write stage or wait for one, and the start
-  // cell's own write would overwrite a length rewritten before it.
+  // then a cell may still sit in a write stage, and the start cell's own write
+  // would overwrite a length rewritten before it.
   //
   // A rewrite that completes in this cycle leaves room for an end cell granted
-  // in it, because the completion is known from registers a cycle after the
-  // rewrite reached the macros.
+  // in it, because the completion is a register loaded as the rewrite reached
+  // the macros.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
       start_freed[port] = freed_valid && (freed_cell == start_cell[port]);
@@ -171,10 +171,12 @@ module slb_list_mgr (
   //
   // Work is offered without looking at the drain, whose read address arrives
   // late. The slice lets the drain win at the macro pins, and the work counts
-  // as done in the next cycle only if the freed stage shows that the drain
-  // read another slice. A push, a refill or a port's rewrite is not offered
-  // again in that next cycle, because its effects are not yet in the
-  // registers, but other work on the slice may go ahead.
+  // as done in the next cycle only if the drain read another slice in the
+  // cycle of the offer. That outcome is loaded into its own register at the
+  // offer, so that no completion waits for a decode of the freed stage. A
+  // push, a refill or a port's rewrite is not offered again in that next
+  // cycle, because its effects are not yet in the registers, but other work
+  // on the slice may go ahead.
   always_comb begin
     for (int slice = 0; slice < 8; slice++) begin
       for (int port = 0; port < 4; port++) begin
@@ -187,11 +189,10 @@ module slb_list_mgr (
     for (int slice = 0; slice < 8; slice++) begin
       rewrite_any[slice] = |rewrite_slice_request[slice];
 
-      drain_held[slice]  = freed_valid && (read_slice == 3'(slice));
-      push_done[slice]   = push_issued[slice] && !drain_held[slice];
-      refill_done[slice] = refill_issued[slice] && !drain_held[slice];
+      drain_held[slice] = freed_valid && (read_slice == 3'(slice));
+      drain_now[slice]  = dr_rd_valid && (dr_rd_cell[10:8] == 3'(slice));
 
-      list_valid[slice] = !stage_full[slice] && (push_request[slice] || rewrite_any[slice] || refill_request[slice]);
+      list_valid[slice] = !stage_busy[slice] && (push_request[slice] || rewrite_any[slice] || refill_request[slice]);
       list_write[slice] = push_request[slice] || rewrite_any[slice];
 
       push_entry[slice] = {^{3'(slice), list_head[slice]}, 20'd0, 3'(slice), list_head[slice]};
@@ -223,25 +224,24 @@ module slb_list_mgr (
       push_issued    <= '0;
       refill_issued  <= '0;
       rewrite_issued <= '0;
+      push_done      <= '0;
+      refill_done    <= '0;
+      rewrite_done   <= '0;
     end else begin
       push_issued   <= list_valid & push_request;
       refill_issued <= list_valid & ~push_request & ~rewrite_any & refill_request;
+      push_done     <= list_valid & push_request & ~drain_now;
+      refill_done   <= list_valid & ~push_request & ~rewrite_any & refill_request & ~drain_now;
       for (int port = 0; port < 4; port++) begin
         rewrite_issued[port] <= 1'b0;
+        rewrite_done[port]   <= 1'b0;
         for (int slice = 0; slice < 8; slice++) begin
           if (list_valid[slice] && !push_request[slice] && rewrite_grant[slice][port] && !cancel[port][0]) begin
             rewrite_issued[port] <= 1'b1;
+            rewrite_done[port]   <= !drain_now[slice];
           end
         end
       end
-    end
-  end
-
-  // The front entry cannot move while its rewrite is in flight, so its own
-  // cell names the slice to check.
-  always_comb begin
-    for (int port = 0; port < 4; port++) begin
-      rewrite_done[port] = rewrite_issued[port] && !drain_held[queue_cell[port][0][10:8]];
     end
   end
 
@@ -313,8 +313,8 @@ module slb_list_mgr (
       pop[port] = front_valid[port] && ((queue_state[port][0] == LENGTH_DONE) || send_grant[port] || rewrite_done[port]);
 
       for (int slice = 0; slice < 8; slice++) begin
-        holding[port][slice]   = (stage_full[slice] && (stage_port[slice] == 2'(port)))
-                              || (slice_waiting[slice] && (waiting_port[slice] == 2'(port)));
+        slice_holding          = stage_holding[slice];
+        holding[port][slice]   = slice_holding[port];
         push_wait[port][slice] = holding[port][slice] || (3'(write_cell[port] >> 8) == 3'(slice));
       end
 
@@ -532,7 +532,13 @@ module slb_list_mgr (
     if (rst_n) begin
       assert (!(dr_take_valid && !bm_complete[dr_take_port]))
         else $error("drain took a snippet of a port with none complete");
+      assert (push_done == (push_issued & ~drain_held))
+        else $error("push completion out of step with the freed stage");
+      assert (refill_done == (refill_issued & ~drain_held))
+        else $error("refill completion out of step with the freed stage");
       for (int port = 0; port < 4; port++) begin
+        assert (rewrite_done[port] == (rewrite_issued[port] && !drain_held[queue_cell[port][0][10:8]]))
+          else $error("rewrite completion out of step with the freed stage");
         assert (rewrite_ready[port] == (front_valid[port] && (queue_state[port][0] == LENGTH_REWRITE)))
           else $error("registered rewrite request out of step with the length queue");
         assert (!(push[port] && queue_count[port] == 2'd2 && !pop[port]))

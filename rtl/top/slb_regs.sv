@@ -96,7 +96,8 @@ module slb_regs (
   logic             read_busy;
   logic [31:0]      core_value;
   logic [31:0]      core_rdata;
-  logic [1:0]       stat_port;
+  logic [3:0]       stat_select;              // one-hot, so that each partition's answer needs one gate
+  logic [31:0]      stat_rdata;
   logic             quota_pending;
   logic             parity_error;
 
@@ -412,7 +413,7 @@ module slb_regs (
           end
         end
         READ_STAT_RESPONSE: begin
-          if (st_rvalid[stat_port]) begin
+          if ((st_rvalid & stat_select) != 4'b0000) begin
             read_state <= READ_DONE;
           end
         end
@@ -430,13 +431,20 @@ module slb_regs (
 
   // Port and counter are copied at the start, because a cfg reset may clear
   // the request fields before the partition answers.
+  always_comb begin
+    stat_rdata = '0;
+    for (int port = 0; port < 4; port++) begin
+      stat_rdata = stat_rdata | (st_rdata[port] & {32{stat_select[port]}});
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (read_state == READ_IDLE) begin
-      stat_port <= read_port;
+      stat_select <= 4'b0001 << read_port;
       st_sel <= read_stat_sel;
       core_rdata <= core_value;
     end else if (read_state == READ_STAT_RESPONSE) begin
-      core_rdata <= st_rdata[stat_port];
+      core_rdata <= stat_rdata;
     end
   end
 

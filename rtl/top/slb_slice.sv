@@ -5,24 +5,32 @@ module slb_slice #(
   input  logic                clk,
   input  logic                rst_n,
 
-  // DRAIN, LATE ARRIVING
-  input  logic                drain_valid,
-  input  logic [10:0]         drain_cell,
+  // DRAIN READ
+  // The link entry read last cycle arrives late. Every other term is a register
+  // or a few gates from registers in the drain.
+  input  logic [10:0]         read_next,
+  input  logic                read_end,
+  input  logic                walk_link,        // the drain follows the link entry unless it ends a snippet
+  input  logic                walk_stay,        // and follows it at a snippet end too
+  input  logic                walk_go,          // a read may issue this cycle
+  input  logic                walk_other,       // the read of walk_cell issues when the link is not followed
+  input  logic [10:0]         walk_cell,
+  output logic                drain_select,     // the drain owns the slice this cycle
 
   // GRANT FROM THE CROSSBAR
-  input  logic [3:0]          grant,
-  input  logic [1:0]          grant_index,
+  input  logic [3:0]          pick,             // the slice's arbiter picked this port
+  input  logic [1:0]          pick_index,
+  input  logic [3:0]          allocated,        // the port has a cell for the link entry's next
   input  logic [3:0][255:0]   port_data,        // head cell of each port's write buffer
   input  logic [3:0][31:0]    port_link,
   input  logic [3:0][7:0]     port_index,
 
   // WRITE STAGE
-  output logic                stage_full,
-  output logic [1:0]          stage_port,
-  output logic [7:0]          stage_index,
-  output logic                stage_write,      // the stage goes into the macros at this edge
-  output logic                waiting,          // a granted cell waits in its port's buffer
-  output logic [1:0]          waiting_port,
+  output logic                stage_room,       // an entry is free, so a pick is granted
+  output logic                stage_busy,       // an entry waits for the macros
+  output logic [3:0]          holding,          // ports with a cell in the stage
+  output logic [7:0]          stage_index,      // index of the entry that goes into the macros next
+  output logic                stage_write,      // that entry goes into the macros at this edge
 
   // LINK WORK, ONLY WITH AN EMPTY STAGE
   input  logic                list_valid,
@@ -30,22 +38,38 @@ module slb_slice #(
   input  logic [7:0]          list_index,
   input  logic [31:0]         list_data,
 
-  output logic [255:0]        cell_rdata,
-  output logic [31:0]         link_rdata
+  output logic [31:0]         link_rdata,
+  output logic [255:0]        read_data,        // the drain's read of last cycle, zero from other slices
+  output logic [31:0]         read_link
 );
 
-  logic         drain_select;     // the drain owns the slice this cycle
-  logic         source_valid;
+  logic         follow;
+  logic         next_select;      // the link entry names this slice
+  logic         other_select;
+  logic [7:0]   next_cell_address;
+  logic [7:0]   other_cell_address;
+  logic [7:0]   next_link_address;
+  logic [7:0]   other_link_address;
+
   logic         transfer;         // a port's head cell enters the stage
-  logic [1:0]   transfer_port;
-  logic [3:0]   source;
-  logic [255:0] stage_data;
-  logic [31:0]  stage_link;
-  logic [31:0]  waiting_link;
-  logic [7:0]   waiting_index;
+  logic         target;           // entry that a picked cell enters
+  logic         older;            // entry loaded first, when both are full
+  logic         write_entry;
+  logic [1:0]   written;
+  logic [1:0]   entry_full;
+  logic [1:0]   entry_port [2];
+  logic [255:0] entry_data [2];
+  logic [31:0]  entry_link [2];
+  logic [7:0]   entry_index [2];
   logic [255:0] data_next;
   logic [31:0]  link_next;
   logic [7:0]   index_next;
+  logic [255:0] write_data;
+  logic [31:0]  write_link;
+
+  logic [255:0] cell_rdata;
+  logic         data_held;        // the drain read this slice last cycle
+  logic         link_held;
 
   logic         cell_enable;
   logic         cell_write;
@@ -57,77 +81,102 @@ module slb_slice #(
   logic [31:0]  link_wdata;
 
   // OWNERSHIP DECODE
-  assign drain_select = drain_valid && (drain_cell[10:8] == 3'(SLICE));
+  // Each slice decodes the drain's read from the link entry itself, so that the
+  // entry goes straight from the link RAMs to the slices. Both outcomes of the
+  // follow decision are worked out apart, and the link entry's end flag picks
+  // one at the last gate.
+  assign follow       = walk_link && (!read_end || walk_stay);
+  assign next_select  = walk_go && (read_next[10:8] == 3'(SLICE));
+  assign other_select = walk_other && (walk_cell[10:8] == 3'(SLICE));
+  assign drain_select = follow ? next_select : other_select;
 
   // WRITE STAGE
-  // A grant may go to a full stage, because the stage is normally written at
-  // the same edge. When the drain holds the slice instead, the granted cell
-  // stays in its port's buffer with its link entry and index kept here, and the
-  // slice takes no grant until that cell has entered the stage.
-  assign stage_write   = stage_full && !drain_select;
-  assign source_valid  = waiting || (|grant);
-  assign transfer      = source_valid && (!stage_full || !drain_select);
-  assign transfer_port = waiting ? waiting_port : grant_index;
-
-  always_comb begin
-    for (int port = 0; port < 4; port++) begin
-      source[port] = waiting ? (waiting_port == 2'(port)) : grant[port];
-    end
-  end
+  // Two entries, so that a cell picked while the drain holds the slice has
+  // room of its own. A pick is granted only while an entry is free, and a
+  // granted cell always enters at this edge. The free entry is known from
+  // registers, so neither the pick nor the drain's decode reaches an entry's
+  // enable. A pick whose grant is dropped, for want of a free entry or of a
+  // cell for the next pointer, loads an entry that stays empty.
+  assign stage_room  = !(&entry_full);
+  assign stage_busy  = |entry_full;
+  assign target      = entry_full[0];
+  assign transfer    = stage_room && (|(pick & allocated));
+  assign write_entry = (&entry_full) ? older : entry_full[1];
+  assign stage_write = stage_busy && !drain_select;
+  assign written     = {2{stage_write}} & {write_entry, !write_entry};
 
   always_comb begin
     data_next = '0;
     for (int port = 0; port < 4; port++) begin
-      data_next = data_next | ({256{source[port]}} & port_data[port]);
+      data_next = data_next | ({256{pick[port]}} & port_data[port]);
     end
-    link_next  = waiting ? waiting_link : port_link[grant_index];
-    index_next = waiting ? waiting_index : port_index[grant_index];
+    link_next  = port_link[pick_index];
+    index_next = port_index[pick_index];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_full <= 1'b0;
-      waiting    <= 1'b0;
+      entry_full <= 2'b00;
     end else begin
-      stage_full <= transfer || (stage_full && drain_select);
-      waiting    <= source_valid && !transfer;
+      for (int entry = 0; entry < 2; entry++) begin
+        entry_full[entry] <= (transfer && (target == 1'(entry))) || (entry_full[entry] && !written[entry]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (transfer) begin
-      stage_data  <= data_next;
-      stage_link  <= link_next;
-      stage_index <= index_next;
-      stage_port  <= transfer_port;
+      older <= !target;
     end
-    if (|grant) begin
-      waiting_link  <= port_link[grant_index];
-      waiting_index <= port_index[grant_index];
-      waiting_port  <= grant_index;
+    if (!entry_full[0]) begin
+      entry_data[0]  <= data_next;
+      entry_link[0]  <= link_next;
+      entry_index[0] <= index_next;
+      entry_port[0]  <= pick_index;
+    end
+    if (entry_full[0] && !entry_full[1]) begin
+      entry_data[1]  <= data_next;
+      entry_link[1]  <= link_next;
+      entry_index[1] <= index_next;
+      entry_port[1]  <= pick_index;
     end
   end
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      holding[port] = (entry_full[0] && (entry_port[0] == 2'(port))) || (entry_full[1] && (entry_port[1] == 2'(port)));
+    end
+  end
+
+  assign write_data  = entry_data[write_entry];
+  assign write_link  = entry_link[write_entry];
+  assign stage_index = entry_index[write_entry];
 
   // MACRO PINS
   // Only the drain's decode and index arrive late. Everything behind them is
   // a register or a choice between registers.
-  assign link_index = stage_full ? stage_index : list_index;
-  assign link_wdata = stage_full ? stage_link : list_data;
+  assign link_index = stage_busy ? stage_index : list_index;
+  assign link_wdata = stage_busy ? write_link : list_data;
 
-  assign cell_enable  = drain_select || stage_full;
-  assign cell_write   = !drain_select && stage_full;
-  assign cell_address = drain_select ? drain_cell[7:0] : stage_index;
+  assign next_cell_address  = next_select ? read_next[7:0] : stage_index;
+  assign other_cell_address = other_select ? walk_cell[7:0] : stage_index;
+  assign next_link_address  = next_select ? read_next[7:0] : link_index;
+  assign other_link_address = other_select ? walk_cell[7:0] : link_index;
 
-  assign link_enable  = drain_select || stage_full || list_valid;
-  assign link_write   = !drain_select && (stage_full || list_write);
-  assign link_address = drain_select ? drain_cell[7:0] : link_index;
+  assign cell_enable  = drain_select || stage_busy;
+  assign cell_write   = !drain_select && stage_busy;
+  assign cell_address = follow ? next_cell_address : other_cell_address;
+
+  assign link_enable  = drain_select || stage_busy || list_valid;
+  assign link_write   = !drain_select && (stage_busy || list_write);
+  assign link_address = follow ? next_link_address : other_link_address;
 
   slb_ram_cell u_cell (
     .clk          (clk),
     .chip_enable  (cell_enable),
     .write_enable (cell_write),
     .address      (cell_address),
-    .write_data   (stage_data),
+    .write_data   (write_data),
     .read_data    (cell_rdata)
   );
 
@@ -140,12 +189,29 @@ module slb_slice #(
     .read_data    (link_rdata)
   );
 
+  // READ DATA TOWARD THE DRAIN
+  // The read flag is kept twice, so that the link select carries a light load
+  // while the data select fans out to 256 gates. Only the link copy is reset,
+  // which also keeps synthesis from merging the two.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_held <= 1'b0;
+    end else begin
+      link_held <= drain_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_held <= drain_select;
+  end
+
+  assign read_link = link_rdata & {32{link_held}};
+  assign read_data = cell_rdata & {256{data_held}};
+
   // CHECKS
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(waiting && (|grant)))
-        else $error("write granted to a slice with a cell waiting");
-      assert (!(stage_full && list_valid))
+      assert (!(stage_busy && list_valid))
         else $error("link work offered beside a full stage");
     end
   end

@@ -93,6 +93,7 @@ module slb_top (
   logic rst_core_sync_n;   // on clk_core
   logic rst_cfg_sync_n;    // on clk_cfg
   logic rst_core_cfg_n;    // core reset on clk_cfg, for the AXI readies
+  logic rst_egress_n;      // on clk_core, for eg_valid only
 
   slb_reset_sync u_rst_core_sync (
     .clk        (clk_core),
@@ -113,6 +114,16 @@ module slb_top (
     .rst_n      (rst_core_n),
     .test_mode  (test_mode),
     .rst_n_sync (rst_core_cfg_n)
+  );
+
+  // eg_valid takes the core reset from a synchroniser of its own, so that it
+  // can sit at the egress pins, a die width away from the one beside the
+  // registers.
+  slb_reset_sync u_rst_egress_sync (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (rst_egress_n)
   );
 
   // PARTITION INTERFACE
@@ -142,6 +153,11 @@ module slb_top (
   logic [1:0]        dr_rd_port;
   logic              dr_take_valid;
   logic [1:0]        dr_take_port;
+  logic              dr_walk_link;
+  logic              dr_walk_stay;
+  logic              dr_walk_go;
+  logic              dr_walk_other;
+  logic [10:0]       dr_walk_cell;
   logic [255:0]      bm_rd_data;
   logic [31:0]       bm_rd_link;
   logic [3:0]        bm_complete;
@@ -371,6 +387,11 @@ module slb_top (
     .dr_rd_port      (dr_rd_port),
     .dr_take_valid   (dr_take_valid),
     .dr_take_port    (dr_take_port),
+    .dr_walk_link    (dr_walk_link),
+    .dr_walk_stay    (dr_walk_stay),
+    .dr_walk_go      (dr_walk_go),
+    .dr_walk_other   (dr_walk_other),
+    .dr_walk_cell    (dr_walk_cell),
     .bm_rd_data      (bm_rd_data),
     .bm_rd_link      (bm_rd_link),
     .bm_complete     (bm_complete),
@@ -391,6 +412,11 @@ module slb_top (
     .dr_rd_port    (dr_rd_port),
     .dr_take_valid (dr_take_valid),
     .dr_take_port  (dr_take_port),
+    .dr_walk_link  (dr_walk_link),
+    .dr_walk_stay  (dr_walk_stay),
+    .dr_walk_go    (dr_walk_go),
+    .dr_walk_other (dr_walk_other),
+    .dr_walk_cell  (dr_walk_cell),
     .bm_rd_data    (bm_rd_data),
     .bm_rd_link    (bm_rd_link),
     .bm_complete   (bm_complete),
@@ -409,7 +435,7 @@ module slb_top (
   );
 
   // eg_valid falls as soon as the core reset asserts, not on the next edge.
-  assign eg_valid = drain_eg_valid && rst_core_sync_n;
+  assign eg_valid = drain_eg_valid && rst_egress_n;
 
   // REGISTERS
   slb_regs u_regs (

@@ -12,12 +12,7 @@ module slb_xbar (
   input  logic [3:0]          cw_end,
   input  logic [3:0][4:0]     cw_end_offset,
 
-  // DRAIN READ, LATE ARRIVING
-  input  logic                dr_rd_valid,
-  input  logic [2:0]          dr_rd_slice,
-
-  input  logic [7:0]          stage_full,
-  input  logic [7:0]          slice_waiting,    // a granted cell waits for the slice's stage
+  input  logic [7:0]          stage_room,       // the slice's stage has a free entry
 
   // LIST MANAGER
   output logic [3:0]          write_grant,
@@ -31,8 +26,9 @@ module slb_xbar (
   output logic [7:0]          take,
 
   // SLICE WRITE STAGES
-  output logic [7:0][3:0]     slice_grant,
-  output logic [7:0][1:0]     slice_grant_index,
+  output logic [7:0][3:0]     slice_pick,       // granted if the stage has room and the port a cell for the next pointer
+  output logic [7:0][1:0]     slice_pick_index,
+  output logic [3:0]          allocated,        // nxt is held or taken in this cycle
   output logic [3:0][255:0]   port_data,
   output logic [3:0][31:0]    port_link,
   output logic [3:0][7:0]     port_index,
@@ -57,12 +53,6 @@ module slb_xbar (
   logic [4:0]             head_offset [4];
   logic [3:0]             ready;
   logic [3:0]             accept;
-  logic [3:0]             pop;             // the head cell has entered a stage
-  logic [3:0]             port_wait;       // granted, head cell not yet in its stage
-  logic [2:0]             wait_slice [4];
-  logic [2:0]             entry_slice [4]; // slice that the head cell enters
-  logic [3:0]             entering;
-  logic [3:0]             held_off;        // the drain holds that slice and its full stage
   logic [1:0]             count_hold [4];
   logic [1:0]             count_pop [4];
 
@@ -75,8 +65,7 @@ module slb_xbar (
   logic [10:0]            link_next [4];
 
   logic [3:0]             candidate;
-  logic [3:0]             allocated;       // nxt is held or taken in this cycle
-  logic [2:0]             cur_slice [4];
+  logic [7:0]             cur_hot [4];     // cur's slice, one-hot
   logic [3:0]             slice_request [8];
   logic [3:0]             write_winner [8];
   logic [1:0]             winner_index [8];
@@ -113,19 +102,18 @@ module slb_xbar (
     end
   end
 
-  // An end cell waits for room in its port's length queue. A port whose last
-  // granted cell is still in its buffer waits for that cell to leave.
+  // An end cell waits for room in its port's length queue.
   //
-  // Requests come from registers only. A port without a cell for the link's
-  // next pointer still requests, and its grant is dropped after the arbiter,
-  // to keep the take out of the request path.
+  // Requests come from registers beside the arbiters only, because each pick
+  // selects 298 bits in a slice stage across the die. A port without a cell
+  // for the link's next pointer, or whose slice has no free stage entry, still
+  // requests, and its grant is dropped after the arbiter.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      candidate[port] = (buffer_count[port] != 2'd0) && !port_wait[port] && (!head_end[port] || length_room[port]);
+      candidate[port] = (buffer_count[port] != 2'd0) && (!head_end[port] || length_room[port]);
       allocated[port] = nxt_valid[port] || commit[port];
-      cur_slice[port] = cur[port][10:8];
       for (int slice = 0; slice < 8; slice++) begin
-        slice_request[slice][port] = candidate[port] && !slice_waiting[slice] && (cur_slice[port] == 3'(slice));
+        slice_request[slice][port] = candidate[port] && cur_hot[port][slice];
       end
     end
   end
@@ -142,30 +130,17 @@ module slb_xbar (
       .grant_index (winner_index[slice])
     );
 
-    assign slice_grant[slice]       = write_winner[slice] & allocated;
-    assign slice_grant_index[slice] = winner_index[slice];
+    assign slice_pick[slice]       = write_winner[slice];
+    assign slice_pick_index[slice] = winner_index[slice];
   end
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
       write_grant[port] = 1'b0;
       for (int slice = 0; slice < 8; slice++) begin
-        write_grant[port] = write_grant[port] || write_winner[slice][port];
+        write_grant[port] = write_grant[port] || (write_winner[slice][port] && stage_room[slice]);
       end
       write_grant[port] = write_grant[port] && allocated[port];
-    end
-  end
-
-  // HEAD CELL INTO ITS STAGE
-  // A port has at most one granted cell outside the stages, so the slice that
-  // it enters is known from registers. The drain's read slice is the only late
-  // term, and it comes in at the last gate before the buffer state.
-  always_comb begin
-    for (int port = 0; port < 4; port++) begin
-      entry_slice[port] = port_wait[port] ? wait_slice[port] : cur_slice[port];
-      entering[port]    = port_wait[port] || write_grant[port];
-      held_off[port]    = stage_full[entry_slice[port]] && dr_rd_valid && (dr_rd_slice == entry_slice[port]);
-      pop[port]         = entering[port] && !held_off[port];
     end
   end
 
@@ -261,7 +236,7 @@ module slb_xbar (
     for (int port = 0; port < 4; port++) begin
       count_hold[port] = buffer_count[port] + 2'(accept[port]);
       count_pop[port]  = count_hold[port] - 2'd1;
-      count_next[port] = pop[port] ? count_pop[port] : count_hold[port];
+      count_next[port] = write_grant[port] ? count_pop[port] : count_hold[port];
     end
   end
 
@@ -269,12 +244,12 @@ module slb_xbar (
     if (!rst_n) begin
       for (int port = 0; port < 4; port++) begin
         cur[port]          <= {3'(2 * port), 8'd0};
+        cur_hot[port]      <= 8'd1 << (2 * port);
         nxt[port]          <= {3'(2 * port + 1), 8'd0};
         last_slice[port]   <= 3'(2 * port + 1);
         buffer_count[port] <= 2'd0;
       end
       nxt_valid   <= '1;
-      port_wait   <= '0;
       clash_first <= 2'd0;
       ready       <= '1;
       read_slot   <= '0;
@@ -286,6 +261,7 @@ module slb_xbar (
       for (int port = 0; port < 4; port++) begin
         if (write_grant[port]) begin
           cur[port] <= link_next[port];
+          cur_hot[port] <= 8'd1 << link_next[port][10:8];
         end
         if (commit[port]) begin
           nxt[port]        <= new_cell[port];
@@ -294,8 +270,7 @@ module slb_xbar (
         nxt_valid[port]    <= (nxt_valid[port] || commit[port]) && !write_grant[port];
         buffer_count[port] <= count_next[port];
         ready[port]        <= count_next[port] != 2'd2;
-        read_slot[port]    <= read_slot[port] ^ pop[port];
-        port_wait[port]    <= (port_wait[port] || write_grant[port]) && !pop[port];
+        read_slot[port]    <= read_slot[port] ^ write_grant[port];
         write_slot[port]   <= write_slot[port] ^ accept[port];
       end
     end
@@ -311,15 +286,12 @@ module slb_xbar (
   end
 
   // These registers need no reset. No port wants a cell in the first cycle
-  // and the search runs in every cycle, and the other two are read only while
-  // the port has a cell in its buffer or granted.
+  // and the search runs in every cycle, and the end flag is read only while
+  // the port has a cell in its buffer.
   always_ff @(posedge clk) begin
     for (int port = 0; port < 4; port++) begin
       aim[port]      <= aim_next[port];
-      head_end[port] <= pop[port] ? end_other[port] : end_same[port];
-      if (write_grant[port]) begin
-        wait_slice[port] <= cur_slice[port];
-      end
+      head_end[port] <= write_grant[port] ? end_other[port] : end_same[port];
     end
   end
 
@@ -345,8 +317,6 @@ module slb_xbar (
   always @(posedge clk) begin
     if (rst_n) begin
       for (int port = 0; port < 4; port++) begin
-        assert (!(pop[port] && !port_wait[port] && !write_grant[port]))
-          else $error("cell left a write buffer without a grant");
         assert (!((buffer_count[port] != 2'd0) && head_end[port] != buffer_end[port][read_slot[port]]))
           else $error("head end flag out of step with the write buffer");
         for (int other = 0; other < 4; other++) begin

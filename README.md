@@ -8,16 +8,17 @@ them as frames of up to 2 KB on one 256-bit egress stream. It is built in
 ASAP7 at 1.125 GHz as two levels: the port partition `slb_port`, hardened once
 and placed four times, and the top `slb_top` with 18 SRAMs.
 
-![slb_top after placement](doc/images/slb_top_place.png)
+![slb_top after placement, run R14](doc/images/slb_top_place_r14.png)
 
 The design is **not signed off**. The partition is routed, streamed to GDS
 and has had a whole `signoff run` (R11): every layout, timing, power, IR and
 netlist-simulation check passes, and two items stay open (36 slew pins and
-the record). The top is about four times its planned size and misses setup
-at the slow corner by about 225 ps after placement, on paths that need RTL
-changes. Its planned clock trunk and trees are built (R12), but the spread
-between its regions took 17,693 hold buffers, and its global route then
-overflowed (R13), so the top has no routing, GDS or sign-off run yet. RTL
+the record). The top is about four times its planned size. Its RTL was reworked
+for timing and places at -26.8 ps setup WNS at the slow corner (R14, one of
+two placements; the other gave -79.0 ps). With the earlier RTL its planned
+clock trunk and trees were built (R12), but the spread between its regions
+took 17,693 hold buffers, and its global route then overflowed (R13), so the
+top has no routing, GDS or sign-off run yet. RTL
 freeze is not declared. Every open item is in `signoff/pending`.
 
 ## Targets and measured results
@@ -32,14 +33,14 @@ the fakeram macros rest on their typical-only views and are estimates.
 | one-port 80-byte backlog, 64-byte packets on every port | one beat a cycle with equal frames | 998, 996 | bench `test=review_frames` (R04) |
 | receive FIFO wake latency | at most 7 core cycles | 4, 5 with a late capture | `make wake` (R08) |
 | `RX_FIFO_DEPTH` | 6 to 8, nearest 24,000 placed cells | 8: 24,049 placed cells after routing | R11 |
-| top cells | about 16,000 | 79,463 at synthesis with the partitions and SRAMs; 88,400 placed | R10 |
+| top cells | about 16,000 | 97,505 placed | R14 |
 | partition utilisation | 58% | 58.4% at floorplan, 61.1% routed | R11 |
 | top utilisation | 52% | 52.2% at floorplan, 59.1% placed, 65.9% after the tree and hold repair | R10, R13 |
-| outline | near 1.6:1 | 340.16 x 247.59 um, 1.37:1 | R10 |
+| outline | near 1.6:1 | 340.16 x 257.31 um, 1.32:1 | R14 |
 | cell macro channels | at most 12 um | 8.65 to 9.09 um | R07 |
 | setup WNS at SS, partition | 0 at sign-off | +12.5 ps routed | R11 |
 | hold WNS at FF, partition | 0 at sign-off | +7.5 ps routed | R11 |
-| setup WNS at SS, top | 0 at sign-off | -207 ps placed | R12 |
+| setup WNS at SS, top | 0 at sign-off | -26.8 ps placed (-79.0 in a second placement) | R14 |
 | coverage, lines and branches | 90% | 99.7% and 98.5% | R11 |
 | SLVT share | at most 28% | 3.9% partition routed, 11.9% top placed | R11, R10 |
 | static IR drop | 1.0% partition, 2.0% top | 0.36% partition | R11 |
