@@ -159,3 +159,13 @@ figure was not measured in that run.
      - 
      - 97,505 cells and 8,106 taps, 14,012 um2, 57.8% of rows
      - r14_top_rtl_timing
+   * - R15
+     - slb_port
+     - GDS and sign-off run, slew margin at global route
+     - +9.7
+     - 0
+     - +7.2 (FF)
+     - 
+     - 0
+     - 24,044 placed cells, 3,746 um2, 61.0%
+     - r15_port_slew_margin
