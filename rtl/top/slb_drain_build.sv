@@ -173,7 +173,9 @@ module slb_drain_build (
     end else if (case_join) begin
       close_now = join_close;
     end else begin
-      close_now = break_after_head;
+      // A head that adds no bytes closes only a frame that holds some. Its break may belong to the
+      // frame that its window already closed at the last slot, and an empty frame must not be sent.
+      close_now = break_after_head && (frame_open || !head_even);
     end
     close_now = close_first || (active && close_now);
   end
