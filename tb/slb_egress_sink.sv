@@ -11,6 +11,7 @@ module slb_egress_sink
 );
 
   byte unsigned frame[$];
+  int frame_bytes[$];                     // size of every frame taken, in order
   int frame_beats = 0;
   int beat_bytes = 0;
   bit waiting = 1'b0;
@@ -45,6 +46,7 @@ module slb_egress_sink
           egress_beats++;
           if (eg_last) begin
             frame_log_beats.push_back(frame_beats);
+            frame_bytes.push_back(frame.size());
             scoreboard.check_frame(frame);
             frame.delete();
             frame_beats = 0;

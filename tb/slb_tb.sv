@@ -1416,6 +1416,45 @@ module slb_tb;
     frame_beats = (frame_log_beats.size() > first_frame) ? int'(total / (frame_log_beats.size() - first_frame)) : 0;
   endtask
 
+  // FRAMES FROM A BACKLOG
+  // With eg_ready low, two short frames take both banks and the first snippet,
+  // which must end on a cell boundary and be longer than five cells, fills the
+  // drain's cell queue. The others are sent once it is complete, so all of them
+  // are complete before the drain reads on, and the frames that follow are set
+  // by the packing rule alone. Their sizes are checked exactly.
+  task automatic backlog_frames(input int primes[2], input int ports[$], input int lengths[$],
+                                input int expected[$], input string what);
+    int first;
+    bit differ;
+    string seen = "";
+    string wanted = "";
+
+    egress_ready_percent = 0;
+    foreach (primes[k]) begin
+      send(primes[k], 100, 0);
+      wait_sources_idle();
+      wait_core(150);
+    end
+    send(ports[0], lengths[0], 0);
+    wait_sources_idle();
+    wait_core(100);
+    for (int k = 1; k < ports.size(); k++) send(ports[k], lengths[k], 0);
+    wait_sources_idle();
+    wait_core(200);
+    first = u_sink.frame_bytes.size();
+    egress_ready_percent = 100;
+    wait_egress_idle(200);
+
+    differ = u_sink.frame_bytes.size() - first != expected.size();
+    for (int k = first; k < u_sink.frame_bytes.size(); k++) begin
+      seen = {seen, $sformatf(" %0d", u_sink.frame_bytes[k])};
+      if (k - first < expected.size() && u_sink.frame_bytes[k] != expected[k - first]) differ = 1'b1;
+    end
+    foreach (expected[k]) wanted = {wanted, $sformatf(" %0d", expected[k])};
+    $display("review: %s: frames of%s bytes", what, seen);
+    if (differ) report_error($sformatf("%s: frames of%s bytes, expected%s", what, seen, wanted));
+  endtask
+
   task automatic test_review_frames();
     int rate;
     int frame_beats;
@@ -1427,6 +1466,45 @@ module slb_tb;
     int in_banks;
     int in_buffer;
     int expected;
+    int ports[$];
+    int lengths[$];
+
+    // single-cell snippets from every port, held back and then drained
+    // From reset the ports step through the slices with strides 1, 3, 5 and 7
+    // and meet on one slice at every fourth cell, so the round robin of the
+    // drain frees runs of four cells into one slice.
+    set_policy(4'hF, POLICY_ANY);
+    egress_ready_percent = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 60; k++) send(p, 1 + int'($urandom_range(15)), 0);
+    end
+    wait_sources_idle();
+    wait_core(200);
+    egress_ready_percent = 100;
+    wait_egress_idle(200);
+
+    // frame ends set by the packing rule
+    for (int p = 0; p < PORTS; p++) write_snap(p, 256, 256);
+
+    // A 100-byte snippet ends in a flushed cell, and a one-cell snippet of
+    // another port joins its last beat and ends the frame.
+    ports = '{2, 0, 1};
+    lengths = '{240, 100, 1};
+    backlog_frames('{2, 3}, ports, lengths, '{116, 116, 404}, "a one-cell snippet ends the frame");
+
+    // After a frame of 2,032 bytes the next one starts in a residue and fills
+    // its last beat with the window of a 32-byte snippet alone, while the
+    // snippet after it has a frame break planned. No empty frame may follow.
+    ports = {};
+    lengths = {};
+    for (int k = 0; k < 16; k++) begin
+      ports.push_back(0);
+      lengths.push_back((k == 7) ? 224 : ((k == 15) ? 208 : 240));
+    end
+    ports = {ports, 0, 0};
+    lengths = {lengths, 8, 100};
+    backlog_frames('{1, 1}, ports, lengths, '{116, 116, 2032, 2048, 116}, "a frame full to its last slot");
+    for (int p = 0; p < PORTS; p++) write_snap(p, 128, 128);
 
     // back-to-back 100-byte packets share boundary cells, drain keeping up
     set_policy(4'hF, POLICY_KEEP, 1'b1);
