@@ -38,26 +38,33 @@ in order:
 
 - the drain takes the link entry of last cycle's read and then any ``bm_len``
 - the take, using the registered complete count
-- the drain's read, which owns its slice
-- free-list pushes
-- port writes by rotating priority with retry
-- ``nxt`` allocation
-- length writes and pop reads in the link cycles left over
-- cache updates at the edge
+- the drain's terms (``dr_walk_*``), each slice's decode of them, and the
+  drain's read, which owns its slice
+- ``nxt`` allocation, which a grant may use in the same cycle
+- one pick per slice by rotating priority, granted into the slice's free
+  stage entry
+- stage writes into the macros on every slice that the drain leaves
+- free-list pushes, then the length queue, then pop reads, in link cycles
+  with an empty stage and no drain read
+- length queue masks and cache updates at the edge
 
 The pipeline model holds every table of the list manager: heads, caches,
 never-used counters, link entries (next, flushed, end, offset, length,
-length valid), ``cur`` and ``nxt``, the pending length writes, start copies
-and ``bm_len``.
+length valid), ``cur`` and ``nxt``, the length queue with its slice masks,
+start copies and ``bm_len``. It also holds both entries of each slice's write
+stage, with the link RAM contents kept apart from the entries that have not
+reached it.
 
 Both models check the following:
 
 - Every cell is reached from exactly one of: ``cur``, ``nxt``, a port list
   walked from the drain's head, a cache, a free list walked through the link
   entries, the never-used range, or a push register. Every port list ends at
-  its ``cur``.
-- A cell is written only as its port's ``cur`` and read only as the head of
-  its port's list. A length is written only into a cell of that port's list.
+  its ``cur``. A cell in a write stage takes its next pointer from the stage
+  entry.
+- A cell is written (in the pipeline model, granted) only as its port's
+  ``cur`` and read only as the head of its port's list. A length is written
+  only into a cell of that port's list.
 - Snippets leave each port in order, and the drain's length equals the
   snippet's true length, whether it comes from the link entry, the residue or
   ``bm_len``.
@@ -68,8 +75,52 @@ Both models check the following:
 - Liveness. From every state, the state in which every snippet has drained is
   reachable, and every port gets a ``nxt`` again.
 
+Write stage and drain decode
+----------------------------
+
+The cycle model now follows the top as reworked for placed timing:
+
+- Each slice has a two-entry write stage. A pick is granted only while an
+  entry is free, and the cell enters the free entry at that edge. The entry
+  is chosen from registers (``entry_full``). A busy stage writes its older
+  entry in every cycle in which the drain does not select the slice.
+- Grant and write are separate steps. The list manager's bookkeeping (start
+  copy, length count, length queue entry) is done at the grant, and the cell's
+  link entry reaches the link RAM only at the stage write.
+- Every end cell, one-cell snippets included, gets a length queue entry with a
+  mask of the slices whose stage holds cells of its port, plus its own slice.
+  The mask clears from registers, and the entry acts (completion, ``bm_len``
+  or rewrite) only once it is empty.
+- Each slice decodes the drain's read from ``dr_walk_link``, ``dr_walk_stay``,
+  ``dr_walk_go``, ``dr_walk_other``, ``dr_walk_cell`` and the arriving link
+  entry, as ``follow``, ``next_select`` and ``other_select`` do. The decode,
+  not the drain's own address, holds the stage. ``dr_walk_cell`` is a
+  register, so the model does not let it hold the next pointer that arrives in
+  the same cycle.
+- A port without ``nxt`` takes a cell in the cycle of its grant. The arbiter
+  moves on at every pick, including a pick that is dropped.
+
+It checks these properties besides those above:
+
+- A stage entry is loaded only while empty.
+- A stage entry is written only in a cycle in which the drain does not read
+  its slice, and the slice decode equals the drain's read in every cycle.
+- The drain never reads a cell that is still in a write stage, and a length is
+  never rewritten into one.
+- A full stage entry holds a listed cell of its own port and slice, and no
+  cell is in two entries.
+- Liveness. From every state, a state with every stage empty is reachable.
+
+At four cells a slice, the shared credit never lets two cells wait in one
+stage, so the model now has five cells a slice. It found no counterexample
+against the design with these changes.
+
 Size and run time
 -----------------
+
+The figures below come from ``make model`` at this version, on two threads.
+The run time is rumur's own figure and includes the liveness proof. The whole
+``make model``, with rumur and the C compiles, took 2 min 22 s.
 
 .. list-table::
    :header-rows: 1
@@ -78,21 +129,35 @@ Size and run time
      - ports, slices, cells
      - workload
      - states
-     - run time (2 threads)
+     - rules fired
+     - run time
    * - message
      - 2, 2, 8 (cache depth 1)
      - 2 snippets per port, one quota activation
      - 1,176,221
-     - 58 s
+     - 4,877,392
+     - 60 s
    * - pipeline
-     - 2, 2, 8 (cache depth 1)
+     - 2, 2, 10 (cache depth 1, stage depth 2)
      - 2 snippets per port, 2 or 3 units, shared credit
-     - 45,201
-     - 36 s
+     - 359,633
+     - 881,423
+     - 45 s
 
 Idle fields are undefined, and snippet numbers are kept relative to the oldest
 snippet of each port. Without a workload bound the message model passed
 10 million states in five minutes and did not finish, so we cut it down.
+
+The pipeline model's rule is guarded against choices that act exactly as the
+idle choice, for example a take of a port with nothing complete or a first
+beat on an open port. The guard leaves the states as they were and cut the
+rules fired at eight cells from 4.0 million to 0.2 million. Without it the
+ten-cell model took 308 s before its liveness proof.
+
+The pipeline run reaches these covers: both stage entries full (1,702 times),
+a stage held by the drain (39,096), an end cell granted in the cycle the
+drain reads its start cell (2,392), a queued rewrite cancelled by a drain read
+(7,926), and the drain waiting for a push (3,725).
 
 What the models leave out
 -------------------------
@@ -107,12 +172,27 @@ What the models leave out
   Only a keep that starts in a boundary cell touches three cells, and it needs
   a quota of 7.
 - The pipeline model replaces per-port quotas with one shared pool and uses
-  cut snippets of one or two cells only. The cancellation of a queued length
-  write by a drain read is not reached at this size. The same-cycle case below
-  is reached, and the message model reaches the cancellation.
+  cut snippets of one or two cells only.
+- In the pipeline model no pick is dropped, and a stage never holds two cells
+  of one port. Both need more cells than the credit allows at this size. The
+  drain's stall for frame queue credit and the gate's ``bank_open`` are not
+  modeled, and the allocation search is made in the cycle of the take rather
+  than a cycle ahead, so a take never fails.
+- The pipeline model's length queue has one entry per port where the design
+  has two, and ``bm_complete`` rises with ``bm_len`` where the design raises it
+  a cycle later.
+- The model compares the drain's read with the start cell in the cycle of the
+  read, both for a queued rewrite and for an end cell granted in that cycle.
+  The design compares a cycle late, from the freed stage, and cancels the
+  queue entry then, including one pushed in the cycle of the read. The outcome
+  is the same, because the drain holds the slice in the cycle of its read and
+  no entry acts within two cycles of its end cell's grant.
+- The drain's wait for a push in the pipeline model stands in for the
+  design's four-entry push queue, which is not modeled.
 - rumur's liveness asks only that progress is possible. Starvation, for
   example a length write that is kept from its slice by writes and the drain
-  for ever, is not checked.
+  for ever, or a stage kept full by a drain that reads its slice in every
+  cycle, is not checked.
 - Deadlock detection is off, because a spent workload ends in drained states.
   A state stuck with work left fails the first liveness property.
 
@@ -127,24 +207,20 @@ Decisions not stated in the plan
   boundary cell reserves its full worst case, but it releases at its end
   everything except the cells after its start cell that it filled. Then
   ``held`` returns to exactly 2 when the port is idle and drained.
-- Each port has one start copy and one pending length write. A cell write that
-  ends a snippet, a boundary cell included, waits while that port's previous
-  length write is still pending.
-- A length write uses a free link cycle no earlier than the cycle after its
-  end cell is written. When two ports have length writes queued for one slice,
-  port 0 goes first.
+- Each port has one start copy and one length queue entry. A grant of an end
+  cell, a boundary cell included, waits while that port's entry is in use.
+- When two ports have length rewrites queued for one slice, port 0 goes first.
 - The list manager raises the complete count in the same cycle as it registers
   ``bm_len``. The drain applies ``bm_len`` before its take decision, so the
   snippet can be taken in the cycle the length arrives.
 - Allocation takes from the cache first, then from the never-used counter. The
   free list refills the cache with a pop only when the cache is empty. At most
-  one ``nxt`` is allocated from a slice per cycle, in port order. A port
-  without ``nxt`` cannot write and tries again the next cycle.
+  one ``nxt`` is allocated from a slice per cycle, in port order.
 - A free-list push waits while a pop read of the same slice is in flight. A
   pop whose cell no longer fits in the cache when its data returns is dropped,
   and the cell stays at the head of the free list.
-- Rotating priority is kept per slice, and the port granted gets the lower
-  priority.
+- Rotating priority is kept per slice, and the port picked gets the lower
+  priority whether or not its grant is dropped.
 - A quota set is activated only after every slicer uses the lower of its
   active and posted quota. In the model this stands in for the 16-cycle wait of
   the Irtysh-SLB interface, Quotas.
@@ -202,8 +278,9 @@ without an idle link cycle on that slice. We have not shown that this is
 unreachable.
 
 Rule: the drain waits before it reads a slice whose cache is full while a
-freed cell of that slice waits for its push. The push takes the link RAM
-ahead of a port write, which retries.
+freed cell of that slice waits for its push. With the write stage, the push
+waits for a cycle with an empty stage and no drain read, as the design's link
+work does.
 
 Checks shown to fail
 --------------------
@@ -239,6 +316,27 @@ counterexample.
      - the end-cell write uses the registered "start read" flag only
      - assertion "length written to a cell the port does not own"
      - 11 cycles, as above
+   * - pipeline
+     - a length queue entry acts without waiting for its mask
+     - assertion "drain read a cell still in a write stage"
+     - 7 cycles
+   * - pipeline
+     - the mask leaves out the end cell's own slice
+     - assertion "drain read a cell still in a write stage"
+     - 7 cycles
+   * - pipeline
+     - the slices follow the link entry only within a snippet, without
+       ``dr_walk_stay``
+     - assertion "slice decode differs from the drain's read"
+     - 11 cycles
+   * - pipeline
+     - a busy stage writes even when the drain selects its slice
+     - assertion "stage written in a cycle the drain reads the slice"
+     - 9 cycles
+   * - pipeline
+     - a granted cell always enters entry 0
+     - assertion "stage entry loaded while full"
+     - 5 cycles
 
 Bench tests to add
 ------------------

@@ -302,8 +302,9 @@ contract above leaves open:
   four queued cells per slice, and an assertion fires if a fifth freed cell
   finds both full. The model shows the loss at a cache of one entry. We have
   not shown that eight consecutive frees into one slice without such a cycle
-  are unreachable at full size, and list that as open. The cycle model does
-  not yet contain the write stage.
+  are unreachable at full size, and list that as open. The cycle model
+  contains the two-entry write stage and the slices' decode of the drain's
+  read (see the model-check note).
 
 Link work (free-list pushes, length rewrites and refills) is offered to a
 slice from registers, without the drain's read address. The drain wins at the

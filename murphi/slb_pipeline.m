@@ -2,8 +2,8 @@
 const
   PORTS: 2;
   SLICES: 2;
-  INDICES: 4;
-  CELLS: 8;
+  INDICES: 5;             -- at 4 the credit never lets two cells wait in one stage
+  CELLS: 10;
   CACHE_DEPTH: 1;         -- 4 in the design, 1 here so the free list is used
   CELL_UNITS: 2;          -- a unit is 16 bytes
   MAX_UNITS: 3;
@@ -22,10 +22,13 @@ type
   count_t: 0..CELLS;
   wide_t: 0..31;
   depth_t: 0..CACHE_DEPTH;
+  entry_t: 0..1;          -- write stage entry
   action_t: 0..3;         -- idle, pack or flush, first beat of 2 units, first beat of 3 units
   take_t: 0..PORTS;       -- 0 no take, else take port - 1
+  mask_t: array [slice_t] of boolean;
 
   owner_kind_t: enum { NEVER_USED, CACHED, FREE_LISTED, PUSHING, CUR, NXT, LISTED };
+  length_kind_t: enum { LENGTH_DONE, LENGTH_SEND, LENGTH_REWRITE };
 
   owner_t: record
     kind: owner_kind_t;
@@ -39,6 +42,12 @@ type
     end_offset: unit_t;
     length: length_t;
     length_valid: boolean;
+  end;
+
+  stage_entry_t: record
+    cell: cell_t;
+    port: port_t;
+    link: link_t;
   end;
 
   cell_write_t: record
@@ -71,8 +80,10 @@ type
 
   pending_length_t: record
     valid: boolean;
-    cell: cell_t;
+    kind: length_kind_t;
+    cell: cell_t;           -- start cell, for a rewrite
     length: length_t;
+    wait: mask_t;           -- slices whose stage held cells of the port at the end cell's grant
   end;
 
   length_message_t: record
@@ -113,6 +124,9 @@ var
   length_message: array [port_t] of length_message_t;
 
   -- SLICES
+  stage_full: array [slice_t] of array [entry_t] of boolean;
+  stage: array [slice_t] of array [entry_t] of stage_entry_t;
+  older: array [slice_t] of entry_t;      -- defined while both entries are full
   never_used: array [slice_t] of 0..INDICES;
   cache: array [slice_t] of array [0..CACHE_DEPTH-1] of cell_t;
   cache_count: array [slice_t] of depth_t;
@@ -120,7 +134,7 @@ var
   free_count: array [slice_t] of 0..INDICES;
   push: array [slice_t] of cell_t;        -- freed cell waiting for a free-list push
   pop: array [slice_t] of pop_t;          -- free-list pop, read issued last cycle
-  link: array [cell_t] of link_t;
+  link: array [cell_t] of link_t;         -- link RAM contents
   owner: array [cell_t] of owner_t;
   start_seq: array [cell_t] of seq_t;
   end_seq: array [cell_t] of seq_t;
@@ -150,12 +164,30 @@ begin
   return 2 + port[p].outstanding;
 end;
 
+function in_stage(c: cell_t): boolean;
+begin
+  for t: slice_t do
+    for e: entry_t do
+      if stage_full[t][e] & stage[t][e].cell = c then
+        return true;
+      endif;
+    end;
+  end;
+  return false;
+end;
+
 procedure clear_write(var w: cell_write_t);
 begin
   undefine w;
   w.starts := false;
   w.ends := false;
   w.flushed := false;
+end;
+
+procedure clear_pending(p: port_t);
+begin
+  undefine pending[p];
+  pending[p].valid := false;
 end;
 
 procedure set_owner(c: cell_t; k: owner_kind_t; p: port_t);
@@ -221,8 +253,7 @@ begin
     undefine count[p];
     undefine start_copy[p];
     start_copy[p].valid := false;
-    undefine pending[p];
-    pending[p].valid := false;
+    clear_pending(p);
     complete[p] := 0;
     undefine length_message[p];
     length_message[p].valid := false;
@@ -235,6 +266,11 @@ begin
     free_cell_fields(c);
   end;
   for s: slice_t do
+    for e: entry_t do
+      stage_full[s][e] := false;
+    end;
+    undefine stage[s];
+    undefine older[s];
     never_used[s] := 2;
     undefine cache[s];
     cache_count[s] := 0;
@@ -350,52 +386,70 @@ begin
   endif;
 end;
 
--- CELL WRITE
--- The drain's read in this cycle counts as a read of the start cell, because the
--- read flag is registered and would miss it.
-procedure write_cell(p: port_t; drain_cell: cell_t; drain_reads: boolean);
+-- GRANT
+-- The cell leaves its port's write buffer into the slice's free stage entry,
+-- and the list manager's bookkeeping is done at this edge. The drain's read in
+-- this cycle counts as a read of the start cell, because the read flag is
+-- registered and would miss it.
+procedure grant_cell(p: port_t; wait: mask_t; drain_cell: cell_t; drain_reads: boolean);
 var c: cell_t;
+var t: slice_t;
+var e: entry_t;
 var w: cell_write_t;
 var one_cell: boolean;
 var start_read: boolean;
 begin
   c := cur[p];
+  t := slice_of(c);
   w := port[p].cw;
-  assert owner[c].kind = CUR & owner[c].port = p "cell written while not the port's cur";
+  assert owner[c].kind = CUR & owner[c].port = p "cell granted while not the port's cur";
   one_cell := w.starts & w.start_offset = 0 & w.ends;
 
-  link[c].next := nxt[p];
-  link[c].flushed := w.flushed;
-  link[c].ends := w.ends;
-  if w.ends then
-    link[c].end_offset := w.end_offset;
+  -- Free entry from registers
+  if stage_full[t][0] then
+    e := 1;
+  else
+    e := 0;
   endif;
-  link[c].length_valid := false;
+  assert !stage_full[t][e] "stage entry loaded while full";
+  stage_full[t][e] := true;
+  stage[t][e].cell := c;
+  stage[t][e].port := p;
+  stage[t][e].link.next := nxt[p];
+  stage[t][e].link.flushed := w.flushed;
+  stage[t][e].link.ends := w.ends;
+  if w.ends then
+    stage[t][e].link.end_offset := w.end_offset;
+  endif;
+  stage[t][e].link.length_valid := false;
   if one_cell then
-    link[c].length := w.end_offset + 1;
-    link[c].length_valid := true;
+    stage[t][e].link.length := w.end_offset + 1;
+    stage[t][e].link.length_valid := true;
   endif;
   if w.starts then start_seq[c] := w.start_seq; endif;
   if w.ends then end_seq[c] := w.end_seq; endif;
 
+  -- Length queue entry for every end cell
+  if w.ends then
+    assert !pending[p].valid "second pending length entry";
+    pending[p].valid := true;
+    pending[p].wait := wait;
+  endif;
   if one_cell then
-    complete[p] := complete[p] + 1;
+    pending[p].kind := LENGTH_DONE;
     undefine count[p];
   else
     if w.ends then
       assert start_copy[p].valid "snippet end without a start";
-      assert !pending[p].valid "second pending length write";
       count[p] := count[p] + w.end_offset + 1;
+      pending[p].length := count[p];
       start_read := start_copy[p].read | (drain_reads & drain_cell = start_copy[p].cell);
       if start_read then
-        assert !length_message[p].valid "second length message in flight";
-        length_message[p].valid := true;
-        length_message[p].length := count[p];
-        complete[p] := complete[p] + 1;
+        cover "end cell granted as the drain reads its start cell" !start_copy[p].read;
+        pending[p].kind := LENGTH_SEND;
       else
-        pending[p].valid := true;
+        pending[p].kind := LENGTH_REWRITE;
         pending[p].cell := start_copy[p].cell;
-        pending[p].length := count[p];
       endif;
       undefine start_copy[p];
       start_copy[p].valid := false;
@@ -418,6 +472,17 @@ begin
   undefine nxt[p];
   port[p].cw_valid := false;
   clear_write(port[p].cw);
+end;
+
+-- STAGE WRITE
+procedure write_stage(t: slice_t; e: entry_t);
+var c: cell_t;
+begin
+  c := stage[t][e].cell;
+  assert owner[c].kind = LISTED & owner[c].port = stage[t][e].port "stage holds a cell its port does not own";
+  link[c] := stage[t][e].link;
+  stage_full[t][e] := false;
+  undefine stage[t][e];
 end;
 
 -- ALLOCATION
@@ -450,18 +515,49 @@ begin
 end;
 
 -- ONE CORE CYCLE
+-- The guard leaves out choices that act exactly as the idle choice: a take of a port
+-- with nothing complete or while a snippet is being walked, a pack or flush with no
+-- bytes, and a first beat on an open or spent port.
+function useful(p: port_t; action: action_t): boolean;
+begin
+  switch action
+  case 0:
+    return true;
+  case 1:
+    return port[p].open | port[p].fill = 1;
+  else
+    return !port[p].open & sent[p] < SNIPPETS;
+  endswitch;
+end;
+
 ruleset action0: action_t; action1: action_t; take: take_t do
   rule "cycle"
-    true
+    useful(0, action0) & useful(1, action1) &
+    (take = 0 | (complete[take - 1] > 0 & (!walking | (read_issued & read_link.ends))))
   ==>
   var p: port_t;
   var c: cell_t;
   var s: slice_t;
   var drain_reads: boolean;
   var drain_cell: cell_t;
-  var drain_slice: slice_t;
-  var busy: array [slice_t] of boolean;
-  var taken: array [slice_t] of boolean;
+  var link_arrives: boolean;
+  var arrived_end: boolean;
+  var arrived_next: cell_t;
+  var last_port: port_t;
+  var stay: boolean;
+  var go: boolean;
+  var follow: boolean;
+  var walk_other: boolean;
+  var other_known: boolean;
+  var drain_select: mask_t;
+  var busy: mask_t;
+  var taken: mask_t;
+  var stage_busy: mask_t;
+  var room: mask_t;
+  var write_entry: array [slice_t] of entry_t;
+  var full_before: array [slice_t] of array [entry_t] of boolean;
+  var holding: array [port_t] of mask_t;
+  var wait: mask_t;
   var requests: array [port_t] of boolean;
   var winner: port_t;
   var freed: boolean;
@@ -469,12 +565,27 @@ ruleset action0: action_t; action1: action_t; take: take_t do
   var mark_read: boolean;
   var popped: array [slice_t] of pop_t;
   var was_pending: array [port_t] of boolean;
+  var settled: array [port_t] of boolean;
   begin
+    -- REGISTERS AT THE START OF THE CYCLE
     for q: port_t do
       was_pending[q] := pending[q].valid;
+      settled[q] := pending[q].valid & forall t: slice_t do !pending[q].wait[t] end;
     end;
     for t: slice_t do
-      busy[t] := false;
+      full_before[t] := stage_full[t];
+      stage_busy[t] := stage_full[t][0] | stage_full[t][1];
+      room[t] := !(stage_full[t][0] & stage_full[t][1]);
+      if stage_full[t][0] & stage_full[t][1] then
+        write_entry[t] := older[t];
+      elsif stage_full[t][1] then
+        write_entry[t] := 1;
+      else
+        write_entry[t] := 0;
+      endif;
+      for q: port_t do
+        holding[q][t] := (stage_full[t][0] & stage[t][0].port = q) | (stage_full[t][1] & stage[t][1].port = q);
+      end;
       taken[t] := false;
       popped[t] := pop[t];
       undefine pop[t];
@@ -487,8 +598,15 @@ ruleset action0: action_t; action1: action_t; take: take_t do
     mark_read := false;
 
     -- LINK ENTRY OF LAST READ
+    link_arrives := read_issued;
+    arrived_end := false;
+    undefine arrived_next;
+    undefine last_port;
     if read_issued then
       p := walk_port;
+      arrived_end := read_link.ends;
+      arrived_next := read_link.next;
+      last_port := p;
       if read_link.ends then
         if !read_link.flushed & read_link.end_offset < CELL_UNITS - 1 then
           residue[p].valid := true;
@@ -520,6 +638,8 @@ ruleset action0: action_t; action1: action_t; take: take_t do
     end;
 
     -- TAKE
+    -- Taking the same port at a snippet end follows the link entry (dr_walk_stay).
+    stay := false;
     if !walking & take > 0 then
       p := take - 1;
       if complete[p] > 0 then
@@ -527,6 +647,7 @@ ruleset action0: action_t; action1: action_t; take: take_t do
         walking := true;
         walk_port := p;
         walk_first := !residue[p].valid;
+        stay := link_arrives & arrived_end & p = last_port;
         if residue[p].valid then
           assert residue[p].length_valid "snippet taken before its length is known";
           assert residue[p].length = true_length[p][0] "wrong snippet length at the drain";
@@ -536,16 +657,38 @@ ruleset action0: action_t; action1: action_t; take: take_t do
       endif;
     endif;
 
+    -- DRAIN TERMS AND SLICE DECODE
+    -- The drain waits while the slice it would read has a freed cell waiting and a full
+    -- cache, to avoid losing the cell it would free.
+    go := true;
+    if walking then
+      s := slice_of(head[walk_port]);
+      go := isundefined(push[s]) | cache_count[s] < CACHE_DEPTH;
+    endif;
+    -- A read that does not follow the link entry takes its cell from registers
+    -- (dr_walk_cell), which cannot yet hold the next pointer arriving in this cycle.
+    follow := link_arrives & (!arrived_end | stay);
+    walk_other := go & walking & !follow;
+    other_known := walking & !(link_arrives & walk_port = last_port);
+    for t: slice_t do
+      if follow then
+        drain_select[t] := go & slice_of(arrived_next) = t;
+      else
+        drain_select[t] := walk_other & other_known & slice_of(head[walk_port]) = t;
+      endif;
+    end;
+
     -- DRAIN READ
-    -- The drain waits while its slice has a freed cell waiting and a full cache, to avoid
-    -- losing the cell it would free.
-    if walking & !isundefined(push[slice_of(head[walk_port])]) &
-       cache_count[slice_of(head[walk_port])] = CACHE_DEPTH then
+    if walking & !go then
       cover "drain waits for a push" true;
     elsif walking then
       p := walk_port;
       c := head[p];
       assert owner[c].kind = LISTED & owner[c].port = p "drain read a cell not in the port list";
+      assert !in_stage(c) "drain read a cell still in a write stage";
+      if follow then
+        assert c = arrived_next "drain read differs from the link entry it follows";
+      endif;
       if walk_first then
         assert !isundefined(start_seq[c]) & start_seq[c] = 0 "snippets out of order";
         assert link[c].length_valid "start cell read without its length";
@@ -567,17 +710,12 @@ ruleset action0: action_t; action1: action_t; take: take_t do
       list_count[p] := list_count[p] - 1;
       drain_reads := true;
       drain_cell := c;
-      drain_slice := slice_of(c);
-      busy[drain_slice] := true;
 
-      -- Cancel a pending length write to the cell being freed
-      if pending[p].valid & pending[p].cell = c then
-        assert !length_message[p].valid "second length message in flight";
-        length_message[p].valid := true;
-        length_message[p].length := pending[p].length;
-        complete[p] := complete[p] + 1;
-        undefine pending[p];
-        pending[p].valid := false;
+      -- A queued rewrite of the cell being freed goes to the drain instead
+      if pending[p].valid & pending[p].kind = LENGTH_REWRITE & pending[p].cell = c then
+        pending[p].kind := LENGTH_SEND;
+        undefine pending[p].cell;
+        cover "queued rewrite cancelled by a drain read" true;
       endif;
       mark_read := start_copy[p].valid & start_copy[p].cell = c;
 
@@ -588,9 +726,67 @@ ruleset action0: action_t; action1: action_t; take: take_t do
       freed := true;
       freed_cell := c;
     endif;
+    for t: slice_t do
+      assert drain_select[t] = (drain_reads & slice_of(drain_cell) = t) "slice decode differs from the drain's read";
+    end;
+
+    -- NXT ALLOCATION
+    -- A port without nxt takes a cell in the cycle of its grant.
+    for q: port_t do
+      if isundefined(nxt[q]) then
+        allocate(q, taken);
+      endif;
+    end;
+
+    -- GRANTS
+    -- Requests come from registers. The arbiter moves on at every pick, and a pick
+    -- is dropped when the stage has no free entry or the port no cell for next.
+    for t: slice_t do
+      for q: port_t do
+        requests[q] := port[q].cw_valid & slice_of(cur[q]) = t & (port[q].cw.ends -> !was_pending[q]);
+      end;
+      if requests[0] | requests[1] then
+        if requests[0] & requests[1] then
+          winner := priority[t];
+        elsif requests[0] then
+          winner := 0;
+        else
+          winner := 1;
+        endif;
+        priority[t] := 1 - winner;
+        if room[t] & !isundefined(nxt[winner]) then
+          for u: slice_t do
+            wait[u] := holding[winner][u] | u = t;
+          end;
+          grant_cell(winner, wait, drain_cell, drain_reads);
+        endif;
+      endif;
+    end;
+    if mark_read & start_copy[walk_port].valid & start_copy[walk_port].cell = drain_cell then
+      start_copy[walk_port].read := true;
+    endif;
+
+    -- STAGE WRITES
+    -- The older entry goes into the macros unless the drain owns the slice.
+    for t: slice_t do
+      if stage_busy[t] & !drain_select[t] then
+        assert !(drain_reads & slice_of(drain_cell) = t) "stage written in a cycle the drain reads the slice";
+        write_stage(t, write_entry[t]);
+      elsif stage_busy[t] then
+        cover "stage held by the drain" true;
+      endif;
+      if stage_full[t][0] & stage_full[t][1] then
+        if !(full_before[t][0] & full_before[t][1]) then
+          older[t] := full_before[t][0] ? 0 : 1;
+        endif;
+        cover "both stage entries full" true;
+      else
+        undefine older[t];
+      endif;
+      busy[t] := drain_select[t] | stage_busy[t];
+    end;
 
     -- FREE-LIST PUSH
-    -- Ahead of port writes, which retry, because the drain waits for it
     for t: slice_t do
       if !busy[t] & !isundefined(push[t]) & !popped[t].valid then
         c := push[t];
@@ -605,59 +801,55 @@ ruleset action0: action_t; action1: action_t; take: take_t do
       endif;
     end;
 
-    -- PORT WRITES
-    for t: slice_t do
-      for q: port_t do
-        requests[q] := port[q].cw_valid & !isundefined(nxt[q]) & slice_of(cur[q]) = t &
-                       (port[q].cw.ends -> !pending[q].valid);
-      end;
-      if !busy[t] & (requests[0] | requests[1]) then
-        if requests[0] & requests[1] then
-          winner := priority[t];
-        elsif requests[0] then
-          winner := 0;
-        else
-          winner := 1;
-        endif;
-        priority[t] := 1 - winner;
-        write_cell(winner, drain_cell, drain_reads);
-        busy[t] := true;
-      endif;
-    end;
-    if mark_read & start_copy[walk_port].valid & start_copy[walk_port].cell = drain_cell then
-      start_copy[walk_port].read := true;
-    endif;
-
-    -- NXT ALLOCATION
+    -- LENGTH QUEUE
+    -- An entry acts once its mask is empty. A mask bit clears at the end of a cycle
+    -- in which that slice's stage held no cell of the port, so an entry acts two
+    -- cycles after its last cell is written at the earliest.
     for q: port_t do
-      if isundefined(nxt[q]) then
-        allocate(q, taken);
+      if was_pending[q] & settled[q] & pending[q].valid then
+        switch pending[q].kind
+        case LENGTH_DONE:
+          complete[q] := complete[q] + 1;
+          clear_pending(q);
+        case LENGTH_SEND:
+          assert !length_message[q].valid "second length message in flight";
+          length_message[q].valid := true;
+          length_message[q].length := pending[q].length;
+          complete[q] := complete[q] + 1;
+          clear_pending(q);
+        case LENGTH_REWRITE:
+          c := pending[q].cell;
+          s := slice_of(c);
+          if !busy[s] then
+            assert owner[c].kind = LISTED & owner[c].port = q "length written to a cell the port does not own";
+            assert !in_stage(c) "length rewritten into a cell still in a write stage";
+            link[c].length := pending[q].length;
+            link[c].length_valid := true;
+            complete[q] := complete[q] + 1;
+            clear_pending(q);
+            busy[s] := true;
+          endif;
+        endswitch;
       endif;
     end;
 
-    -- LINK CYCLES LEFT OVER
+    -- POP READS IN THE LINK CYCLES LEFT OVER
     for t: slice_t do
-      if !busy[t] then
-        if was_pending[0] & pending[0].valid & slice_of(pending[0].cell) = t then
-          p := 0;
-        else
-          p := 1;
+      if !busy[t] & cache_count[t] = 0 & free_count[t] > 0 & !popped[t].valid then
+        pop[t].valid := true;
+        pop[t].cell := free_head[t];
+        if free_count[t] > 1 then
+          pop[t].next := link[free_head[t]].next;
         endif;
-        if was_pending[p] & pending[p].valid & slice_of(pending[p].cell) = t then
-          c := pending[p].cell;
-          assert owner[c].kind = LISTED & owner[c].port = p "length written to a cell the port does not own";
-          link[c].length := pending[p].length;
-          link[c].length_valid := true;
-          complete[p] := complete[p] + 1;
-          undefine pending[p];
-          pending[p].valid := false;
-        elsif cache_count[t] = 0 & free_count[t] > 0 & !popped[t].valid then
-          pop[t].valid := true;
-          pop[t].cell := free_head[t];
-          if free_count[t] > 1 then
-            pop[t].next := link[free_head[t]].next;
-          endif;
-        endif;
+      endif;
+    end;
+
+    -- LENGTH QUEUE MASKS
+    for q: port_t do
+      if was_pending[q] & pending[q].valid then
+        for t: slice_t do
+          pending[q].wait[t] := pending[q].wait[t] & holding[q][t];
+        end;
       endif;
     end;
 
@@ -698,9 +890,12 @@ ruleset action0: action_t; action1: action_t; take: take_t do
 end;
 
 -- OWNERSHIP
+-- A cell in a write stage takes its next pointer from the stage entry.
 function owners_consistent(): boolean;
 var n: array [cell_t] of 0..7;
 var x: cell_t;
+var y: cell_t;
+var staged: boolean;
 begin
   for c: cell_t do
     n[c] := 0;
@@ -712,8 +907,20 @@ begin
     for k: 1..CELLS do
       if k <= list_count[p] then
         n[x] := n[x] + 1;
-        if isundefined(link[x].next) then return false; endif;
-        x := link[x].next;
+        staged := false;
+        for t: slice_t do
+          for e: entry_t do
+            if stage_full[t][e] & stage[t][e].cell = x then
+              staged := true;
+              y := stage[t][e].link.next;
+            endif;
+          end;
+        end;
+        if !staged then
+          if isundefined(link[x].next) then return false; endif;
+          y := link[x].next;
+        endif;
+        x := y;
       endif;
     end;
     if x != cur[p] then return false; endif;
@@ -745,6 +952,21 @@ end;
 invariant "every cell has exactly one owner and every list ends at cur"
   owners_consistent();
 
+-- WRITE STAGES
+invariant "a stage entry holds a listed cell of its own port and slice"
+  forall t: slice_t do
+    forall e: entry_t do
+      stage_full[t][e] ->
+        (slice_of(stage[t][e].cell) = t & owner[stage[t][e].cell].kind = LISTED &
+         owner[stage[t][e].cell].port = stage[t][e].port)
+    end
+  end;
+
+invariant "no cell sits in two stage entries"
+  forall t: slice_t do
+    (stage_full[t][0] & stage_full[t][1]) -> stage[t][0].cell != stage[t][1].cell
+  end;
+
 -- CREDIT
 function listed(p: port_t): count_t;
 var n: count_t;
@@ -769,6 +991,9 @@ liveness "every snippet drains"
   forall p: port_t do
     !port[p].open & port[p].fill = 0 & !port[p].cw_valid & list_count[p] = 0
   end & !walking;
+
+liveness "every write stage empties"
+  forall t: slice_t do !stage_full[t][0] & !stage_full[t][1] end;
 
 liveness "nxt is always allocated again"
   forall p: port_t do !isundefined(nxt[p]) end;
