@@ -169,3 +169,13 @@ figure was not measured in that run.
      - 0
      - 24,044 placed cells, 3,746 um2, 61.0%
      - r15_port_slew_margin
+   * - R16
+     - slb_port
+     - GDS and sign-off run with --record, fanout limit at global route
+     - +19.8
+     - 0
+     - +7.3 (FF)
+     - 
+     - 0
+     - 24,393 placed cells, 3,772 um2, 61.5%; SIGNOFF PASS
+     - r16_port_fanout_signoff

@@ -16,6 +16,10 @@ report_tns
 # Scan enable and test mode are free for slew and hold repair, as at placement.
 # Slew is repaired with a margin, because the router's wires load some nets of
 # about a hundred pins more than global routing foresees (R11).
+# A fanout limit splits the placement's buffer nets of 60 to 130 loads, whose
+# far loads broke the slew limit at FF after routing while the slow corner,
+# which the resizer judges, still passed them (R15: 29 pins on five such nets).
+set_max_fanout 32 [current_design]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]

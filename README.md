@@ -10,15 +10,13 @@ and placed four times, and the top `slb_top` with 18 SRAMs.
 
 ![slb_top after placement, run R14](doc/images/slb_top_place_r14.png)
 
-The design is **not signed off**. The partition is routed, streamed to GDS
-and has had a whole `signoff run` (R15): 25 checks pass, and two items stay
-open (slew on 29 pins at FF, by up to 16 ps, and the record). The top is about four times its planned size. Its RTL was reworked
-for timing and places at -26.8 ps setup WNS at the slow corner (R14, one of
-two placements; the other gave -79.0 ps). With the earlier RTL its planned
-clock trunk and trees were built (R12), but the spread between its regions
-took 17,693 hold buffers, and its global route then overflowed (R13), so the
-top has no routing, GDS or sign-off run yet. RTL
-freeze is not declared. Every open item is in `signoff/pending`.
+The design is **not signed off**. The partition is: it is routed, streamed
+to GDS and passes a whole `signoff run` with `--record` (SIGNOFF PASS, R16,
+26 checks). The top is about four times its planned size. Its RTL was
+reworked for timing and places at -26.8 ps setup WNS at the slow corner (R14,
+one of two placements; the other gave -79.0 ps). Its routing, GDS and
+sign-off run are open.
+RTL freeze is not declared. Every open item is in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -31,19 +29,19 @@ the fakeram macros rest on their typical-only views and are estimates.
 | `rx_ready` stall cycles in the workload | 0 | 0 | bench `test=workload` (R08, R11) |
 | one-port 80-byte backlog, 64-byte packets on every port | one beat a cycle with equal frames | 998, 996 | bench `test=review_frames` (R04) |
 | receive FIFO wake latency | at most 7 core cycles | 4, 5 with a late capture | `make wake` (R08) |
-| `RX_FIFO_DEPTH` | 6 to 8, nearest 24,000 placed cells | 8: 24,044 placed cells after routing | R15 |
+| `RX_FIFO_DEPTH` | 6 to 8, nearest 24,000 placed cells | 8: 24,393 placed cells after routing | R16 |
 | top cells | about 16,000 | 97,505 placed | R14 |
-| partition utilisation | 58% | 58.4% at floorplan, 61.0% routed | R15 |
+| partition utilisation | 58% | 58.4% at floorplan, 61.5% routed | R16 |
 | top utilisation | 52% | 52.2% at floorplan, 59.1% placed, 65.9% after the tree and hold repair | R10, R13 |
 | outline | near 1.6:1 | 340.16 x 257.31 um, 1.32:1 | R14 |
 | cell macro channels | at most 12 um | 8.65 to 9.09 um | R07 |
-| setup WNS at SS, partition | 0 at sign-off | +9.7 ps routed | R15 |
-| hold WNS at FF, partition | 0 at sign-off | +7.2 ps routed | R15 |
+| setup WNS at SS, partition | 0 at sign-off | +19.8 ps routed | R16 |
+| hold WNS at FF, partition | 0 at sign-off | +7.3 ps routed | R16 |
 | setup WNS at SS, top | 0 at sign-off | -26.8 ps placed (-79.0 in a second placement) | R14 |
-| coverage, lines and branches | 90% | 99.7% and 98.5% | R15 |
-| mutants caught, top (all) | 85% | 80%, 24 of 30, after the timing rework | R14 (CI) |
+| coverage, lines and branches | 90% | 99.7% and 98.5% | R16 |
+| mutants caught, top (all) | 85% | 86.7%, 26 of 30, with the frame-size checks of `test=review_frames` | `signoff run --only mutants` at commit 5be33f0 |
 | SLVT share | at most 28% | 3.9% partition routed, 11.9% top placed | R11, R10 |
-| static IR drop | 1.0% partition, 2.0% top | 0.36% partition | R15 |
+| static IR drop | 1.0% partition, 2.0% top | 0.28% partition | R16 |
 | `clk_core` insertion and skew | 595 ps, 100 ps | 743 ps, about 340 ps (top placed, placement parasitics) | R12 |
 | partition clock pin arrivals | within 30 ps | 1.8 ps | R12 |
 | `clk_cfg` against `clk_core` at crossing flops | within 60 ps | 8 ps | R12 |
