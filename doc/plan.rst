@@ -565,11 +565,16 @@ Clock plan
 - The insertion target is 595 ps at the flops, so with about 200 ps of tree
   inside a partition below its gate, the trunk to the partition pins gets
   about 395 ps.
-- A flop that drives a gate's enable register is a leaf (595 ps) and the
-  enable register sits beside the gate on the ungated branch (about 395 ps),
-  so the enable path loses about 200 ps: 888.9 - 200 - 27 - 40 (ICG setup)
-  leaves about 620 ps, a few gates and the wire. That is why each enable is a
-  register of an OR of registered terms.
+- Each enable is a register of an OR of registered terms, placed beside its
+  gate. The drain's enable register is a leaf of the ungated tree, like the
+  flops that feed it, so its own path has a whole cycle, and its output
+  reaches the gate's next edge with the depth of the gate's tree to spare.
+  Clocked at the gate's own input (the first plan), it lost that depth
+  instead: about 450 ps in the drain region, where ``eg_ready`` missed setup
+  by 520 ps (R17). The bank's enable register is also the buffer's
+  ``bank_open``, whose paths into the bank region lost 250 ps with it as a
+  leaf, so it stays on the gate's branch, where its inputs from the
+  partitions have about 500 ps.
 - Buffer and frame macros are clocked about 50 ps ahead of the flops that
   drive their inputs, from their own early branch behind the bank or drain
   gate. Their 50 ps hold (55 ps with the typical-view derate) is then met
@@ -588,15 +593,25 @@ The trunk is built by ``flow/slb_top/clock.tcl`` on the placed top:
   partition pins, so that its wire is symmetric. A second buffer beside the
   root drives one branch to each gate and one to the ungated flops.
 - Each top gate is upsized to ICGx4 and placed at its region's centre with its
-  enable flop beside it, on the gate's own branch: the bank gate above the
-  link RAMs, the drain gate above the frame banks.
+  enable flop beside it: the bank gate above the link RAMs, the drain gate
+  above the frame banks. The gates' branches are BUFx24, since each runs up
+  to 150 um from the root.
 - The tree builder runs only on the gated nets, the ungated branch and
   ``clk_cfg``. Branch buffers are of a size it does not use, so it takes
   them for sinks and leaves them alone.
 - The macros leave their gate's net during the tree build and hang on a small
-  branch of their own (one buffer for the link RAMs, one for each pair of
-  cell macros, one for the frame banks). After the tree, buffers at the
+  branch of their own (one buffer for each pair of cell macros, one for each
+  pair of link RAMs, one for the frame banks). One buffer for all eight link
+  RAMs gave their clock pins 307 ps of slew. After the tree, buffers at the
   branch root delay it to within 10 ps of 50 ps ahead of its region's flops.
+- Once the trees stand, the regions are brought to one mean arrival: the
+  partitions' flops (pin arrival plus the partition's own 230 ps), the bank
+  and drain regions and the ungated flops. Buffers in front of each early
+  branch delay it to within 10 ps of the latest region. The spread that this
+  removes (ungated flops near 400 ps, the drain region near 740 ps in R12)
+  was what 17,693 hold buffers answered. The latest region sets the
+  insertion, so the deep tree below the drain gate puts it near 790 ps,
+  against the 595 ps target.
 - Buffers at the ``clk_cfg`` pin delay its tree to the mean arrival of the
   ``clk_core`` flops in ``slb_regs``.
 - Inside a partition the tree builder runs from the clock pin, so the trunk

@@ -304,3 +304,29 @@ and an IR sum limit of 2.5% against 2.7%. In shift mode the clock gates'
 test enable is held at 1, which OpenSTA does not pass, so about 30,000
 gated endpoints are untimed in the flat shift runs; the sign-off command
 times shift mode in full.
+
+Mutant survivors
+----------------
+
+The sign-off command's mutant run on the top catches 26 of 30 mutants of its
+'all' set and 17 of 20 of its control set, at the commit that added the
+frame-size checks of ``test=review_frames``. We traced each survivor against
+the specification:
+
+- The FRAMES counter's carry into bits 31:24 changes the register only past
+  65,535 frames, about 295,000 core cycles at the fastest frame rate, which is
+  far beyond the bench's runs.
+- A round-robin order change in a slice's write arbiter, and a clash rotation
+  that alternates between two values instead of four, only change which
+  waiting port is served first. No cell is lost and per-port order holds, and
+  the specification fixes nothing more at the ports.
+- A frame bank's chip enable stuck at 1 reads the bank while idle, and its
+  output is used only the cycle after a real read, so only power changes.
+- The drain gate's enable stuck at 1 keeps the drain clocked while idle. The
+  bench does not look inside the design, so it does not see the clock run.
+- ``stat_select`` reloaded with the same port during a read, and
+  ``next_prefix`` cleared for one queue slot only, change nothing that the
+  bench's traffic shows. A copy that cleared it for every slot was caught.
+
+The clock gate and power survivors want a check on gated-clock activity,
+which the bench does not have. They are listed here, not fixed.

@@ -179,3 +179,13 @@ figure was not measured in that run.
      - 0
      - 24,393 placed cells, 3,772 um2, 61.5%; SIGNOFF PASS
      - r16_port_fanout_signoff
+   * - R17
+     - slb_top
+     - clock trees with region balance and hold repair; global route stopped with overflow
+     - -38.3 placed, -210.1 after the tree
+     - -266 placed, -41,676 after the tree
+     - -94.7 after 16,756 hold buffers
+     - overflow after 9 of 10 extra iterations
+     - 
+     - 97,015 placed cells, 57.1% of rows; 114,430 and 62.8% after the tree
+     - r17_top_region_balance

@@ -136,15 +136,26 @@ foreach pair {{0 1} {2 3}} side {west east} {
 }
 
 # BRANCHES TO THE GATES
+# The gates' branches are BUFx24, because each runs up to 150 um from the
+# root. The drain's enable flop stays on the ungated tree as a leaf: clocked at
+# the gate's own input, about 450 ps ahead of the leaves, its path from
+# eg_ready missed setup by 520 ps (R17), while from a leaf it reaches the
+# gate's next edge with the gate's tree depth to spare. The bank's enable flop
+# is also the buffer's bank_open, whose paths into the bank region lost 250 ps
+# as a leaf, so it stays on the gate's branch.
 set bank_flop_clock [get_pins -of_objects $bank_flop -filter "name == CLK"]
-set drain_flop_clock [get_pins -of_objects $drain_flop -filter "name == CLK"]
-lappend trunk_nets [lindex [add_buffer $branch_cell $regions_net [list [get_pins u_gate_bank.u_icg/CLK] $bank_flop_clock] \
-  $bank_x [expr {$bank_y + 2}] clock_bank] 1]
-lappend trunk_nets [lindex [add_buffer $branch_cell $regions_net [list [get_pins u_gate_drain.u_icg/CLK] $drain_flop_clock] \
-  $drain_x [expr {$drain_y + 2}] clock_drain] 1]
 set ungated [lsearch -all -inline -not -exact $ungated $bank_flop_clock]
-set ungated [lsearch -all -inline -not -exact $ungated $drain_flop_clock]
-set ungated_net [lindex [add_buffer $branch_cell $regions_net $ungated $root_x [expr {$root_y - 4}] clock_ungated] 1]
+set branch_inputs [dict create partitions $root_input]
+lassign [add_buffer $trunk_cell $regions_net [list [get_pins u_gate_bank.u_icg/CLK] $bank_flop_clock] \
+  $bank_x [expr {$bank_y + 2}] clock_bank] input net
+dict set branch_inputs bank $input
+lappend trunk_nets $net
+lassign [add_buffer $trunk_cell $regions_net [get_pins u_gate_drain.u_icg/CLK] \
+  $drain_x [expr {$drain_y + 2}] clock_drain] input net
+dict set branch_inputs drain $input
+lappend trunk_nets $net
+lassign [add_buffer $branch_cell $regions_net $ungated $root_x [expr {$root_y - 4}] clock_ungated] input ungated_net
+dict set branch_inputs ungated $input
 
 # Trunk buffers stay where they were legalised, and trunk nets get the double rule
 detailed_placement
@@ -180,7 +191,7 @@ proc centre {pins} {
   return [list $x $y]
 }
 set tree_nets [list $ungated_net]
-set macro_roots {}
+set macro_groups {}
 foreach gate {u_gate_bank.u_icg u_gate_drain.u_icg} region {bank drain} {
   set net [[gated_net $gate] getName]
   lappend tree_nets $net
@@ -188,9 +199,9 @@ foreach gate {u_gate_bank.u_icg u_gate_drain.u_icg} region {bank drain} {
   foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
-    if {$master eq "fakeram7_256x256"} {
+    if {$master in {fakeram7_256x256 fakeram7_256x32}} {
       regexp {u_slice(\d+)} [get_full_name $cell] -> slice
-      dict lappend groups cells[expr {$slice / 2}] $pin
+      dict lappend groups $master[expr {$slice / 2}] $pin
     } elseif {[string match fakeram7_* $master]} {
       dict lappend groups $master $pin
     }
@@ -198,11 +209,12 @@ foreach gate {u_gate_bank.u_icg u_gate_drain.u_icg} region {bank drain} {
   set group_inputs {}
   dict for {group pins} $groups {
     lassign [centre $pins] x y
-    lappend group_inputs [lindex [add_buffer $branch_cell $net $pins $x $y clock_macro_$region] 0]
+    set input [lindex [add_buffer $branch_cell $net $pins $x $y clock_macro_$region] 0]
+    lappend group_inputs $input
+    lappend macro_groups [list $region $net $input $pins]
   }
   lassign [centre $group_inputs] x y
-  lassign [add_buffer $branch_cell $net $group_inputs $x $y clock_macro_$region] root_input
-  lappend macro_roots [list $region $net $root_input]
+  add_buffer $branch_cell $net $group_inputs $x $y clock_macro_$region
 }
 
 # clk_cfg reaches only slb_regs, near its pin
@@ -222,10 +234,41 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# clk_cfg BALANCE
-# clk_cfg meets clk_core only in slb_regs, where the clk_core flops hang on the
-# ungated branch behind the trunk. Buffers at the clk_cfg pin bring its tree
-# to their mean arrival.
+# REGION BALANCE
+# The regions' flops are brought to one mean arrival: the partitions' flops
+# (their pin plus the partition's own insertion), the bank and drain regions
+# below their gates, and the ungated flops. Each early region is delayed by
+# buffers in front of its branch, which moves its gate and enable flop with
+# it. Without this, the spread of R12 (ungated flops near 400 ps, the drain
+# region to 743 ps) was answered by 17,693 hold buffers.
+# Delay buffers go in front of the given loads, in batches sized by the delay
+# that the last batch added, until the arrival is within 10 ps of the target.
+# A batch aims short of the target, because a buffer adds 15 to 20 ps.
+proc delay_until {loads arrival target name} {
+  set step 0
+  set per_buffer 20.0
+  while {$step < 40} {
+    set now [eval $arrival]
+    set gap [expr {$target - $now}]
+    if {$gap <= 10} {
+      break
+    }
+    set count [expr {min(40 - $step, max(1, int(($gap - 10) / $per_buffer)))}]
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      lassign [pin_center [lindex $loads 0]] x y
+      set feed [get_full_name [get_nets -of_objects [lindex $loads 0]]]
+      lassign [add_buffer [primary_cell BUFx4f] $feed $loads [expr {max($x - 2, 2.0)}] $y $name] loads
+    }
+    estimate_parasitics -placement
+    set per_buffer [expr {max(5.0, ([eval $arrival] - $now) / $count)}]
+    incr step $count
+  }
+  return [list $loads $step]
+}
+
+# The partition's clk_core insertion from its pin to its flops, in ps (its
+# own sign-off run, R15)
+set port_clock_insertion 230
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -233,62 +276,91 @@ proc mean_arrival {pins} {
   }
   return [expr {$sum / [llength $pins]}]
 }
+set region_clocks [dict create bank {} drain {} ungated {}]
+set bank_net [[gated_net u_gate_bank.u_icg] getName]
+set drain_net [[gated_net u_gate_drain.u_icg] getName]
+foreach pin [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "is_clock == 1"] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match fakeram* [get_property $cell ref_name]]} {
+    continue
+  }
+  set clock_net [get_full_name [get_nets -of_objects $pin]]
+  if {[string match *${bank_net}* $clock_net]} {
+    dict lappend region_clocks bank $pin
+  } elseif {[string match *${drain_net}* $clock_net]} {
+    dict lappend region_clocks drain $pin
+  } elseif {[string match *${ungated_net}* $clock_net]} {
+    dict lappend region_clocks ungated $pin
+  }
+}
+proc region_arrival {region} {
+  if {$region eq "partitions"} {
+    return [expr {[mean_arrival $::partition_pins] + $::port_clock_insertion}]
+  }
+  return [mean_arrival [dict get $::region_clocks $region]]
+}
+set target 0.0
+foreach region {partitions bank drain ungated} {
+  set target [expr {max($target, [region_arrival $region])}]
+}
+foreach region {partitions bank drain ungated} {
+  set before [region_arrival $region]
+  lassign [delay_until [dict get $branch_inputs $region] [list region_arrival $region] $target \
+    clock_delay_$region] input step
+  dict set branch_inputs $region $input
+  utl::info FLW 44 [format "%s delayed by %d buffers: %.1f -> %.1f ps (target %.1f ps)" $region $step \
+    $before [region_arrival $region] $target]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# clk_cfg BALANCE
+# clk_cfg meets clk_core only in slb_regs, where the clk_core flops hang on the
+# ungated branch behind the trunk. Buffers at the clk_cfg pin bring its tree
+# to their mean arrival.
 set core_pins [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "is_clock == 1"]
 set core_pins [lsearch -all -inline -glob [lmap pin $core_pins {get_full_name $pin}] u_regs.*]
 set core_pins [get_pins $core_pins]
 set config_pins [get_pins -of_objects [all_registers -clock clk_cfg -edge_triggered] -filter "is_clock == 1"]
-set config_box [[$block findBTerm clk_cfg] getBBox]
-set config_x [expr {[ord::dbu_to_microns [$config_box xMax]] + 2}]
-set config_y [ord::dbu_to_microns [$config_box yMin]]
-set step 0
-while {[mean_arrival $core_pins] - [mean_arrival $config_pins] > 15 && $step < 40} {
-  set loads [get_pins -of_objects [get_nets clk_cfg] -filter "direction == input"]
-  add_buffer [primary_cell BUFx4f] clk_cfg $loads $config_x $config_y clock_config_delay
-  estimate_parasitics -placement
-  incr step
-}
+set loads [get_pins -of_objects [get_nets clk_cfg] -filter "direction == input"]
+set step [lindex [delay_until $loads [list mean_arrival $config_pins] [expr {[mean_arrival $core_pins] - 5}] \
+  clock_config_delay] 1]
 utl::info FLW 41 [format "clk_cfg delayed by %d buffers: clk_core %.1f ps, clk_cfg %.1f ps at slb_regs" \
   $step [mean_arrival $core_pins] [mean_arrival $config_pins]]
 
 # MACRO BALANCE
-# Each macro branch is delayed at its root until its macros are clocked about
-# 50 ps ahead of the mean flop of their region
-foreach root $macro_roots {
-  lassign $root region net root_input
-  set macro_clocks {}
-  set flop_clocks {}
-  foreach pin [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "is_clock == 1"] {
-    set clock_net [get_full_name [get_nets -of_objects $pin]]
-    set cell [get_cells -of_objects $pin]
-    if {[string match fakeram* [get_property $cell ref_name]]} {
-      if {[string match clock_macro_$region* $clock_net]} {
-        lappend macro_clocks $pin
-      }
-    } elseif {[string match *${net}* $clock_net]} {
-      lappend flop_clocks $pin
-    }
-  }
-  set target [expr {[mean_arrival $flop_clocks] - 50}]
-  set step 0
-  while {[mean_arrival $macro_clocks] < $target - 10 && $step < 40} {
-    lassign [pin_center $root_input] x y
-    set feed [get_full_name [get_nets -of_objects $root_input]]
-    lassign [add_buffer [primary_cell BUFx4f] $feed $root_input $x $y clock_macro_delay_$region] root_input
-    estimate_parasitics -placement
-    incr step
-  }
-  utl::info FLW 43 [format "%s macros delayed by %d buffers: macros %.1f ps, %d flops %.1f ps" $region $step \
-    [mean_arrival $macro_clocks] [llength $flop_clocks] [mean_arrival $flop_clocks]]
+# Each macro group is delayed in front of its own buffer until its macros are
+# clocked about 50 ps ahead of the mean flop of their region. With one delay
+# for the whole branch, the groups nearest the branch root were clocked 200 ps
+# ahead of their flops (R17).
+foreach group $macro_groups {
+  lassign $group region net input pins
+  set flop_clocks [dict get $region_clocks $region]
+  set step [lindex [delay_until $input [list mean_arrival $pins] [expr {[mean_arrival $flop_clocks] - 50}] \
+    clock_macro_delay_$region] 1]
+  utl::info FLW 43 [format "%s macros %s delayed by %d buffers: macros %.1f ps, %d flops %.1f ps" $region \
+    [get_full_name [get_cells -of_objects [lindex $pins 0]]] $step [mean_arrival $pins] [llength $flop_clocks] \
+    [mean_arrival $flop_clocks]]
 }
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew
 
 # REPAIR
+# The gates and enable flops moved above, and the delay chains, leave long
+# wires that repair_timing takes many minutes to buffer
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+estimate_parasitics -placement
+write_db $out/4_cts_tree.odb
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay max -fields {fanout cap slew} -digits 1
+
 # Scan enable is free here, so that the shift paths get hold repair too. Setup
-# repair takes the worst path only, as at placement, because the top's misses
-# need RTL changes.
-repair_timing -setup -repair_tns 0 -setup_margin 10
+# repair takes the worst path only and a few passes, as at global route.
+repair_timing -setup -repair_tns 0 -max_passes 10 -setup_margin 10
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]

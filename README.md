@@ -8,14 +8,16 @@ them as frames of up to 2 KB on one 256-bit egress stream. It is built in
 ASAP7 at 1.125 GHz as two levels: the port partition `slb_port`, hardened once
 and placed four times, and the top `slb_top` with 18 SRAMs.
 
-![slb_top after placement, run R14](doc/images/slb_top_place_r14.png)
+![slb_top after placement, run R17](doc/images/slb_top_place_r17.png)
 
 The design is **not signed off**. The partition is: it is routed, streamed
 to GDS and passes a whole `signoff run` with `--record` (SIGNOFF PASS, R16,
-26 checks). The top is about four times its planned size. Its RTL was
-reworked for timing and places at -26.8 ps setup WNS at the slow corner (R14,
-one of two placements; the other gave -79.0 ps). Its routing, GDS and
-sign-off run are open.
+26 checks, at commit 591718b). The top is about six times its planned size. Its RTL was
+reworked for timing and places at -38.3 ps setup WNS at the slow corner
+(R17). Its clock trunk and trees are built and its regions balanced to one
+mean arrival (R17), but hold repair at FF still takes 16,756 buffers, and the
+global route of the 114,430 cells then overflows, so the top has no routing,
+GDS or sign-off run yet.
 RTL freeze is not declared. Every open item is in `signoff/pending`.
 
 ## Targets and measured results
@@ -30,21 +32,21 @@ the fakeram macros rest on their typical-only views and are estimates.
 | one-port 80-byte backlog, 64-byte packets on every port | one beat a cycle with equal frames | 998, 996 | bench `test=review_frames` (R04) |
 | receive FIFO wake latency | at most 7 core cycles | 4, 5 with a late capture | `make wake` (R08) |
 | `RX_FIFO_DEPTH` | 6 to 8, nearest 24,000 placed cells | 8: 24,393 placed cells after routing | R16 |
-| top cells | about 16,000 | 97,505 placed | R14 |
+| top cells | about 16,000 | 97,015 placed, 114,430 after the tree and hold repair | R17 |
 | partition utilisation | 58% | 58.4% at floorplan, 61.5% routed | R16 |
-| top utilisation | 52% | 52.2% at floorplan, 59.1% placed, 65.9% after the tree and hold repair | R10, R13 |
+| top utilisation | 52% | 52.2% at floorplan, 57.1% placed, 62.8% after the tree and hold repair | R10, R17 |
 | outline | near 1.6:1 | 340.16 x 257.31 um, 1.32:1 | R14 |
 | cell macro channels | at most 12 um | 8.65 to 9.09 um | R07 |
 | setup WNS at SS, partition | 0 at sign-off | +19.8 ps routed | R16 |
 | hold WNS at FF, partition | 0 at sign-off | +7.3 ps routed | R16 |
-| setup WNS at SS, top | 0 at sign-off | -26.8 ps placed (-79.0 in a second placement) | R14 |
+| setup WNS at SS, top | 0 at sign-off | -38.3 ps placed, -210.1 ps after the tree (placement parasitics) | R17 |
 | coverage, lines and branches | 90% | 99.7% and 98.5% | R16 |
 | mutants caught, top (all) | 85% | 86.7%, 26 of 30, with the frame-size checks of `test=review_frames` | `signoff run --only mutants` at commit 5be33f0 |
 | SLVT share | at most 28% | 3.9% partition routed, 11.9% top placed | R11, R10 |
 | static IR drop | 1.0% partition, 2.0% top | 0.28% partition | R16 |
-| `clk_core` insertion and skew | 595 ps, 100 ps | 743 ps, about 340 ps (top placed, placement parasitics) | R12 |
+| `clk_core` insertion and skew | 595 ps, 100 ps | region means 788 to 795 ps (partitions, bank, drain, ungated), placement parasitics; skew not measured on a routed top | R17 |
 | partition clock pin arrivals | within 30 ps | 1.8 ps | R12 |
-| `clk_cfg` against `clk_core` at crossing flops | within 60 ps | 8 ps | R12 |
+| `clk_cfg` against `clk_core` at crossing flops | within 60 ps | 9 ps (means in `slb_regs`) | R17 |
 | `rx_clk` insertion and skew | 350 ps, 80 ps | 230 ps and 14 ps in the partition alone | R11 |
 | scan shift through every chain | no mismatch | partition routed: 0 mismatches on both chains | R13 |
 
