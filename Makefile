@@ -54,11 +54,15 @@ build/%/3_place.hash: build/%/3_global_place.odb $$(SDC_$$*) $$(VIEWS_$$*) $(FLO
   flow/$$*/setup.tcl flow/$$*/detail_place.tcl FORCE
 	$(stamp)
 
-build/%/4_cts.hash: build/%/3_place.odb $$(SDC_$$*) $$(VIEWS_$$*) $(FLOW_LIB) flow/$$*/setup.tcl flow/$$*/clock.tcl FORCE
+build/%/4_cts.hash: build/%/3_place.odb $$(SDC_$$*) $$(VIEWS_$$*) $(FLOW_LIB) flow/$$*/setup.tcl flow/$$*/clock.tcl \
+  $$(wildcard flow/$$*/scan_regions.tcl) FORCE
 	$(stamp)
 
+# A level may have a global route script of its own
+route_script = $(or $(wildcard flow/$(1)/global_route.tcl),flow/lib/global_route.tcl)
+
 build/%/5_global_route.hash: build/%/4_cts.odb $$(SDC_$$*) $$(VIEWS_$$*) $(FLOW_LIB) flow/$$*/setup.tcl \
-  flow/lib/global_route.tcl FORCE
+  $$(call route_script,$$*) FORCE
 	$(stamp)
 
 build/%/5_route.hash: build/%/5_global_route.odb $$(SDC_$$*) $$(VIEWS_$$*) $(FLOW_LIB) flow/$$*/setup.tcl \
@@ -96,7 +100,7 @@ build/%/4_cts.odb: build/%/4_cts.hash
 	$(call openroad,$*,4_cts) flow/$*/clock.tcl
 
 build/%/5_global_route.odb: build/%/5_global_route.hash
-	$(call openroad,$*,5_global_route) flow/lib/global_route.tcl
+	$(call openroad,$*,5_global_route) $(call route_script,$*)
 
 build/%/5_route.odb: build/%/5_route.hash
 	$(call openroad,$*,5_route) flow/lib/detail_route.tcl

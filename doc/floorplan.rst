@@ -91,16 +91,17 @@ Top outline
      - frame bank 46.8 um, two halos, band margin
      - 52.0 um
    * - band, used
-     - grown until the top's cells fill 52% of the free rows
-     - 77.38 um
+     - grown until the top's cells fill 52% of the free rows, then 36 um more
+       for the east-west wires
+     - 122.74 um
    * - partition band
      - partition height and north strip
      - 83.97 um
    * - die
      - core and margins
-     - 340.16 x 247.59 um
+     - 340.16 x 292.95 um
 
-The values in the table are from run R10. The top's cells after the scan swap
+The band and die values are from run R18, the others from run R10. The top's cells after the scan swap
 (79,463 cells from synthesis with the partitions and SRAMs, 11,607 scan flops)
 are far above the 16,000 cells that the plan foresaw, because of the buffer's
 write buffers, write stages and crossbar and the drain's rotators. With the
@@ -112,6 +113,17 @@ rows, and the outline comes out at 1.37 to 1 instead of 1.6 to 1 (1.53 to 1 in
 run R03 and 1.50 in R07, before the write stages and depth 8). Wider cell
 macro channels would bring the ratio back up, at the cost of longer pin
 escapes.
+
+At 52% the top did not route (R13, R17). The partitions leave the top only
+M7, which is vertical, over a third of the die, and the cell macros leave it
+only M6 over their row, so every east-west wire uses the band. A global route
+of R17's tree overflowed on M2, M4 and M6 while M5 was at 42% and M7 at 13%,
+and most of the overflow lay in the macro row, where the eight slices' read
+data head for the drain. The band is therefore 36 um taller than 52% needs.
+The rows are then 34.7% used at the floorplan and 40.0% after the tree, and a
+global route of the tree ends with 3 gcells of overflow after 15 iterations
+(R18). This misses the specification's 52%, and the outline comes out at
+1.16 to 1.
 
 Macro placement
 ---------------
@@ -230,7 +242,11 @@ so the outline, placement and timing include scan. Flops of ``slb_sync`` and
 ``slb_reset_sync`` instances (names ``u_*_sync.stage*`` and
 ``u_*reset*.stage*``) are never swapped. After the first global placement the
 chains are stitched by location, one for each clock domain, with the ungated
-flops at the tail.
+flops at the tail. At the top, the clock stage stitches the ``clk_core`` chain
+again before the trees are built, region by region (bank, drain, ungated), so
+that it crosses between gated trees twice. Stitched by location alone it
+crossed about a thousand times, and each crossing missed hold at FF by up to
+127 ps (R17).
 
 .. list-table::
    :header-rows: 1

@@ -592,10 +592,13 @@ The trunk is built by ``flow/slb_top/clock.tcl`` on the placed top:
   edge. The root drives only the H-tree, a BUFx24 midway between each pair of
   partition pins, so that its wire is symmetric. A second buffer beside the
   root drives one branch to each gate and one to the ungated flops.
-- Each top gate is upsized to ICGx4 and placed at its region's centre with its
-  enable flop beside it: the bank gate above the link RAMs, the drain gate
-  above the frame banks. The gates' branches are BUFx24, since each runs up
-  to 150 um from the root.
+- Each top gate is upsized to ICGx4. The bank gate stands above the link
+  RAMs with its enable flop beside it. The drain gate stands at the centre of
+  its own flops, since above the frame banks its tree spanned 230 um of flops
+  and took 450 ps, which set the insertion of every region (R17). The drain's
+  enable flop and the logic of its D pin stand beside ``eg_ready``, whose
+  445 ps input budget binds them. The gates' branches are BUFx24, since each
+  runs up to 150 um from the root.
 - The tree builder runs only on the gated nets, the ungated branch and
   ``clk_cfg``. Branch buffers are of a size it does not use, so it takes
   them for sinks and leaves them alone.
@@ -610,8 +613,9 @@ The trunk is built by ``flow/slb_top/clock.tcl`` on the placed top:
   branch delay it to within 10 ps of the latest region. The spread that this
   removes (ungated flops near 400 ps, the drain region near 740 ps in R12)
   was what 17,693 hold buffers answered. The latest region sets the
-  insertion, so the deep tree below the drain gate puts it near 790 ps,
-  against the 595 ps target.
+  insertion. With the drain gate at its flops' centre the regions meet at
+  646 ps (R18), against the 595 ps target, and the partitions' pins plus
+  their own tree (560 ps) are now the earliest region.
 - Buffers at the ``clk_cfg`` pin delay its tree to the mean arrival of the
   ``clk_core`` flops in ``slb_regs``.
 - Inside a partition the tree builder runs from the clock pin, so the trunk

@@ -189,3 +189,13 @@ figure was not measured in that run.
      - 
      - 97,015 placed cells, 57.1% of rows; 114,430 and 62.8% after the tree
      - r17_top_region_balance
+   * - R18
+     - slb_top
+     - clock stage by region, band 36 um taller, global route
+     - -15.7 placed, -55.2 after the tree
+     - -150 placed, -1,136 after the tree
+     - +2.0 after 7,584 delay cells
+     - 3 after 15 iterations (scratch run of the tree)
+     - 
+     - 93,419 placed cells, 37.4% of rows; 101,613 and 40.0% after the tree
+     - r18_top_tree_and_band

@@ -68,24 +68,89 @@ foreach inst [$block getInsts] {
 }
 set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 
+# SCAN CHAINS BY REGION
+source flow/slb_top/scan_regions.tcl
+
 # REGIONAL GATES
-# The bank gate stands at the middle of the band above the link RAMs, the
-# drain gate above the frame banks. Each enable flop sits beside its gate.
+# The bank gate stands at the middle of the band above the link RAMs, where its
+# enable, which is also the buffer's bank_open, reaches the link RAM addresses.
+# The drain gate stands at the centre of its loads. Placed above the frame
+# banks, its tree spanned 230 um of flops and took 450 ps, which set the
+# insertion of every region (R17).
+proc gated_net {gate} {
+  foreach iterm [[[ord::get_db_block] findInst $gate] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+}
+proc load_centre {net} {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found load_x load_y
+      set x [expr {$x + [ord::dbu_to_microns $load_x]}]
+      set y [expr {$y + [ord::dbu_to_microns $load_y]}]
+      incr count
+    }
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
 set bank_x [expr {$die_width / 2}]
 set bank_y [expr {$frame_top + 3}]
-set drain_x [expr {($frame_west + $frame_east) / 2}]
-set drain_y [expr {$frame_top + 3}]
+lassign [load_centre [gated_net u_gate_drain.u_icg]] drain_x drain_y
+
+# Each enable flop moves with the logic of its D pin, up to three gates deep.
+# The drain's enable flop is a leaf of the ungated tree beside eg_ready, whose
+# input budget binds it. Beside the gate, with its D logic left where placement
+# had put it, the path from eg_ready ran through 390 ps of wire (R17), and with
+# only the last gate moved, 160 ps of wire buffers remained (R18).
+proc move_with_driver {flop x y} {
+  move_inst $flop $x $y
+  set front [list [[ord::get_db_block] findInst $flop]]
+  set pin D
+  for {set level 1} {$level <= 3} {incr level} {
+    set next {}
+    foreach inst $front {
+      foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || ($pin ne "" && [[$input getMTerm] getName] ne $pin)} {
+          continue
+        }
+        set net [$input getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          set driver [$iterm getInst]
+          set master [$driver getMaster]
+          if {[$iterm isOutputSignal] && [$master getType] eq "CORE" && ![regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]} {
+            move_inst [$driver getName] [expr {$x - 2 * $level}] $y
+            lappend next $driver
+          }
+        }
+      }
+    }
+    set front $next
+    set pin ""
+  }
+}
 set bank_flop [get_cells bank_enable*]
 set drain_flop [get_cells drain_enable*]
+set ready_box [[$block findBTerm eg_ready] getBBox]
+set ready_x [ord::dbu_to_microns [$ready_box xMin]]
+set ready_y [ord::dbu_to_microns [$ready_box yMin]]
 
 # Each gate drives the root of a whole region's tree, so it is upsized
 foreach gate {u_gate_bank.u_icg u_gate_drain.u_icg} {
   [$block findInst $gate] swapMaster [[ord::get_db] findMaster [primary_cell ICGx4]]
 }
 move_inst u_gate_bank.u_icg $bank_x $bank_y
-move_inst [get_full_name $bank_flop] [expr {$bank_x - 3}] $bank_y
+move_with_driver [get_full_name $bank_flop] [expr {$bank_x - 3}] $bank_y
 move_inst u_gate_drain.u_icg $drain_x $drain_y
-move_inst [get_full_name $drain_flop] [expr {$drain_x - 3}] $drain_y
+move_with_driver [get_full_name $drain_flop] [expr {$ready_x - 20}] $ready_y
+utl::info FLW 45 [format "bank gate at %.1f %.1f, drain gate at %.1f %.1f" $bank_x $bank_y $drain_x $drain_y]
 detailed_placement
 estimate_parasitics -placement
 
@@ -173,13 +238,6 @@ foreach net [concat clk_core $trunk_nets] {
 # about 50 ps ahead of its region's flops, which meets most of the macros'
 # 50 ps hold without hold buffers. Branch buffers are of a size that the tree
 # builder does not use, so that it takes them for sinks.
-proc gated_net {gate} {
-  foreach iterm [[[ord::get_db_block] findInst $gate] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-}
 proc centre {pins} {
   set x 0.0
   set y 0.0
@@ -243,7 +301,9 @@ estimate_parasitics -placement
 # region to 743 ps) was answered by 17,693 hold buffers.
 # Delay buffers go in front of the given loads, in batches sized by the delay
 # that the last batch added, until the arrival is within 10 ps of the target.
-# A batch aims short of the target, because a buffer adds 15 to 20 ps.
+# A batch aims short of the target, because a buffer adds 15 to 20 ps. The
+# chains' nets are short and take no double rule: the router dropped the rule
+# from them one by one, and started its congestion rounds again each time (R17).
 proc delay_until {loads arrival target name} {
   set step 0
   set per_buffer 20.0
@@ -257,7 +317,8 @@ proc delay_until {loads arrival target name} {
     for {set buffer 0} {$buffer < $count} {incr buffer} {
       lassign [pin_center [lindex $loads 0]] x y
       set feed [get_full_name [get_nets -of_objects [lindex $loads 0]]]
-      lassign [add_buffer [primary_cell BUFx4f] $feed $loads [expr {max($x - 2, 2.0)}] $y $name] loads
+      lassign [add_buffer [primary_cell BUFx4f] $feed $loads [expr {max($x - 2, 2.0)}] $y $name] loads delay_net
+      [sta::sta_to_db_net [get_nets $delay_net]] setNonDefaultRule NULL
     }
     estimate_parasitics -placement
     set per_buffer [expr {max(5.0, ([eval $arrival] - $now) / $count)}]
@@ -311,6 +372,15 @@ foreach region {partitions bank drain ungated} {
   utl::info FLW 44 [format "%s delayed by %d buffers: %.1f -> %.1f ps (target %.1f ps)" $region $step \
     $before [region_arrival $region] $target]
 }
+
+# The drain's enable flop, alone on its branch beside eg_ready, was clocked
+# 115 ps ahead of the ungated flops (R18), which its input path could not spare
+set drain_flop_clock [get_pins -of_objects $drain_flop -filter "name == CLK"]
+set ungated_mean [region_arrival ungated]
+set step [lindex [delay_until [list $drain_flop_clock] [list mean_arrival [list $drain_flop_clock]] $ungated_mean \
+  clock_delay_drain_enable] 1]
+utl::info FLW 46 [format "drain enable clock delayed by %d buffers: %.1f ps, ungated flops %.1f ps" $step \
+  [mean_arrival [list $drain_flop_clock]] $ungated_mean]
 detailed_placement
 estimate_parasitics -placement
 
@@ -361,6 +431,10 @@ report_checks -path_delay max -fields {fanout cap slew} -digits 1
 # Scan enable is free here, so that the shift paths get hold repair too. Setup
 # repair takes the worst path only and a few passes, as at global route.
 repair_timing -setup -repair_tns 0 -max_passes 10 -setup_margin 10
+
+# Hold repair may use the kit's RVT delay cells, which the platform bars with
+# the other fractional drives. With buffers alone it took 16,756 cells (R17).
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]

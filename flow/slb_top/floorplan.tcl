@@ -104,6 +104,19 @@ while 1 {
   }
   set band_height [expr {$band_height + [snap [expr {$shortfall / $core_width}] 0.27]}]
 }
+
+# The band then grows by a fixed allowance for the east-west wires, because the
+# partitions leave the top no horizontal layer over them (R18)
+set route_band 36.0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    odb::dbInst_destroy $inst
+  }
+}
+set band_height [expr {$band_height + [snap $route_band 0.27]}]
+build_outline $band_height
+tapcell -distance 25 -tapcell_master [primary_cell TAPCELL] -endcap_master [primary_cell TAPCELL] \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
 set die [[ord::get_db_block] getDieArea]
 utl::info FLW 30 [format "die %.2f x %.2f um, bank pitch %.2f um, band %.2f um" \
   [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] $bank_pitch $band_height]

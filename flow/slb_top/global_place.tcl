@@ -15,6 +15,7 @@ check_constraints
 
 # PORT BUFFERS
 buffer_ports -buffer_cell [primary_cell BUFx4]
+source flow/slb_top/mac_buffers.tcl
 check_supplies 0
 
 # TIMING-DRIVEN PLACEMENT

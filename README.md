@@ -8,16 +8,18 @@ them as frames of up to 2 KB on one 256-bit egress stream. It is built in
 ASAP7 at 1.125 GHz as two levels: the port partition `slb_port`, hardened once
 and placed four times, and the top `slb_top` with 18 SRAMs.
 
-![slb_top after placement, run R17](doc/images/slb_top_place_r17.png)
+![slb_top after placement, run R18](doc/images/slb_top_place_r18.png)
 
 The design is **not signed off**. The partition is: it is routed, streamed
 to GDS and passes a whole `signoff run` with `--record` (SIGNOFF PASS, R16,
 26 checks, at commit 591718b). The top is about six times its planned size. Its RTL was
-reworked for timing and places at -38.3 ps setup WNS at the slow corner
-(R17). Its clock trunk and trees are built and its regions balanced to one
-mean arrival (R17), but hold repair at FF still takes 16,756 buffers, and the
-global route of the 114,430 cells then overflows, so the top has no routing,
-GDS or sign-off run yet.
+reworked for timing (R14). Its clock trunk and trees are built and its regions
+balanced to one mean arrival of 636 ps, hold repair takes 7,584 delay cells,
+and the tree stage ends at -55.2 ps setup WNS at the slow corner (R18). Its
+band is 36 um taller than the specification's 52% utilisation needs, since
+the partitions leave it no horizontal layer over them and the global route
+overflowed at 52% (R17, R18). The top has no detailed route, GDS or sign-off
+run yet.
 RTL freeze is not declared. Every open item is in `signoff/pending`.
 
 ## Targets and measured results
@@ -32,21 +34,21 @@ the fakeram macros rest on their typical-only views and are estimates.
 | one-port 80-byte backlog, 64-byte packets on every port | one beat a cycle with equal frames | 998, 996 | bench `test=review_frames` (R04) |
 | receive FIFO wake latency | at most 7 core cycles | 4, 5 with a late capture | `make wake` (R08) |
 | `RX_FIFO_DEPTH` | 6 to 8, nearest 24,000 placed cells | 8: 24,393 placed cells after routing | R16 |
-| top cells | about 16,000 | 97,015 placed, 114,430 after the tree and hold repair | R17 |
+| top cells | about 16,000 | 93,419 placed, 101,613 after the tree and hold repair | R18 |
 | partition utilisation | 58% | 58.4% at floorplan, 61.5% routed | R16 |
-| top utilisation | 52% | 52.2% at floorplan, 57.1% placed, 62.8% after the tree and hold repair | R10, R17 |
-| outline | near 1.6:1 | 340.16 x 257.31 um, 1.32:1 | R14 |
+| top utilisation | 52% | missed: 34.7% at floorplan, 37.4% placed, 40.0% after the tree, with the band 36 um taller for the global route | R18 |
+| outline | near 1.6:1 | 340.16 x 292.95 um, 1.16:1 | R18 |
 | cell macro channels | at most 12 um | 8.65 to 9.09 um | R07 |
 | setup WNS at SS, partition | 0 at sign-off | +19.8 ps routed | R16 |
 | hold WNS at FF, partition | 0 at sign-off | +7.3 ps routed | R16 |
-| setup WNS at SS, top | 0 at sign-off | -38.3 ps placed, -210.1 ps after the tree (placement parasitics) | R17 |
+| setup WNS at SS, top | 0 at sign-off | -15.7 ps placed, -55.2 ps after the tree (placement parasitics) | R18 |
 | coverage, lines and branches | 90% | 99.7% and 98.5% | R16 |
 | mutants caught, top (all) | 85% | 86.7%, 26 of 30, with the frame-size checks of `test=review_frames` | `signoff run --only mutants` at commit 5be33f0 |
 | SLVT share | at most 28% | 3.9% partition routed, 11.9% top placed | R11, R10 |
 | static IR drop | 1.0% partition, 2.0% top | 0.28% partition | R16 |
-| `clk_core` insertion and skew | 595 ps, 100 ps | region means 788 to 795 ps (partitions, bank, drain, ungated), placement parasitics; skew not measured on a routed top | R17 |
+| `clk_core` insertion and skew | 595 ps, 100 ps | region means 629 to 637 ps (partitions, bank, drain, ungated), placement parasitics; skew not measured on a routed top | R18 |
 | partition clock pin arrivals | within 30 ps | 1.8 ps | R12 |
-| `clk_cfg` against `clk_core` at crossing flops | within 60 ps | 9 ps (means in `slb_regs`) | R17 |
+| `clk_cfg` against `clk_core` at crossing flops | within 60 ps | 8 ps (means in `slb_regs`) | R18 |
 | `rx_clk` insertion and skew | 350 ps, 80 ps | 230 ps and 14 ps in the partition alone | R11 |
 | scan shift through every chain | no mismatch | partition routed: 0 mismatches on both chains | R13 |
 
