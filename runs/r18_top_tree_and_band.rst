@@ -125,4 +125,27 @@ floorplan check of ``make signoff`` reports it as a failure, and
 (placement parasitics), on ``eg_valid`` from the egress reset synchroniser
 and on the drain's queue and frame bank write data.
 
-The picture is ``doc/images/slb_top_place_r18.png`` (after placement).
+The flow's global route of this tree (30 iterations at most) then ended
+without overflow:
+
+.. code-block:: text
+
+   Layer   Resource   Demand    Usage   Overflow
+   M2      1118488    401839    35.9%      0
+   M4      1346968    462166    34.3%      0
+   M6      1546312    581537    37.6%      0
+   M7      1565231    257124    16.4%      0
+   [INFO GRT-0303] Global routing runtime = 00:31:53
+   wns max -965.45
+   tns max -1115142.38
+   worst slack min -114.93
+   [INFO RSZ-0034] Found 925 slew violations.
+   [INFO RSZ-0035] Found 752 fanout violations.
+   [INFO RSZ-0038] Inserted 2674 buffers in 1656 nets.
+
+With global-route parasitics the slow corner misses by 965 ps, against
+55.2 ps with placement parasitics after the tree.
+
+Not done in this run: the cause of that miss, detailed route, GDS, sign-off
+run, flat timing, the trunk report and the IR split of the top. The picture
+is ``doc/images/slb_top_place_r18.png`` (after placement).
