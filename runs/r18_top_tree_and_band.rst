@@ -146,6 +146,10 @@ without overflow:
 With global-route parasitics the slow corner misses by 965 ps, against
 55.2 ps with placement parasitics after the tree.
 
+The tree database holds 26 placement buffers whose only load was a scan
+input that the new stitching moved, so they drive nothing. They are listed
+for removal by an ECO on the routed database.
+
 Not done in this run: the cause of that miss, detailed route, GDS, sign-off
 run, flat timing, the trunk report and the IR split of the top. The picture
 is ``doc/images/slb_top_place_r18.png`` (after placement).
