@@ -144,12 +144,26 @@ without overflow:
    [INFO RSZ-0038] Inserted 2674 buffers in 1656 nets.
 
 With global-route parasitics the slow corner misses by 965 ps, against
-55.2 ps with placement parasitics after the tree.
+55.2 ps with placement parasitics after the tree. A second global route of
+the same tree in a scratch folder (15 iterations, four threads), timed with
+its parasitics before any repair, shows why: the select nets of the slices'
+read data, buffered by placement into trees of up to 42 loads, reach the
+drain's queue with slews near 2 ns.
+
+.. code-block:: text
+
+   u_buffer.u_slice7.data_held/QN -> place28108 (BUFx5, 42 loads, 122 fF)
+     -> _139709_/A1 (AO22x1) slew 2003.9 ps, delay 1084.9 ps
+     -> u_drain.u_queue.entry_data[0][685]/D      slack -965.4 ps
+   max slew: _140800_/A1 2154.3 ps, _139709_/A1 2003.9 ps (limit 320)
+
+These are the slew violations that the stage's repair answers with 2,674
+buffers. Its timing after that repair was not known at this record.
 
 The tree database holds 26 placement buffers whose only load was a scan
 input that the new stitching moved, so they drive nothing. They are listed
 for removal by an ECO on the routed database.
 
-Not done in this run: the cause of that miss, detailed route, GDS, sign-off
+Not done in this run: timing after the global route's repair, detailed route, GDS, sign-off
 run, flat timing, the trunk report and the IR split of the top. The picture
 is ``doc/images/slb_top_place_r18.png`` (after placement).
