@@ -158,7 +158,25 @@ drain's queue with slews near 2 ns.
    max slew: _140800_/A1 2154.3 ps, _139709_/A1 2003.9 ps (limit 320)
 
 These are the slew violations that the stage's repair answers with 2,674
-buffers. Its timing after that repair was not known at this record.
+buffers. The same repair in the scratch folder, timed on the unrepaired
+route without a new one, left the crossbar's write data short instead:
+
+.. code-block:: text
+
+   wns max -469.74
+   u_buffer.u_slice3.entry_data[1][49]/D          -469.7 ps
+   u_buffer.u_slice7.entry_data[1][97]/D          -415.4 ps
+   u_buffer.u_slice4.u_cell.u_ram/wd_in[45]       -407.3 ps
+   max slew: clkbuf_leaf_161_clk_bank_regs/A 356.2 ps (limit 320), 53 pins over
+
+So the long east-west nets of the write crossbar and the slices' read
+selects are several hundred ps slower with global-route parasitics than the
+placement estimate put them, and the flow's own stage, whose incremental
+route after the repair was still running after two hours, is not expected to
+close that. The next run has to give those nets upper layers or shorter
+spans (layer assignment by length, a wire length limit in repair, or a
+register stage in the crossbar) and be judged again at global route before
+detailed routing starts.
 
 The tree database holds 26 placement buffers whose only load was a scan
 input that the new stitching moved, so they drive nothing. They are listed
