@@ -20,7 +20,8 @@ band is 36 um taller than the specification's 52% utilisation needs, since
 the partitions leave it no horizontal layer over them and the global route
 overflowed at 52% (R17, R18). Its global route now ends without overflow,
 but with global-route parasitics the slow corner misses setup by 965 ps ahead
-of repair (R18), and the top has no detailed route, GDS or sign-off run yet.
+of repair and by 470 ps after a scratch repair, on the crossbar's long write
+nets (R18), and the top has no detailed route, GDS or sign-off run yet.
 RTL freeze is not declared. Every open item is in `signoff/pending`.
 
 ## Targets and measured results
@@ -42,7 +43,7 @@ the fakeram macros rest on their typical-only views and are estimates.
 | cell macro channels | at most 12 um | 8.65 to 9.09 um | R07 |
 | setup WNS at SS, partition | 0 at sign-off | +19.8 ps routed | R16 |
 | hold WNS at FF, partition | 0 at sign-off | +7.3 ps routed | R16 |
-| setup WNS at SS, top | 0 at sign-off | -15.7 ps placed, -55.2 ps after the tree (placement parasitics), -965.5 ps at global route ahead of repair | R18 |
+| setup WNS at SS, top | 0 at sign-off | -15.7 ps placed, -55.2 ps after the tree (placement parasitics), -965.5 ps at global route ahead of repair, -469.7 ps after a scratch repair | R18 |
 | coverage, lines and branches | 90% | 99.7% and 98.5% | R16 |
 | mutants caught, top (all) | 85% | 86.7%, 26 of 30, with the frame-size checks of `test=review_frames` | `signoff run --only mutants` at commit 5be33f0 |
 | SLVT share | at most 28% | 3.9% partition routed, 11.9% top placed | R11, R10 |
