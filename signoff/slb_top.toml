@@ -1,6 +1,9 @@
 include = ["signoff/slb_top.limits.toml", "signoff/slb_top.power.toml"]
 design = "design.json"
 related_clocks = [["clk_core", "clk_cfg"]]
+# The top holds about 100,000 cells, four partitions and 18 SRAMs: each tool
+# gets four times its usual time
+patience = 4
 
 # The partition's views: the routed ones, or the placed ones for the early check
 [vars]

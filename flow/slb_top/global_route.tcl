@@ -2,6 +2,49 @@ source flow/lib/flow.tcl
 load_stage 4_cts {slow fast}
 set_dont_use $dont_use
 
+# DEAD BUFFERS
+# The clock stage stitches the chain again by region, so some placement
+# buffers that fed scan inputs drive nothing (R18: 26). They go before the
+# route, and so do buffers left with no load by their removal. The tree's
+# dummy loads (clkload*) drive nothing by design and stay.
+proc remove_dead_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while 1 {
+    set dead {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+      if {[string match clkload* [$inst getName]]} continue
+      set out ""
+      foreach it [$inst getITerms] {
+        if {[$it isOutputSignal]} { set out [$it getNet] }
+      }
+      if {$out eq "" || $out eq "NULL"} { lappend dead $inst; continue }
+      if {[llength [$out getBTerms]] > 0} continue
+      set loads 0
+      foreach it [$out getITerms] {
+        if {[$it isInputSignal]} { incr loads }
+      }
+      if {$loads == 0} { lappend dead $inst }
+    }
+    if {[llength $dead] == 0} break
+    foreach inst $dead {
+      set out ""
+      foreach it [$inst getITerms] {
+        if {[$it isOutputSignal]} { set out [$it getNet] }
+      }
+      odb::dbInst_destroy $inst
+      if {$out ne "" && $out ne "NULL" && [llength [$out getITerms]] == 0} {
+        odb::dbNet_destroy $out
+      }
+      incr removed
+    }
+  }
+  utl::info FLW 40 "removed $removed buffers that drove no load"
+}
+remove_dead_buffers
+
 # LAYERS
 # The partitions leave the top no horizontal layer over them, and the cell
 # macros leave it M6 alone, so east-west wires crowd the band between them
@@ -23,26 +66,36 @@ report_tns
 report_worst_slack -min
 
 # REPAIR
+# Repair reads the route's own parasitics. Under them the placement's buffer
+# trees on the slices' read selects and the crossbar's write data, whose wires
+# detour around the cell macros, reached slews near 2 ns (R18: setup -965 ps
+# ahead of repair, -470 ps after repair_design alone).
 # Scan enable and test mode are free for slew and hold repair, as at the tree.
 # Slew and capacitance take the partition's margins (R11, R15).
 set_max_fanout 32 [current_design]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
+report_wns
+report_tns
 
-# Hold repair may use the RVT delay cells, as at the tree
+# Setup repair takes the worst path and a few passes: a repair of the top's
+# worst path alone ran for over ten minutes after the tree
 repair_timing -setup -repair_tns 0 -max_passes 10 -setup_margin 10
+# Hold repair may use the RVT delay cells, as at the tree
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_timing.rpt
+
+# SECOND ROUTE
+# The route is made again in full: the incremental route after repair (2,674
+# new buffers, every cell legalised again) had not ended after two hours (R18),
+# where a full route takes about half an hour.
+grt::clear_route_guides
+global_route -congestion_iterations 30 -verbose -congestion_report_file $out/reports/congestion_repair.rpt
 
 check_placement -verbose
 check_supplies
@@ -50,4 +103,6 @@ estimate_parasitics -global_routing
 report_wns
 report_tns
 report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $out/reports/global_route_drv.rpt
 save_stage 5_global_route
