@@ -199,3 +199,13 @@ figure was not measured in that run.
      - 
      - 93,419 placed cells, 37.4% of rows; 101,613 and 40.0% after the tree
      - r18_top_tree_and_band
+   * - R19
+     - slb_top
+     - global route with repair against its own parasitics and a second full route; detailed route started
+     - -1,089.1 ahead of repair, -200.7 after repair, -718.9 after the second route
+     - -785,307 after the second route
+     - +10.0 after 1,582 delay cells, -94.6 after the second route (FF)
+     - 0 after both routes
+     - 48,343 after the detailed route's first pass
+     - 105,918 cells after repair
+     - r19_top_route_repair

@@ -1,0 +1,94 @@
+R19: the top's global route with repair on its own parasitics, and its detailed route
+=====================================================================================
+
+R18 ended with a global route of the top without overflow, whose parasitics
+put setup 965 ps short, and with a flow stage whose incremental route after
+repair had not ended after two hours. This run changes the top's global-route
+stage only (``flow/slb_top/global_route.tcl``, commit 473d289) and starts from
+R18's tree database, with eight threads:
+
+- the 26 placement buffers that the clock stage's new chain order left with
+  no load are removed before the route (``FLW-0040 removed 26 buffers that
+  drove no load``). A first version of the script also removed 92 of the
+  tree's dummy loads (``clkload*``), whose outputs are open by design; they
+  now stay;
+- repair_design, setup repair of the worst path and hold repair read the
+  first route's parasitics, with no route in between;
+- the route is then made again in full, in place of the incremental route
+  that had not ended.
+
+Global route and repair
+-----------------------
+
+.. code-block:: text
+
+   first route    [INFO GRT-0303] Global routing runtime = 00:35:29, no overflow
+                  wns max -1089.06   tns max -1422884.62   worst slack min -94.32
+   repair_design  905 slew, 752 fanout, 12 capacitance violations;
+                  2,639 buffers in 1,633 nets, 135 resized
+                  wns max -454.00    tns max -1151704.00
+   repair_timing  -setup, worst path, 10 passes, then its last pass:
+                  1,432 resized (1,209 by threshold voltage), 21 pin swaps
+                  WNS -454.0 -> -200.7, TNS -1151.7 -> -441.4 ns, 7,302 endpoints
+   repair_timing  -hold: 1,582 delay cells, WNS -100.5 -> +10.0 ps
+   second route   [INFO GRT-0303] Global routing runtime = 00:34:36, no overflow,
+                  111,299 nets, 1,974,461 um
+                  wns max -718.91   tns max -785306.88   worst slack min -94.56
+
+The stage took about three hours (repair_design alone about 40 minutes). The
+full second route ends without overflow, but it undoes much of the repair:
+setup returns from -200.7 to -718.9 ps and hold from +10.0 to -94.6 ps.
+
+Read on the stage's database (scratch sessions, one corner each), the setup
+miss is the select net of a slice's read data:
+
+.. code-block:: text
+
+   u_buffer.u_slice1.data_held/QN -> place28122 (BUFx5, 9 loads, 103.7 fF)
+     -> place28118/Y   delay 715.7 ps (the wire from place28122)
+     -> fanout40266 (32 loads) -> _139133_ (AO22x1) -> _139140_ (OR4x1)
+     -> u_drain.u_queue.entry_data[0][756]/D        slack -718.9 ps
+
+One net of 103.7 fF carries about 600 um of wire. Each slice's
+``data_held`` selects its read data for the drain queue, so it reaches the
+AND-OR gates of all 256 bits, and placement puts those gates beside the cell
+macros' read pins in the channels of the macro row, at the height of the
+read pins (y 0 to 37 um). Over the macros the top has only M6 to cross east
+to west, so the select trees and the OR trees that join the slices detour,
+and each new route finds other detours. A probe of R18's route showed the
+same kind of net: an AO22x1 at x 218.5 um feeding an OR4x1 at x 130.4 um in
+the same row had 16.0 fF under placement parasitics and 33.0 fF with the
+route's (about 90 um of straight wire, routed as about 190).
+
+The hold miss at FF lies between the slices' write flops and their cell
+macros: slice 4's macro clock arrives 142 ps after the flop that launches
+its write data (477.6 against 335.2 ps), where the clock stage had set the
+bank's macros 8 to 53 ps ahead of the mean of the bank's flops at SS with
+placement parasitics (``FLW-0043``, R18's tree). The worst thirty
+endpoints are ``wd_in`` of slice 4's cell macro (to -94.6 ps) and scan
+inputs of slices 2 and 5's write flops (to -85.3 ps).
+
+Detailed route
+--------------
+
+The flow's detailed route (``flow/lib/detail_route.tcl``, eleven threads)
+was started on this global route. Its first pass took 52 minutes and about
+31 GB (peak 34.4 GB):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 48343.
+   Viol/Layer     M2     M3     M4     M5     M6     M7
+   Short        4132   1211   1154    581    463     63
+   eolKeepOut  13140   2340   1867    361    107      3
+   Recheck      6235   3892   1125    753    291     60
+   Total wire length = 1718896 um, vias 1,429,525
+
+Its second pass had reached 20% with 39,780 violations after 13.6 minutes.
+
+The picture ``doc/images/slb_top_grt_r19.png`` shows the stage's database
+(after the second route, routes not drawn): the logic fills the channels of
+the cell macro row, and the band's west and east ends stay nearly empty.
+
+Not done in this run: the end of the detailed route, GDS, the sign-off run,
+flat timing, the trunk report and the IR split of the top.

@@ -18,10 +18,14 @@ balanced to one mean arrival of 636 ps, hold repair takes 7,584 delay cells,
 and the tree stage ends at -55.2 ps setup WNS at the slow corner (R18). Its
 band is 36 um taller than the specification's 52% utilisation needs, since
 the partitions leave it no horizontal layer over them and the global route
-overflowed at 52% (R17, R18). Its global route now ends without overflow,
-but with global-route parasitics the slow corner misses setup by 965 ps ahead
-of repair and by 470 ps after a scratch repair, on the crossbar's long write
-nets (R18), and the top has no detailed route, GDS or sign-off run yet.
+overflowed at 52% (R17, R18). Its global route ends without overflow, and
+repair against the route's own parasitics brings setup from -1,089 to -201 ps,
+but a second, full route for the repaired netlist puts it back at -719 ps and
+hold at FF at -95 ps (R19): the slices' read-select nets and the OR trees that
+join the slices' read data run across the cell macro row, where the top has
+only M6 to cross east to west, and detour there. The top's detailed route was
+started on that route and had not ended when R19 was written, so the top has
+no GDS or sign-off run yet.
 RTL freeze is not declared. Every open item is in `signoff/pending`.
 
 ## Targets and measured results
@@ -43,7 +47,8 @@ the fakeram macros rest on their typical-only views and are estimates.
 | cell macro channels | at most 12 um | 8.65 to 9.09 um | R07 |
 | setup WNS at SS, partition | 0 at sign-off | +19.8 ps routed | R16 |
 | hold WNS at FF, partition | 0 at sign-off | +7.3 ps routed | R16 |
-| setup WNS at SS, top | 0 at sign-off | -15.7 ps placed, -55.2 ps after the tree (placement parasitics), -965.5 ps at global route ahead of repair, -469.7 ps after a scratch repair | R18 |
+| setup WNS at SS, top | 0 at sign-off | -15.7 ps placed, -55.2 ps after the tree (placement parasitics, R18); at global route -1,089.1 ps ahead of repair, -200.7 ps after repair, -718.9 ps after the second route (R19) | R18, R19 |
+| hold WNS at FF, top | 0 at sign-off | +2.0 ps after the tree (placement parasitics, R18); +10.0 ps after repair at global route, -94.6 ps after the second route (R19) | R18, R19 |
 | coverage, lines and branches | 90% | 99.7% and 98.5% | R16 |
 | mutants caught, top (all) | 85% | 86.7%, 26 of 30, with the frame-size checks of `test=review_frames` | `signoff run --only mutants` at commit 5be33f0 |
 | SLVT share | at most 28% | 3.9% partition routed, 11.9% top placed | R11, R10 |
