@@ -206,6 +206,6 @@ figure was not measured in that run.
      - -785,307 after the second route
      - +10.0 after 1,582 delay cells, -94.6 after the second route (FF)
      - 0 after both routes
-     - 48,343 after the detailed route's first pass
+     - 48,343 after the detailed route's first pass, 10,963 after its second
      - 105,918 cells after repair
      - r19_top_route_repair

@@ -68,6 +68,56 @@ placement parasitics (``FLW-0043``, R18's tree). The worst thirty
 endpoints are ``wd_in`` of slice 4's cell macro (to -94.6 ps) and scan
 inputs of slices 2 and 5's write flops (to -85.3 ps).
 
+Where the wires cross
+---------------------
+
+Two scratch scripts counted, on the stage's database, the nets whose route
+guides cross a line. At the mouth of each cell macro channel (y 85.6 um)
+between 30 and 168 nets use M3, 60 to 139 use M5 and 6 to 98 use M7, well
+within the channel's tracks, because the write data drivers sit in the
+channels beside the ``wd_in`` pins. East-west, through the middle of each
+cell macro (its 84 um height, where only M6 is free) and through the 40 um
+above it, where the link RAMs stand between x 110 and 220 um:
+
+.. code-block:: text
+
+   macro centre x    over the macro   40 um above it (M2 / M4 / M6)
+   110.8 (slice 2)   M6 571           429 / 511 / 263
+   153.1 (slice 3)   M6 675            30 /  28 / 293
+   195.5 (slice 4)   M6 602            33 /  80 / 307
+   237.8 (slice 5)   M6 503           419 / 303 / 103
+
+So the cell macro row and the link RAM cluster above its middle form one
+wall, about 127 um high, that east-west wires between the slices and the
+drain can cross only on M6; everything else goes north of the link RAMs.
+
+A corridor above the macro row (scratch trial)
+----------------------------------------------
+
+To judge a floorplan change at placement, a global route of a placed
+database (ideal clocks, 30 iterations, congestion allowed, one thread) is
+timed with its own parasitics. On R18's placement it gives:
+
+.. code-block:: text
+
+   placement parasitics      wns max -15.67    tns max -149.77
+   [INFO GRT-0303] Global routing runtime = 00:37:58, no overflow
+   global-route parasitics   wns max -836.62   tns max -987827.12
+   worst: u_buffer.u_slice0.entry_data[1][33]/D -836.6 ps,
+          u_drain.u_queue.entry_data[0][237]/D  -809.0 ps
+
+In a scratch copy the link RAMs and the frame banks were then placed 20 um
+higher, which leaves a corridor with M2 and M4 free above the cell macro
+row, and the top was placed again from its synthesis netlist. Placement then
+keeps the logic out of the macro channels and puts it in the corridor
+(``doc/images/slb_top_corridor_trial_r19.png``), and its repair ends at
+WNS 0.00 ps with placement parasitics. The same global route of that
+placement had not ended when this record was written.
+
+A first scratch trial with 12.5 um macro channels also let the floorplan's
+loop lower the band by 17.8 um (die 368.16 x 275.13 um), so its result could
+not decide the channel width; its global route was stopped unfinished.
+
 Detailed route
 --------------
 
@@ -84,7 +134,8 @@ was started on this global route. Its first pass took 52 minutes and about
    Recheck      6235   3892   1125    753    291     60
    Total wire length = 1718896 um, vias 1,429,525
 
-Its second pass had reached 20% with 39,780 violations after 13.6 minutes.
+The next pass ended at 10,963 violations, and the one after it had reached
+60% with 9,843 after 25 minutes when this record was written.
 
 The picture ``doc/images/slb_top_grt_r19.png`` shows the stage's database
 (after the second route, routes not drawn): the logic fills the channels of
