@@ -112,7 +112,45 @@ row, and the top was placed again from its synthesis netlist. Placement then
 keeps the logic out of the macro channels and puts it in the corridor
 (``doc/images/slb_top_corridor_trial_r19.png``), and its repair ends at
 WNS 0.00 ps with placement parasitics. The same global route of that
-placement had not ended when this record was written.
+placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route of the placement, ideal clocks
+     - R18 placement
+     - corridor trial
+   * - runtime, overflow
+     - 37:58, 0
+     - 40:26, 0
+   * - wire length (um)
+     - 1,891,665
+     - 1,816,274
+   * - WNS, global-route parasitics (ps)
+     - -836.6
+     - -613.0
+   * - TNS (ns)
+     - -987.8
+     - -579.7
+   * - worst endpoints
+     - slice 0 write data, then the drain queue's entry data
+     - the slices' write data only
+
+With the corridor the drain queue's entry data leaves the ten worst
+endpoints of ``clk_core``, and the miss is the crossbar's write data, from
+the crossbar's slot select to the write flops of the far slices:
+
+.. code-block:: text
+
+   u_buffer.u_xbar.read_slot[1]/QN -> place28025 (BUFx10, 75 loads)
+     -> place28024 (BUFx2, 28 loads) -> AND2 -> AOI21 -> place22618
+     -> place22617 (BUFx2, 8 loads, 87.1 fF, slew 544 ps)
+     -> _137570_ (AO222x2, 670.9 ps with the wire)
+     -> u_buffer.u_slice0.entry_data[0][38]/D        slack -613.0 ps
+
+These figures come before any repair. They decide that the corridor goes
+into the floorplan, and that the crossbar's write data to the far slices
+needs shorter spans or a register stage as well.
 
 A first scratch trial with 12.5 um macro channels also let the floorplan's
 loop lower the band by 17.8 um (die 368.16 x 275.13 um), so its result could

@@ -50,7 +50,7 @@ proc place_fixed {inst x y {orient R0}} {
 proc build_outline {band_height} {
   global core_margin cell_width cell_height cell_macro_channel link_width link_ram_channel frame_width
   global partition_height partition_gap north_strip macro_halo egress_strip bank_pitch core_width die_width
-  global cell_macros partitions link_rams frame_banks site
+  global cell_macros partitions link_rams frame_banks site corridor
 
   set core_height [snap [expr {$cell_height + $band_height + $partition_height + $north_strip}] 0.27]
   set die_height [expr {$core_height + 2 * $core_margin}]
@@ -69,26 +69,30 @@ proc build_outline {band_height} {
     place_fixed $inst [expr {$core_margin + $port * $bank_pitch + $partition_gap / 2}] [expr {$band_bottom + $band_height}]
   }
 
-  # Link RAMs cluster at the middle of the band, beside the drain's next-cell select
+  # Link RAMs cluster at the middle of the band, beside the drain's next-cell select.
+  # They and the frame banks stand above a corridor, so that east-west wires
+  # need not cross the cell macro row on M6 alone (R19).
+  set band_macro_bottom [expr {$band_bottom + $corridor + $macro_halo}]
   set cluster_width [expr {8 * ($link_width + $link_ram_channel)}]
   set x_link [expr {$die_width / 2 - $cluster_width / 2}]
   foreach inst $link_rams slice {0 1 2 3 4 5 6 7} {
     place_fixed $inst [expr {$x_link + $slice * ($link_width + $link_ram_channel) + $link_ram_channel}] \
-      [expr {$band_bottom + $macro_halo}]
+      $band_macro_bottom
   }
 
   # Frame banks at the east end of the band, next to the egress pins
   set x_frame [expr {$die_width - $core_margin - $egress_strip - 2 * $frame_width - $cell_macro_channel}]
   foreach inst $frame_banks bank {0 1} {
     place_fixed $inst [expr {$x_frame + $bank * ($frame_width + $cell_macro_channel)}] \
-      [expr {$band_bottom + $macro_halo}]
+      $band_macro_bottom
   }
 }
 
 # The band must hold the frame banks with their halos. It then grows until the
 # top's cells and taps fill the specification's 52% of the rows that macros,
 # partitions and halos leave free. Each um of band adds a core width of rows.
-set band_height [expr {$frame_height + 2 * $macro_halo + $band_margin}]
+set corridor 20.0
+set band_height [expr {$corridor + $frame_height + 2 * $macro_halo + $band_margin}]
 while 1 {
   build_outline $band_height
   tapcell -distance 25 -tapcell_master [primary_cell TAPCELL] -endcap_master [primary_cell TAPCELL] \

@@ -23,8 +23,12 @@ repair against the route's own parasitics brings setup from -1,089 to -201 ps,
 but a second, full route for the repaired netlist puts it back at -719 ps and
 hold at FF at -95 ps (R19): the slices' read-select nets and the OR trees that
 join the slices' read data run across the cell macro row, where the top has
-only M6 to cross east to west, and detour there. The top's detailed route was
-started on that route and had not ended when R19 was written, so the top has
+only M6 to cross east to west, and detour there. A scratch trial that raises
+the link RAMs and frame banks 20 um, for a corridor above the macro row, cut
+the miss of a global route of the placement from -837 to -613 ps and left
+the crossbar's write data to the far slices as the worst paths (R19). The
+floorplan now has that corridor; the top has not been built with it. The
+detailed route of R19's global route was stopped unfinished, so the top has
 no GDS or sign-off run yet.
 RTL freeze is not declared. Every open item is in `signoff/pending`.
 
