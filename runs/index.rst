@@ -201,11 +201,11 @@ figure was not measured in that run.
      - r18_top_tree_and_band
    * - R19
      - slb_top
-     - global route with repair against its own parasitics and a second full route; detailed route started
+     - global route with repair against its own parasitics and a second full route; detailed route stopped at 100 violations
      - -1,089.1 ahead of repair, -200.7 after repair, -718.9 after the second route
      - -785,307 after the second route
      - +10.0 after 1,582 delay cells, -94.6 after the second route (FF)
      - 0 after both routes
-     - 48,343 after the detailed route's first pass, 10,963 after its second
+     - 48,343 after the detailed route's first pass, 100 after its tenth (stopped)
      - 105,918 cells after repair
      - r19_top_route_repair

@@ -172,12 +172,26 @@ was started on this global route. Its first pass took 52 minutes and about
    Recheck      6235   3892   1125    753    291     60
    Total wire length = 1718896 um, vias 1,429,525
 
-The next pass ended at 10,963 violations, and the one after it had reached
-60% with 9,843 after 25 minutes when this record was written.
+The passes after it ran faster as the violations shrank, and then stalled
+near 100:
+
+.. code-block:: text
+
+   pass         0      1     2    3    4    5    6    7    8    9   10
+   violations 48343 10963 9501  707  216  149  134  120  114  108  100
+   minutes     52     62    42   24  (2 to 5 each from here)
+
+At about six violations and two to five minutes a pass, the 64 passes that
+the flow allows would have taken about two more hours, so the route was
+stopped during its eleventh pass, with no database saved. The remaining violations were
+mostly short and end-of-line spacing on M2 and M3 (pass 3: 156 eolKeepOut
+and 78 shorts on M2, 93 spacing on M3).
 
 The picture ``doc/images/slb_top_grt_r19.png`` shows the stage's database
 (after the second route, routes not drawn): the logic fills the channels of
 the cell macro row, and the band's west and east ends stay nearly empty.
 
 Not done in this run: the end of the detailed route, GDS, the sign-off run,
-flat timing, the trunk report and the IR split of the top.
+flat timing, the trunk report and the IR split of the top. The detailed
+route ran on R18's floorplan, which the corridor has since replaced, so the
+next run starts again from the floorplan.

@@ -28,8 +28,9 @@ the link RAMs and frame banks 20 um, for a corridor above the macro row, cut
 the miss of a global route of the placement from -837 to -613 ps and left
 the crossbar's write data to the far slices as the worst paths (R19). The
 floorplan now has that corridor; the top has not been built with it. The
-detailed route of R19's global route was stopped unfinished, so the top has
-no GDS or sign-off run yet.
+detailed route of R19's global route came down from 48,343 violations to 100
+in ten passes and was stopped unfinished, so the top has no GDS or sign-off
+run yet.
 RTL freeze is not declared. Every open item is in `signoff/pending`.
 
 ## Targets and measured results
