@@ -65,8 +65,11 @@ build/%/5_global_route.hash: build/%/4_cts.odb $$(SDC_$$*) $$(VIEWS_$$*) $(FLOW_
   $$(call route_script,$$*) FORCE
 	$(stamp)
 
+# and a detailed route script of its own
+droute_script = $(or $(wildcard flow/$(1)/detail_route.tcl),flow/lib/detail_route.tcl)
+
 build/%/5_route.hash: build/%/5_global_route.odb $$(SDC_$$*) $$(VIEWS_$$*) $(FLOW_LIB) flow/$$*/setup.tcl \
-  flow/lib/detail_route.tcl FORCE
+  $$(call droute_script,$$*) FORCE
 	$(stamp)
 
 build/%/final.hash: build/%/5_route.odb $$(SDC_$$*) $$(VIEWS_$$*) $(FLOW_LIB) flow/$$*/setup.tcl \
@@ -103,7 +106,7 @@ build/%/5_global_route.odb: build/%/5_global_route.hash
 	$(call openroad,$*,5_global_route) $(call route_script,$*)
 
 build/%/5_route.odb: build/%/5_route.hash
-	$(call openroad,$*,5_route) flow/lib/detail_route.tcl
+	$(call openroad,$*,5_route) $(call droute_script,$*)
 
 build/%/final.odb build/%/final.def build/%/final.v: build/%/final.hash
 	$(call openroad,$*,final) flow/lib/final.tcl
