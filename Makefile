@@ -120,7 +120,7 @@ build/%/final.gds: build/%/gds.hash
 	  -rd in_files="$(GDS_$*)" -rd seal_file= -rd out_file=build/$*/final.gds \
 	  -rd tech_file=build/$*/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 	  > build/$*/logs/gds.log 2>&1 || { tail -20 build/$*/logs/gds.log; exit 1; }
-	! grep -E '^\[(ERROR|WARNING)\]' build/$*/logs/gds.log
+	! grep -E '^\[(ERROR|WARNING)\]' build/$*/logs/gds.log | grep -v "LEF Cell 'fakeram.*' ignored. Matches GDS_ALLOW_EMPTY."
 
 build/%/reports/place.rpt: build/%/report.hash
 	$(call openroad,$*,report) flow/lib/report.tcl

@@ -24,7 +24,7 @@ if {$mode eq "func" && $unconstrained ne ""} {
 # The clock targets are set at the slow corner in function mode
 if {$mode ne "func" || $corner ne "slow"} {
   finish "FLAT TIMING $name"
-  return
+  exit 0
 }
 
 # CLOCK FIGURES

@@ -26,8 +26,8 @@ foreach inst [$block getInsts] {
   incr domain_flops([$property getValue])
 }
 
-# Returns the scan inputs that a net reaches, directly or through buffers,
-# and whether it reaches the chain output port
+# Returns the scan inputs that a net reaches, directly or through buffers and
+# hold delay cells, and whether it reaches the chain output port
 proc links {net end} {
   set scan_inputs {}
   set reached 0
@@ -45,7 +45,7 @@ proc links {net end} {
       set master [[$inst getMaster] getName]
       if {[string match SDF* $master] && [[$pin getMTerm] getName] eq "SI"} {
         lappend scan_inputs $pin
-      } elseif {[string match BUF* $master]} {
+      } elseif {[string match BUF* $master] || [string match HB* $master]} {
         lappend queue [[$inst findITerm Y] getNet]
       }
     }
@@ -54,8 +54,9 @@ proc links {net end} {
 }
 
 # CHAIN TRACE
-# Repair and port buffering may place buffers on a chain link, so a link is
-# followed through buffers. Anything else on a link breaks the chain.
+# Repair, port buffering and hold repair may place buffers and delay cells on
+# a chain link, so a link is followed through them. Anything else on a link
+# breaks the chain.
 set failures 0
 set lengths [open $out/$level.chains w]
 foreach {domain chain} $scan_chains {
