@@ -206,6 +206,15 @@ Each slice holds a write stage of two entries of 297 bits (data, link entry,
 index and port) beside its macros, so that the long wires from the per-port
 write buffers to the macro row get a cycle of their own.
 
+Each port's write buffer in the crossbar holds two cells: its head, which
+all eight slices read, and the cell behind it. The head is a register of its
+own, loaded on a grant from the cell behind it (buffer full) or from the
+port, and on an accept into an empty buffer; the cell behind it is loaded on
+an accept into a buffer of one. So the 256-bit words that cross the die to
+the slices leave flops, and the late grant reaches only the head's load
+enables beside the buffer. A grant that empties the buffer loads a word that
+is never read.
+
 - Each slice's arbiter picks among requests made from registers only. A pick
   is granted when the stage has a free entry and the port has a cell for the
   link entry's ``next``, and is dropped after the arbiter otherwise.

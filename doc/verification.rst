@@ -320,6 +320,17 @@ the specification:
   that alternates between two values instead of four, only change which
   waiting port is served first. No cell is lost and per-port order holds, and
   the specification fixes nothing more at the ports.
+- One mutant of port 3's search from the slice just taken inverts slice 2's
+  availability where the search looks five slices ahead. That look reaches
+  slice 2 only after a take from slice 7, and it decides the aim only when
+  slices 3 to 6 all have no cell at hand and the port takes again in the next
+  cycle. The wrong aim then costs at most one allocation cycle or sends one
+  cell to another slice, and data, order and credit stay as they were. No
+  bench run reaches that state, and neither did line-rate runs of small
+  packets after the buffer had been filled once, nor one port filling 2,042
+  cells behind a stopped egress. A check of the aim itself cannot stand in,
+  because the bench may not reach inside the design and the mutant runs
+  simulate a flattened netlist.
 - A frame bank's chip enable stuck at 1 reads the bank while idle, and its
   output is used only the cycle after a real read, so only power changes.
 - The drain gate's enable stuck at 1 keeps the drain clocked while idle. The
@@ -330,3 +341,8 @@ the specification:
 
 The clock gate and power survivors want a check on gated-clock activity,
 which the bench does not have. They are listed here, not fixed.
+
+With the head of each crossbar write buffer in a register of its own (R21)
+the draw changes and takes in the search survivor above. The mutant run then
+catches 25 of 30 of the 'all' set, one short of its bar of 85%, and 18 of 20
+of the control set. The miss is listed in the pending list.

@@ -209,3 +209,23 @@ figure was not measured in that run.
      - 48,343 after the detailed route's first pass, 100 after its tenth (stopped)
      - 105,918 cells after repair
      - r19_top_route_repair
+   * - R20
+     - slb_top
+     - detailed route of R19's global route (R18's floorplan) to the end, final, GDS, first sign-off run
+     - -878.6 routed (flat, SPEF)
+     - -1,217,047 routed (flat)
+     - -24.0 at SS, -77.2 at FF routed (flat)
+     - 
+     - 94 left by the router after 18 passes, 71 of them on M5 at the north edge
+     - 105,927 cells, 41.8% of rows
+     - r20_top_routed_signoff
+   * - R21
+     - slb_top
+     - crossbar write buffer head as a register; synthesis, placement and tree on the corridor floorplan
+     - 0.00 placed, -324.1 at a global route of the placement, -16.0 after the tree
+     - -218,331 at a global route of the placement, -476 after the tree
+     - -13.7 after 126 delay cells (placement parasitics)
+     - 0 at a global route of the placement
+     - 
+     - 88,917 cells at synthesis
+     - r21_top_head_register

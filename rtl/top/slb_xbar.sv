@@ -37,20 +37,20 @@ module slb_xbar (
 );
 
   // WRITE BUFFERS
-  logic [255:0]           buffer_data [4][2];
-  logic [5:0]             buffer_fill [4][2];
-  logic                   buffer_end [4][2];
-  logic [4:0]             buffer_offset [4][2];
-  logic [1:0]             buffer_count [4];
-  logic [1:0]             count_next [4];
-  logic [3:0]             read_slot;
-  logic [3:0]             write_slot;
+  // Two cells a port: the head, which the slices read, and the cell behind it
   logic [255:0]           head_data [4];
   logic [5:0]             head_fill [4];
-  logic [3:0]             head_end;        // end flag of the head cell, kept as a register
-  logic [3:0]             end_same;
-  logic [3:0]             end_other;
+  logic [3:0]             head_end;
   logic [4:0]             head_offset [4];
+  logic [255:0]           second_data [4];
+  logic [5:0]             second_fill [4];
+  logic [3:0]             second_end;
+  logic [4:0]             second_offset [4];
+  logic [1:0]             buffer_count [4];
+  logic [1:0]             count_next [4];
+  logic [3:0]             head_load;
+  logic [3:0]             head_from_second;
+  logic [3:0]             second_load;
   logic [3:0]             ready;
   logic [3:0]             accept;
   logic [1:0]             count_hold [4];
@@ -92,13 +92,17 @@ module slb_xbar (
   assign accept   = cw_valid & cw_ready;
 
   // WRITE CANDIDATES
-  // The buffers are read and written through slot pointers, so that the late
-  // grant moves a pointer rather than 268 bits of each buffer.
+  // The head of each buffer is a register of its own, so that the words that
+  // cross the die to the eight slices leave flops. Under a slot pointer the
+  // pointer's 256-bit select sat in front of those wires (R19: the crossbar's
+  // write data was the worst path after the corridor). The grant loads the
+  // head from the cell behind it or from the port, so the late grant reaches
+  // the head's enables beside the buffer, not the slices.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      head_data[port]   = buffer_data[port][read_slot[port]];
-      head_fill[port]   = buffer_fill[port][read_slot[port]];
-      head_offset[port] = buffer_offset[port][read_slot[port]];
+      head_from_second[port] = buffer_count[port] == 2'd2;
+      head_load[port]        = write_grant[port] || (accept[port] && buffer_count[port] == 2'd0);
+      second_load[port]      = accept[port] && buffer_count[port] == 2'd1;
     end
   end
 
@@ -252,8 +256,6 @@ module slb_xbar (
       nxt_valid   <= '1;
       clash_first <= 2'd0;
       ready       <= '1;
-      read_slot   <= '0;
-      write_slot  <= '0;
     end else begin
       if (|(aim_ready & clash_lost)) begin
         clash_first <= clash_first + 2'd1;
@@ -270,38 +272,33 @@ module slb_xbar (
         nxt_valid[port]    <= (nxt_valid[port] || commit[port]) && !write_grant[port];
         buffer_count[port] <= count_next[port];
         ready[port]        <= count_next[port] != 2'd2;
-        read_slot[port]    <= read_slot[port] ^ write_grant[port];
-        write_slot[port]   <= write_slot[port] ^ accept[port];
       end
     end
   end
 
-  // The head end flag is loaded with the flag that the buffer will show at
-  // the next read slot, so that the requests need not wait for the slot mux.
-  always_comb begin
-    for (int port = 0; port < 4; port++) begin
-      end_same[port]  = (accept[port] && (write_slot[port] == read_slot[port])) ? cw_end[port] : buffer_end[port][read_slot[port]];
-      end_other[port] = (accept[port] && (write_slot[port] != read_slot[port])) ? cw_end[port] : buffer_end[port][!read_slot[port]];
-    end
-  end
-
   // These registers need no reset. No port wants a cell in the first cycle
-  // and the search runs in every cycle, and the end flag is read only while
-  // the port has a cell in its buffer.
+  // and the search runs in every cycle, and a buffer's cells are read only
+  // while its count shows them. A grant that empties the buffer loads the
+  // port's word, which is then never read.
   always_ff @(posedge clk) begin
     for (int port = 0; port < 4; port++) begin
-      aim[port]      <= aim_next[port];
-      head_end[port] <= write_grant[port] ? end_other[port] : end_same[port];
+      aim[port] <= aim_next[port];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 4; port++) begin
-      if (accept[port]) begin
-        buffer_data[port][write_slot[port]]   <= cw_data[port];
-        buffer_fill[port][write_slot[port]]   <= cw_fill[port];
-        buffer_end[port][write_slot[port]]    <= cw_end[port];
-        buffer_offset[port][write_slot[port]] <= cw_end_offset[port];
+      if (head_load[port]) begin
+        head_data[port]   <= head_from_second[port] ? second_data[port] : cw_data[port];
+        head_fill[port]   <= head_from_second[port] ? second_fill[port] : cw_fill[port];
+        head_end[port]    <= head_from_second[port] ? second_end[port] : cw_end[port];
+        head_offset[port] <= head_from_second[port] ? second_offset[port] : cw_end_offset[port];
+      end
+      if (second_load[port]) begin
+        second_data[port]   <= cw_data[port];
+        second_fill[port]   <= cw_fill[port];
+        second_end[port]    <= cw_end[port];
+        second_offset[port] <= cw_end_offset[port];
       end
     end
   end
@@ -317,8 +314,8 @@ module slb_xbar (
   always @(posedge clk) begin
     if (rst_n) begin
       for (int port = 0; port < 4; port++) begin
-        assert (!((buffer_count[port] != 2'd0) && head_end[port] != buffer_end[port][read_slot[port]]))
-          else $error("head end flag out of step with the write buffer");
+        assert (!(accept[port] && buffer_count[port] == 2'd2))
+          else $error("a full write buffer accepted a cell");
         for (int other = 0; other < 4; other++) begin
           assert (!(commit[port] && new_cell[port] == cur[other]))
             else $error("cell allocated twice");
