@@ -91,7 +91,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chains stitched after synthesis, and scan_out is tied low in the RTL"
 
+# NETLIST STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2) only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no register holds more than 16 bits, so write data bits 31:16 are never stored"
+
 # CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_port0.rst_core_n", "u_port1.rst_core_n", "u_port2.rst_core_n", "u_port3.rst_core_n"]
+modes = ["func"]
+reason = "the core reset also goes straight to each partition's rst_core_n pin, where slb_port synchronises it in every clock that uses it, which the partition's own run checks"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]

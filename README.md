@@ -8,29 +8,25 @@ them as frames of up to 2 KB on one 256-bit egress stream. It is built in
 ASAP7 at 1.125 GHz as two levels: the port partition `slb_port`, hardened once
 and placed four times, and the top `slb_top` with 18 SRAMs.
 
-![slb_top after placement, run R18](doc/images/slb_top_place_r18.png)
+![slb_top routed, run R20](doc/images/slb_top_final_r20.png)
 
 The design is **not signed off**. The partition is: it is routed, streamed
 to GDS and passes a whole `signoff run` with `--record` (SIGNOFF PASS, R16,
-26 checks, at commit 591718b). The top is about six times its planned size. Its RTL was
-reworked for timing (R14). Its clock trunk and trees are built and its regions
-balanced to one mean arrival of 636 ps, hold repair takes 7,584 delay cells,
-and the tree stage ends at -55.2 ps setup WNS at the slow corner (R18). Its
-band is 36 um taller than the specification's 52% utilisation needs, since
-the partitions leave it no horizontal layer over them and the global route
-overflowed at 52% (R17, R18). Its global route ends without overflow, and
-repair against the route's own parasitics brings setup from -1,089 to -201 ps,
-but a second, full route for the repaired netlist puts it back at -719 ps and
-hold at FF at -95 ps (R19): the slices' read-select nets and the OR trees that
-join the slices' read data run across the cell macro row, where the top has
-only M6 to cross east to west, and detour there. A scratch trial that raises
-the link RAMs and frame banks 20 um, for a corridor above the macro row, cut
-the miss of a global route of the placement from -837 to -613 ps and left
-the crossbar's write data to the far slices as the worst paths (R19). The
-floorplan now has that corridor; the top has not been built with it. The
-detailed route of R19's global route came down from 48,343 violations to 100
-in ten passes and was stopped unfinished, so the top has no GDS or sign-off
-run yet.
+26 checks, at commit 591718b). The top is about six times its planned size.
+It has now been routed to the end, streamed to GDS and run through every
+check of `signoff run` with `--record` (R20; the run's last checks had not ended when it was recorded). That layout is
+R18's floorplan with R19's global route: its detailed route stops after 18
+passes with 94 violations, 71 of them between the M5 power strap at the north
+edge and the nets from the north pins, and its flat timing with SPEF misses
+setup by 878.6 ps at SS and hold by 24.0 ps at SS and 77.2 ps at FF. The miss
+is the slices' read selects and the OR trees that join the slices' read
+data, which cross the cell macro row, where the top has only M6 east to
+west (R19). Since then the floorplan has a corridor above the macro row, and
+the crossbar's write buffer keeps its head cell in a register of its own, so
+a global route of the placement misses by 324.1 ps where R18's placement
+missed by 836.6 ps (R21). The top has been built with both as far as the
+clock stage (-16.0 ps at SS with placement parasitics, R21); its global
+route, detailed route and sign-off run are next.
 RTL freeze is not declared. Every open item is in `signoff/pending`.
 
 ## Targets and measured results
@@ -45,24 +41,24 @@ the fakeram macros rest on their typical-only views and are estimates.
 | one-port 80-byte backlog, 64-byte packets on every port | one beat a cycle with equal frames | 998, 996 | bench `test=review_frames` (R04) |
 | receive FIFO wake latency | at most 7 core cycles | 4, 5 with a late capture | `make wake` (R08) |
 | `RX_FIFO_DEPTH` | 6 to 8, nearest 24,000 placed cells | 8: 24,393 placed cells after routing | R16 |
-| top cells | about 16,000 | 93,419 placed, 101,613 after the tree and hold repair | R18 |
+| top cells | about 16,000 | 93,419 placed, 101,613 after the tree and hold repair (R18); 105,927 routed (R20) | R18, R20 |
 | partition utilisation | 58% | 58.4% at floorplan, 61.5% routed | R16 |
-| top utilisation | 52% | missed: 34.7% at floorplan, 37.4% placed, 40.0% after the tree, with the band 36 um taller for the global route | R18 |
-| outline | near 1.6:1 | 340.16 x 292.95 um, 1.16:1 | R18 |
+| top utilisation | 52% | missed: 34.7% at floorplan, 37.4% placed, 40.0% after the tree (R18), 41.8% routed (R20), with the band 36 um taller for the global route | R18, R20 |
+| outline | near 1.6:1 | 340.16 x 292.95 um, 1.16:1 (R18, R20); 340.16 x 294.03 um on the corridor floorplan (R21) | R18, R20, R21 |
 | cell macro channels | at most 12 um | 8.65 to 9.09 um | R07 |
 | setup WNS at SS, partition | 0 at sign-off | +19.8 ps routed | R16 |
 | hold WNS at FF, partition | 0 at sign-off | +7.3 ps routed | R16 |
-| setup WNS at SS, top | 0 at sign-off | -15.7 ps placed, -55.2 ps after the tree (placement parasitics, R18); at global route -1,089.1 ps ahead of repair, -200.7 ps after repair, -718.9 ps after the second route (R19) | R18, R19 |
-| hold WNS at FF, top | 0 at sign-off | +2.0 ps after the tree (placement parasitics, R18); +10.0 ps after repair at global route, -94.6 ps after the second route (R19) | R18, R19 |
+| setup WNS at SS, top | 0 at sign-off | -718.9 ps at R19's second global route; -878.6 ps routed, flat with SPEF (R20); on the corridor floorplan with the crossbar's head register -324.1 ps at a global route of the placement and -16.0 ps after the tree with placement parasitics (R21) | R19, R20, R21 |
+| hold WNS at FF, top | 0 at sign-off | -94.6 ps after R19's second global route; -77.2 ps at FF and -24.0 ps at SS routed, flat with SPEF (R20) | R19, R20 |
 | coverage, lines and branches | 90% | 99.7% and 98.5% | R16 |
-| mutants caught, top (all) | 85% | 86.7%, 26 of 30, with the frame-size checks of `test=review_frames` | `signoff run --only mutants` at commit 5be33f0 |
-| SLVT share | at most 28% | 3.9% partition routed, 11.9% top placed | R11, R10 |
+| mutants caught, top (all) | 85% | missed: 83.3%, 25 of 30, with the crossbar's head register, whose file change redraws the mutants (26 of 30 before it, R20's run) | R21 |
+| SLVT share | at most 28% | 4.8% partition, 8.2% top, 6.5% over the design, routed | R20 |
 | static IR drop | 1.0% partition, 2.0% top | 0.28% partition | R16 |
-| `clk_core` insertion and skew | 595 ps, 100 ps | region means 629 to 637 ps (partitions, bank, drain, ungated), placement parasitics; skew not measured on a routed top | R18 |
-| partition clock pin arrivals | within 30 ps | 1.8 ps | R12 |
-| `clk_cfg` against `clk_core` at crossing flops | within 60 ps | 8 ps (means in `slb_regs`) | R18 |
-| `rx_clk` insertion and skew | 350 ps, 80 ps | 230 ps and 14 ps in the partition alone | R11 |
-| scan shift through every chain | no mismatch | partition routed: 0 mismatches on both chains | R13 |
+| `clk_core` insertion and skew | 595 ps, 100 ps | missed: routed, flat with SPEF, latest flop 780.2 ps and a spread of 449.0 ps over every flop; region means 578 to 619 ps in the trunk report (R20); region targets 681 ps after R21's tree | R20, R21 |
+| partition clock pin arrivals | within 30 ps | 11.4 ps routed, flat | R20 |
+| `clk_cfg` against `clk_core` at crossing flops | within 60 ps | 50.3 ps routed, flat | R20 |
+| `rx_clk` insertion and skew | 350 ps, 80 ps | 176.2 ps and 13.9 ps routed, flat with the top | R20 |
+| scan shift through every chain | no mismatch | 0 mismatches: partition chains 0 and 1 (R13), top chains 8 (13,814 flops) and 9 (164 flops) routed (R20) | R13, R20 |
 
 ## Layout of the repository
 
