@@ -130,8 +130,18 @@ database after 36 minutes; the rest in repair). The regions meet at
      - +2.0 after 7,584 delay cells
      - -13.7 after 126 delay cells
 
-Not done in this run: the global-route stage and the detailed route of this
-database. Its global-route stage was started at the end of this run and had
-not ended when the run was recorded. The bank region's latency (682.8 ps
+The global-route stage (``flow/slb_top/global_route.tcl``, four threads)
+was started on this tree. Its first route, ahead of any repair:
+
+.. code-block:: text
+
+   [INFO FLW-0040] removed 16 buffers that drove no load
+   [INFO GRT-0303] Global routing runtime = 00:29:24
+   wns max -365.31   tns max -318810.53   worst slack min -94.03
+
+R19's first route of R18's tree gave -1,089.1 ps and TNS -1,422.9 ns at the
+same point. Not done in this run: the rest of that stage (repair and the
+second route), which had not ended when the run was recorded, and the
+detailed route. The bank region's latency (682.8 ps
 before any delay) sets the target, and why it rose by about 45 ps against
 R18 was not looked into.
