@@ -25,8 +25,10 @@ west (R19). Since then the floorplan has a corridor above the macro row, and
 the crossbar's write buffer keeps its head cell in a register of its own, so
 a global route of the placement misses by 324.1 ps where R18's placement
 missed by 836.6 ps (R21). The top has been built with both as far as the
-clock stage (-16.0 ps at SS with placement parasitics, R21); its global
-route, detailed route and sign-off run are next.
+clock stage (-16.0 ps at SS with placement parasitics), and the first global
+route of that tree misses by 365.3 ps ahead of repair, where R19's missed by
+1,089.1 ps (R21). The rest of its global-route stage, its detailed route and
+its sign-off run are next.
 RTL freeze is not declared. Every open item is in `signoff/pending`.
 
 ## Targets and measured results
