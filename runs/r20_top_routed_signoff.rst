@@ -146,8 +146,10 @@ reported:
 .. code-block:: text
 
    PASS  lock, rebuilt, design, bench (19 of 19), coverage, mutants (26 of 30)
+   PASS  sdc (25 of 25)
    PASS  in effect (only their pending rows, now unneeded, failed):
-         antenna, placement, equiv, grid, gatesim, rtl, parasitics, corners
+         antenna, placement, equiv, grid, gatesim, rtl, parasitics, corners,
+         macros, power
    OPEN  size         80,898 cells against at most 48,000
    OPEN  structure    2 constant outputs (s_axi_bresp[0], s_axi_rresp[0]),
                       16 unread inputs (s_axi_wdata[31:16])
@@ -163,10 +165,9 @@ reported:
    OPEN  drc          in 210 of 1,050 windows: M4.W.3 10, M5.AUX.3 6,
                       M6.W.3 2, M7.W.3 2
 
-The checks of the power grid, IR drop, routing, macros, clocks, SDC,
-constraints, exceptions, levels, goals and faults, and the record, waited on
-two timing audits of the run that had run for over forty minutes when this
-record was written; their verdicts are not in this record.
+The checks of IR drop, routing, clocks, constraints, exceptions, levels,
+goals and faults, and the record, had not reported when this record was
+written, after 95 minutes of the run; their verdicts are not in this record.
 
 Most of the logic and layout checks pass on the first routed top. The
 structure and crossing items are facts of the design that the configuration
