@@ -164,10 +164,12 @@ reported:
    OPEN  lvs          1 short: VSS to net31022, net31076, net31080
    OPEN  drc          in 210 of 1,050 windows: M4.W.3 10, M5.AUX.3 6,
                       M6.W.3 2, M7.W.3 2
+   OPEN  ir           static drop 2.77% on VDD (19.4 mV), 2.76% on VSS, at
+                      most 2.0%, worst at slice 5's link RAM (190.4, 108.3 um)
 
-The checks of IR drop, routing, clocks, constraints, exceptions, levels,
+The checks of routing, clocks, constraints, exceptions, levels,
 goals and faults, and the record, had not reported when this record was
-written, after 95 minutes of the run; their verdicts are not in this record.
+written, after 105 minutes of the run; their verdicts are not in this record.
 
 Most of the logic and layout checks pass on the first routed top. The
 structure and crossing items are facts of the design that the configuration
