@@ -55,7 +55,7 @@ the fakeram macros rest on their typical-only views and are estimates.
 | coverage, lines and branches | 90% | 99.7% and 98.5% | R16 |
 | mutants caught, top (all) | 85% | missed: 83.3%, 25 of 30, with the crossbar's head register, whose file change redraws the mutants (26 of 30 before it, R20's run) | R21 |
 | SLVT share | at most 28% | 4.8% partition, 8.2% top, 6.5% over the design, routed | R20 |
-| static IR drop | 1.0% partition, 2.0% top | 0.28% partition | R16 |
+| static IR drop | 1.0% partition, 2.0% top | 0.28% partition (R16); missed at the top: 2.77% routed (R20) | R16, R20 |
 | `clk_core` insertion and skew | 595 ps, 100 ps | missed: routed, flat with SPEF, latest flop 780.2 ps and a spread of 449.0 ps over every flop; region means 578 to 619 ps in the trunk report (R20); region targets 681 ps after R21's tree | R20, R21 |
 | partition clock pin arrivals | within 30 ps | 11.4 ps routed, flat | R20 |
 | `clk_cfg` against `clk_core` at crossing flops | within 60 ps | 50.3 ps routed, flat | R20 |
