@@ -280,10 +280,14 @@ List manager and drain
        unless it ends a snippet, it is followed at a snippet end too, a read
        may issue, and the read to make when the entry is not followed. Each
        slice decodes its ownership and index from these and ``bm_rd_link``
-   * - ``bm_rd_data[255:0]``, ``bm_rd_link[31:0]``
+   * - ``bm_rd_link[31:0]``
      - list manager
      - the cycle after ``dr_rd_valid``, for one cycle, and zero otherwise
-     - the cell's data and link entry
+     - the cell's link entry, straight from the link RAMs
+   * - ``bm_rd_data[255:0]``
+     - list manager
+     - two cycles after ``dr_rd_valid``, for one cycle, and zero otherwise
+     - the cell's data, from each bank's read data register
    * - ``bm_complete[3:0]``
      - list manager
      - registered
@@ -335,8 +339,16 @@ link entry's ``next``, read the cycle before, and this one-cycle loop is the
 top's critical path. Each slice decodes the read itself from the link entry
 and the ``dr_walk_*`` terms, so the entry goes from the link RAMs straight to
 the slices. The slice registers its decode as two read flags that gate its
-link word and its data word into ``bm_rd_link`` and ``bm_rd_data``. Each cell read enters a
-five-entry queue as it leaves the RAM. In that same cycle the frame planner
+link word and its data word onto the bank's outputs. The link word goes on to
+``bm_rd_link`` in the same cycle. The data words of a bank's two slices are
+joined and registered beside the macros, and the bank registers' outputs are
+joined into ``bm_rd_data`` one cycle later, so the 256-bit wires across the die
+to the drain start at flops (R22; before, the OR of eight slices' RAM outputs
+crossed the cell macro row in the cycle of the read and was the top's worst
+path in R20). Each cell read enters a
+five-entry queue as its link entry leaves the RAM, and its data word is
+written into that entry one cycle later. A builder decision on an entry whose
+word arrives in the decision cycle takes the word from ``bm_rd_data`` itself. In the cycle of the link entry the frame planner
 checks the length of any snippet that starts in the cell against the room
 left in the frame, so the frame break is kept as a flag with the entry. The
 walk issues a read only while the queue holds at most four cells, counting

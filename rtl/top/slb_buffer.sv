@@ -24,7 +24,7 @@ module slb_buffer (
   input  logic [10:0]       dr_walk_cell,
   input  logic              dr_take_valid,
   input  logic [1:0]        dr_take_port,
-  output logic [255:0]      bm_rd_data,
+  output logic [255:0]      bm_rd_data,        // cell word of the read two cycles back
   output logic [31:0]       bm_rd_link,
   output logic [3:0]        bm_complete,
   output logic              bm_len_valid,
@@ -382,12 +382,26 @@ module slb_buffer (
     .read_link         (read_link[7])
   );
 
-  // READ DATA, STRAIGHT FROM THE MACROS
+  // READ DATA
+  // Each bank registers the cell word of its two slices beside the macros, so
+  // that the wires across the die to the drain start at flops and the drain
+  // takes the word one cycle after the link entry. The link entry is not
+  // registered, because the list walk follows it in the next cycle.
+  logic [3:0][255:0] bank_read_data;
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_read_data[bank] <= read_data[2 * bank] | read_data[2 * bank + 1];
+    end
+  end
+
   always_comb begin
     bm_rd_data = '0;
     bm_rd_link = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      bm_rd_data = bm_rd_data | bank_read_data[bank];
+    end
     for (int slice = 0; slice < 8; slice++) begin
-      bm_rd_data = bm_rd_data | read_data[slice];
       bm_rd_link = bm_rd_link | read_link[slice];
     end
   end

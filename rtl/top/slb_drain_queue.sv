@@ -11,7 +11,7 @@ module slb_drain_queue (
   input  logic [4:0]   item_start,
   input  logic [11:0]  item_length,
   input  logic         item_close,
-  input  logic [255:0] bm_rd_data,
+  input  logic [255:0] bm_rd_data,          // cell word of the entry written last cycle
   input  logic         link_flushed,
   input  logic         link_end,
   input  logic [4:0]   link_offset,
@@ -41,8 +41,9 @@ module slb_drain_queue (
 );
 
   // ENTRIES
-  // An entry is one cell read, written straight from the RAM output. A snippet starts only at
-  // the first byte of an entry, either in the port's residue (prefix) or at byte 0.
+  // An entry is one cell read. Its fields are written from the link entry, and its cell word
+  // one cycle later from the banks' registers. A snippet starts only at the first byte of an
+  // entry, either in the port's residue (prefix) or at byte 0.
   logic [255:0] entry_data [5];
   logic [1:0]   entry_port [5];
   logic [4:0]   entry_prefix;
@@ -54,6 +55,7 @@ module slb_drain_queue (
   logic [4:0]   entry_break;                // the frame ends before this entry
   logic [4:0]   entry_bypass;               // the residue is in the entry before, not yet in the store
   logic [4:0]   write_select;               // one-hot slot pointers
+  logic [4:0]   data_select;                // slot whose cell word arrives this cycle
   logic [4:0]   head_select;
   logic [4:0]   next_select;
   logic [4:0]   third_select;
@@ -82,8 +84,10 @@ module slb_drain_queue (
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 5; slot++) begin
-      if (item_read && write_select[slot]) begin
+      if (data_select[slot]) begin
         entry_data[slot] <= bm_rd_data;
+      end
+      if (item_read && write_select[slot]) begin
         entry_port[slot] <= item_port;
         entry_prefix[slot] <= item_prefix;
         entry_start[slot] <= item_start;
@@ -111,9 +115,11 @@ module slb_drain_queue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_select <= 5'b00001;
+      data_select <= 5'b00000;
       head_select <= 5'b00001;
       count <= 3'd0;
     end else begin
+      data_select <= write_select & {5{item_read}};
       if (item_read) begin
         write_select <= {write_select[3:0], write_select[4]};
       end
@@ -197,9 +203,16 @@ module slb_drain_queue (
 
   // HEAD, NEXT AND THIRD
   // The builder places bytes one cycle after it decides, from copies of the head and next words
-  // taken at the decision edge, so the slot select stays off the frame-bank data path.
+  // taken at the decision edge, so the slot select stays off the frame-bank data path. A word
+  // that arrives in the cycle of the decision is copied from bm_rd_data, because the builder may
+  // decide on an entry in the first cycle that it is counted.
   logic [255:0] head_data;
   logic [255:0] next_data;
+  logic         head_arriving;
+  logic         next_arriving;
+
+  assign head_arriving = |(data_select & head_select);
+  assign next_arriving = |(data_select & next_select);
 
   always_comb begin
     head_data = '0;
@@ -211,8 +224,8 @@ module slb_drain_queue (
   end
 
   always_ff @(posedge clk) begin
-    place_head_data <= head_data;
-    place_next_data <= next_data;
+    place_head_data <= head_arriving ? bm_rd_data : head_data;
+    place_next_data <= next_arriving ? bm_rd_data : next_data;
   end
 
   always_comb begin

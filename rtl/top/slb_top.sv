@@ -191,6 +191,25 @@ module slb_top (
     end
   end
 
+  // The banks register a read's cell word at the edge after the read. The gate
+  // passes it because the buffer manager is busy while it holds any cell.
+  logic read_last;                  // the drain read the buffer last cycle
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_sync_n) begin
+      read_last <= 1'b0;
+    end else begin
+      read_last <= dr_rd_valid;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (rst_core_sync_n) begin
+      assert (!read_last || bank_enable)
+        else $error("bank gate closed at the edge that registers a read's cell word");
+    end
+  end
+
   slb_clock_gate u_gate_bank (
     .clk         (clk_core),
     .enable      (bank_enable),
