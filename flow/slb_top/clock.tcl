@@ -4,7 +4,10 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # CLOCK WIRES
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+# The trunk keeps the default width at double spacing. The kit forbids even
+# multiples of the minimum width on M4 to M7, and double-width wires broke
+# its width and M5 shape rules at the trunk's vias and bends (R20).
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 set trunk_cell [primary_cell BUFx24]
 set branch_cell [primary_cell BUFx10]
 
@@ -222,12 +225,14 @@ lappend trunk_nets $net
 lassign [add_buffer $branch_cell $regions_net $ungated $root_x [expr {$root_y - 4}] clock_ungated] input ungated_net
 dict set branch_inputs ungated $input
 
-# Trunk buffers stay where they were legalised, and trunk nets get the double rule
+# Trunk buffers stay where they were legalised, and trunk nets get the double
+# spacing. The pin's own net keeps the default rule, because its pin stands
+# one track from the resets' pins and the wider spacing broke M4 there (R20).
 detailed_placement
 foreach inst $trunk_buffers {
   $inst setPlacementStatus FIRM
 }
-foreach net [concat clk_core $trunk_nets] {
+foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
 }
 

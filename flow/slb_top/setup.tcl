@@ -12,6 +12,7 @@ set clock_period 888.889
 # FLOORPLAN
 set cell_utilization 0.52
 set core_margin 1.08
+set north_strip 8.64                   ;# the MAC pins' hold buffers crowded 4.32 um (R20: 2,340)
 set min_layer M2
 set max_layer M7
 set pin_layer_ns M5
