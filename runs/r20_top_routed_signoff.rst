@@ -169,7 +169,24 @@ reported:
 
 The checks of routing, clocks, constraints, exceptions, levels,
 goals and faults, and the record, had not reported when this record was
-written, after 105 minutes of the run; their verdicts are not in this record.
+first written, after 105 minutes of the run. Three of them reported later in
+the same run's log:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items
+   PASS  constrained  19 of 19 items (the resets are timed by set_max_delay
+                      alone)
+   OPEN  clocks       11 of 16 items: port skew in function mode 77.9 ps at
+                      SS (at most 44.4) at the drain's enable flop, 53.2 ps
+                      at TT, 52.5 ps at FF at slice 4's entry_data flops;
+                      clock slew at TT 349.17 ps (at most 60) at slice 2's
+                      entry_data, 518 of 13,984 clock pins, in both modes
+
+Routing, levels, goals and faults and the record never reported: the machine
+stopped before the run ended, and a second run of ``--only
+routing,levels,goals,faults`` on the same database was cut off the same way.
+Their verdicts for this layout are unknown.
 
 Most of the logic and layout checks pass on the first routed top. The
 structure and crossing items are facts of the design that the configuration
