@@ -229,3 +229,13 @@ figure was not measured in that run.
      - 
      - 88,917 cells at synthesis
      - r21_top_head_register
+   * - R22
+     - slb_port, slb_top
+     - banks' read data register; both levels rebuilt from a clean build; partition signed off again; top placed, tree built; a shorter band tried and rejected
+     - 0.00 placed, -197.8 at a global route of the placement, -218.5 after the tree (shorter band: -1,129.3)
+     - -47,445 at a global route of the placement, -34,211 after the tree
+     - +40.3 at a global route of the placement, -7.24 after the tree
+     - 0 at a global route of the placement (shorter band: 5)
+     - 
+     - 91,495 cells at synthesis, 101,299 after the tree
+     - r22_top_read_register

@@ -10,6 +10,8 @@ and placed four times, and the top `slb_top` with 18 SRAMs.
 
 ![slb_top routed, run R20](doc/images/slb_top_final_r20.png)
 
+![slb_top placed, run R22](doc/images/slb_top_place_r22.png)
+
 The design is **not signed off**. The partition is: it is routed, streamed
 to GDS and passes a whole `signoff run` with `--record` (SIGNOFF PASS, R16,
 26 checks, at commit 591718b). The top is about six times its planned size.
@@ -27,8 +29,13 @@ a global route of the placement misses by 324.1 ps where R18's placement
 missed by 836.6 ps (R21). The top has been built with both as far as the
 clock stage (-16.0 ps at SS with placement parasitics), and the first global
 route of that tree misses by 365.3 ps ahead of repair, where R19's missed by
-1,089.1 ps (R21). The rest of its global-route stage, its detailed route and
-its sign-off run are next.
+1,089.1 ps (R21). Since then each bank registers its read data beside the
+macros, and a global route of the placement misses by 197.8 ps, on the list
+walk's loop from the link RAMs to the cell macros' addresses (R22). Both
+levels were rebuilt from a clean build folder at that commit, and the
+partition passes its whole `signoff run` again with R16's figures (R22). The
+top's tree is built (-218.5 ps at SS with placement parasitics); its global
+route, detailed route and sign-off run are next.
 RTL freeze is not declared. Every open item is in `signoff/pending`.
 
 ## Targets and measured results
@@ -50,7 +57,7 @@ the fakeram macros rest on their typical-only views and are estimates.
 | cell macro channels | at most 12 um | 8.65 to 9.09 um | R07 |
 | setup WNS at SS, partition | 0 at sign-off | +19.8 ps routed | R16 |
 | hold WNS at FF, partition | 0 at sign-off | +7.3 ps routed | R16 |
-| setup WNS at SS, top | 0 at sign-off | -718.9 ps at R19's second global route; -878.6 ps routed, flat with SPEF (R20); on the corridor floorplan with the crossbar's head register -324.1 ps at a global route of the placement and -16.0 ps after the tree with placement parasitics (R21) | R19, R20, R21 |
+| setup WNS at SS, top | 0 at sign-off | -718.9 ps at R19's second global route; -878.6 ps routed, flat with SPEF (R20); on the corridor floorplan with the crossbar's head register -324.1 ps at a global route of the placement and -16.0 ps after the tree with placement parasitics (R21); with the banks' read data register -197.8 ps at a global route of the placement and -218.5 ps after the tree (R22) | R19, R20, R21, R22 |
 | hold WNS at FF, top | 0 at sign-off | -94.6 ps after R19's second global route; -77.2 ps at FF and -24.0 ps at SS routed, flat with SPEF (R20) | R19, R20 |
 | coverage, lines and branches | 90% | 99.7% and 98.5% | R16 |
 | mutants caught, top (all) | 85% | missed: 83.3%, 25 of 30, with the crossbar's head register, whose file change redraws the mutants (26 of 30 before it, R20's run) | R21 |
