@@ -120,6 +120,29 @@ rule at default width and double spacing) ends with 101,299 cells at WNS
 ps against 660.4 ps, the bank macros 599 to 658 ps against their flops'
 658.1 ps, the drain's enable clock 751.5 ps.
 
+A timing session on the saved tree (placement parasitics, -198.6 ps there)
+groups the misses by module: the egress skid's output data (265 endpoints,
+-198.6 ps) and ``eg_valid`` (-188.6 ps) lead, and every other group is within
+-15.2 ps. The worst path starts at ``eg_ready``, whose input budget counts from
+the mean clock arrival (445.0 ps of external delay on 669.1 ps of latency),
+and goes through a hold delay cell of 148.2 ps, a BUFx24 and the skid's
+256-bit select into ``out_data``:
+
+.. code-block:: text
+
+   445.0 1115.8 v input external delay
+    40.1 1193.2 v _122115_/Y (OR2x6_ASAP7_75t_SL)
+   148.2 1341.4 v hold28576/Y (HB4xp67_ASAP7_75t_R)
+    63.6 1460.6 v place19472/Y (BUFx24_ASAP7_75t_SL)
+   150.4 1611.1 v _122363_/Y (AO222x2_ASAP7_75t_R)
+                -198.6   slack (VIOLATED)
+
+The tree's hold repair put the delay cell on ``eg_ready``'s fanout, so the
+same port's setup and hold windows meet at the skid. R21's tree had no such
+cell there. The list walk's loop, worst at the global route of the
+placement, is not in the tree stage's worst groups with placement
+parasitics, so it shows only with routed wires.
+
 Not done in this run: the global route, detailed route and sign-off run of
-this tree; the mutants on this RTL; the cause of the tree stage's larger
-setup miss than R21's, which is open.
+this tree; the mutants on this RTL; a fix for the ``eg_ready`` path (the
+skid's select from the port, or the port's hold budget).
