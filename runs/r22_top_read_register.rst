@@ -123,7 +123,7 @@ ps against 660.4 ps, the bank macros 599 to 658 ps against their flops'
 A timing session on the saved tree (placement parasitics, -198.6 ps there)
 groups the misses by module: the egress skid's output data (265 endpoints,
 -198.6 ps) and ``eg_valid`` (-188.6 ps) lead, and every other group is within
--15.2 ps. The worst path starts at ``eg_ready``, whose input budget counts from
+-15.1 ps. The worst path starts at ``eg_ready``, whose input budget counts from
 the mean clock arrival (445.0 ps of external delay on 669.1 ps of latency),
 and goes through a hold delay cell of 148.2 ps, a BUFx24 and the skid's
 256-bit select into ``out_data``:
@@ -138,8 +138,8 @@ and goes through a hold delay cell of 148.2 ps, a BUFx24 and the skid's
                 -198.6   slack (VIOLATED)
 
 The tree's hold repair put the delay cell on ``eg_ready``'s fanout, so the
-same port's setup and hold windows meet at the skid. R21's tree had no such
-cell there. The list walk's loop, worst at the global route of the
+same port's setup and hold windows meet at the skid.
+The list walk's loop, worst at the global route of the
 placement, is not in the tree stage's worst groups with placement
 parasitics, so it shows only with routed wires.
 
