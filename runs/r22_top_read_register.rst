@@ -29,8 +29,15 @@ fires if the bank gate is closed at the edge that registers a read's word.
 
 Probes in scratch copies: without the head bypass six or more bench runs
 fail, without the next bypass seven; without the list manager's busy term for
-cells written and not yet freed the new assertion fires in eight runs. The
-mutant set was not run on this RTL.
+cells written and not yet freed the new assertion fires in eight runs.
+
+A CI run on a clean clone at this commit passes, with the mutants open as
+before: 25 of 30 of the 'all' set (83.3%, at least 85) and 18 of 20 of the
+control set. The 'all' survivors are the drain's ``byte_full`` inversion, port
+3's allocation search in the crossbar (R21's survivor), a bound in the
+round-robin arbiter, the frame bank's chip enable stuck at 1 and
+``drain_enable``'s reset value stuck at 1; they were not studied in this
+run.
 
 Partition
 ---------
@@ -144,5 +151,5 @@ placement, is not in the tree stage's worst groups with placement
 parasitics, so it shows only with routed wires.
 
 Not done in this run: the global route, detailed route and sign-off run of
-this tree; the mutants on this RTL; a fix for the ``eg_ready`` path (the
+this tree; a better test for each new survivor; a fix for the ``eg_ready`` path (the
 skid's select from the port, or the port's hold budget).
