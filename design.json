@@ -71,7 +71,8 @@
       "+test=gating",
       "+test=review_frames",
       "+test=review_quota",
-      "+test=limits"
+      "+test=limits",
+      "+test=line_rate_short"
     ]
   },
   "spec": "doc/interface.rst",

@@ -153,3 +153,18 @@ parasitics, so it shows only with routed wires.
 Not done in this run: the global route, detailed route and sign-off run of
 this tree; a better test for each new survivor; a fix for the ``eg_ready`` path (the
 skid's select from the port, or the port's hold budget).
+
+Line rate with short packets
+----------------------------
+
+A twelfth bench run, ``line_rate_short``, drives every port at one beat every
+``rx_clk`` cycle with 64-byte packets (``eg_ready`` high, then low until the
+slicers drop, then 64 to 127 bytes) and fails on any ``rx_ready`` low cycle,
+on a port taking under 97% of its offered beats, or on a phase without
+deliveries or losses. It passes (bench 20 of 20 items, 12 runs, 5.23 s of
+simulation). In a scratch copy with each length queue cut to one entry it
+fails with 15 errors (``review_frames`` also fails there). Weaknesses seen
+while writing it, not fixed: the FIFO_FULL counter read 0 while two ports at
+20 to 32 bytes had ``rx_ready`` low for 108 to 2,224 cycles; a copy reading the
+FIFO at most every other core cycle passes every run; the workload run
+reports stalls as a figure and does not fail on them.

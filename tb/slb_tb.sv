@@ -14,6 +14,7 @@ module slb_tb;
   localparam logic [11:0] QUOTA_ACTIVE = 12'h08;
   localparam logic [11:0] CELLS_HELD = 12'h0C;
   localparam logic [11:0] PACKETS = 12'h10;
+  localparam logic [11:0] KEPT = 12'h18;
   localparam logic [11:0] CUT = 12'h1C;
   localparam logic [11:0] DROPPED = 12'h20;
   localparam logic [11:0] FIFO_FULL = 12'h28;
@@ -1834,6 +1835,149 @@ module slb_tb;
     check_accounts();
   endtask
 
+  // LINE RATE WITH SHORT PACKETS
+  // Every port at one beat every rx_clk cycle with 64-byte packets brings 2.2
+  // cells a core cycle against a drain of one, so the buffer fills in about
+  // 1,700 cycles and stays full. rx_ready must stay high throughout, while the
+  // buffer fills and once the slicers drop.
+  localparam int SHORT_FILL_CYCLES = 4000;
+  localparam int SHORT_HOLD_CYCLES = 3000;
+  localparam int SHORT_MIXED_CYCLES = 4000;
+
+  function automatic longint beats_taken(int port, longint from_cycle, longint to_cycle);
+    longint beats = 0;
+    foreach (scoreboard.packets[port][k]) begin
+      slb_packet packet = scoreboard.packets[port][k];
+      if (packet.sop_cycle >= from_cycle && packet.sop_cycle < to_cycle) beats += beats_of(packet.length);
+    end
+    return beats;
+  endfunction
+
+  task automatic read_decisions(output int unsigned kept[PORTS], output int unsigned cut[PORTS],
+                                output int unsigned dropped[PORTS]);
+    logic [31:0] data;
+    for (int p = 0; p < PORTS; p++) begin
+      read_register(port_register(p, KEPT), data);
+      kept[p] = data;
+      read_register(port_register(p, CUT), data);
+      cut[p] = data;
+      read_register(port_register(p, DROPPED), data);
+      dropped[p] = data;
+    end
+  endtask
+
+  // A packet across a window edge counts in one window only, hence the 3%.
+  task automatic check_line_rate(input int phase, input longint from_cycle, input longint to_cycle,
+                                 input longint stalls_before[PORTS]);
+    longint offered;
+    longint taken;
+    for (int p = 0; p < PORTS; p++) begin
+      offered = longint'(real'(to_cycle - from_cycle) * period_ns / rx_period_ns[p]);
+      taken = beats_taken(p, from_cycle, to_cycle);
+      $display("line_rate_short: phase %0d, port %0d took %0d beats of %0d rx_clk cycles, rx_ready low in %0d",
+               phase, p, taken, offered, port_stalls[p] - stalls_before[p]);
+      if (port_stalls[p] != stalls_before[p]) begin
+        report_error($sformatf("phase %0d: rx_ready%0d low with a beat offered in %0d rx_clk cycles",
+                               phase, p, port_stalls[p] - stalls_before[p]));
+      end
+      if (taken * 100 < offered * 97) begin
+        report_error($sformatf("phase %0d: port %0d took %0d beats in %0d rx_clk cycles, short of line rate",
+                               phase, p, taken, offered));
+      end
+    end
+  endtask
+
+  task automatic test_line_rate_short();
+    longint phase_start[4];
+    longint stalls[PORTS];
+    int unsigned kept_before[PORTS];
+    int unsigned cut_before[PORTS];
+    int unsigned dropped_before[PORTS];
+    int unsigned kept_after[PORTS];
+    int unsigned cut_after[PORTS];
+    int unsigned dropped_after[PORTS];
+    int delivered[3][PORTS];
+    int lost[3][PORTS];
+    int phase;
+
+    // egress free running: the buffer fills and stays full
+    set_policy(4'hF, POLICY_ANY);
+    egress_ready_percent = 100;
+    stream(4'hF, 64, 64, 0);
+    for (int p = 0; p < PORTS; p++) stalls[p] = port_stalls[p];
+    phase_start[0] = core_cycle;
+    wait_core(SHORT_FILL_CYCLES);
+    check_line_rate(1, phase_start[0], core_cycle, stalls);
+
+    // egress held: backpressure leaves only cuts and drops
+    for (int p = 0; p < PORTS; p++) stalls[p] = port_stalls[p];
+    phase_start[1] = core_cycle;
+    egress_ready_percent = 0;
+    wait_core(64 + SETTLE_CYCLES);
+    set_policy(4'hF, POLICY_NO_KEEP);
+    read_decisions(kept_before, cut_before, dropped_before);
+    wait_core(SHORT_HOLD_CYCLES - 64 - 2 * SETTLE_CYCLES);
+    read_decisions(kept_after, cut_after, dropped_after);
+    for (int p = 0; p < PORTS; p++) begin
+      $display("line_rate_short: eg_ready low, port %0d decided %0d keep, %0d cut, %0d drop",
+               p, kept_after[p] - kept_before[p], cut_after[p] - cut_before[p],
+               dropped_after[p] - dropped_before[p]);
+      if (kept_after[p] != kept_before[p]) begin
+        report_error($sformatf("port %0d: %0d keep decisions under backpressure", p,
+                               kept_after[p] - kept_before[p]));
+      end
+      if (cut_after[p] + dropped_after[p] == cut_before[p] + dropped_before[p]) begin
+        report_error($sformatf("port %0d: no cut or drop with eg_ready held low", p));
+      end
+    end
+    set_policy(4'hF, POLICY_ANY);
+    wait_core(SETTLE_CYCLES);
+    check_line_rate(2, phase_start[1], core_cycle, stalls);
+
+    // egress free again, lengths of 64 to 127 bytes
+    for (int p = 0; p < PORTS; p++) stalls[p] = port_stalls[p];
+    phase_start[2] = core_cycle;
+    egress_ready_percent = 100;
+    stream(4'hF, 64, 127, 0);
+    wait_core(SHORT_MIXED_CYCLES);
+    phase_start[3] = core_cycle;
+    check_line_rate(3, phase_start[2], phase_start[3], stalls);
+
+    check_accounts();
+
+    // Every phase delivers, and the first loses packets once the buffer is
+    // full. Phase 2 delivers only what was taken before the frame banks
+    // filled behind the held egress.
+    foreach (delivered[k, p]) begin
+      delivered[k][p] = 0;
+      lost[k][p] = 0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (scoreboard.packets[p][k]) begin
+        slb_packet packet = scoreboard.packets[p][k];
+        phase = -1;
+        for (int n = 0; n < 3; n++) begin
+          if (packet.sop_cycle >= phase_start[n] && packet.sop_cycle < phase_start[n + 1]) phase = n;
+        end
+        if (phase < 0) continue;
+        if (packet.delivered) delivered[phase][p]++;
+        else lost[phase][p]++;
+      end
+    end
+    for (int n = 0; n < 3; n++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        $display("line_rate_short: phase %0d, port %0d: %0d packets delivered, %0d lost", n + 1, p,
+                 delivered[n][p], lost[n][p]);
+        if (delivered[n][p] == 0) begin
+          report_error($sformatf("phase %0d: no packet of port %0d delivered", n + 1, p));
+        end
+        if (n == 0 && lost[n][p] == 0) begin
+          report_error($sformatf("phase 1: port %0d lost no packet, so the buffer never filled", p));
+        end
+      end
+    end
+  endtask
+
   // RUN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1872,6 +2016,7 @@ module slb_tb;
       "review_frames": test_review_frames();
       "review_quota": test_review_quota();
       "limits": test_limits();
+      "line_rate_short": test_line_rate_short();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 
