@@ -76,7 +76,7 @@ the fakeram macros rest on their typical-only views and are estimates.
 | `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the review table, the floorplan, constraints, model-check and verification notes |
 | `rtl/` | SystemVerilog: `common/` wrappers, `port/` the partition, `top/` the top |
 | `model/` | the reference model used by the bench, and the project's SRAM models |
-| `tb/` | the self-checking top-level testbench (eleven runs) |
+| `tb/` | the self-checking top-level testbench (twelve runs) |
 | `murphi/` | message-level and cycle-level models of the buffer manager |
 | `flow/` | the Tcl flow library, per-level settings, floorplan, grid and placement scripts, and the constraints by mode |
 | `signoff/` | the sign-off configurations and the specification's limits |
