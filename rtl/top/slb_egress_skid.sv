@@ -1,4 +1,12 @@
-// Egress output register with a two-entry skid buffer behind it.
+// Egress buffer: three entries in a ring, read out through a registered pointer.
+//
+// eg_ready reaches only the read pointer, the occupancy count and the valid
+// flop. An arriving beat is written into the entry at the write pointer,
+// whatever eg_ready does, and the port shows the entry at the read pointer, so
+// no 256-bit enable or select waits for eg_ready (R22: eg_ready into the old
+// output register's 256-bit load select missed setup by 198.6 ps after the
+// tree). The ports behave as the output register with its two-entry skid
+// buffer did: a first-in first-out queue of three beats.
 module slb_egress_skid (
   input  logic         clk,
   input  logic         rst_n,
@@ -16,91 +24,81 @@ module slb_egress_skid (
   output logic [4:0]   eg_empty
 );
 
-  // OUTPUT REGISTER
-  logic         out_valid;
+  // ENTRIES
+  logic [255:0] entry_data [3];
+  logic         entry_last [3];
+  logic [4:0]   entry_empty [3];
+  logic [2:0]   write_pointer;    // one-hot
+  logic [2:0]   read_pointer;     // one-hot
+  logic [1:0]   held;             // beats in the entries
+  logic         valid;            // held is not zero, as a flop of its own
+  logic         pop;
+  logic [1:0]   held_next;
+
+  assign pop = valid && eg_ready;
+  assign held_next = held + 2'(in_valid) - 2'(pop);
+  assign count = held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 2'd0;
+      valid <= 1'b0;
+      write_pointer <= 3'b001;
+      read_pointer <= 3'b001;
+    end else begin
+      held <= held_next;
+      valid <= held_next != 2'd0;
+      if (in_valid) begin
+        write_pointer <= {write_pointer[1:0], write_pointer[2]};
+      end
+      if (pop) begin
+        read_pointer <= {read_pointer[1:0], read_pointer[2]};
+      end
+    end
+  end
+
+  // Every arriving beat is written at the write pointer. The sender's credit
+  // keeps the entry there free.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 3; entry++) begin
+      if (in_valid && write_pointer[entry]) begin
+        entry_data[entry] <= in_data;
+        entry_last[entry] <= in_last;
+        entry_empty[entry] <= in_empty;
+      end
+    end
+  end
+
+  // OUTPUT
+  // The read pointer selects the entry. The last and empty bits are gated with
+  // the valid flop, to keep eg_last and eg_empty at 0 between beats.
   logic [255:0] out_data;
   logic         out_last;
   logic [4:0]   out_empty;
 
-  assign eg_valid = out_valid;
+  always_comb begin
+    out_data = '0;
+    out_last = 1'b0;
+    out_empty = '0;
+    for (int entry = 0; entry < 3; entry++) begin
+      out_data = out_data | ({256{read_pointer[entry]}} & entry_data[entry]);
+      out_last = out_last | (read_pointer[entry] && entry_last[entry]);
+      out_empty = out_empty | ({5{read_pointer[entry]}} & entry_empty[entry]);
+    end
+  end
+
+  assign eg_valid = valid;
   assign eg_data = out_data;
-  // The last and empty bits of an empty register are unknown after reset, so they are gated
-  // with its valid bit to keep eg_last and eg_empty at 0 between beats.
-  assign eg_last = out_valid && out_last;
-  assign eg_empty = out_valid ? out_empty : 5'd0;
-
-  // SKID ENTRIES
-  logic [255:0] slot_data [2];
-  logic         slot_last [2];
-  logic [4:0]   slot_empty [2];
-  logic [1:0]   slot_count;
-  logic         slot_read;
-  logic         slot_write;
-
-  assign count = {1'b0, out_valid} + slot_count;
-
-  // LOAD
-  // eg_ready selects only whether the output register loads. The word that it would load, the
-  // oldest entry or else the arriving beat, is chosen from registers and the bank output.
-  logic         load;
-  logic         from_slot;
-  logic         direct;
-  logic         keep;
-  logic         pop;
-  logic [255:0] load_data;
-  logic         load_last;
-  logic [4:0]   load_empty;
-
-  assign load = !out_valid || eg_ready;
-  assign from_slot = slot_count != 2'd0;
-  assign direct = load && !from_slot;
-  assign keep = in_valid && !direct;
-  assign pop = load && from_slot;
-  assign load_data = from_slot ? slot_data[slot_read] : in_data;
-  assign load_last = from_slot ? slot_last[slot_read] : in_last;
-  assign load_empty = from_slot ? slot_empty[slot_read] : in_empty;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-      slot_count <= 2'd0;
-      slot_read <= 1'b0;
-      slot_write <= 1'b0;
-    end else begin
-      if (load) begin
-        out_valid <= from_slot || in_valid;
-      end
-      slot_count <= slot_count + 2'(keep) - 2'(pop);
-      slot_read <= slot_read ^ pop;
-      slot_write <= slot_write ^ keep;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (load) begin
-      out_data <= load_data;
-      out_last <= load_last;
-      out_empty <= load_empty;
-    end
-  end
-
-  // Every arriving beat is written into the free entry, and counts there only when the output
-  // register does not take it at once. The sender's credit leaves an entry free for it.
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      slot_data[slot_write] <= in_data;
-      slot_last[slot_write] <= in_last;
-      slot_empty[slot_write] <= in_empty;
-    end
-  end
+  assign eg_last = valid && out_last;
+  assign eg_empty = valid ? out_empty : 5'd0;
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      no_overflow: assert (!(in_valid && (slot_count == 2'd2)))
-        else $error("egress skid buffer overflow");
-      empty_output: assert (out_valid || (slot_count == 2'd0))
-        else $error("egress skid entry held behind an empty output register");
+      no_overflow: assert (!(in_valid && (held == 2'd3)))
+        else $error("egress buffer overflow");
+      valid_flop: assert (valid == (held != 2'd0))
+        else $error("egress valid flop differs from the occupancy");
     end
   end
 
