@@ -43,7 +43,7 @@ derived from them and from the macro and cell areas.
      - between the frame banks' halo and the partitions
    * - egress strip
      - 10.0 um
-     - east of the frame banks, for the egress registers and skid buffer
+     - east of the frame banks, for the egress buffer
    * - core margin
      - 1.08 um
      - between die and core on every side, at both levels

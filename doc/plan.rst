@@ -60,7 +60,7 @@ Units
      - top
      - drain-gated ``clk_core``
      - list walk, byte alignment, frame build into two ``fakeram7_64x256``,
-       egress send and skid buffer, tool backpressure
+       egress send and three-beat egress buffer, tool backpressure
    * - ``slb_regs``
      - top
      - ``clk_cfg`` and ``clk_core``
@@ -369,6 +369,15 @@ that bank's last beat, so the placement stage costs no turnaround cycle. A
 port's residue (the bytes of a boundary cell after a snippet end) is held in
 the drain with the length of the snippet that starts there. The drain never
 reads a cell twice.
+
+The sender reads a frame bank beat while the egress buffer, counting the beat
+in flight, holds at most two beats. The egress buffer is a ring of three beats
+read through a registered one-hot pointer, so ``eg_ready`` reaches only the
+pointer, the occupancy count and the ``eg_valid`` flop. An arriving beat is
+written at the write pointer whatever ``eg_ready`` does. Before R23 the buffer
+was an output register with two skid entries, and ``eg_ready`` selected the
+register's 256-bit load, which missed setup by 198.6 ps after the tree (R22).
+The ports behave the same, as a three-beat first-in first-out queue.
 
 Clock gates and enables
 -----------------------

@@ -408,10 +408,20 @@ utl::info FLW 41 [format "clk_cfg delayed by %d buffers: clk_core %.1f ps, clk_c
 # clocked about 50 ps ahead of the mean flop of their region. With one delay
 # for the whole branch, the groups nearest the branch root were clocked 200 ps
 # ahead of their flops (R17).
+# The link RAMs lead the cell macros by a further link_lead ps. The list
+# walk's loop runs from a link RAM's output to every slice's cell macro address
+# (R22: -197.8 ps at a global route of the placement) and back to the link
+# RAMs' own addresses beside them, which the lead does not change; the link
+# RAMs' inputs, from registers, give the lead up.
+set link_lead 100
 foreach group $macro_groups {
   lassign $group region net input pins
   set flop_clocks [dict get $region_clocks $region]
-  set step [lindex [delay_until $input [list mean_arrival $pins] [expr {[mean_arrival $flop_clocks] - 50}] \
+  set lead 50
+  if {[get_property [get_cells -of_objects [lindex $pins 0]] ref_name] eq "fakeram7_256x32"} {
+    set lead [expr {50 + $link_lead}]
+  }
+  set step [lindex [delay_until $input [list mean_arrival $pins] [expr {[mean_arrival $flop_clocks] - $lead}] \
     clock_macro_delay_$region] 1]
   utl::info FLW 43 [format "%s macros %s delayed by %d buffers: macros %.1f ps, %d flops %.1f ps" $region \
     [get_full_name [get_cells -of_objects [lindex $pins 0]]] $step [mean_arrival $pins] [llength $flop_clocks] \
