@@ -346,3 +346,42 @@ With the head of each crossbar write buffer in a register of its own (R21)
 the draw changes and takes in the search survivor above. The mutant run then
 catches 25 of 30 of the 'all' set, one short of its bar of 85%, and 18 of 20
 of the control set. The miss is listed in the pending list.
+
+The frame count past 16 bits is now checked. The ``test=registers`` run ends
+with a long tail, run only while the run is still clean. One port sends
+packets of 1 to 16 bytes at line rate with egress free. They leave as frames
+of one or two snippets, 65,015 frames in 290,323 core cycles, until
+``FRAMES`` is 64 short of 65,536. Lone snippets then step the count across
+65,535 one frame at a time. ``FRAMES`` is read after each of the last steps
+and after the final drain, and it must equal the frames counted at egress.
+The run's watchdog is 450 us instead of 150 us. The run takes 276 us of
+simulated time and about 5 s of wall time. The twelve runs took 7.6 s and
+8.6 s together in two bench runs. The carry survivor, whose ``byte_full[2]`` is inverted, read
+``FRAMES`` 0x01010000 where 65,536 frames had been counted. The mutant run now
+catches it in ``test=registers`` and catches 27 of 30 of the 'all' set and
+18 of 20 of the control set.
+
+The other survivors were traced again on copies of the RTL outside the
+repository. None of them has a check that follows from the specification:
+
+- The write arbiter of slice 0, with port 2 kept out of the upper group,
+  changed no figure that the bench prints. This held in the twelve runs and
+  in 16 stress phases: 33, 64, 1 to 40 and 40 to 2,000 bytes on every port,
+  with egress at 100, 50, 20 and 5%. A probe in a scratch bench measured
+  port 2's longest wait at slice 0 as 5 cycles, against 4 in the unmutated
+  RTL. Its write buffer and FIFO absorb that wait, and ``rx_ready`` never
+  fell.
+- With the drain gate always open, one thing changes at the ports. Tool
+  backpressure from an idle drain rises one cycle earlier. At
+  ``BP_CYCLES`` 10 it rose 11 core cycles after the first low ``eg_ready``
+  sample, against 12 in the unmutated RTL. Both rose after 11 cycles while
+  a frame was being sent. The specification fixes no such latency, and it
+  is the mutant that matches the busy case, so no check is added.
+- ``stat_select`` loaded outside ``READ_IDLE`` holds the same port whenever
+  it is used. A statistics read passes through ``READ_STAT_REQUEST`` before
+  its answer is taken. ``read_port`` changes only with a new read, and
+  ``arready`` rises only while the core side is idle.
+- ``next_prefix`` cleared before slot 3 matters only when ``next_select[3]``
+  is set. ``head_select`` is one-hot from reset, so the cleared value is 0
+  there in any case. The mutant is equivalent.
+- The search survivor of port 3 is as described above.

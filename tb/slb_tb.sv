@@ -28,6 +28,9 @@ module slb_tb;
   localparam int RESET_READY_CYCLES = 16;
   localparam int RESET_ASSERT_EDGES = 8;
   localparam realtime WATCHDOG_NS = 150000.0;
+  // The registers run carries FRAMES past 65,535 frames, about 290,000 core
+  // cycles of short frames, so its watchdog is longer.
+  localparam realtime WATCHDOG_REGISTERS_NS = 450000.0;
 
   // CLOCKS AND RESETS
   real period_ns = 0.888889;
@@ -1110,6 +1113,47 @@ module slb_tb;
     commit_quotas(quota);
     check_accounts();
   endtask
+  // FRAMES PAST 16 BITS
+  // FRAMES counts every last beat taken since the core reset and wraps only
+  // at 32 bits. Short snippets of one port at line rate leave as frames of
+  // one or two snippets, about 220 frames a kcycle, until the count is just
+  // under 65,536. Lone snippets then step it across 65,535 one frame at a
+  // time, and every step must read back exactly as counted at egress.
+  localparam int FRAMES_WRAP = 65536;
+  localparam int FRAMES_STREAM_STOP = FRAMES_WRAP - 64;
+
+  task automatic expect_frames(input string when);
+    logic [31:0] data;
+    read_register(FRAMES, data);
+    if (data != 32'(scoreboard.frames_epoch)) begin
+      report_error($sformatf("FRAMES %h %s, %0d (%h) frames taken at egress", data, when,
+                             scoreboard.frames_epoch, 32'(scoreboard.frames_epoch)));
+    end
+  endtask
+
+  task automatic frames_past_16_bits();
+    longint start_cycle = core_cycle;
+    int start_frames = scoreboard.frames_epoch;
+    set_policy(4'hF, POLICY_KEEP, 1'b1);
+    egress_ready_percent = 100;
+    stream(4'b0001, 1, 16, 0);
+    while (scoreboard.frames_epoch < FRAMES_STREAM_STOP) wait_core(50);
+    wait_sources_idle();
+    wait_egress_idle(50);
+    $display("registers: %0d frames in %0d core cycles, %0d since the core reset", scoreboard.frames_epoch - start_frames,
+             core_cycle - start_cycle, scoreboard.frames_epoch);
+    expect_frames("below 65,536");
+    while (scoreboard.frames_epoch < FRAMES_WRAP + 4) begin
+      send(0, 1 + int'($urandom_range(15)), 0);
+      wait_sources_idle();
+      wait_egress_idle(40);
+      if (scoreboard.frames_epoch >= FRAMES_WRAP - 4) expect_frames("across 65,535");
+      if (error_count > 0) break;
+    end
+    if (scoreboard.frames_epoch < FRAMES_WRAP) report_error("the frame count never passed 65,535");
+    expect_frames("past 65,535");
+  endtask
+
   // REGISTERS
   task automatic check_field(input logic [11:0] address, input logic [31:0] value, input logic [31:0] stored);
     write_register(address, value);
@@ -1359,6 +1403,14 @@ module slb_tb;
     write_control(4'b1111, POLICY_KEEP, 1'b1);
     wait_core(1000);
     check_accounts();
+
+    // FRAMES past 16 bits, the run's long tail; skipped once the run has failed
+    if (error_count == 0) begin
+      frames_past_16_bits();
+      check_accounts();
+    end else begin
+      $display("registers: FRAMES past 16 bits skipped, the run has already failed");
+    end
   endtask
 
   // GATES CLOSING AND WAKING
@@ -1980,9 +2032,11 @@ module slb_tb;
 
   // RUN
   initial begin
+    realtime watchdog_ns;
     void'($value$plusargs("test=%s", test_name));
-    #(WATCHDOG_NS);
-    report_error($sformatf("watchdog: run %s still going after %0.0f ns", test_name, WATCHDOG_NS));
+    watchdog_ns = (test_name == "registers") ? WATCHDOG_REGISTERS_NS : WATCHDOG_NS;
+    #(watchdog_ns);
+    report_error($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
     $display("BENCH FAIL");
     $finish;
   end

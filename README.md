@@ -60,7 +60,7 @@ the fakeram macros rest on their typical-only views and are estimates.
 | setup WNS at SS, top | 0 at sign-off | -718.9 ps at R19's second global route; -878.6 ps routed, flat with SPEF (R20); on the corridor floorplan with the crossbar's head register -324.1 ps at a global route of the placement and -16.0 ps after the tree with placement parasitics (R21); with the banks' read data register -197.8 ps at a global route of the placement and -218.5 ps after the tree (R22) | R19, R20, R21, R22 |
 | hold WNS at FF, top | 0 at sign-off | -94.6 ps after R19's second global route; -77.2 ps at FF and -24.0 ps at SS routed, flat with SPEF (R20) | R19, R20 |
 | coverage, lines and branches | 90% | 99.7% and 98.5% | R16 |
-| mutants caught, top (all) | 85% | 86.7%, 26 of 30, and 18 of 20 of the control set, on the draw of the egress ring; survivors listed in doc/verification.rst | R23 |
+| mutants caught, top (all) | 85% | 90.0%, 27 of 30, and 18 of 20 of the control set, on the draw of the egress ring with the frame count checked across 16 bits; survivors in doc/verification.rst | R23 |
 | SLVT share | at most 28% | 4.8% partition, 8.2% top, 6.5% over the design, routed | R20 |
 | static IR drop | 1.0% partition, 2.0% top | 0.28% partition (R16); missed at the top: 2.77% routed (R20) | R16, R20 |
 | `clk_core` insertion and skew | 595 ps, 100 ps | missed: routed, flat with SPEF, latest flop 780.2 ps and a spread of 449.0 ps over every flop; region means 578 to 619 ps in the trunk report (R20); region targets 681 ps after R21's tree | R20, R21 |
