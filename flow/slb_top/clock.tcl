@@ -205,10 +205,10 @@ foreach pair {{0 1} {2 3}} side {west east} {
 
 # BRANCHES TO THE GATES
 # The gates' branches are BUFx24, because each runs up to 150 um from the
-# root. The drain's enable flop stays on the ungated tree as a leaf: clocked at
+# root. The drain's enable flop is clocked with the ungated leaves: clocked at
 # the gate's own input, about 450 ps ahead of the leaves, its path from
-# eg_ready missed setup by 520 ps (R17), while from a leaf it reaches the
-# gate's next edge with the gate's tree depth to spare. The bank's enable flop
+# eg_ready missed setup by 520 ps (R17), while at the leaves' arrival it
+# reaches the gate's next edge with the gate's tree depth to spare. The bank's enable flop
 # is also the buffer's bank_open, whose paths into the bank region lost 250 ps
 # as a leaf, so it stays on the gate's branch.
 set bank_flop_clock [get_pins -of_objects $bank_flop -filter "name == CLK"]
@@ -222,6 +222,16 @@ lassign [add_buffer $trunk_cell $regions_net [get_pins u_gate_drain.u_icg/CLK] \
   $drain_x [expr {$drain_y + 2}] clock_drain] input net
 dict set branch_inputs drain $input
 lappend trunk_nets $net
+
+# The drain's enable flop takes a branch of its own, delayed to the ungated
+# flops' mean below. As a leaf of the ungated tree beside eg_ready, far from
+# the other ungated flops, it was clocked 70 ps after their mean (R23), and
+# the port skew limit is 44.4 ps.
+set drain_flop_clock [get_pins -of_objects $drain_flop -filter "name == CLK"]
+set ungated [lsearch -all -inline -not -exact $ungated $drain_flop_clock]
+lassign [pin_center $drain_flop_clock] x y
+add_buffer $branch_cell $regions_net [list $drain_flop_clock] $x $y clock_drain_enable
+
 lassign [add_buffer $branch_cell $regions_net $ungated $root_x [expr {$root_y - 4}] clock_ungated] input ungated_net
 dict set branch_inputs ungated $input
 
@@ -285,10 +295,12 @@ lappend tree_nets clk_cfg
 detailed_placement
 
 # TREES BELOW THE GATES
+# Leaf clusters of 50 sinks over 80 um gave BUFx16f leaves a clock slew of
+# 82 ps at TT with placement parasitics (R23), against 60 ps
 utl::info FLW 40 "tree nets: $tree_nets"
 clock_tree_synthesis -clk_nets $tree_nets -root_buf [primary_cell BUFx12f] \
   -buf_list [list [primary_cell BUFx8] [primary_cell BUFx12f] [primary_cell BUFx16f]] \
-  -sink_clustering_enable -sink_clustering_size 50 -sink_clustering_max_diameter 80 \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
   -repair_clock_nets
 detailed_placement
 
@@ -380,7 +392,6 @@ foreach region {partitions bank drain ungated} {
 
 # The drain's enable flop, alone on its branch beside eg_ready, was clocked
 # 115 ps ahead of the ungated flops (R18), which its input path could not spare
-set drain_flop_clock [get_pins -of_objects $drain_flop -filter "name == CLK"]
 set ungated_mean [region_arrival ungated]
 set step [lindex [delay_until [list $drain_flop_clock] [list mean_arrival [list $drain_flop_clock]] $ungated_mean \
   clock_delay_drain_enable] 1]
