@@ -239,3 +239,13 @@ figure was not measured in that run.
      - 
      - 91,495 cells at synthesis, 101,299 after the tree
      - r22_top_read_register
+   * - R23
+     - slb_port, slb_top
+     - egress ring; both levels rebuilt from a clean build; top through the global route stage (no detailed route)
+     - 0.00 placed, -262.7 at a global route of the placement, -13.6 after the tree, -206.6 at the second global route
+     - -378 after the tree, -252,742 at the second global route
+     - +3.80 after the tree, -32.4 at the second global route
+     - 0 at both global routes
+     - 
+     - 90,720 cells at synthesis, 101,047 after the tree, 106,364 after the global route stage
+     - r23_top_egress_ring

@@ -10,33 +10,22 @@ and placed four times, and the top `slb_top` with 18 SRAMs.
 
 ![slb_top routed, run R20](doc/images/slb_top_final_r20.png)
 
-![slb_top placed, run R22](doc/images/slb_top_place_r22.png)
+![slb_top placed, run R23](doc/images/slb_top_place_r23.png)
 
 The design is **not signed off**. The partition is: it is routed, streamed
 to GDS and passes a whole `signoff run` with `--record` (SIGNOFF PASS, R16,
-26 checks, at commit 591718b). The top is about six times its planned size.
-It has now been routed to the end, streamed to GDS and run through every
-check of `signoff run` with `--record` (R20; the run's last checks had not ended when it was recorded). That layout is
-R18's floorplan with R19's global route: its detailed route stops after 18
-passes with 94 violations, 71 of them between the M5 power strap at the north
-edge and the nets from the north pins, and its flat timing with SPEF misses
-setup by 878.6 ps at SS and hold by 24.0 ps at SS and 77.2 ps at FF. The miss
-is the slices' read selects and the OR trees that join the slices' read
-data, which cross the cell macro row, where the top has only M6 east to
-west (R19). Since then the floorplan has a corridor above the macro row, and
-the crossbar's write buffer keeps its head cell in a register of its own, so
-a global route of the placement misses by 324.1 ps where R18's placement
-missed by 836.6 ps (R21). The top has been built with both as far as the
-clock stage (-16.0 ps at SS with placement parasitics), and the first global
-route of that tree misses by 365.3 ps ahead of repair, where R19's missed by
-1,089.1 ps (R21). Since then each bank registers its read data beside the
-macros, and a global route of the placement misses by 197.8 ps, on the list
-walk's loop from the link RAMs to the cell macros' addresses (R22). Both
-levels were rebuilt from a clean build folder at that commit, and the
-partition passes its whole `signoff run` again with R16's figures (R22). The
-top's tree is built (-218.5 ps at SS with placement parasitics); its global
-route, detailed route and sign-off run are next.
-RTL freeze is not declared. Every open item is in `signoff/pending`.
+26 checks, at commit 591718b, and again with the same figures in R22). The
+top is about six times its planned size. It was last routed to the end,
+streamed to GDS and run through `signoff run` at an older RTL on R18's
+floorplan (R20, setup -878.6 ps routed). At the current RTL (R23) the top is
+built from a clean build folder through its global route stage: placed at
+WNS 0.00 ps, -13.6 ps after the tree with placement parasitics, and -206.6 ps
+(TNS -252,742 ps, hold -32.4 ps, no overflow) at the stage's second global
+route. Its misses are broad, -120 to -207 ps across the slices, the crossbar,
+the drain and `eg_data`, and most of the paths read are 256-way selects from
+one register through chains of BUFx2. The top has not been routed at this
+RTL, so its detailed route, GDS and sign-off run are open.
+RTL freeze is not declared: the global route's misses call for copies of the high-fan-out select registers (runs/r23). Every open item is in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -50,15 +39,15 @@ the fakeram macros rest on their typical-only views and are estimates.
 | one-port 80-byte backlog, 64-byte packets on every port | one beat a cycle with equal frames | 998, 996 | bench `test=review_frames` (R04) |
 | receive FIFO wake latency | at most 7 core cycles | 4, 5 with a late capture | `make wake` (R08) |
 | `RX_FIFO_DEPTH` | 6 to 8, nearest 24,000 placed cells | 8: 24,393 placed cells after routing | R16 |
-| top cells | about 16,000 | 93,419 placed, 101,613 after the tree and hold repair (R18); 105,927 routed (R20) | R18, R20 |
+| top cells | about 16,000 | 92,994 placed, 101,047 after the tree and hold repair, 106,364 after the global route stage (R23); 105,927 routed at an older RTL (R20) | R20, R23 |
 | partition utilisation | 58% | 58.4% at floorplan, 61.5% routed | R16 |
-| top utilisation | 52% | missed: 34.7% at floorplan, 37.4% placed, 40.0% after the tree (R18), 41.8% routed (R20), with the band 36 um taller for the global route | R18, R20 |
-| outline | near 1.6:1 | 340.16 x 292.95 um, 1.16:1 (R18, R20); 340.16 x 294.03 um on the corridor floorplan (R21) | R18, R20, R21 |
+| top utilisation | 52% | missed: 35.0% at floorplan with the band 36.18 um taller for the global route (R23); 41.8% routed at an older RTL (R20) | R20, R23 |
+| outline | near 1.6:1 | 340.16 x 297.54 um, 1.14:1, with the band's 36.18 um routing allowance; 340.16 x 261.36 um (1.30:1) at 52% without it (R23) | R20, R23 |
 | cell macro channels | at most 12 um | 8.65 to 9.09 um | R07 |
 | setup WNS at SS, partition | 0 at sign-off | +19.8 ps routed | R16 |
 | hold WNS at FF, partition | 0 at sign-off | +7.3 ps routed | R16 |
-| setup WNS at SS, top | 0 at sign-off | -718.9 ps at R19's second global route; -878.6 ps routed, flat with SPEF (R20); on the corridor floorplan with the crossbar's head register -324.1 ps at a global route of the placement and -16.0 ps after the tree with placement parasitics (R21); with the banks' read data register -197.8 ps at a global route of the placement and -218.5 ps after the tree (R22) | R19, R20, R21, R22 |
-| hold WNS at FF, top | 0 at sign-off | -94.6 ps after R19's second global route; -77.2 ps at FF and -24.0 ps at SS routed, flat with SPEF (R20) | R19, R20 |
+| setup WNS at SS, top | 0 at sign-off | missed: -206.6 ps at the global route stage's second route, -13.6 ps after the tree with placement parasitics (R23); -878.6 ps routed, flat with SPEF, at an older RTL (R20) | R20, R23 |
+| hold WNS at FF, top | 0 at sign-off | missed: -32.4 ps at the global route stage with slow and fast loaded (R23); -77.2 ps at FF and -24.0 ps at SS routed, flat with SPEF, at an older RTL (R20) | R20, R23 |
 | coverage, lines and branches | 90% | 99.7% and 98.5% | R16 |
 | mutants caught, top (all) | 85% | 90.0%, 27 of 30, and 18 of 20 of the control set, on the draw of the egress ring with the frame count checked across 16 bits; survivors in doc/verification.rst | R23 |
 | SLVT share | at most 28% | 4.8% partition, 8.2% top, 6.5% over the design, routed | R20 |
