@@ -35,9 +35,10 @@ derived from them and from the macro and cell areas.
      - 2.5 um
      - between neighbouring partitions, crossed only by the top's M7 straps
    * - north strip
-     - 4.32 um
-     - between the partitions and the core's north edge. After the halo it
-       leaves 8 rows for the port buffers of the 1,328 MAC pins
+     - 8.64 um
+     - between the partitions and the core's north edge, for the port
+       buffers and hold buffers of the 1,328 MAC pins, which crowded 4.32 um
+       (R20)
    * - band margin
      - 1.2 um
      - between the frame banks' halo and the partitions
@@ -90,18 +91,20 @@ Top outline
    * - band, least
      - frame bank 46.8 um, two halos, band margin
      - 52.0 um
+   * - band at 52%
+     - grown until the top's cells fill 52% of the free rows
+     - 86.85 um
    * - band, used
-     - grown until the top's cells fill 52% of the free rows, then 36 um more
-       for the east-west wires
-     - 122.74 um
+     - the band at 52% and 36.18 um more for the east-west wires
+     - 123.03 um
    * - partition band
      - partition height and north strip
-     - 83.97 um
+     - 88.29 um
    * - die
      - core and margins
-     - 340.16 x 292.95 um
+     - 340.16 x 297.54 um (340.16 x 261.36 um at 52%)
 
-The band and die values are from run R18, the others from run R10. The top's cells after the scan swap
+The band and die values are from run R23, the others from run R10. The top's cells after the scan swap
 (79,463 cells from synthesis with the partitions and SRAMs, 11,607 scan flops)
 are far above the 16,000 cells that the plan foresaw, because of the buffer's
 write buffers, write stages and crossbar and the drain's rotators. With the
