@@ -51,6 +51,10 @@ than with a frame in flight (12 against 11 cycles at ``BP_CYCLES`` 10),
 because the drain gate opens on the first low ``eg_ready``. The interface
 specification fixes no such latency.
 
+A CI run (``.ci/run`` with an empty HOME) on a clean clone at commit
+b1f1293 passed in about 16 minutes, its mutants check with 27 of 30 and 18 of
+20 and the survivors 14, 18, 27, 98 and 103.
+
 Partition
 ---------
 
