@@ -191,6 +191,36 @@ them. The ring moved ``eg_ready``'s miss (R22: -198.6 ps at the tree) to an
 output path of -115.3 ps at the global route; ``eg_ready`` itself now meets
 (-19.1 ps into ``ready_low_cycles`` at worst).
 
+Setup repair over every endpoint
+--------------------------------
+
+The stage was run again from the same tree in a scratch folder, with setup
+repair taking every violating endpoint (``-repair_tns 100``) in place of the
+worst alone. It took 45 minutes and ends the repair far lower:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after setup repair, first route's parasitics
+     - worst endpoint only
+     - every endpoint
+   * - WNS
+     - -140.2 ps
+     - -69.2 ps
+   * - TNS
+     - -152,020 ps
+     - -17,923 ps
+   * - violating endpoints
+     - 4,114
+     - 1,120
+   * - cells resized (of them to another Vt)
+     - 1,653 (1,443)
+     - 2,700 (1,948)
+
+The flow now repairs every endpoint. That run's hold repair and second route
+had not ended when this record was written, so its figures at the second
+route are not known.
+
 The macros' clocks at the stage's routes, slow corner: the cell macros of
 slices 4 to 7 at 603 to 615 ps and of slices 0 to 3 at 651 to 664 ps, the
 link RAMs at 585 to 603 ps and the frame banks at 613 ps, against means of

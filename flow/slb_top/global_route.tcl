@@ -80,9 +80,10 @@ estimate_parasitics -global_routing
 report_wns
 report_tns
 
-# Setup repair takes the worst path and a few passes: a repair of the top's
-# worst path alone ran for over ten minutes after the tree
-repair_timing -setup -repair_tns 0 -max_passes 10 -setup_margin 10
+# Setup repair takes every violating endpoint. Taking the worst alone left
+# the 256-way selects' BUFx2 chains in place, at -140.2 ps and TNS -152,020 ps
+# where all endpoints reached -69.2 ps and -17,923 ps in 45 minutes (R23).
+repair_timing -setup -repair_tns 100 -max_passes 10 -setup_margin 10
 # Hold repair may use the RVT delay cells, as at the tree
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 unset_case_analysis [get_ports {scan_en test_mode}]
