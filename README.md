@@ -23,8 +23,11 @@ WNS 0.00 ps, -13.6 ps after the tree with placement parasitics, and -206.6 ps
 (TNS -252,742 ps, hold -32.4 ps, no overflow) at the stage's second global
 route. Its misses are broad, -120 to -207 ps across the slices, the crossbar,
 the drain and `eg_data`, and most of the paths read are 256-way selects from
-one register through chains of BUFx2. The top has not been routed at this
-RTL, so its detailed route, GDS and sign-off run are open.
+one register through chains of BUFx2. With setup repair over every endpoint
+in place of the worst alone, the stage's repair reaches -69.2 ps (TNS
+-17,923 ps) ahead of its second route, which had not ended at this commit.
+The top has not been routed at this RTL, so its detailed route, GDS and
+sign-off run are open.
 RTL freeze is not declared: the global route's misses call for copies of the high-fan-out select registers (runs/r23). Every open item is in `signoff/pending`.
 
 ## Targets and measured results
