@@ -257,6 +257,10 @@ Tree changes tried on the same placement
   it, and at TT 10 of 15,030 clock pins exceed 60 ps, all of them SRAM clock
   pins on the macro branches (63.1 to 66.8 ps), with 55.4 ps the worst at a
   flop. This tree is kept in the flow; it is not yet routed.
+- With BUFx24 in place of BUFx10 at the macros as well: WNS -14.92 ps, TNS
+  -476.9 ps, hold +3.93 ps with 4,119 hold buffers, and no clock pin over
+  60 ps at TT (worst 57.4 ps, a cell macro), with placement parasitics. Kept
+  in the flow, not yet routed.
 
 Not done in this run
 --------------------

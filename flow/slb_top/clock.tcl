@@ -252,7 +252,9 @@ foreach net $trunk_nets {
 # for the frame banks. Once the flop trees stand, the branch is delayed to
 # about 50 ps ahead of its region's flops, which meets most of the macros'
 # 50 ps hold without hold buffers. Branch buffers are of a size that the tree
-# builder does not use, so that it takes them for sinks.
+# builder does not use, so that it takes them for sinks. The buffers at the
+# macros are BUFx24, since a BUFx10 gave the SRAM clock pins 63 to 67 ps of
+# slew at TT (R23), against 60 ps.
 proc centre {pins} {
   set x 0.0
   set y 0.0
@@ -282,7 +284,7 @@ foreach gate {u_gate_bank.u_icg u_gate_drain.u_icg} region {bank drain} {
   set group_inputs {}
   dict for {group pins} $groups {
     lassign [centre $pins] x y
-    set input [lindex [add_buffer $branch_cell $net $pins $x $y clock_macro_$region] 0]
+    set input [lindex [add_buffer $trunk_cell $net $pins $x $y clock_macro_$region] 0]
     lappend group_inputs $input
     lappend macro_groups [list $region $net $input $pins]
   }
