@@ -33,7 +33,7 @@ unchanged.
 A bounded equivalence check of the old and new modules in SymbiYosys (a
 scratch miter, not in the repository) passed its base case and failed
 induction, as expected without invariants that relate the two storages, and
-its 24-step bounded run was stopped after 35 minutes at step 15 on the
+its 24-step bounded run was stopped by its 20-minute time-out at step 15 on the
 256-bit data. It is no proof, and the bench is the evidence.
 
 The survivors of the new draw were the drain's ``byte_full`` inversion, a
