@@ -217,9 +217,16 @@ worst alone. It took 45 minutes and ends the repair far lower:
      - 1,653 (1,443)
      - 2,700 (1,948)
 
-The flow now repairs every endpoint. That run's hold repair and second route
-had not ended when this record was written, so its figures at the second
-route are not known.
+Its hold repair left -8.6 ps against the 10 ps margin with 126 hold buffers,
+and its second full route (5 min 36 s, no overflow) came back to WNS
+-219.9 ps, though with TNS -99,459 ps (the first build: -206.6 ps and
+-252,742 ps) and hold -40.7 ps. The repair works on the first route's wires
+and the second route lays new ones, so the worst paths lose again what the
+repair won, and the next step is a repair against the second route's own
+parasitics. The run then stopped with an error at its report line
+(``report_checks -formatt_slack``): the script's comment had been edited
+while the run was reading it, so no database was saved from it. The flow
+keeps the repair over every endpoint.
 
 The macros' clocks at the stage's routes, slow corner: the cell macros of
 slices 4 to 7 at 603 to 615 ps and of slices 0 to 3 at 651 to 664 ps, the

@@ -25,7 +25,8 @@ route. Its misses are broad, -120 to -207 ps across the slices, the crossbar,
 the drain and `eg_data`, and most of the paths read are 256-way selects from
 one register through chains of BUFx2. With setup repair over every endpoint
 in place of the worst alone, the stage's repair reaches -69.2 ps (TNS
--17,923 ps) ahead of its second route, which had not ended at this commit.
+-17,923 ps), but its second route comes back to -219.9 ps (TNS -99,459 ps),
+so the next repair must read the second route's wires.
 The top has not been routed at this RTL, so its detailed route, GDS and
 sign-off run are open.
 RTL freeze is not declared: the global route's misses call for copies of the high-fan-out select registers (runs/r23). Every open item is in `signoff/pending`.
