@@ -204,7 +204,12 @@ Write stage
 
 Each slice holds a write stage of two entries of 297 bits (data, link entry,
 index and port) beside its macros, so that the long wires from the per-port
-write buffers to the macro row get a cycle of their own.
+write buffers to the macro row get a cycle of their own. The entry that goes
+into the macros next is chosen by four registered copies of its select, one
+for each 64-bit lane of the cell macro's write data, so that no single flop
+drives 256 select gates (R23: the select through chains of BUFx2 into the
+write data missed setup by 179.9 ps at global route). An assertion holds the
+copies equal, and synthesis keeps them apart.
 
 Each port's write buffer in the crossbar holds two cells: its head, which
 all eight slices read, and the cell behind it. The head is a register of its
@@ -373,7 +378,10 @@ reads a cell twice.
 The sender reads a frame bank beat while the egress buffer, counting the beat
 in flight, holds at most two beats. The egress buffer is a ring of three beats
 read through a registered one-hot pointer, so ``eg_ready`` reaches only the
-pointer, the occupancy count and the ``eg_valid`` flop. An arriving beat is
+pointer, the pointer's four lane copies, the occupancy count and the
+``eg_valid`` flop: each 64-bit lane of ``eg_data`` reads the entries through
+a copy of the pointer of its own (R23: the one pointer into ``eg_data`` missed
+setup by 115.3 ps at global route). An arriving beat is
 written at the write pointer whatever ``eg_ready`` does. Before R23 the buffer
 was an output register with two skid entries, and ``eg_ready`` selected the
 register's 256-bit load, which missed setup by 198.6 ps after the tree (R22).

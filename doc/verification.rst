@@ -385,3 +385,13 @@ repository. None of them has a check that follows from the specification:
   is set. ``head_select`` is one-hot from reset, so the cleared value is 0
   there in any case. The mutant is equivalent.
 - The search survivor of port 3 is as described above.
+
+With the lane copies of the slices' write select and of the egress read
+pointer (R24), the mutant run on the top catches 27 of 30 of the 'all' set
+and 17 of 20 of the control set (bars 85% and 70%). The 'all' survivors are
+the three above (search, round robin, drain enable). The control set's
+sample changed with the netlist: its survivors are ``stat_select`` and
+``next_prefix``, traced above, and ``clash_first[0]`` of the crossbar held
+at 0, which makes the clash rotation alternate between two values instead of
+four. That is the clash rotation case of the first list: it changes only
+which waiting port is served first. No check is added for it.

@@ -22,6 +22,10 @@ foreach module $blackboxes {
 read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
+# A register with a keep attribute is a deliberate copy of another, made to
+# split a large fan-out: its flops keep the attribute, so that no pass merges
+# equal copies
+setattr -set keep 1 w:* a:keep %i %ci1 t:*dff* %i
 
 # GENERIC
 synth -top $design -run :check -noabc \

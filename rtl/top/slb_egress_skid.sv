@@ -1,12 +1,12 @@
 // Egress buffer: three entries in a ring, read out through a registered pointer.
 //
-// eg_ready reaches only the read pointer, the occupancy count and the valid
-// flop. An arriving beat is written into the entry at the write pointer,
-// whatever eg_ready does, and the port shows the entry at the read pointer, so
-// no 256-bit enable or select waits for eg_ready (R22: eg_ready into the old
-// output register's 256-bit load select missed setup by 198.6 ps after the
-// tree). The ports behave as the output register with its two-entry skid
-// buffer did: a first-in first-out queue of three beats.
+// eg_ready reaches only the read pointer and its lane copies, the occupancy
+// count and the valid flop. An arriving beat is written into the entry at the
+// write pointer, whatever eg_ready does, and the port shows the entry at the
+// read pointer, so no 256-bit enable or select waits for eg_ready (R22:
+// eg_ready into the old output register's 256-bit load select missed setup by
+// 198.6 ps after the tree). The ports behave as the output register with its
+// two-entry skid buffer did: a first-in first-out queue of three beats.
 module slb_egress_skid (
   input  logic         clk,
   input  logic         rst_n,
@@ -30,6 +30,8 @@ module slb_egress_skid (
   logic [4:0]   entry_empty [3];
   logic [2:0]   write_pointer;    // one-hot
   logic [2:0]   read_pointer;     // one-hot
+  (* keep *)
+  logic [3:0][2:0] read_lane;     // copies of read_pointer, one per 64-bit lane of eg_data
   logic [1:0]   held;             // beats in the entries
   logic         valid;            // held is not zero, as a flop of its own
   logic         pop;
@@ -45,6 +47,7 @@ module slb_egress_skid (
       valid <= 1'b0;
       write_pointer <= 3'b001;
       read_pointer <= 3'b001;
+      read_lane <= {4{3'b001}};
     end else begin
       held <= held_next;
       valid <= held_next != 2'd0;
@@ -53,6 +56,9 @@ module slb_egress_skid (
       end
       if (pop) begin
         read_pointer <= {read_pointer[1:0], read_pointer[2]};
+        for (int lane = 0; lane < 4; lane++) begin
+          read_lane[lane] <= {read_lane[lane][1:0], read_lane[lane][2]};
+        end
       end
     end
   end
@@ -70,8 +76,12 @@ module slb_egress_skid (
   end
 
   // OUTPUT
-  // The read pointer selects the entry. The last and empty bits are gated with
-  // the valid flop, to keep eg_last and eg_empty at 0 between beats.
+  // The read pointer selects the entry. Each 64-bit lane of eg_data has a copy
+  // of the pointer of its own, so that no single flop drives 256 select gates
+  // (R23: read_pointer into eg_data missed setup by 115.3 ps at global route);
+  // an assertion below holds every copy equal to the pointer. The last and
+  // empty bits are gated with the valid flop, to keep eg_last and eg_empty at
+  // 0 between beats.
   logic [255:0] out_data;
   logic         out_last;
   logic [4:0]   out_empty;
@@ -81,7 +91,9 @@ module slb_egress_skid (
     out_last = 1'b0;
     out_empty = '0;
     for (int entry = 0; entry < 3; entry++) begin
-      out_data = out_data | ({256{read_pointer[entry]}} & entry_data[entry]);
+      for (int lane = 0; lane < 4; lane++) begin
+        out_data[lane * 64 +: 64] = out_data[lane * 64 +: 64] | ({64{read_lane[lane][entry]}} & entry_data[entry][lane * 64 +: 64]);
+      end
       out_last = out_last | (read_pointer[entry] && entry_last[entry]);
       out_empty = out_empty | ({5{read_pointer[entry]}} & entry_empty[entry]);
     end
@@ -99,6 +111,8 @@ module slb_egress_skid (
         else $error("egress buffer overflow");
       valid_flop: assert (valid == (held != 2'd0))
         else $error("egress valid flop differs from the occupancy");
+      read_lane_copies: assert (read_lane == {4{read_pointer}})
+        else $error("a lane copy of the egress read pointer differs from the pointer");
     end
   end
 

@@ -57,6 +57,10 @@ module slb_slice #(
   logic         write_entry;
   logic [1:0]   written;
   logic [1:0]   entry_full;
+  logic [1:0]   full_next;
+  logic         older_next;
+  logic         write_entry_next;
+  logic [3:0]   write_lane;       // copies of write_entry, one per 64-bit lane
   logic [1:0]   entry_port [2];
   logic [255:0] entry_data [2];
   logic [31:0]  entry_link [2];
@@ -114,20 +118,47 @@ module slb_slice #(
     index_next = port_index[pick_index];
   end
 
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      full_next[entry] = (transfer && (target == 1'(entry))) || (entry_full[entry] && !written[entry]);
+    end
+    older_next = transfer ? !target : older;
+    write_entry_next = (&full_next) ? older_next : full_next[1];
+  end
+
+  // The write entry's select reaches 256 macro pins. It is kept as four
+  // registered copies of next cycle's write_entry, one for each 64-bit lane,
+  // so that no single flop drives the whole word (R23: entry_full through
+  // chains of BUFx2 into wd_in missed setup by 179.9 ps at global route).
+  // Each copy is reset with entry_full, when write_entry is 0; an assertion
+  // below holds every copy equal to write_entry. Each is a register of its
+  // own with a keep attribute, which synthesis gives its flop, so that equal
+  // copies are not merged.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_full <= 2'b00;
     end else begin
-      for (int entry = 0; entry < 2; entry++) begin
-        entry_full[entry] <= (transfer && (target == 1'(entry))) || (entry_full[entry] && !written[entry]);
-      end
+      entry_full <= full_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (transfer) begin
-      older <= !target;
+  for (genvar lane = 0; lane < 4; lane++) begin : g_write_lane
+    (* keep *)
+    logic select;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        select <= 1'b0;
+      end else begin
+        select <= write_entry_next;
+      end
     end
+
+    assign write_lane[lane] = select;
+  end
+
+  always_ff @(posedge clk) begin
+    older <= older_next;
     if (!entry_full[0]) begin
       entry_data[0]  <= data_next;
       entry_link[0]  <= link_next;
@@ -148,7 +179,11 @@ module slb_slice #(
     end
   end
 
-  assign write_data  = entry_data[write_entry];
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      write_data[lane * 64 +: 64] = write_lane[lane] ? entry_data[1][lane * 64 +: 64] : entry_data[0][lane * 64 +: 64];
+    end
+  end
   assign write_link  = entry_link[write_entry];
   assign stage_index = entry_index[write_entry];
 
@@ -213,6 +248,8 @@ module slb_slice #(
     if (rst_n) begin
       assert (!(stage_busy && list_valid))
         else $error("link work offered beside a full stage");
+      write_lane_copies: assert (write_lane == {4{write_entry}})
+        else $error("a lane copy of the write entry select differs from write_entry");
     end
   end
 
