@@ -58,8 +58,11 @@ set_global_routing_layer_adjustment M6-M7 0.1
 
 # GLOBAL ROUTE
 # The top's route runs for many minutes between messages, so it reports each
-# congestion round
-global_route -congestion_iterations 30 -verbose -congestion_report_file $out/reports/congestion.rpt
+# congestion round. Layers are assigned by resistance: the list walk's and the
+# crossbar's wires cross the die, and on M2 to M4 they took up to 200 ps of
+# wire delay a net (R24 on R23's tree: -218.2 ps and TNS -127,813 ps at the
+# first route, -84.7 ps and -17,829 ps with -resistance_aware).
+global_route -resistance_aware -congestion_iterations 30 -verbose -congestion_report_file $out/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_wns
 report_tns
@@ -71,8 +74,11 @@ report_worst_slack -min
 # detour around the cell macros, reached slews near 2 ns (R18: setup -965 ps
 # ahead of repair, -470 ps after repair_design alone).
 # Scan enable and test mode are free for slew and hold repair, as at the tree.
-# Slew and capacitance take the partition's margins (R11, R15).
-set_max_fanout 32 [current_design]
+# Slew and capacitance take the partition's margins (R11, R15). The top sets
+# no fanout limit: the partition's limit of 32 made the repair split 764 nets
+# with chains of BUFx2 and took the route from -84.7 ps to -296.0 ps (TNS
+# -506,105 ps), where slew and capacitance alone took it to -54.5 ps (TNS
+# -9,225 ps) with 498 buffers (R24).
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -96,7 +102,7 @@ detailed_placement
 # new buffers, every cell legalised again) had not ended after two hours (R18),
 # where a full route takes about half an hour.
 grt::clear_route_guides
-global_route -congestion_iterations 30 -verbose -congestion_report_file $out/reports/congestion_repair.rpt
+global_route -resistance_aware -congestion_iterations 30 -verbose -congestion_report_file $out/reports/congestion_repair.rpt
 
 check_placement -verbose
 check_supplies
