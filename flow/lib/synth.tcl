@@ -26,6 +26,9 @@ hierarchy -check -top $design
 # split a large fan-out: its flops keep the attribute, so that no pass merges
 # equal copies
 setattr -set keep 1 w:* a:keep %i %ci1 t:*dff* %i
+# No two synchronisers share flops: synthesis merged the top's egress reset
+# synchroniser into the core's, since both take one clock and one reset (R24)
+setattr -set keep 1 t:*dff* a:src=*slb_reset_sync.sv* %i
 
 # GENERIC
 synth -top $design -run :check -noabc \

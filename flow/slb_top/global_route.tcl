@@ -104,6 +104,28 @@ detailed_placement
 grt::clear_route_guides
 global_route -resistance_aware -congestion_iterations 30 -verbose -congestion_report_file $out/reports/congestion_repair.rpt
 
+estimate_parasitics -global_routing
+report_wns
+report_tns
+report_worst_slack -min
+
+# REPAIR ON THE SECOND ROUTE
+# The second route moves wires, and the first route's repair no longer holds
+# for them (R24: 237 pins over the slew limit, up to 627 ps against 320, and
+# setup -19.8 ps). A second round of repair reads the second route and is
+# routed incrementally: on R23's tree it took five minutes, its route 46 s, and
+# ended with setup and hold met.
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -repair_tns 100 -max_passes 10 -setup_margin 10
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+global_route -end_incremental -resistance_aware -congestion_report_file $out/reports/congestion_repair_route.rpt
+
 check_placement -verbose
 check_supplies
 estimate_parasitics -global_routing
