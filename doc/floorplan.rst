@@ -93,18 +93,19 @@ Top outline
      - 52.0 um
    * - band at 52%
      - grown until the top's cells fill 52% of the free rows
-     - 86.85 um
+     - 86.58 um
    * - band, used
      - the band at 52% and 36.18 um more for the east-west wires
-     - 123.03 um
+     - 122.76 um
    * - partition band
      - partition height and north strip
      - 88.29 um
    * - die
      - core and margins
-     - 340.16 x 297.54 um (340.16 x 261.36 um at 52%)
+     - 340.16 x 297.27 um (340.16 x 261.09 um at 52%)
 
-The band and die values are from run R23, the others from run R10. The top's cells after the scan swap
+The band and die values are from run R24, at the frozen RTL, the others from
+run R10. The top's cells after the scan swap
 (79,463 cells from synthesis with the partitions and SRAMs, 11,607 scan flops)
 are far above the 16,000 cells that the plan foresaw, because of the buffer's
 write buffers, write stages and crossbar and the drain's rotators. With the

@@ -1,0 +1,206 @@
+R24: lane copies, a layer assignment by resistance, and the RTL freeze
+======================================================================
+
+R23's global route stage missed setup by 206.6 ps, and with repair over every
+endpoint its second route still missed by 219.9 ps. This run copies the two
+select registers that R23 read, finds what made the global route so much
+slower than placement, tries the router's and the repair's settings on R23's
+tree in scratch folders, and rebuilds the top at the frozen RTL through its
+global route stage. The machine was the one of R23, so its build folder was
+still there; every stage whose inputs changed was run again.
+
+RTL change
+----------
+
+``slb_slice`` chooses the write stage's entry for the cell macro's write data
+through four registered copies of its select, one for each 64-bit lane;
+``slb_egress_skid`` reads its entries into ``eg_data`` through four copies of
+its one-hot read pointer, one for each lane. The copies are loaded with the
+next cycle's value of the select or with the pointer's own rotation, are
+reset with it, and an assertion in each module holds every copy equal to the
+original. No behaviour at the ports changes.
+
+.. code-block:: text
+
+   lock         (compared in the main checkout)
+   design       14 of 14 items passed
+   bench        20 of 20 items passed, drain_beats_per_kcycle=1000, rx_stall_cycles=0
+   coverage     3 of 3 items passed
+   mutants      2 of 2 items passed: 27 of 30 of the 'all' set, 17 of 20 of
+                the control set (survivors 14, 18, 27, 98, 103, 109)
+
+Each new assertion was seen to fail on a bad input: with one slice copy reset
+to 1 the bench failed on ``write_lane_copies`` in every run, and with one
+pointer copy reset to ``3'b010`` it failed on ``read_lane_copies``. The
+control set's new survivor, ``clash_first[0]`` held at 0, is traced in
+``doc/verification.rst`` (Mutant survivors).
+
+Synthesis
+---------
+
+Yosys merged equal copies: with the four slice copies written as one 4-bit
+register, synthesis kept one flop. Each copy is now a register of its own with
+a keep attribute, and the synthesis script gives every flop that drives a kept
+wire the attribute too, so that no pass merges them (four flops a slice, twelve
+in the ring). The first tree of the new netlist then showed another merge:
+``eg_valid`` missed by 392.6 ps through the core reset's synchroniser, which
+drove the whole reset tree, because synthesis had folded the top's egress
+synchroniser, which has the same clock and reset, into the core's (6
+synchroniser flops at the top where the RTL has 8). The script now keeps the
+flops of every ``slb_reset_sync``; the top has its 8, and the partition's
+netlist came out byte for byte the same, so it was not built again.
+
+Top at the frozen RTL
+---------------------
+
+The top was built by ``make THREADS=8 build/slb_top/5_global_route.odb`` from
+the committed files: synthesis at 01:40, the global route stage done at
+03:24 (floorplan 5 min, placement 19 min, tree 25 min, global route stage
+54 min). The partition's synthesis ran again, since its script had changed,
+gave the same netlist, and nothing after it was built again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - R23
+     - R24
+   * - cells at synthesis
+     - 90,720
+     - 90,951
+   * - die
+     - 340.16 x 297.54 um
+     - 340.16 x 297.27 um
+   * - rows used at the floorplan
+     - 35.0%
+     - 35.2%
+   * - placed WNS, placement parasitics
+     - 0.00 ps (92,994 cells)
+     - 0.00 ps (92,988 cells)
+   * - tree stage WNS, TNS, hold
+     - -13.6 ps, -378 ps, +3.80 ps
+     - -5.2 ps, -10.3 ps, +1.05 ps (1,292 hold buffers)
+   * - first route
+     - -226.4 ps, -127,215 ps, hold -113.4 ps
+     - -42.8 ps, -2,360 ps, hold -9.7 ps (11 min 9 s)
+   * - after the first repair and the second route
+     - -206.6 ps, -252,742 ps, hold -32.4 ps (the end of R23's stage)
+     - -27.2 ps, -1,076 ps, hold -10.0 ps (9 min 56 s)
+   * - end of the stage
+     - 
+     - met, hold +8.0 ps, no overflow, no slew or capacitance violator
+   * - cells at the end of the stage
+     - 106,364
+     - 102,610
+
+The first repair inserted 388 buffers and 241 hold buffers and resized 424
+cells (343 of them to another Vt); the repair on the second route inserted
+243 buffers and 182 hold buffers and resized 204 cells. Figures with slow and
+fast loaded, as the stage reports them.
+
+A scratch timing session on the saved database, slow corner only, gives the
+worst endpoint of each group: slice 3 +6.3 ps (the list walk, from slice 6's
+``link_held`` to a cell macro address), the frame banks +10.0 and +10.1 ps,
+slice 7 +10.3 ps, the crossbar +11.3 ps, the other slices +11.5 to +14.4 ps,
+and every other group +14.8 ps or better; hold at SS +22.4 ps.
+
+The picture is ``doc/images/slb_top_grt_r24.png``: the partitions along the
+north edge, the link RAMs in the middle of the band, the frame banks at its
+east end and the cell macros along the south edge, with the cells gathered in
+the band and between the cell macros.
+
+The same stage script on the tree of the lane copies before the synchroniser
+fix (scratch, four threads) ended with a single miss, ``eg_valid`` at
+-31.9 ps through the merged synchroniser, and hold +10.0 ps; that tree had
+needed 7,821 hold buffers where the frozen RTL's needed 1,292.
+
+Outline at the frozen RTL
+-------------------------
+
+The floorplan grows the band to 122.76 um, of which 36.18 um is the routing
+allowance. The outline that 52% gives is 340.16 x 261.09 um (88,812 um2,
+1.30:1), against the 340.16 x 297.27 um (101,119 um2) that is built. The
+partition's outline at 58% is 81.972 x 79.65 um (6,529 um2, 58.4% of its rows
+at the floorplan, R16); its RTL and netlist are those of R16 to R23.
+
+What was not run
+----------------
+
+The detailed route of this database was started after the stage, at fourteen
+threads; its result, the GDS, the sign-off run, flat timing and the project's
+own scripts at this RTL are not part of this record. CI (``.ci/run`` with an
+empty HOME on a clean clone) passed at commit 3400456 in about 18 minutes.
+
+Global route on R23's tree
+--------------------------
+
+Scratch runs from R23's tree (the RTL before the copies), four threads each,
+with the stage script and one setting changed at a time. At the first route
+the worst paths of all eight slices, the drain queue and the list manager
+started at a slice's ``link_held`` flop (the list walk). In the worst of them,
+two wires took most of the miss:
+
+.. code-block:: text
+
+    31  43.1  77.3   53.3   840.4 v place19895/Y (BUFx5_ASAP7_75t_L)
+     1   1.8  33.8  177.3  1017.7 v _102482_/Y (AO22x1_ASAP7_75t_R)
+     1  39.4  22.2   30.8  1393.8 v place15441/Y (BUFx6f_ASAP7_75t_L)
+     1  23.5  47.7  222.3  1616.1 v place15440/Y (BUFx10_ASAP7_75t_L)
+               57.0   20.2  1636.3 v u_buffer.u_slice7.u_cell.u_ram/addr_in[5]
+                            -218.2   slack (VIOLATED)
+
+An AO22x1 with 1.8 fF of load does not take 177 ps; the wire to it does. The
+router had put long nets on M2 to M4, whose resistance in the platform's
+layer table is 20 to 46 ohm/um against 12 to 13 on M6 and M7, while the
+placement estimate uses one mean value for every net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - step
+     - setup WNS, TNS at SS
+     - hold
+   * - as R23
+     - first route (5 min 55 s)
+     - -218.2 ps, -127,813 ps
+     - -112.8 ps
+   * - ``-resistance_aware``
+     - first route (11 min 6 s)
+     - -84.7 ps, -17,829 ps
+     - -18.6 ps
+   * - ``-resistance_aware -critical_nets_percentage 20``
+     - first route
+     - -84.7 ps, -17,772 ps
+     - -21.7 ps
+   * - ``-resistance_aware``, fanout limit 32
+     - ``repair_design`` (764 fanout violations, 1,758 buffers)
+     - -296.0 ps, -506,105 ps
+     - 
+   * - ``-resistance_aware``, no fanout limit
+     - ``repair_design`` (498 buffers)
+     - -54.5 ps, -9,225 ps
+     - 
+   * - same
+     - setup repair over every endpoint (571 VT swaps, 91 upsized, 20 buffers)
+     - +10.0 ps in the repair's own estimate
+     - 335 hold buffers
+   * - same
+     - second full route (12 min 11 s)
+     - -19.8 ps, -446 ps
+     - +0.9 ps
+   * - same
+     - repair on the second route, routed incrementally (5 min and 46 s)
+     - met (0.00 ps, 0 ps)
+     - +7.9 ps
+
+With layers assigned by resistance the list walk left the top of the list;
+the worst groups at the first route were the frame banks' write data
+(-84.7 ps, from the drain builder's rotation select) and the crossbar's head
+data (-54.5 ps). The fanout limit of 32, which the partition needs (R15), made
+``repair_design`` split 764 nets into chains of BUFx2 and cost over 200 ps at
+the top, so the top's stage no longer sets it. The second route left 237 pins
+over the slew limit (up to 626.7 ps against 320) that the first route's repair
+had fixed; a second round of repair on the second route's wires, with an
+incremental route, cleared them and ended with no slew or capacitance
+violator. The critical-net setting changed nothing and was not kept.

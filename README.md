@@ -10,26 +10,30 @@ and placed four times, and the top `slb_top` with 18 SRAMs.
 
 ![slb_top routed, run R20](doc/images/slb_top_final_r20.png)
 
-![slb_top placed, run R23](doc/images/slb_top_place_r23.png)
+![slb_top after its global route stage, run R24](doc/images/slb_top_grt_r24.png)
 
 The design is **not signed off**. The partition is: it is routed, streamed
 to GDS and passes a whole `signoff run` with `--record` (SIGNOFF PASS, R16,
 26 checks, at commit 591718b, and again with the same figures in R22). The
 top is about six times its planned size. It was last routed to the end,
 streamed to GDS and run through `signoff run` at an older RTL on R18's
-floorplan (R20, setup -878.6 ps routed). At the current RTL (R23) the top is
-built from a clean build folder through its global route stage: placed at
-WNS 0.00 ps, -13.6 ps after the tree with placement parasitics, and -206.6 ps
-(TNS -252,742 ps, hold -32.4 ps, no overflow) at the stage's second global
-route. Its misses are broad, -120 to -207 ps across the slices, the crossbar,
-the drain and `eg_data`, and most of the paths read are 256-way selects from
-one register through chains of BUFx2. With setup repair over every endpoint
-in place of the worst alone, the stage's repair reaches -69.2 ps (TNS
--17,923 ps), but its second route comes back to -219.9 ps (TNS -99,459 ps),
-so the next repair must read the second route's wires.
-The top has not been routed at this RTL, so its detailed route, GDS and
-sign-off run are open.
-RTL freeze is not declared: the global route's misses call for copies of the high-fan-out select registers (runs/r23). Every open item is in `signoff/pending`.
+floorplan (R20, setup -878.6 ps routed). At the frozen RTL (R24) the top is
+built through its global route stage: placed at WNS 0.00 ps, -5.2 ps (TNS
+-10.3 ps, hold +1.1 ps) after the tree with placement parasitics, and setup
+met with hold +8.0 ps at the end of the global route stage (slow and fast
+loaded, no overflow, no slew or capacitance violator, 102,610 cells). The
+stage now assigns layers by resistance, sets no fanout limit in its repair,
+and repairs once more on its second route (R24); R23's stage, before the
+lane copies, missed by 206.6 ps. The detailed route, GDS and sign-off run of the top
+at this RTL are open.
+
+**RTL freeze** is declared at commit 269ff08: the RTL has not changed since.
+At this RTL the outline that the specification's utilisations give is
+81.972 x 79.65 um (6,529 um2) for the partition at 58%, and 340.16 x
+261.09 um (88,812 um2, 1.30:1) for the top at 52%; the top is built at
+340.16 x 297.27 um (101,119 um2, 1.14:1), with its band 36.18 um taller for
+the global route (R24, doc/floorplan.rst). Every open item is in
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -43,17 +47,17 @@ the fakeram macros rest on their typical-only views and are estimates.
 | one-port 80-byte backlog, 64-byte packets on every port | one beat a cycle with equal frames | 998, 996 | bench `test=review_frames` (R04) |
 | receive FIFO wake latency | at most 7 core cycles | 4, 5 with a late capture | `make wake` (R08) |
 | `RX_FIFO_DEPTH` | 6 to 8, nearest 24,000 placed cells | 8: 24,393 placed cells after routing | R16 |
-| top cells | about 16,000 | 92,994 placed, 101,047 after the tree and hold repair, 106,364 after the global route stage (R23); 105,927 routed at an older RTL (R20) | R20, R23 |
+| top cells | about 16,000 | 90,951 at synthesis, 92,988 placed, 101,475 after the tree and hold repair, 102,610 after the global route stage (R24); 105,927 routed at an older RTL (R20) | R20, R24 |
 | partition utilisation | 58% | 58.4% at floorplan, 61.5% routed | R16 |
-| top utilisation | 52% | missed: 35.0% at floorplan with the band 36.18 um taller for the global route (R23); 41.8% routed at an older RTL (R20) | R20, R23 |
-| outline | near 1.6:1 | 340.16 x 297.54 um, 1.14:1, with the band's 36.18 um routing allowance; 340.16 x 261.36 um (1.30:1) at 52% without it (R23) | R20, R23 |
+| top utilisation | 52% | missed: 35.2% at floorplan with the band 36.18 um taller for the global route (R24); 41.8% routed at an older RTL (R20) | R20, R24 |
+| outline | near 1.6:1 | 340.16 x 297.27 um, 1.14:1, with the band's 36.18 um routing allowance; 340.16 x 261.09 um (1.30:1) at 52% without it (R24) | R20, R24 |
 | cell macro channels | at most 12 um | 8.65 to 9.09 um | R07 |
 | setup WNS at SS, partition | 0 at sign-off | +19.8 ps routed | R16 |
 | hold WNS at FF, partition | 0 at sign-off | +7.3 ps routed | R16 |
-| setup WNS at SS, top | 0 at sign-off | missed: -206.6 ps at the global route stage's second route, -13.6 ps after the tree with placement parasitics (R23); -878.6 ps routed, flat with SPEF, at an older RTL (R20) | R20, R23 |
-| hold WNS at FF, top | 0 at sign-off | missed: -32.4 ps at the global route stage with slow and fast loaded (R23); -77.2 ps at FF and -24.0 ps at SS routed, flat with SPEF, at an older RTL (R20) | R20, R23 |
-| coverage, lines and branches | 90% | 99.7% and 98.5% | R16 |
-| mutants caught, top (all) | 85% | 90.0%, 27 of 30, and 18 of 20 of the control set, on the draw of the egress ring with the frame count checked across 16 bits; survivors in doc/verification.rst | R23 |
+| setup WNS at SS, top | 0 at sign-off | met at the end of the global route stage (slow and fast loaded), -5.2 ps after the tree with placement parasitics (R24); not routed at this RTL; -878.6 ps routed, flat with SPEF, at an older RTL (R20) | R20, R24 |
+| hold WNS at FF, top | 0 at sign-off | +8.0 ps at the end of the global route stage with slow and fast loaded (R24); not routed at this RTL; -77.2 ps at FF and -24.0 ps at SS routed, flat with SPEF, at an older RTL (R20) | R20, R24 |
+| coverage, lines and branches | 90% | 99.9% and 99.4% at the frozen RTL (CI at commit 3400456) | R24 |
+| mutants caught, top (all) | 85% | 90.0%, 27 of 30, and 17 of 20 of the control set, at the frozen RTL; survivors in doc/verification.rst | R24 |
 | SLVT share | at most 28% | 4.8% partition, 8.2% top, 6.5% over the design, routed | R20 |
 | static IR drop | 1.0% partition, 2.0% top | 0.28% partition (R16); missed at the top: 2.77% routed (R20) | R16, R20 |
 | `clk_core` insertion and skew | 595 ps, 100 ps | missed: routed, flat with SPEF, latest flop 780.2 ps and a spread of 449.0 ps over every flop; region means 578 to 619 ps in the trunk report (R20); region targets 681 ps after R21's tree | R20, R21 |
