@@ -123,12 +123,34 @@ allowance. The outline that 52% gives is 340.16 x 261.09 um (88,812 um2,
 partition's outline at 58% is 81.972 x 79.65 um (6,529 um2, 58.4% of its rows
 at the floorplan, R16); its RTL and netlist are those of R16 to R23.
 
+Scan shift at the frozen RTL
+----------------------------
+
+The scan shift simulation of ``make scan-shift`` was run by hand on the
+global route stage's database (``tests/scan/chains.tcl`` with that database,
+then the same Verilator build and run as the make rules, in a scratch
+folder), since the make rule takes the routed database:
+
+.. code-block:: text
+
+   chain  clock     length  checked  mismatches
+   8      clk_core   14878    14943           0
+   9      clk_cfg      164      229           0
+   PASS
+
+Every ``clk_core`` scan flop is on chain 8 (14,878 traced of 14,878 in the
+domain), and the eight synchroniser flops stay off the chains.
+
 What was not run
 ----------------
 
 The detailed route of this database was started after the stage, at fourteen
-threads; its result, the GDS, the sign-off run, flat timing and the project's
-own scripts at this RTL are not part of this record. CI (``.ci/run`` with an
+threads. A first attempt was killed by the kernel after 20 minutes, when the
+scratch scan run above, started at first through make, began a second
+detailed route of the same database and the two ran out of memory; the make
+call was stopped and the route started again at 03:54. Its result, the GDS,
+the sign-off run, flat timing and the project's own scripts at this RTL are
+not part of this record. CI (``.ci/run`` with an
 empty HOME on a clean clone) passed at commit 3400456 in about 18 minutes.
 
 Global route on R23's tree

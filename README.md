@@ -64,7 +64,7 @@ the fakeram macros rest on their typical-only views and are estimates.
 | partition clock pin arrivals | within 30 ps | 11.4 ps routed, flat | R20 |
 | `clk_cfg` against `clk_core` at crossing flops | within 60 ps | 50.3 ps routed, flat | R20 |
 | `rx_clk` insertion and skew | 350 ps, 80 ps | 176.2 ps and 13.9 ps routed, flat with the top | R20 |
-| scan shift through every chain | no mismatch | 0 mismatches: partition chains 0 and 1 (R13), top chains 8 (13,814 flops) and 9 (164 flops) routed (R20) | R13, R20 |
+| scan shift through every chain | no mismatch | 0 mismatches: partition chains 0 and 1 (R13), top chains 8 (14,878 flops) and 9 (164 flops) at the frozen RTL's global route stage (R24); 13,814 and 164 routed at an older RTL (R20) | R13, R20, R24 |
 
 ## Layout of the repository
 
