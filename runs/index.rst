@@ -251,11 +251,11 @@ figure was not measured in that run.
      - r23_top_egress_ring
    * - R24
      - slb_top
-     - lane copies of two selects, RTL freeze; top through the global route stage with layers by resistance, no fanout limit and a repair on the second route (no detailed route)
-     - 0.00 placed, -5.2 after the tree, -42.8 at the first route, -27.2 at the second, met at the end of the stage
-     - -10.3 after the tree, -1,076 at the second route, 0 at the end of the stage
-     - +1.05 after the tree, +8.0 at the end of the stage
+     - lane copies of two selects, RTL freeze; top through the global route stage with layers by resistance, no fanout limit and a repair on the second route; detailed route, GDS and a sign-off subset
+     - 0.00 placed, -5.2 after the tree, -42.8 at the first route, -27.2 at the second, met at the end of the stage, -73.0 routed at sign-off
+     - -10.3 after the tree, -1,076 at the second route, 0 at the end of the stage, -6,041 routed
+     - +1.05 after the tree, +8.0 at the end of the stage, -12.7 at FF routed
      - 0 at every route
-     - 
+     - 71 router violations, 70 at the north edge; one LVS short
      - 90,951 cells at synthesis, 101,475 after the tree, 102,610 after the global route stage
      - r24_top_resistance_aware_route

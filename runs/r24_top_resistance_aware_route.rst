@@ -141,88 +141,67 @@ folder), since the make rule takes the routed database:
 Every ``clk_core`` scan flop is on chain 8 (14,878 traced of 14,878 in the
 domain), and the eight synchroniser flops stay off the chains.
 
-What was not run
-----------------
+Detailed route, GDS and a first sign-off subset
+-----------------------------------------------
 
-The detailed route of this database was started after the stage, at fourteen
-threads. A first attempt was killed by the kernel after 20 minutes, when the
-scratch scan run above, started at first through make, began a second
-detailed route of the same database and the two ran out of memory; the make
-call was stopped and the route started again at 03:54. Its result, the GDS,
-the sign-off run, flat timing and the project's own scripts at this RTL are
-not part of this record. CI (``.ci/run`` with an
-empty HOME on a clean clone) passed at commit 3400456 in about 18 minutes.
-
-Global route on R23's tree
---------------------------
-
-Scratch runs from R23's tree (the RTL before the copies), four threads each,
-with the stage script and one setting changed at a time. At the first route
-the worst paths of all eight slices, the drain queue and the list manager
-started at a slice's ``link_held`` flop (the list walk). In the worst of them,
-two wires took most of the miss:
+The detailed route was started at 03:54 at fourteen threads (a first attempt
+was killed by the kernel after 20 minutes, when the scratch scan run above,
+started at first through make, began a second detailed route of the same
+database and the two ran out of memory; that make call was stopped). It ran
+its 18 passes in about 67 minutes, at up to 34.0 GB:
 
 .. code-block:: text
 
-    31  43.1  77.3   53.3   840.4 v place19895/Y (BUFx5_ASAP7_75t_L)
-     1   1.8  33.8  177.3  1017.7 v _102482_/Y (AO22x1_ASAP7_75t_R)
-     1  39.4  22.2   30.8  1393.8 v place15441/Y (BUFx6f_ASAP7_75t_L)
-     1  23.5  47.7  222.3  1616.1 v place15440/Y (BUFx10_ASAP7_75t_L)
-               57.0   20.2  1636.3 v u_buffer.u_slice7.u_cell.u_ram/addr_in[5]
-                            -218.2   slack (VIOLATED)
+   violations after each pass: 39742 7282 5723 235 78 75 75 66 66 65 65 64
+                               64 64 64 64 92 71
+   [INFO FLW-0041] the detailed route ends with 71 violations
 
-An AO22x1 with 1.8 fF of load does not take 177 ps; the wire to it does. The
-router had put long nets on M2 to M4, whose resistance in the platform's
-layer table is 20 to 46 ohm/um against 12 to 13 on M6 and M7, while the
-placement estimate uses one mean value for every net.
+Of the 71, 68 are on M5 and 2 on M4 at y = 287.65 um, the north edge of the
+partitions, where the nets from the north pins come down to the partitions'
+pins beside the ends of the top's VSS stripes on M5 (17 shorts with VSS, 43
+spacing and 11 end-of-line violations in all, one on M4 elsewhere). This is
+the north-edge fault of R20 again: the wider strip above the partitions did
+not cure it, and the M5 stripes' ends at the partition edge are the next
+thing to change. Fill and GDS were then made by ``make THREADS=14
+build/slb_top/final.odb build/slb_top/final.gds`` (about 7 minutes). The
+routed picture is ``doc/images/slb_top_final_r24.png``.
 
-.. list-table::
-   :header-rows: 1
+``signoff run signoff/slb_top.toml`` was run on the routed top with two
+subsets of its checks, side by side (``--only`` with ``-j 6`` each):
 
-   * - setting
-     - step
-     - setup WNS, TNS at SS
-     - hold
-   * - as R23
-     - first route (5 min 55 s)
-     - -218.2 ps, -127,813 ps
-     - -112.8 ps
-   * - ``-resistance_aware``
-     - first route (11 min 6 s)
-     - -84.7 ps, -17,829 ps
-     - -18.6 ps
-   * - ``-resistance_aware -critical_nets_percentage 20``
-     - first route
-     - -84.7 ps, -17,772 ps
-     - -21.7 ps
-   * - ``-resistance_aware``, fanout limit 32
-     - ``repair_design`` (764 fanout violations, 1,758 buffers)
-     - -296.0 ps, -506,105 ps
-     - 
-   * - ``-resistance_aware``, no fanout limit
-     - ``repair_design`` (498 buffers)
-     - -54.5 ps, -9,225 ps
-     - 
-   * - same
-     - setup repair over every endpoint (571 VT swaps, 91 upsized, 20 buffers)
-     - +10.0 ps in the repair's own estimate
-     - 335 hold buffers
-   * - same
-     - second full route (12 min 11 s)
-     - -19.8 ps, -446 ps
-     - +0.9 ps
-   * - same
-     - repair on the second route, routed incrementally (5 min and 46 s)
-     - met (0.00 ps, 0 ps)
-     - +7.9 ps
+.. code-block:: text
 
-With layers assigned by resistance the list walk left the top of the list;
-the worst groups at the first route were the frame banks' write data
-(-84.7 ps, from the drain builder's rotation select) and the crossbar's head
-data (-54.5 ps). The fanout limit of 32, which the partition needs (R15), made
-``repair_design`` split 764 nets into chains of BUFx2 and cost over 200 ps at
-the top, so the top's stage no longer sets it. The second route left 237 pins
-over the slew limit (up to 626.7 ps against 320) that the first route's repair
-had fixed; a second round of repair on the second route's wires, with an
-incremental route, cleared them and ended with no slew or capacitance
-violator. The critical-net setting changed nothing and was not kept.
+   PASS  parasitics   3 of 3 items passed
+   OPEN  slack        37 of 42 items passed
+         fail setup/func/SS: -0.073003 ns, u_buffer.u_slice6.link_held to
+              u_drain.u_queue.entry_break[4]/D; 448 of 34608 endpoints miss,
+              by 6.041 ns in all
+         fail hold/func/TT and hold/shift/TT: -0.002043 ns, s_axi_awvalid to
+              u_regs.write_ready/D; 1 endpoint
+         fail hold/func/FF and hold/shift/FF: -0.012679 ns,
+              u_buffer.u_xbar.second_data[1][229] to head_data[1][229]/D;
+              6 endpoints, by 0.02382 ns in all
+   PASS  corners      11 of 11 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       19 of 19 items passed
+   OPEN  lvs          6 of 7 items passed
+         fail shorts: 1 shorts: VSS to net24448 to net24539 to net24579
+
+Setup at TT and FF and in shift mode passes. Against R20's routed top (setup
+-878.6 ps at SS on 8,420 endpoints, hold -77.2 ps at FF) the misses are now
+-73.0 ps on 448 endpoints and -12.7 ps on 6; the global route stage had
+read +6.3 ps at SS, so the routed wires cost about 80 ps on the list walk's
+paths. The checks clocks, electrical and routing had not reported when this
+record was written, and drc, ir, power, the functional checks, levels, goals,
+faults and the record were not run on this layout.
+
+What was not run
+----------------
+
+The ECO stage on the routed database (setup and hold repair with extracted
+parasitics, incremental route), the rest of the sign-off run, flat timing,
+the trunk report, the IR split and the other own scripts at this RTL are not
+part of this record. CI (``.ci/run`` with an empty HOME on a clean clone)
+passed at commit 3400456 in about 18 minutes.

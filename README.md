@@ -8,9 +8,7 @@ them as frames of up to 2 KB on one 256-bit egress stream. It is built in
 ASAP7 at 1.125 GHz as two levels: the port partition `slb_port`, hardened once
 and placed four times, and the top `slb_top` with 18 SRAMs.
 
-![slb_top routed, run R20](doc/images/slb_top_final_r20.png)
-
-![slb_top after its global route stage, run R24](doc/images/slb_top_grt_r24.png)
+![slb_top routed, run R24](doc/images/slb_top_final_r24.png)
 
 The design is **not signed off**. The partition is: it is routed, streamed
 to GDS and passes a whole `signoff run` with `--record` (SIGNOFF PASS, R16,
@@ -24,8 +22,12 @@ met with hold +8.0 ps at the end of the global route stage (slow and fast
 loaded, no overflow, no slew or capacitance violator, 102,610 cells). The
 stage now assigns layers by resistance, sets no fanout limit in its repair,
 and repairs once more on its second route (R24); R23's stage, before the
-lane copies, missed by 206.6 ps. The detailed route, GDS and sign-off run of the top
-at this RTL are open.
+lane copies, missed by 206.6 ps. The frozen top is routed (71 router
+violations left, 70 of them at the partitions' north edge on M5) and streamed
+to GDS, and a first subset of `signoff run` on it gives setup -73.0 ps at SS
+on 448 of 34,608 endpoints (met at TT, FF and in shift mode), hold -12.7 ps
+at FF on 6 endpoints and -2.0 ps at TT on one, and one short of VSS at the
+north edge (R24). The ECO stage and the rest of the sign-off run are open.
 
 **RTL freeze** is declared at commit 269ff08: the RTL has not changed since.
 At this RTL the outline that the specification's utilisations give is
@@ -54,8 +56,8 @@ the fakeram macros rest on their typical-only views and are estimates.
 | cell macro channels | at most 12 um | 8.65 to 9.09 um | R07 |
 | setup WNS at SS, partition | 0 at sign-off | +19.8 ps routed | R16 |
 | hold WNS at FF, partition | 0 at sign-off | +7.3 ps routed | R16 |
-| setup WNS at SS, top | 0 at sign-off | met at the end of the global route stage (slow and fast loaded), -5.2 ps after the tree with placement parasitics (R24); not routed at this RTL; -878.6 ps routed, flat with SPEF, at an older RTL (R20) | R20, R24 |
-| hold WNS at FF, top | 0 at sign-off | +8.0 ps at the end of the global route stage with slow and fast loaded (R24); not routed at this RTL; -77.2 ps at FF and -24.0 ps at SS routed, flat with SPEF, at an older RTL (R20) | R20, R24 |
+| setup WNS at SS, top | 0 at sign-off | missed: -73.0 ps routed at sign-off, 448 of 34,608 endpoints (met at TT and FF); met at the end of the global route stage (R24); -878.6 ps routed at an older RTL (R20) | R20, R24 |
+| hold WNS at FF, top | 0 at sign-off | missed: -12.7 ps routed at sign-off, 6 endpoints, and -2.0 ps at TT on one (R24); -77.2 ps at FF routed at an older RTL (R20) | R20, R24 |
 | coverage, lines and branches | 90% | 99.9% and 99.4% at the frozen RTL (CI at commit 3400456) | R24 |
 | mutants caught, top (all) | 85% | 90.0%, 27 of 30, and 17 of 20 of the control set, at the frozen RTL; survivors in doc/verification.rst | R24 |
 | SLVT share | at most 28% | 4.8% partition, 8.2% top, 6.5% over the design, routed | R20 |
