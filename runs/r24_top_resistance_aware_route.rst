@@ -189,12 +189,25 @@ subsets of its checks, side by side (``--only`` with ``-j 6`` each):
    OPEN  lvs          6 of 7 items passed
          fail shorts: 1 shorts: VSS to net24448 to net24539 to net24579
 
+The two checks that reported later:
+
+.. code-block:: text
+
+   OPEN  electrical   6 of 13 items passed
+         fail slew/func/SS: 211 pins over; worst _087647_/Y 0.42 ns (at most 0.32)
+         fail slew/func/TT: 165 pins over; fail slew/func/FF: 200 pins over
+              (the same in shift mode)
+         fail port_buffers: 4 ports meet logic with no buffer or pad between:
+              rx_ready0, rx_ready1, rx_ready2, rx_ready3
+   OPEN  routing      3 of 8 items passed
+         M5: 17 shorts, 40 spacing, 11 end-of-line; M4: 2 spacing, all at
+         y = 287.5 to 287.7 um
+
 Setup at TT and FF and in shift mode passes. Against R20's routed top (setup
 -878.6 ps at SS on 8,420 endpoints, hold -77.2 ps at FF) the misses are now
 -73.0 ps on 448 endpoints and -12.7 ps on 6; the global route stage had
 read +6.3 ps at SS, so the routed wires cost about 80 ps on the list walk's
-paths. The checks clocks, electrical and routing had not reported when this
-record was written, and drc, ir, power, the functional checks, levels, goals,
+paths. The clocks check had not reported when this record was written, and drc, ir, power, the functional checks, levels, goals,
 faults and the record were not run on this layout.
 
 What was not run
