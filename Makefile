@@ -68,8 +68,16 @@ build/%/5_global_route.hash: build/%/4_cts.odb $$(SDC_$$*) $$(VIEWS_$$*) $(FLOW_
 # and a detailed route script of its own
 droute_script = $(or $(wildcard flow/$(1)/detail_route.tcl),flow/lib/detail_route.tcl)
 
-build/%/5_route.hash: build/%/5_global_route.odb $$(SDC_$$*) $$(VIEWS_$$*) $(FLOW_LIB) flow/$$*/setup.tcl \
-  $$(call droute_script,$$*) FORCE
+# and a pilot route, whose extraction that script then reads
+pilot_script = $(wildcard flow/$(1)/pilot_route.tcl)
+pilot_spef = $(if $(call pilot_script,$(1)),build/$(1)/5_pilot.spef)
+
+build/%/5_pilot.hash: build/%/5_global_route.odb $$(SDC_$$*) $$(VIEWS_$$*) $(FLOW_LIB) flow/$$*/setup.tcl \
+  $$(call pilot_script,$$*) FORCE
+	$(stamp)
+
+build/%/5_route.hash: build/%/5_global_route.odb $$(call pilot_spef,$$*) $$(SDC_$$*) $$(VIEWS_$$*) $(FLOW_LIB) \
+  flow/$$*/setup.tcl $$(call droute_script,$$*) FORCE
 	$(stamp)
 
 build/%/final.hash: build/%/5_route.odb $$(SDC_$$*) $$(VIEWS_$$*) $(FLOW_LIB) flow/$$*/setup.tcl \
@@ -104,6 +112,9 @@ build/%/4_cts.odb: build/%/4_cts.hash
 
 build/%/5_global_route.odb: build/%/5_global_route.hash
 	$(call openroad,$*,5_global_route) $(call route_script,$*)
+
+build/%/5_pilot.spef: build/%/5_pilot.hash
+	$(call openroad,$*,5_pilot) flow/$*/pilot_route.tcl
 
 build/%/5_route.odb: build/%/5_route.hash
 	$(call openroad,$*,5_route) $(call droute_script,$*)

@@ -193,6 +193,15 @@ Pins
      - east, over the height of the band
      - M4
 
+Pins on the west and east edges stand at least two tracks apart: on the next
+track, ``rst_cfg_n`` came too close to ``clk_cfg``, whose non-default rule
+doubles the spacing (R24).
+
+The MAC inputs have no port buffer at the top, since each partition buffers
+its own pins and 1,320 top buffers crowded the strip above the partitions
+(R18). The four ``rx_ready`` outputs keep their top buffers, so that no port
+of the top meets a partition pin directly (the sign-off electrical check).
+
 Power grid
 ----------
 
@@ -228,15 +237,21 @@ adds straps above it.
      - 25 um
 
 - The M7 straps cross the partitions and connect to their M6 supply pins.
+- The grid's M1 to M6 shapes keep a 2 um halo clear around each partition,
+  the halo in which the rows are cut. Stopped at a partition's edge, the M5
+  stripes ended 0.16 um above its north pins, which sit on every other M5
+  track; nets from pins under a stripe could then neither leave on M5 nor
+  turn onto M4, and the detailed route left 70 violations and one short
+  there (R20, R24).
 - The SRAMs' supply pins are M4 bars, which the M5 stripes cross and connect.
 - The via arrays from M6 to M7 and from M8 to M9 use cut pitches of 0.078 um
   and 0.114 um. The default arrays break the cut spacing of V6 and V8.
 - Each rail is fed from bumps on a 50 um grid, one on every other M9 strap of
   that rail. A bump is entered as four points along the 12 um of strap under
   its 16 um pad. The floorplan writes the points to
-  ``build/slb_top/reports/feed_points.txt``.
-- The IR drop budget is 1.0% inside a partition and 2.0% at the top. It is not
-  yet analysed.
+  ``build/slb_top/power.toml``, which ``signoff/slb_top.power.toml`` copies.
+- The IR drop budget is 1.0% inside a partition and 2.0% at the top. The
+  sign-off ir check measures it (R16 for the partition, R20 for the top).
 
 Scan
 ----
@@ -270,3 +285,24 @@ crossed about a thousand times, and each crossing missed hold at FF by up to
    * - top
      - 9
      - ``clk_cfg``
+
+Routing
+-------
+
+The top's global route stage assigns layers by resistance, repairs on the
+route's own parasitics, routes again in full and repairs once more with an
+incremental route (R24). Its estimate still read some long nets far too
+fast: on R24's routed top the extraction gave -73.0 ps at SS where the stage
+had read +6.3 ps, and 300-path lists of both showed endpoints up to 57 ps
+worse on the slices' write data and the frame banks' write data, while the
+median endpoint was 7 ps better.
+
+A repair on the routed database with a detailed route of the touched nets
+was tried on R24's layout and did not get past the router's set-up (see
+``flow/slb_top/pilot_route.tcl``). The top therefore has a pilot route: the
+first pass of the detailed route from the global route database, extracted
+and written as SPEF. The detailed route stage loads the global route
+database again, reads that SPEF for each corner, repairs slew, capacitance,
+setup and hold on it, routes the changed nets incrementally in the global
+router, and then routes in detail.
+

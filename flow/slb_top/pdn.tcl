@@ -24,7 +24,12 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITIONS
-define_pdn_grid -name partition -macro -cells slb_port
+# The core grid keeps the rows' halo clear around each partition. Stopped at
+# the partition's edge, the M5 stripes ended 0.16 um above the north pins,
+# whose nets then had no room to leave on M5 or to turn to M4 under a stripe:
+# 70 of the route's 71 violations and the one LVS short (R20, R24).
+define_pdn_grid -name partition -macro -cells slb_port \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SRAMS

@@ -51,4 +51,6 @@ set_io_pin_constraint -pin_names $west_clock -region left:$band_bottom-$axi_bott
 set_io_pin_constraint -pin_names $west_axi -region left:$axi_bottom-$test_bottom
 set_io_pin_constraint -pin_names $west_test -region left:$test_bottom-$band_top
 set_io_pin_constraint -pin_names $east -region right:$band_bottom-$band_top
-place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns -min_distance 1 -min_distance_in_tracks
+# Two tracks apart: the clocks' non-default rule left clk_cfg too close to
+# rst_cfg_n on the next track (R24)
+place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns -min_distance 2 -min_distance_in_tracks
