@@ -298,8 +298,13 @@ worse on the slices' write data and the frame banks' write data, while the
 median endpoint was 7 ps better.
 
 A repair on the routed database with a detailed route of the touched nets
-was tried on R24's layout and did not get past the router's set-up (see
-``flow/slb_top/pilot_route.tcl``). The top therefore has a pilot route: the
+was tried on R24's layout and stopped after 20 minutes, because its log
+seemed to show the router still setting up its guides at 37 GB. OpenROAD
+writes its log in blocks, though: a stack trace of the pilot route below,
+whose log showed the same, found it routing its first pass. So that trial
+may well have been routing, and it was not run again. The top has a pilot
+route instead, which adds one pass of the router rather than a second
+detailed route of the touched nets: the
 first pass of the detailed route from the global route database, extracted
 and written as SPEF. The detailed route stage loads the global route
 database again, reads that SPEF for each corner, repairs slew, capacitance,

@@ -1,0 +1,129 @@
+R25: the grid's halo at the partitions, a pilot route, and the top's sign-off run
+===================================================================================
+
+R24 routed the frozen top and left 70 router violations and one LVS short at
+the partitions' north edge, setup -73.0 ps at SS where the global route stage
+had read +6.3 ps, hold -12.7 ps at FF, 211 slew pins and four unbuffered
+``rx_ready`` ports. This run finds the cause of the north-edge fault, changes
+the grid, the pins and the port buffers, adds a pilot route whose extraction
+the detailed route stage repairs on, rebuilds the top from its floorplan, and
+runs the sign-off checks on the routed top. The machine was the one of R24,
+so the build folder was still there; every stage whose inputs changed was
+run again. RTL and synthesis are unchanged since R24 (frozen at 269ff08).
+
+The north edge
+--------------
+
+A scratch script read R24's floorplan. The partitions' north pins sit on
+every other M5 track along their north edge (332 on each), and the top's M5
+stripes ran down to 0.16 um above that edge (VSS at y = 287.649 um against
+the edge at 287.49 um), while the rows stop 2.2 um above it. A net from a pin
+under a stripe could then neither leave on M5 nor turn onto M4 under it,
+which is where the router left its shorts, spacing and end-of-line
+violations. On the south edge the stripes stopped 0.9 um short and the route
+was clean there.
+
+The partition grid in ``flow/slb_top/pdn.tcl`` now takes the macro halo of
+2 um, the halo in which the rows are cut. In the new floorplan the top's
+M1, M2, M3 and M5 shapes stop 2.08 to 2.21 um from the partition's north and
+south edges and M6 5.56 um, while M7, M8 and M9 still cross the partitions
+(read by a scratch script from ``build/slb_top/2_floorplan.odb``). pdngen
+removed 31 vias from M2 to M5 on the VSS rail at y = 205.738 um, where the
+stripes now end just above the rail of the last row under the partitions;
+the rail keeps its other vias and ``check_supplies`` finds every shape of
+VDD and VSS connected.
+
+Two smaller faults of R24's route are also changed: the west and east pins
+now stand two tracks apart (``clk_cfg``, with its doubled spacing, was too
+close to ``rst_cfg_n`` on the next track), and the four ``rx_ready`` outputs
+keep the port buffers that ``buffer_ports`` gives them, which the MAC port
+buffer removal had taken (sign-off's ``port_buffers`` item).
+
+Routed against global route parasitics
+--------------------------------------
+
+A scratch session on R24's routed database timed the 300 worst paths of each
+group twice: with the global route's estimate and with the extraction. The
+estimate met setup (0.00 ps WNS), the extraction missed by 73.0 ps (TNS
+-6,040.5 ps). Over the 1,660 endpoints in both lists the median endpoint was
+6.9 ps better extracted, but the worst were up to 57.3 ps worse: the slices'
+``entry_data`` (the crossbar's write data, 40 to 47 ps later at the D pin and
+the capture clock 10 ps earlier), the frame banks' ``wd_in`` and a cell
+macro's address. A uniform scale of the estimate would therefore have made
+most paths pessimistic and left the worst ones short.
+
+A repair on R24's routed database was then tried in a scratch folder: with
+the extraction read for each corner, ``repair_design`` inserted 131 buffers
+and resized 26 cells, ``repair_timing`` reached +5.0 ps with 127 resizes (89
+of them to another Vt) and 27 hold buffers, and the wires of the 3,953 nets
+it touched were destroyed for an incremental global route and a detailed
+route. That route was stopped after 20 minutes at 37 GB, because its log
+seemed to show it still setting up its guides; a second scratch route with
+every wire destroyed was stopped the same way after 10 minutes. Later in this
+run a stack trace of the pilot route, whose log showed the same lines, found
+it in its first routing pass: OpenROAD writes its log in blocks, so both
+trials may well have been routing. They were not run again.
+
+On that reading the top got a pilot route instead (``flow/slb_top/
+pilot_route.tcl``, a stage of its own that writes ``5_pilot.spef``): the
+first pass of the detailed route from the global route database, extracted.
+The detailed route stage loads the global route database again, reads the
+pilot's SPEF for each corner, repairs slew and capacitance, setup (margin
+10 ps) and hold (margin 10 ps) and slew once more, routes the changes
+incrementally in the global router and then routes in detail. The same
+repair script on R24's global route database with R24's full extraction
+(scratch, four threads) read exactly the extraction's figures first (-73.00
+ps, TNS -6,040.54 ps, hold -12.68 ps), then inserted 131 slew buffers,
+resized 205 cells (150 to another Vt), cloned 3, inserted 281 hold buffers,
+and ended at setup met and hold +10.0 ps, with 4 pins up to 31.9 ps over the
+slew limit at SS; the second slew repair was added for them.
+
+Top rebuilt from its floorplan
+------------------------------
+
+``make THREADS=8 build/slb_top/5_global_route.odb`` rebuilt the top from the
+floorplan (the netlist of R24): floorplan at 06:24, placement 06:45, tree
+07:19, global route stage 08:14. Then ``make THREADS=14
+build/slb_top/5_route.odb`` ran the pilot route (08:26 to 08:58) and the
+detailed route stage (to 10:11). Cells below are instances less the 9,470
+taps and the 22 macros and partitions, counted in the saved databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - R24
+     - R25
+   * - die, rows used at the floorplan
+     - 340.16 x 297.27 um, 35.2%
+     - the same
+   * - placed WNS, cells
+     - 0.00 ps, 92,988
+     - 0.00 ps, 92,922
+   * - after the tree: setup, hold, cells
+     - -5.2 ps, +1.05 ps, 101,475
+     - met, -15.3 ps (238 hold buffers), 101,281
+   * - first global route
+     - -42.8 ps
+     - -48.6 ps, TNS -3,011 ps, hold -13.5 ps
+   * - end of the global route stage
+     - met, hold +8.0 ps, 102,610 cells
+     - met (worst clk_core endpoint +10.1 ps), hold +5.9 ps, no overflow,
+       no slew or capacitance violator, 102,821 cells
+   * - pilot route (passes 0 and 1, 28 min), extracted, slow corner
+     - 
+     - -84.4 ps, TNS -8,366 ps, hold +7.6 ps; 7,072 router violations
+   * - repair on the pilot's extraction, slow and fast
+     - 
+     - from -84.4 ps and hold -7.0 ps to met and hold +10.0 ps: 131 slew
+       buffers, 275 sizes (231 to another Vt), 14 pin swaps, 2 clones,
+       2 hold buffers; 9 pins left up to 12.8 ps over the slew limit at SS
+   * - detailed route
+     - 18 passes, 67 min, 71 violations (70 at the north edge)
+     - 0 violations after pass 8 of 18, 63 min at up to 36.9 GB
+
+Violations after each pass of the detailed route: 43687 8602 6784 374 47
+26 14 14 0. The north edge is clean.
+
+``-droute_end_iter 1`` in the pilot ran two passes (0 and 1), not one as
+its script's comment first said.
