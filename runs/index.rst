@@ -259,3 +259,13 @@ figure was not measured in that run.
      - 71 router violations, 70 at the north edge; one LVS short
      - 90,951 cells at synthesis, 101,475 after the tree, 102,610 after the global route stage
      - r24_top_resistance_aware_route
+   * - R25
+     - slb_top
+     - grid halo at the partitions, pins two tracks apart, rx_ready buffers kept, pilot route and repair on its extraction; top rebuilt from its floorplan, routed, GDS, part of the sign-off run
+     - 0.00 placed, -48.6 at the first route, met at the end of the stage, -84.4 at the pilot route, met after the repair on it
+     - -3,011 at the first route, 0 at the end of the stage, -8,366 at the pilot route, 0 after the repair
+     - +5.9 at the end of the stage, +10.0 after the repair on the pilot route
+     - 0 at every route
+     - 0 router violations; LVS passes
+     - 102,821 cells after the global route stage
+     - r25_top_grid_halo_pilot_route

@@ -127,3 +127,40 @@ Violations after each pass of the detailed route: 43687 8602 6784 374 47
 
 ``-droute_end_iter 1`` in the pilot ran two passes (0 and 1), not one as
 its script's comment first said.
+
+GDS and a first part of the sign-off run
+----------------------------------------
+
+``make THREADS=14 build/slb_top/final.odb build/slb_top/final.gds`` made fill
+and GDS (to 12:01). The routed picture is
+``doc/images/slb_top_final_r25.png``. Four ``signoff run --only`` subsets were
+then started side by side on the routed top, each with its own output
+folder. These had reported when this record was written:
+
+.. code-block:: text
+
+   PASS  power        8 of 8 items passed, 328 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 55 s
+   PASS  grid         7 of 7 items passed, 110 s
+   PASS  macros       19 of 19 items passed, 228 s
+   FAIL  lvs          7 of 8 items passed, 373 s
+         fail pending/*: nothing fails under the pending row slb_top:lvs:
+              remove the row
+
+LVS now passes (R24: one short of VSS at the north edge); its only failure
+was the pending row, which is removed. Slack, electrical, clocks, parasitics,
+corners, routing, drc and ir had not reported. Not run on this layout: the
+functional and logic checks, levels, goals, faults and the record in a whole
+run, flat timing, the trunk report, the IR split, the clock and layout
+targets and the scan shift.
+
+The partition
+-------------
+
+``make SIGNOFF_RUN_JOBS=4 signoff-port`` ran a whole ``signoff run`` of the
+partition again (its final stage was run again after a script edit and gave
+the same database, views and GDS): SIGNOFF PASS, 27 checks passed, in about
+18 minutes, with R16's figures (setup +19.8 ps, hold +7.3 ps, 24,015 cells
+at synthesis, 10.198 mW). CI (``.ci/run`` with an empty HOME on a clean
+clone) passed at commit e35775c.

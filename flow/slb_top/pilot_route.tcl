@@ -9,14 +9,13 @@ if {![grt::have_routes]} {
 # routed top the extracted route missed setup by 73.0 ps where the global
 # route stage had read +6.3 ps, with endpoints up to 57 ps worse (the slices'
 # write data and the frame banks' wd_in), while the median endpoint came out
-# 7 ps better. Repair on the routed database was tried there and its route
-# did not start: with the wires of the 3,953 touched nets destroyed, the
-# detailed route grew to 37 GB setting up its guides and had not begun to
-# route after 20 minutes, and with every wire destroyed it was still setting
-# up its guides, at 20 GB, after 10 minutes; from the global route database
-# the same set-up takes seconds. So the first pass of the detailed route,
-# which lays nearly every wire where it will stay, is extracted here, and the
-# detailed route stage repairs on that extraction before it routes.
+# 7 ps better, so no uniform scale of the estimate fits. The first passes of
+# the detailed route (-droute_end_iter 1 runs passes 0 and 1), which lay
+# nearly every wire where it will stay, are extracted here, and the detailed
+# route stage repairs on that extraction before it routes. A repair on the
+# routed database with a second detailed route of the touched nets was tried
+# on R24's layout and stopped early on a misread log (Irtysh-SLB floorplan,
+# Routing); it was not run again.
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 detailed_route -droute_end_iter 1 -verbose 1
 utl::info FLW 42 "the pilot route ends with [detailed_route_num_drvs] violations"

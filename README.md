@@ -8,7 +8,7 @@ them as frames of up to 2 KB on one 256-bit egress stream. It is built in
 ASAP7 at 1.125 GHz as two levels: the port partition `slb_port`, hardened once
 and placed four times, and the top `slb_top` with 18 SRAMs.
 
-![slb_top routed, run R24](doc/images/slb_top_final_r24.png)
+![slb_top routed, run R25](doc/images/slb_top_final_r25.png)
 
 The design is **not signed off**. The partition is: it is routed, streamed
 to GDS and passes a whole `signoff run` with `--record` (SIGNOFF PASS, R16,
@@ -22,12 +22,15 @@ met with hold +8.0 ps at the end of the global route stage (slow and fast
 loaded, no overflow, no slew or capacitance violator, 102,610 cells). The
 stage now assigns layers by resistance, sets no fanout limit in its repair,
 and repairs once more on its second route (R24); R23's stage, before the
-lane copies, missed by 206.6 ps. The frozen top is routed (71 router
-violations left, 70 of them at the partitions' north edge on M5) and streamed
-to GDS, and a first subset of `signoff run` on it gives setup -73.0 ps at SS
-on 448 of 34,608 endpoints (met at TT, FF and in shift mode), hold -12.7 ps
-at FF on 6 endpoints and -2.0 ps at TT on one, and one short of VSS at the
-north edge (R24). The ECO stage and the rest of the sign-off run are open.
+lane copies, missed by 206.6 ps. The frozen top was rebuilt from its floorplan in R25 with a 2 um grid halo
+around the partitions, a pilot route whose extraction the detailed route
+stage repairs on, and the rx_ready port buffers kept: its detailed route ends
+with 0 violations (R24: 71, 70 at the north edge), and it is streamed to
+GDS. A first part of `signoff run` on it passes placement, grid, macros, lvs
+(the north-edge short is gone) and power; antenna is not applicable. Slack,
+electrical, clocks, routing, drc and ir had not reported when R25 was
+recorded; the rest of the sign-off run, flat timing and the own scripts are
+open on this layout.
 
 **RTL freeze** is declared at commit 269ff08: the RTL has not changed since.
 At this RTL the outline that the specification's utilisations give is
