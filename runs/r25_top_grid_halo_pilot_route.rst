@@ -164,3 +164,34 @@ the same database, views and GDS): SIGNOFF PASS, 27 checks passed, in about
 18 minutes, with R16's figures (setup +19.8 ps, hold +7.3 ps, 24,015 cells
 at synthesis, 10.198 mW). CI (``.ci/run`` with an empty HOME on a clean
 clone) passed at commit e35775c.
+
+Later in the same subsets (reported by 13:33):
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 943 s
+         fail pending/*: nothing fails under the pending row slb_top:routing:
+              remove the row
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      11 of 11 items passed
+   OPEN  slack        41 of 42 items passed
+         fail setup/func/SS: -0.059995 ns, eg_ready to
+              u_drain.u_skid.read_lane[3]/D; 128 of 34608 endpoints miss,
+              by 1.994 ns in all
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 59 pins over; worst _143220_/A1 0.3655 ns
+              (at most 0.32); TT 39 pins, FF 64 (worst 0.3649 ns), the same
+              in shift mode
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 2.6729 % (at most 2), 18.7 mV at slice 5's link RAM
+         fail drop/VSS: 2.7437 % (at most 2), 19.2 mV
+
+The routing check passes (its pending row removed), and hold now passes at
+every corner in both modes. Setup misses only at SS in function mode, by
+60.0 ps on 128 endpoints, now from the ``eg_ready`` input into the egress
+ring's read-pointer copies (R24: -73.0 ps on 448, the list walk). The slew
+misses are fewer (59 pins at SS against 211); the worst of them,
+``_143220_/A1`` and ``_141322_/A1``, were already among the 9 pins that the
+repair on the pilot's extraction left over the limit. The port buffers item
+passes. The drc subset had not reported at landing. These figures are from
+the ``--only`` subsets, not from a whole run.

@@ -26,11 +26,14 @@ lane copies, missed by 206.6 ps. The frozen top was rebuilt from its floorplan i
 around the partitions, a pilot route whose extraction the detailed route
 stage repairs on, and the rx_ready port buffers kept: its detailed route ends
 with 0 violations (R24: 71, 70 at the north edge), and it is streamed to
-GDS. A first part of `signoff run` on it passes placement, grid, macros, lvs
-(the north-edge short is gone) and power; antenna is not applicable. Slack,
-electrical, clocks, routing, drc and ir had not reported when R25 was
-recorded; the rest of the sign-off run, flat timing and the own scripts are
-open on this layout.
+GDS. Subsets of `signoff run` on it pass placement, grid, macros, routing,
+lvs (the north-edge short is gone), parasitics, corners and power; antenna
+is not applicable. Hold is met at every corner; setup misses at SS in
+function mode by 60.0 ps on 128 endpoints (eg_ready into the egress ring);
+59 pins are over the slew limit at SS; static IR drop is 2.67% on VDD and
+2.74% on VSS against 2.0% (R25). Clocks and drc had not reported at
+landing; a whole run, flat timing and the own scripts are open on this
+layout.
 
 **RTL freeze** is declared at commit 269ff08: the RTL has not changed since.
 At this RTL the outline that the specification's utilisations give is
@@ -59,8 +62,8 @@ the fakeram macros rest on their typical-only views and are estimates.
 | cell macro channels | at most 12 um | 8.65 to 9.09 um | R07 |
 | setup WNS at SS, partition | 0 at sign-off | +19.8 ps routed | R16 |
 | hold WNS at FF, partition | 0 at sign-off | +7.3 ps routed | R16 |
-| setup WNS at SS, top | 0 at sign-off | missed: -73.0 ps routed at sign-off, 448 of 34,608 endpoints (met at TT and FF); met at the end of the global route stage (R24); -878.6 ps routed at an older RTL (R20) | R20, R24 |
-| hold WNS at FF, top | 0 at sign-off | missed: -12.7 ps routed at sign-off, 6 endpoints, and -2.0 ps at TT on one (R24); -77.2 ps at FF routed at an older RTL (R20) | R20, R24 |
+| setup WNS at SS, top | 0 at sign-off | missed: -60.0 ps routed at sign-off, 128 of 34,608 endpoints, met at TT and FF (R25); -73.0 ps in R24 | R24, R25 |
+| hold WNS at FF, top | 0 at sign-off | met at every corner, routed at sign-off (R25); -12.7 ps in R24 | R24, R25 |
 | coverage, lines and branches | 90% | 99.9% and 99.4% at the frozen RTL (CI at commit 3400456) | R24 |
 | mutants caught, top (all) | 85% | 90.0%, 27 of 30, and 17 of 20 of the control set, at the frozen RTL; survivors in doc/verification.rst | R24 |
 | SLVT share | at most 28% | 4.8% partition, 8.2% top, 6.5% over the design, routed | R20 |
