@@ -80,8 +80,20 @@ build/%/5_route.hash: build/%/5_global_route.odb $$(call pilot_spef,$$*) $$(SDC_
   flow/$$*/setup.tcl $$(call droute_script,$$*) FORCE
 	$(stamp)
 
-build/%/final.hash: build/%/5_route.odb $$(SDC_$$*) $$(VIEWS_$$*) $(FLOW_LIB) flow/$$*/setup.tcl \
-  flow/lib/final.tcl FORCE
+# and an ECO on its routed database, repaired on that database's extraction
+eco_scripts = $(wildcard flow/$(1)/eco_repair.tcl flow/$(1)/eco_route.tcl)
+routed_stage = $(if $(call eco_scripts,$(1)),5_eco,5_route)
+
+build/%/5_eco_repair.hash: build/%/5_route.odb $$(SDC_$$*) $$(VIEWS_$$*) $(FLOW_LIB) flow/$$*/setup.tcl \
+  flow/$$*/eco_repair.tcl FORCE
+	$(stamp)
+
+build/%/5_eco.hash: build/%/5_eco_repair.odb $$(SDC_$$*) $$(VIEWS_$$*) $(FLOW_LIB) flow/$$*/setup.tcl \
+  flow/$$*/eco_route.tcl FORCE
+	$(stamp)
+
+build/%/final.hash: build/%/$$(call routed_stage,$$*).odb $$(SDC_$$*) $$(VIEWS_$$*) $(FLOW_LIB) \
+  flow/$$*/setup.tcl flow/lib/final.tcl FORCE
 	$(stamp)
 
 build/%/gds.hash: build/%/final.def $$(GDS_$$*) FORCE
@@ -119,8 +131,14 @@ build/%/5_pilot.spef: build/%/5_pilot.hash
 build/%/5_route.odb: build/%/5_route.hash
 	$(call openroad,$*,5_route) $(call droute_script,$*)
 
+build/%/5_eco_repair.odb: build/%/5_eco_repair.hash
+	$(call openroad,$*,5_eco_repair) flow/$*/eco_repair.tcl
+
+build/%/5_eco.odb: build/%/5_eco.hash
+	$(call openroad,$*,5_eco) flow/$*/eco_route.tcl
+
 build/%/final.odb build/%/final.def build/%/final.v: build/%/final.hash
-	$(call openroad,$*,final) flow/lib/final.tcl
+	ROUTED=$(call routed_stage,$*) $(call openroad,$*,final) flow/lib/final.tcl
 
 # The fakeram macros have no layout in the kit, so their cells stay empty
 build/%/final.gds: build/%/gds.hash

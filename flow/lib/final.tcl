@@ -1,5 +1,6 @@
 source flow/lib/flow.tcl
-load_stage 5_route
+# The routed stage: 5_route, or 5_eco where a level has an ECO on its route
+load_stage $::env(ROUTED)
 
 # FILL
 # Each threshold voltage has its own implant layer, so every flavour's fillers are offered

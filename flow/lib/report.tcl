@@ -7,7 +7,13 @@ if {$stage in {3_place 4_cts}} {
 } elseif {$stage eq "5_global_route"} {
   estimate_parasitics -global_routing
 } else {
+  # The timer reads extracted wires only from a SPEF
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out/reports/$stage.spef.tmp
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/reports/$stage.spef.tmp
+  }
+  file delete $out/reports/$stage.spef.tmp
 }
 set report [open $out/reports/$name.rpt w]
 

@@ -10,8 +10,15 @@ set corner $::env(CORNER)
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$out/views"}]
 load_stage $stage $corner
+# extract_parasitics alone leaves the timer without the wires: it reads them
+# only from a SPEF. Views written so (up to R25) gave the partition's
+# clock-to-output arcs about 116 ps short at SS, the internal clock tree's
+# wires missing.
 if {$stage eq "final"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $views_dir/${design}_$corner.spef.tmp
+  read_spef $views_dir/${design}_$corner.spef.tmp
+  file delete $views_dir/${design}_$corner.spef.tmp
 } else {
   estimate_parasitics -placement
 }

@@ -1,0 +1,13 @@
+source flow/lib/flow.tcl
+load_stage 5_eco_repair
+
+# ECO ROUTE
+# Routes in detail the nets whose wires the ECO repair removed
+# (flow/slb_top/eco_repair.tcl); the wires of every other net stay.
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+detailed_route -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter 20 -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 30 "nets are left unrouted"
+}
+utl::info FLW 46 "the ECO route ends with [detailed_route_num_drvs] violations"
+save_stage 5_eco
