@@ -195,3 +195,76 @@ misses are fewer (59 pins at SS against 211); the worst of them,
 repair on the pilot's extraction left over the limit. The port buffers item
 passes. The drc subset had not reported at landing. These figures are from
 the ``--only`` subsets, not from a whole run.
+
+The whole run
+-------------
+
+The routed top of this run then had a whole ``signoff run signoff/slb_top.toml
+-j 8 --record`` (about 70 minutes), with the partition's views of that time.
+It wrote the top's rows of ``runs/signoff.csv``. Its verdict:
+
+.. code-block:: text
+
+   OPEN  size         fail cells: 81601 cells (at most 48000), buffers and ties aside
+   PASS  structure, bench, placement, design, crossings, equiv, coverage, grid,
+         gatesim, rtl, power, parasitics, corners, lvs, macros, mutants,
+         exceptions, constrained, sdc, routing, goals
+   FAIL  drc          3 of 4 items passed, 1964 s
+         fail pending/*: nothing fails under the pending row slb_top:drc: remove the row
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/TT: 70.597 ps (at most 60), u_buffer.bank_read_data[541]$_DFF_P_/CLK;
+              19 of 15050 pins over (the same in shift mode)
+   OPEN  electrical, slack, ir: as in the subsets above
+   FAIL  levels       fail pending/*: nothing fails under the pending row slb_top:levels: remove the row
+   FAIL  record       fail pending/*: nothing fails under the pending row slb_top:record: remove the row
+   N/A   frozen, antenna, faults
+   SIGNOFF FAIL slb_top (not signed off): 23 passed; failed: drc, levels, record;
+         open: size, ir, slack, clocks, electrical
+
+The deck's DRC now finds nothing in its 210 sampled windows (R20: M4.W.3,
+M6.W.3, M7.W.3 and M5.AUX.3 markers), and the levels and record checks pass:
+their three failures are only the pending rows, which are removed. Port skew
+now passes; 19 clock pins are over the 60 ps clock slew limit at TT.
+
+The project's own scripts on this layout
+----------------------------------------
+
+``make -k flat-timing clock-targets trunk-report floorplan-targets scan-shift
+wake fourstate`` (with make's ``-o`` on the top's final database, so that the
+ECO stage added later did not rebuild it) and ``make ir-split`` on the whole
+run above:
+
+.. code-block:: text
+
+   FIGURE setup_wns_func_slow_ps -110.9 >=0 FAIL
+   FIGURE setup_tns_func_slow_ps -13378.3 >=0 FAIL
+   FIGURE hold_wns_func_slow_ps 10.8 >=0 PASS
+   FIGURE clk_core_insertion_ps 668.4 <=595 FAIL
+   FIGURE clk_core_skew_ps 384.4 <=100 FAIL
+   FIGURE rx_clk0_insertion_ps 178.7 <=350 PASS    (rx_clk1 to 3: 178.5 to 179.0)
+   FIGURE rx_clk0_skew_ps 13.9 <=80 PASS           (all four)
+   FIGURE partition_clock_pin_spread_ps 3.4 <=30 PASS
+   FIGURE gated_flop_share_pct 96.9 >=85 PASS
+   FIGURE gate_enables_unchecked 0 <=0 PASS
+   FIGURE gate_enable_slack_ps 194.0 >=0 PASS
+   FIGURE clk_cfg_crossing_offset_ps 15.8 <=60 PASS
+   FLAT TIMING func_fast PASS   (setup +176.9 ps, hold +2.5 ps)
+   FLAT TIMING shift_slow PASS  (hold +10.8 ps)
+   FLAT TIMING shift_fast PASS  (hold +2.5 ps)
+   FIGURE slvt_share_design_pct 7.3 <=28 PASS
+   FIGURE utilisation_slb_port_pct 61.47 55..61 FAIL
+   FIGURE utilisation_slb_top_pct 40.28 49..55 FAIL
+   FIGURE cell_macro_channel_um 9.09 <=12 PASS      (other channels 2.70 to 10.33)
+   FIGURE ir_drop_slb_port_pct 0.28 <=1.0 PASS
+   FIGURE ir_drop_slb_top_pct 2.74 <=2.0 FAIL
+   FIGURE ir_drop_total_pct 3.03 <=3.0 FAIL
+   scan shift: PASS on the partition and on the top
+   wake: PASS
+   fourstate: Icarus 13 stops on rtl/top/slb_egress_skid.sv (8 elaboration errors)
+
+Flat timing misses setup at SS by 110.9 ps where the top's sign-off run read
+-60.0 ps, on paths from the partitions' outputs into the crossbar, and the
+cause was in the partition's timing views: see runs/r26. The four-state
+simulation has not built since the frozen RTL's lane copies (commit 269ff08):
+Icarus rejects ``read_lane[lane][1:0]`` with a loop index into the packed
+array; it is listed as a miss, and the RTL was not changed for it.
