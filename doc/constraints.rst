@@ -260,7 +260,11 @@ Flow use
 - The partition's Liberty views for the top must be written from the
   function SDC with ``VIEWS_WITHOUT_DRIVERS`` set in the environment, one
   corner per session. This is because ``write_timing_model`` would count the
-  driver of the clock port into every arc.
+  driver of the clock port into every arc. The routed database's extraction
+  must be written to a SPEF and read back before the view is written:
+  ``extract_parasitics`` alone leaves the timer without the wires, and the
+  views of R16 to R25 were so written, with the partition's clock-to-output
+  arcs about 116 ps short at SS (R26).
 - An ICG whose test enable is held at 1 passes no rising edge in OpenSTA. A
   flow session in shift mode therefore leaves the gated registers untimed,
   and only sign-off times shift mode in full.

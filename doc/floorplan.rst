@@ -311,3 +311,14 @@ database again, reads that SPEF for each corner, repairs slew, capacitance,
 setup and hold on it, routes the changed nets incrementally in the global
 router, and then routes in detail.
 
+An ECO on the routed database was tried again in R26, with the partition's
+corrected views, on R25's routed top: the repair on the route's own
+extraction went from -100.1 ps and hold -18.2 ps to +10.1 ps and hold +6.8
+ps (new nets read without wires), and the wires of the 1,175 changed nets
+were removed. The detailed route of those nets did not keep the other wires
+as they were: its first pass reached 4,176,975 violations and it crashed
+after 32 minutes (``checkConnectivity break``). The ECO repair now removes
+every signal wire, so that the ECO route is a whole detailed route from the
+repaired guides; the final stage starts from the detailed route until that
+has been run.
+

@@ -9,9 +9,9 @@ set_dont_use $dont_use
 # on the eg_ready input's path into the egress ring, and the slices'
 # entry_full fanout into entry_data) and found 59 pins over the slew limit.
 # This stage extracts the routed database, repairs on that extraction,
-# places only new and resized cells, removes the wires of every net whose
-# pins changed and routes those nets globally again; flow/slb_top/eco_route.tcl
-# then routes them in detail.
+# places only new and resized cells, routes the nets whose pins changed
+# globally again and removes every signal wire; flow/slb_top/eco_route.tcl
+# then routes the top in detail again.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/5_eco_before.spef.new
 foreach corner {slow fast} {
@@ -101,8 +101,24 @@ foreach {name pins} [net_signatures] {
   }
   incr touched
 }
-utl::info FLW 45 "$touched nets lose their wires for the route again"
+utl::info FLW 45 "$touched nets changed"
 global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
+
+# With only the changed nets' wires removed, the detailed router did not keep
+# the others as they were (R26: 4,176,975 violations late in its first pass,
+# then a crash). Every signal wire therefore goes, and the detailed route
+# starts again from the guides, which change only for the changed nets.
+set destroyed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+utl::info FLW 47 "$destroyed nets lose their wires for the detailed route"
 report_wns
 report_tns
 report_worst_slack -min

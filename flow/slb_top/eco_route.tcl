@@ -2,8 +2,8 @@ source flow/lib/flow.tcl
 load_stage 5_eco_repair
 
 # ECO ROUTE
-# Routes in detail the nets whose wires the ECO repair removed
-# (flow/slb_top/eco_repair.tcl); the wires of every other net stay.
+# Routes the top in detail again from the guides of the ECO repair
+# (flow/slb_top/eco_repair.tcl), which removed every signal wire.
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 detailed_route -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter 20 -verbose 1
 if {![design_is_routed]} {
