@@ -261,7 +261,7 @@ figure was not measured in that run.
      - r24_top_resistance_aware_route
    * - R25
      - slb_top
-     - grid halo at the partitions, pins two tracks apart, rx_ready buffers kept, pilot route and repair on its extraction; top rebuilt from its floorplan, routed, GDS, part of the sign-off run
+     - grid halo at the partitions, pins two tracks apart, rx_ready buffers kept, pilot route and repair on its extraction; top rebuilt from its floorplan, routed, GDS, a whole sign-off run (23 checks pass; setup -60.0 with the partition views short) and the own scripts (flat setup -110.9)
      - 0.00 placed, -48.6 at the first route, met at the end of the stage, -84.4 at the pilot route, met after the repair on it
      - -3,011 at the first route, 0 at the end of the stage, -8,366 at the pilot route, 0 after the repair
      - +5.9 at the end of the stage, +10.0 after the repair on the pilot route
@@ -269,3 +269,13 @@ figure was not measured in that run.
      - 0 router violations; LVS passes
      - 102,821 cells after the global route stage
      - r25_top_grid_halo_pilot_route
+   * - R26
+     - slb_top
+     - partition views written with their extracted wires (flat timing had found them about 116 ps short); ECO on R25's routed top crashed in its detailed route; top rebuilt from its floorplan on the corrected views, routed, GDS, sign-off subsets and own scripts
+     - -37.3 at the first route, met at the end of the stage, -51.6 at the pilot route, met after the repair; -61.6 routed at sign-off and flat
+     - -1,986 at the first route, -6,810 at the pilot route, -2,157 routed at sign-off
+     - +9.7 at the end of the stage, +10.0 after the repair on the pilot route; -9.9 routed at FF on one scan-in pin
+     - 0 at every route
+     - 0 router violations; LVS passes
+     - 40.16% of the top's rows routed
+     - r26_top_wired_views

@@ -160,3 +160,108 @@ tree's database to 16:34, the pilot route to 17:02.
    * - pilot route, extracted
      - -84.4 ps, TNS -8,366 ps, hold +7.6 ps, 7,072 violations
      - -51.6 ps, TNS -6,810 ps, hold +13.8 ps, 6,619 violations
+   * - repair on the pilot's extraction, slow and fast
+     - from -84.4 ps and hold -7.0 ps to met and hold +10.0 ps
+     - from -51.6 ps and hold -17.5 ps to met and hold +10.0 ps: 132 slew
+       buffers, 255 sizes (180 to another Vt), 14 pin swaps, 229 hold
+       buffers
+   * - detailed route
+     - 0 violations after pass 8 of 18, 63 min at up to 36.9 GB
+     - 0 violations after pass 9 of 18, 60 min at up to 36.8 GB
+
+Violations after each pass of the detailed route: 30725 6838 5430 259 63 30
+29 28 28 0. The final stage and the GDS followed (to 18:18).
+
+Sign-off subsets on the rebuilt top
+-----------------------------------
+
+Three ``signoff run --only`` subsets ran side by side on the rebuilt top,
+each with its own output folder (timing on five cores, layout on four, drc
+on three):
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 101 s
+   PASS  grid         7 of 7 items passed, 168 s
+   PASS  power        8 of 8 items passed, 432 s
+   PASS  macros       19 of 19 items passed, 436 s
+   PASS  lvs          7 of 7 items passed, 498 s
+   OPEN  ir           0 of 2 items passed, 754 s
+         fail drop/VDD: 2.6557 % (at most 2), 18.6 mV at u_buffer.u_slice5.u_link.u_ram
+         fail drop/VSS: 2.7241 % (at most 2), 19.1 mV, the same RAM
+   OPEN  electrical   11 of 13 items passed, 734 s
+         fail slew/func/SS: 9 pins over; worst _141026_/A1 0.3265 ns (at most 0.32)
+         fail slew/shift/SS: the same 9 pins
+   PASS  parasitics   3 of 3 items passed, 735 s
+   OPEN  slack        37 of 42 items passed, 737 s
+         fail setup/func/SS: -0.061634 ns, u_buffer.u_xbar.buffer_count[2][0]/QN to
+              u_buffer.u_xbar.head_data[1][225]/D; 117 of 34608 endpoints miss,
+              by 2.157 ns in all
+         fail hold/func/TT: -0.001262 ns, u_buffer.u_xbar.head_data[0][13]/QN to
+              u_buffer.u_list_mgr.g_slice[2].u_pool.list_head[1]/SI; 1 endpoint
+         fail hold/func/FF: -0.00986 ns, the same path; 1 endpoint
+         (shift mode: the same two hold figures)
+   PASS  corners      11 of 11 items passed, 737 s
+
+Against R25 with the corrected views (-100.1 ps on 398 endpoints, hold
+-18.2 ps on 290 at FF), setup misses by 61.6 ps on 117 endpoints, now inside
+the crossbar (its buffer count into its head data), and hold by 9.9 ps on
+one scan-in pin. The slew misses fell from 59 pins at SS to 9, none at TT or
+FF. The IR drop is R25's, at the same RAM.
+
+The project's own scripts on the rebuilt top
+--------------------------------------------
+
+``make -k flat-timing clock-targets trunk-report floorplan-targets
+scan-shift`` in the same working tree, with make's ``-o`` on both levels'
+final databases, netlists and GDS (a first make without it began the final
+stages again, after the partition's final stage had run again there and
+rewritten its database, and was stopped before it wrote anything the
+sign-off runs read):
+
+.. code-block:: text
+
+   FIGURE setup_wns_func_slow_ps -61.6 >=0 FAIL
+   FIGURE setup_tns_func_slow_ps -2157.4 >=0 FAIL
+   FIGURE hold_wns_func_slow_ps 11.5 >=0 PASS
+   FIGURE clk_core_insertion_ps 670.7 <=595 FAIL
+   FIGURE clk_core_skew_ps 381.8 <=100 FAIL
+   FIGURE rx_clk0_insertion_ps 178.7 <=350 PASS    (rx_clk1 to 3: 178.5 to 179.0)
+   FIGURE rx_clk0_skew_ps 13.9 <=80 PASS           (all four)
+   FIGURE partition_clock_pin_spread_ps 1.9 <=30 PASS
+   FIGURE gated_flop_share_pct 96.9 >=85 PASS
+   FIGURE gate_enables_unchecked 0 <=0 PASS
+   FIGURE gate_enable_slack_ps 208.6 >=0 PASS
+   FIGURE clk_cfg_crossing_offset_ps 24.8 <=60 PASS
+   FIGURE setup_wns_func_fast_ps 200.2 >=0 PASS
+   FIGURE hold_wns_func_fast_ps -9.9 >=0 FAIL
+   FLAT TIMING shift_slow PASS  (hold +17.8 ps)
+   FLAT TIMING shift_fast PASS  (hold +8.1 ps)
+
+Flat timing and the top's sign-off run now agree on the worst setup
+(-61.6 ps in both) and on the worst hold at FF (-9.9 ps); in R25 they read
+-110.9 and -60.0 ps.
+
+Also from the same make, and ``make ir-split``'s script on the layout
+subset's report and the partition's last whole run:
+
+.. code-block:: text
+
+   FIGURE slvt_share_slb_port_pct 4.8 <=28 PASS
+   FIGURE slvt_share_slb_top_pct 9.8 <=28 PASS
+   FIGURE slvt_share_design_pct 7.3 <=28 PASS
+   FIGURE utilisation_slb_port_pct 61.47 55..61 FAIL
+   FIGURE utilisation_slb_top_pct 40.16 49..55 FAIL
+   FIGURE cell_macro_channel_um 9.09 <=12 PASS     (other channels 2.70 to 10.33)
+   FIGURE ir_drop_slb_port_pct 0.28 <=1.0 PASS
+   FIGURE ir_drop_slb_top_pct 2.72 <=2.0 FAIL
+   FIGURE ir_drop_total_pct 3.01 <=3.0 FAIL
+   scan shift: chains 0 (2,295 flops) and 1 (2,634) of the partition, 8
+   (14,878) and 9 (164) of the top, 0 mismatches: PASS
+
+The trunk report (``build/reports/trunk_latency.rpt``) gives at SS the trunk
+root at 300.0 ps, the partition clock pins at 359.1 to 364.1 ps, and flop
+means of 561.1 to 563.1 ps in the partitions, 571.2 ps behind the bank gate,
+565.5 ps behind the drain gate and 578.6 ps for the ungated flops (minimum
+275.2 ps, the latest 638.8 ps). The routed picture is
+``doc/images/slb_top_final_r26.png``.

@@ -8,32 +8,28 @@ them as frames of up to 2 KB on one 256-bit egress stream. It is built in
 ASAP7 at 1.125 GHz as two levels: the port partition `slb_port`, hardened once
 and placed four times, and the top `slb_top` with 18 SRAMs.
 
-![slb_top routed, run R25](doc/images/slb_top_final_r25.png)
+![slb_top routed, run R26](doc/images/slb_top_final_r26.png)
 
 The design is **not signed off**. The partition is: it is routed, streamed
 to GDS and passes a whole `signoff run` with `--record` (SIGNOFF PASS, R16,
-26 checks, at commit 591718b, and again with the same figures in R22). The
-top is about six times its planned size. It was last routed to the end,
-streamed to GDS and run through `signoff run` at an older RTL on R18's
-floorplan (R20, setup -878.6 ps routed). At the frozen RTL (R24) the top is
-built through its global route stage: placed at WNS 0.00 ps, -5.2 ps (TNS
--10.3 ps, hold +1.1 ps) after the tree with placement parasitics, and setup
-met with hold +8.0 ps at the end of the global route stage (slow and fast
-loaded, no overflow, no slew or capacitance violator, 102,610 cells). The
-stage now assigns layers by resistance, sets no fanout limit in its repair,
-and repairs once more on its second route (R24); R23's stage, before the
-lane copies, missed by 206.6 ps. The frozen top was rebuilt from its floorplan in R25 with a 2 um grid halo
-around the partitions, a pilot route whose extraction the detailed route
-stage repairs on, and the rx_ready port buffers kept: its detailed route ends
-with 0 violations (R24: 71, 70 at the north edge), and it is streamed to
-GDS. Subsets of `signoff run` on it pass placement, grid, macros, routing,
-lvs (the north-edge short is gone), parasitics, corners and power; antenna
-is not applicable. Hold is met at every corner; setup misses at SS in
-function mode by 60.0 ps on 128 endpoints (eg_ready into the egress ring);
-59 pins are over the slew limit at SS; static IR drop is 2.67% on VDD and
-2.74% on VSS against 2.0% (R25). Clocks and drc had not reported at
-landing; a whole run, flat timing and the own scripts are open on this
-layout.
+26 checks, at commit 591718b, and again with the same figures in R22 and
+R25). The top is about six times its planned size. Flat timing of R25's
+routed top found the partition's timing views short by about 116 ps: the
+view stage had extracted the partition's wires without giving them to the
+timer (R26, doc/constraints.rst). With corrected views the top was rebuilt
+from its floorplan (R26): its detailed route ends with 0 violations and it
+is streamed to GDS. Sign-off subsets on it pass placement, grid, macros,
+power, lvs, parasitics and corners; setup misses at SS in function mode by
+61.6 ps on 117 endpoints (inside the crossbar), hold by 9.9 ps at FF on one
+scan-in pin, 9 pins are over the slew limit at SS (worst by 6.5 ps), and the
+static IR drop is 2.66% on VDD and 2.72% on VSS against 2.0%. Flat timing
+of both levels together now reads the same setup and hold as the top's
+sign-off run (-61.6 ps, -9.9 ps), where R25's read -110.9 ps flat against
+-60.0 ps at the top. A whole run on R25's top (old views) passed 23
+checks, and drc, levels and record failed only on their pending rows, which
+are removed (R25). A repair of the routed top on its
+own extraction (an ECO stage) crashed in its detailed route and is not yet
+part of the flow (R26, doc/floorplan.rst).
 
 **RTL freeze** is declared at commit 269ff08: the RTL has not changed since.
 At this RTL the outline that the specification's utilisations give is
@@ -57,22 +53,22 @@ the fakeram macros rest on their typical-only views and are estimates.
 | `RX_FIFO_DEPTH` | 6 to 8, nearest 24,000 placed cells | 8: 24,393 placed cells after routing | R16 |
 | top cells | about 16,000 | 90,951 at synthesis, 92,988 placed, 101,475 after the tree and hold repair, 102,610 after the global route stage (R24); 105,927 routed at an older RTL (R20) | R20, R24 |
 | partition utilisation | 58% | 58.4% at floorplan, 61.5% routed | R16 |
-| top utilisation | 52% | missed: 35.2% at floorplan with the band 36.18 um taller for the global route (R24); 41.8% routed at an older RTL (R20) | R20, R24 |
+| top utilisation | 52% | missed: 40.16% routed, with the band 36.18 um taller for the global route (R26); 35.2% at floorplan (R24) | R24, R26 |
 | outline | near 1.6:1 | 340.16 x 297.27 um, 1.14:1, with the band's 36.18 um routing allowance; 340.16 x 261.09 um (1.30:1) at 52% without it (R24) | R20, R24 |
 | cell macro channels | at most 12 um | 8.65 to 9.09 um | R07 |
 | setup WNS at SS, partition | 0 at sign-off | +19.8 ps routed | R16 |
 | hold WNS at FF, partition | 0 at sign-off | +7.3 ps routed | R16 |
-| setup WNS at SS, top | 0 at sign-off | missed: -60.0 ps routed at sign-off, 128 of 34,608 endpoints, met at TT and FF (R25); -73.0 ps in R24 | R24, R25 |
-| hold WNS at FF, top | 0 at sign-off | met at every corner, routed at sign-off (R25); -12.7 ps in R24 | R24, R25 |
+| setup WNS at SS, top | 0 at sign-off | missed: -61.6 ps routed at sign-off and flat, 117 of 34,608 endpoints, met at TT and FF (R26); R25 read -60.0 ps with the partition views short and -100.1 ps with corrected ones | R25, R26 |
+| hold WNS at FF, top | 0 at sign-off | missed: -9.9 ps on one scan-in pin, routed at sign-off and flat (R26); met in R25 with the partition views short, -18.2 ps with corrected ones | R25, R26 |
 | coverage, lines and branches | 90% | 99.9% and 99.4% at the frozen RTL (CI at commit 3400456) | R24 |
 | mutants caught, top (all) | 85% | 90.0%, 27 of 30, and 17 of 20 of the control set, at the frozen RTL; survivors in doc/verification.rst | R24 |
-| SLVT share | at most 28% | 4.8% partition, 8.2% top, 6.5% over the design, routed | R20 |
-| static IR drop | 1.0% partition, 2.0% top | 0.28% partition (R16); missed at the top: 2.77% routed (R20) | R16, R20 |
-| `clk_core` insertion and skew | 595 ps, 100 ps | missed: routed, flat with SPEF, latest flop 780.2 ps and a spread of 449.0 ps over every flop; region means 578 to 619 ps in the trunk report (R20); region targets 681 ps after R21's tree | R20, R21 |
-| partition clock pin arrivals | within 30 ps | 11.4 ps routed, flat | R20 |
-| `clk_cfg` against `clk_core` at crossing flops | within 60 ps | 50.3 ps routed, flat | R20 |
-| `rx_clk` insertion and skew | 350 ps, 80 ps | 176.2 ps and 13.9 ps routed, flat with the top | R20 |
-| scan shift through every chain | no mismatch | 0 mismatches: partition chains 0 and 1 (R13), top chains 8 (14,878 flops) and 9 (164 flops) at the frozen RTL's global route stage (R24); 13,814 and 164 routed at an older RTL (R20) | R13, R20, R24 |
+| SLVT share | at most 28% | 4.8% partition, 9.8% top, 7.3% over the design, routed | R26 |
+| static IR drop | 1.0% partition, 2.0% top | 0.28% partition (R16); missed at the top: 2.72% routed, 3.01% in all against 3.0% (R26) | R16, R26 |
+| `clk_core` insertion and skew | 595 ps, 100 ps | missed: routed, flat with SPEF, latest flop 670.7 ps and a spread of 381.8 ps over every flop; flop means 561 to 579 ps by region in the trunk report (R26) | R26 |
+| partition clock pin arrivals | within 30 ps | 1.9 ps routed, flat | R26 |
+| `clk_cfg` against `clk_core` at crossing flops | within 60 ps | 24.8 ps routed, flat | R26 |
+| `rx_clk` insertion and skew | 350 ps, 80 ps | 179.0 ps and 13.9 ps routed, flat with the top | R26 |
+| scan shift through every chain | no mismatch | 0 mismatches on the routed netlists: partition chains 0 (2,295 flops) and 1 (2,634), top chains 8 (14,878) and 9 (164) (R26) | R13, R26 |
 
 ## Layout of the repository
 
