@@ -202,12 +202,25 @@ on three):
          fail hold/func/FF: -0.00986 ns, the same path; 1 endpoint
          (shift mode: the same two hold figures)
    PASS  corners      11 of 11 items passed, 737 s
+   PASS  routing      5 of 5 items passed, 1298 s
+   OPEN  clocks       12 of 16 items passed, 3373 s
+         fail port_skew/func/SS/clk_core: 0.069886 ns (at most 0.044444),
+              u_rst_egress_sync.stage2$_DFF_PN0_/CLK at 0.6285, mean 0.5586;
+              1 of 825 port registers over
+         fail port_skew/func/TT/clk_core: 0.048193 ns (at most 0.044444), the same flop
+         fail slew/func/TT: 120.72 ps (at most 60), u_rst_egress_sync.stage2$_DFF_PN0_/CLK;
+              2 of 15050 pins over (the same in shift mode)
+   PASS  drc          3 of 3 items passed, 3400 s
 
 Against R25 with the corrected views (-100.1 ps on 398 endpoints, hold
 -18.2 ps on 290 at FF), setup misses by 61.6 ps on 117 endpoints, now inside
 the crossbar (its buffer count into its head data), and hold by 9.9 ps on
 one scan-in pin. The slew misses fell from 59 pins at SS to 9, none at TT or
-FF. The IR drop is R25's, at the same RAM.
+FF. The IR drop is R25's, at the same RAM. Routing and the deck's DRC pass.
+The clocks check now fails on one flop, the egress reset synchroniser's
+second stage, which drives a port and is clocked 69.9 ps after the port
+registers' mean at SS with a clock slew of 120.7 ps at TT; R25's 19 clock
+pins over the slew limit are gone.
 
 The project's own scripts on the rebuilt top
 --------------------------------------------

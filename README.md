@@ -19,9 +19,11 @@ view stage had extracted the partition's wires without giving them to the
 timer (R26, doc/constraints.rst). With corrected views the top was rebuilt
 from its floorplan (R26): its detailed route ends with 0 violations and it
 is streamed to GDS. Sign-off subsets on it pass placement, grid, macros,
-power, lvs, parasitics and corners; setup misses at SS in function mode by
+power, lvs, routing, drc, parasitics and corners; setup misses at SS in function mode by
 61.6 ps on 117 endpoints (inside the crossbar), hold by 9.9 ps at FF on one
-scan-in pin, 9 pins are over the slew limit at SS (worst by 6.5 ps), and the
+scan-in pin, 9 pins are over the slew limit at SS (worst by 6.5 ps), one
+flop (the egress reset synchroniser's second stage) misses the port skew and
+clock slew limits, and the
 static IR drop is 2.66% on VDD and 2.72% on VSS against 2.0%. Flat timing
 of both levels together now reads the same setup and hold as the top's
 sign-off run (-61.6 ps, -9.9 ps), where R25's read -110.9 ps flat against
