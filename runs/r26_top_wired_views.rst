@@ -218,9 +218,9 @@ the crossbar (its buffer count into its head data), and hold by 9.9 ps on
 one scan-in pin. The slew misses fell from 59 pins at SS to 9, none at TT or
 FF. The IR drop is R25's, at the same RAM. Routing and the deck's DRC pass.
 The clocks check now fails on one flop, the egress reset synchroniser's
-second stage, which drives a port and is clocked 69.9 ps after the port
-registers' mean at SS with a clock slew of 120.7 ps at TT; R25's 19 clock
-pins over the slew limit are gone.
+second stage, a port register clocked 69.9 ps after the port registers'
+mean at SS, whose clock pin is also the worst of the two over the clock
+slew limit at TT (120.7 ps); R25's 19 pins over that limit are gone.
 
 The project's own scripts on the rebuilt top
 --------------------------------------------

@@ -22,8 +22,8 @@ is streamed to GDS. Sign-off subsets on it pass placement, grid, macros,
 power, lvs, routing, drc, parasitics and corners; setup misses at SS in function mode by
 61.6 ps on 117 endpoints (inside the crossbar), hold by 9.9 ps at FF on one
 scan-in pin, 9 pins are over the slew limit at SS (worst by 6.5 ps), one
-flop (the egress reset synchroniser's second stage) misses the port skew and
-clock slew limits, and the
+flop (the egress reset synchroniser's second stage) misses the port skew
+limit and two clock pins the clock slew limit (worst at that flop), and the
 static IR drop is 2.66% on VDD and 2.72% on VSS against 2.0%. Flat timing
 of both levels together now reads the same setup and hold as the top's
 sign-off run (-61.6 ps, -9.9 ps), where R25's read -110.9 ps flat against
