@@ -80,10 +80,10 @@ build/%/5_route.hash: build/%/5_global_route.odb $$(call pilot_spef,$$*) $$(SDC_
   flow/$$*/setup.tcl $$(call droute_script,$$*) FORCE
 	$(stamp)
 
-# and an ECO on its routed database, repaired on that database's extraction.
-# The ECO route crashed on its first try (R26), so the final stage still
-# starts from the detailed route, and the ECO stages are built only on demand.
-routed_stage = 5_route
+# and an ECO on its routed database, repaired on that database's extraction,
+# which the final stage then starts from
+eco_scripts = $(wildcard flow/$(1)/eco_repair.tcl flow/$(1)/eco_route.tcl)
+routed_stage = $(if $(call eco_scripts,$(1)),5_eco,5_route)
 
 build/%/5_eco_repair.hash: build/%/5_route.odb $$(SDC_$$*) $$(VIEWS_$$*) $(FLOW_LIB) flow/$$*/setup.tcl \
   flow/$$*/eco_repair.tcl FORCE
