@@ -319,6 +319,7 @@ were removed. The detailed route of those nets did not keep the other wires
 as they were: its first pass reached 4,176,975 violations and it crashed
 after 32 minutes (``checkConnectivity break``). The ECO repair now removes
 every signal wire, so that the ECO route is a whole detailed route from the
-repaired guides; the final stage starts from the detailed route until that
-has been run.
+repaired guides, and the final stage starts from it. On R26's rebuilt top
+it repaired setup at SS from -61.6 to -10.5 ps and hold from -9.9 ps to met,
+and routed with 0 violations in 52 minutes.
 

@@ -271,10 +271,10 @@ figure was not measured in that run.
      - r25_top_grid_halo_pilot_route
    * - R26
      - slb_top
-     - partition views written with their extracted wires (flat timing had found them about 116 ps short); ECO on R25's routed top crashed in its detailed route; top rebuilt from its floorplan on the corrected views, routed, GDS, sign-off subsets and own scripts
-     - -37.3 at the first route, met at the end of the stage, -51.6 at the pilot route, met after the repair; -61.6 routed at sign-off and flat
-     - -1,986 at the first route, -6,810 at the pilot route, -2,157 routed at sign-off
-     - +9.7 at the end of the stage, +10.0 after the repair on the pilot route; -9.9 routed at FF on one scan-in pin
+     - partition views written with their extracted wires (flat timing had found them about 116 ps short); ECO on R25's routed top crashed in its detailed route; top rebuilt from its floorplan on the corrected views, routed, GDS, sign-off subsets and own scripts; ECO on it with a whole detailed route (0 violations)
+     - -37.3 at the first route, met at the end of the stage, -51.6 at the pilot route, met after the repair; -61.6 routed at sign-off and flat; -10.5 after the ECO
+     - -1,986 at the first route, -6,810 at the pilot route, -2,157 routed at sign-off, -151 after the ECO
+     - +9.7 at the end of the stage, +10.0 after the repair on the pilot route; -9.9 routed at FF on one scan-in pin; met at every corner after the ECO
      - 0 at every route
      - 0 router violations; LVS passes
      - 40.16% of the top's rows routed

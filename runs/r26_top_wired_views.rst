@@ -278,3 +278,62 @@ means of 561.1 to 563.1 ps in the partitions, 571.2 ps behind the bank gate,
 565.5 ps behind the drain gate and 578.6 ps for the ungated flops (minimum
 275.2 ps, the latest 638.8 ps). The routed picture is
 ``doc/images/slb_top_final_r26.png``.
+
+ECO on the rebuilt top
+----------------------
+
+The ECO repair now removes every signal wire after its incremental global
+route, so that the ECO route is a whole detailed route from the repaired
+guides. ``make THREADS=14 build/slb_top/5_eco.odb`` in the same working
+tree (make's ``-o`` on the earlier stages and on the partition's final
+files), after the sign-off subsets above had ended:
+
+- ECO repair (to 18:56), on the routed top's own extraction, slow and fast:
+  it read -61.63 ps (TNS -2,156.5 ps) and hold -9.86 ps, the sign-off run's
+  figures; 23 slew buffers on 48 nets, 104 resizes (92 to another Vt), 3
+  clones, 7 pin swaps, 2 hold buffers and one more slew buffer, to +10.1 ps
+  and hold +6.95 ps with new nets read without wires; 102,446 of 112,047
+  cells kept in place, 384 nets changed, 107,610 nets' wires removed.
+- ECO route (19:24 to 20:19, 52 min at up to 33.4 GB): violations after each
+  pass 29325 6129 4932 185 33 26 26 9 3 1 1 0.
+
+The final stage, which starts from the ECO route again, and the GDS followed
+(to 20:30).
+
+Sign-off subsets and flat timing after the ECO (reported by 20:56):
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 105 s
+   PASS  lvs          7 of 7 items passed, 430 s
+   PASS  routing      5 of 5 items passed, 1175 s
+   OPEN  electrical   11 of 13 items passed, 1335 s
+         fail slew/func/SS: 4 pins over; worst _126306_/A1 0.3555 ns (at most 0.32),
+              _128756_/B2 0.3554 ns; the same in shift mode
+   PASS  parasitics   3 of 3 items passed, 1337 s
+   OPEN  slack        41 of 42 items passed, 1339 s
+         fail setup/func/SS: -0.010493 ns, u_buffer.u_xbar.buffer_count[0][0]/QN to
+              u_buffer.u_slice7.entry_data[0][411]/D; 33 of 34608 endpoints miss,
+              by 0.1506 ns in all
+   PASS  corners      11 of 11 items passed, 1339 s
+
+   FIGURE setup_wns_func_slow_ps -10.5 >=0 FAIL
+   FIGURE setup_tns_func_slow_ps -150.6 >=0 FAIL
+   FIGURE hold_wns_func_slow_ps 17.8 >=0 PASS
+   FIGURE clk_core_insertion_ps 655.4 <=595 FAIL
+   FIGURE clk_core_skew_ps 382.1 <=100 FAIL
+   FIGURE partition_clock_pin_spread_ps 1.9 <=30 PASS
+   FIGURE gate_enable_slack_ps 211.7 >=0 PASS
+   FIGURE clk_cfg_crossing_offset_ps 9.8 <=60 PASS
+   FIGURE setup_wns_func_fast_ps 195.6 >=0 PASS
+   FIGURE hold_wns_func_fast_ps 6.4 >=0 PASS
+
+The ECO took setup at SS from -61.6 ps on 117 endpoints to -10.5 ps on 33
+(TNS -2,157 to -151 ps), in the sign-off run and in flat timing alike, and
+hold is met at every corner in both modes (it missed by 9.9 ps on one pin).
+Four pins are over the slew limit at SS, by up to 35.5 ps (nine before, by
+up to 6.5 ps). The clocks check was still running when this was written;
+drc, ir, power, grid and macros were not run again after the ECO, nor the
+shift-mode flat runs, the trunk report, the layout figures and the scan
+shift. The routed picture after the ECO is
+``doc/images/slb_top_final_r26_eco.png``.

@@ -8,7 +8,7 @@ them as frames of up to 2 KB on one 256-bit egress stream. It is built in
 ASAP7 at 1.125 GHz as two levels: the port partition `slb_port`, hardened once
 and placed four times, and the top `slb_top` with 18 SRAMs.
 
-![slb_top routed, run R26](doc/images/slb_top_final_r26.png)
+![slb_top routed, run R26 after its ECO](doc/images/slb_top_final_r26_eco.png)
 
 The design is **not signed off**. The partition is: it is routed, streamed
 to GDS and passes a whole `signoff run` with `--record` (SIGNOFF PASS, R16,
@@ -19,19 +19,21 @@ view stage had extracted the partition's wires without giving them to the
 timer (R26, doc/constraints.rst). With corrected views the top was rebuilt
 from its floorplan (R26): its detailed route ends with 0 violations and it
 is streamed to GDS. Sign-off subsets on it pass placement, grid, macros,
-power, lvs, routing, drc, parasitics and corners; setup misses at SS in function mode by
-61.6 ps on 117 endpoints (inside the crossbar), hold by 9.9 ps at FF on one
-scan-in pin, 9 pins are over the slew limit at SS (worst by 6.5 ps), one
-flop (the egress reset synchroniser's second stage) misses the port skew
-limit and two clock pins the clock slew limit (worst at that flop), and the
-static IR drop is 2.66% on VDD and 2.72% on VSS against 2.0%. Flat timing
-of both levels together now reads the same setup and hold as the top's
-sign-off run (-61.6 ps, -9.9 ps), where R25's read -110.9 ps flat against
--60.0 ps at the top. A whole run on R25's top (old views) passed 23
+power, lvs, routing, drc, parasitics and corners; the static IR drop is
+2.66% on VDD and 2.72% on VSS against 2.0%, and one flop (the egress reset
+synchroniser's second stage) misses the port skew limit, two clock pins the
+clock slew limit. An ECO stage then repaired the routed top on its own
+extraction and routed it again (0 violations): setup at SS went from -61.6
+ps on 117 endpoints to -10.5 ps on 33 (TNS -151 ps), hold from -9.9 ps on
+one pin to met at every corner, and 4 pins stay over the slew limit at SS;
+placement, lvs, routing, parasitics and corners pass again after it. Flat
+timing of both levels together reads the same setup and hold as the top's
+sign-off run, where R25's read -110.9 ps flat against -60.0 ps at the top.
+A whole run on R25's top (old views) passed 23
 checks, and drc, levels and record failed only on their pending rows, which
 are removed (R25). A repair of the routed top on its
-own extraction (an ECO stage) crashed in its detailed route and is not yet
-part of the flow (R26, doc/floorplan.rst).
+own extraction first crashed in its detailed route when only the changed
+nets were routed again (R26, doc/floorplan.rst).
 
 **RTL freeze** is declared at commit 269ff08: the RTL has not changed since.
 At this RTL the outline that the specification's utilisations give is
@@ -60,15 +62,15 @@ the fakeram macros rest on their typical-only views and are estimates.
 | cell macro channels | at most 12 um | 8.65 to 9.09 um | R07 |
 | setup WNS at SS, partition | 0 at sign-off | +19.8 ps routed | R16 |
 | hold WNS at FF, partition | 0 at sign-off | +7.3 ps routed | R16 |
-| setup WNS at SS, top | 0 at sign-off | missed: -61.6 ps routed at sign-off and flat, 117 of 34,608 endpoints, met at TT and FF (R26); R25 read -60.0 ps with the partition views short and -100.1 ps with corrected ones | R25, R26 |
-| hold WNS at FF, top | 0 at sign-off | missed: -9.9 ps on one scan-in pin, routed at sign-off and flat (R26); met in R25 with the partition views short, -18.2 ps with corrected ones | R25, R26 |
+| setup WNS at SS, top | 0 at sign-off | missed: -10.5 ps routed at sign-off and flat after the ECO, 33 of 34,608 endpoints, met at TT and FF; -61.6 ps before it (R26); R25 read -60.0 ps with the partition views short and -100.1 ps with corrected ones | R25, R26 |
+| hold WNS at FF, top | 0 at sign-off | met at every corner in both modes after the ECO, routed at sign-off; +6.4 ps flat at FF; -9.9 ps on one pin before it (R26) | R26 |
 | coverage, lines and branches | 90% | 99.9% and 99.4% at the frozen RTL (CI at commit 3400456) | R24 |
 | mutants caught, top (all) | 85% | 90.0%, 27 of 30, and 17 of 20 of the control set, at the frozen RTL; survivors in doc/verification.rst | R24 |
 | SLVT share | at most 28% | 4.8% partition, 9.8% top, 7.3% over the design, routed | R26 |
 | static IR drop | 1.0% partition, 2.0% top | 0.28% partition (R16); missed at the top: 2.72% routed, 3.01% in all against 3.0% (R26) | R16, R26 |
-| `clk_core` insertion and skew | 595 ps, 100 ps | missed: routed, flat with SPEF, latest flop 670.7 ps and a spread of 381.8 ps over every flop; flop means 561 to 579 ps by region in the trunk report (R26) | R26 |
+| `clk_core` insertion and skew | 595 ps, 100 ps | missed: routed after the ECO, flat with SPEF, latest flop 655.4 ps and a spread of 382.1 ps over every flop; flop means 561 to 579 ps by region in the trunk report before the ECO (R26) | R26 |
 | partition clock pin arrivals | within 30 ps | 1.9 ps routed, flat | R26 |
-| `clk_cfg` against `clk_core` at crossing flops | within 60 ps | 24.8 ps routed, flat | R26 |
+| `clk_cfg` against `clk_core` at crossing flops | within 60 ps | 9.8 ps routed after the ECO, flat | R26 |
 | `rx_clk` insertion and skew | 350 ps, 80 ps | 179.0 ps and 13.9 ps routed, flat with the top | R26 |
 | scan shift through every chain | no mismatch | 0 mismatches on the routed netlists: partition chains 0 (2,295 flops) and 1 (2,634), top chains 8 (14,878) and 9 (164) (R26) | R13, R26 |
 
