@@ -337,3 +337,7 @@ drc, ir, power, grid and macros were not run again after the ECO, nor the
 shift-mode flat runs, the trunk report, the layout figures and the scan
 shift. The routed picture after the ECO is
 ``doc/images/slb_top_final_r26_eco.png``.
+
+CI (``.ci/run`` with an empty HOME on a clean clone of commit 75c73bd)
+passed. The build folder of the rebuilt top, its ECO and final stages was
+copied into the main build folder, so that a later run starts from it.
