@@ -1,9 +1,9 @@
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 24000
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.5
 
 [routing]
 top_layer = "M6"
@@ -31,3 +31,7 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.05]
+
+[[goal]]
+figure = "die_area_um2"
+max = 6530

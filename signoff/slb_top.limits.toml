@@ -1,9 +1,9 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 82000
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.5
 
 [routing]
 top_layer = "M7"
@@ -74,3 +74,7 @@ min = 1000
 [[goal]]
 figure = "bench_rx_stall_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 89000
