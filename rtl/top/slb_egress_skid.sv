@@ -47,7 +47,6 @@ module slb_egress_skid (
       valid <= 1'b0;
       write_pointer <= 3'b001;
       read_pointer <= 3'b001;
-      read_lane <= {4{3'b001}};
     end else begin
       held <= held_next;
       valid <= held_next != 2'd0;
@@ -56,9 +55,6 @@ module slb_egress_skid (
       end
       if (pop) begin
         read_pointer <= {read_pointer[1:0], read_pointer[2]};
-        for (int lane = 0; lane < 4; lane++) begin
-          read_lane[lane] <= {read_lane[lane][1:0], read_lane[lane][2]};
-        end
       end
     end
   end
@@ -86,14 +82,33 @@ module slb_egress_skid (
   logic         out_last;
   logic [4:0]   out_empty;
 
+  // Each lane is a generate block of its own because Icarus rejects a loop
+  // variable as the index of the packed read_lane array.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic [63:0] lane_data;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_lane[lane] <= 3'b001;
+      end else if (pop) begin
+        read_lane[lane] <= {read_lane[lane][1:0], read_lane[lane][2]};
+      end
+    end
+
+    always_comb begin
+      lane_data = '0;
+      for (int entry = 0; entry < 3; entry++) begin
+        lane_data = lane_data | ({64{read_lane[lane][entry]}} & entry_data[entry][lane * 64 +: 64]);
+      end
+    end
+
+    assign out_data[lane * 64 +: 64] = lane_data;
+  end
+
   always_comb begin
-    out_data = '0;
     out_last = 1'b0;
     out_empty = '0;
     for (int entry = 0; entry < 3; entry++) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        out_data[lane * 64 +: 64] = out_data[lane * 64 +: 64] | ({64{read_lane[lane][entry]}} & entry_data[entry][lane * 64 +: 64]);
-      end
       out_last = out_last | (read_pointer[entry] && entry_last[entry]);
       out_empty = out_empty | ({5{read_pointer[entry]}} & entry_empty[entry]);
     end
