@@ -142,15 +142,35 @@ The check passes when every one of these holds and at least one frame leaves.
      - FAIL. Readies and valids were 0 in all 52 reset samples, but
        ``eg_last`` was unknown whenever ``eg_valid`` was low after the first
        reset (100 of 100 idle samples, 213 in traffic)
-   * - ``slb_top`` RTL from that commit on
+   * - ``slb_top`` RTL from that commit until the lane copies of commit
+       "RTL: the slices' write select and the egress read pointer as four
+       registered lane copies each"
      - PASS, with no unknown control output from the first reset assertion on
+   * - ``slb_top`` RTL from the lane copies until commit "Egress ring: lane
+       copies of the read pointer in a generate loop"
+     - No result. Icarus 13 stopped with 8 elaboration errors in
+       ``slb_egress_skid``, which indexed the packed ``read_lane`` array with
+       a loop variable.
+   * - ``slb_top`` RTL from that commit on
+     - PASS. Readies and valids were 0 in all 52 reset samples. ``eg_last``
+       was last unknown at 1.333 ns, with the resets held, and no control
+       output was unknown in the 100 idle cycles or in traffic (34 egress
+       beats, 6 frames, no AXI errors).
 
 The skid buffer's last flags have no reset, and stage 0 took the flag of an
 empty stage 1 when its beat was taken, so ``eg_last`` stayed X while no beat
 was offered. The RTL now gates ``eg_last`` and ``eg_empty`` with the stage's
 valid.
 
-We saw the check fail on two more broken copies, both built on the fixed
+The generate loop gives each lane its own block for its copy of the read
+pointer and its 64 bits of ``eg_data``. A Yosys equivalence run against the
+previous module (``equiv_make``, then ``equiv_simple`` and ``equiv_induct``
+with ``-seq 5``) proved all 1,599 paired signal bits. It left 12 unproven on a
+copy whose lane copies rotated the wrong way. Generic synthesis of the old and
+new module gave the same 2,135 cells and the same 807 flop names, including
+the 12 kept lane flops.
+
+We saw the check fail on three more broken copies, all built on the fixed
 RTL:
 
 - ``rx_ready`` without the synchronised receive and core resets, which is
@@ -160,6 +180,15 @@ RTL:
 - The register behind ``s_axi_bvalid`` without its reset. ``s_axi_bvalid``
   and ``s_axi_bresp`` were unknown after release, the first write never
   completed, and the bench stopped on its watchdog with ``FAIL``.
+- The egress buffer's ``valid`` flop without its reset, on the RTL with the
+  generate loop. The top holds ``eg_valid`` at 0 through its own reset
+  synchroniser, so all 52 reset samples passed. After release ``eg_valid``
+  and ``eg_last`` were unknown in every one of the 100 idle cycles and 20,200
+  traffic cycles, no beat left on egress, and the bench printed ``FAIL``.
+
+The bench does not look at ``eg_data``. With the reset taken off the four
+lane copies of the read pointer, which drive only the ``eg_data`` selects, it
+still printed ``PASS``.
 
 Scan shift
 ~~~~~~~~~~
@@ -395,3 +424,10 @@ sample changed with the netlist: its survivors are ``stat_select`` and
 at 0, which makes the clash rotation alternate between two values instead of
 four. That is the clash rotation case of the first list: it changes only
 which waiting port is served first. No check is added for it.
+
+With the egress lane copies in a generate loop, the mutant run catches 27 of
+30 of the 'all' set and 18 of 20 of the control set. The 'all' survivors are
+again search, round robin and drain enable, and the control survivors are
+``stat_select`` and ``next_prefix``, all traced above. ``clash_first`` was
+not drawn this time. The bench passed all twelve runs, and coverage reached
+99.93% of lines (1,482 of 1,483) and 99.37% of branches (634 of 638).
