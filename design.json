@@ -72,7 +72,7 @@
       "+test=review_frames",
       "+test=review_quota",
       "+test=limits",
-      "+test=line_rate_short"
+      "+test=line_rate"
     ]
   },
   "spec": "doc/interface.rst",

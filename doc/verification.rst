@@ -305,6 +305,142 @@ test enable is held at 1, which OpenSTA does not pass, so about 30,000
 gated endpoints are untimed in the flat shift runs; the sign-off command
 times shift mode in full.
 
+Line rate with one-beat packets
+-------------------------------
+
+Every port must take one beat every ``rx_clk`` cycle in sustained traffic,
+whatever the packet length (Irtysh-SLB requirements), and the receive FIFO
+is sized so that ``rx_ready`` never falls in sustained traffic (Irtysh-SLB
+plan, Receive FIFO depth and wake). The interface specification (Irtysh-SLB
+interface, MAC receive ports) gives this only for packets of two beats or
+more, and lets ``rx_ready`` fall for back-to-back one-beat packets on two or
+more ports. The bench holds the design to the requirement, so this run fails
+on the current RTL and stays in as a listed miss.
+
+The sign-off command takes at most twelve bench runs, and the bench already
+had twelve. The one-beat phases therefore run in ``test=line_rate``, after
+the phases of ``line_rate_short`` (64 to 127 bytes, egress free and then
+held), and the sign-off bench runs that instead of ``test=line_rate_short``.
+Either part runs alone with ``+test=line_rate_short`` or
+``+test=line_rate_one_beat``.
+
+Every source offers a beat on every ``rx_clk`` cycle with back-to-back
+packets, and ``eg_ready`` stays high. Each phase starts from an empty buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - ports
+     - packet length
+     - core cycles
+   * - 1
+     - 0 to 3
+     - 17 to 32 bytes, drawn evenly
+     - 8,000
+   * - 2
+     - 0 to 3
+     - 17 bytes
+     - 8,000
+   * - 3
+     - 0 to 3
+     - 32 bytes
+     - 8,000
+   * - 4
+     - 0 and 1
+     - 17 to 32 bytes
+     - 6,000
+   * - 5
+     - 0 and 1
+     - 64 bytes, the control
+     - 2,000
+
+Four ports of one-beat packets bring 1.8 to 2.7 cells a core cycle against a
+drain of one, so in phases 1 to 3 the buffer fills within about 2,500 cycles
+and then turns over about every 2,048 cycles. The run fails on:
+
+- any ``rx_clk`` cycle in which a port of the phase offers a beat and
+  ``rx_ready`` is low, counted for each port and phase
+- a port of the phase that takes fewer than 97% of the beats its clock
+  offers
+- a port of the phase with no packet delivered, or, in phases 1 to 3, with
+  no packet lost, since the buffer then never filled
+- fewer than 6,144 egress beats in each of phases 1 to 3, three turns of the
+  2,048-cell buffer
+
+At the end every packet must be accounted, as in the other runs. Each
+delivered snippet is checked at egress, and ``PACKETS``, ``BYTES``,
+``KEPT``, ``CUT``, ``DROPPED`` and ``ABORTED`` must agree with what was sent
+and delivered, with ``FIFO_FULL`` at 0.
+
+A first version ran the 17-byte and 32-byte phases straight after phase 1,
+with the buffer full. Most packets were then dropped and wrote nothing, and
+``rx_ready`` never fell in those two phases, so each phase now starts from a
+drained buffer.
+
+Listed miss
+~~~~~~~~~~~
+
+``test=line_rate`` fails on the RTL of commit 269ff08, the RTL freeze, which
+is unchanged since. The 64-byte and 64- to 127-byte phases pass, and every
+one-beat phase fails on every port. ``rx_ready`` was low with a beat offered
+in these ``rx_clk`` cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - port 0
+     - port 1
+     - port 2
+     - port 3
+   * - 1, 17 to 32 bytes
+     - 214
+     - 218
+     - 239
+     - 187
+   * - 2, 17 bytes
+     - 465
+     - 395
+     - 374
+     - 397
+   * - 3, 32 bytes
+     - 190
+     - 215
+     - 212
+     - 217
+   * - 4, 17 to 32 bytes, two ports
+     - 398
+     - 384
+     -
+     -
+   * - 5, 64 bytes, two ports
+     - 0
+     - 0
+     -
+     -
+
+The ports took 85 to 95% of their offered beats in the one-beat phases, and
+``FIFO_FULL`` read 138, 126, 102 and 90 at the end. The run reported 35
+errors, and the 64-byte phases of ``line_rate_short`` saw no stall. Alone,
+``+test=line_rate_one_beat`` gave 190 to 831 stall cycles a port and phase,
+with the 17-byte phase again the worst:
+
+.. code-block:: text
+
+   line_rate_one_beat: phase 2, port 0 took 2719 beats of 3556 rx_clk cycles, rx_ready low in 831
+   line_rate_one_beat: phase 4, port 0 took 2256 beats of 2667 rx_clk cycles, rx_ready low in 407
+   line_rate_one_beat: phase 5, port 0 took 888 beats of 889 rx_clk cycles, rx_ready low in 0
+   ERROR 36575.388 ns: port 0: FIFO_FULL 168
+   BENCH FAIL
+
+The checks also pass where the design meets them. A scratch copy of the
+bench with phases 1 to 4 at two-beat lengths (33 to 64, 33 and 64 bytes) and
+everything else the same passed on the same RTL, with no stall, every phase
+losing and delivering as required and every account correct (``BENCH
+PASS``). ``test=line_rate`` takes about 49 us of simulated time and 2.4 s of
+wall time under Verilator, against 0.45 s for ``line_rate_short`` alone.
+
 Mutant survivors
 ----------------
 

@@ -1920,14 +1920,16 @@ module slb_tb;
 
   // A packet across a window edge counts in one window only, hence the 3%.
   task automatic check_line_rate(input int phase, input longint from_cycle, input longint to_cycle,
-                                 input longint stalls_before[PORTS]);
+                                 input longint stalls_before[PORTS], input logic [3:0] ports = 4'hF,
+                                 input string what = "line_rate_short");
     longint offered;
     longint taken;
     for (int p = 0; p < PORTS; p++) begin
+      if (!ports[p]) continue;
       offered = longint'(real'(to_cycle - from_cycle) * period_ns / rx_period_ns[p]);
       taken = beats_taken(p, from_cycle, to_cycle);
-      $display("line_rate_short: phase %0d, port %0d took %0d beats of %0d rx_clk cycles, rx_ready low in %0d",
-               phase, p, taken, offered, port_stalls[p] - stalls_before[p]);
+      $display("%s: phase %0d, port %0d took %0d beats of %0d rx_clk cycles, rx_ready low in %0d",
+               what, phase, p, taken, offered, port_stalls[p] - stalls_before[p]);
       if (port_stalls[p] != stalls_before[p]) begin
         report_error($sformatf("phase %0d: rx_ready%0d low with a beat offered in %0d rx_clk cycles",
                                phase, p, port_stalls[p] - stalls_before[p]));
@@ -2030,6 +2032,91 @@ module slb_tb;
     end
   endtask
 
+  // LINE RATE WITH ONE-BEAT PACKETS
+  // A packet of 17 to 32 bytes ends a snippet on every beat. At one beat every
+  // rx_clk cycle four ports bring 1.8 to 2.7 cells a core cycle against a
+  // drain of one, so the buffer fills within 2,500 cycles and then turns over
+  // about every 2,048. Two ports follow alone, first with one-beat packets
+  // and then with 64-byte packets as a control, since the interface already
+  // guarantees two-beat packets. rx_ready must stay high in every phase.
+  localparam int ONE_BEAT_FOUR_PORT_CYCLES = 8000;
+  localparam int ONE_BEAT_TURNS = 3;
+  localparam int ONE_BEAT_PAIR_CYCLES = 6000;
+  localparam int ONE_BEAT_CONTROL_CYCLES = 2000;
+  localparam int BUFFER_CELLS = 2048;
+  localparam logic [3:0] ONE_BEAT_PAIR = 4'b0011;
+
+  // phase windows, judged once the traffic has drained
+  longint one_beat_start[$];
+  longint one_beat_end[$];
+  logic [3:0] one_beat_ports[$];
+  int one_beat_turns[$];
+
+  task automatic one_beat_phase(input int phase, input logic [3:0] ports, input int low, input int high,
+                                input int cycles, input int turns);
+    longint stalls[PORTS];
+    longint start_cycle;
+    longint beats;
+
+    // Once the buffer is full most packets are dropped and write nothing, so
+    // every phase starts from an empty buffer.
+    drain();
+    stream(ports, low, high, 0);
+    for (int p = 0; p < PORTS; p++) stalls[p] = port_stalls[p];
+    start_cycle = core_cycle;
+    beats = egress_beats;
+    wait_core(cycles);
+    beats = egress_beats - beats;
+    check_line_rate(phase, start_cycle, core_cycle, stalls, ports, "line_rate_one_beat");
+    $display("line_rate_one_beat: phase %0d, %0d to %0d bytes on ports %b, %0d egress beats in %0d core cycles",
+             phase, low, high, ports, beats, cycles);
+    if (beats < turns * BUFFER_CELLS) begin
+      report_error($sformatf("phase %0d: %0d egress beats, the buffer did not turn over %0d times",
+                             phase, beats, turns));
+    end
+    one_beat_start.push_back(start_cycle);
+    one_beat_end.push_back(core_cycle);
+    one_beat_ports.push_back(ports);
+    one_beat_turns.push_back(turns);
+  endtask
+
+  task automatic test_line_rate_one_beat();
+    int delivered;
+    int lost;
+
+    set_policy(4'hF, POLICY_ANY);
+    egress_ready_percent = 100;
+    one_beat_phase(1, 4'hF, 17, 32, ONE_BEAT_FOUR_PORT_CYCLES, ONE_BEAT_TURNS);
+    one_beat_phase(2, 4'hF, 17, 17, ONE_BEAT_FOUR_PORT_CYCLES, ONE_BEAT_TURNS);
+    one_beat_phase(3, 4'hF, 32, 32, ONE_BEAT_FOUR_PORT_CYCLES, ONE_BEAT_TURNS);
+    one_beat_phase(4, ONE_BEAT_PAIR, 17, 32, ONE_BEAT_PAIR_CYCLES, 0);
+    one_beat_phase(5, ONE_BEAT_PAIR, 64, 64, ONE_BEAT_CONTROL_CYCLES, 0);
+    check_accounts();
+
+    // every phase delivers on its ports, the four-port phases also drop
+    foreach (one_beat_start[n]) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (!one_beat_ports[n][p]) continue;
+        delivered = 0;
+        lost = 0;
+        foreach (scoreboard.packets[p][k]) begin
+          slb_packet packet = scoreboard.packets[p][k];
+          if (packet.sop_cycle < one_beat_start[n] || packet.sop_cycle >= one_beat_end[n]) continue;
+          if (packet.delivered) delivered++;
+          else lost++;
+        end
+        $display("line_rate_one_beat: phase %0d, port %0d: %0d packets delivered, %0d lost", n + 1, p,
+                 delivered, lost);
+        if (delivered == 0) begin
+          report_error($sformatf("phase %0d: no packet of port %0d delivered", n + 1, p));
+        end
+        if (one_beat_turns[n] > 0 && lost == 0) begin
+          report_error($sformatf("phase %0d: port %0d lost no packet, so the buffer never filled", n + 1, p));
+        end
+      end
+    end
+  endtask
+
   // RUN
   initial begin
     realtime watchdog_ns;
@@ -2071,6 +2158,11 @@ module slb_tb;
       "review_quota": test_review_quota();
       "limits": test_limits();
       "line_rate_short": test_line_rate_short();
+      "line_rate_one_beat": test_line_rate_one_beat();
+      "line_rate": begin
+        test_line_rate_short();
+        test_line_rate_one_beat();
+      end
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 
