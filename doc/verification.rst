@@ -382,9 +382,9 @@ Listed miss
 ~~~~~~~~~~~
 
 ``test=line_rate`` fails on the RTL of commit 269ff08, the RTL freeze, which
-is unchanged since. The 64-byte and 64- to 127-byte phases pass, and every
-one-beat phase fails on every port. ``rx_ready`` was low with a beat offered
-in these ``rx_clk`` cycles:
+is unchanged since. In the sign-off command's bench check the 64-byte and 64-
+to 127-byte phases pass, and every one-beat phase fails on every port.
+``rx_ready`` was low with a beat offered in these ``rx_clk`` cycles:
 
 .. list-table::
    :header-rows: 1
@@ -395,23 +395,23 @@ in these ``rx_clk`` cycles:
      - port 2
      - port 3
    * - 1, 17 to 32 bytes
-     - 214
-     - 218
-     - 239
-     - 187
+     - 199
+     - 209
+     - 204
+     - 238
    * - 2, 17 bytes
-     - 465
-     - 395
-     - 374
-     - 397
+     - 464
+     - 589
+     - 480
+     - 919
    * - 3, 32 bytes
-     - 190
-     - 215
-     - 212
-     - 217
+     - 216
+     - 221
+     - 195
+     - 193
    * - 4, 17 to 32 bytes, two ports
-     - 398
-     - 384
+     - 412
+     - 415
      -
      -
    * - 5, 64 bytes, two ports
@@ -420,26 +420,35 @@ in these ``rx_clk`` cycles:
      -
      -
 
-The ports took 85 to 95% of their offered beats in the one-beat phases, and
-``FIFO_FULL`` read 138, 126, 102 and 90 at the end. The run reported 35
-errors, and the 64-byte phases of ``line_rate_short`` saw no stall. Alone,
-``+test=line_rate_one_beat`` gave 190 to 831 stall cycles a port and phase,
-with the 17-byte phase again the worst:
+The ports took 74 to 94% of their offered beats in the one-beat phases, and
+``FIFO_FULL`` read 230, 180, 138 and 477 at the end. The run reported 35
+errors:
 
 .. code-block:: text
 
-   line_rate_one_beat: phase 2, port 0 took 2719 beats of 3556 rx_clk cycles, rx_ready low in 831
-   line_rate_one_beat: phase 4, port 0 took 2256 beats of 2667 rx_clk cycles, rx_ready low in 407
-   line_rate_one_beat: phase 5, port 0 took 888 beats of 889 rx_clk cycles, rx_ready low in 0
-   ERROR 36575.388 ns: port 0: FIFO_FULL 168
+   line_rate_one_beat: phase 2, port 3 took 2603 beats of 3527 rx_clk cycles, rx_ready low in 919
+   line_rate_one_beat: phase 4, port 0 took 2250 beats of 2667 rx_clk cycles, rx_ready low in 412
+   line_rate_one_beat: phase 5, port 0 took 886 beats of 889 rx_clk cycles, rx_ready low in 0
+   ERROR 49252.476 ns: port 3: FIFO_FULL 477
+   run line_rate: 52164 packets sent, 32442 snippets in 746 frames, 0 cut beside a busy egress, 4954 stalled rx cycles, 49.2 us, 35 errors
    BENCH FAIL
+
+The counts move with the random seed. Our own Verilator build of the same
+bench gave 187 to 465 stall cycles a port and phase in ``test=line_rate``,
+and 190 to 831 in ``+test=line_rate_one_beat`` alone, with no stall in the
+64-byte phases either time.
 
 The checks also pass where the design meets them. A scratch copy of the
 bench with phases 1 to 4 at two-beat lengths (33 to 64, 33 and 64 bytes) and
 everything else the same passed on the same RTL, with no stall, every phase
 losing and delivering as required and every account correct (``BENCH
-PASS``). ``test=line_rate`` takes about 49 us of simulated time and 2.4 s of
-wall time under Verilator, against 0.45 s for ``line_rate_short`` alone.
+PASS``). ``test=line_rate`` takes 49.2 us of simulated time and 1.6 s of
+wall time in the bench check, and the twelve runs 12.1 s together.
+
+The failing run is on the pending list, next to the RTL miss itself. The
+mutant and gate-level checks repeat every run and need each to pass with no
+mutant on, so they will fail while this miss stands. They were not run with
+it.
 
 Mutant survivors
 ----------------

@@ -52,7 +52,7 @@ the fakeram macros rest on their typical-only views and are estimates.
 |---|---|---|---|
 | egress beats per 1,000 core cycles, 112-byte workload | at least 1000 | 1000 | bench `test=workload` (R08, R11) |
 | `rx_ready` stall cycles in the workload | 0 | 0 | bench `test=workload` (R08, R11) |
-| `rx_ready` stall cycles at line rate, one-beat packets (17 to 32 bytes) on four and on two ports | 0 | missed: 187 to 465 a port in each one-beat phase, 0 with 64-byte packets | bench `test=line_rate` |
+| `rx_ready` stall cycles at line rate, one-beat packets (17 to 32 bytes) on four and on two ports | 0 | missed: 193 to 919 a port in each one-beat phase, 0 with 64-byte packets | bench `test=line_rate` |
 | one-port 80-byte backlog, 64-byte packets on every port | one beat a cycle with equal frames | 998, 996 | bench `test=review_frames` (R04) |
 | receive FIFO wake latency | at most 7 core cycles | 4, 5 with a late capture | `make wake` (R08) |
 | `RX_FIFO_DEPTH` | 6 to 8, nearest 24,000 placed cells | 8: 24,393 placed cells after routing | R16 |
