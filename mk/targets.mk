@@ -37,7 +37,7 @@ build/reports/trunk_latency.rpt: $(foreach corner,$(REPORT_CORNERS),$(FLAT_BUILD
 trunk-report: build/reports/trunk_latency.rpt
 
 # LAYOUT AND IR DROP
-floorplan-targets: build/slb_port/final.odb build/slb_top/final.odb
+floorplan-targets: build/slb_port/final.odb build/slb_top/final.odb build/slb_port/2_floorplan.odb build/slb_top/2_floorplan.odb
 	openroad -threads $(THREADS) -no_init -no_splash -exit tests/targets/layout.tcl
 
 # Reads the figures of each level's last signoff run, which make does not build

@@ -18,6 +18,17 @@ proc pin_center {pin} {
 }
 
 
+proc centre {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [pin_center $pin] pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $pins]}]
+    set y [expr {$y + $pin_y / [llength $pins]}]
+  }
+  return [list $x $y]
+}
+
 proc move_inst {name x y} {
   set inst [[ord::get_db_block] findInst $name]
   $inst setPlacementStatus PLACED
@@ -55,18 +66,13 @@ set partition_pins [lmap pair [lsort -integer -index 0 $partition_pins] {lindex 
 # Macros and partitions give the band's edges
 set band_bottom 0
 set band_top 1e9
-set frame_east 0
-set frame_west 1e9
+set link_top 0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   switch [[$inst getMaster] getName] {
     fakeram7_256x256 { set band_bottom [expr {max($band_bottom, [ord::dbu_to_microns [$box yMax]])}] }
+    fakeram7_256x32 { set link_top [expr {max($link_top, [ord::dbu_to_microns [$box yMax]])}] }
     slb_port { set band_top [expr {min($band_top, [ord::dbu_to_microns [$box yMin]])}] }
-    fakeram7_64x256 {
-      set frame_west [expr {min($frame_west, [ord::dbu_to_microns [$box xMin]])}]
-      set frame_east [expr {max($frame_east, [ord::dbu_to_microns [$box xMax]])}]
-      set frame_top [ord::dbu_to_microns [$box yMax]]
-    }
   }
 }
 set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
@@ -75,7 +81,7 @@ set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 source flow/slb_top/scan_regions.tcl
 
 # REGIONAL GATES
-# The bank gate stands at the middle of the band above the link RAMs, where its
+# The bank gate stands on the band's floor above the link RAMs, where its
 # enable, which is also the buffer's bank_open, reaches the link RAM addresses.
 # The drain gate stands at the centre of its loads. Placed above the frame
 # banks, its tree spanned 230 um of flops and took 450 ps, which set the
@@ -102,7 +108,7 @@ proc load_centre {net} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 set bank_x [expr {$die_width / 2}]
-set bank_y [expr {$frame_top + 3}]
+set bank_y [expr {$link_top + 3}]
 lassign [load_centre [gated_net u_gate_drain.u_icg]] drain_x drain_y
 
 # Each enable flop moves with the logic of its D pin, up to three gates deep.
@@ -205,16 +211,27 @@ foreach pair {{0 1} {2 3}} side {west east} {
 
 # BRANCHES TO THE GATES
 # The gates' branches are BUFx24, because each runs up to 150 um from the
-# root. The drain's enable flop is clocked with the ungated leaves: clocked at
-# the gate's own input, about 450 ps ahead of the leaves, its path from
-# eg_ready missed setup by 520 ps (R17), while at the leaves' arrival it
-# reaches the gate's next edge with the gate's tree depth to spare. The bank's enable flop
-# is also the buffer's bank_open, whose paths into the bank region lost 250 ps
-# as a leaf, so it stays on the gate's branch.
+# root. Both enable flops are clocked with the ungated leaves, each from a
+# branch of its own delayed to the ungated flops' mean below, since every
+# clk_core flop must lie within the skew target. Clocked at the gate's input,
+# the bank's enable flop (also the buffer's bank_open) was 300 ps ahead of
+# the other flops (R26: 275.2 ps against a latest flop at 655.4 ps). From the
+# leaves, each enable reaches its gate's next edge with the depth of the
+# gate's tree to spare. As a leaf beside eg_ready, far from the other ungated
+# flops, the drain's enable flop was clocked 70 ps after their mean (R23).
+# The egress reset synchroniser drives eg_valid beside the east edge. As a
+# lone leaf of the ungated tree there it was clocked 70 ps off the other
+# egress registers (port skew limit 44.4 ps) with 121 ps of clock slew at TT
+# (R26), so it takes a branch of its own as well.
 set bank_flop_clock [get_pins -of_objects $bank_flop -filter "name == CLK"]
-set ungated [lsearch -all -inline -not -exact $ungated $bank_flop_clock]
+set drain_flop_clock [get_pins -of_objects $drain_flop -filter "name == CLK"]
+set egress_sync_clock [get_pins -of_objects [get_cells u_rst_egress_sync.stage*] -filter "name == CLK"]
+set lone_clocks [list $bank_flop_clock $drain_flop_clock $egress_sync_clock]
+foreach clock $lone_clocks {
+  set ungated [lsearch -all -inline -not -exact $ungated $clock]
+}
 set branch_inputs [dict create partitions $root_input]
-lassign [add_buffer $trunk_cell $regions_net [list [get_pins u_gate_bank.u_icg/CLK] $bank_flop_clock] \
+lassign [add_buffer $trunk_cell $regions_net [get_pins u_gate_bank.u_icg/CLK] \
   $bank_x [expr {$bank_y + 2}] clock_bank] input net
 dict set branch_inputs bank $input
 lappend trunk_nets $net
@@ -222,15 +239,10 @@ lassign [add_buffer $trunk_cell $regions_net [get_pins u_gate_drain.u_icg/CLK] \
   $drain_x [expr {$drain_y + 2}] clock_drain] input net
 dict set branch_inputs drain $input
 lappend trunk_nets $net
-
-# The drain's enable flop takes a branch of its own, delayed to the ungated
-# flops' mean below. As a leaf of the ungated tree beside eg_ready, far from
-# the other ungated flops, it was clocked 70 ps after their mean (R23), and
-# the port skew limit is 44.4 ps.
-set drain_flop_clock [get_pins -of_objects $drain_flop -filter "name == CLK"]
-set ungated [lsearch -all -inline -not -exact $ungated $drain_flop_clock]
-lassign [pin_center $drain_flop_clock] x y
-add_buffer $branch_cell $regions_net [list $drain_flop_clock] $x $y clock_drain_enable
+foreach clock $lone_clocks name {clock_bank_enable clock_drain_enable clock_egress_sync} {
+  lassign [centre [get_pins $clock]] x y
+  add_buffer $branch_cell $regions_net $clock $x $y $name
+}
 
 lassign [add_buffer $branch_cell $regions_net $ungated $root_x [expr {$root_y - 4}] clock_ungated] input ungated_net
 dict set branch_inputs ungated $input
@@ -255,16 +267,6 @@ foreach net $trunk_nets {
 # builder does not use, so that it takes them for sinks. The buffers at the
 # macros are BUFx24, since a BUFx10 gave the SRAM clock pins 63 to 67 ps of
 # slew at TT (R23), against 60 ps.
-proc centre {pins} {
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    lassign [pin_center $pin] pin_x pin_y
-    set x [expr {$x + $pin_x / [llength $pins]}]
-    set y [expr {$y + $pin_y / [llength $pins]}]
-  }
-  return [list $x $y]
-}
 set tree_nets [list $ungated_net]
 set macro_groups {}
 foreach gate {u_gate_bank.u_icg u_gate_drain.u_icg} region {bank drain} {
@@ -392,13 +394,15 @@ foreach region {partitions bank drain ungated} {
     $before [region_arrival $region] $target]
 }
 
-# The drain's enable flop, alone on its branch beside eg_ready, was clocked
-# 115 ps ahead of the ungated flops (R18), which its input path could not spare
+# Each enable flop, alone on its branch, is brought to the ungated flops'
+# mean. The drain's, beside eg_ready, was clocked 115 ps ahead of them when
+# left alone (R18), which its input path could not spare.
 set ungated_mean [region_arrival ungated]
-set step [lindex [delay_until [list $drain_flop_clock] [list mean_arrival [list $drain_flop_clock]] $ungated_mean \
-  clock_delay_drain_enable] 1]
-utl::info FLW 46 [format "drain enable clock delayed by %d buffers: %.1f ps, ungated flops %.1f ps" $step \
-  [mean_arrival [list $drain_flop_clock]] $ungated_mean]
+foreach clock $lone_clocks name {clock_delay_bank_enable clock_delay_drain_enable clock_delay_egress_sync} {
+  set step [lindex [delay_until $clock [list mean_arrival $clock] $ungated_mean $name] 1]
+  utl::info FLW 46 [format "%s clocks delayed by %d buffers: %.1f ps, ungated flops %.1f ps" \
+    $name $step [mean_arrival $clock] $ungated_mean]
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -185,6 +185,27 @@ if {$level eq "slb_top"} {
   }
 }
 
+# OUTLINE
+# The die area goals of both levels, and near 1.6:1 at the top
+set target_area [dict create slb_port 6530 slb_top 89000]
+set width [um [expr {$die_x1 - $die_x0}]]
+set height [um [expr {$die_y1 - $die_y0}]]
+set text [format "die %.2f x %.2f um, %.0f um2, at most %d" $width $height [expr {$width * $height}] \
+  [dict get $target_area $level]]
+if {$width * $height > [dict get $target_area $level]} {
+  fail $text
+} else {
+  pass $text
+}
+if {$level eq "slb_top"} {
+  set text [format "aspect %.3f:1, 1.5 to 1.7" [expr {$width / $height}]]
+  if {$width / $height < 1.5 || $width / $height > 1.7} {
+    fail $text
+  } else {
+    pass $text
+  }
+}
+
 # MACRO ORIENTATION AND CHANNELS
 # Every SRAM's pins face west, and each cell macro's pin channel is at most 12 um
 set facing_east 0
@@ -209,14 +230,23 @@ foreach inst $macros {
 if {$facing_east == 0} {
   pass "every SRAM's pins face west"
 }
-set west_edge [[$block getCoreArea] xMin]
-foreach entry [lsort -integer -index 0 $cell_macros] {
+# A channel runs to the nearest macro or partition west of the macro that
+# faces it, or to the core's edge
+set core_west [[$block getCoreArea] xMin]
+foreach entry $cell_macros {
   lassign $entry x_min x_max name
+  set box [[$block findInst $name] getBBox]
+  set west_edge $core_west
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] <= $x_min && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      set west_edge [expr {max($west_edge, [$other_box xMax])}]
+    }
+  }
   set channel [um [expr {$x_min - $west_edge}]]
   if {$channel > $max_channel + 1e-3} {
     fail [format "channel west of %s is %.2f um, at most %.1f" $name $channel $max_channel]
   }
-  set west_edge $x_max
 }
 if {$level eq "slb_top" && [llength $cell_macros] != 8} {
   fail "[llength $cell_macros] cell macros, expected 8"

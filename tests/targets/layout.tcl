@@ -55,9 +55,11 @@ set design_slvt [expr {$top_slvt + $partitions * $port_slvt}]
 figure slvt_share_design_pct [expr {100.0 * $design_slvt / $design_cells}] <=28
 
 # UTILISATION
-# Standard cells and taps over the free rows, as the floorplan sizes them.
-# The tolerance is the floorplan check's 3 points.
-foreach block [list $port_block $top_block] target {58 52} {
+# Standard cells and taps over the free rows. The specification's figure is
+# taken where the floorplan sizes the rows, on the netlist with its scan flops
+# and before any placement buffer or tree. The routed figure is printed
+# beside it. The tolerance is the floorplan check's 3 points.
+proc utilisation {block} {
   set cell_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -70,53 +72,62 @@ foreach block [list $port_block $top_block] target {58 52} {
     set box [$row getBBox]
     set row_area [expr {$row_area + [um $block [$box dx]] * [um $block [$box dy]]}]
   }
-  puts [format "%s: %.0f um2 of cells on %.0f um2 of rows" [$block getName] $cell_area $row_area]
-  figure utilisation_[$block getName]_pct [expr {100 * $cell_area / $row_area}] [expr {$target - 3}]..[expr {$target + 3}] %.2f
+  return [list $cell_area $row_area]
+}
+set port_floorplan [open_block PORT_FLOORPLAN build/slb_port/2_floorplan.odb]
+set top_floorplan [open_block TOP_FLOORPLAN build/slb_top/2_floorplan.odb]
+foreach floorplan [list $port_floorplan $top_floorplan] routed [list $port_block $top_block] target {58 52} {
+  lassign [utilisation $floorplan] cell_area row_area
+  lassign [utilisation $routed] routed_area routed_rows
+  puts [format "%s: %.0f um2 of cells on %.0f um2 of rows at the floorplan, %.0f um2 on %.0f um2 routed (%.2f%%)" \
+    [$floorplan getName] $cell_area $row_area $routed_area $routed_rows [expr {100 * $routed_area / $routed_rows}]]
+  figure utilisation_[$floorplan getName]_pct [expr {100 * $cell_area / $row_area}] \
+    [expr {$target - 3}]..[expr {$target + 3}] %.2f
 }
 
+# OUTLINE
+# Near 1.6:1, held to 1.5 to 1.7 as in the floorplan check
+set die [$top_block getDieArea]
+set die_width [um $top_block [$die dx]]
+set die_height [um $top_block [$die dy]]
+puts [format "slb_top: die %.2f x %.2f um" $die_width $die_height]
+figure aspect_slb_top [expr {$die_width / $die_height}] 1.5..1.7 %.3f
+figure die_area_slb_top_um2 [expr {$die_width * $die_height}] <=89000 %.0f
+
 # CHANNELS
-# The floorplan's channels at the top: west of each cell macro, between the
-# link RAMs of the cluster, between the frame banks, east of the frame banks
-# for the egress, and between the partitions. The band between the rows is
-# the top logic's and no channel. Each is held to the specification's 12 um
-# at most.
+# The channel west of each macro and partition, to the next macro, partition
+# or core edge that faces it, is held to the specification's 12 um at most.
+# The band between the macro row and the partitions is the top logic's and
+# no channel.
 set core [$top_block getCoreArea]
-set spans [dict create]
+set west_edge [um $top_block [$core xMin]]
+set blocks {}
 foreach inst [$top_block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    dict lappend spans [$master getName] [list [um $top_block [$box xMin]] [um $top_block [$box xMax]] [$inst getName]]
+    lappend blocks [list [$inst getName] [[$inst getMaster] getName] [um $top_block [$box xMin]] \
+      [um $top_block [$box yMin]] [um $top_block [$box xMax]] [um $top_block [$box yMax]]]
   }
 }
 foreach {master count} {fakeram7_256x256 8 fakeram7_256x32 8 fakeram7_64x256 2 slb_port 4} {
-  if {![dict exists $spans $master] || [llength [dict get $spans $master]] != $count} {
+  if {[llength [lsearch -all -index 1 $blocks $master]] != $count} {
     error "expected $count $master at the top"
   }
-  dict set spans $master [lsort -real -index 0 [dict get $spans $master]]
 }
-
-proc gaps {spans} {
-  set widths {}
-  foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
-    lappend widths [expr {[lindex $right 0] - [lindex $left 1]}]
+set widest 0.0
+foreach block $blocks {
+  lassign $block name master x0 y0 x1 y1
+  set neighbour $west_edge
+  foreach other $blocks {
+    lassign $other - - ox0 oy0 ox1 oy1
+    if {$ox1 <= $x0 + 1e-6 && $oy0 < $y1 && $oy1 > $y0} {
+      set neighbour [expr {max($neighbour, $ox1)}]
+    }
   }
-  return $widths
+  set width [expr {$x0 - $neighbour}]
+  puts [format "channel west of %s (%s): %.2f um" $name $master $width]
+  set widest [expr {max($widest, $width)}]
 }
-
-set west_edge [um $top_block [$core xMin]]
-set east_edge [um $top_block [$core xMax]]
-set cell_macros [dict get $spans fakeram7_256x256]
-set frames [dict get $spans fakeram7_64x256]
-set channels [dict create \
-  cell_macro_channel [concat [expr {[lindex $cell_macros 0 0] - $west_edge}] [gaps $cell_macros]] \
-  link_ram_channel [gaps [dict get $spans fakeram7_256x32]] \
-  frame_bank_channel [gaps $frames] \
-  egress_strip [expr {$east_edge - [lindex $frames end 1]}] \
-  partition_gap [gaps [dict get $spans slb_port]]]
-dict for {name widths} $channels {
-  puts [format "%s: %s um" $name [join [lmap width $widths {format %.2f $width}] " "]]
-  figure ${name}_um [tcl::mathfunc::max {*}$widths] <=12 %.2f
-}
+figure channel_max_um $widest <=12 %.2f
 
 finish "LAYOUT TARGETS"
