@@ -76,58 +76,111 @@ pitch. Its M6 stripes are its supply pins, on which the top's M7 straps land.
 Top outline
 -----------
 
+The top has a centre column between banks 1 and 2. Banks 0 and 1 stand west
+of it and banks 2 and 3 east of it, each below its partition. The column
+holds the eight link RAMs in the macro row and the two frame banks between
+partitions 1 and 2, so that the banks' read data, the list walk and the drain
+meet at the middle of the die from both sides.
+
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - derivation
      - value
+   * - bank pitch
+     - two cell macros of 33.25 um with their 9.0 um channels
+     - 84.5 um
+   * - centre column
+     - a frame bank of 33.25 um, its 9.0 um pin channel and two halos
+     - 46.25 um
    * - core width
-     - four bank pitches
-     - 338.0 um
+     - four bank pitches and the centre column, on the site grid
+     - 384.48 um
    * - cell macro row
      - cell macro height, flush with the core's south edge
      - 84.0 um
-   * - band, least
-     - frame bank 46.8 um, two halos, band margin
-     - 52.0 um
-   * - band at 52%
+   * - band
      - grown until the top's cells fill 52% of the free rows
-     - 86.58 um
-   * - band, used
-     - the band at 52% and 36.18 um more for the east-west wires
-     - 122.76 um
+     - 53.81 um
    * - partition band
      - partition height and north strip
      - 88.29 um
    * - die
      - core and margins
-     - 340.16 x 297.27 um (340.16 x 261.09 um at 52%)
+     - 386.64 x 228.42 um, 88,316 um2, 1.69 to 1
 
-The band and die values are from run R24, at the frozen RTL, the others from
-run R10. The top's cells after the scan swap
-(79,463 cells from synthesis with the partitions and SRAMs, 11,607 scan flops)
-are far above the 16,000 cells that the plan foresaw, because of the buffer's
-write buffers, write stages and crossbar and the drain's rotators. With the
-band at its least height the free rows would hold the top well above 52%. We keep the macro row and the partitions fixed and let the band
-grow, since each um of band adds a whole core width of rows. The script
-measures the free rows after the taps are placed and repeats until the
-utilisation is within one row of 52%. The result is 52.2% of 20,951 um2 of
-rows, and the outline comes out at 1.37 to 1 instead of 1.6 to 1 (1.53 to 1 in
-run R03 and 1.50 in R07, before the write stages and depth 8). Wider cell
-macro channels would bring the ratio back up, at the cost of longer pin
-escapes.
+The values come from the floorplan of run R27 at the netlist of commit
+d56de05. The floorplan script measures the free rows after the taps are
+placed and grows the band until the top's cells and taps fill 52% of them
+(52.0% of 25,232 um2). We measure the specification's utilisation there, on
+the netlist with its scan flops and before any placement buffer, repair or
+tree. The same cells fill 57.6% of the rows after placement and repair in
+R27, and the routed figure is reported beside the floorplan figure by
+``make floorplan-targets``.
 
-At 52% the top did not route (R13, R17). The partitions leave the top only
-M7, which is vertical, over a third of the die, and the cell macros leave it
-only M6 over their row, so every east-west wire uses the band. A global route
-of R17's tree overflowed on M2, M4 and M6 while M5 was at 42% and M7 at 13%,
-and most of the overflow lay in the macro row, where the eight slices' read
-data head for the drain. The band is therefore 36 um taller than 52% needs.
-The rows are then 34.7% used at the floorplan and 40.0% after the tree, and a
-global route of the tree ends with 3 gcells of overflow after 15 iterations
-(R18). This misses the specification's 52%, and the outline comes out at
-1.16 to 1.
+The width sets the ratio, since the height follows from 52%. Without the
+centre column the banks alone give 340.16 um, and at 52% the die was 340.16
+x 261.09 um, 1.30 to 1 (R24). The column's link RAMs and frame banks left
+the band, which is why the band is now 53.81 um against 86.58 um at 52% in
+R24. A wider column (four link RAMs with 4.0 um channels, 49.44 um) gave
+1.716 to 1, which no height within 89,000 um2 brings under 1.7, so the link
+RAM channels take what the frame bank leaves (3.2 um).
+
+East-west wires
+---------------
+
+The partitions use M2 to M6 over a third of the die's height, and the SRAMs
+block M2 to M4 over their row, so every east-west wire crosses a vertical
+cut on M2 or M4 in the band or on M6 over the macro row and band.
+``flow/slb_top/route_trial.tcl`` counts the nets whose pins lie on both
+sides of each cut, every 8 um, and the horizontal tracks that cross it. On
+R27's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - nets across
+     - M2 tracks
+     - M4 tracks
+     - M6 tracks
+   * - x = 17 um, bank 0
+     - 1,233
+     - 1,739
+     - 1,304
+     - 2,290
+   * - x = 129 um, bank 1
+     - 3,412
+     - 4,072
+     - 3,054
+     - 2,290
+   * - x = 193 um, centre column
+     - 2,987
+     - 3,685
+     - 2,763
+     - 3,535
+   * - x = 257 um, bank 2
+     - 3,231
+     - 1,739
+     - 1,304
+     - 2,290
+   * - x = 353 um, bank 3
+     - 1,289
+     - 1,739
+     - 1,304
+     - 2,290
+
+Cuts through a cell macro channel count M2 and M4 over the macro row too
+(the 4,072 and 3,054 at x = 129 um). With the global route's adjustments
+(M2 0.3, M4 0.15, M6 0.1) a cut between channels has about 4,390 tracks for
+up to 3,400 nets, before the band's local wiring. At the centre cut the
+nets are the crossbar's port data to the slices (1,101), the bank read
+registers into the drain's queue (230), the builder's write data to frame
+bank 1 (222), the egress ring to the egress pins (183) and the sender to the
+ring (91); the rest are local and control nets. The port data are the one
+large flow that no placement shortens: each port's head cell goes to all
+eight slices. R26's placement was not counted this way.
 
 Macro placement
 ---------------
@@ -139,16 +192,16 @@ Macro placement
      - place
      - orientation
    * - ``fakeram7_256x256`` (8)
-     - one row on the south edge, slice 0 at the west, one 9.0 um channel west
-       of each
+     - one row on the south edge, slices 0 to 3 west of the centre column and
+       4 to 7 east of it, one 9.0 um channel west of each
      - R0, pins facing west
    * - ``fakeram7_256x32`` (8)
-     - a cluster centred on the die's middle at the band's floor, slice 0 at
-       the west, a 4.0 um channel west of each
+     - two rows of four in the centre column's macro row, slices 0 to 3 in
+       the lower row, a 3.2 um channel west of each
      - R0, pins facing west
    * - ``fakeram7_64x256`` (2)
-     - the band's east end, bank 0 at the west, a 9.0 um channel between them
-       and the egress strip east of them
+     - stacked between partitions 1 and 2, bank 1 at the core's north edge,
+       a 9.0 um channel west of them
      - R0, pins facing west
    * - ``slb_port`` (4)
      - the north band, port 0 at the west, each above its own bank
@@ -157,16 +210,19 @@ Macro placement
 Macros are snapped to 0.432 um in x, a common multiple of the site and the M5
 track pitch, and to 0.048 um in y, the M4 track pitch of their pins. A
 partition's pins then fall on the top's tracks. Snapping leaves the cell
-macro channels between 8.65 and 9.09 um, the link RAM channels between 3.74
-and 4.17 um and the egress strip at 10.33 um, all within the specification's
-12 um.
+macro channels between 8.65 and 9.09 um, the link RAM channels between 2.87
+and 3.47 um and the frame banks' channel at 9.18 um, all within the
+specification's 12 um (R27 floorplan).
+
+The link RAM channels are too narrow for rows, and the hold buffers of the
+link RAM inputs stand on the band's floor above them. The flops of the
+egress ring are held in a region at the band's east end, 40 um wide, beside
+the egress pins: with them at the middle, ``eg_data`` missed its output
+budget by 165 ps at R27's trial placement.
 
 The drain's list walk runs from a link RAM's read data through the next-cell
-select to the address pins of all 16 buffer macros. With the cluster at the
-middle, the farthest cell macro address pins (slice 0, near its north-west
-corner) lie about 190 um from the cluster's centre, measured along x and y. From
-the outermost link RAM through a select at the centre to those pins the route
-is about 230 um in run R07, which is above the plan's 200 um.
+select to the address pins of all 16 buffer macros. From the column the
+farthest cell macro address pins (slice 0) lie about 170 um along x.
 
 Pins
 ----
@@ -243,15 +299,20 @@ adds straps above it.
   track; nets from pins under a stripe could then neither leave on M5 nor
   turn onto M4, and the detailed route left 70 violations and one short
   there (R20, R24).
-- The SRAMs' supply pins are M4 bars, which the M5 stripes cross and connect.
 - The via arrays from M6 to M7 and from M8 to M9 use cut pitches of 0.078 um
   and 0.114 um. The default arrays break the cut spacing of V6 and V8.
 - Each rail is fed from bumps on a 50 um grid, one on every other M9 strap of
   that rail. A bump is entered as four points along the 12 um of strap under
   its 16 um pad. The floorplan writes the points to
   ``build/slb_top/power.toml``, which ``signoff/slb_top.power.toml`` copies.
-- The IR drop budget is 1.0% inside a partition and 2.0% at the top. The
-  sign-off ir check measures it (R16 for the partition, R20 for the top).
+- The IR drop budget is 0.5% inside a partition and 2.5% at the top. The
+  sign-off ir check measures it (R16 and R25 for the partition, R26 for the
+  top: 2.66% on VDD and 2.72% on VSS, worst at a link RAM whose M4 bars met
+  only two core M5 stripes a rail).
+- Over the SRAMs the M5 stripes stand at a 1.8 um pitch, three times the
+  core grid's, with their own connections to M4 and M6. A link RAM then
+  meets three to five stripes a rail and a cell macro about 18. No signal
+  crosses the macro row on M5, so they cost no routing there.
 
 Scan
 ----

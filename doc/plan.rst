@@ -723,10 +723,13 @@ the slow corner:
    * - less 5% derate on that logic
      - about 540
 
-The eight link RAMs are placed in a cluster at the middle of the top band,
-with the AND-OR of their words beside them. The longest wire, from a link RAM to the select and on to the farthest
-cell macro's address pins, stays under about 200 um, which costs about 80 ps
-buffered on M4 and M5. The run records give the placed and routed figures.
+The eight link RAMs stand in two rows of four in the macro row, in a column
+at the middle of the die between banks 1 and 2, with the AND-OR of their
+words above them on the band's floor. The longest wire, from a link RAM to the
+select and on to the farthest cell macro's address pins (slice 0, near its
+north-west corner), is about 170 um along x and 60 um along y, which costs
+about 80 ps buffered on M4 and M5. The run records give the placed and routed
+figures.
 
 Clock plan
 ----------
@@ -736,19 +739,22 @@ Clock plan
   partitions' south edge, then to the four partition clock pins (arrivals
   within 30 ps), with one branch to the bank group and one to the drain. The
   tree builder works only below the gates.
-- The insertion target is 595 ps at the flops, so with about 200 ps of tree
-  inside a partition below its gate, the trunk to the partition pins gets
-  about 395 ps.
+- The insertion target is 595 ps at the latest ``clk_core`` flop at SS with
+  OCV, and every ``clk_core`` flop (enable registers, reset synchronisers
+  and ungated flops included) must lie within 100 ps. The budget below puts
+  the flops' mean at about 545 ps with 50 ps either side.
 - Each enable is a register of an OR of registered terms, placed beside its
-  gate. The drain's enable register is a leaf of the ungated tree, like the
-  flops that feed it, so its own path has a whole cycle, and its output
-  reaches the gate's next edge with the depth of the gate's tree to spare.
-  Clocked at the gate's own input (the first plan), it lost that depth
-  instead: about 450 ps in the drain region, where ``eg_ready`` missed setup
-  by 520 ps (R17). The bank's enable register is also the buffer's
-  ``bank_open``, whose paths into the bank region lost 250 ps with it as a
-  leaf, so it stays on the gate's branch, where its inputs from the
-  partitions have about 500 ps.
+  gate. Both enable registers are clocked at the mean arrival of the ungated
+  flops, like the flops that feed them, so that every ``clk_core`` flop lies
+  within the skew target. Each enable's own path then has a whole cycle, and
+  its output reaches the gate's next edge with the depth of the gate's tree
+  to spare. Clocked at the gate's own input (the first plan), the drain's
+  enable lost that depth instead: about 450 ps in the drain region, where
+  ``eg_ready`` missed setup by 520 ps (R17). The bank's enable register is
+  also the buffer's ``bank_open``. It stood on the gate's branch until R26,
+  300 ps ahead of the other flops (275.2 ps against a latest flop at 655.4
+  ps), which alone broke the 100 ps skew target. Its paths into the bank
+  region lost 250 ps with it as a leaf in R17, so they are the ones to watch.
 - Buffer and frame macros are clocked about 50 ps ahead of the flops that
   drive their inputs, from their own early branch behind the bank or drain
   gate. Their 50 ps hold (55 ps with the typical-view derate) is then met
@@ -758,6 +764,37 @@ Clock plan
   the ``clk_core`` leaf insertion so that both ends of every crossing lie
   within 60 ps.
 - ``rx_clk`` trees are local to each partition: 350 ps insertion, 80 ps skew.
+
+.. list-table:: Clock budget at SS with OCV
+   :header-rows: 1
+
+   * - segment
+     - budget, ps
+     - R26
+   * - ``clk_core`` pin to the trunk root
+     - 250
+     - 300
+   * - root to the partition clock pins (within 30 ps of each other)
+     - 60
+     - 59 to 64 (pins 359 to 364, within 1.9)
+   * - partition pin to the partition's flops
+     - 230
+     - 230
+   * - root to each gate's input
+     - 70
+     - not reported
+   * - gate to its region's flops, mean
+     - 225
+     - region means 561 to 579 in all
+   * - spread of every flop about the mean
+     - 50 either side
+     - 275.2 to 655.4
+   * - latest flop
+     - 595
+     - 655.4
+
+The trunk report (``make trunk-report``) gives each of these figures at SS,
+TT and FF for the routed top.
 
 The trunk is built by ``flow/slb_top/clock.tcl`` on the placed top:
 
@@ -798,8 +835,8 @@ The trunk is built by ``flow/slb_top/clock.tcl`` on the placed top:
 Power and IR drop
 -----------------
 
-The static IR-drop budget is 3% of the supply per rail in all, shared as 1.0%
-inside a partition and 2.0% at the top, since the drops add. The buffer
+The static IR-drop budget is 3% of the supply per rail in all, shared as 0.5%
+inside a partition and 2.5% at the top, since the drops add. The buffer
 macros draw 3.0 mW per ``fakeram7_256x256``, 0.6 mW per ``fakeram7_256x32`` and
 1.5 mW per ``fakeram7_64x256``, 31.8 mW in all, which the top grid carries
 from M9 down to the macros' pins.
