@@ -191,17 +191,6 @@ build/slb_port/placed_views/slb_port_%.lib: build/slb_port/placed_views.hash
 build/slb_port/placed_views/slb_port.lef: \
   $(foreach corner,slow typical fast,build/slb_port/placed_views/slb_port_$(corner).lib)
 
-# HAND-OFF VIEWS
-# GDS, abstract, timing views, netlist, parasitics and constraints of each level
-HANDOFF_FILES = build/$(1)/final.gds build/$(1)/views/$(1).lef \
-  $(foreach corner,slow typical fast,build/$(1)/views/$(1)_$(corner).lib) build/$(1)/final.v build/$(1)/final.spef \
-  flow/constraints/$(1).func.sdc flow/constraints/$(1).shift.sdc
-
-build/handoff/%.done: $$(call HANDOFF_FILES,$$*)
-	mkdir -p build/handoff/$*
-	cp $^ build/handoff/$*/
-	touch $@
-
 # LAYOUT VIEWS FOR GDS
 CELL_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

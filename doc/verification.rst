@@ -290,8 +290,8 @@ enable flops included.
 
 ``make floorplan-targets`` reads both routed databases for the SLVT share,
 the utilisation of the rows and the macro channels. ``make ir-split`` reads
-each level's IR drop from its last sign-off run and checks the 1.0% and 2.0%
-shares and their 3% sum. ``make trunk-report`` writes the trunk latency
+each level's IR drop from its last sign-off run and checks each against its
+share in the locked limits (0.5% and 2.5%) and their sum against 3%. ``make trunk-report`` writes the trunk latency
 report for the chip clock team.
 
 Every script prints one ``FIGURE name value limit PASS|FAIL`` line for each
@@ -304,6 +304,105 @@ and an IR sum limit of 2.5% against 2.7%. In shift mode the clock gates'
 test enable is held at 1, which OpenSTA does not pass, so about 30,000
 gated endpoints are untimed in the flat shift runs; the sign-off command
 times shift mode in full.
+
+Hand-off readback
+-----------------
+
+``make handoff`` reads every view of a level back once, in the tool that a
+chip team would consume it with, and fails the level on the first view that
+cannot be read. The scripts are in ``tests/handoff``. A check's log in
+``build/handoff/LEVEL/readback/`` is kept only when the check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - tool
+     - the check fails when
+   * - GDS
+     - KLayout
+     - the file does not read, its top cell is not the one cell named after
+       the level, its layout reaches outside the routed die or covers less
+       than 99% of it, or a cell below the top other than a fakeram has no
+       shape
+   * - LEF
+     - OpenROAD
+     - the reader reports an error or a warning, the macro is not a BLOCK of
+       the routed die's size, a pin of the routed database is missing or
+       extra or differs in use or direction or has no shape, VDD or VSS is
+       missing, or a routing layer up to the level's top layer is not
+       obstructed
+   * - Liberty, each corner
+     - OpenSTA, with the netlist
+     - the reader or the netlist reports an error or a warning, the library
+       lacks the cell, its nominal voltage and temperature are not the
+       kit's for the corner, its pins differ from the netlist's ports by
+       name or direction, VDD and VSS are missing, or an output that the
+       netlist does not tie to a constant has no arc
+   * - SPEF, each corner
+     - OpenSTA, with the netlist
+     - the reader reports an error or a warning, or a net with a load is
+       left without parasitics or partly annotated
+   * - SDC, each mode
+     - OpenSTA, with the netlist
+     - the reader reports an error or a warning (an object that matches
+       nothing is a warning in OpenSTA), or no clock is defined
+
+The netlist is read and linked by each OpenSTA check, where a reader's
+error or warning fails the check too.
+
+On the partition, copied from a build of this commit's RTL and flow and
+given views again by this flow, every check passed:
+
+.. code-block:: text
+
+   abstract: slb_port 81.972 x 79.650 um, 707 pins
+     signal on M5
+     VSS on M6
+     VDD on M6
+     obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 RVTN RVTP SLVTN SLVTP
+   layout: slb_port, 137 cells below the top, bounding box 81.972 x 79.650 um
+     in a die of 81.972 x 79.650 um (100.0%)
+   view: slb_port_slow/slb_port at 0.63 V, 100 C, 705 signal pins, 1089 arc sets
+   view: slb_port_typical/slb_port at 0.70 V, 25 C, 705 signal pins, 1089 arc sets
+   view: slb_port_fast/slb_port at 0.77 V, 0 C, 705 signal pins, 1089 arc sets
+   parasitics: 0 loaded nets without parasitics, 0 partly annotated (each corner)
+   constraints: 2 clocks (clk_core rx_clk) (func and shift)
+
+The three SPEF files differ only in their ``*DATE`` line. The written SDC
+names ``u_fifo.beat_word[216]$_DFFE_PP_/CLK`` as the reference pin of the
+``clk_core`` budgets.
+
+We saw each check fail once on a bad copy of a partition view, made outside
+the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - LEF cut at 50,000 bytes
+     - ``[ERROR ODB-0292] LEF data ... is discarded due to errors``, exit 1
+   * - LEF without the ``rx_valid`` pin
+     - ``pin rx_valid of the routed level is missing``, ``1 faults``, exit 1
+   * - GDS cut at 20,000,000 bytes
+     - ``FAIL: Unexpected end-of-file (position=20000000, record
+       number=2110766, cell=slb_port)``, exit 1; run through make, the
+       target stopped with ``Error 1`` and kept no log
+   * - slow Liberty view cut at 300,000 bytes
+     - ``line 7282, unterminated string constant``, exit 1
+   * - slow Liberty view renamed as the typical one
+     - ``is at 0.63 V, 100 C, the kit's typical corner at 0.70 V, 25 C``,
+       exit 1
+   * - slow SPEF cut after 20,000 of its 24,752 nets
+     - ``4752 loaded nets without parasitics``, exit 1
+   * - function SDC with a budget on a port ``cw_credit``
+     - ``Warning 366: ... port 'cw_credit' not found.``, exit 1
+   * - netlist cut at 3,000,000 bytes
+     - ``line 90789, syntax error``, exit 1
+
+The top's views were not built in that run, because the top was not routed,
+so its readback has not run.
 
 Mutant survivors
 ----------------

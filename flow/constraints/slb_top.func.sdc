@@ -37,7 +37,11 @@ set_case_analysis 0 [get_ports test_mode]
 sta::set_preset_clr_arcs_enabled 1
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written with no port drivers, because
+# write_timing_model would add the driver of the clock port to every arc.
+if {![info exists ::env(VIEWS_WITHOUT_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # MEAN CLOCK ARRIVAL

@@ -13,12 +13,11 @@ load_stage $stage $corner
 # extract_parasitics alone leaves the timer without the wires: it reads them
 # only from a SPEF. Views written so (up to R25) gave the partition's
 # clock-to-output arcs about 116 ps short at SS, the internal clock tree's
-# wires missing.
+# wires missing. The SPEF is kept as the corner's hand-off parasitics.
 if {$stage eq "final"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $views_dir/${design}_$corner.spef.tmp
-  read_spef $views_dir/${design}_$corner.spef.tmp
-  file delete $views_dir/${design}_$corner.spef.tmp
+  write_spef $views_dir/${design}_$corner.spef
+  read_spef $views_dir/${design}_$corner.spef
 } else {
   estimate_parasitics -placement
 }
