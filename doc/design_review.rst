@@ -191,3 +191,87 @@ that covers the row; a run that is not built yet is marked so.
      - The flush timer starts at a snippet's end and restarts only when new
        bytes enter the packer.
      - bench ``test=review_quota`` (port disabled after a kept packet)
+
+Top floorplan redesign
+----------------------
+
+The centre column floorplan (R27) was reviewed before its first full run by
+a reader who had no part in it and saw only the requirements, the revised
+plan and the floorplan note, with the kit's LEF files for pitches and macro
+sizes. The rows below are its findings. Where the fix is not made yet, the
+last column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - FR-1
+     - serious
+     - The east-west track count included the north strip, which band nets
+       cannot reach, and tracks under the grid's M6 stripes (17% of M6) and
+       M2 rails. Counting the band's M2 and M4 and the M6 over the macro row
+       and band only, a cut in bank 1 has about 3,480 tracks for 3,412 nets,
+       98% before any local wiring.
+     - Tracks are counted only where they cross a whole bank pitch, less
+       the grid. The one large flow is the crossbar's port data, which every
+       slice takes from every port. One write word a bank in place of one a
+       slice halves it, an RTL change to the crossbar and the list
+       manager's pick that is not made.
+     - R27 route trial (overflow by layer); the RTL change is open
+   * - FR-2
+     - serious
+     - Pin escape: a cell macro's 523 nets leave a 9.0 um channel of about
+       530 usable vertical tracks; frame bank 1's nets pass frame bank 0 in
+       a 9.18 um channel between partitions that block M2 to M6, so 1,042
+       nets meet about 540 tracks; two stacked link RAMs put 150 nets
+       through a 2.87 um channel of 167 to 178 tracks.
+     - Not made. An escape plan per macro type (read data by M6 and M7
+       over the macro) is needed before the detailed route.
+     - open; a detailed route of the centre column would show it
+   * - FR-3
+     - moderate
+     - The list walk's longest wire is about 290 um (a lower-row link RAM's
+       read data 86 um below the select, then 198 um to slice 0's address
+       pins), not 230 um, about 100 ps at the plan's rate. The loop budget
+       has no row for the skew between the link RAM and cell macro clock
+       branches.
+     - Not made. Decode the slices' addresses above the column and mirror
+       the lower link RAMs so that their read data face the band.
+     - open; R27 placement reports the walk's paths
+   * - FR-4
+     - serious
+     - The clock budget had the partitions as the earliest region, against
+       R26, where they were the latest (589 to 594 ps), and no skew budget
+       for a region's own tree (the bank tree spans 384 um and about 9,800
+       flops).
+     - The budget is worked back from 595 ps with a region spread row. The
+       trunk is about 242 um against about 290 um in R26.
+     - R27 clock stage (trunk report)
+   * - FR-5
+     - moderate
+     - ``clk_core`` enters the west edge 85 to 89 um up a 228 um edge, and the
+       AXI4-Lite pins reach 127 um, which is not the southwest corner.
+     - Not made. At the foot of the west edge the pins would enter slice 0's
+       pin channel, which FR-2 shows full.
+     - open
+   * - FR-6
+     - serious
+     - Denser M5 over the SRAMs changes only the last step from M6 to the M4
+       bars, whose resistance is far below the 1.4 mV that must be saved;
+       the drop comes from M7 to M9 and the 50 um bump grid, and the plan's
+       power counts only the macros.
+     - The denser M5 stays (it costs no routing), but it is not the fix.
+       The upper grid where the drop is worst, and the cells' power from
+       the workload's activity, are open.
+     - open; sign-off ir on a routed top
+   * - FR-7
+     - minor
+     - The floorplan note's margin table gave the north strip to the MAC
+       pins' port buffers, which its pin section says the top does not have.
+     - The margin table names the partition pins' hold buffers only.
+     - this note

@@ -26,8 +26,9 @@ derived from them and from the macro and cell areas.
      - west of each cell macro, where its 523 pins face. It holds their hold
        buffers and the escape on M3, M5 and M7
    * - link RAM channel
-     - 4.0 um
-     - west of each link RAM, for its 75 pins
+     - 3.2 um
+     - west of each link RAM, for its 75 pins; the centre column's width
+       less four link RAMs, divided by four
    * - macro halo
      - 2.0 um
      - no standard-cell row within this distance of a macro or partition
@@ -36,15 +37,11 @@ derived from them and from the macro and cell areas.
      - between neighbouring partitions, crossed only by the top's M7 straps
    * - north strip
      - 8.64 um
-     - between the partitions and the core's north edge, for the port
-       buffers and hold buffers of the 1,328 MAC pins, which crowded 4.32 um
-       (R20)
-   * - band margin
-     - 1.2 um
-     - between the frame banks' halo and the partitions
-   * - egress strip
-     - 10.0 um
-     - east of the frame banks, for the egress buffer
+     - between the partitions and the core's north edge, for the hold
+       buffers of the partitions' MAC-side pins, which crowded 4.32 um (R20)
+   * - egress region
+     - 40 um
+     - at the band's east end, where the egress ring's flops are held
    * - core margin
      - 1.08 um
      - between die and core on every side, at both levels

@@ -742,7 +742,11 @@ Clock plan
 - The insertion target is 595 ps at the latest ``clk_core`` flop at SS with
   OCV, and every ``clk_core`` flop (enable registers, reset synchronisers
   and ungated flops included) must lie within 100 ps. The budget below puts
-  the flops' mean at about 545 ps with 50 ps either side.
+  the flops' mean at about 540 ps with 50 ps either side. It is worked back
+  from the 595 ps: a partition's own tree (230 ps) and its pins' spread
+  from the root (60 ps) leave about 255 ps from the pin to the root. In R26
+  the partitions' flops were the latest region (589 to 594 ps), so the root
+  sets the insertion.
 - Each enable is a register of an OR of registered terms, placed beside its
   gate. Both enable registers are clocked at the mean arrival of the ungated
   flops, like the flops that feed them, so that every ``clk_core`` flop lies
@@ -786,7 +790,13 @@ Clock plan
    * - gate to its region's flops, mean
      - 225
      - region means 561 to 579 in all
-   * - spread of every flop about the mean
+   * - region means about the common mean
+     - 10 either side
+     - 561 to 579, and 589 to 594 for the partitions' flops
+   * - each region's own spread about its mean
+     - 40 either side
+     - not reported
+   * - every flop about the common mean
      - 50 either side
      - 275.2 to 655.4
    * - latest flop
@@ -824,9 +834,8 @@ The trunk is built by ``flow/slb_top/clock.tcl`` on the placed top:
   branch delay it to within 10 ps of the latest region. The spread that this
   removes (ungated flops near 400 ps, the drain region near 740 ps in R12)
   was what 17,693 hold buffers answered. The latest region sets the
-  insertion. With the drain gate at its flops' centre the regions meet at
-  646 ps (R18), against the 595 ps target, and the partitions' pins plus
-  their own tree (560 ps) are now the earliest region.
+  insertion. With the drain gate at its flops' centre the regions met at
+  646 ps (R18), and in R26 the partitions' flops were the latest region.
 - Buffers at the ``clk_cfg`` pin delay its tree to the mean arrival of the
   ``clk_core`` flops in ``slb_regs``.
 - Inside a partition the tree builder runs from the clock pin, so the trunk
