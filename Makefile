@@ -161,6 +161,10 @@ build/%/place.png: build/%/report.hash
 build/%/final.png: build/%/final.odb flow/lib/image.tcl
 	STAGE=final QT_QPA_PLATFORM=offscreen $(call openroad,$*,image_final) -gui flow/lib/image.tcl
 
+# The README's picture: partitions, macros, cell density and the clock trunk
+build/%/summary.png: build/%/final.odb flow/lib/image_summary.tcl
+	STAGE=final QT_QPA_PLATFORM=offscreen $(call openroad,$*,image_summary) -gui flow/lib/image_summary.tcl
+
 build/%/reports/final.rpt: build/%/final.odb flow/lib/report.tcl
 	STAGE=final $(call openroad,$*,report_final) flow/lib/report.tcl
 
