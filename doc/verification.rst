@@ -291,8 +291,24 @@ enable flops included.
 ``make floorplan-targets`` reads both routed databases for the SLVT share,
 the utilisation of the rows and the macro channels. ``make ir-split`` reads
 each level's IR drop from its last sign-off run and checks each against its
-share in the locked limits (0.5% and 2.5%) and their sum against 3%. ``make trunk-report`` writes the trunk latency
-report for the chip clock team.
+share in the locked limits (0.5% and 2.5%) and their sum against 3%. ``make trunk-report`` writes the clock
+latency report for the chip clock team, one corner a session at SS, TT and
+FF in function mode without OCV. It finds the trunk, its root, the H-tree
+and the gates' branches by the names that the clock stage gives their
+buffers, and the regions by tracing each gate's tree. A name that matches
+nothing, a pin without a clock arrival or a region without a flop stops the
+script, and no report is written.
+
+At this commit the report has not run on a routed top. It ran at all three
+corners on a top built through the clock tree stage in a scratch folder
+(the database before the stage's timing repair, with placement parasitics
+written as SPEF) and the routed partition. At SS it gave the trunk root at
+330.5 ps, the partition pins at 414.0 to 416.1 ps, the regions' flop means
+at 617.6 to 640.9 ps and the SRAMs 19.5 to 79.3 ps ahead of their regions'
+means against planned leads of 50 and 150 ps. These figures rest on
+placement parasitics and are not results of the design. With the root
+buffer renamed in a copy of that netlist and SPEF, the script stopped with
+``0 cells named clock_root\d+, expected 1`` and exit status 1.
 
 Every script prints one ``FIGURE name value limit PASS|FAIL`` line for each
 figure and fails on a miss, on a missing input or on a net left without

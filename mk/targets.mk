@@ -26,15 +26,21 @@ flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLA
 clock-targets: $(FLAT_BUILD)/timing_func_slow.log
 
 # TRUNK LATENCY REPORT
+# One corner a session, in function mode. trunk-doc puts the report into doc/,
+# where it is committed with its generator named in it.
 $(FLAT_BUILD)/trunk_latency_%.rpt: $(FLAT_INPUTS) tests/flat/trunk_report.tcl flow/constraints/slb_top.func.sdc
 	mkdir -p $(@D)
-	CORNER=$* OUT=$(FLAT_BUILD) $(sta_run) tests/flat/trunk_report.tcl
+	set -o pipefail; MODE=func CORNER=$* OUT=$(FLAT_BUILD) $(sta_run) tests/flat/trunk_report.tcl 2>&1 \
+	  | tee $(FLAT_BUILD)/trunk_latency_$*.log
 
 build/reports/trunk_latency.rpt: $(foreach corner,$(REPORT_CORNERS),$(FLAT_BUILD)/trunk_latency_$(corner).rpt)
 	mkdir -p $(@D)
 	cat $^ > $@
 
 trunk-report: build/reports/trunk_latency.rpt
+
+trunk-doc: build/reports/trunk_latency.rpt
+	cp $< doc/trunk_latency.rpt
 
 # LAYOUT AND IR DROP
 floorplan-targets: build/slb_port/final.odb build/slb_top/final.odb
@@ -44,4 +50,4 @@ floorplan-targets: build/slb_port/final.odb build/slb_top/final.odb
 ir-split: build/signoff/slb_port/report.json build/signoff/slb_top/report.json
 	tclsh tests/targets/ir_split.tcl
 
-.PHONY: flat-timing clock-targets trunk-report floorplan-targets ir-split
+.PHONY: flat-timing clock-targets trunk-report trunk-doc floorplan-targets ir-split
