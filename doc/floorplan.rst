@@ -250,7 +250,7 @@ adds straps above it.
   that rail. A bump is entered as four points along the 12 um of strap under
   its 16 um pad. The floorplan writes the points to
   ``build/slb_top/power.toml``, which ``signoff/slb_top.power.toml`` copies.
-- The IR drop budget is 1.0% inside a partition and 2.0% at the top. The
+- The IR drop budget is 0.5% inside a partition and 2.5% at the top. The
   sign-off ir check measures it (R16 for the partition, R20 for the top).
 
 Scan

@@ -798,8 +798,8 @@ The trunk is built by ``flow/slb_top/clock.tcl`` on the placed top:
 Power and IR drop
 -----------------
 
-The static IR-drop budget is 3% of the supply per rail in all, shared as 1.0%
-inside a partition and 2.0% at the top, since the drops add. The buffer
+The static IR-drop budget is 3% of the supply per rail in all, shared as 0.5%
+inside a partition and 2.5% at the top, since the drops add. The buffer
 macros draw 3.0 mW per ``fakeram7_256x256``, 0.6 mW per ``fakeram7_256x32`` and
 1.5 mW per ``fakeram7_64x256``, 31.8 mW in all, which the top grid carries
 from M9 down to the macros' pins.
