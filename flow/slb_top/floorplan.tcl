@@ -128,28 +128,21 @@ while 1 {
   clear_taps
   set band_height [expr {$band_height + [snap [expr {$shortfall / $core_width}] 0.27]}]
 }
-# EGRESS REGION
-# The egress ring drives eg_data straight to the east pins through its
-# output select, so its flops are kept in the band's east end. Left with the
-# frame banks at the middle, eg_data missed its output budget by 165 ps at
-# placement.
-set block [ord::get_db_block]
-set band_top [expr {$core_margin + $cell_height + $band_height}]
-set egress_width 40.0
-set region [odb::dbRegion_create $block egress]
-odb::dbBox_create $region [ord::microns_to_dbu [expr {$die_width - $core_margin - $egress_width}]] \
-  [ord::microns_to_dbu [expr {$core_margin + $cell_height + $macro_halo}]] \
-  [ord::microns_to_dbu [expr {$die_width - $core_margin}]] [ord::microns_to_dbu [expr {$band_top - $macro_halo}]]
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region egress]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match u_drain.u_skid.* [$inst getName]]} {
-    $group addInst $inst
-    incr members
-  }
+# NORTH STRIP
+# The strip above the partitions is for the hold buffers of their MAC-side
+# pins. Global placement filled it with 8,800 cells of band logic, whose
+# wires then crossed the partitions, where the top has only M7, and the
+# strip's few horizontal tracks: 27,000 of the 28,000 gcells of overflow at
+# a global route of R27's first placement lay over the partition band. A soft
+# blockage keeps global placement out and leaves the rows to the buffers that
+# repair places later.
+set partition_top 0
+foreach inst $partitions {
+  set partition_top [expr {max($partition_top, [[$inst getBBox] yMax])}]
 }
-utl::info FLW 32 "egress region holds $members flops"
+set core [[ord::get_db_block] getCoreArea]
+set strip [odb::dbBlockage_create [ord::get_db_block] [$core xMin] $partition_top [$core xMax] [$core yMax]]
+$strip setSoft
 
 set die [[ord::get_db_block] getDieArea]
 utl::info FLW 30 [format "die %.2f x %.2f um, bank pitch %.2f um, band %.2f um" \

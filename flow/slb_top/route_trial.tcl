@@ -118,7 +118,6 @@ save_stage 3_route_trial
 # CONGESTION PICTURE
 if {[gui::enabled]} {
   gui::set_display_controls "Nets/*" visible false
-  gui::set_display_controls "Instances/StdCells" visible false
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   set die [$block getDieArea]
   save_image -width 1400 -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
