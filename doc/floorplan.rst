@@ -38,10 +38,8 @@ derived from them and from the macro and cell areas.
    * - north strip
      - 8.64 um
      - between the partitions and the core's north edge, for the hold
-       buffers of the partitions' MAC-side pins, which crowded 4.32 um (R20)
-   * - egress region
-     - 40 um
-     - at the band's east end, where the egress ring's flops are held
+       buffers of the partitions' MAC-side pins, which crowded 4.32 um (R20).
+       A soft blockage keeps global placement out of it (R27)
    * - core margin
      - 1.08 um
      - between die and core on every side, at both levels
@@ -212,10 +210,19 @@ and 3.47 um and the frame banks' channel at 9.18 um, all within the
 specification's 12 um (R27 floorplan).
 
 The link RAM channels are too narrow for rows, and the hold buffers of the
-link RAM inputs stand on the band's floor above them. The flops of the
-egress ring are held in a region at the band's east end, 40 um wide, beside
-the egress pins: with them at the middle, ``eg_data`` missed its output
-budget by 165 ps at R27's trial placement.
+link RAM inputs stand on the band's floor above them. With the frame banks
+at the middle, the egress ring was placed beside them, and ``eg_data`` missed
+its output budget by 165 ps at R27's first placement. A region for the
+ring's flops at the band's east end was tried: global placement ignored it
+and the legaliser kept the egress port buffers out of it (DPL-0036), so it
+was taken out. That path is open.
+
+The north strip above the partitions holds rows for the hold buffers of the
+partitions' MAC-side pins. At R27's first placement the placer filled it
+with 8,800 cells of band logic (5,877 logic cells, 1,739 buffers, 936 drain
+flops), whose wires crossed the partitions on M7 alone and crowded the
+strip's few horizontal tracks. A soft blockage over the strip keeps global
+placement out of it, and repair still places its buffers there.
 
 The drain's list walk runs from a link RAM's read data through the next-cell
 select to the address pins of all 16 buffer macros. From the column the
