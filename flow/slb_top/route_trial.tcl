@@ -120,6 +120,6 @@ if {[gui::enabled]} {
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   set die [$block getDieArea]
-  save_image -width 1400 -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
+  save_image -width 800 -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
     $out/route_trial_congestion.png
 }
