@@ -225,8 +225,9 @@ foreach pair {{0 1} {2 3}} side {west east} {
 # (R26), so it takes a branch of its own as well.
 set bank_flop_clock [get_pins -of_objects $bank_flop -filter "name == CLK"]
 set drain_flop_clock [get_pins -of_objects $drain_flop -filter "name == CLK"]
-set egress_sync_clock [get_pins -of_objects [get_cells u_rst_egress_sync.stage*] -filter "name == CLK"]
-set lone_clocks [list $bank_flop_clock $drain_flop_clock $egress_sync_clock]
+set lone_clocks [concat $bank_flop_clock $drain_flop_clock \
+  [get_pins -of_objects [get_cells u_rst_egress_sync.stage*] -filter "name == CLK"]]
+set lone_names {clock_bank_enable clock_drain_enable clock_egress_sync clock_egress_sync}
 foreach clock $lone_clocks {
   set ungated [lsearch -all -inline -not -exact $ungated $clock]
 }
@@ -239,9 +240,9 @@ lassign [add_buffer $trunk_cell $regions_net [get_pins u_gate_drain.u_icg/CLK] \
   $drain_x [expr {$drain_y + 2}] clock_drain] input net
 dict set branch_inputs drain $input
 lappend trunk_nets $net
-foreach clock $lone_clocks name {clock_bank_enable clock_drain_enable clock_egress_sync} {
-  lassign [centre [get_pins $clock]] x y
-  add_buffer $branch_cell $regions_net $clock $x $y $name
+foreach clock $lone_clocks name $lone_names {
+  lassign [pin_center $clock] x y
+  add_buffer $branch_cell $regions_net [list $clock] $x $y $name
 }
 
 lassign [add_buffer $branch_cell $regions_net $ungated $root_x [expr {$root_y - 4}] clock_ungated] input ungated_net
@@ -398,10 +399,10 @@ foreach region {partitions bank drain ungated} {
 # mean. The drain's, beside eg_ready, was clocked 115 ps ahead of them when
 # left alone (R18), which its input path could not spare.
 set ungated_mean [region_arrival ungated]
-foreach clock $lone_clocks name {clock_delay_bank_enable clock_delay_drain_enable clock_delay_egress_sync} {
-  set step [lindex [delay_until $clock [list mean_arrival $clock] $ungated_mean $name] 1]
-  utl::info FLW 46 [format "%s clocks delayed by %d buffers: %.1f ps, ungated flops %.1f ps" \
-    $name $step [mean_arrival $clock] $ungated_mean]
+foreach clock $lone_clocks name $lone_names {
+  set step [lindex [delay_until [list $clock] [list mean_arrival [list $clock]] $ungated_mean clock_delay_$name] 1]
+  utl::info FLW 46 [format "%s delayed by %d buffers: %.1f ps, ungated flops %.1f ps" \
+    [get_full_name $clock] $step [mean_arrival [list $clock]] $ungated_mean]
 }
 detailed_placement
 estimate_parasitics -placement
