@@ -8,40 +8,43 @@ them as frames of up to 2 KB on one 256-bit egress stream. It is built in
 ASAP7 at 1.125 GHz as two levels: the port partition `slb_port`, hardened once
 and placed four times, and the top `slb_top` with 18 SRAMs.
 
-![slb_top routed, run R26 after its ECO](doc/images/slb_top_final_r26_eco.png)
+![slb_top routed, run R26 after its ECO, on the old floorplan](doc/images/slb_top_final_r26_eco.png)
 
 The design is **not signed off**. The partition is: it is routed, streamed
-to GDS and passes a whole `signoff run` with `--record` (SIGNOFF PASS, R16,
-26 checks, at commit 591718b, and again with the same figures in R22 and
-R25). The top is about six times its planned size. Flat timing of R25's
-routed top found the partition's timing views short by about 116 ps: the
-view stage had extracted the partition's wires without giving them to the
-timer (R26, doc/constraints.rst). With corrected views the top was rebuilt
-from its floorplan (R26): its detailed route ends with 0 violations and it
-is streamed to GDS. Sign-off subsets on it pass placement, grid, macros,
-power, lvs, routing, drc, parasitics and corners; the static IR drop is
-2.66% on VDD and 2.72% on VSS against 2.0%, and one flop (the egress reset
-synchroniser's second stage) misses the port skew limit, two clock pins the
-clock slew limit. An ECO stage then repaired the routed top on its own
-extraction and routed it again (0 violations): setup at SS went from -61.6
-ps on 117 endpoints to -10.5 ps on 33 (TNS -151 ps), hold from -9.9 ps on
-one pin to met at every corner, and 4 pins stay over the slew limit at SS;
-placement, lvs, routing, parasitics and corners pass again after it. Flat
-timing of both levels together reads the same setup and hold as the top's
-sign-off run, where R25's read -110.9 ps flat against -60.0 ps at the top.
-A whole run on R25's top (old views) passed 23
-checks, and drc, levels and record failed only on their pending rows, which
-are removed (R25). A repair of the routed top on its
-own extraction first crashed in its detailed route when only the changed
-nets were routed again (R26, doc/floorplan.rst).
+to GDS and passes a whole `signoff run` with `--record` under the limits as
+corrected at RTL freeze (SIGNOFF PASS, 27 checks, R27; first at commit
+591718b in R16, and with the same figures in R22 and R25).
 
-**RTL freeze** is declared at commit 269ff08: the RTL has not changed since.
-At this RTL the outline that the specification's utilisations give is
-81.972 x 79.65 um (6,529 um2) for the partition at 58%, and 340.16 x
-261.09 um (88,812 um2, 1.30:1) for the top at 52%; the top is built at
-340.16 x 297.27 um (101,119 um2, 1.14:1), with its band 36.18 um taller for
-the global route (R24, doc/floorplan.rst). Every open item is in
-`signoff/pending`.
+The top's last routed layout (R26) is on its old floorplan, 340.16 x 297.27
+um (101,119 um2, 1.14:1), whose band was 36 um taller than 52% needs for
+the global route. It routes with 0 violations and, after an ECO, misses
+setup at SS by 10.5 ps on 33 endpoints, the static IR drop (2.72% against
+2.5%), the clock targets (latest `clk_core` flop 655.4 ps, spread 382.1 ps)
+and the new die area goal of 89,000 um2. The top's floorplan is now
+redesigned around a centre column (R27): the link RAMs stand in the macro
+row between banks 1 and 2 and the frame banks between partitions 1 and 2,
+which gives 386.64 x 228.69 um (88,420 um2, 1.69:1) at 52% of the rows. A
+soft blockage keeps band logic out of the strip above the partitions. A
+global route of its placement with three congestion rounds reads 6,091
+gcells of overflow, all horizontal in the band's middle, against 70,476
+with the strip open. The redesigned top has not been routed: R27 took it
+through placement and its clock stage, where the regions balanced at about
+690 ps against the 595 ps target. A design review of the redesign
+(doc/design_review.rst, FR-1 to FR-7) found the east-west tracks near full
+at the worst cut, the pin escape of the macros tight, and the IR fix aimed
+at the wrong layers; those rows are open.
+
+The line-rate bench run with one-beat packets fails: `rx_ready` falls on
+193 to 919 offered `rx_clk` cycles a port and phase (R27's bench). While it
+fails, coverage and mutants cannot run, and they stand in `signoff/pending`
+with their last figures. The four-state reset simulation builds and passes
+again, after the egress ring's lane rotation was rewritten in a form that
+Icarus accepts and proven equivalent to the old one.
+
+**RTL freeze** was declared at commit 269ff08. Since then only the egress
+ring's lane rotation changed, for the four-state simulation, with a formal
+equivalence check against the frozen module (doc/verification.rst). Every
+open item is in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -56,11 +59,11 @@ the fakeram macros rest on their typical-only views and are estimates.
 | one-port 80-byte backlog, 64-byte packets on every port | one beat a cycle with equal frames | 998, 996 | bench `test=review_frames` (R04) |
 | receive FIFO wake latency | at most 7 core cycles | 4, 5 with a late capture | `make wake` (R08) |
 | `RX_FIFO_DEPTH` | 6 to 8, nearest 24,000 placed cells | 8: 24,393 placed cells after routing | R16 |
-| top cells | about 16,000 | 90,951 at synthesis, 92,988 placed, 101,475 after the tree and hold repair, 102,610 after the global route stage (R24); 105,927 routed at an older RTL (R20) | R20, R24 |
+| top cells | 82,000 planned (corrected at RTL freeze; about 16,000 first estimated) | 81,601 routed, buffers and ties aside (R25); 90,951 at synthesis, per unit in the plan (`make unit-sizes`) | R25, R27 |
 | partition utilisation | 58% | 58.4% at floorplan, 61.5% routed | R16 |
-| top utilisation | 52% | missed: 40.16% routed, with the band 36.18 um taller for the global route (R26); 35.2% at floorplan (R24) | R24, R26 |
-| outline | near 1.6:1 | 340.16 x 297.27 um, 1.14:1, with the band's 36.18 um routing allowance; 340.16 x 261.09 um (1.30:1) at 52% without it (R24) | R20, R24 |
-| cell macro channels | at most 12 um | 8.65 to 9.09 um | R07 |
+| top utilisation | 52% at the floorplan | 52.0% of 25,244 um2 of rows on the centre column floorplan, not routed (R27); 40.16% routed on the old floorplan with its band 36.18 um taller (R26) | R26, R27 |
+| outline | near 1.6:1, at most 89,000 um2 | 386.64 x 228.69 um, 1.69:1, 88,420 um2 on the centre column floorplan, not routed (R27); routed: 340.16 x 297.27 um, 1.14:1, 101,119 um2 (R26) | R26, R27 |
+| macro channels | at most 12 um | widest 9.18 um (frame banks); cell macros 8.65 to 9.09 um, link RAMs 2.87 to 3.47 um (R27 floorplan) | R27 |
 | setup WNS at SS, partition | 0 at sign-off | +19.8 ps routed | R16 |
 | hold WNS at FF, partition | 0 at sign-off | +7.3 ps routed | R16 |
 | setup WNS at SS, top | 0 at sign-off | missed: -10.5 ps routed at sign-off and flat after the ECO, 33 of 34,608 endpoints, met at TT and FF; -61.6 ps before it (R26); R25 read -60.0 ps with the partition views short and -100.1 ps with corrected ones | R25, R26 |
