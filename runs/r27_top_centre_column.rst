@@ -179,3 +179,42 @@ and 3,022 at x = 257 um. The picture is the router's congestion map
 macros and partitions where their blockages take the tracks).
 
 .. image:: ../doc/images/slb_top_r27_route_trial.png
+
+The clock stage on the centre column
+------------------------------------
+
+Each lone flop now takes its own branch buffer from the regions' root and is
+delayed to the ungated flops' mean: the bank's enable flop, which R26
+clocked at its gate's input (275.2 ps against a latest flop of 655.4 ps),
+the drain's enable flop, and both stages of the egress reset synchroniser
+(R26: port skew 69.9 ps and clock slew 120.7 ps at TT there). A first run of
+the stage stopped with ODB-1200 on a two-pin insertion at the synchroniser;
+each pin now gets its own buffer. The stage's own figures with placement
+parasitics at SS:
+
+.. code-block:: text
+
+   [INFO FLW-0045] bank gate at 193.3 89.1, drain gate at 280.3 118.9
+   [INFO FLW-0044] partitions delayed by 7 buffers: 568.3 -> 689.6 ps (target 691.9 ps)
+   [INFO FLW-0044] bank delayed by 4 buffers: 625.8 -> 691.1 ps (target 691.9 ps)
+   [INFO FLW-0044] drain delayed by 0 buffers: 685.9 -> 685.9 ps (target 691.9 ps)
+   [INFO FLW-0044] ungated delayed by 16 buffers: 394.5 -> 686.5 ps (target 691.9 ps)
+   [INFO FLW-0046] bank_enable$_SDFF_PN1_/CLK delayed by 21 buffers: 677.5 ps, ungated flops 686.5 ps
+   [INFO FLW-0046] drain_enable$_SDFF_PN1_/CLK delayed by 17 buffers: 692.6 ps, ungated flops 686.5 ps
+   [INFO FLW-0046] u_rst_egress_sync.stage1$_DFF_PN0_/CLK delayed by 18 buffers: 693.1 ps, ungated flops 686.5 ps
+   [INFO FLW-0046] u_rst_egress_sync.stage2$_DFF_PN0_/CLK delayed by 18 buffers: 693.7 ps, ungated flops 686.5 ps
+   [INFO FLW-0041] clk_cfg delayed by 31 buffers: clk_core 687.6 ps, clk_cfg 676.6 ps at slb_regs
+
+The lone flops now sit within 7 ps of the ungated mean, but every region
+balances at about 690 ps, against R26's 561 to 579 ps and the plan's 540 ps
+mean. The bank gate's input arrives at 315.8 ps (budget 325 ps to the gates),
+so the trunk holds its budget; the trees below the gates take about 370 ps
+against 225. The drain region now runs from the frame banks at the middle to
+the egress pins in the east, 4,811 flops about its gate at (280.3, 118.9),
+and it is the latest region before any delay; the bank region holds 9,711
+flops across the whole width. The partitions' flops (568.3 ps) and the
+ungated flops (394.5 ps) are delayed to them. The clock targets are missed
+by about 95 ps of insertion; the spread over every flop is not measured
+here, since the stage reports means. After the stage's repair setup reads
+WNS -97.8 ps (TNS -73,304 ps), and hold repair placed 6,823 buffers on 5,464
+endpoints.
