@@ -207,7 +207,7 @@ parasitics at SS:
 
 The lone flops now sit within 7 ps of the ungated mean, but every region
 balances at about 690 ps, against R26's 561 to 579 ps and the plan's 540 ps
-mean. The bank gate's input arrives at 315.8 ps (budget 325 ps to the gates),
+mean. The bank gate's input arrives at 315.8 ps (budget 320 ps: 250 to the root and 70 on to a gate),
 so the trunk holds its budget; the trees below the gates take about 370 ps
 against 225. The drain region now runs from the frame banks at the middle to
 the egress pins in the east, 4,811 flops about its gate at (280.3, 118.9),
