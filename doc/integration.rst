@@ -17,8 +17,10 @@ marked as an estimate.
 Outline and placement
 ---------------------
 
-The top's floorplan is being redesigned around the number of east-west
-wires that cross a vertical cut. The layout rules stay as they are:
+The top's floorplan has been redesigned around the number of east-west
+wires that cross a vertical cut, with a centre column between banks 1 and
+2 that holds the link RAMs and the frame banks (R27, doc/floorplan.rst). It
+is placed but not routed yet. The layout rules:
 
 - The outline is a rectangle near 1.6:1 (1.5 to 1.7) of at most 89,000
   um2, the sign-off goal on die area.
@@ -34,12 +36,12 @@ wires that cross a vertical cut. The layout rules stay as they are:
      - ``slb_top``
      - ``slb_port``
    * - die
-     - from the floorplan script (``make floorplan``, line FLW-0030 of
-       ``build/slb_top/logs/2_floorplan.log``, and the ``SIZE`` of the
-       hand-off LEF)
+     - 386.64 x 228.69 um, 88,420 um2 at the floorplan (R27; line FLW-0030
+       of ``build/slb_top/logs/2_floorplan.log``, and the ``SIZE`` of the
+       hand-off LEF once it is routed)
      - 81.972 x 79.65 um, 6,529 um2 (R24)
    * - aspect ratio
-     - from the floorplan script (``make floorplan``)
+     - 1.69:1 (R27)
      - 1.03:1
    * - core margin
      - 1.08 um on every side
@@ -51,6 +53,7 @@ wires that cross a vertical cut. The layout rules stay as they are:
 The top last routed (R26) was 340.16 x 297.27 um (101,119 um2, 1.14:1),
 with its band 36.18 um taller than 52% utilisation needs. That outline
 misses both the ratio and the area and is replaced by the redesign.
+Figures below that come from routed runs are R26's, on the old outline.
 
 Pins
 ~~~~
@@ -577,8 +580,9 @@ holds:
      - ``slb_top`` has no SIGNOFF PASS; the partition passed whole runs
      - R16, R22, R25, R26
    * - top outline
-     - 340.16 x 297.27 um, 1.14:1, 101,119 um2 against near 1.6:1 and
-       89,000 um2; being redesigned
+     - routed: 340.16 x 297.27 um, 1.14:1, 101,119 um2 against near 1.6:1
+       and 89,000 um2 (R26); redesigned at 386.64 x 228.69 um, 1.69:1,
+       88,420 um2, placed, not routed (R27)
      - R24, R26
    * - top utilisation
      - 40.16% of the rows routed against 52%; the partition 61.47%
