@@ -218,3 +218,10 @@ by about 95 ps of insertion; the spread over every flop is not measured
 here, since the stage reports means. After the stage's repair setup reads
 WNS -97.8 ps (TNS -73,304 ps), and hold repair placed 6,823 buffers on 5,464
 endpoints.
+
+The picture of the top after the clock stage (``make
+build/slb_top/summary.png``'s script on ``4_cts.odb``) shows the
+partitions, the macros, the placement density and the trunk and branch
+nets as lines from driver to load, since they are not routed yet:
+
+.. image:: ../doc/images/slb_top_r27_clock_stage.png

@@ -10,16 +10,8 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Instances/StdCells/*" visible true
 gui::set_display_controls "Heat Maps/Placement Density" visible true
-set trunk {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[string match clock_* [$net getName]] && ![string match clock_delay* [$net getName]]} {
-    lappend trunk [$net getName]
-  }
-}
-if {[llength $trunk] > 0} {
-  gui::clear_highlights -1
-  select -type Net -name [join $trunk |] -highlight 0
-}
+gui::clear_highlights -1
+select -type Net -name clock_* -highlight 0
 set die [[ord::get_db_block] getDieArea]
 save_image -width 900 -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
   $out/summary.png

@@ -8,7 +8,7 @@ them as frames of up to 2 KB on one 256-bit egress stream. It is built in
 ASAP7 at 1.125 GHz as two levels: the port partition `slb_port`, hardened once
 and placed four times, and the top `slb_top` with 18 SRAMs.
 
-![slb_top routed, run R26 after its ECO, on the old floorplan](doc/images/slb_top_final_r26_eco.png)
+![slb_top after its clock stage in run R27: partitions on the north edge, the cell macros in the south row, the centre column with the link RAMs and frame banks, the placement density over the band, and the clock trunk and branches as lines from pin to load (not yet routed)](doc/images/slb_top_r27_clock_stage.png)
 
 The design is **not signed off**. The partition is: it is routed, streamed
 to GDS and passes a whole `signoff run` with `--record` under the limits as
