@@ -72,7 +72,7 @@ the fakeram macros rest on their typical-only views and are estimates.
 | mutants caught, top (all) | 85% | 90.0%, 27 of 30, and 17 of 20 of the control set, at the frozen RTL; survivors in doc/verification.rst | R24 |
 | SLVT share | at most 28% | 4.8% partition, 9.8% top, 7.3% over the design, routed | R26 |
 | static IR drop | 0.5% partition, 2.5% top | 0.28% partition (R16); missed at the top: 2.72% routed, 3.01% in all against 3.0% (R26) | R16, R26 |
-| `clk_core` insertion and skew | 595 ps, 100 ps | missed: routed after the ECO, flat with SPEF, latest flop 655.4 ps and a spread of 382.1 ps over every flop; flop means 561 to 579 ps by region in the trunk report before the ECO (R26) | R26 |
+| `clk_core` insertion and skew | 595 ps, 100 ps | missed: routed after the ECO, flat with SPEF, latest flop 655.4 ps and a spread of 382.1 ps over every flop; flop means 561 to 579 ps by region in the trunk report before the ECO (R26); on the redesigned top's clock stage, with placement parasitics, every region balanced near 690 ps and the enable and synchroniser flops within 7 ps of the ungated mean (R27) | R26, R27 |
 | partition clock pin arrivals | within 30 ps | 1.9 ps routed, flat | R26 |
 | `clk_cfg` against `clk_core` at crossing flops | within 60 ps | 9.8 ps routed after the ECO, flat | R26 |
 | `rx_clk` insertion and skew | 350 ps, 80 ps | 179.0 ps and 13.9 ps routed, flat with the top | R26 |
