@@ -285,7 +285,7 @@ figure was not measured in that run.
      - -168.7 placed with the north strip open, -95.5 placed with it blocked, -97.8 after the tree
      - -64,137 and -4,623 placed, -73,304 after the tree
      - 6,823 hold buffers at the tree
-     - 70,476 at a three-round route of the first placement, 6,091 of the second
+     - 70,476 at a three-round route of the first placement, 6,091 of the second, 107 after thirty rounds (WNS -2,377.9 on that route)
      - -
      - 386.64 x 228.69 um, 1.69:1, 88,420 um2; 52.0% of the rows at the floorplan
      - r27_top_centre_column

@@ -225,3 +225,47 @@ partitions, the macros, the placement density and the trunk and branch
 nets as lines from driver to load, since they are not routed yet:
 
 .. image:: ../doc/images/slb_top_r27_clock_stage.png
+
+The same placement routed with thirty rounds (plain, without the timing
+and resistance terms, four threads, 1 h 58 min) ends with 107 gcells of
+overflow, at most one a gcell:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              825212        463466           56.16%             1 /  0 / 12
+   M3             1179241        686999           58.26%             1 /  1 /  4
+   M4             1019558        581146           57.00%             1 /  0 / 35
+   M5             1257138        575540           45.78%             0 /  1 /  1
+   M6             1325495        747290           56.38%             1 /  0 / 53
+   M7             1344083        232822           17.32%             0 /  1 /  2
+   Total          6950727       3287263           47.29%             4 /  3 / 107
+
+So the band at 52% nearly routes on the centre column, where the old
+floorplan's band at 52% overflowed (R22) and needed 36 um more (R18: 3
+gcells after 15 rounds). The price is in the detours: the placement's
+estimate on that route reads WNS -2,377.9 ps and TNS -8,810,631 ps, the
+router having pushed the band's middle east-west nets around the
+congestion (the three-round route read -152.7 ps). This is the design
+review's FR-1: the worst cuts run near full, and a floorplan that routes
+only by detours does not meet timing. The flow's own global route stage
+(timing and resistance terms, repair on its route) was running on the
+clock stage's database at the end of this run and had not reported.
+
+What was not done
+-----------------
+
+- The redesigned top was not routed in detail, so none of the sign-off
+  checks of the top ran on it, nor the project's own scripts that need a
+  routed top (flat timing, clock targets, trunk report, layout figures, IR
+  split, scan shift). The pending rows keep R26's routed figures and say
+  so.
+- The design review's findings FR-1 (east-west tracks), FR-2 (pin escape),
+  FR-3 (list walk), FR-5 (clock pins at the corner) and FR-6 (IR upper
+  grid) are open.
+- The egress output path (``eg_data`` from the egress ring beside the frame
+  banks to the east pins) missed its budget at placement and has no fix.
+- The line-rate run with one-beat packets fails on this RTL; coverage and
+  mutants cannot run while it fails.
+- CI passed at commit ad17632 (``.ci/run`` with an empty HOME on a clean
+  clone, about 10 minutes).
