@@ -27,7 +27,8 @@ which gives 386.64 x 228.69 um (88,420 um2, 1.69:1) at 52% of the rows. A
 soft blockage keeps band logic out of the strip above the partitions. A
 global route of its placement with three congestion rounds reads 6,091
 gcells of overflow, all horizontal in the band's middle, against 70,476
-with the strip open. The redesigned top has not been routed: R27 took it
+with the strip open, and 107 after thirty rounds, at the price of detours
+that leave that route's timing estimate at -2.4 ns. The redesigned top has not been routed: R27 took it
 through placement and its clock stage, where the regions balanced at about
 690 ps against the 595 ps target. A design review of the redesign
 (doc/design_review.rst, FR-1 to FR-7) found the east-west tracks near full
