@@ -267,5 +267,5 @@ What was not done
   banks to the east pins) missed its budget at placement and has no fix.
 - The line-rate run with one-beat packets fails on this RTL; coverage and
   mutants cannot run while it fails.
-- CI passed at commit ad17632 (``.ci/run`` with an empty HOME on a clean
-  clone, about 10 minutes).
+- CI passed at commits ad17632 and 155f2d2 (``.ci/run`` with an empty HOME
+  on a clean clone, about 10 minutes); later commits change records only.
