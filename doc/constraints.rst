@@ -233,8 +233,7 @@ partitions and the egress pins, so one ``clk_core`` period is too little. We
 give each reset two ``clk_core`` periods (one ``clk_cfg`` period). The
 partition keeps up to 1000 ps of it, which its timing view carries as a setup
 time at the reset pins, so the top's bound to those pins is the whole two
-periods. An earlier split that also bounded the top's part to 600 ps counted
-the partition's share twice and failed by 344 ps at global placement.
+periods.
 
 The outputs that a reset pulls low without a clock edge must fall within one
 period of their own clock, pin to pin: ``rx_ready{p}`` within 2000 ps,

@@ -92,8 +92,9 @@ set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock rx_clk 0 [get_ports rx_rst_n]
 
 # Both resets assert and release at any time. Every path from them, through
-# the clear arcs too, is bounded by this block's 1000 ps share of two clk_core
-# periods. The top takes 600 ps of the rest to bring them to the pins.
+# the clear arcs too, is bounded to 1000 ps. The top bounds the whole path from
+# its own pins to two clk_core periods, 1777.778 ps, and its timing view of
+# this block carries these 1000 ps as a setup time at the reset pins.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rx_rst_n}]
 set_false_path -hold -from [get_ports {rst_core_n rx_rst_n}]
 
