@@ -63,7 +63,9 @@
       "+test=registers",
       "+test=gating",
       "+test=review_frames",
-      "+test=review_quota"
+      "+test=review_quota",
+      "+test=limits",
+      "+test=line_rate"
     ]
   },
   "spec": "doc/plan.rst",
