@@ -19,7 +19,9 @@ Conventions
 - Multi-byte fields in the trailer are little-endian.
 - Resets are active low and may assert at any time, asynchronously. They are
   released by the environment at any time too. Inside, each reset is
-  synchronised to every clock that uses it.
+  synchronised to every clock that uses it. A pulse of any width is legal
+  down to the minimum pulse width of the synchronisers' asynchronous clear in
+  the cell library.
 
 Clocks and resets
 -----------------
@@ -39,7 +41,9 @@ Clocks and resets
        with ``clk_core``; 562.5 MHz
    * - ``rx_clk0`` .. ``rx_clk3``
      - in
-     - MAC receive clocks, 500 MHz, asynchronous to all other clocks
+     - MAC receive clocks, 500 MHz, asynchronous to all other clocks.
+       ``rx_clk{p}`` may stop while ``rx_rst_n{p}`` is low, and the other
+       ports go on
    * - ``rst_core_n``
      - in
      - reset of the core domain: partitions' core side, buffer, drain,
@@ -110,8 +114,9 @@ Protocol faults of the MAC are handled so:
 Per-packet decision
 -------------------
 
-The slicer of port ``p`` decides at each first beat, from the port's enable,
-its credit, and the tool backpressure level:
+The slicer of port ``p`` decides a packet in the core cycle in which it takes
+the packet's first beat from the port's receive FIFO, from the port's enable,
+its credit and the tool backpressure level:
 
 .. list-table::
    :header-rows: 1
@@ -169,12 +174,14 @@ Trailer
      - flags: bit 0 cut, bit 1 oversize, bit 2 MAC error, bit 3 aborted;
        bits 7:4 are 0
    * - 14-15
-     - sequence number of the packet at its port, wrapping
+     - sequence number of the packet at its port, wrapping, 0 for the port's
+       first packet after ``rst_core_n``
 
 Cut is set when a cut decision removed bytes. Oversize is set when a keep
-decision removed bytes. MAC error is ``rx_error`` of the last beat. An aborted
-snippet keeps the bytes captured before the abort (bounded by its decision)
-and has original length equal to the bytes received.
+decision removed bytes. MAC error is ``rx_error`` of the last beat, and 0 on
+an aborted snippet. An aborted snippet keeps the bytes captured before the
+abort (bounded by its decision) and has original length equal to the bytes
+received.
 
 Egress
 ------
@@ -227,8 +234,10 @@ end.
 
 Tool backpressure is asserted to every port's slicer while ``eg_ready`` has
 been low for ``BP_CYCLES`` or more consecutive core cycles, or while both
-frame banks hold complete frames waiting to be sent. Under backpressure the
-slicers cut rather than keep.
+frame banks hold complete frames waiting to be sent. A bank counts until the
+sender reads its last beat. A decision sees backpressure within 4 core cycles
+of its cause starting, and loses it within 4 core cycles of its end. Under
+backpressure the slicers cut rather than keep.
 
 AXI4-Lite
 ---------
@@ -261,9 +270,10 @@ same edge, the read returns the value before the write. Otherwise a read
 accepted after a write's response returns the written value.
 
 Responses are OKAY (0) or SLVERR (2). SLVERR is given for an unmapped or
-misaligned address and for a write to a read-only register; such an access has
-no effect and reads return 0. ``s_axi_wstrb`` selects the bytes written; a
-write with all strobes low has no effect and gets OKAY.
+misaligned address and for a write to a read-only register, whatever the
+strobes. Such an access has no effect, and such a read returns 0.
+``s_axi_wstrb`` selects the bytes written, and a write with all strobes low to
+a writable register has no effect and gets OKAY.
 
 Registers
 ---------
@@ -386,6 +396,9 @@ Port registers, at ``0x100 + 0x40 * p``:
      - 0
      - core cycles in which the read side saw the receive FIFO full
 
+Bits above a field are ignored on write and read as 0. The bounds of
+``SNAP_LEN`` and ``FLUSH_CYCLES`` apply to the field's value.
+
 Counters are 32 bits and wrap. A read returns the count at the core cycle in
 which the port took the request; events of that cycle are not included.
 
@@ -420,6 +433,9 @@ Ordering where requests meet
      - outcome
    * - AXI write and read of one register accepted on one edge
      - the read returns the old value
+   * - AXI read of a register accepted after a write to it and before that
+       write's response
+     - the read returns the old or the new value
    * - counter read while the counter counts
      - the count at the cycle the port took the request, that cycle's events
        excluded
@@ -463,10 +479,12 @@ readies fall without waiting for a clock edge, and ``eg_valid`` likewise.
        lost. A frame being sent stops at once, without ``eg_last``.
        Registers on ``clk_core`` (active quotas, pending set, counters,
        ``FRAMES``, ``STATUS``) return to reset values
-     - every ``rx_ready{p}`` low, ``eg_valid`` low, AXI4-Lite readies low; an
-       access accepted before is answered after release
+     - every ``rx_ready{p}`` low, ``eg_valid`` low, AXI4-Lite readies low. An
+       access accepted before is answered after release, and a read's data
+       is the register's value before or after the reset
      - the buffer accepts cells from the first cycle. ``rx_ready{p}`` rises
-       within 16 ``rx_clk{p}`` cycles. An AXI4-Lite access in the first
+       within 16 ``rx_clk{p}`` cycles. A ``QUOTA_COMMIT`` accepted before the
+       reset is posted after release. An AXI4-Lite access in the first
        ``clk_cfg`` cycle after release is taken normally
    * - ``rst_cfg_n``
      - a write whose address and data were accepted is applied; its response

@@ -94,7 +94,9 @@ registers, except ``rx_ready``, ``st_ready`` and ``scan_out``.
      - the MAC port, as at the top without the port suffix
    * - ``cw_valid``, ``cw_ready``
      - out/in
-     - a cell is offered; the top takes it
+     - a cell is offered, and the top takes it. Once high, ``cw_valid``
+       stays high with its cell unchanged until the cell is taken, a core
+       reset aside
    * - ``cw_data[255:0]``
      - out
      - the cell's bytes
@@ -145,7 +147,8 @@ Snippet and cell rules
 - The flush timer starts when a snippet's last byte enters the packer and
   restarts only when new bytes enter. Beats of dropped packets and bytes
   discarded after a cut do not hold it off. The cell is written when the timer
-  reaches ``cfg_flush_cycles``.
+  reaches ``cfg_flush_cycles``. A flush that falls due while the cell queue is
+  full waits, and bytes that enter before the cell is written join it.
 
 Credit
 ~~~~~~
@@ -499,7 +502,9 @@ FIFO (t = 0):
   times the write rate, keeps the writer's view at 3 or below.
 
 The peak is 5 entries, so 6 is the least depth at which ``rx_ready`` never falls
-in sustained traffic. The first synthesis at depth 6 gave 21,363 cells and the
+in sustained traffic. This holds, for packets of two beats or more, while
+``cw_ready`` is low only in the first cycle of a cell offered after an idle
+cycle. The first synthesis at depth 6 gave 21,363 cells and the
 first placement 21,790 with taps. Each further entry adds about 700 cells
 (328 flops and their read mux), so depth 8 comes nearest the planned 24,000
 placed cells, and ``RX_FIFO_DEPTH`` is 8. The wake test measured a peak of 5
