@@ -115,22 +115,71 @@ before the first clock edge, and held for 40 core cycles. They are then
 released away from clock edges in this order: ``rst_cfg_n``, ``rx_rst_n2``,
 ``rst_core_n``, ``rx_rst_n0`` with ``rx_rst_n3``, and ``rx_rst_n1``.
 
-- While the resets are held, from 1 ps after assertion and then every core
-  cycle, ``rx_ready0`` to ``rx_ready3``, ``eg_valid``, ``s_axi_awready``,
-  ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid``
-  must be 0.
-- From 300 to 400 core cycles after the last release, with the block idle,
-  none of those outputs nor ``eg_last`` may be X or Z. ``s_axi_bresp`` and
-  ``s_axi_rresp`` are checked while their valid is high.
-- The same check then runs every cycle through a short stretch of traffic.
-  It has AXI4-Lite accesses with their responses checked (``ID``,
-  ``FLUSH_CYCLES``, a write to a read-only register and a read of an unmapped
-  address) and two packets on every port, and it lasts until a frame has left
-  on egress and 200 cycles more.
-- Finally every reset is asserted again from this running state, and the
-  readies and valids must be 0 1 ps later and while the reset is held.
+- The block idles for 400 core cycles after the last release.
+- A short stretch of traffic follows. It has AXI4-Lite accesses with their
+  responses checked (``ID``, ``FLUSH_CYCLES``, a write to a read-only
+  register and a read of an unmapped address) and two packets on every port,
+  and it lasts until a frame has left on egress and 200 cycles more.
+- Each reset is then asserted alone for 20 core cycles and released away
+  from a clock edge, in the order ``rst_cfg_n``, ``rst_core_n``,
+  ``rx_rst_n0`` to ``rx_rst_n3``. A read of ``ID`` and a two-beat packet on
+  every port that the reset holds are offered at the release, so they meet
+  the first edge after it. The bench waits 300 core cycles before the next
+  reset.
+- Finally every reset is asserted again from this running state.
 
-The check passes when every one of these holds and at least one frame leaves.
+The control outputs are every output of ``slb_top`` other than the data
+buses and the scan outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - sampled on
+     - counted
+   * - ``rx_ready0`` to ``rx_ready3``
+     - ``rx_clk{p}``
+     - always
+   * - ``eg_valid``, ``eg_last``, ``eg_empty``
+     - ``clk_core``
+     - always
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+       ``s_axi_arready``, ``s_axi_rvalid``
+     - ``clk_cfg``
+     - always
+   * - ``s_axi_bresp``, ``s_axi_rresp``
+     - ``clk_cfg``
+     - while ``s_axi_bvalid`` or ``s_axi_rvalid`` is not 0
+
+``eg_data`` and ``s_axi_rdata`` carry bytes that are read only with their
+valid high and steer no handshake. A scratch copy of the bench found both X
+while idle (443 ``clk_core`` edges of ``eg_data`` and 207 ``clk_cfg`` edges
+of ``s_axi_rdata`` after the first release), because the registers behind them hold no reset, and
+neither was X with its valid high. ``scan_out`` carries chain
+data for shift mode and is tied to 0 in the RTL.
+
+The judged window opens at the first release and runs to the end of the run.
+Each control output is sampled at every rising edge of its own clock, on
+the value that the edge captures, and every X or Z counts against the
+verdict. The window therefore takes in the first edge after each of the
+eleven releases (five at power-on and six single), the idle time, the
+traffic, the single resets and the final assertion. Unknowns before the
+first release are printed and not judged. The bench prints every unknown
+with its output, its count of edges and the release that it follows.
+
+While every reset is held, from 1 ps after assertion and then every core
+cycle, ``rx_ready0`` to ``rx_ready3``, ``eg_valid``, ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid``
+must also be 0. The check passes when no judged sample is unknown, those
+outputs read 0 in every reset sample, every AXI4-Lite response and read
+value is as expected and at least one frame leaves. The bench also prints how many
+``rx_clk{p}`` edges each ``rx_ready{p}`` took to rise after a release that
+held it, and how many frames left after the single resets. Neither figure
+is judged.
+
+The first three rows below were measured with an earlier form of the bench,
+which judged only the idle cycles from 300 to 400 after the last release and
+the traffic.
 
 .. list-table::
    :header-rows: 1
@@ -152,10 +201,14 @@ The check passes when every one of these holds and at least one frame leaves.
        ``slb_egress_skid``, which indexed the packed ``read_lane`` array with
        a loop variable.
    * - ``slb_top`` RTL from that commit on
-     - PASS. Readies and valids were 0 in all 52 reset samples. ``eg_last``
-       was last unknown at 1.333 ns, with the resets held, and no control
-       output was unknown in the 100 idle cycles or in traffic (34 egress
-       beats, 6 frames, no AXI errors).
+     - PASS. None of 22,474 samples from the first release at 36.151 ns was
+       unknown. Readies and valids were 0 in all 52 reset samples. Before
+       the first release ``rx_ready0`` was unknown on the first ``rx_clk0``
+       edge, ahead of reset assertion, and ``eg_last`` and ``eg_empty`` on
+       the first two ``clk_core`` edges. ``rx_ready{p}`` rose 8 or 9
+       ``rx_clk{p}`` edges after each release that held it. Traffic gave 56
+       egress beats in 11 frames with no AXI errors, and 5 frames left
+       after the single resets.
 
 The skid buffer's last flags have no reset, and stage 0 took the flag of an
 empty stage 1 when its beat was taken, so ``eg_last`` stayed X while no beat
@@ -170,8 +223,17 @@ copy whose lane copies rotated the wrong way. Generic synthesis of the old and
 new module gave the same 2,135 cells and the same 807 flop names, including
 the 12 kept lane flops.
 
-We saw the check fail on three more broken copies, all built on the fixed
+We saw the check fail on four more broken copies, all built on the fixed
 RTL:
+
+- The receive FIFO's ``write_open`` held, rather than cleared, while the
+  port's receive or core reset is held. Each ``rx_ready{p}`` was X on one
+  ``rx_clk{p}`` edge after the power-on release that freed its port, 4
+  judged samples in all, and the bench printed ``FAIL`` (make exit status
+  2). The earlier bench passed this copy, because the unknowns came
+  within its first 300 cycles.
+
+The other three were run on the earlier form of the bench:
 
 - ``rx_ready`` without the synchronised receive and core resets, which is
   the failing case DR-13 of the Irtysh-SLB design review. Here 33 of 52 reset

@@ -4,8 +4,9 @@ module slb_fourstate_tb;
 
   localparam real CORE_PERIOD = 888.889;
   localparam int PORTS = 4;
-  localparam int SETTLE_CYCLES = 300;        // core cycles after the last release
-  localparam int CHECK_CYCLES = 100;
+  localparam int IDLE_CYCLES = 400;
+  localparam int PULSE_CYCLES = 20;
+  localparam int RECOVER_CYCLES = 300;
   localparam int TRAFFIC_TIMEOUT = 20000;
   localparam real WATCHDOG = 40000.0 * CORE_PERIOD;
   localparam logic [31:0] BLOCK_ID = 32'h534C4201;
@@ -168,73 +169,148 @@ module slb_fourstate_tb;
 
   // CONTROL OUTPUTS
   // The first ten are readies and valids, which must be 0 while resets are held.
-  localparam int CONTROLS = 13;
+  localparam int CONTROLS = 14;
   localparam int HANDSHAKES = 10;
+  localparam int DOMAINS = PORTS + 2;
+  localparam int CORE = PORTS;
+  localparam int CFG = PORTS + 1;
 
   string control_name[CONTROLS] = '{"rx_ready0", "rx_ready1", "rx_ready2", "rx_ready3", "eg_valid",
                                     "s_axi_awready", "s_axi_wready", "s_axi_bvalid", "s_axi_arready",
-                                    "s_axi_rvalid", "eg_last", "s_axi_bresp", "s_axi_rresp"};
-  logic [1:0] control_value[CONTROLS];
+                                    "s_axi_rvalid", "eg_last", "eg_empty", "s_axi_bresp", "s_axi_rresp"};
+  int    control_domain[CONTROLS] = '{0, 1, 2, 3, CORE, CFG, CFG, CFG, CFG, CFG, CORE, CORE, CFG, CFG};
+  string domain_name[DOMAINS] = '{"rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3", "clk_core", "clk_cfg"};
+  logic [4:0] control_value[CONTROLS];
 
-  // bresp and rresp count only while their valid is high
+  // bresp and rresp count only while their valid is not 0
   always_comb begin
-    control_value[0] = 2'(rx_ready[0]);
-    control_value[1] = 2'(rx_ready[1]);
-    control_value[2] = 2'(rx_ready[2]);
-    control_value[3] = 2'(rx_ready[3]);
-    control_value[4] = 2'(eg_valid);
-    control_value[5] = 2'(s_axi_awready);
-    control_value[6] = 2'(s_axi_wready);
-    control_value[7] = 2'(s_axi_bvalid);
-    control_value[8] = 2'(s_axi_arready);
-    control_value[9] = 2'(s_axi_rvalid);
-    control_value[10] = 2'(eg_last);
-    control_value[11] = s_axi_bvalid === 1'b0 ? 2'b00 : s_axi_bresp;
-    control_value[12] = s_axi_rvalid === 1'b0 ? 2'b00 : s_axi_rresp;
+    control_value[0] = 5'(rx_ready[0]);
+    control_value[1] = 5'(rx_ready[1]);
+    control_value[2] = 5'(rx_ready[2]);
+    control_value[3] = 5'(rx_ready[3]);
+    control_value[4] = 5'(eg_valid);
+    control_value[5] = 5'(s_axi_awready);
+    control_value[6] = 5'(s_axi_wready);
+    control_value[7] = 5'(s_axi_bvalid);
+    control_value[8] = 5'(s_axi_arready);
+    control_value[9] = 5'(s_axi_rvalid);
+    control_value[10] = 5'(eg_last);
+    control_value[11] = eg_empty;
+    control_value[12] = s_axi_bvalid === 1'b0 ? 5'd0 : 5'(s_axi_bresp);
+    control_value[13] = s_axi_rvalid === 1'b0 ? 5'd0 : 5'(s_axi_rresp);
   end
 
-  int      unknown_samples = 0;
-  int      unknown_count[CONTROLS];
-  realtime first_unknown[CONTROLS];
-  realtime last_unknown[CONTROLS];
+  // RELEASES
+  // Step 0 is power-up with the resets held. Each release starts a step: five
+  // staggered releases at power-on and then each reset alone.
+  localparam int STEPS = 12;
 
-  task automatic clear_unknown();
-    unknown_samples = 0;
-    for (int index = 0; index < CONTROLS; index++) begin
-      unknown_count[index] = 0;
+  string   step_name[STEPS];
+  realtime step_time[STEPS];
+  int      step = 0;
+  int      edges_since[DOMAINS];     // rising edges since the step began
+  int      ready_wait[PORTS];        // rx_clk edges waited for rx_ready, -1 once risen
+  int      ready_step[PORTS];
+  int      ready_cycles[STEPS][PORTS];
+
+  task automatic note_release(input string name, input logic [PORTS-1:0] ports);
+    step++;
+    step_name[step] = name;
+    step_time[step] = $realtime;
+    for (int domain = 0; domain < DOMAINS; domain++) begin
+      edges_since[domain] = 0;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (ports[port]) begin
+        ready_wait[port] = 0;
+        ready_step[port] = step;
+      end
     end
   endtask
 
-  task automatic check_known();
+  // UNKNOWN COUNT
+  // From the first release on, every rising edge of an output's own clock is
+  // judged on the value that edge captures, to the end of the run.
+  int      judged_samples = 0;
+  int      judged_unknowns = 0;
+  realtime last_unknown_time = -1.0;
+  int      unknown_count[STEPS][CONTROLS];
+  int      first_edge[STEPS][CONTROLS];
+  int      last_edge[STEPS][CONTROLS];
+
+  initial begin
+    step_name[0] = "power-up, resets held";
+    for (int row = 0; row < STEPS; row++) begin
+      for (int index = 0; index < CONTROLS; index++) begin
+        unknown_count[row][index] = 0;
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        ready_cycles[row][port] = -1;
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      ready_wait[port] = -1;
+    end
+  end
+
+  task automatic sample_domain(input int domain);
+    edges_since[domain]++;
     for (int index = 0; index < CONTROLS; index++) begin
-      if ($isunknown(control_value[index])) begin
-        unknown_samples++;
-        if (unknown_count[index] == 0) begin
-          first_unknown[index] = $realtime;
+      if (control_domain[index] == domain) begin
+        if (step != 0) begin
+          judged_samples++;
         end
-        unknown_count[index]++;
-        last_unknown[index] = $realtime;
+        if ($isunknown(control_value[index])) begin
+          last_unknown_time = $realtime;
+          if (step != 0) begin
+            judged_unknowns++;
+          end
+          if (unknown_count[step][index] == 0) begin
+            first_edge[step][index] = edges_since[domain];
+          end
+          unknown_count[step][index]++;
+          last_edge[step][index] = edges_since[domain];
+        end
+      end
+    end
+
+    if (domain < PORTS && ready_wait[domain] >= 0) begin
+      ready_wait[domain]++;
+      if (rx_ready[domain] === 1'b1) begin
+        ready_cycles[ready_step[domain]][domain] = ready_wait[domain];
+        ready_wait[domain] = -1;
       end
     end
   endtask
 
-  task automatic report_unknown(input string phase);
-    for (int index = 0; index < CONTROLS; index++) begin
-      if (unknown_count[index] != 0) begin
-        $display("error: %s unknown in %0d samples %s, from %.3f to %.3f ns", control_name[index],
-                 unknown_count[index], phase, first_unknown[index] / 1000.0, last_unknown[index] / 1000.0);
+  for (genvar port = 0; port < PORTS; port++) begin : g_rx_sample
+    always @(posedge rx_clk[port]) sample_domain(port);
+  end
+
+  always @(posedge clk_core) sample_domain(CORE);
+  always @(posedge clk_cfg) sample_domain(CFG);
+
+  // Unknowns at power-up are printed and not judged.
+  task automatic report_unknown();
+    for (int row = 0; row <= step; row++) begin
+      for (int index = 0; index < CONTROLS; index++) begin
+        if (unknown_count[row][index] != 0) begin
+          $display("%s%s unknown on %0d %s edges, edges %0d to %0d of %s", row == 0 ? "" : "error: ",
+                   control_name[index], unknown_count[row][index], domain_name[control_domain[index]],
+                   first_edge[row][index], last_edge[row][index], step_name[row]);
+        end
       end
     end
   endtask
 
-  // Readies and valids must read 0, not merely known, while any reset is held.
+  // Readies and valids must read 0, not merely known, while every reset is held.
   int reset_samples = 0;
   int reset_violations = 0;
 
   task automatic check_in_reset();
     reset_samples++;
     for (int index = 0; index < HANDSHAKES; index++) begin
-      if (control_value[index] !== 2'b00) begin
+      if (control_value[index] !== 5'd0) begin
         reset_violations++;
         if (reset_violations <= 20) begin
           $display("error: %s is %b at %.3f ns with resets asserted", control_name[index], control_value[index][0],
@@ -245,10 +321,11 @@ module slb_fourstate_tb;
   endtask
 
   // AXI4-LITE MASTER
+  // A request is driven at the call, so that a call made between edges is
+  // offered on the next clk_cfg edge.
   int axi_errors = 0;
 
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [1:0] expected);
-    @(posedge clk_cfg);
     s_axi_awvalid <= 1'b1;
     s_axi_awaddr <= address;
     s_axi_wvalid <= 1'b1;
@@ -265,7 +342,6 @@ module slb_fourstate_tb;
   endtask
 
   task automatic axi_read(input logic [11:0] address, input logic [31:0] data, input logic [1:0] expected);
-    @(posedge clk_cfg);
     s_axi_arvalid <= 1'b1;
     s_axi_araddr <= address;
     do @(posedge clk_cfg); while (!s_axi_arready);
@@ -305,33 +381,51 @@ module slb_fourstate_tb;
     end
   end
 
-  // SETTLING
-  // Tracks the last unknown control output from reset assertion to the end of
-  // the settling time.
-  logic    watching = 1'b0;
-  realtime last_unknown_time = -1.0;
-  realtime released;
-
-  always @(negedge clk_core) begin
-    if (watching) begin
-      for (int index = 0; index < CONTROLS; index++) begin
-        if ($isunknown(control_value[index])) begin
-          last_unknown_time = $realtime;
-        end
-      end
+  // SINGLE RESETS
+  // 0 is rst_cfg_n, 1 is rst_core_n and 2 + p is rx_rst_n{p}.
+  function automatic string reset_name(input int which);
+    if (which == 0) begin
+      return "rst_cfg_n";
     end
-  end
+    if (which == 1) begin
+      return "rst_core_n";
+    end
+    return $sformatf("rx_rst_n%0d", which - 2);
+  endfunction
+
+  function automatic logic [PORTS-1:0] reset_ports(input int which);
+    if (which == 0) begin
+      return '0;
+    end
+    if (which == 1) begin
+      return '1;
+    end
+    return PORTS'(1) << (which - 2);
+  endfunction
+
+  task automatic drive_reset(input int which, input logic value);
+    if (which == 0) begin
+      rst_cfg_n = value;
+    end else if (which == 1) begin
+      rst_core_n = value;
+    end else begin
+      rx_rst_n[which - 2] = value;
+    end
+  endtask
 
   // SEQUENCE
   initial begin
     #(WATCHDOG);
-    report_unknown("before the watchdog");
+    report_unknown();
     $display("FAIL: watchdog, a handshake never completed");
     $finish;
   end
 
-  int  unknown_after_settle;
-  int  unknown_in_traffic;
+  int  idle_unknowns;
+  int  traffic_unknowns;
+  int  single_unknowns;
+  int  single_frames;
+  logic [PORTS-1:0] held_ports;
   int  cycles;
   bit  failed;
 
@@ -344,7 +438,6 @@ module slb_fourstate_tb;
       rx_rst_n[port] = 1'b0;
     end
     #1.0;
-    watching = 1'b1;
     check_in_reset();
     for (int cycle = 0; cycle < 40; cycle++) begin
       @(negedge clk_core);
@@ -354,32 +447,26 @@ module slb_fourstate_tb;
     // Release in a staggered order, away from any clock edge
     #(CORE_PERIOD * 0.17);
     rst_cfg_n = 1'b1;
+    note_release("rst_cfg_n at power-on", 4'b0000);
     #(CORE_PERIOD * 2.4);
     rx_rst_n[2] = 1'b1;
+    note_release("rx_rst_n2 at power-on", 4'b0100);
     #(CORE_PERIOD * 3.1);
     rst_core_n = 1'b1;
+    note_release("rst_core_n at power-on", 4'b1111);
     #(CORE_PERIOD * 1.3);
     rx_rst_n[0] = 1'b1;
     rx_rst_n[3] = 1'b1;
+    note_release("rx_rst_n0 and rx_rst_n3 at power-on", 4'b1001);
     #(CORE_PERIOD * 4.6);
     rx_rst_n[1] = 1'b1;
-    released = $realtime;
+    note_release("rx_rst_n1 at power-on", 4'b0010);
 
-    // Settle
-    repeat (SETTLE_CYCLES) @(negedge clk_core);
-    watching = 1'b0;
+    // Idle
+    repeat (IDLE_CYCLES) @(negedge clk_core);
+    idle_unknowns = judged_unknowns;
 
-    // Idle check
-    clear_unknown();
-    for (int cycle = 0; cycle < CHECK_CYCLES; cycle++) begin
-      @(negedge clk_core);
-      check_known();
-    end
-    unknown_after_settle = unknown_samples;
-    report_unknown("while idle");
-
-    // Short traffic with every control output watched
-    clear_unknown();
+    // Short traffic
     fork
       begin
         axi_read(12'h000, BLOCK_ID, 2'b00);
@@ -395,21 +482,42 @@ module slb_fourstate_tb;
         cycles = 0;
         while (egress_frames == 0 && cycles < TRAFFIC_TIMEOUT) begin
           @(negedge clk_core);
-          check_known();
           cycles++;
         end
       end
     join
-    repeat (200) begin
+    repeat (200) @(negedge clk_core);
+    traffic_unknowns = judged_unknowns - idle_unknowns;
+
+    // Each reset alone, with a read and a packet on every port it holds
+    // offered from the first edge after its release
+    single_frames = egress_frames;
+    for (int which = 0; which < PORTS + 2; which++) begin
       @(negedge clk_core);
-      check_known();
+      #(CORE_PERIOD * 0.21);
+      drive_reset(which, 1'b0);
+      repeat (PULSE_CYCLES) @(negedge clk_core);
+      #(CORE_PERIOD * 0.29);
+      drive_reset(which, 1'b1);
+      note_release({reset_name(which), " alone"}, reset_ports(which));
+      held_ports = reset_ports(which);
+      fork
+        if (held_ports[0]) send_packet(0, 2);
+        if (held_ports[1]) send_packet(1, 2);
+        if (held_ports[2]) send_packet(2, 2);
+        if (held_ports[3]) send_packet(3, 2);
+        axi_read(12'h000, BLOCK_ID, 2'b00);
+      join
+      repeat (RECOVER_CYCLES) @(negedge clk_core);
     end
-    unknown_in_traffic = unknown_samples;
-    report_unknown("in traffic");
+    single_frames = egress_frames - single_frames;
+    single_unknowns = judged_unknowns - idle_unknowns - traffic_unknowns;
+
+    report_unknown();
     $display("before the second reset: rx_ready %b%b%b%b, s_axi_awready %b, s_axi_arready %b", rx_ready[3],
              rx_ready[2], rx_ready[1], rx_ready[0], s_axi_awready, s_axi_arready);
 
-    // Second reset from a running state, readies checked 1 ps after assertion
+    // Second reset of all from a running state, readies checked 1 ps after assertion
     #(CORE_PERIOD * 0.43);
     rst_core_n = 1'b0;
     rst_cfg_n = 1'b0;
@@ -428,16 +536,22 @@ module slb_fourstate_tb;
     if (last_unknown_time < 0.0) begin
       $display("no unknown control output from reset assertion on");
     end else begin
-      $display("last unknown control output at %.3f ns, the last release at %.3f ns", last_unknown_time / 1000.0,
-               released / 1000.0);
+      $display("last unknown control output at %.3f ns, the first release at %.3f ns", last_unknown_time / 1000.0,
+               step_time[1] / 1000.0);
     end
-    $display("idle, cycles %0d to %0d after release: %0d unknown control samples", SETTLE_CYCLES,
-             SETTLE_CYCLES + CHECK_CYCLES, unknown_after_settle);
+    for (int row = 1; row <= step; row++) begin
+      $display("release of %s at %.3f ns: rx_ready after %0d %0d %0d %0d rx_clk edges (ports 0 to 3, -1 none)",
+               step_name[row], step_time[row] / 1000.0, ready_cycles[row][0], ready_cycles[row][1],
+               ready_cycles[row][2], ready_cycles[row][3]);
+    end
+    $display("idle, the first %0d core cycles after the last power-on release: %0d unknown control samples",
+             IDLE_CYCLES, idle_unknowns);
     $display("traffic: %0d egress beats, %0d frames, %0d unknown control samples, %0d AXI errors", egress_beats,
-             egress_frames, unknown_in_traffic, axi_errors);
+             egress_frames, traffic_unknowns, axi_errors);
+    $display("single resets: %0d frames, %0d unknown control samples", single_frames, single_unknowns);
+    $display("judged: %0d samples from the first release, %0d unknown", judged_samples, judged_unknowns);
 
-    failed = reset_violations != 0 || unknown_after_settle != 0 || unknown_in_traffic != 0 || axi_errors != 0
-             || egress_frames == 0;
+    failed = reset_violations != 0 || judged_unknowns != 0 || axi_errors != 0 || egress_frames == 0;
     $display("%s", failed ? "FAIL" : "PASS");
     $finish;
   end

@@ -109,7 +109,7 @@ the OpenROAD flow scripts (`FLOW_HOME`), and Debian's `rumur` for `make model`.
 | `make route`, `make views`, `make handoff` | each level to GDS, the partition's timing views, and the hand-off views of both levels, each read back by the tool that consumes it (Irtysh-SLB integration notes, Hand-off views) |
 | `make trunk-report`, `make trunk-doc` | the clock latency report for the chip clock team at SS, TT and FF, and its copy into `doc/` |
 | `make signoff` | both levels from their RTL to GDS, `signoff run` on each, then the project's own scripts (flat timing, clock targets, trunk report, layout figures, IR split, scan shift, wake, four-state) |
-| `make wake`, `make fourstate` | the wake latency test and the four-state reset simulation |
+| `make wake`, `make fourstate` | the wake latency test, and the four-state reset simulation, which counts every X or Z on a control output at every edge of its clock from the first reset release to the end of the run, through traffic and a release of each reset alone |
 | `make model` | the Murphi models (outside CI) |
 
 A stage is rebuilt when the content of its inputs changes. `build/` holds
