@@ -612,10 +612,6 @@ holds:
        cycles a port in 25.4 us of 32-byte packets); guaranteed for packets
        of 33 bytes and more
      - R21, R22
-   * - four-state reset simulation
-     - does not build on the frozen RTL under Icarus, so it has not run on
-       that RTL
-     - R26
    * - drain list walk
      - about 230 um of route from a link RAM through the select to the
        farthest cell macro, against the plan's 200 um
