@@ -66,12 +66,12 @@ set partition_pins [lmap pair [lsort -integer -index 0 $partition_pins] {lindex 
 # Macros and partitions give the band's edges
 set band_bottom 0
 set band_top 1e9
-set link_top 0
+set frame_top 0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   switch [[$inst getMaster] getName] {
     fakeram7_256x256 { set band_bottom [expr {max($band_bottom, [ord::dbu_to_microns [$box yMax]])}] }
-    fakeram7_256x32 { set link_top [expr {max($link_top, [ord::dbu_to_microns [$box yMax]])}] }
+    fakeram7_64x256 { set frame_top [expr {max($frame_top, [ord::dbu_to_microns [$box yMax]])}] }
     slb_port { set band_top [expr {min($band_top, [ord::dbu_to_microns [$box yMin]])}] }
   }
 }
@@ -81,7 +81,7 @@ set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 source flow/slb_top/scan_regions.tcl
 
 # REGIONAL GATES
-# The bank gate stands on the band's floor above the link RAMs, where its
+# The bank gate stands at the middle of the band above the link RAMs, where its
 # enable, which is also the buffer's bank_open, reaches the link RAM addresses.
 # The drain gate stands at the centre of its loads. Placed above the frame
 # banks, its tree spanned 230 um of flops and took 450 ps, which set the
@@ -108,7 +108,7 @@ proc load_centre {net} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 set bank_x [expr {$die_width / 2}]
-set bank_y [expr {$link_top + 3}]
+set bank_y [expr {$frame_top + 3}]
 lassign [load_centre [gated_net u_gate_drain.u_icg]] drain_x drain_y
 
 # Each enable flop moves with the logic of its D pin, up to three gates deep.

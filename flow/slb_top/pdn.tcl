@@ -33,15 +33,10 @@ define_pdn_grid -name partition -macro -cells slb_port \
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SRAMS
-# Their supply pins are M4 bars. Over them the M5 stripes stand three times
-# as dense as in the core grid, because the static drop peaked at a link RAM
-# whose bars met only two core stripes a rail (R26: 2.72% against 2.5%). No
-# signal crosses the macro row on M5, so the stripes cost no routing there.
+# Their supply pins are M4 bars, reached by the core grid's M5 stripes
 define_pdn_grid -name sram -macro -cells {fakeram7_256x256 fakeram7_256x32 fakeram7_64x256} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
