@@ -121,7 +121,8 @@ registers, except ``rx_ready``, ``st_ready`` and ``scan_out``.
    * - ``st_valid``, ``st_ready``, ``st_sel[2:0]``
      - in/out/in
      - statistics request; ``st_ready`` is the partition gate's registered
-       enable
+       enable and the synchronised core reset, so it is low while the
+       partition's core side is in reset
    * - ``st_rvalid``, ``st_rdata[31:0]``
      - out
      - response, one cycle after the request is taken, for one cycle
@@ -150,14 +151,22 @@ Snippet and cell rules
 Credit
 ~~~~~~
 
-``held = 2 + (committed - cr_freed) mod 4096``. ``committed`` counts, as a
-wrapping number, the cells written by the port plus the cells reserved and not
-yet written. The slicer adds its decision's worst case (65 for keep,
-``cut_cells`` for cut) at the first beat, and at the snippet's end gives back
-what the snippet did not use, so that ``committed`` then counts exactly the
-cells written. ``held`` is therefore never below the cells that the port
-occupies in the buffer, and returns to 2 when the port is idle and all its
-cells are freed.
+``held = 2 + (settled + reserved - cr_freed) mod 4096``. ``settled`` counts,
+as a wrapping number, the cells started by the port's ended snippets, and
+``reserved`` is the worst case of the open snippet's decision (65 for keep,
+``cut_cells`` for cut), set at its first beat. The slicer settles a snippet in
+the cycle after its last beat or its abort. By then the packer has taken every
+chunk of the snippet but the one still held by the slicer, so the cells still
+to start follow from the packer's fill and those bytes plus the 16-byte
+trailer. The count is added to ``settled`` and ``reserved`` returns to 0.
+
+The room flags and ``cr_held`` are registered from ``held``, and in the
+settling cycle they take the settled count in place of the reservation, so
+that a first beat decided one cycle later, straight behind the trailer,
+already sees it. A first beat after an aborted snippet waits that one cycle.
+``held`` is therefore never below the cells that the port occupies in the
+buffer, counts exactly those cells once the port has no open snippet, and
+returns to 2 when the port is idle and all its cells are freed.
 
 Top internal contracts
 ----------------------
@@ -416,7 +425,8 @@ transfer into a gated region completes only on an edge that the gate passes.
        core reset
 
 ``cw_ready`` is ``u_gate_bank``'s enable register and the crossbar's own
-ready. ``st_ready`` is the partition's enable register. ``scan_en`` opens every
+ready. ``st_ready`` is the partition's enable register, held low by the
+partition's core reset. ``scan_en`` opens every
 gate.
 
 Receive FIFO reset
@@ -658,7 +668,7 @@ cells. The two cells allocated ahead for each port are counted in ``held``,
 so the ports together never hold more than the sum of their quotas, which a
 quota set may only make active when it fits in 2,048.
 
-A partial cell waiting for its flush is part of the port's ``committed`` count
+A partial cell waiting for its flush is part of the port's ``settled`` count
 until it is written, so a flush never needs credit.
 
 Egress efficiency

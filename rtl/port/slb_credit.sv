@@ -1,4 +1,4 @@
-// Cell credit of one port: committed cells, the held count and the room for each decision.
+// Cell credit of one port: settled cells, the open reservation, the held count and the room for each decision.
 module slb_credit (
   input  logic        clk_core,        // ungated
   input  logic        clk_gated,
@@ -11,8 +11,8 @@ module slb_credit (
 
   input  logic        reserve_keep,
   input  logic        reserve_cut,
-  input  logic        release_valid,
-  input  logic [6:0]  release_cells,
+  input  logic        settle_valid,    // the open snippet ended in this cycle
+  input  logic [6:0]  settle_cells,    // cells that snippet starts
 
   output logic        keep_room,
   output logic        cut_room,
@@ -21,7 +21,7 @@ module slb_credit (
   output logic        busy
 );
 
-  localparam logic [11:0] KEEP_CELLS = 12'd65;
+  localparam logic [6:0] KEEP_CELLS = 7'd65;
 
   // CONFIGURATION STAGES
   // These run on the ungated clock so that the first decision after a wake
@@ -45,51 +45,48 @@ module slb_credit (
   end
 
   // HELD COUNT
+  // The open snippet counts with its reservation until it ends, and with the
+  // cells it starts from the cycle in which it ends.
   logic [11:0] freed;
-  logic [11:0] committed;
+  logic [11:0] settled;                // cells started by ended snippets, wrapping
+  logic [6:0]  reserved;               // reservation of the open snippet
+  logic [6:0]  open_cells;
+  logic [11:0] total;
   logic [11:0] held_count;             // held less the two cells allocated ahead
-  logic        release_pending;
-  logic [6:0]  release_amount;
   logic        holding;                // cr_held above 2, kept as a flop for the gate enable
 
-  assign held_count = committed - freed;
+  assign open_cells = settle_valid ? settle_cells : reserved;
+  assign total      = settled + {5'd0, open_cells};
+  assign held_count = total - freed;
 
   always_ff @(posedge clk_gated) begin
     freed <= cr_freed;
   end
 
-  // A release waits while a reservation uses the adder. Reservations are at
-  // least two cycles apart, so it is applied in the next cycle.
   always_ff @(posedge clk_gated) begin
     if (!core_rst_n) begin
-      committed       <= '0;
-      release_pending <= 1'b0;
+      settled  <= '0;
+      reserved <= '0;
     end else begin
       if (reserve_keep) begin
-        committed <= committed + KEEP_CELLS;
+        reserved <= KEEP_CELLS;
       end else if (reserve_cut) begin
-        committed <= committed + {7'd0, cut_cells};
-      end else if (release_pending) begin
-        committed <= committed - {5'd0, release_amount};
+        reserved <= {2'd0, cut_cells};
+      end else if (settle_valid) begin
+        reserved <= '0;
       end
 
-      if (release_valid) begin
-        release_pending <= 1'b1;
-      end else if (!reserve_keep && !reserve_cut) begin
-        release_pending <= 1'b0;
+      if (settle_valid) begin
+        settled <= total;
       end
-    end
-  end
-
-  always_ff @(posedge clk_gated) begin
-    if (release_valid) begin
-      release_amount <= release_cells;
     end
   end
 
   // ROOM FLAGS
   // The flags see a reservation one cycle after it is made. Every snippet
-  // takes at least two slicer cycles, which covers that lag.
+  // takes at least two slicer cycles, which covers that lag. An ending
+  // snippet counts in the flags of its last cycle already, because the next
+  // first beat may be decided one cycle later.
   always_ff @(posedge clk_gated) begin
     if (!core_rst_n) begin
       cr_held   <= 12'd2;
@@ -109,7 +106,7 @@ module slb_credit (
     cut_cells <= cells_limit_stage;
   end
 
-  assign busy = release_pending || holding;
+  assign busy = holding;
 
   // CREDIT CHECKS
   assert property (@(posedge clk_gated) disable iff (!core_rst_n)
@@ -117,7 +114,11 @@ module slb_credit (
     else $error("reservations in consecutive cycles");
 
   assert property (@(posedge clk_gated) disable iff (!core_rst_n)
-    !(release_valid && release_pending && (reserve_keep || reserve_cut)))
-    else $error("credit release lost");
+    !(settle_valid && (reserve_keep || reserve_cut)))
+    else $error("snippet ended in the cycle of a reservation");
+
+  assert property (@(posedge clk_gated) disable iff (!core_rst_n)
+    !(settle_valid && settle_cells > reserved))
+    else $error("snippet started more cells than its slicer reserved");
 
 endmodule

@@ -10,11 +10,10 @@ module slb_packer (
   input  logic [255:0] chunk_data,
   input  logic [5:0]   chunk_count,        // 1 to 32 bytes from byte 0
   input  logic         chunk_end,
-  input  logic [6:0]   chunk_reserve,
 
-  // CREDIT RETURN
-  output logic         release_valid,
-  output logic [6:0]   release_cells,
+  // STATE FOR THE SLICER'S CREDIT
+  output logic [4:0]   packed_fill,
+  output logic [6:0]   packed_cells,
 
   // CELLS TO THE QUEUE
   output logic         cell_valid,
@@ -99,10 +98,7 @@ module slb_packer (
       tail          <= 1'b0;
       idle_cycles   <= '0;
       snippet_cells <= '0;
-      release_valid <= 1'b0;
     end else begin
-      release_valid <= chunk_take && chunk_end;
-
       if (chunk_take || flush_take) begin
         place_valid <= 1'b1;
       end else if (merge_take) begin
@@ -133,7 +129,6 @@ module slb_packer (
       place_end_here   <= chunk_end && total <= 6'd32;
       place_end_next   <= chunk_end && total > 6'd32;
       place_end_offset <= total[4:0] - 5'd1;
-      release_cells    <= chunk_reserve - used_cells;
     end else if (flush_take) begin
       place_flush    <= 1'b1;
       place_keep     <= '1;
@@ -183,11 +178,9 @@ module slb_packer (
     end
   end
 
-  assign busy = place_valid || fill != '0 || release_valid;
+  assign packed_fill  = fill;
+  assign packed_cells = snippet_cells;
 
-  // CREDIT CHECK
-  assert property (@(posedge clk_gated) disable iff (!core_rst_n)
-    !(chunk_take && chunk_end && used_cells > chunk_reserve))
-    else $error("snippet used more cells than its slicer reserved");
+  assign busy = place_valid || fill != '0;
 
 endmodule

@@ -76,7 +76,9 @@ module slb_port #(
     .gated_clk   (clk_gated)
   );
 
-  assign st_ready = gate_enable;
+  // The gate enable stays high through a core reset, so a request is taken
+  // only once the statistics have left it.
+  assign st_ready = gate_enable && core_rst_n;
 
   // RECEIVE FIFO
   logic         beat_valid;
@@ -119,9 +121,8 @@ module slb_port #(
   logic [255:0] chunk_data;
   logic [5:0]   chunk_count;
   logic         chunk_end;
-  logic [6:0]   chunk_reserve;
-  logic         release_valid;
-  logic [6:0]   release_cells;
+  logic [4:0]   packed_fill;
+  logic [6:0]   packed_cells;
   logic         event_packet;
   logic [5:0]   event_bytes;
   logic         event_keep;
@@ -150,14 +151,13 @@ module slb_port #(
     .cfg_backpressure (cfg_backpressure),
     .cr_freed         (cr_freed),
     .cr_held          (cr_held),
-    .release_valid    (release_valid),
-    .release_cells    (release_cells),
+    .packed_fill      (packed_fill),
+    .packed_cells     (packed_cells),
     .chunk_valid      (chunk_valid),
     .chunk_ready      (chunk_ready),
     .chunk_data       (chunk_data),
     .chunk_count      (chunk_count),
     .chunk_end        (chunk_end),
-    .chunk_reserve    (chunk_reserve),
     .event_packet     (event_packet),
     .event_bytes      (event_bytes),
     .event_keep       (event_keep),
@@ -185,9 +185,8 @@ module slb_port #(
     .chunk_data       (chunk_data),
     .chunk_count      (chunk_count),
     .chunk_end        (chunk_end),
-    .chunk_reserve    (chunk_reserve),
-    .release_valid    (release_valid),
-    .release_cells    (release_cells),
+    .packed_fill      (packed_fill),
+    .packed_cells     (packed_cells),
     .cell_valid       (cell_valid),
     .cell_ready       (cell_ready),
     .cell_data        (cell_data),

@@ -25,8 +25,10 @@ module slb_slicer (
   // CREDIT
   input  logic [11:0]  cr_freed,
   output logic [11:0]  cr_held,
-  input  logic         release_valid,
-  input  logic [6:0]   release_cells,
+
+  // PACKER STATE
+  input  logic [4:0]   packed_fill,      // bytes in the packer's open cell
+  input  logic [6:0]   packed_cells,     // cells started by the snippet's packed chunks
 
   // CHUNKS TO THE PACKER
   output logic         chunk_valid,
@@ -34,7 +36,6 @@ module slb_slicer (
   output logic [255:0] chunk_data,
   output logic [5:0]   chunk_count,
   output logic         chunk_end,
-  output logic [6:0]   chunk_reserve,
 
   // STATISTICS EVENTS
   output logic         event_packet,
@@ -48,7 +49,6 @@ module slb_slicer (
 );
 
   localparam logic [10:0] KEEP_BYTES = 11'd2032;
-  localparam logic [6:0]  KEEP_CELLS = 7'd65;
 
   // CREDIT
   logic       keep_room;
@@ -57,6 +57,8 @@ module slb_slicer (
   logic [4:0] cut_cells;
   logic       reserve_keep;
   logic       reserve_cut;
+  logic       settling;
+  logic [6:0] settle_cells;
   logic       credit_busy;
 
   slb_credit u_credit (
@@ -69,8 +71,8 @@ module slb_slicer (
     .cr_held       (cr_held),
     .reserve_keep  (reserve_keep),
     .reserve_cut   (reserve_cut),
-    .release_valid (release_valid),
-    .release_cells (release_cells),
+    .settle_valid  (settling),
+    .settle_cells  (settle_cells),
     .keep_room     (keep_room),
     .cut_room      (cut_room),
     .snap_len      (snap_len),
@@ -91,7 +93,6 @@ module slb_slicer (
   logic [63:0]  timestamp;
   logic [15:0]  next_sequence;
   logic [15:0]  snippet_sequence;
-  logic [6:0]   reserve;
 
   // BEAT DECODE
   logic [4:0] last_byte;
@@ -118,7 +119,9 @@ module slb_slicer (
   assign abort_snippet = close_now && capture;
   assign send_trailer  = chunk_free && trailer_due;
 
-  assign beat_ready = chunk_free && !trailer_due && !close_open && !rx_abort;
+  // The first beat after an aborted snippet waits one cycle, so that its
+  // decision sees the room that the snippet settled.
+  assign beat_ready = chunk_free && !trailer_due && !close_open && !rx_abort && !settling;
   assign beat_take  = beat_valid && beat_ready;
   assign start      = beat_take && beat_sop;
   assign extend     = beat_take && !beat_sop && open;
@@ -197,7 +200,6 @@ module slb_slicer (
       trimmed          <= 1'b0;
       timestamp        <= beat_timestamp;
       snippet_sequence <= next_sequence;
-      reserve          <= decide_keep ? KEEP_CELLS : {2'd0, cut_cells};
       mac_error        <= beat_eop && beat_error;
     end else if (extend) begin
       room      <= room - {5'd0, take_bytes};
@@ -246,9 +248,30 @@ module slb_slicer (
         chunk_count <= start ? start_count : take_bytes;
         chunk_end   <= 1'b0;
       end
-      chunk_reserve <= reserve;
     end
   end
+
+  // SETTLE
+  // A snippet settles in the cycle after its last beat or its abort. The
+  // packer has then taken every chunk but the one held here and the trailer,
+  // so the cells still to start follow from its fill and those bytes.
+  logic [5:0] remaining;
+  logic [4:0] last_filled;             // byte before the remaining bytes, modulo 32
+  logic [6:0] reach;
+
+  always_ff @(posedge clk_gated) begin
+    if (!core_rst_n) begin
+      settling <= 1'b0;
+    end else begin
+      settling <= (start && beat_eop && (decide_keep || decide_cut))
+                  || (extend && beat_eop && capture) || abort_snippet;
+    end
+  end
+
+  assign remaining    = (chunk_valid && !chunk_end ? chunk_count : 6'd0) + 6'd16;
+  assign last_filled  = packed_fill - 5'd1;
+  assign reach        = {2'd0, last_filled} + {1'd0, remaining};
+  assign settle_cells = packed_cells + {5'd0, reach[6:5]};
 
   // EVENTS
   always_ff @(posedge clk_gated) begin
@@ -270,5 +293,21 @@ module slb_slicer (
   end
 
   assign busy = open || trailer_due || chunk_valid || credit_busy;
+
+  // SETTLE CHECK
+  // The packer's count at the trailer must equal what the snippet settled.
+  logic [6:0] settled_cells;
+
+  always_ff @(posedge clk_gated) begin
+    if (settling) begin
+      settled_cells <= settle_cells;
+    end
+  end
+
+  assert property (@(posedge clk_gated) disable iff (!core_rst_n)
+    !(chunk_valid && chunk_ready && chunk_end
+      && packed_cells + {6'd0, packed_fill == '0 || packed_fill > 5'd16}
+         != (settling ? settle_cells : settled_cells)))
+    else $error("snippet settled a cell count other than the packer's");
 
 endmodule
