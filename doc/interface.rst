@@ -93,12 +93,11 @@ be on one beat. The MAC may offer a beat on every ``rx_clk`` cycle.
 reset (see Resets) and while its receive FIFO is full. The FIFO never fills
 when the port receives one beat every ``rx_clk`` cycle with packets of two
 beats or more (33 bytes and longer), in any mix of such packets and in any
-state of the buffer. A full buffer shows as drops and cuts, never as
-``rx_ready`` low. Back-to-back one-beat packets (32 bytes or fewer) at that
-rate on two or more ports can fill it, because each makes a snippet end and a
-length rewrite every ``rx_clk`` cycle, more than the buffer manager retires
-(about 0.667 cells a core cycle a port against the 0.556 of 64-byte
-packets). Ethernet frames are at least 64 bytes long.
+state of the buffer, nor with back-to-back one-beat packets (32 bytes or
+fewer) on one or two ports. A full buffer shows as drops and cuts, never as
+``rx_ready`` low. Back-to-back one-beat packets on four ports can still fill
+it on a few ``rx_clk`` cycles while the buffer fills, once every cell of the
+buffer has been used since reset. Ethernet frames are at least 64 bytes long.
 
 Protocol faults of the MAC are handled so:
 

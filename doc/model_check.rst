@@ -178,9 +178,16 @@ What the models leave out
   drain's stall for frame queue credit and the gate's ``bank_open`` are not
   modeled, and the allocation search is made in the cycle of the take rather
   than a cycle ahead, so a take never fails.
-- The pipeline model's length queue has one entry per port where the design
-  has two, and ``bm_complete`` rises with ``bm_len`` where the design raises it
-  a cycle later.
+- The pipeline model's length queue has one entry per port, rewritten from
+  the front only. The design has a ring of eight entries a port with two
+  rewrite lanes (even and odd slices) that pick a cycle ahead and may finish
+  rewrites out of order. Neither the ring, the lanes nor the out-of-order
+  completion is modeled, so the model does not check that a rewrite behind
+  the front never lands in a cell that the drain has freed. That rests on the
+  design's own assertion that the drain never reads the start cell of an
+  entry behind the front.
+- ``bm_complete`` rises with ``bm_len`` in the model, where the design raises
+  it a cycle later.
 - The model compares the drain's read with the start cell in the cycle of the
   read, both for a queued rewrite and for an end cell granted in that cycle.
   The design compares a cycle late, from the freed stage, and cancels the

@@ -329,15 +329,51 @@ slice from registers, without the drain's read address. The drain wins at the
 link RAM pins, and the work counts as done in the next cycle only if the drain
 read another slice in the cycle of the offer. That outcome is loaded into a
 register of its own at the offer. A push, a refill or a
-port's rewrite is not offered again in the cycle after it was offered, because
-its effects reach the registers only at the end of that cycle. A refilled cell
-therefore shows in the cache two cycles after the refill is offered, and a
-slice refills below three cached cells. Freed and refilled cells enter the
-cache at the front, where cells are also taken, and pushes leave from the
-back. A rewrite that completes in a cycle makes room in its port's length
-queue for an end cell granted in that cycle. A port's write buffer keeps
-accepting cells while the length queue is full, and only the end cell at its
-head waits.
+rewrite of one queue entry is not offered again in the cycle after it was
+offered, because its effects reach the registers only at the end of that
+cycle. A refilled cell therefore shows in the cache two cycles after the
+refill is offered, and a slice refills below three cached cells. Freed and
+refilled cells enter the cache at the front, where cells are also taken, and
+pushes leave from the back.
+
+Length queue
+~~~~~~~~~~~~
+
+Each port's length queue is a ring of eight entries, one for every snippet
+end granted and not yet complete. An entry holds the start cell, the start
+cell's link entry below the length field, the length, its state (done, send
+or rewrite) and its slice mask. Entries complete in order from the front, so
+``bm_complete`` keeps the port's snippet order, but their rewrites may finish
+out of order.
+
+Each port has two rewrite lanes, one for start cells in even slices and one
+for odd slices. In every cycle each lane picks, for the next cycle, the
+oldest settled rewrite of its parity that it is not offering in this cycle,
+and registers that entry's cell and rewritten link entry. The link address and
+data therefore come from these registers, as before. A lane with two settled
+rewrites offers one in every cycle, and a rewrite that loses its cycle to a
+stage write, a push, another port or the drain is offered again two cycles
+later while the lane tries another entry in between.
+
+A drain read can only hit the front entry's start cell, because the drain
+reads a start cell only after the snippet before it is complete. So only the
+front is compared with the freed stage, and an assertion checks that no entry
+behind it matches.
+
+An end cell waits at the head of its port's write buffer only while all
+eight entries are in use, and the buffer keeps accepting cells meanwhile.
+Back-to-back one-beat packets (a 33-byte snippet every ``rx_clk`` cycle)
+need 0.444 rewrites a core cycle a port. A single lane of a two-entry queue
+retired at most one every two cycles, and lost most of its cycles on one port
+because the drain, following one cycle behind, read each start cell in the
+cycle of its rewrite. With four ports, four entries and one lane a port still
+let ``rx_ready`` fall on 32-byte packets. Two lanes and eight entries keep it
+high for every length from 1 to 32 bytes on one, two and four ports from an
+empty buffer (4,000 core cycles each). With four ports of 32-byte packets
+after the never-used cells are spent, ``rx_ready`` still falls on a few
+``rx_clk`` cycles while the buffer fills. End cells then wait for the length
+queue on only 3 cycles, and the write buffers fill because grants are lost,
+so that limit lies in the write path and allocation, not in the length queue.
 
 The drain walks one cell a cycle. Within a snippet the next address is the
 link entry's ``next``, read the cycle before, and this one-cycle loop is the

@@ -48,6 +48,8 @@ module slb_list_mgr (
   localparam logic [1:0] LENGTH_DONE    = 2'd0;   // written with the data
   localparam logic [1:0] LENGTH_SEND    = 2'd1;   // goes to the drain on bm_len
   localparam logic [1:0] LENGTH_REWRITE = 2'd2;   // start cell entry to be rewritten
+  localparam int         SLOTS          = 8;      // length queue entries a port
+  localparam int         SLOT_BITS      = $clog2(SLOTS);
 
   // FREED CELL STAGE
   logic        freed_valid;
@@ -75,35 +77,46 @@ module slb_list_mgr (
   logic [10:0]           start_cell [4];
   logic [17:0]           start_base [4];
   logic [3:0]            start_read;
-  logic [1:0]            queue_state [4][2];
-  logic [10:0]           queue_cell [4][2];
-  logic [17:0]           queue_base [4][2];
-  logic [11:0]           queue_length [4][2];
-  logic                  queue_parity [4][2];   // parity of the rewritten start cell entry
-  logic [3:0]            rewrite_ready;         // front entry is a settled rewrite
-  logic [3:0]            ready_next;
+  logic [1:0]            queue_state [4][SLOTS];
+  logic [10:0]           queue_cell [4][SLOTS];
+  logic [17:0]           queue_base [4][SLOTS];
+  logic [11:0]           queue_length [4][SLOTS];
+  logic                  queue_parity [4][SLOTS]; // parity of the rewritten start cell entry
+  logic [7:0]            queue_wait [4][SLOTS];   // slices that may hold cells of the snippet outside the macros
+  logic [SLOT_BITS-1:0]  queue_head [4];
+  logic [SLOT_BITS-1:0]  queue_tail [4];
+  logic [SLOT_BITS:0]    queue_count [4];
   logic                  push_parity [4];
-  logic [7:0]            queue_wait [4][2];     // slices that may hold cells of the snippet outside the macros
   logic [7:0]            holding [4];           // slices that hold cells of the port outside the macros
   logic [3:0]            slice_holding;
   logic [7:0]            push_wait [4];
-  logic [1:0]            queue_count [4];
+
+  // REWRITE LANES, EVEN AND ODD SLICES
+  logic [1:0]            rewrite_ready [4];     // a settled rewrite is offered this cycle
+  logic [SLOT_BITS-1:0]  rewrite_slot [4][2];
+  logic [10:0]           rewrite_cell [4][2];
+  logic [31:0]           rewrite_entry [4][2];
+  logic [SLOT_BITS-1:0]  issued_slot [4][2];
+  logic [1:0]            issue_now [4];
+  logic [1:0]            offer_cancel [4];      // the drain read the offered start cell last cycle
+  logic [SLOTS-1:0]      eligible [4][2];       // settled rewrites that may be offered next cycle
+  logic [1:0]            ready_next [4];
+  logic [SLOT_BITS-1:0]  slot_next [4][2];
+  logic [1:0]            state_next [4][SLOTS];
   logic [3:0]            done_event;
   logic [11:0]           complete_count [4];
   logic [11:0]           written [4];
   logic [11:0]           written_next [4];
 
   logic [3:0]            start_freed;
-  logic [1:0]            cancel [4];
+  logic [3:0]            cancel;                // at the front only
   logic [3:0]            front_valid;
   logic [3:0]            send_request;
-  logic [3:0]            rewrite_request;
-  logic [3:0]            rewrite_done;
+  logic [1:0]            rewrite_done [4];
   logic [3:0]            send_grant;
   logic [1:0]            send_index;
   logic [3:0]            pop;
   logic [3:0]            push;
-  logic [3:0]            push_slot;
   logic [1:0]            push_state [4];
   logic [11:0]           push_length [4];
   logic [3:0]            end_here;
@@ -122,7 +135,7 @@ module slb_list_mgr (
   logic [7:0]            drain_now;          // the drain reads the slice this cycle
   logic [7:0]            push_issued;
   logic [7:0]            refill_issued;
-  logic [3:0]            rewrite_issued;
+  logic [1:0]            rewrite_issued [4];
   logic [7:0]            push_request;
   logic [7:0]            push_done;
   logic [7:0]            push_index [8];
@@ -130,37 +143,34 @@ module slb_list_mgr (
   logic [7:0]            refill_done;
   logic [7:0]            list_head [8];
   logic [31:0]           push_entry [8];
-  logic [31:0]           rewrite_entry [4];
   logic [7:0]            pool_busy;
   logic [7:0]            parity_check;
   logic [7:0]            parity_bad;
 
   // LENGTH QUEUE FRONT
   // A drain read of a start cell whose rewrite is still queued turns the
-  // rewrite into a bm_len pulse. The read cell is compared one cycle late, from
-  // the freed stage, which is safe because the drain held the slice in the read
-  // cycle and no rewrite could take it then. The compare stays out of the link
-  // address and data: a rewrite issued in the cycle of its cancel goes to the
+  // rewrite into a bm_len pulse. Only the front entry can be hit, because the
+  // drain reads a start cell only after the snippet before it is complete. The
+  // read cell is compared one cycle late, from the freed stage, which is safe
+  // because the drain held the slice in the read cycle and no rewrite could
+  // take it then. A rewrite offered in the cycle of its cancel goes to the
   // freed cell's own entry, which nothing reads before the cell is pushed or
   // written again, and it does not count as done.
   //
   // An entry acts only once every cell of its snippet is in the macros. Until
   // then a cell may still sit in a write stage, and the start cell's own write
   // would overwrite a length rewritten before it.
-  //
-  // A rewrite that completes in this cycle leaves room for an end cell granted
-  // in it, because the completion is a register loaded as the rewrite reached
-  // the macros.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      start_freed[port] = freed_valid && (freed_cell == start_cell[port]);
-      for (int slot = 0; slot < 2; slot++) begin
-        cancel[port][slot] = freed_valid && (queue_state[port][slot] == LENGTH_REWRITE) && (freed_cell == queue_cell[port][slot]);
+      start_freed[port]   = freed_valid && (freed_cell == start_cell[port]);
+      cancel[port]        = freed_valid && (queue_count[port] != '0) && (queue_state[port][queue_head[port]] == LENGTH_REWRITE)
+                         && (freed_cell == queue_cell[port][queue_head[port]]);
+      for (int lane = 0; lane < 2; lane++) begin
+        offer_cancel[port][lane] = freed_valid && (freed_cell == rewrite_cell[port][lane]);
       end
-      front_valid[port]     = (queue_count[port] != 2'd0) && (queue_wait[port][0] == 8'd0);
-      send_request[port]    = front_valid[port] && (queue_state[port][0] == LENGTH_SEND);
-      rewrite_request[port] = rewrite_ready[port] && !rewrite_issued[port];
-      length_room[port]     = (queue_count[port] != 2'd2) || rewrite_done[port];
+      front_valid[port]   = (queue_count[port] != '0) && (queue_wait[port][queue_head[port]] == 8'd0);
+      send_request[port]  = front_valid[port] && (queue_state[port][queue_head[port]] == LENGTH_SEND);
+      length_room[port]   = queue_count[port] != (SLOT_BITS+1)'(SLOTS);
     end
   end
 
@@ -180,7 +190,7 @@ module slb_list_mgr (
   always_comb begin
     for (int slice = 0; slice < 8; slice++) begin
       for (int port = 0; port < 4; port++) begin
-        rewrite_slice_request[slice][port] = rewrite_request[port] && (queue_cell[port][0][10:8] == 3'(slice));
+        rewrite_slice_request[slice][port] = rewrite_ready[port][slice % 2] && (rewrite_cell[port][slice % 2][10:8] == 3'(slice));
       end
     end
   end
@@ -201,8 +211,8 @@ module slb_list_mgr (
         list_index[slice] = push_index[slice];
         list_data[slice]  = push_entry[slice];
       end else if (rewrite_any[slice]) begin
-        list_index[slice] = queue_cell[rewrite_index[slice]][0][7:0];
-        list_data[slice]  = rewrite_entry[rewrite_index[slice]];
+        list_index[slice] = rewrite_cell[rewrite_index[slice]][slice % 2][7:0];
+        list_data[slice]  = rewrite_entry[rewrite_index[slice]][slice % 2];
       end else begin
         list_index[slice] = list_head[slice];
         list_data[slice]  = push_entry[slice];
@@ -210,38 +220,45 @@ module slb_list_mgr (
     end
   end
 
-  // Start cell entry with its length
+  // A rewrite offered in the cycle of its cancel is not recorded, so it
+  // never counts as done.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      rewrite_entry[port] = {queue_parity[port][0], 1'b1, queue_length[port][0], queue_base[port][0]};
+      issue_now[port] = '0;
+      for (int slice = 0; slice < 8; slice++) begin
+        issue_now[port][slice % 2] = issue_now[port][slice % 2] || (list_valid[slice] && !push_request[slice] && rewrite_grant[slice][port]);
+      end
+      issue_now[port] = issue_now[port] & ~offer_cancel[port];
     end
   end
 
-  // A rewrite offered in the cycle of its cancel is not recorded, so it
-  // never counts as done.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push_issued    <= '0;
       refill_issued  <= '0;
-      rewrite_issued <= '0;
       push_done      <= '0;
       refill_done    <= '0;
-      rewrite_done   <= '0;
+      for (int port = 0; port < 4; port++) begin
+        rewrite_issued[port] <= '0;
+        rewrite_done[port]   <= '0;
+      end
     end else begin
       push_issued   <= list_valid & push_request;
       refill_issued <= list_valid & ~push_request & ~rewrite_any & refill_request;
       push_done     <= list_valid & push_request & ~drain_now;
       refill_done   <= list_valid & ~push_request & ~rewrite_any & refill_request & ~drain_now;
       for (int port = 0; port < 4; port++) begin
-        rewrite_issued[port] <= 1'b0;
-        rewrite_done[port]   <= 1'b0;
-        for (int slice = 0; slice < 8; slice++) begin
-          if (list_valid[slice] && !push_request[slice] && rewrite_grant[slice][port] && !cancel[port][0]) begin
-            rewrite_issued[port] <= 1'b1;
-            rewrite_done[port]   <= !drain_now[slice];
-          end
+        rewrite_issued[port] <= issue_now[port];
+        for (int lane = 0; lane < 2; lane++) begin
+          rewrite_done[port][lane] <= issue_now[port][lane] && !drain_now[rewrite_cell[port][lane][10:8]];
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      issued_slot[port] <= rewrite_slot[port];
     end
   end
 
@@ -298,10 +315,12 @@ module slb_list_mgr (
 
   always_ff @(posedge clk) begin
     bm_len_port <= send_index;
-    bm_len      <= queue_length[send_index][0];
+    bm_len      <= queue_length[send_index][queue_head[send_index]];
   end
 
   // LENGTH QUEUE
+  // A ring of SLOTS entries a port. Entries retire in order from the front,
+  // and a rewrite may complete ahead of older entries.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
       base_in[port]    = write_base[port];
@@ -310,7 +329,9 @@ module slb_list_mgr (
       flushed[port]    = base_in[port][11];
       start_here[port] = (start_zero[port] && !end_here[port]) || (end_here[port] && (end_offset[port] != 5'd31) && !flushed[port]);
 
-      pop[port] = front_valid[port] && ((queue_state[port][0] == LENGTH_DONE) || send_grant[port] || rewrite_done[port]);
+      pop[port] = front_valid[port] && ((queue_state[port][queue_head[port]] == LENGTH_DONE) || send_grant[port]
+                                        || (rewrite_done[port][0] && (issued_slot[port][0] == queue_head[port]))
+                                        || (rewrite_done[port][1] && (issued_slot[port][1] == queue_head[port])));
 
       for (int slice = 0; slice < 8; slice++) begin
         slice_holding          = stage_holding[slice];
@@ -319,7 +340,6 @@ module slb_list_mgr (
       end
 
       push[port]        = write_grant[port] && end_here[port];
-      push_slot[port]   = (queue_count[port] == 2'd2) || ((queue_count[port] == 2'd1) && !pop[port]);
       push_length[port] = length_count[port] + 12'(end_offset[port]) + 12'd1;
       push_parity[port] = ^{1'b1, push_length[port], start_base[port]};
       if (start_zero[port]) begin
@@ -332,19 +352,44 @@ module slb_list_mgr (
     end
   end
 
-  // The rewrite request is registered to keep the queue state out of the link
-  // address and data. An entry pushed into the front is never settled in its
-  // first cycle, because its own end cell is still in a stage.
+  // NEXT REWRITES
+  // Each lane's offer is picked a cycle ahead and its cell and entry are
+  // registered, to keep the queue out of the link address and data. A lane
+  // serves start cells in even or odd slices, and its oldest settled rewrite
+  // goes first. An entry offered in this cycle is left out, because its
+  // outcome is known only in the next, so a lane with two settled rewrites
+  // offers in every cycle. A freshly pushed entry is never settled, because
+  // its own end cell is still in a stage.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      if (push[port] && !push_slot[port]) begin
-        ready_next[port] = 1'b0;
-      end else if (pop[port]) begin
-        ready_next[port] = (queue_count[port] == 2'd2) && ((queue_wait[port][1] & holding[port]) == 8'd0)
-                        && !cancel[port][1] && (queue_state[port][1] == LENGTH_REWRITE);
-      end else begin
-        ready_next[port] = (queue_count[port] != 2'd0) && ((queue_wait[port][0] & holding[port]) == 8'd0)
-                        && !cancel[port][0] && (queue_state[port][0] == LENGTH_REWRITE);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        state_next[port][slot] = queue_state[port][slot];
+        if (cancel[port] && (queue_head[port] == SLOT_BITS'(slot))) begin
+          state_next[port][slot] = LENGTH_SEND;
+        end
+        for (int lane = 0; lane < 2; lane++) begin
+          if (rewrite_done[port][lane] && (issued_slot[port][lane] == SLOT_BITS'(slot))) begin
+            state_next[port][slot] = LENGTH_DONE;
+          end
+        end
+      end
+
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          eligible[port][lane][slot] = ((SLOT_BITS+1)'(SLOT_BITS'(SLOT_BITS'(slot) - queue_head[port])) < queue_count[port])
+                                    && (state_next[port][slot] == LENGTH_REWRITE)
+                                    && (queue_cell[port][slot][8] == 1'(lane))
+                                    && ((queue_wait[port][slot] & holding[port]) == 8'd0)
+                                    && !(issue_now[port][lane] && (rewrite_slot[port][lane] == SLOT_BITS'(slot)));
+        end
+
+        ready_next[port][lane] = |eligible[port][lane];
+        slot_next[port][lane]  = queue_head[port];
+        for (int age = SLOTS - 1; age >= 0; age--) begin
+          if (eligible[port][lane][SLOT_BITS'(queue_head[port] + SLOT_BITS'(age))]) begin
+            slot_next[port][lane] = queue_head[port] + SLOT_BITS'(age);
+          end
+        end
       end
     end
   end
@@ -352,39 +397,48 @@ module slb_list_mgr (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int port = 0; port < 4; port++) begin
-        queue_count[port] <= 2'd0;
+        queue_count[port] <= '0;
+        queue_head[port]  <= '0;
+        queue_tail[port]  <= '0;
       end
-      rewrite_ready <= '0;
+      for (int port = 0; port < 4; port++) begin
+        rewrite_ready[port] <= '0;
+      end
     end else begin
       for (int port = 0; port < 4; port++) begin
-        queue_count[port] <= queue_count[port] + 2'(push[port]) - 2'(pop[port]);
+        queue_count[port] <= queue_count[port] + (SLOT_BITS+1)'(push[port]) - (SLOT_BITS+1)'(pop[port]);
+        queue_head[port]  <= queue_head[port] + SLOT_BITS'(pop[port]);
+        queue_tail[port]  <= queue_tail[port] + SLOT_BITS'(push[port]);
       end
-      rewrite_ready <= ready_next;
+      for (int port = 0; port < 4; port++) begin
+        rewrite_ready[port] <= ready_next[port];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 4; port++) begin
-      for (int slot = 0; slot < 2; slot++) begin
-        if (cancel[port][slot]) begin
-          queue_state[port][slot] <= LENGTH_SEND;
-        end
+      for (int lane = 0; lane < 2; lane++) begin
+        rewrite_slot[port][lane]  <= slot_next[port][lane];
+        rewrite_cell[port][lane]  <= queue_cell[port][slot_next[port][lane]];
+        rewrite_entry[port][lane] <= {queue_parity[port][slot_next[port][lane]], 1'b1, queue_length[port][slot_next[port][lane]],
+                                      queue_base[port][slot_next[port][lane]]};
       end
+    end
+  end
 
-      if (pop[port]) begin
-        queue_state[port][0]  <= cancel[port][1] ? LENGTH_SEND : queue_state[port][1];
-        queue_cell[port][0]   <= queue_cell[port][1];
-        queue_base[port][0]   <= queue_base[port][1];
-        queue_length[port][0] <= queue_length[port][1];
-        queue_parity[port][0] <= queue_parity[port][1];
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        queue_state[port][slot] <= state_next[port][slot];
       end
 
       if (push[port]) begin
-        queue_state[port][push_slot[port]]  <= push_state[port];
-        queue_cell[port][push_slot[port]]   <= start_cell[port];
-        queue_base[port][push_slot[port]]   <= start_base[port];
-        queue_length[port][push_slot[port]] <= push_length[port];
-        queue_parity[port][push_slot[port]] <= push_parity[port];
+        queue_state[port][queue_tail[port]]  <= push_state[port];
+        queue_cell[port][queue_tail[port]]   <= start_cell[port];
+        queue_base[port][queue_tail[port]]   <= start_base[port];
+        queue_length[port][queue_tail[port]] <= push_length[port];
+        queue_parity[port][queue_tail[port]] <= push_parity[port];
       end
     end
   end
@@ -392,24 +446,22 @@ module slb_list_mgr (
   // A slice bit clears in the first cycle in which that slice holds no cell of
   // the port outside the macros. It is taken from registers only, one cycle
   // after the write, to keep the drain's decode out of the queue. A later cell
-  // of the port on the same slice can only delay the clear. The mask is reset
-  // because an empty slot must read as settled.
+  // of the port on the same slice can only delay the clear. The masks are
+  // reset because an empty slot must read as settled.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int port = 0; port < 4; port++) begin
-        queue_wait[port][0] <= '0;
-        queue_wait[port][1] <= '0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          queue_wait[port][slot] <= '0;
+        end
       end
     end else begin
       for (int port = 0; port < 4; port++) begin
-        queue_wait[port][0] <= queue_wait[port][0] & holding[port];
-        queue_wait[port][1] <= queue_wait[port][1] & holding[port];
-        if (pop[port]) begin
-          queue_wait[port][0] <= queue_wait[port][1] & holding[port];
-          queue_wait[port][1] <= '0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          queue_wait[port][slot] <= queue_wait[port][slot] & holding[port];
         end
         if (push[port]) begin
-          queue_wait[port][push_slot[port]] <= push_wait[port];
+          queue_wait[port][queue_tail[port]] <= push_wait[port];
         end
       end
     end
@@ -521,9 +573,9 @@ module slb_list_mgr (
 
   // BUSY
   always_comb begin
-    busy = freed_valid || bm_len_valid || bm_parity_error || (|parity_bad) || (|pool_busy) || (|done_event) || (|push_issued) || (|refill_issued) || (|rewrite_issued);
+    busy = freed_valid || bm_len_valid || bm_parity_error || (|parity_bad) || (|pool_busy) || (|done_event) || (|push_issued) || (|refill_issued);
     for (int port = 0; port < 4; port++) begin
-      busy = busy || (queue_count[port] != 2'd0) || (written[port] != cr_freed[port]);
+      busy = busy || (|rewrite_issued[port]) || (|rewrite_ready[port]) || (queue_count[port] != '0) || (written[port] != cr_freed[port]);
     end
   end
 
@@ -537,12 +589,23 @@ module slb_list_mgr (
       assert (refill_done == (refill_issued & ~drain_held))
         else $error("refill completion out of step with the freed stage");
       for (int port = 0; port < 4; port++) begin
-        assert (rewrite_done[port] == (rewrite_issued[port] && !drain_held[queue_cell[port][0][10:8]]))
-          else $error("rewrite completion out of step with the freed stage");
-        assert (rewrite_ready[port] == (front_valid[port] && (queue_state[port][0] == LENGTH_REWRITE)))
-          else $error("registered rewrite request out of step with the length queue");
-        assert (!(push[port] && queue_count[port] == 2'd2 && !pop[port]))
+        for (int lane = 0; lane < 2; lane++) begin
+          assert (!rewrite_done[port][lane] || rewrite_issued[port][lane])
+            else $error("rewrite completion without an offer");
+          assert (!rewrite_ready[port][lane] || ((queue_state[port][rewrite_slot[port][lane]] == LENGTH_REWRITE)
+                                                 && (queue_wait[port][rewrite_slot[port][lane]] == 8'd0)
+                                                 && (rewrite_cell[port][lane][8] == 1'(lane))
+                                                 && ((SLOT_BITS+1)'(SLOT_BITS'(rewrite_slot[port][lane] - queue_head[port]))
+                                                     < queue_count[port])))
+            else $error("rewrite offered for an entry that is not a settled rewrite");
+        end
+        assert (!(push[port] && queue_count[port] == (SLOT_BITS+1)'(SLOTS)))
           else $error("length queue overflow");
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          assert (!(freed_valid && ((SLOT_BITS+1)'(SLOT_BITS'(SLOT_BITS'(slot) - queue_head[port])) < queue_count[port]) && (SLOT_BITS'(slot) != queue_head[port])
+                    && (queue_state[port][slot] == LENGTH_REWRITE) && (freed_cell == queue_cell[port][slot])))
+            else $error("drain read the start cell of a length queue entry behind the front");
+        end
         assert (!(write_grant[port] && start_zero[port] && end_here[port] && ((end_offset[port] != 5'd31) || flushed[port])))
           else $error("snippet shorter than 32 bytes");
       end
