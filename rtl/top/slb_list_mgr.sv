@@ -184,9 +184,9 @@ module slb_list_mgr (
   // as done in the next cycle only if the drain read another slice in the
   // cycle of the offer. That outcome is loaded into its own register at the
   // offer, so that no completion waits for a decode of the freed stage. A
-  // push, a refill or a port's rewrite is not offered again in that next
-  // cycle, because its effects are not yet in the registers, but other work
-  // on the slice may go ahead.
+  // push, a refill or one queue entry's rewrite is not offered again in that
+  // next cycle, because its effects are not yet in the registers, but other
+  // work on the slice may go ahead.
   always_comb begin
     for (int slice = 0; slice < 8; slice++) begin
       for (int port = 0; port < 4; port++) begin
