@@ -91,6 +91,11 @@ The cycle model now follows the top as reworked for placed timing:
   mask of the slices whose stage holds cells of its port, plus its own slice.
   The mask clears from registers, and the entry acts (completion, ``bm_len``
   or rewrite) only once it is empty.
+- A port's length queue holds two entries, which complete in order from the
+  front. The entry behind the front may be rewritten first, on a slice that
+  the front does not use in that cycle, and then waits as done. Only the
+  front is cancelled by a drain read, and an assertion fails if the drain
+  reads the start cell of the entry behind it.
 - Each slice decodes the drain's read from ``dr_walk_link``, ``dr_walk_stay``,
   ``dr_walk_go``, ``dr_walk_other``, ``dr_walk_cell`` and the arriving link
   entry, as ``follow``, ``next_select`` and ``other_select`` do. The decode,
@@ -140,9 +145,9 @@ The run time is rumur's own figure and includes the liveness proof. The whole
    * - pipeline
      - 2, 2, 10 (cache depth 1, stage depth 2)
      - 2 snippets per port, 2 or 3 units, shared credit
-     - 359,633
-     - 881,423
-     - 45 s
+     - 363,501
+     - 885,076
+     - 50 s
 
 Idle fields are undefined, and snippet numbers are kept relative to the oldest
 snippet of each port. Without a workload bound the message model passed
@@ -154,10 +159,11 @@ beat on an open port. The guard leaves the states as they were and cut the
 rules fired at eight cells from 4.0 million to 0.2 million. Without it the
 ten-cell model took 308 s before its liveness proof.
 
-The pipeline run reaches these covers: both stage entries full (1,702 times),
-a stage held by the drain (39,096), an end cell granted in the cycle the
-drain reads its start cell (2,392), a queued rewrite cancelled by a drain read
-(7,926), and the drain waiting for a push (3,725).
+The pipeline run reaches these covers: both stage entries full (1,610 times),
+a stage held by the drain (39,080), an end cell granted in the cycle the
+drain reads its start cell (2,364), a queued rewrite cancelled by a drain read
+(7,781), a rewrite behind the front (20), and the drain waiting for a push
+(3,696).
 
 What the models leave out
 -------------------------
@@ -178,14 +184,10 @@ What the models leave out
   drain's stall for frame queue credit and the gate's ``bank_open`` are not
   modeled, and the allocation search is made in the cycle of the take rather
   than a cycle ahead, so a take never fails.
-- The pipeline model's length queue has one entry per port, rewritten from
-  the front only. The design has a ring of eight entries a port with two
-  rewrite lanes (even and odd slices) that pick a cycle ahead and may finish
-  rewrites out of order. Neither the ring, the lanes nor the out-of-order
-  completion is modeled, so the model does not check that a rewrite behind
-  the front never lands in a cell that the drain has freed. That rests on the
-  design's own assertion that the drain never reads the start cell of an
-  entry behind the front.
+- The pipeline model's length queue has two entries per port where the
+  design has eight, and an entry acts in the cycle in which it settles. In
+  the design each of two rewrite lanes (even and odd slices) picks its entry
+  a cycle ahead, and a lane does not offer one entry in two cycles running.
 - ``bm_complete`` rises with ``bm_len`` in the model, where the design raises
   it a cycle later.
 - The model compares the drain's read with the start cell in the cycle of the
@@ -214,8 +216,8 @@ Decisions not stated in the plan
   boundary cell reserves its full worst case, but it releases at its end
   everything except the cells after its start cell that it filled. Then
   ``held`` returns to exactly 2 when the port is idle and drained.
-- Each port has one start copy and one length queue entry. A grant of an end
-  cell, a boundary cell included, waits while that port's entry is in use.
+- Each port has one start copy and two length queue entries. A grant of an
+  end cell, a boundary cell included, waits while both are in use.
 - When two ports have length rewrites queued for one slice, port 0 goes first.
 - The list manager raises the complete count in the same cycle as it registers
   ``bm_len``. The drain applies ``bm_len`` before its take decision, so the

@@ -29,6 +29,7 @@ type
 
   owner_kind_t: enum { NEVER_USED, CACHED, FREE_LISTED, PUSHING, CUR, NXT, LISTED };
   length_kind_t: enum { LENGTH_DONE, LENGTH_SEND, LENGTH_REWRITE };
+  slot_t: 0..1;
 
   owner_t: record
     kind: owner_kind_t;
@@ -119,7 +120,7 @@ var
   list_count: array [port_t] of count_t;
   count: array [port_t] of length_t;
   start_copy: array [port_t] of start_copy_t;
-  pending: array [port_t] of pending_length_t;
+  pending: array [port_t] of array [slot_t] of pending_length_t;  -- slot 0 is the front
   complete: array [port_t] of count_t;
   length_message: array [port_t] of length_message_t;
 
@@ -187,7 +188,16 @@ end;
 procedure clear_pending(p: port_t);
 begin
   undefine pending[p];
-  pending[p].valid := false;
+  pending[p][0].valid := false;
+  pending[p][1].valid := false;
+end;
+
+-- The front leaves and the entry behind it moves up
+procedure pop_pending(p: port_t);
+begin
+  pending[p][0] := pending[p][1];
+  undefine pending[p][1];
+  pending[p][1].valid := false;
 end;
 
 procedure set_owner(c: cell_t; k: owner_kind_t; p: port_t);
@@ -398,6 +408,7 @@ var e: entry_t;
 var w: cell_write_t;
 var one_cell: boolean;
 var start_read: boolean;
+var slot: slot_t;
 begin
   c := cur[p];
   t := slice_of(c);
@@ -429,27 +440,28 @@ begin
   if w.starts then start_seq[c] := w.start_seq; endif;
   if w.ends then end_seq[c] := w.end_seq; endif;
 
-  -- Length queue entry for every end cell
+  -- Length queue entry for every end cell, in the first free slot
   if w.ends then
-    assert !pending[p].valid "second pending length entry";
-    pending[p].valid := true;
-    pending[p].wait := wait;
+    assert !pending[p][1].valid "length queue overflow";
+    slot := pending[p][0].valid ? 1 : 0;
+    pending[p][slot].valid := true;
+    pending[p][slot].wait := wait;
   endif;
   if one_cell then
-    pending[p].kind := LENGTH_DONE;
+    pending[p][slot].kind := LENGTH_DONE;
     undefine count[p];
   else
     if w.ends then
       assert start_copy[p].valid "snippet end without a start";
       count[p] := count[p] + w.end_offset + 1;
-      pending[p].length := count[p];
+      pending[p][slot].length := count[p];
       start_read := start_copy[p].read | (drain_reads & drain_cell = start_copy[p].cell);
       if start_read then
         cover "end cell granted as the drain reads its start cell" !start_copy[p].read;
-        pending[p].kind := LENGTH_SEND;
+        pending[p][slot].kind := LENGTH_SEND;
       else
-        pending[p].kind := LENGTH_REWRITE;
-        pending[p].cell := start_copy[p].cell;
+        pending[p][slot].kind := LENGTH_REWRITE;
+        pending[p][slot].cell := start_copy[p].cell;
       endif;
       undefine start_copy[p];
       start_copy[p].valid := false;
@@ -564,13 +576,16 @@ ruleset action0: action_t; action1: action_t; take: take_t do
   var freed_cell: cell_t;
   var mark_read: boolean;
   var popped: array [slice_t] of pop_t;
-  var was_pending: array [port_t] of boolean;
-  var settled: array [port_t] of boolean;
+  var was_pending: array [port_t] of array [slot_t] of boolean;
+  var settled: array [port_t] of array [slot_t] of boolean;
+  var popped_front: array [port_t] of boolean;
   begin
     -- REGISTERS AT THE START OF THE CYCLE
     for q: port_t do
-      was_pending[q] := pending[q].valid;
-      settled[q] := pending[q].valid & forall t: slice_t do !pending[q].wait[t] end;
+      for k: slot_t do
+        was_pending[q][k] := pending[q][k].valid;
+        settled[q][k] := pending[q][k].valid & forall t: slice_t do !pending[q][k].wait[t] end;
+      end;
     end;
     for t: slice_t do
       full_before[t] := stage_full[t];
@@ -712,9 +727,12 @@ ruleset action0: action_t; action1: action_t; take: take_t do
       drain_cell := c;
 
       -- A queued rewrite of the cell being freed goes to the drain instead
-      if pending[p].valid & pending[p].kind = LENGTH_REWRITE & pending[p].cell = c then
-        pending[p].kind := LENGTH_SEND;
-        undefine pending[p].cell;
+      -- only the front can hold it
+      assert !(pending[p][1].valid & pending[p][1].kind = LENGTH_REWRITE & pending[p][1].cell = c)
+        "drain read the start cell of a length queue entry behind the front";
+      if pending[p][0].valid & pending[p][0].kind = LENGTH_REWRITE & pending[p][0].cell = c then
+        pending[p][0].kind := LENGTH_SEND;
+        undefine pending[p][0].cell;
         cover "queued rewrite cancelled by a drain read" true;
       endif;
       mark_read := start_copy[p].valid & start_copy[p].cell = c;
@@ -743,7 +761,7 @@ ruleset action0: action_t; action1: action_t; take: take_t do
     -- is dropped when the stage has no free entry or the port no cell for next.
     for t: slice_t do
       for q: port_t do
-        requests[q] := port[q].cw_valid & slice_of(cur[q]) = t & (port[q].cw.ends -> !was_pending[q]);
+        requests[q] := port[q].cw_valid & slice_of(cur[q]) = t & (port[q].cw.ends -> !was_pending[q][1]);
       end;
       if requests[0] | requests[1] then
         if requests[0] & requests[1] then
@@ -804,32 +822,49 @@ ruleset action0: action_t; action1: action_t; take: take_t do
     -- LENGTH QUEUE
     -- An entry acts once its mask is empty. A mask bit clears at the end of a cycle
     -- in which that slice's stage held no cell of the port, so an entry acts two
-    -- cycles after its last cell is written at the earliest.
+    -- cycles after its last cell is written at the earliest. The front goes first.
+    -- The entry behind it may then be rewritten on a free slice, ahead of the
+    -- front, and waits as done. Only the front completes.
     for q: port_t do
-      if was_pending[q] & settled[q] & pending[q].valid then
-        switch pending[q].kind
+      popped_front[q] := false;
+      if was_pending[q][0] & settled[q][0] & pending[q][0].valid then
+        switch pending[q][0].kind
         case LENGTH_DONE:
           complete[q] := complete[q] + 1;
-          clear_pending(q);
+          popped_front[q] := true;
         case LENGTH_SEND:
           assert !length_message[q].valid "second length message in flight";
           length_message[q].valid := true;
-          length_message[q].length := pending[q].length;
+          length_message[q].length := pending[q][0].length;
           complete[q] := complete[q] + 1;
-          clear_pending(q);
+          popped_front[q] := true;
         case LENGTH_REWRITE:
-          c := pending[q].cell;
+          c := pending[q][0].cell;
           s := slice_of(c);
           if !busy[s] then
             assert owner[c].kind = LISTED & owner[c].port = q "length written to a cell the port does not own";
             assert !in_stage(c) "length rewritten into a cell still in a write stage";
-            link[c].length := pending[q].length;
+            link[c].length := pending[q][0].length;
             link[c].length_valid := true;
             complete[q] := complete[q] + 1;
-            clear_pending(q);
+            popped_front[q] := true;
             busy[s] := true;
           endif;
         endswitch;
+      endif;
+      if was_pending[q][1] & settled[q][1] & pending[q][1].valid & pending[q][1].kind = LENGTH_REWRITE then
+        c := pending[q][1].cell;
+        s := slice_of(c);
+        if !busy[s] then
+          assert owner[c].kind = LISTED & owner[c].port = q "length written to a cell the port does not own";
+          assert !in_stage(c) "length rewritten into a cell still in a write stage";
+          link[c].length := pending[q][1].length;
+          link[c].length_valid := true;
+          pending[q][1].kind := LENGTH_DONE;
+          undefine pending[q][1].cell;
+          busy[s] := true;
+          cover "rewrite behind the front" !popped_front[q];
+        endif;
       endif;
     end;
 
@@ -846,10 +881,15 @@ ruleset action0: action_t; action1: action_t; take: take_t do
 
     -- LENGTH QUEUE MASKS
     for q: port_t do
-      if was_pending[q] & pending[q].valid then
-        for t: slice_t do
-          pending[q].wait[t] := pending[q].wait[t] & holding[q][t];
-        end;
+      for k: slot_t do
+        if was_pending[q][k] & pending[q][k].valid then
+          for t: slice_t do
+            pending[q][k].wait[t] := pending[q][k].wait[t] & holding[q][t];
+          end;
+        endif;
+      end;
+      if popped_front[q] then
+        pop_pending(q);
       endif;
     end;
 
