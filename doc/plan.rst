@@ -363,13 +363,13 @@ behind it matches.
 An end cell waits at the head of its port's write buffer only while all
 eight entries are in use, and the buffer keeps accepting cells meanwhile.
 Back-to-back one-beat packets (a 33-byte snippet every ``rx_clk`` cycle)
-need 0.444 rewrites a core cycle a port. A single lane of a two-entry queue
-retired at most one every two cycles, and lost most of its cycles on one port
-because the drain, following one cycle behind, read each start cell in the
-cycle of its rewrite. With four ports, four entries and one lane a port still
-let ``rx_ready`` fall on 32-byte packets. Two lanes and eight entries keep it
-high for every length from 1 to 32 bytes on one, two and four ports from an
-empty buffer (4,000 core cycles each). With four ports of 32-byte packets
+need 0.444 rewrites a core cycle a port. A lane that offers one entry needs
+two cycles for it, and on one port the drain, one cycle behind the writes,
+often reads the front's start cell in the cycle of its rewrite, so each lane
+must be able to turn to the next entry. Two lanes and eight entries keep
+``rx_ready`` high for every length from 1 to 32 bytes on one, two and four
+ports from an empty buffer (4,000 core cycles each), where four entries or
+one lane let it fall on four ports. With four ports of 32-byte packets
 after the never-used cells are spent, ``rx_ready`` still falls on a few
 ``rx_clk`` cycles while the buffer fills. End cells then wait for the length
 queue on only 3 cycles, and the write buffers fill because grants are lost,
