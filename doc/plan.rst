@@ -368,6 +368,14 @@ merges those bytes and writes the beat to the frame bank. The bytes come from
 copies of the head and next words taken at the decision edge, and from the
 port's residue, read a cycle early.
 
+A frame break is flagged on the first entry of the next frame. When the head
+ends the frame on a beat boundary and that entry has not arrived yet, the
+builder writes the last beat without closing the frame. The close is then
+made in the next decision, beside the first beat of the next frame in the
+other bank, so it takes no cycle of its own. Such a late close marks the frame
+complete from the decision edge, because its last beat reaches the bank in the
+same cycle.
+
 A bank may be read for sending from the cycle after its last beat is written.
 A new frame may be decided into a bank in the cycle in which the sender reads
 that bank's last beat, so the placement stage costs no turnaround cycle. A
@@ -668,6 +676,24 @@ A frame is built in one bank, one beat a cycle, while the other bank is sent,
 one beat a cycle. The banks change roles when both are done, so a pair of
 neighbouring frames of ``a`` and ``b`` beats takes ``max(a, b)`` cycles for
 each, and the egress carries ``(a + b) / (2 max(a, b))`` beats a cycle.
+
+With frames of equal length this leaves the builder no slack. It may start a
+frame only when the sender reads that bank's last beat, and must have closed
+it when the sender finishes the other bank, so every decision must write a
+beat. A decision that writes none costs one egress beat.
+
+The table gives the two-bank figure. The RTL reaches it except where a short
+head meets an empty queue behind it:
+
+- A head that leaves the beat short with no entry behind it takes a decision
+  without a beat. The walk reads one cell a cycle, so the queue regains the
+  entry only while the builder pauses, and the read credit of four cells gives
+  it back.
+- In simulation of four ports at line rate with the buffer full, 216-byte
+  snippets (61-beat frames) gave 975 beats in 1,000 cycles and 76-byte
+  snippets (62-beat frames) 973. The two-bank figure for both is 1.00.
+- The late close (see the drain's pipeline) removed the other lost decision,
+  so 144-byte snippets now run at 1.00.
 
 .. list-table::
    :header-rows: 1

@@ -83,7 +83,13 @@ module slb_drain_build (
   logic       next_valid;
   logic       third_valid;
   logic       window;
+  logic       break_first;                  // the head starts a new frame while this one is open
+  logic       close_late;                   // the open frame is all in its bank and closes beside this decision
   logic       close_first;
+  logic       decide_bank;
+  logic [5:0] decide_index;
+  logic       decide_last;
+  logic       decide_open;
   logic       bank_free;
   logic       active;
   logic       break_after_head;
@@ -96,14 +102,26 @@ module slb_drain_build (
   assign next_valid = count > 3'd1;
   assign third_valid = count > 3'd2;
   assign window = head_valid && head_prefix && !window_done;
-  assign close_first = close_pending || (head_valid && head_break && !window_done && frame_open);
-  assign bank_free = !frame_busy[build_bank] || release_bank[build_bank];
+  assign break_first = head_valid && head_break && !window_done && frame_open;
+  assign close_late = break_first && offset_zero;
+  assign close_first = close_pending || (break_first && !close_late);
+  assign bank_free = !frame_busy[decide_bank] || release_bank[decide_bank];
   assign active = head_valid && !close_first && bank_free;
   assign break_after_head = head_close || (next_valid && next_break);
   assign break_after_next = next_close || (third_valid && third_break);
   assign next_joins = next_valid && !break_after_head;
   assign next_ends = !next_prefix && break_after_next;
   assign offset_zero = offset == 5'd0;
+
+  // LATE CLOSE
+  // A break flagged on an entry that had not arrived is seen only after the frame's last beat
+  // was written. When that beat was full, the frame closes in the same cycle as the first
+  // decision of the next frame, which starts at beat 0 of the other bank. The offset is zero
+  // then, so the close stays off the adders.
+  assign decide_bank = build_bank ^ close_late;
+  assign decide_index = close_late ? 6'd0 : beat_index;
+  assign decide_last = last_slot && !close_late;
+  assign decide_open = frame_open && !close_late;
 
   // SUMS
   // The carries and zero tests are the late terms. Zero tests compare against the gap to the end of
@@ -138,7 +156,7 @@ module slb_drain_build (
   assign case_full = window ? (!head_over && !head_save) : head_over;
   assign case_join = !window && !head_over && next_joins;
   assign join_write = next_over || (next_ends && !next_even);
-  assign join_close = (next_ends && !(next_over && !next_even)) || (last_slot && join_write);
+  assign join_close = (next_ends && !(next_over && !next_even)) || (decide_last && join_write);
 
   logic       next_done;
   logic       beat_full;
@@ -167,15 +185,15 @@ module slb_drain_build (
 
   always_comb begin
     if (case_alone) begin
-      close_now = last_slot;
+      close_now = decide_last;
     end else if (case_full) begin
-      close_now = (break_after_head && head_even) || last_slot;
+      close_now = (break_after_head && head_even) || decide_last;
     end else if (case_join) begin
       close_now = join_close;
     end else begin
       // A head that adds no bytes closes only a frame that holds some. Its break may belong to the
       // frame that its window already closed at the last slot, and an empty frame must not be sent.
-      close_now = break_after_head && (frame_open || !head_even);
+      close_now = break_after_head && (decide_open || !head_even);
     end
     close_now = close_first || (active && close_now);
   end
@@ -219,13 +237,16 @@ module slb_drain_build (
         offset <= 5'd0;
       end
       close_pending <= active && pending_next;
+      build_bank <= decide_bank ^ close_now;
       if (close_now) begin
-        build_bank <= !build_bank;
         beat_index <= 6'd0;
         last_slot <= 1'b0;
       end else if (beat_write) begin
-        beat_index <= beat_index + 6'd1;
-        last_slot <= beat_index == 6'd62;
+        beat_index <= decide_index + 6'd1;
+        last_slot <= decide_index == 6'd62;
+      end else begin
+        beat_index <= decide_index;
+        last_slot <= decide_last;
       end
     end
   end
@@ -238,7 +259,7 @@ module slb_drain_build (
     for (int bank = 0; bank < 2; bank++) begin
       if (!rst_n) begin
         frame_busy[bank] <= 1'b0;
-      end else if (close_now && (build_bank == 1'(bank))) begin
+      end else if ((close_now && (decide_bank == 1'(bank))) || (close_late && (build_bank == 1'(bank)))) begin
         frame_busy[bank] <= 1'b1;
       end else if (release_bank[bank]) begin
         frame_busy[bank] <= 1'b0;
@@ -336,8 +357,8 @@ module slb_drain_build (
   end
 
   always_ff @(posedge clk) begin
-    place_bank <= build_bank;
-    place_address <= beat_index;
+    place_bank <= decide_bank;
+    place_address <= decide_index;
     place_b_head[0] <= window;
     for (int index = 1; index < 32; index++) begin
       place_a_residue[index] <= window && (5'(index) >= head_start);
@@ -455,7 +476,12 @@ module slb_drain_build (
     end
   end
 
+  // A late close is not placed, because its last beat reaches the bank in the cycle of the close.
   always_ff @(posedge clk) begin
+    if (close_late) begin
+      frame_last_beat[build_bank] <= beat_index - 6'd1;
+      frame_empty[build_bank] <= 5'd0;
+    end
     if (place_close) begin
       frame_last_beat[place_bank] <= place_write ? place_address : place_address - 6'd1;
       if (!place_write || (place_active && place_beat_full)) begin
@@ -473,7 +499,7 @@ module slb_drain_build (
     for (int bank = 0; bank < 2; bank++) begin
       if (!rst_n) begin
         frame_full[bank] <= 1'b0;
-      end else if (place_close && (place_bank == 1'(bank))) begin
+      end else if ((place_close && (place_bank == 1'(bank))) || (close_late && (build_bank == 1'(bank)))) begin
         frame_full[bank] <= 1'b1;
       end else if (release_bank[bank]) begin
         frame_full[bank] <= 1'b0;
@@ -504,10 +530,12 @@ module slb_drain_build (
   // ASSERTIONS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      frame_limit: assert (!(active && last_slot && total_over))
+      frame_limit: assert (!(active && decide_last && total_over))
         else $error("frame above 2048 bytes");
       build_bank_free: assert (!(beat_write || close_now) || bank_free)
         else $error("frame bank written while it holds a complete frame");
+      late_close_bank: assert (!close_late || !frame_busy[build_bank])
+        else $error("late close of a bank that holds a complete frame");
       placed_bank_free: assert (!write_valid || !frame_full[place_bank])
         else $error("frame bank written while the sender reads it");
       residue_kept: assert (!(head_stored && next_save && next_done))
