@@ -27,6 +27,22 @@ package slb_ref_pkg;
     bit stray;
   } mac_request_t;
 
+  // DECISION RULE
+  localparam int KEEP_CELLS = 65;
+
+  typedef enum int {
+    DECIDE_DROP,
+    DECIDE_CUT,
+    DECIDE_KEEP
+  } decision_t;
+
+  function automatic decision_t decide(int credit, int cut_cells, bit backpressure);
+    if (backpressure) return (credit >= cut_cells) ? DECIDE_CUT : DECIDE_DROP;
+    if (credit >= KEEP_CELLS) return DECIDE_KEEP;
+    if (credit >= cut_cells) return DECIDE_CUT;
+    return DECIDE_DROP;
+  endfunction
+
   // PORT STIMULUS
   mac_request_t mac_queue[PORTS][$];
   bit stream_on[PORTS] = '{default: 1'b0};

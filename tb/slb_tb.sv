@@ -711,6 +711,66 @@ module slb_tb;
     $display("FIGURE rx_stall_cycles %0d", window_stalls);
 
     check_accounts();
+    equal_frames();
+  endtask
+
+  // EQUAL FRAMES BACKLOGGED
+  // Every port sends one packet length back to back. A snap length of 256
+  // keeps these packets whole whatever the decision, so every snippet and
+  // every frame has one length, and eg_valid must stay high while frames
+  // wait. Four ports bring at least 1.6 cells a core cycle against a drain of
+  // one, so the backlog only grows from the start of the window to its end.
+  localparam int EQUAL_FILL_CYCLES = 500;
+  localparam int EQUAL_WINDOW = 2000;
+  localparam int EQUAL_BACKLOG_CELLS = 256;
+  int equal_lengths[$] = '{128, 200, 60, 112, 144, 240, 64};
+
+  task automatic equal_frames();
+    int held[PORTS];
+    int backlog;
+    int low;
+    int first_frame;
+    int frames;
+    bit mixed;
+
+    for (int p = 0; p < PORTS; p++) write_snap(p, 256, 256);
+    set_policy(4'hF, POLICY_ANY);
+    egress_ready_percent = 100;
+    foreach (equal_lengths[n]) begin
+      drain();
+      stream(4'hF, equal_lengths[n], equal_lengths[n], 0);
+      wait_core(EQUAL_FILL_CYCLES);
+      first_frame = u_sink.frame_bytes.size();
+      low = 0;
+      repeat (EQUAL_WINDOW) begin
+        @(posedge clk_core);
+        if (!eg_valid) low++;
+      end
+      held_cells(held);
+      backlog = held[0] + held[1] + held[2] + held[3] - 2 * PORTS;
+      frames = u_sink.frame_bytes.size() - first_frame;
+      mixed = 1'b0;
+      for (int k = first_frame + 1; k < u_sink.frame_bytes.size(); k++) begin
+        if (u_sink.frame_bytes[k] != u_sink.frame_bytes[first_frame]) mixed = 1'b1;
+      end
+      $display("workload: %0d-byte packets, %0d frames of %0d bytes, eg_valid low in %0d of %0d core cycles, %0d cells held after",
+               equal_lengths[n], frames, (frames > 0) ? u_sink.frame_bytes[first_frame] : 0, low, EQUAL_WINDOW,
+               backlog);
+      if (backlog < EQUAL_BACKLOG_CELLS) begin
+        report_error($sformatf("%0d-byte packets: %0d cells held after the window, no backlog",
+                               equal_lengths[n], backlog));
+      end
+      if (mixed || frames == 0) begin
+        report_error($sformatf("%0d-byte packets: frames of more than one length", equal_lengths[n]));
+      end
+      if (low != 0) begin
+        report_error($sformatf("%0d-byte packets: eg_valid low in %0d of %0d core cycles with equal frames backlogged",
+                               equal_lengths[n], low, EQUAL_WINDOW));
+      end
+    end
+    wait_sources_idle();
+    for (int p = 0; p < PORTS; p++) write_snap(p, 128, 128);
+    check_accounts();
   endtask
 
   // SIZES AND LENGTH BOUNDARIES
@@ -1723,6 +1783,145 @@ module slb_tb;
     write_control(4'b1111, POLICY_KEEP, 1'b1);
     wait_core(500);
     check_accounts();
+
+    decisions_behind_keep();
+    decisions_in_bursts();
+    check_accounts();
+  endtask
+
+  // DECISIONS RIGHT BEHIND A PACKET
+  // A quota of 67 cells leaves a credit of 65 on an idle port, so a 100-byte
+  // packet is kept. Its snippet ends in its fourth cell and gives back 61 of
+  // its 65 cells, so the 300-byte packet behind it meets a credit of 61 and is
+  // cut, whatever the idle time between the two.
+  localparam int BEHIND_QUOTA = 67;
+  int behind_gaps[$] = '{0, 1, 2, 3, 4, 8};
+
+  task automatic port_counts(input int port, output int unsigned count[3]);
+    logic [31:0] data;
+    for (int k = 0; k < 3; k++) begin
+      read_register(port_register(port, KEPT + 12'(4 * k)), data);
+      count[k] = data;
+    end
+  endtask
+
+  task automatic wait_port_idle(input int port);
+    logic [31:0] data;
+    for (int k = 0; k < 50; k++) begin
+      wait_egress_idle(50);
+      read_register(port_register(port, CELLS_HELD), data);
+      if (data == 2) return;
+    end
+    report_error($sformatf("port %0d: CELLS_HELD %0d, not back to 2", port, data));
+  endtask
+
+  task automatic decisions_behind_keep();
+    int quota[PORTS];
+    int unsigned count_before[3];
+    int unsigned count_after[3];
+    int last;
+    slb_packet first;
+    slb_packet second;
+
+    set_policy(4'hF, POLICY_ANY);
+    egress_ready_percent = 100;
+    for (int p = 0; p < PORTS; p++) begin
+      quota = '{512, 512, 512, 512};
+      quota[p] = BEHIND_QUOTA;
+      commit_quotas(quota);
+      foreach (behind_gaps[g]) begin
+        wait_port_idle(p);
+        port_counts(p, count_before);
+        send(p, 100, 0);
+        send(p, 300, behind_gaps[g]);
+        wait_sources_idle();
+        wait_port_idle(p);
+        port_counts(p, count_after);
+        last = scoreboard.packets[p].size() - 1;
+        first = scoreboard.packets[p][last - 1];
+        second = scoreboard.packets[p][last];
+        $display("review: port %0d, 300 bytes %0d rx_clk cycles behind 100 bytes on a quota of %0d: KEPT +%0d CUT +%0d DROPPED +%0d, second %s",
+                 p, behind_gaps[g], BEHIND_QUOTA, count_after[0] - count_before[0], count_after[1] - count_before[1], count_after[2] - count_before[2],
+                 second.delivered ? $sformatf("captured %0d, flags %h", second.captured, second.flags) : "not delivered");
+        if (!first.delivered || first.captured != 100 || first.flags != 0) begin
+          report_error($sformatf("port %0d, gap %0d: the 100-byte packet on a credit of 65 was not kept whole",
+                                 p, behind_gaps[g]));
+        end
+        if (!second.delivered || second.captured != 128 || !second.flags[0]) begin
+          report_error($sformatf("port %0d, gap %0d: the 300-byte packet behind it was not cut to 128 bytes",
+                                 p, behind_gaps[g]));
+        end
+        if (count_after[0] - count_before[0] != 1 || count_after[1] - count_before[1] != 1 || count_after[2] != count_before[2]) begin
+          report_error($sformatf("port %0d, gap %0d: KEPT +%0d CUT +%0d DROPPED +%0d, expected one keep and one cut",
+                                 p, behind_gaps[g], count_after[0] - count_before[0], count_after[1] - count_before[1],
+                                 count_after[2] - count_before[2]));
+        end
+      end
+    end
+    quota = '{512, 512, 512, 512};
+    commit_quotas(quota);
+  endtask
+
+  // DECISIONS IN SHORT BURSTS
+  // A burst of two to four back-to-back packets starts on an idle port. Cells
+  // freed during the burst only raise the credit, so the credit with every
+  // finished snippet's give-back counted and nothing freed is a floor, and no
+  // decision may fall below the one that the floor gives. Each snippet is
+  // counted as if it started on a cell boundary, which keeps the floor low
+  // whether or not a partial cell was flushed in between. Lengths over the
+  // snap length show the decision in the trailer.
+  localparam int BURSTS = 48;
+
+  task automatic decisions_in_bursts();
+    int quota[PORTS];
+    int port;
+    int count;
+    int first;
+    int cells;
+    int credit;
+    int snippet;
+    int below = 0;
+    int cut_cells = cut_cells_of(128);
+    decision_t lowest;
+    decision_t seen;
+    slb_packet packet;
+
+    set_policy(4'hF, POLICY_ANY);
+    egress_ready_percent = 100;
+    for (int b = 0; b < BURSTS; b++) begin
+      port = b % PORTS;
+      quota = '{512, 512, 512, 512};
+      quota[port] = BEHIND_QUOTA + int'($urandom_range(63));
+      commit_quotas(quota);
+      wait_port_idle(port);
+      first = scoreboard.packets[port].size();
+      count = 2 + int'($urandom_range(2));
+      for (int k = 0; k < count; k++) send(port, 129 + int'($urandom_range(570)), int'($urandom_range(3)));
+      wait_sources_idle();
+      wait_port_idle(port);
+
+      cells = 0;
+      for (int k = first; k < first + count; k++) begin
+        packet = scoreboard.packets[port][k];
+        credit = quota[port] - 2 - cells;
+        lowest = decide((credit < 0) ? 0 : credit, cut_cells, 1'b0);
+        seen = !packet.delivered ? DECIDE_DROP : (packet.flags[0] ? DECIDE_CUT : DECIDE_KEEP);
+        if (seen < lowest && !(seen == DECIDE_CUT && egress_busy(packet.sop_cycle - DECISION_BEFORE,
+                                                                 packet.sop_cycle + DECISION_AFTER))) begin
+          below++;
+          report_error($sformatf("port %0d packet %0d (%0d bytes, %0d of %0d in its burst): %s on a credit of at least %0d (quota %0d), expected %s",
+                                 port, k, packet.length, k - first + 1, count, seen.name(), credit, quota[port],
+                                 lowest.name()));
+        end
+        if (packet.delivered) begin
+          snippet = ((packet.captured < PAYLOAD_MIN) ? PAYLOAD_MIN : packet.captured) + TRAILER_BYTES;
+          cells += (snippet + BEAT_BYTES - 1) / BEAT_BYTES;
+        end
+      end
+    end
+    $display("review: %0d bursts of back-to-back packets, %0d decisions below the credit floor", BURSTS, below);
+    quota = '{512, 512, 512, 512};
+    commit_quotas(quota);
   endtask
 
   // CUT ON A SMALL QUOTA
@@ -2038,11 +2237,15 @@ module slb_tb;
   // drain of one, so the buffer fills within 2,500 cycles and then turns over
   // about every 2,048. Two ports follow alone, first with one-beat packets
   // and then with 64-byte packets as a control, since the interface already
-  // guarantees two-beat packets. rx_ready must stay high in every phase.
+  // guarantees two-beat packets. Last, one port alone runs 17-byte packets,
+  // whose 33-byte snippets each end in the cell where the next one starts,
+  // and then one-beat packets of 1 to 32 bytes. rx_ready must stay high in
+  // every phase.
   localparam int ONE_BEAT_FOUR_PORT_CYCLES = 8000;
   localparam int ONE_BEAT_TURNS = 3;
   localparam int ONE_BEAT_PAIR_CYCLES = 6000;
   localparam int ONE_BEAT_CONTROL_CYCLES = 2000;
+  localparam int ONE_BEAT_SINGLE_CYCLES = 3200;
   localparam int BUFFER_CELLS = 2048;
   localparam logic [3:0] ONE_BEAT_PAIR = 4'b0011;
 
@@ -2091,6 +2294,8 @@ module slb_tb;
     one_beat_phase(3, 4'hF, 32, 32, ONE_BEAT_FOUR_PORT_CYCLES, ONE_BEAT_TURNS);
     one_beat_phase(4, ONE_BEAT_PAIR, 17, 32, ONE_BEAT_PAIR_CYCLES, 0);
     one_beat_phase(5, ONE_BEAT_PAIR, 64, 64, ONE_BEAT_CONTROL_CYCLES, 0);
+    one_beat_phase(6, 4'b0001, 17, 17, ONE_BEAT_SINGLE_CYCLES, 0);
+    one_beat_phase(7, 4'b0100, 1, 32, ONE_BEAT_SINGLE_CYCLES, 0);
     check_accounts();
 
     // every phase delivers on its ports, the four-port phases also drop
