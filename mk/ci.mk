@@ -1,12 +1,13 @@
 # CONTINUOUS INTEGRATION
 # The landing checks: lock, design, bench, coverage and mutants at the top and
 # the partition's stand, the early constraint check on each level, the
-# partition through global placement, and the floorplan and scan check.
+# partition through global placement, the floorplan and scan check, and the
+# partition's statistics request across a core reset.
 # Run with make -j 4 ci: the signoff runs, the partition flow and the top's
 # synthesis then go side by side.
 SIGNOFF_JOBS ?= 4
 
-ci: ci-function-top ci-function-port ci-early-port ci-early-top ci-floorplan
+ci: ci-function-top ci-function-port ci-early-port ci-early-top ci-floorplan stats-reset
 
 ci-function-top:
 	signoff run signoff/slb_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_slb_top

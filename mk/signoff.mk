@@ -14,7 +14,7 @@ signoff-top: build/slb_top/final.odb build/slb_top/final.gds build/slb_port/fina
 # The project's scripts run after both sign-off runs, whose reports ir-split reads
 signoff:
 	$(MAKE) -k signoff-port signoff-top; levels=$$?; \
-	$(MAKE) -k flat-timing clock-targets trunk-report floorplan-targets ir-split scan-shift wake fourstate; \
+	$(MAKE) -k flat-timing clock-targets trunk-report floorplan-targets ir-split scan-shift wake stats-reset fourstate; \
 	scripts=$$?; test $$levels -eq 0 -a $$scripts -eq 0
 
 .PHONY: signoff signoff-port signoff-top

@@ -90,7 +90,7 @@ the fakeram macros rest on their typical-only views and are estimates.
 | `murphi/` | message-level and cycle-level models of the buffer manager |
 | `flow/` | the Tcl flow library, per-level settings, floorplan, grid and placement scripts, and the constraints by mode |
 | `signoff/` | the sign-off configurations and the specification's limits |
-| `tests/` | the project's own checks: wake latency, four-state reset, floorplan and scan |
+| `tests/` | the project's own checks: wake latency, statistics request across a core reset, four-state reset, floorplan and scan |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Tools
@@ -104,12 +104,12 @@ the OpenROAD flow scripts (`FLOW_HOME`), and Debian's `rumur` for `make model`.
 
 | command | what it does |
 |---|---|
-| `make -j 4 ci` | the landing checks, as `.ci/run` calls them: lock, design, bench, coverage and mutants at the top, the partition's bench, `--early` on both levels, the partition through global placement, and the floorplan and scan check |
+| `make -j 4 ci` | the landing checks, as `.ci/run` calls them: lock, design, bench, coverage and mutants at the top, the partition's bench, `--early` on both levels, the partition through global placement, the floorplan and scan check, and the partition's statistics request across a core reset |
 | `make port`, `make top` | synthesis, floorplan and placement of a level, with its report and picture |
 | `make route`, `make views`, `make handoff` | each level to GDS, the partition's timing views, and the hand-off views of both levels, each read back by the tool that consumes it (Irtysh-SLB integration notes, Hand-off views) |
 | `make trunk-report`, `make trunk-doc` | the clock latency report for the chip clock team at SS, TT and FF, and its copy into `doc/` |
-| `make signoff` | both levels from their RTL to GDS, `signoff run` on each, then the project's own scripts (flat timing, clock targets, trunk report, layout figures, IR split, scan shift, wake, four-state) |
-| `make wake`, `make fourstate` | the wake latency test and the four-state reset simulation |
+| `make signoff` | both levels from their RTL to GDS, `signoff run` on each, then the project's own scripts (flat timing, clock targets, trunk report, layout figures, IR split, scan shift, wake, statistics request across a core reset, four-state) |
+| `make wake`, `make stats-reset`, `make fourstate` | the wake latency test, the partition's statistics request across a core reset, and the four-state reset simulation |
 | `make model` | the Murphi models (outside CI) |
 
 A stage is rebuilt when the content of its inputs changes. `build/` holds
