@@ -497,6 +497,64 @@ mutant and gate-level checks repeat every run and need each to pass with no
 mutant on, so they will fail while this miss stands. They were not run with
 it.
 
+Decisions, frame pacing and statistics after reset
+--------------------------------------------------
+
+Four checks hold the design to rules that the RTL of commit 60b5fb9 misses.
+Each fails there, and each is placed in a run whose theme it shares, because
+the sign-off command takes at most twelve bench runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - what is checked
+     - on 60b5fb9
+   * - ``test=review_quota``, last two phases
+     - On each port in turn, with its quota at 67 and the buffer empty, a
+       100-byte packet is followed by a 300-byte packet after 0, 1, 2, 3, 4
+       and 8 idle ``rx_clk`` cycles. The first must be kept whole and the
+       second cut to 128 bytes, with ``KEPT`` and ``CUT`` up by one and
+       ``DROPPED`` unchanged. Then 48 bursts of two to four back-to-back
+       packets of 129 to 698 bytes, with gaps of 0 to 3 cycles and quotas of
+       67 to 130, are judged by the reference model's decision rule. The
+       credit counts every finished snippet's give-back and no freed cell,
+       so it is a floor, and no decision may fall below it
+     - the second packet dropped after 0 and 1 idle cycles on every port
+       (8 of 24 pairs), cut after 2 or more; 8 burst decisions below the
+       floor, all drops
+   * - ``test=workload``, last phase
+     - Every port sends packets of one length back to back with ``SNAP_LEN``
+       256, so all frames have one length. After 500 core cycles, ``eg_valid``
+       must be high in each of the next 2,000 core cycles, at least 256 cells
+       must be held at the end, and the frames must all be of one length.
+       Lengths 128, 200 and 60 bytes come first, then 112, 144, 240 and 64
+     - ``eg_valid`` low in 8, 14 and 51 cycles with 128-, 200- and 60-byte
+       packets; none with the other four lengths
+   * - ``test=line_rate``, one-beat phases 6 and 7
+     - One port alone with back-to-back 17-byte packets (port 0), then
+       one-beat packets of 1 to 32 bytes (port 2), 3,200 core cycles each.
+       ``rx_ready`` must stay high, as in the other one-beat phases
+     - phase 6: ``rx_ready`` low in 32 of 1,422 offered cycles; phase 7:
+       none
+   * - ``make stats-reset`` (``tests/stats``)
+     - One ``slb_port`` under Icarus. ``rst_core_n`` is released at 0.1,
+       0.4, 0.7 and 0.95 of a core period after an edge, and a statistics
+       request is raised two edges before release or after edge 0 to 5
+       after it. ``st_ready`` must be low at every edge with ``rst_core_n``
+       low, every take must be answered by ``st_rvalid`` at the next edge
+       with a count of 0, and no ``st_rvalid`` may come without a take
+     - ``FAIL``: the requests raised before release and from edges 0 and 1
+       were taken and never answered (12 of 28), and ``st_ready`` was high at
+       142 edges in reset
+
+The right cases pass in the same runs: the 300-byte packet is cut after 2
+or more idle cycles, the four frame lengths that keep ``eg_valid`` high
+pass, and phase 7 passes. With ``st_ready`` qualified by the synchronised
+core reset in a scratch copy of the partition RTL, ``make stats-reset``'s
+bench printed ``PASS`` with all 56 takes answered. The burst check was not
+seen to pass, because no mended RTL was at hand.
+
 Hand-off readback
 -----------------
 
