@@ -198,8 +198,9 @@ Top floorplan redesign
 The centre column floorplan (R27) was reviewed before its first full run by
 a reader who had no part in it and saw only the requirements, the revised
 plan and the floorplan note, with the kit's LEF files for pitches and macro
-sizes. The rows below are its findings. Where the fix is not made yet, the
-last column says so.
+sizes. The rows below are its findings. The centre column did not route
+with timing, and the flow builds the band floorplan of R26 again, so the
+fix column says what holds for the band floorplan now.
 
 .. list-table::
    :header-rows: 1
@@ -217,12 +218,12 @@ last column says so.
        M2 rails. Counting the band's M2 and M4 and the M6 over the macro row
        and band only, a cut in bank 1 has about 3,480 tracks for 3,412 nets,
        98% before any local wiring.
-     - Tracks are counted only where they cross a whole bank pitch, less
-       the grid. The one large flow is the crossbar's port data, which every
-       slice takes from every port. One write word a bank in place of one a
-       slice halves it, an RTL change to the crossbar and the list
-       manager's pick that is not made.
-     - R27 route trial (overflow by layer); the RTL change is open
+     - The centre column is not built. The band floorplan carries the
+       east-west wires on a band 36.18 um taller than 52% needs, and routed
+       with 0 violations (R26). Its cuts have not been counted. Halving the
+       crossbar's port data (one write word a bank) is an RTL change that is
+       not made.
+     - R27 route trial for the centre column; R26 detailed route
    * - FR-2
      - serious
      - Pin escape: a cell macro's 523 nets leave a 9.0 um channel of about
@@ -230,9 +231,12 @@ last column says so.
        a 9.18 um channel between partitions that block M2 to M6, so 1,042
        nets meet about 540 tracks; two stacked link RAMs put 150 nets
        through a 2.87 um channel of 167 to 178 tracks.
-     - Not made. An escape plan per macro type (read data by M6 and M7
-       over the macro) is needed before the detailed route.
-     - open; a detailed route of the centre column would show it
+     - The centre column is not built. In the band floorplan the link RAMs
+       stand side by side on 4.0 um channels and the frame banks on a 9.0 um
+       channel, with the band's rows open above and below them. The cell
+       macros keep the same 9.0 um channels. R26 routed the whole top with
+       0 violations.
+     - R26 detailed route (0 violations)
    * - FR-3
      - moderate
      - The list walk's longest wire is about 290 um (a lower-row link RAM's
@@ -240,24 +244,30 @@ last column says so.
        pins), not 230 um, about 100 ps at the plan's rate. The loop budget
        has no row for the skew between the link RAM and cell macro clock
        branches.
-     - Not made. Decode the slices' addresses above the column and mirror
-       the lower link RAMs so that their read data face the band.
-     - open; R27 placement reports the walk's paths
+     - The centre column is not built. In the band floorplan the longest
+       wire is about 200 um along x and 35 um along y (Irtysh-SLB
+       floorplan, Macro placement).
+       The loop budget still has no skew row.
+     - open
    * - FR-4
      - serious
      - The clock budget had the partitions as the earliest region, against
        R26, where they were the latest (589 to 594 ps), and no skew budget
        for a region's own tree (the bank tree spans 384 um and about 9,800
        flops).
-     - The budget is worked back from 595 ps with a region spread row. The
-       trunk is about 242 um against about 290 um in R26.
-     - R27 clock stage (trunk report)
+     - Applies to the band floorplan too. The budget is worked back from
+       595 ps with a region spread row. The trunk there is about 290 um and
+       reached its root at 300 ps against 250 ps in R26, and the bank tree
+       spans the 338 um core.
+     - R26 trunk report; R27 clock stage for the centre column
    * - FR-5
      - moderate
      - ``clk_core`` enters the west edge 85 to 89 um up a 228 um edge, and the
        AXI4-Lite pins reach 127 um, which is not the southwest corner.
-     - Not made. At the foot of the west edge the pins would enter slice 0's
-       pin channel, which FR-2 shows full.
+     - Applies to the band floorplan too: ``clk_core`` enters 85 to 89 um up
+       the 297 um west edge, at the foot of the band, and the AXI4-Lite pins
+       reach 196 um. Not made. At the foot of the west edge the pins would
+       enter slice 0's pin channel.
      - open
    * - FR-6
      - serious
@@ -265,13 +275,14 @@ last column says so.
        bars, whose resistance is far below the 1.4 mV that must be saved;
        the drop comes from M7 to M9 and the 50 um bump grid, and the plan's
        power counts only the macros.
-     - The denser M5 stays (it costs no routing), but it is not the fix.
-       The upper grid where the drop is worst, and the cells' power from
-       the workload's activity, are open.
-     - open; sign-off ir on a routed top
+     - Applies to the band floorplan too, whose grid has no denser M5 over
+       the SRAMs: 2.72% at slice 5's link RAM against 2.5% (R26). The upper
+       grid where the drop is worst, and the cells' power from the
+       workload's activity, are open.
+     - open; sign-off ir of R26
    * - FR-7
      - minor
      - The floorplan note's margin table gave the north strip to the MAC
        pins' port buffers, which its pin section says the top does not have.
      - The margin table names the partition pins' hold buffers only.
-     - this note
+     - Irtysh-SLB floorplan, Margins

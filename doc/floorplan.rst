@@ -26,9 +26,8 @@ derived from them and from the macro and cell areas.
      - west of each cell macro, where its 523 pins face. It holds their hold
        buffers and the escape on M3, M5 and M7
    * - link RAM channel
-     - 3.2 um
-     - west of each link RAM, for its 75 pins; the centre column's width
-       less four link RAMs, divided by four
+     - 4.0 um
+     - west of each link RAM, for its 75 pins
    * - macro halo
      - 2.0 um
      - no standard-cell row within this distance of a macro or partition
@@ -38,8 +37,21 @@ derived from them and from the macro and cell areas.
    * - north strip
      - 8.64 um
      - between the partitions and the core's north edge, for the hold
-       buffers of the partitions' MAC-side pins, which crowded 4.32 um (R20).
-       A soft blockage keeps global placement out of it (R27)
+       buffers of the partitions' MAC-side pins, which crowded 4.32 um (R20)
+   * - corridor
+     - 20.0 um
+     - between the cell macro row and the band's macros, so that east-west
+       wires need not cross the macro row on M6 alone (R19)
+   * - band margin
+     - 1.2 um
+     - between the frame banks' halo and the partitions
+   * - egress strip
+     - 10.0 um
+     - east of the frame banks, for the egress registers
+   * - routing allowance
+     - 36.0 um
+     - added to the band for the east-west wires (R18), 36.18 um on the row
+       grid
    * - core margin
      - 1.08 um
      - between die and core on every side, at both levels
@@ -71,111 +83,70 @@ pitch. Its M6 stripes are its supply pins, on which the top's M7 straps land.
 Top outline
 -----------
 
-The top has a centre column between banks 1 and 2. Banks 0 and 1 stand west
-of it and banks 2 and 3 east of it, each below its partition. The column
-holds the eight link RAMs in the macro row and the two frame banks between
-partitions 1 and 2, so that the banks' read data, the list walk and the drain
-meet at the middle of the die from both sides.
-
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - derivation
      - value
-   * - bank pitch
-     - two cell macros of 33.25 um with their 9.0 um channels
-     - 84.5 um
-   * - centre column
-     - a frame bank of 33.25 um, its 9.0 um pin channel and two halos
-     - 46.25 um
    * - core width
-     - four bank pitches and the centre column, on the site grid
-     - 384.48 um
+     - four bank pitches
+     - 338.0 um
    * - cell macro row
      - cell macro height, flush with the core's south edge
      - 84.0 um
-   * - band
+   * - band, least
+     - corridor, frame bank of 46.8 um, two halos and band margin
+     - 72.0 um
+   * - band at 52%
      - grown until the top's cells fill 52% of the free rows
-     - 53.81 um
+     - 86.58 um
+   * - band, built
+     - the band at 52% and the routing allowance
+     - 122.76 um
    * - partition band
      - partition height and north strip
      - 88.29 um
    * - die
-     - core and margins
-     - 386.64 x 228.42 um, 88,316 um2, 1.69 to 1
+     - core and margins, the core height on the row grid
+     - 340.16 x 297.27 um, 101,119 um2, 1.14 to 1
 
-The values come from the floorplan of run R27 at the netlist of commit
-d56de05. The floorplan script measures the free rows after the taps are
-placed and grows the band until the top's cells and taps fill 52% of them
-(52.0% of 25,232 um2). We measure the specification's utilisation there, on
-the netlist with its scan flops and before any placement buffer, repair or
-tree. The same cells fill 57.6% of the rows after placement and repair in
-R27, and the routed figure is reported beside the floorplan figure by
-``make floorplan-targets``.
+The values are those of run R24 at the frozen RTL, which R26 routed. The
+top's netlist is far larger than the plan's first estimate (Irtysh-SLB plan,
+Top size), so at its least height the band would hold the top well above
+52%. We keep the macro row and the partitions fixed and let the band grow,
+since each um of band adds a whole core width of rows. The script measures
+the free rows after the taps are placed and repeats until the utilisation is
+within one row of 52%. It then adds the routing allowance, and the rows are
+35.2% used at the floorplan (R24) and 40.16% after the route (R26).
 
-The width sets the ratio, since the height follows from 52%. Without the
-centre column the banks alone give 340.16 um, and at 52% the die was 340.16
-x 261.09 um, 1.30 to 1 (R24). The column's link RAMs and frame banks left
-the band, which is why the band is now 53.81 um against 86.58 um at 52% in
-R24. A wider column (four link RAMs with 4.0 um channels, 49.44 um) gave
-1.716 to 1, which no height within 89,000 um2 brings under 1.7, so the link
-RAM channels take what the frame bank leaves (3.2 um).
+This misses the outline target. The specification asks for near 1.6 to 1
+(1.5 to 1.7), at most 89,000 um2 of die and 52% of the rows at the top, and
+the band floorplan gives 1.14 to 1, 101,119 um2 and 35.2%. Without the
+allowance it would be 340.16 x 261.09 um (88,812 um2, 1.30 to 1), which did
+not route (below). A centre column between banks 1 and 2, holding the link
+RAMs and frame banks, met the outline at its floorplan (386.64 x 228.69 um,
+88,420 um2, 1.69 to 1) but did not route with timing: its global route still
+had 107 gcells of overflow after thirty rounds, with detours that put the
+route's estimate at -2.4 ns (R27). The flow builds the band floorplan.
 
 East-west wires
 ---------------
 
-The partitions use M2 to M6 over a third of the die's height, and the SRAMs
-block M2 to M4 over their row, so every east-west wire crosses a vertical
-cut on M2 or M4 in the band or on M6 over the macro row and band.
+The partitions leave the top only M7, which is vertical, over a third of the
+die, and the cell macros leave it only M6 over their row, so every east-west
+wire uses the band. At 52% the top did not route (R13, R17): a global route
+of R17's tree overflowed on M2, M4 and M6 while M5 was at 42% and M7 at 13%,
+and most of the overflow lay in the macro row, where the eight slices' read
+data head for the drain. With the routing allowance a global route of the
+tree ended with 3 gcells of overflow after 15 rounds (R18). The corridor
+below the link RAMs and frame banks keeps M2 and M4 free above the macro row
+for the same wires (R19).
+
 ``flow/slb_top/route_trial.tcl`` counts the nets whose pins lie on both
-sides of each cut, every 8 um, and the horizontal tracks that cross it. On
-R27's placement:
-
-.. list-table::
-   :header-rows: 1
-
-   * - cut
-     - nets across
-     - M2 tracks
-     - M4 tracks
-     - M6 tracks
-   * - x = 17 um, bank 0
-     - 1,233
-     - 1,739
-     - 1,304
-     - 2,290
-   * - x = 129 um, bank 1
-     - 3,412
-     - 4,072
-     - 3,054
-     - 2,290
-   * - x = 193 um, centre column
-     - 2,987
-     - 3,685
-     - 2,763
-     - 3,535
-   * - x = 257 um, bank 2
-     - 3,231
-     - 1,739
-     - 1,304
-     - 2,290
-   * - x = 353 um, bank 3
-     - 1,289
-     - 1,739
-     - 1,304
-     - 2,290
-
-Cuts through a cell macro channel count M2 and M4 over the macro row too
-(the 4,072 and 3,054 at x = 129 um). With the global route's adjustments
-(M2 0.3, M4 0.15, M6 0.1) a cut between channels has about 4,390 tracks for
-up to 3,400 nets, before the band's local wiring. At the centre cut the
-nets are the crossbar's port data to the slices (1,101), the bank read
-registers into the drain's queue (230), the builder's write data to frame
-bank 1 (222), the egress ring to the egress pins (183) and the sender to the
-ring (91); the rest are local and control nets. The port data are the one
-large flow that no placement shortens: each port's head cell goes to all
-eight slices. R26's placement was not counted this way.
+sides of each vertical cut, every 8 um, and the horizontal tracks that cross
+it. It was run on the centre column only (R27). The band floorplan's
+placement has not been counted.
 
 Macro placement
 ---------------
@@ -187,16 +158,16 @@ Macro placement
      - place
      - orientation
    * - ``fakeram7_256x256`` (8)
-     - one row on the south edge, slices 0 to 3 west of the centre column and
-       4 to 7 east of it, one 9.0 um channel west of each
+     - one row on the south edge, slice 0 at the west, one 9.0 um channel west
+       of each
      - R0, pins facing west
    * - ``fakeram7_256x32`` (8)
-     - two rows of four in the centre column's macro row, slices 0 to 3 in
-       the lower row, a 3.2 um channel west of each
+     - a cluster centred on the die's middle, above the corridor, slice 0 at
+       the west, a 4.0 um channel west of each
      - R0, pins facing west
    * - ``fakeram7_64x256`` (2)
-     - stacked between partitions 1 and 2, bank 1 at the core's north edge,
-       a 9.0 um channel west of them
+     - the band's east end above the corridor, bank 0 at the west, a 9.0 um
+       channel between them and the egress strip east of them
      - R0, pins facing west
    * - ``slb_port`` (4)
      - the north band, port 0 at the west, each above its own bank
@@ -205,28 +176,19 @@ Macro placement
 Macros are snapped to 0.432 um in x, a common multiple of the site and the M5
 track pitch, and to 0.048 um in y, the M4 track pitch of their pins. A
 partition's pins then fall on the top's tracks. Snapping leaves the cell
-macro channels between 8.65 and 9.09 um, the link RAM channels between 2.87
-and 3.47 um and the frame banks' channel at 9.18 um, all within the
-specification's 12 um (R27 floorplan).
-
-The link RAM channels are too narrow for rows, and the hold buffers of the
-link RAM inputs stand on the band's floor above them. With the frame banks
-at the middle, the egress ring was placed beside them, and ``eg_data`` missed
-its output budget by 165 ps at R27's first placement. A region for the
-ring's flops at the band's east end was tried: global placement ignored it
-and the legaliser kept the egress port buffers out of it (DPL-0036), so it
-was taken out. That path is open.
-
-The north strip above the partitions holds rows for the hold buffers of the
-partitions' MAC-side pins. At R27's first placement the placer filled it
-with 8,800 cells of band logic (5,877 logic cells, 1,739 buffers, 936 drain
-flops), whose wires crossed the partitions on M7 alone and crowded the
-strip's few horizontal tracks. A soft blockage over the strip keeps global
-placement out of it, and repair still places its buffers there.
+macro channels between 8.65 and 9.09 um, the link RAM channels between 3.74
+and 4.17 um, 9.09 um between the frame banks, the egress strip at 10.33 um
+and the partition gaps between 2.27 and 2.70 um, all within the
+specification's 12 um (R26 layout figures: 9.09 um for the cell macros, 2.70
+to 10.33 um for the others).
 
 The drain's list walk runs from a link RAM's read data through the next-cell
-select to the address pins of all 16 buffer macros. From the column the
-farthest cell macro address pins (slice 0) lie about 170 um along x.
+select to the address pins of all 16 buffer macros. The farthest cell macro
+address pins (slice 0, near its north-west corner) lie about 160 um along x
+and 45 um along y from the cluster's centre. From the outermost link RAM
+(slice 7) to those pins the floorplan's coordinates give about 200 um along x
+and 35 um along y, and the route was about 230 um in run R07, against the
+200 um of the design review (Irtysh-SLB design review, DR-7).
 
 Pins
 ----
@@ -303,6 +265,8 @@ adds straps above it.
   track; nets from pins under a stripe could then neither leave on M5 nor
   turn onto M4, and the detailed route left 70 violations and one short
   there (R20, R24).
+- The SRAMs' supply pins are M4 bars, which the core grid's M5 stripes cross
+  and connect.
 - The via arrays from M6 to M7 and from M8 to M9 use cut pitches of 0.078 um
   and 0.114 um. The default arrays break the cut spacing of V6 and V8.
 - Each rail is fed from bumps on a 50 um grid, one on every other M9 strap of
@@ -310,13 +274,10 @@ adds straps above it.
   its 16 um pad. The floorplan writes the points to
   ``build/slb_top/power.toml``, which ``signoff/slb_top.power.toml`` copies.
 - The IR drop budget is 0.5% inside a partition and 2.5% at the top. The
-  sign-off ir check measures it (R16 and R25 for the partition, R26 for the
-  top: 2.66% on VDD and 2.72% on VSS, worst at a link RAM whose M4 bars met
-  only two core M5 stripes a rail).
-- Over the SRAMs the M5 stripes stand at a 1.8 um pitch, three times the
-  core grid's, with their own connections to M4 and M6. A link RAM then
-  meets three to five stripes a rail and a cell macro about 18. No signal
-  crosses the macro row on M5, so they cost no routing there.
+  sign-off ir check measures it. The partition meets it (R16, R25). The top
+  misses it with 2.66% on VDD and 2.72% on VSS, worst at slice 5's link RAM
+  (R26). The design review puts the cause in the upper grid and the 50 um
+  bump grid (Irtysh-SLB design review, FR-6), and that fix is open.
 
 Scan
 ----

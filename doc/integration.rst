@@ -17,17 +17,18 @@ marked as an estimate.
 Outline and placement
 ---------------------
 
-The top's floorplan has been redesigned around the number of east-west
-wires that cross a vertical cut, with a centre column between banks 1 and
-2 that holds the link RAMs and the frame banks (R27, doc/floorplan.rst). It
-is placed but not routed yet. The layout rules:
+The top is the band floorplan that last routed (R26, Irtysh-SLB floorplan):
+the cell macros in a row on the south edge, the partitions on the north
+edge, and the top logic, link RAMs and frame banks in the band between
+them. The layout rules:
 
-- The outline is a rectangle near 1.6:1 (1.5 to 1.7) of at most 89,000
-  um2, the sign-off goal on die area.
+- The outline is a rectangle. The goal of near 1.6:1 (1.5 to 1.7) and at
+  most 89,000 um2 is missed (Irtysh-SLB floorplan, Top outline).
 - The four partitions stand on the north edge, port 0 at the west, each
   above its own bank of two cell macros.
-- The MAC pins are on the north edge, egress on the east edge, and
-  AXI4-Lite and the clocks at the southwest corner.
+- The MAC pins are on the north edge and egress on the east edge. The
+  clocks and resets enter the west edge at the foot of the band, with
+  AXI4-Lite above them.
 
 .. list-table::
    :header-rows: 1
@@ -36,12 +37,12 @@ is placed but not routed yet. The layout rules:
      - ``slb_top``
      - ``slb_port``
    * - die
-     - 386.64 x 228.69 um, 88,420 um2 at the floorplan (R27; line FLW-0030
-       of ``build/slb_top/logs/2_floorplan.log``, and the ``SIZE`` of the
-       hand-off LEF once it is routed)
+     - 340.16 x 297.27 um, 101,119 um2 (R26; line FLW-0030 of
+       ``build/slb_top/logs/2_floorplan.log``, and the ``SIZE`` of the
+       hand-off LEF)
      - 81.972 x 79.65 um, 6,529 um2 (R24)
    * - aspect ratio
-     - 1.69:1 (R27)
+     - 1.14:1 (R26)
      - 1.03:1
    * - core margin
      - 1.08 um on every side
@@ -50,10 +51,8 @@ is placed but not routed yet. The layout rules:
      - placed by the chip
      - R0, four times in one row
 
-The top last routed (R26) was 340.16 x 297.27 um (101,119 um2, 1.14:1),
-with its band 36.18 um taller than 52% utilisation needs. That outline
-misses both the ratio and the area and is replaced by the redesign.
-Figures below that come from routed runs are R26's, on the old outline.
+The band is 36.18 um taller than 52% utilisation needs, for the east-west
+wires. Figures below that come from routed runs are R26's, on this outline.
 
 Pins
 ~~~~
@@ -75,22 +74,22 @@ the placement, so the exact positions are in the hand-off LEF.
      - ``rx_*0`` to ``rx_*3``
      - 1,328 (332 a port)
    * - ``slb_top``
-     - west, at the southwest corner
+     - west, the lowest 4 um of the band (85 to 89 um up the edge)
      - M4
      - ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``
      - 4
    * - ``slb_top``
-     - west, above the clocks
+     - west, above the clocks up to 12 um below the partitions
      - M4
      - ``s_axi_*``
      - 106
    * - ``slb_top``
-     - west
+     - west, the top 12 um of the band
      - M4
      - ``test_mode``, ``scan_en``, ``scan_in[9:0]``, ``scan_out[9:0]``
      - 22
    * - ``slb_top``
-     - east
+     - east, over the height of the band
      - M4
      - ``eg_*``
      - 264
@@ -150,8 +149,10 @@ Inside the top:
 - Neighbouring partitions stand 2.5 um apart, crossed only by the top's M7
   straps.
 - A cell macro has a 9.0 um channel on its west side, where its pins face,
-  and a link RAM a 4.0 um channel. The egress strip east of the frame banks
-  is 10.0 um wide.
+  and a link RAM a 4.0 um channel. The frame banks stand 9.0 um apart, and
+  the egress strip east of them is 10.0 um wide.
+- The link RAMs and frame banks stand 20 um above the cell macro row, which
+  leaves a corridor of rows for the east-west wires.
 - A strip of rows 8.64 um tall between the partitions and the north edge
   holds the MAC pins' hold buffers and the ``rx_ready`` port buffers.
 
@@ -214,8 +215,7 @@ analysis enters a bump as four points along the 12 um of strap under its
 16 um pad. The floorplan writes the points to
 ``build/slb_top/power.toml``, which ``signoff/slb_top.power.toml`` copies.
 The measured drops assume bumps at those points, so other bump places need
-the drop computed again. For the redesigned top the points come from the
-floorplan script (``make floorplan``).
+the drop computed again.
 
 The static IR drop is 3% of the supply per rail in all, shared as 0.5%
 inside a partition and 2.5% at the top, because the drops add. The SRAMs
@@ -260,12 +260,12 @@ Clocks
      - shift mode
      - reaches
    * - ``clk_core``
-     - west, southwest corner, M4
+     - west, foot of the band, M4
      - 888.889 ps
      - 10 ns
      - every region of the top and each partition's core side
    * - ``clk_cfg``
-     - west, southwest corner, M4
+     - west, foot of the band, M4
      - ``clk_core`` divided by 2, 1777.778 ps
      - ``clk_core`` divided by 1, 10 ns
      - ``slb_regs`` only
@@ -560,9 +560,9 @@ leaves the gated registers untimed. The sign-off command times shift mode
 in full.
 
 At this commit the hand-off views and their readback have been built and
-checked for the partition only. The top was not routed, so its views, its
-readback and the trunk report have not run on it (Irtysh-SLB
-verification, Hand-off readback).
+checked for the partition only. The top's views and readback have not been
+built (Irtysh-SLB verification, Hand-off readback). The trunk report ran
+on R26's routed top before its ECO.
 
 Known misses and weaknesses
 ---------------------------
@@ -580,10 +580,10 @@ holds:
      - ``slb_top`` has no SIGNOFF PASS; the partition passed whole runs
      - R16, R22, R25, R26
    * - top outline
-     - routed: 340.16 x 297.27 um, 1.14:1, 101,119 um2 against near 1.6:1
-       and 89,000 um2 (R26); redesigned at 386.64 x 228.69 um, 1.69:1,
-       88,420 um2, placed, not routed (R27)
-     - R24, R26
+     - 340.16 x 297.27 um, 1.14:1, 101,119 um2 against near 1.6:1 and
+       89,000 um2; the centre column met both at its floorplan but did not
+       route with timing (R27)
+     - R24, R26, R27
    * - top utilisation
      - 40.16% of the rows routed against 52%; the partition 61.47%
        against 58 (55 to 61)
@@ -614,7 +614,7 @@ holds:
      - R21, R22
    * - drain list walk
      - about 230 um of route from a link RAM through the select to the
-       farthest cell macro, against the plan's 200 um
+       farthest cell macro, against 200 um (Irtysh-SLB design review, DR-7)
      - R07
    * - SRAM views
      - typical-only fakeram Liberty files, derated by 10% at every corner;

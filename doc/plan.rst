@@ -738,22 +738,22 @@ the slow corner:
    * - less 5% derate on that logic
      - about 540
 
-The eight link RAMs stand in two rows of four in the macro row, in a column
-at the middle of the die between banks 1 and 2, with the AND-OR of their
-words above them on the band's floor. The longest wire, from a link RAM to the
-select and on to the farthest cell macro's address pins (slice 0, near its
-north-west corner), is about 170 um along x and 60 um along y, which costs
-about 80 ps buffered on M4 and M5. The run records give the placed and routed
-figures.
+The eight link RAMs stand in one row at the middle of the band, 20 um above
+its floor, with the AND-OR of their words beside them. The longest wire, from
+the outermost link RAM (slice 7) to the select and on to the farthest cell
+macro's address pins (slice 0, near its north-west corner), is about 200 um
+along x and 35 um along y, which costs about 80 ps buffered on M4 and M5. The
+run records give the placed and routed figures.
 
 Clock plan
 ----------
 
-- ``clk_core`` enters at the southwest corner and runs as one placed trunk on
-  M6 and M7 (double width and spacing) to an H-tree root at the middle of the
-  partitions' south edge, then to the four partition clock pins (arrivals
-  within 30 ps), with one branch to the bank group and one to the drain. The
-  tree builder works only below the gates.
+- ``clk_core`` enters the west edge at the foot of the band, 85 to 89 um up
+  the 297 um edge, and runs as one placed trunk on M6 and M7 (double width
+  and spacing) to an H-tree root at the middle of the partitions' south
+  edge, then to the four partition clock pins (arrivals within 30 ps), with
+  one branch to the bank group and one to the drain. The tree builder works
+  only below the gates.
 - The insertion target is 595 ps at the latest ``clk_core`` flop at SS with
   OCV, and every ``clk_core`` flop (enable registers, reset synchronisers
   and ungated flops included) must lie within 100 ps. The budget below puts
@@ -825,13 +825,16 @@ The trunk is built by ``flow/slb_top/clock.tcl`` on the placed top:
 
 - Two BUFx24 stages about 100 um apart run from the pin east along the band's
   floor and north to the root below the middle of the partitions' south
-  edge. The root drives only the H-tree, a BUFx24 midway between each pair of
-  partition pins, so that its wire is symmetric. A second buffer beside the
-  root drives one branch to each gate and one to the ungated flops.
+  edge, about 290 um in all. R26 reached the root at 300 ps on it, against
+  the 250 ps of the budget. The root drives only the H-tree, a BUFx24
+  midway between each pair of partition pins, so that its wire is
+  symmetric. A second buffer beside the root drives one branch to each gate
+  and one to the ungated flops.
 - Each top gate is upsized to ICGx4. The bank gate stands above the link
-  RAMs with its enable flop beside it. The drain gate stands at the centre of
-  its own flops, since above the frame banks its tree spanned 230 um of flops
-  and took 450 ps, which set the insertion of every region (R17). The drain's
+  RAM cluster, 3 um above the frame banks' top edge, with its enable flop
+  beside it. The drain gate stands at the centre of its own flops, since
+  above the frame banks its tree spanned 230 um of flops and took 450 ps,
+  which set the insertion of every region (R17). The drain's
   enable flop and the logic of its D pin stand beside ``eg_ready``, whose
   445 ps input budget binds them. The gates' branches are BUFx24, since each
   runs up to 150 um from the root.
