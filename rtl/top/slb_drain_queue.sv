@@ -1,4 +1,4 @@
-// Cell queue between the list walk and the frame builder, five entries, with the frame planner.
+// Cell queue between the list walk and the frame builder, seven entries, with the frame planner.
 module slb_drain_queue (
   input  logic         clk,
   input  logic         rst_n,
@@ -40,25 +40,27 @@ module slb_drain_queue (
   output logic         third_break
 );
 
+  localparam int ENTRIES = 7;
+
   // ENTRIES
   // An entry is one cell read. Its fields are written from the link entry, and its cell word
   // one cycle later from the banks' registers. A snippet starts only at the first byte of an
   // entry, either in the port's residue (prefix) or at byte 0.
-  logic [255:0] entry_data [5];
-  logic [1:0]   entry_port [5];
-  logic [4:0]   entry_prefix;
-  logic [4:0]   entry_start [5];            // first residue byte
-  logic [5:0]   entry_bytes [5];            // bytes of the cell itself that go into frames
-  logic [5:0]   entry_pair [5];             // bytes of the entry before plus the bytes this one adds after it
-  logic [4:0]   entry_save;                 // the cell holds the start of the port's next snippet
-  logic [4:0]   entry_close;                // the frame ends after this entry
-  logic [4:0]   entry_break;                // the frame ends before this entry
-  logic [4:0]   entry_bypass;               // the residue is in the entry before, not yet in the store
-  logic [4:0]   write_select;               // one-hot slot pointers
-  logic [4:0]   data_select;                // slot whose cell word arrives this cycle
-  logic [4:0]   head_select;
-  logic [4:0]   next_select;
-  logic [4:0]   third_select;
+  logic [255:0]       entry_data [ENTRIES];
+  logic [1:0]         entry_port [ENTRIES];
+  logic [ENTRIES-1:0] entry_prefix;
+  logic [4:0]         entry_start [ENTRIES];      // first residue byte
+  logic [5:0]         entry_bytes [ENTRIES];      // bytes of the cell itself that go into frames
+  logic [5:0]         entry_pair [ENTRIES];       // bytes of the entry before plus the bytes this one adds after it
+  logic [ENTRIES-1:0] entry_save;                 // the cell holds the start of the port's next snippet
+  logic [ENTRIES-1:0] entry_close;                // the frame ends after this entry
+  logic [ENTRIES-1:0] entry_break;                // the frame ends before this entry
+  logic [ENTRIES-1:0] entry_bypass;               // the residue is in the entry before, not yet in the store
+  logic [ENTRIES-1:0] write_select;               // one-hot slot pointers
+  logic [ENTRIES-1:0] data_select;                // slot whose cell word arrives this cycle
+  logic [ENTRIES-1:0] head_select;
+  logic [ENTRIES-1:0] next_select;
+  logic [ENTRIES-1:0] third_select;
 
   // PLANNER STATE
   logic [11:0] room;                        // bytes left in the frame ahead of the arriving entry
@@ -83,7 +85,7 @@ module slb_drain_queue (
   assign new_bytes = {1'b0, last_byte} + 6'd1 - {1'b0, low_byte};
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 5; slot++) begin
+    for (int slot = 0; slot < ENTRIES; slot++) begin
       if (data_select[slot]) begin
         entry_data[slot] <= bm_rd_data;
       end
@@ -114,18 +116,18 @@ module slb_drain_queue (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_select <= 5'b00001;
-      data_select <= 5'b00000;
-      head_select <= 5'b00001;
+      write_select <= ENTRIES'(1);
+      data_select <= '0;
+      head_select <= ENTRIES'(1);
       count <= 3'd0;
     end else begin
-      data_select <= write_select & {5{item_read}};
+      data_select <= write_select & {ENTRIES{item_read}};
       if (item_read) begin
-        write_select <= {write_select[3:0], write_select[4]};
+        write_select <= {write_select[ENTRIES-2:0], write_select[ENTRIES-1]};
       end
       case (pop)
-        2'd1: head_select <= {head_select[3:0], head_select[4]};
-        2'd2: head_select <= {head_select[2:0], head_select[4:3]};
+        2'd1: head_select <= next_select;
+        2'd2: head_select <= third_select;
         default: head_select <= head_select;
       endcase
       case (pop)
@@ -136,8 +138,8 @@ module slb_drain_queue (
     end
   end
 
-  assign next_select = {head_select[3:0], head_select[4]};
-  assign third_select = {head_select[2:0], head_select[4:3]};
+  assign next_select = {head_select[ENTRIES-2:0], head_select[ENTRIES-1]};
+  assign third_select = {head_select[ENTRIES-3:0], head_select[ENTRIES-1:ENTRIES-2]};
 
   // FRAME PLANNER
   // Each snippet length is checked against the room left in the frame as its first cell arrives
@@ -217,7 +219,7 @@ module slb_drain_queue (
   always_comb begin
     head_data = '0;
     next_data = '0;
-    for (int slot = 0; slot < 5; slot++) begin
+    for (int slot = 0; slot < ENTRIES; slot++) begin
       head_data = head_data | (entry_data[slot] & {256{head_select[slot]}});
       next_data = next_data | (entry_data[slot] & {256{next_select[slot]}});
     end
@@ -245,7 +247,7 @@ module slb_drain_queue (
     next_break = 1'b0;
     next_bypass = 1'b0;
     third_break = 1'b0;
-    for (int slot = 0; slot < 5; slot++) begin
+    for (int slot = 0; slot < ENTRIES; slot++) begin
       if (head_select[slot]) begin
         head_port = head_port | entry_port[slot];
         head_prefix = head_prefix | entry_prefix[slot];
@@ -274,7 +276,7 @@ module slb_drain_queue (
   // ASSERTIONS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      no_overflow: assert (!(item_read && (count == 3'd5) && (pop == 2'd0)))
+      no_overflow: assert (!(item_read && (count == 3'(ENTRIES)) && (pop == 2'd0)))
         else $error("drain cell queue overflow");
       no_underflow: assert ({1'b0, pop} <= count)
         else $error("drain cell queue popped past its last entry");

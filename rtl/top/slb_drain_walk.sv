@@ -102,7 +102,7 @@ module slb_drain_walk (
   assign take_candidate = candidate_valid && (end_here || (!item_read && !pending));
   assign take = take_same || take_candidate || (!item_read && pending && pending_take);
   assign want = follow_link || other_want;
-  assign credit = ({1'b0, queue_count} + {3'b000, item_read}) <= 4'd4;
+  assign credit = ({1'b0, queue_count} + {3'b000, item_read}) <= 4'd6;
   assign go = bank_open && credit;
 
   assign dr_rd_valid = want && go;
