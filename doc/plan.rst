@@ -399,12 +399,12 @@ joined into ``bm_rd_data`` one cycle later, so the 256-bit wires across the die
 to the drain start at flops (R22; before, the OR of eight slices' RAM outputs
 crossed the cell macro row in the cycle of the read and was the top's worst
 path in R20). Each cell read enters a
-five-entry queue as its link entry leaves the RAM, and its data word is
+seven-entry queue as its link entry leaves the RAM, and its data word is
 written into that entry one cycle later. A builder decision on an entry whose
 word arrives in the decision cycle takes the word from ``bm_rd_data`` itself. In the cycle of the link entry the frame planner
 checks the length of any snippet that starts in the cell against the room
 left in the frame, so the frame break is kept as a flag with the entry. The
-walk issues a read only while the queue holds at most four cells, counting
+walk issues a read only while the queue holds at most six cells, counting
 the one in flight.
 
 The builder then works in two stages. In the decision stage it looks only at
@@ -733,18 +733,24 @@ frame only when the sender reads that bank's last beat, and must have closed
 it when the sender finishes the other bank, so every decision must write a
 beat. A decision that writes none costs one egress beat.
 
-The table gives the two-bank figure. The RTL reaches it except where a short
-head meets an empty queue behind it:
+The table gives the two-bank figure. The RTL reaches it when the walk can
+read at least one cell for every beat:
 
-- A head that leaves the beat short with no entry behind it takes a decision
-  without a beat. The walk reads one cell a cycle, so the queue regains the
-  entry only while the builder pauses, and the read credit of four cells gives
-  it back.
-- In simulation of four ports at line rate with the buffer full, 216-byte
-  snippets (61-beat frames) gave 975 beats in 1,000 cycles and 76-byte
-  snippets (62-beat frames) 973. The two-bank figure for both is 1.00.
+- A head that leaves the beat short needs the entry behind it in the same
+  decision, or the decision writes no beat. The queue holds seven entries and
+  the walk reads while it holds at most six, counting the read in flight, so
+  the entries gained while the builder pauses are kept. In simulation of four
+  ports at line rate with the buffer full, 76-byte snippets (62-beat frames)
+  run at 1.00. Six entries with a credit of five leave 7 beats in 1,000
+  unsent there.
+- 216-byte snippets (61-beat frames) run at 1.00 in the bench's 2,000-cycle
+  window. Over a longer run that keeps packets dropped at every port, about
+  four in five of them end in a cell that holds no start of a next snippet,
+  and such a snippet takes seven cell reads for 6.75 beats. The walk then
+  reads in every cycle and the egress carries 977 beats in 1,000 cycles, with
+  six or seven queue entries alike.
 - The late close (see the drain's pipeline) removed the other lost decision,
-  so 144-byte snippets now run at 1.00.
+  so 144-byte snippets run at 1.00.
 
 .. list-table::
    :header-rows: 1
