@@ -1810,7 +1810,12 @@ module slb_tb;
     for (int k = 0; k < 50; k++) begin
       wait_egress_idle(50);
       read_register(port_register(port, CELLS_HELD), data);
-      if (data == 2) return;
+      if (data == 2) begin
+        // A cell is freed when the drain reads it into a frame bank, before
+        // its frame leaves, so the last frames may still be on their way.
+        wait_egress_idle(50);
+        return;
+      end
     end
     report_error($sformatf("port %0d: CELLS_HELD %0d, not back to 2", port, data));
   endtask
