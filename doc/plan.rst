@@ -386,14 +386,9 @@ after the never-used cells are spent, ``rx_ready`` still falls on a few
 ``rx_clk`` cycles while the buffer fills. End cells then wait for the length
 queue on only 3 cycles, and the write buffers fill because grants are lost,
 so that limit lies in the write path and allocation, not in the length queue.
-A deeper write buffer does not remove it. We tried the head with a ring of
-two, three and seven cells behind it in our own Verilator build of the bench
-at the sign-off period. ``rx_ready`` still fell in that phase on 11, 7 and 0
-``rx_clk`` cycles with the default seed, and on 2 and 3 cycles with seed 7
-at four and eight cells, against 8 and 14 with two cells. The grants fall
-short of the arriving cells by more than seven cells of buffering can
-bridge, so the write buffer stays at two cells and the remedy has to raise
-the grant rate.
+The write buffer stays at two cells. Four to eight cells a port left
+the four-port 32-byte phase stalling with some seeds (run R28), so the
+remaining limit is the grant rate, not the buffer depth.
 
 The drain walks one cell a cycle. Within a snippet the next address is the
 link entry's ``next``, read the cycle before, and this one-cycle loop is the
