@@ -258,7 +258,9 @@ module slb_list_mgr (
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 4; port++) begin
-      issued_slot[port] <= rewrite_slot[port];
+      for (int lane = 0; lane < 2; lane++) begin
+        issued_slot[port][lane] <= rewrite_slot[port][lane];
+      end
     end
   end
 
