@@ -1,19 +1,19 @@
 name,figure,value
 slb_port,bench_drain_beats_per_kcycle,1000
 slb_port,bench_rx_stall_cycles,0
-slb_port,cell_area_um2,3772.04
-slb_port,core_area_um2,6184.63
-slb_port,die_area_um2,6529.07
-slb_port,excepted_endpoints,23807
+slb_port,cell_area_um2,3727.81
+slb_port,core_area_um2,6076.89
+slb_port,die_area_um2,6418.41
+slb_port,excepted_endpoints,23957
 slb_port,exceptions,17
-slb_port,hold_slack_ns,0.007297
+slb_port,hold_slack_ns,0.007336
 slb_port,max_delays_ns,18.6889
 slb_port,period_ns,0.888889
-slb_port,power_mw,10.1984
-slb_port,setup_slack_ns,0.019847
-slb_port,synth_cells,24015
-slb_port,timed_endpoints,20451
-slb_port,wire_length_um,125030
+slb_port,power_mw,9.43617
+slb_port,setup_slack_ns,0.016094
+slb_port,synth_cells,23120
+slb_port,timed_endpoints,20370
+slb_port,wire_length_um,122809
 slb_top,bench_drain_beats_per_kcycle,1000
 slb_top,bench_rx_stall_cycles,0
 slb_top,cell_area_um2,14798.3

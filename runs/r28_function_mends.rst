@@ -1,0 +1,135 @@
+R28: four function mends, the partition laid out again, the top on the band floorplan
+=====================================================================================
+
+Four function faults were found on 60b5fb9, each with a case that failed
+there. This run mends them, adds a testbench case for each, lays the
+partition out again at the mended RTL and takes the top as far as the
+session allowed. The partition's bench now runs the top's twelve runs.
+
+The faults and their mends
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - cause
+     - mend
+     - test (fails on 60b5fb9)
+   * - a packet right behind a kept one is decided with the kept snippet's
+       whole reservation (quota 67: the 300-byte packet dropped 0 or 1
+       ``rx_clk`` cycles behind a 100-byte one)
+     - the give-back reached the room flags about four core cycles after
+       the last beat, through the packer's trailer
+     - the slicer settles the snippet's cells the cycle after its last beat
+       (settled cells and the open reservation kept apart in the credit), so
+       the next first beat sees them; a first beat after an aborted snippet
+       waits that one cycle
+     - ``review_quota``: 8 of 24 pairs dropped on 60b5fb9; bursts against the
+       reference model's lowest credit
+   * - a statistics request just after a core reset is taken and never
+       answered (partition alone)
+     - ``st_ready`` was the gate enable, which is high while the core reset
+       holds the statistics unit
+     - ``st_ready`` is qualified by the synchronised core reset
+     - ``make stats-reset``: 12 of 28 requests lost, ``st_ready`` high on 142
+       edges in reset
+   * - ``eg_valid`` falls with equal frames backlogged (128-, 200- and
+       60-byte packets)
+     - a close that took a cycle of its own when the next entry had not
+       arrived, and a five-entry drain queue that fell to its head alone
+     - the builder closes a frame beside the next frame's first decision,
+       and the drain cell queue holds seven entries with a read credit of six
+     - ``workload``: ``eg_valid`` low on 8, 14 and 51 of 2,000 cycles
+   * - one port alone stalls ``rx_ready`` on back-to-back 17-byte packets
+     - the two-entry length queue finished at most one rewrite every two
+       cycles, and lost its cycle to the drain's read of the same start cell
+     - a ring of eight entries a port with two rewrite lanes (even and odd
+       slices), rewrites out of order, cancel only at the front
+     - ``line_rate`` phase 6: ``rx_ready`` low on 31 or 32 of 1,422 offered
+       cycles
+
+The stale reset comment of the partition's function-mode constraints was
+reworded to the split as it stands.
+
+The burst check of ``review_quota`` first failed on the mended RTL with
+three packets read as dropped. A trace showed them delivered 12 to 16 core
+cycles after the check: the drain frees a cell when it reads it into a frame
+bank, before its frame leaves, so ``CELLS_HELD`` back at 2 did not mean the
+frames were out. The bench now waits for 50 quiet egress cycles after that
+read. The quota in effect equalled the bench's in each case, and no
+assertion fired.
+
+The four-state simulation stopped building on the new length queue (Icarus
+rejects an assignment of a whole array slice). The copy is now written lane
+by lane (commit 8de33ca), with the same logic.
+
+What is still open
+------------------
+
+With four ports of back-to-back 32-byte one-beat packets, ``rx_ready`` still
+falls in ``line_rate`` on 4 and 14 offered ``rx_clk`` cycles on ports 0 and
+1. In that phase end cells waited for the length queue on 3 cycles only, and
+the write buffers filled on lost write grants. Two changes were tried in
+local builds and not kept: search origins 0 to 3 for the cell allocation
+(same figures at the sign-off period), and a deeper crossbar write buffer
+(four and eight cells a port still stalled 2 and 3 cycles with seed 7). The
+limit is the grant rate.
+
+While ``line_rate`` fails, sign-off's coverage and mutants cannot run at
+either level, and the partition's gate-level ``line_rate`` runs fail with it.
+For information only, a configuration in the build folder with the eleven
+other runs gave:
+
+.. code-block:: text
+
+   coverage lines    99.934 % (at least 90), 1504 of 1505 covered
+   coverage branches 99.057 % (at least 90), 630 of 636 covered
+   mutants all       86.667 % (at least 85), 26 of 30 caught
+   mutants control   85 % (at least 70), 17 of 20 caught
+
+Two survivors lie in the new logic: bit 0 of ``state_next`` for
+``LENGTH_SEND`` in the list manager (survivor 30) and ``next_prefix`` stuck
+at 0 in the drain queue (survivor 101). Neither has a better test yet.
+
+Cell counts after synthesis (flat, buffers and ties in):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - 60b5fb9
+     - R28
+   * - slb_port
+     - 24,015
+     - 23,120
+   * - slb_top
+     - 90,711
+     - 111,596 (length queue +15,342, drain queue about +6,000)
+
+The partition
+-------------
+
+The partition was built from its RTL to GDS at the mended RTL (seven
+threads) and given a whole ``signoff run --record``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  drc, lvs, routing, grid, ir, power, crossings, equiv, placement, size
+   OPEN  bench        15 of 16 items passed (line_rate, pending)
+   OPEN  coverage, mutants, gatesim (line_rate, pending)
+
+Setup at SS is +16.1 ps (``st_sel`` into the statistics unit), hold at FF
++7.3 ps, the die 6,418.4 um2 and power 9.44 mW.
+
+The top
+-------
+
+The centre column of R27 met the outline at its floorplan but routed only
+with detours (107 gcells of overflow after thirty rounds, -2.4 ns on that
+route). The top's floorplan, grid and margins are back to the band
+floorplan of R26, the last top that routed, with R27's clock stage (each
+lone flop on a branch of its own at the ungated flops' mean).
