@@ -422,9 +422,9 @@ whatever the packet length (Irtysh-SLB requirements), and the receive FIFO
 is sized so that ``rx_ready`` never falls in sustained traffic (Irtysh-SLB
 plan, Receive FIFO depth and wake). The interface specification (Irtysh-SLB
 interface, MAC receive ports) gives this only for packets of two beats or
-more, and lets ``rx_ready`` fall for back-to-back one-beat packets on two or
-more ports. The bench holds the design to the requirement, so this run fails
-on the current RTL and stays in as a listed miss.
+more, and lets ``rx_ready`` fall for back-to-back one-beat packets on four
+ports. The bench holds the design to the requirement, so this run fails on
+the current RTL and stays in as a listed miss.
 
 The sign-off command takes at most twelve bench runs, and the bench already
 had twelve. The one-beat phases therefore run in ``test=line_rate``, after
@@ -490,10 +490,10 @@ drained buffer.
 Listed miss
 ~~~~~~~~~~~
 
-``test=line_rate`` fails on the RTL of commit 269ff08, the RTL freeze, which
-is unchanged since. In the sign-off command's bench check the 64-byte and 64-
-to 127-byte phases pass, and every one-beat phase fails on every port.
-``rx_ready`` was low with a beat offered in these ``rx_clk`` cycles:
+``test=line_rate`` fails in its four-port 32-byte phase on the RTL of run
+R28. Every other phase passes, one port alone with 17-byte packets (phase 6)
+and 1 to 32 bytes (phase 7) among them. ``rx_ready`` was low with a beat
+offered in these ``rx_clk`` cycles in the sign-off command's bench check:
 
 .. list-table::
    :header-rows: 1
@@ -504,48 +504,35 @@ to 127-byte phases pass, and every one-beat phase fails on every port.
      - port 2
      - port 3
    * - 1, 17 to 32 bytes
-     - 199
-     - 209
-     - 204
-     - 238
+     - 0
+     - 0
+     - 0
+     - 0
    * - 2, 17 bytes
-     - 464
-     - 589
-     - 480
-     - 919
+     - 0
+     - 0
+     - 0
+     - 0
    * - 3, 32 bytes
-     - 216
-     - 221
-     - 195
-     - 193
+     - 5
+     - 13
+     - 0
+     - 7
    * - 4, 17 to 32 bytes, two ports
-     - 412
-     - 415
-     -
-     -
-   * - 5, 64 bytes, two ports
      - 0
      - 0
      -
      -
-
-The ports took 74 to 94% of their offered beats in the one-beat phases, and
-``FIFO_FULL`` read 230, 180, 138 and 477 at the end. The run reported 35
-errors:
 
 .. code-block:: text
 
-   line_rate_one_beat: phase 2, port 3 took 2603 beats of 3527 rx_clk cycles, rx_ready low in 919
-   line_rate_one_beat: phase 4, port 0 took 2250 beats of 2667 rx_clk cycles, rx_ready low in 412
-   line_rate_one_beat: phase 5, port 0 took 886 beats of 889 rx_clk cycles, rx_ready low in 0
-   ERROR 49252.476 ns: port 3: FIFO_FULL 477
-   run line_rate: 52164 packets sent, 32442 snippets in 746 frames, 0 cut beside a busy egress, 4954 stalled rx cycles, 49.2 us, 35 errors
+   line_rate_one_beat: phase 3, port 1 took 3530 beats of 3549 rx_clk cycles, rx_ready low in 13
+   line_rate_one_beat: phase 3, port 3 took 3515 beats of 3527 rx_clk cycles, rx_ready low in 7
+   run line_rate: 59927 packets sent, 36194 snippets in 2055 frames, 0 cut beside a busy egress, 25 stalled rx cycles, 56.3 us, 6 errors
    BENCH FAIL
 
-The counts move with the random seed. Our own Verilator build of the same
-bench gave 187 to 465 stall cycles a port and phase in ``test=line_rate``,
-and 190 to 831 in ``+test=line_rate_one_beat`` alone, with no stall in the
-64-byte phases either time.
+The counts move with the history of the cell allocation and with the seed
+of the run.
 
 The checks also pass where the design meets them. A scratch copy of the
 bench with phases 1 to 4 at two-beat lengths (33 to 64, 33 and 64 bytes) and

@@ -68,8 +68,8 @@ What is still open
 ------------------
 
 With four ports of back-to-back 32-byte one-beat packets, ``rx_ready`` still
-falls in ``line_rate`` on 4 and 14 offered ``rx_clk`` cycles on ports 0 and
-1. In that phase end cells waited for the length queue on 3 cycles only, and
+falls in ``line_rate`` on 5, 13, 0 and 7 offered ``rx_clk`` cycles on ports
+0 to 3 (the sign-off bench at the RTL of this run). In that phase end cells waited for the length queue on 3 cycles only, and
 the write buffers filled on lost write grants. Two changes were tried in
 local builds and not kept: search origins 0 to 3 for the cell allocation
 (same figures at the sign-off period), and a deeper crossbar write buffer

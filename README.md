@@ -8,44 +8,40 @@ them as frames of up to 2 KB on one 256-bit egress stream. It is built in
 ASAP7 at 1.125 GHz as two levels: the port partition `slb_port`, hardened once
 and placed four times, and the top `slb_top` with 18 SRAMs.
 
-![slb_top after its clock stage in run R27: partitions on the north edge, the cell macros in the south row, the centre column with the link RAMs and frame banks, the placement density over the band, and the clock trunk and branches as lines from pin to load (not yet routed)](doc/images/slb_top_r27_clock_stage.png)
+![slb_top after its clock stage in run R28: partitions on the north edge, the cell macros in the south row, the link RAM cluster and the frame banks in the band, the placement density, and the clock trunk and branches as lines from pin to load (not yet routed)](doc/images/slb_top_r28_clock_stage.png)
 
-The design is **not signed off**. The partition is: it is routed, streamed
-to GDS and passes a whole `signoff run` with `--record` under the limits as
-corrected at RTL freeze (SIGNOFF PASS, 27 checks, R27; first at commit
-591718b in R16, and with the same figures in R22 and R25).
+The design is **not signed off**.
 
-The top's last routed layout (R26) is on its old floorplan, 340.16 x 297.27
-um (101,119 um2, 1.14:1), whose band was 36 um taller than 52% needs for
-the global route. It routes with 0 violations and, after an ECO, misses
-setup at SS by 10.5 ps on 33 endpoints, the static IR drop (2.72% against
-2.5%), the clock targets (latest `clk_core` flop 655.4 ps, spread 382.1 ps)
-and the new die area goal of 89,000 um2. The top's floorplan is now
-redesigned around a centre column (R27): the link RAMs stand in the macro
-row between banks 1 and 2 and the frame banks between partitions 1 and 2,
-which gives 386.64 x 228.69 um (88,420 um2, 1.69:1) at 52% of the rows. A
-soft blockage keeps band logic out of the strip above the partitions. A
-global route of its placement with three congestion rounds reads 6,091
-gcells of overflow, all horizontal in the band's middle, against 70,476
-with the strip open, and 107 after thirty rounds, at the price of detours
-that leave that route's timing estimate at -2.4 ns. The redesigned top has not been routed: R27 took it
-through placement and its clock stage, where the regions balanced at about
-690 ps against the 595 ps target. A design review of the redesign
-(doc/design_review.rst, FR-1 to FR-7) found the east-west tracks near full
-at the worst cut, the pin escape of the macros tight, and the IR fix aimed
-at the wrong layers; those rows are open.
+Run R28 mended four function faults: a packet right behind another is now
+decided on the previous snippet's give-back, `st_ready` stays low through a
+core reset, equal frames keep egress at one beat a cycle (a late close in
+the drain builder and a seven-entry drain queue), and one port alone with
+one-beat packets no longer stalls `rx_ready` (a length queue of eight
+entries a port with two rewrite lanes). Each has a testbench case that
+failed on the RTL before the mend. One miss stays: with four ports of
+back-to-back 32-byte one-beat packets, `rx_ready` falls on 5, 13, 0 and 7
+offered cycles on ports 0 to 3 in the bench run `line_rate`. While that run fails,
+sign-off's coverage and mutants cannot run at either level.
 
-The line-rate bench run with one-beat packets fails: `rx_ready` falls on
-193 to 919 offered `rx_clk` cycles a port and phase (R27's bench). While it
-fails, coverage and mutants cannot run, and they stand in `signoff/pending`
-with their last figures. The four-state reset simulation builds and passes
-again, after the egress ring's lane rotation was rewritten in a form that
-Icarus accepts and proven equivalent to the old one.
+The partition's sign-off runs the top's testbench with the partition as
+`dut.u_port0`, all twelve runs. At the mended RTL the partition is routed,
+streamed to GDS and given a whole `signoff run --record` (R28): 23 checks
+pass, timing, DRC, LVS and IR among them, and the run ends SIGNOFF OPEN on
+`line_rate` and the checks that need it (bench, coverage, mutants, gate-level
+simulation). Its last SIGNOFF PASS (R27) was on the RTL before the mends and
+on ten runs.
 
-**RTL freeze** was declared at commit 269ff08. Since then only the egress
-ring's lane rotation changed, for the four-state simulation, with a formal
-equivalence check against the frozen module (doc/verification.rst). Every
-open item is in `signoff/pending`.
+The top is not routed at the mended RTL. Its floorplan is back to the band
+floorplan of R26, 340.16 x 310.50 um at this RTL, since the centre column of
+R27 met the outline at its floorplan but routed only with detours (107
+gcells of overflow after thirty rounds, -2.4 ns). The outline target (near
+1.6:1, at most 89,000 um2) is missed on this floorplan. R28 took the top
+through placement (WNS -22.5 ps) and its clock stage, where the regions
+balanced near 730 ps against the 595 ps target. The last routed top is R26,
+on the RTL before the mends.
+
+RTL freeze was declared at commit 269ff08; the mends of R28 have changed
+the RTL since. Every open item is in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -56,24 +52,26 @@ the fakeram macros rest on their typical-only views and are estimates.
 |---|---|---|---|
 | egress beats per 1,000 core cycles, 112-byte workload | at least 1000 | 1000 | bench `test=workload` (R08, R11) |
 | `rx_ready` stall cycles in the workload | 0 | 0 | bench `test=workload` (R08, R11) |
-| `rx_ready` stall cycles at line rate, one-beat packets (17 to 32 bytes) on four and on two ports | 0 | missed: 193 to 919 a port in each one-beat phase, 0 with 64-byte packets | bench `test=line_rate` |
+| `rx_ready` stall cycles at line rate, one-beat packets on one, two and four ports | 0 | missed on four ports with 32-byte packets: 5, 13, 0 and 7 on ports 0 to 3; 0 in the other one-beat phases, one port alone with 17-byte packets among them | bench `test=line_rate` (R28) |
 | one-port 80-byte backlog, 64-byte packets on every port | one beat a cycle with equal frames | 998, 996 | bench `test=review_frames` (R04) |
+| `eg_valid` with equal frames backlogged, 128-, 200- and 60-byte packets on every port | high in every cycle | 0 low cycles in 2,000 each, and with 112, 144, 240 and 64 bytes | bench `test=workload` (R28) |
+| decision of a packet 0 to 8 `rx_clk` cycles behind a kept one | per the credit rule | cut as the rule gives, on every port and gap | bench `test=review_quota` (R28) |
 | receive FIFO wake latency | at most 7 core cycles | 4, 5 with a late capture | `make wake` (R08) |
 | `RX_FIFO_DEPTH` | 6 to 8, nearest 24,000 placed cells | 8: 24,393 placed cells after routing | R16 |
-| top cells | 82,000 planned (corrected at RTL freeze; about 16,000 first estimated) | 81,601 routed, buffers and ties aside (R25); 90,951 at synthesis, per unit in the plan (`make unit-sizes`) | R25, R27 |
+| top cells | 82,000 planned (corrected at RTL freeze; about 16,000 first estimated) | 111,596 at synthesis after the mends (R28); 81,601 routed before them, buffers and ties aside (R25) | R25, R28 |
 | partition utilisation | 58% | 58.4% at floorplan, 61.5% routed | R16 |
-| top utilisation | 52% at the floorplan | 52.0% of 25,244 um2 of rows on the centre column floorplan, not routed (R27); 40.16% routed on the old floorplan with its band 36.18 um taller (R26) | R26, R27 |
-| outline | near 1.6:1, at most 89,000 um2 | 386.64 x 228.69 um, 1.69:1, 88,420 um2 on the centre column floorplan, not routed (R27); routed: 340.16 x 297.27 um, 1.14:1, 101,119 um2 (R26) | R26, R27 |
-| macro channels | at most 12 um | widest 9.18 um (frame banks); cell macros 8.65 to 9.09 um, link RAMs 2.87 to 3.47 um (R27 floorplan) | R27 |
-| setup WNS at SS, partition | 0 at sign-off | +19.8 ps routed | R16 |
-| hold WNS at FF, partition | 0 at sign-off | +7.3 ps routed | R16 |
+| top utilisation | 52% at the floorplan | missed: 37.2% of 42,348 um2 of rows on the band floorplan at the mended RTL (R28); 40.16% routed (R26) | R26, R28 |
+| outline | near 1.6:1, at most 89,000 um2 | missed: 340.16 x 310.50 um, 1.10:1, 105,620 um2 on the band floorplan at the mended RTL, not routed (R28); routed: 340.16 x 297.27 um, 1.14:1, 101,119 um2 (R26); the centre column met it at its floorplan but did not route (R27) | R26, R27, R28 |
+| macro channels | at most 12 um | 9.0 um west of each cell macro and 4.0 um west of each link RAM, as set in the floorplan script (band floorplan, R26) | R26 |
+| setup WNS at SS, partition | 0 at sign-off | +16.1 ps routed at the mended RTL | R28 |
+| hold WNS at FF, partition | 0 at sign-off | +7.3 ps routed at the mended RTL | R28 |
 | setup WNS at SS, top | 0 at sign-off | missed: -10.5 ps routed at sign-off and flat after the ECO, 33 of 34,608 endpoints, met at TT and FF; -61.6 ps before it (R26); R25 read -60.0 ps with the partition views short and -100.1 ps with corrected ones | R25, R26 |
 | hold WNS at FF, top | 0 at sign-off | met at every corner in both modes after the ECO, routed at sign-off; +6.4 ps flat at FF; -9.9 ps on one pin before it (R26) | R26 |
-| coverage, lines and branches | 90% | 99.9% and 99.4% at the frozen RTL (CI at commit 3400456) | R24 |
-| mutants caught, top (all) | 85% | 90.0%, 27 of 30, and 17 of 20 of the control set, at the frozen RTL; survivors in doc/verification.rst | R24 |
+| coverage, lines and branches | 90% | not run by sign-off while `line_rate` fails; 99.93% and 99.06% on the eleven other runs, in a configuration for information only (R28) | R28 |
+| mutants caught, top (all, control) | 85%, 70% | not run by sign-off while `line_rate` fails; 26 of 30 and 17 of 20 on the eleven other runs, for information only (R28) | R28 |
 | SLVT share | at most 28% | 4.8% partition, 9.8% top, 7.3% over the design, routed | R26 |
-| static IR drop | 0.5% partition, 2.5% top | 0.28% partition (R16); missed at the top: 2.72% routed, 3.01% in all against 3.0% (R26) | R16, R26 |
-| `clk_core` insertion and skew | 595 ps, 100 ps | missed: routed after the ECO, flat with SPEF, latest flop 655.4 ps and a spread of 382.1 ps over every flop; flop means 561 to 579 ps by region in the trunk report before the ECO (R26); on the redesigned top's clock stage, with placement parasitics, every region balanced near 690 ps and the enable and synchroniser flops within 7 ps of the ungated mean (R27) | R26, R27 |
+| static IR drop | 0.5% partition, 2.5% top | 0.29% VDD, 0.34% VSS partition at the mended RTL (R28); missed at the top: 2.72% routed, 3.01% in all against 3.0% (R26) | R26, R28 |
+| `clk_core` insertion and skew | 595 ps, 100 ps | missed: routed after the ECO, flat with SPEF, latest flop 655.4 ps and a spread of 382.1 ps over every flop; flop means 561 to 579 ps by region in the trunk report before the ECO (R26); at the mended RTL's clock stage on the band floorplan, with placement parasitics, every region balanced at 723 to 737 ps and the enable and synchroniser flops within 8 ps of the ungated mean (R28) | R26, R28 |
 | partition clock pin arrivals | within 30 ps | 1.9 ps routed, flat | R26 |
 | `clk_cfg` against `clk_core` at crossing flops | within 60 ps | 9.8 ps routed after the ECO, flat | R26 |
 | `rx_clk` insertion and skew | 350 ps, 80 ps | 179.0 ps and 13.9 ps routed, flat with the top | R26 |
