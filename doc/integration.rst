@@ -607,11 +607,11 @@ holds:
      - 2.72% at the top against 2.5%, 3.01% in all against 3.0%
      - R26
    * - ``rx_ready`` with one-beat packets
-     - back-to-back packets of 32 bytes or fewer at full rate on two or more
-       ports fill the receive FIFO (``rx_ready`` low on 212 to 248 offered
-       cycles a port in 25.4 us of 32-byte packets); guaranteed for packets
-       of 33 bytes and more
-     - R21, R22
+     - back-to-back 32-byte packets at full rate on four ports fill the
+       receive FIFO on a few cycles (``rx_ready`` low on 0 to 13 offered
+       cycles a port in 8,000 core cycles); guaranteed for packets of 33
+       bytes and more, and for one-beat packets on one or two ports
+     - R28
    * - drain list walk
      - about 230 um of route from a link RAM through the select to the
        farthest cell macro, against 200 um (Irtysh-SLB design review, DR-7)
