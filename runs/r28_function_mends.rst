@@ -133,3 +133,49 @@ with detours (107 gcells of overflow after thirty rounds, -2.4 ns on that
 route). The top's floorplan, grid and margins are back to the band
 floorplan of R26, the last top that routed, with R27's clock stage (each
 lone flop on a branch of its own at the ungated flops' mean).
+
+At the mended RTL the band floorplan grows to 340.16 x 310.50 um (band
+137.34 um), and the rows are 37.2% filled (42,348 um2 of rows). The outline
+target is missed by it (1.10:1, 105,620 um2 against near 1.6:1 and at most
+89,000 um2).
+
+.. code-block:: text
+
+   [INFO FLW-0030] die 340.16 x 310.50 um, bank pitch 84.50 um, band 137.34 um
+   [INFO FLW-0031] utilisation 37.2% of 42348.1 um2 of rows
+
+Placement ends at WNS -22.5 ps (TNS -2,941 ps, 379 endpoints), worst into
+the list manager's ``rewrite_entry`` registers, the new length queue. Before
+the placement repair the worst was -154.2 ps at a cell macro's address.
+
+The clock stage balanced the regions at 723 to 737 ps with placement
+parasitics, against the 595 ps target (R27 on the centre column: about 690
+ps). The bank region now holds 11,387 flops, and its tree reaches 736.3 ps
+without delay; the partitions (608.2 ps) and the ungated flops (416.5 ps)
+are delayed to it. The lone flops sit within 8 ps of the ungated mean:
+
+.. code-block:: text
+
+   [INFO FLW-0044] partitions delayed by 7 buffers: 608.2 -> 736.6 ps (target 731.4 ps)
+   [INFO FLW-0044] bank delayed by 0 buffers: 736.3 -> 736.3 ps (target 731.4 ps)
+   [INFO FLW-0044] drain delayed by 1 buffers: 712.5 -> 727.2 ps (target 731.4 ps)
+   [INFO FLW-0044] ungated delayed by 16 buffers: 416.5 -> 723.5 ps (target 731.4 ps)
+   [INFO FLW-0046] u_rst_egress_sync.stage2$_DFF_PN0_/CLK delayed by 19 buffers: 719.0 ps, ungated flops 723.5 ps
+   [INFO FLW-0041] clk_cfg delayed by 28 buffers: clk_core 724.7 ps, clk_cfg 714.2 ps at slb_regs
+
+After the tree, setup read -212.9 ps (TNS -54,368 ps on 5,007 endpoints),
+worst into the egress skid's ``read_lane`` and ``valid`` registers, and the
+stage's repair had brought it to -140.8 ps in its first passes.
+
+This top run was synthesized from the RTL as it stood at commit 7f37a06,
+before the list manager's lane-by-lane copy (commit 8de33ca), which Icarus
+needed.
+That commit changes no logic, but the netlist differs, so ``make`` takes the
+top again from its floorplan.
+
+The picture is the summary script (``flow/lib/image_summary.tcl``) on the
+database saved when the tree was built, before the stage's repair:
+partitions, macros, placement density and the clock trunk and branches
+drawn from driver to load.
+
+.. image:: ../doc/images/slb_top_r28_clock_stage.png
