@@ -289,3 +289,13 @@ figure was not measured in that run.
      - -
      - 386.64 x 228.69 um, 1.69:1, 88,420 um2; 52.0% of the rows at the floorplan
      - r27_top_centre_column
+   * - R28
+     - both
+     - four function mends; partition routed with a whole sign-off run (SIGNOFF OPEN on line_rate); top on the band floorplan again, placed and through its clock tree
+     - partition +16.1 routed; top -22.5 placed, -212.9 after the tree before the stage's repair
+     - partition 0; top -2,941 placed, -54,368 after the tree
+     - partition +7.3 at FF
+     - -
+     - partition 0 router violations, DRC and LVS pass
+     - partition 6,418.4 um2 die; top 340.16 x 310.50 um, 1.10:1, 37.2% of the rows at the floorplan; 23,120 and 111,596 cells at synthesis
+     - r28_function_mends
