@@ -88,9 +88,18 @@ other runs gave:
    mutants all       86.667 % (at least 85), 26 of 30 caught
    mutants control   85 % (at least 70), 17 of 20 caught
 
-Two survivors lie in the new logic: bit 0 of ``state_next`` for
-``LENGTH_SEND`` in the list manager (survivor 30) and ``next_prefix`` stuck
-at 0 in the drain queue (survivor 101). Neither has a better test yet.
+Two survivors lie in logic changed by the mends. ``next_prefix`` stuck at 0
+after slot 2 of the drain queue (survivor 101) is equivalent, since it
+changes the prefix only when two head selects are set and ``head_select``
+stays one-hot. Bit 0 of ``state_next`` inverted for ``LENGTH_SEND`` in the
+list manager (survivor 30, port 1, slot 7) swaps a done entry with one that
+still has a length to send. A scratch copy with that mutant fails
+``review_frames`` at 120 ns on the drain walk's assertion of a length with
+no residue waiting, but the mutant runs simulate the synthesized netlist
+without assertions, and a stimulus phase aimed at it (a long snippet behind
+two short ones on port 1 while the other ports load the drain) passed on
+the mutant as on the real RTL. It has no better test yet, and whether it is
+observable at the ports is not settled.
 
 Cell counts after synthesis (flat, buffers and ties in):
 
