@@ -800,3 +800,14 @@ again search, round robin and drain enable, and the control survivors are
 ``stat_select`` and ``next_prefix``, all traced above. ``clash_first`` was
 not drawn this time. The bench passed all twelve runs, and coverage reached
 99.93% of lines (1,482 of 1,483) and 99.37% of branches (634 of 638).
+
+At the RTL of R28 sign-off's mutant check cannot run, because
+``test=line_rate`` fails. On the eleven other runs (a configuration for
+information only) it catches 26 of 30 and 17 of 20. The survivors are
+search, round robin, drain enable, ``stat_select``, ``next_prefix`` and
+``clash_first[0]`` as above, and one new one: bit 0 of the list manager's
+``state_next`` inverted for ``LENGTH_SEND`` (port 1, slot 7), which swaps a
+done entry with one that still has a length to send. The drain walk's
+assertion of a length with no residue waiting catches it in ``review_frames``
+on the RTL, but the mutant runs simulate the netlist without assertions, and
+no check at the ports has been found for it yet.
