@@ -291,7 +291,7 @@ figure was not measured in that run.
      - r27_top_centre_column
    * - R28
      - both
-     - four function mends; partition routed with a whole sign-off run (SIGNOFF OPEN on line_rate); top on the band floorplan again, placed and through its clock tree
+     - four function mends; partition routed with a whole sign-off run (SIGNOFF OPEN on line_rate); top on the band floorplan again, placed and its clock tree built (the stage's repair not finished)
      - partition +16.1 routed; top -22.5 placed, -212.9 after the tree before the stage's repair
      - partition 0; top -2,941 placed, -54,368 after the tree
      - partition +7.3 at FF

@@ -174,7 +174,23 @@ are delayed to it. The lone flops sit within 8 ps of the ungated mean:
 
 After the tree, setup read -212.9 ps (TNS -54,368 ps on 5,007 endpoints),
 worst into the egress skid's ``read_lane`` and ``valid`` registers, and the
-stage's repair had brought it to -140.8 ps in its first passes.
+stage's repair had brought it to -140.8 ps in its first passes. The repair
+was still in its last setup passes after about 80 minutes at eight threads
+when the run was stopped, so ``4_cts.odb`` was not written, and the global
+route, detailed route, ECO and the top's sign-off run did not start at this
+RTL.
+
+What was not done
+-----------------
+
+- The top at the mended RTL is not routed. Its sign-off layout checks, flat
+  timing, clock targets, trunk report, IR split and scan shift were not run
+  at this RTL; their pending rows keep R26's figures and say so.
+- The four-port 32-byte ``rx_ready`` miss stays, and with it sign-off's
+  coverage and mutants at both levels.
+- The plan's per-unit cell table (Top size) is of an earlier synthesis and
+  was not regenerated.
+- The egress skid's input path, worst after the tree, was not analysed.
 
 This top run was synthesized from the RTL as it stood at commit 7f37a06,
 before the list manager's lane-by-lane copy (commit 8de33ca), which Icarus

@@ -36,8 +36,10 @@ floorplan of R26, 340.16 x 310.50 um at this RTL, since the centre column of
 R27 met the outline at its floorplan but routed only with detours (107
 gcells of overflow after thirty rounds, -2.4 ns). The outline target (near
 1.6:1, at most 89,000 um2) is missed on this floorplan. R28 took the top
-through placement (WNS -22.5 ps) and its clock stage, where the regions
-balanced near 730 ps against the 595 ps target. The last routed top is R26,
+through placement (WNS -22.5 ps) and built its clock tree, where the
+regions balanced at 723 to 737 ps against the 595 ps target. After the tree
+setup read -212.9 ps at the egress skid, and the clock stage's repair had
+not finished when the run was stopped. The last routed top is R26,
 on the RTL before the mends.
 
 RTL freeze was declared at commit 269ff08; the mends of R28 have changed
