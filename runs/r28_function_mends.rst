@@ -175,7 +175,7 @@ are delayed to it. The lone flops sit within 8 ps of the ungated mean:
 After the tree, setup read -212.9 ps (TNS -54,368 ps on 5,007 endpoints),
 worst into the egress skid's ``read_lane`` and ``valid`` registers, and the
 stage's repair had brought it to -140.8 ps in its first passes. The repair
-was still in its last setup passes after about 80 minutes at eight threads
+was still in its last setup passes after about 110 minutes of the stage at eight threads
 when the run was stopped, so ``4_cts.odb`` was not written, and the global
 route, detailed route, ECO and the top's sign-off run did not start at this
 RTL.
