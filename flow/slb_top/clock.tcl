@@ -462,8 +462,10 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -forma
 report_checks -path_delay max -fields {fanout cap slew} -digits 1
 
 # Scan enable is free here, so that the shift paths get hold repair too. Setup
-# repair takes the worst path only and a few passes, as at global route.
-repair_timing -setup -repair_tns 0 -max_passes 10 -setup_margin 10
+# repair takes the worst path only and a few passes, as at global route. Its
+# last gasp is skipped: from -212.9 ps after the tree it had not ended after
+# 70 minutes (R28), and the global route stage repairs every endpoint again.
+repair_timing -setup -repair_tns 0 -max_passes 10 -setup_margin 10 -skip_last_gasp
 
 # Hold repair may use the kit's RVT delay cells, which the platform bars with
 # the other fractional drives. With buffers alone it took 16,756 cells (R17).

@@ -23,6 +23,17 @@ report_tns
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $out/reports/eco_drv_before.rpt
 
+# A routed top that meets setup, hold, slew and capacitance on its own
+# extraction keeps its wires, and the ECO route passes it on unchanged
+unset_case_analysis [get_ports {scan_en test_mode}]
+set drv_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $drv_count == 0} {
+  utl::info FLW 48 "the routed top needs no repair and keeps its wires"
+  save_stage 5_eco_repair
+  exit
+}
+
 # Each net's pins, with their cells' masters and places, before the repair
 proc net_signatures {} {
   set signatures [dict create]
