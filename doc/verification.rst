@@ -809,5 +809,62 @@ search, round robin, drain enable, ``stat_select``, ``next_prefix`` and
 ``state_next`` inverted for ``LENGTH_SEND`` (port 1, slot 7), which swaps a
 done entry with one that still has a length to send. The drain walk's
 assertion of a length with no residue waiting catches it in ``review_frames``
-on the RTL, but the mutant runs simulate the netlist without assertions, and
-no check at the ports has been found for it yet.
+on the RTL, but the mutant runs simulate the netlist without assertions.
+
+We built three readings of this mutant on copies of the RTL outside the
+repository, with the assertions compiled out. In the first, the cancel of
+that entry's rewrite writes done instead of send. In the other two, bit 0 of
+the entry's next state is inverted after the cancel, or after the rewrite
+completions as well. With assertions, the second stops ``review_frames`` at
+120 ns on the assertion above. In the second and third the entry's state
+flips every cycle between done and send, and between rewrite and an unused
+code. In all three a length that the drain needs as a pulse is lost when the
+drain reads the start cell while the rewrite is still queued, and in the
+second and third also when a send entry leaves the queue in a done cycle.
+The drain then plans that residue snippet with a length of 0. The length
+only decides whether a snippet fits in the frame, so the ports show the loss
+only if the frame goes on filling towards 2,048 bytes. The earlier bench printed the same results
+on the three copies as on the RTL in its eleven passing runs, except that
+``limits`` printed other decision counts on the second and third and still
+passed. No lost length there overfilled a frame.
+
+``test=review_frames`` now has a phase for this case. Each port in turn sends
+packets of 33 to 40 bytes with one idle ``rx_clk`` cycle between them for
+2,000 core cycles, while the next port sends 64-byte packets at line rate.
+The drain follows the short packets closely enough to read start cells whose
+rewrite is queued, and the neighbour's packets keep frames filling to the
+limit. Every packet of the phase must be kept whole and delivered. Each
+port's part must also close at least 10 frames within 80 bytes of 2,048, so
+that the phase cannot lose its load unnoticed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design, ``test=review_frames``
+     - result
+   * - RTL, default seed and seeds 1 to 11
+     - PASS. 15 to 20 frames of each part closed within 80 bytes of the
+       limit (16, 20, 19 and 20 in the sign-off bench)
+   * - cancel writes done
+     - FAIL at the default seed and seeds 1 and 2. At the default seed the
+       first error was ``frame of 2048 bytes: trailer ending at byte 2048
+       gives captured length 15618`` at 11,637.684 ns, in port 1's part
+   * - next state inverted after the cancel
+     - FAIL at the default seed and seeds 1 to 3. At the default seed the
+       first error was ``frame of 2048 bytes: trailer ending at byte 2048
+       gives captured length 63397`` at 11,804.628 ns. The overfilled frames left as a 2,048-byte frame
+       and a short remainder, and 68 packets of port 1 and 112 of port 2
+       were never delivered
+   * - next state inverted after the completions
+     - FAIL at the default seed and seeds 1 and 2, with the same first lines
+       as the copy above
+   * - bench without the neighbour's packets, on the RTL
+     - FAIL with ``port 0 chased: 0 frames closed within 80 bytes of the
+       limit, at least 10 wanted`` and the same for every port
+
+The sign-off bench passed eleven runs with the phase in place, and
+``test=line_rate`` failed as before. The twelve runs took 26.9 s and 21.2 s
+together in two bench runs, and ``review_frames`` 1.5 s and 1.6 s of that for
+30.8 us of simulated time. Sign-off's
+mutant check was not run, because it still needs ``test=line_rate`` to pass,
+so whether its own netlist mutant is caught has not been seen.

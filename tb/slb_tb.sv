@@ -1568,6 +1568,10 @@ module slb_tb;
     if (differ) report_error($sformatf("%s: frames of%s bytes, expected%s", what, seen, wanted));
   endtask
 
+  localparam int CHASE_CYCLES = 2000;
+  localparam int CHASE_FULL_FRAMES = 10;
+  localparam int CHASE_NEAR_BYTES = 80;       // one 64-byte packet's snippet
+
   task automatic test_review_frames();
     int rate;
     int frame_beats;
@@ -1581,6 +1585,7 @@ module slb_tb;
     int expected;
     int ports[$];
     int lengths[$];
+    int full_frames;
 
     // single-cell snippets from every port, held back and then drained
     // From reset the ports step through the slices with strides 1, 3, 5 and 7
@@ -1674,6 +1679,32 @@ module slb_tb;
                                in_buffer, held[0], expected));
       end
     end
+
+    // short snippets chased by the drain beside a busy neighbour
+    // Two-beat packets one idle cycle apart let the drain read a start cell
+    // while that snippet's length rewrite is still queued, and the length
+    // then reaches the drain as a pulse. The neighbour's 64-byte packets fill
+    // frames to the packing limit, so a lost length overfills a frame.
+    set_policy(4'hF, POLICY_KEEP, 1'b1);
+    for (int p = 0; p < PORTS; p++) begin
+      first_frame = u_sink.frame_bytes.size();
+      stream(4'(1 << p), 33, 40, 1);
+      stream(4'(1 << ((p + 1) % PORTS)), 64, 64, 0);
+      wait_core(CHASE_CYCLES);
+      wait_sources_idle();
+      wait_egress_idle(100);
+      full_frames = 0;
+      for (int k = first_frame; k < u_sink.frame_bytes.size(); k++) begin
+        if (u_sink.frame_bytes[k] > FRAME_LIMIT - CHASE_NEAR_BYTES) full_frames++;
+      end
+      $display("review: port %0d chased beside port %0d: %0d frames, %0d closed within %0d bytes of the limit",
+               p, (p + 1) % PORTS, u_sink.frame_bytes.size() - first_frame, full_frames, CHASE_NEAR_BYTES);
+      if (full_frames < CHASE_FULL_FRAMES) begin
+        report_error($sformatf("port %0d chased: %0d frames closed within %0d bytes of the limit, at least %0d wanted",
+                               p, full_frames, CHASE_NEAR_BYTES, CHASE_FULL_FRAMES));
+      end
+    end
+    set_policy(4'hF, POLICY_ANY);
 
     // one heavy port backlogged, one light port
     egress_ready_percent = 0;
