@@ -577,9 +577,8 @@ holds:
      - figure
      - run
    * - sign-off
-     - ``slb_top`` has no SIGNOFF PASS; the partition passed whole runs, and
-       its run of R29 failed only on two pending rows for ``line_rate`` in
-       gate-level simulation, where the run now passes
+     - ``slb_top`` has no SIGNOFF PASS; the partition's whole run of R29
+       passes at the current RTL
      - R16, R22, R25, R26, R29
    * - top outline
      - 340.16 x 297.27 um, 1.14:1, 101,119 um2 against near 1.6:1 and

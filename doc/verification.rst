@@ -542,11 +542,8 @@ In R29 they gave:
 The partition's gate-level simulation passed ``test=line_rate`` on the
 synthesized and the routed netlist from every start, with the other eleven
 runs. The partition's RTL has not changed since R28, so these are R28's
-netlists. The partition's sign-off run of R29 still failed at ``gatesim``,
-because the pending list keeps two rows for ``line_rate`` under which
-nothing fails any more, and sign-off fails a pending row that no longer
-matches a miss. Those rows must be removed before the partition can sign
-off again.
+netlists. With the two pending rows for that run removed, the partition's
+whole sign-off run of R29 ends SIGNOFF PASS (27 checks).
 
 Decisions, frame pacing and statistics after reset
 --------------------------------------------------
