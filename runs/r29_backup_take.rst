@@ -1,0 +1,168 @@
+R29: the crossbar's backup take, the partition signed off again, the top's clock stage
+======================================================================================
+
+This run mends the last function miss, the four-port one-beat ``rx_ready``
+stall, signs the partition off again at the mended RTL, and takes the top
+through its clock stage and into its global route stage. The top is not
+routed.
+
+The four-port one-beat stall
+----------------------------
+
+With four ports of back-to-back 32-byte one-beat packets every port needs
+0.667 write grants a core cycle once the never-used cells are spent. Every
+grant uses up the port's ``nxt``, so a take must succeed in the same cycle,
+and the port tried only its aimed slice. A probe in a scratch copy of the
+RTL counted, over the first 1,300 core cycles of that phase, the cycles in
+which a port had a cell in its write buffer and no grant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason
+     - before (all ports)
+     - after
+   * - lost the slice's arbiter to a port granted there
+     - 552
+     - 171
+   * - no ``nxt``, the take lost a clash
+     - 461
+     - 202
+   * - no ``nxt``, the aimed slice was dry
+     - 157
+     - 22
+   * - lost to a pick that was then dropped
+     - 57
+     - 7
+   * - write stage full
+     - 48
+     - 17
+   * - end cell waiting for the length queue
+     - 24
+     - 4
+
+The search now keeps a second open slice, ``backup``, and a port whose aim
+fails takes from it unless another port takes that slice in the cycle. The
+search also skips the slices that the other ports without ``nxt`` aim at,
+because the availability flags show a take only a cycle later. Both come
+from registers (commit c1ee513). The grant rate rose from 0.644 to 0.661 a
+cycle to 0.661 to 0.666 against 0.667 offered, and ``rx_ready`` stays high.
+The assertion that two ports on one slice never aim at the same slice next
+was removed, since the skip no longer keeps that property. In local builds
+the phase passes with the receive clocks 2% fast and fails at 4% fast.
+Flat synthesis grows from 109,073 to 110,571 cells (+1.4%).
+
+A new bench phase in ``review_frames`` (short packets chased by the drain
+beside a busy neighbour) makes a lost length pulse overfill a frame. It
+fails on three hand-made readings of R28's list manager survivor (bit 0 of
+``state_next`` inverted for ``LENGTH_SEND``) and passes on the RTL.
+
+Sign-off at RTL level
+---------------------
+
+.. code-block:: text
+
+   slb_top, --only lock,design,bench,coverage,mutants,size (current RTL)
+   PASS  bench        20 of 20 items passed
+   PASS  coverage     3 of 3 items passed      99.93% lines, 99.38% branches
+   PASS  mutants      2 of 2 items passed      27 of 30, 18 of 20
+         survivor 10 (all): rtl/top/slb_xbar.sv:234: backup_lost[2] stuck at 1
+
+   slb_port, whole run with --record (layout of R28)
+   SIGNOFF PASS slb_port: 27 passed
+
+The partition's first whole run failed only at ``gatesim``, on the two
+pending rows for ``line_rate`` under which nothing failed any more. With
+them removed the second run passed. Survivor 10 of the top (port 2 never
+uses its backup) passes every run and has no better test yet.
+
+Flow changes
+------------
+
+- The clock stage's setup repair skips its last gasp. In R28 the stage had
+  not ended 70 minutes after the tree. Here the tree was written 29 minutes
+  into the stage and the stage ended 47 minutes later.
+- The ECO repair keeps a routed top that already meets setup, hold, slew and
+  capacitance on its own extraction, and the ECO route then passes it on.
+  This was not exercised in this run.
+
+The top before the fix
+----------------------
+
+The top at commit a1ffc42 (the RTL just before the fix) was built in the
+main build folder at 12 threads to the clock stage, and at 12 threads into
+the global route stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - floorplan
+     - 340.16 x 309.69 um, band 136.53 um, 36.9% of 42,074.3 um2 of rows
+   * - placement
+     - WNS -3.22 ps, TNS -17.06 ps
+   * - clock tree, region means
+     - partitions 716.2 ps (6 delay buffers), bank 724.7, drain 723.8,
+       ungated 722.4 (16 delay buffers); lone flops 714.1 to 728.3
+   * - after the tree
+     - -157.5 ps, from the core reset synchroniser into the quota unit's
+       ``quota_use`` (a synchronous reset across the die through six wire
+       buffers)
+   * - end of the clock stage
+     - WNS -72.16 ps, TNS -69,928 ps, hold -27.59 ps (153 hold buffers)
+   * - first global route
+     - WNS -98.33 ps, TNS -74,200 ps, 3,895 endpoints, hold -36.51 ps
+
+With placement parasitics on the clock stage's database, the failing
+endpoints fall in these groups (worst TNS first):
+
+.. code-block:: text
+
+   endpoints       TNS ps  from -> to
+         336     -16704.7  slice 3 -> list manager
+         260      -8406.9  partition 2 cw_valid -> crossbar
+         217      -8014.6  drain builder -> frame bank 0
+         221      -7955.7  drain builder -> frame bank 1
+         219      -5135.3  partition 3 cw_valid -> crossbar
+         304      -4270.2  list manager -> list manager
+         228      -3777.5  list manager -> slice 5
+          16      -1671.8  eg_ready -> drain ready_low_cycles
+
+Every region now balances near 720 ps, about 125 ps over the 595 ps
+target. The 5% derates take about a tenth of the clock path below the point
+where a path's two clocks part: about 40 ps between regions, whose clocks
+part near 300 ps, and about 70 ps on port paths, which get no pessimism
+removal (``eg_ready`` into the egress skid).
+
+Hold at the partitions' MAC inputs failed by up to 99.4 ps at SS before the
+stage's repair (``rx_timestamp0[48]``). At the top these inputs arrive at 0
+against the pin of the partition, while the partition's view asks 68.6 ps
+of hold at SS, since the partition's own constraints place its inputs at
+its mean clock arrival. The stage's hold repair took the worst hold to
+-27.59 ps with 153 buffers, and the global route stage repairs hold again.
+
+The picture in the README (``doc/images/slb_top_r29_clock_stage.png``) is
+``flow/lib/image_summary.tcl`` run with ``STAGE=4_cts`` on this clock
+stage's database.
+
+.. image:: ../doc/images/slb_top_r29_clock_stage.png
+
+The top at the current RTL
+--------------------------
+
+Synthesized again at the fix (110,571 cells) and laid out in a build folder
+of its own at three threads: floorplan 340.16 x 310.77 um, 37.0% of 42,439.4
+um2 of rows.
+
+What was not done
+-----------------
+
+- The top is not routed at any RTL since R26. No sign-off run of the top's
+  layout checks, flat timing, clock targets, trunk report, IR split or scan
+  shift ran on it in this run; the pending rows keep R26's figures.
+- The timing cost of the backup take at the top was not measured beyond the
+  cell count.
+- Survivor 10 of the top's mutant run has no better test.
+- The one-beat phases with the backup take ran at the bench's default seed
+  in sign-off and at a few seeds in local builds only.
