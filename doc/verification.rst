@@ -512,8 +512,8 @@ allocation had no backup slice, phase 3 stopped it with ``rx_ready`` low on
 three of the four ports, and every other phase passed.
 
 ``test=line_rate`` took 56 us of simulated time and 3.7 s of wall time at
-the top in R29, and the twelve runs 23.0 s together (19.4 s in the
-partition's run), against the limit of 40 s. The sign-off bench runs each
+the top in R29, and the twelve runs 23.0 s together (20.8 s in the
+partition's recorded run), against the limit of 40 s. The sign-off bench runs each
 test at its default seed only, and the one-beat phases have not been run at
 other seeds with the current allocation.
 

@@ -165,4 +165,4 @@ What was not done
   cell count.
 - Survivor 10 of the top's mutant run has no better test.
 - The one-beat phases with the backup take ran at the bench's default seed
-  in sign-off and at a few seeds in local builds only.
+  only.
