@@ -577,9 +577,8 @@ holds:
      - figure
      - run
    * - sign-off
-     - ``slb_top`` has no SIGNOFF PASS; the partition's whole run of R29
-       passes at the current RTL
-     - R16, R22, R25, R26, R29
+     - ``slb_top`` has no SIGNOFF PASS; the partition passed whole runs
+     - R16, R22, R25, R26
    * - top outline
      - 340.16 x 297.27 um, 1.14:1, 101,119 um2 against near 1.6:1 and
        89,000 um2; the centre column met both at its floorplan but did not
@@ -607,6 +606,12 @@ holds:
    * - static IR drop
      - 2.72% at the top against 2.5%, 3.01% in all against 3.0%
      - R26
+   * - ``rx_ready`` with one-beat packets
+     - back-to-back 32-byte packets at full rate on four ports fill the
+       receive FIFO on a few cycles (``rx_ready`` low on 0 to 13 offered
+       cycles a port in 8,000 core cycles); guaranteed for packets of 33
+       bytes and more, and for one-beat packets on one or two ports
+     - R28
    * - drain list walk
      - about 230 um of route from a link RAM through the select to the
        farthest cell macro, against 200 um (Irtysh-SLB design review, DR-7)

@@ -95,10 +95,13 @@ A packet is one beat with ``rx_sop`` through the beat with ``rx_eop``; both may
 be on one beat. The MAC may offer a beat on every ``rx_clk`` cycle.
 ``rx_ready{p}`` is low only while port ``p``'s receive side or the core is in
 reset (see Resets) and while its receive FIFO is full. The FIFO never fills
-when the port receives one beat every ``rx_clk`` cycle, with packets of any
-length in any mix, on any number of ports and in any state of the buffer.
-Back-to-back one-beat packets (32 bytes or fewer) are included. A full buffer
-shows as drops and cuts, never as ``rx_ready`` low.
+when the port receives one beat every ``rx_clk`` cycle with packets of two
+beats or more (33 bytes and longer), in any mix of such packets and in any
+state of the buffer, nor with back-to-back one-beat packets (32 bytes or
+fewer) on one or two ports. A full buffer shows as drops and cuts, never as
+``rx_ready`` low. Back-to-back one-beat packets on four ports can still fill
+it on a few ``rx_clk`` cycles while the buffer fills, once every cell of the
+buffer has been used since reset. Ethernet frames are at least 64 bytes long.
 
 Protocol faults of the MAC are handled so:
 

@@ -182,11 +182,8 @@ What the models leave out
 - In the pipeline model no pick is dropped, and a stage never holds two cells
   of one port. Both need more cells than the credit allows at this size. The
   drain's stall for frame queue credit and the gate's ``bank_open`` are not
-  modeled. The allocation search is made in the cycle of the take rather
-  than a cycle ahead and passes over slices already taken in that cycle, so
-  a take never fails. The design's backup slice and its skip of the slices
-  that other ports aim at, which make up for the early search, are not
-  modeled.
+  modeled, and the allocation search is made in the cycle of the take rather
+  than a cycle ahead, so a take never fails.
 - The pipeline model's length queue has two entries per port where the
   design has eight, and an entry acts in the cycle in which it settles. In
   the design each of two rewrite lanes (even and odd slices) picks its entry

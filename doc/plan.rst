@@ -257,26 +257,18 @@ takes its next ``nxt`` by stepping through the slices with its own stride,
 ``2p + 1`` (1, 3, 5 and 7), skipping slices with no cell at hand and trying its
 own slice last. With a common stride of 1, ports that met once on a slice kept
 meeting, moved round the slices together and starved the port that lost every
-clash. The distinct strides send them apart at once. The search also skips
-the slices that other ports without ``nxt`` aim at in that cycle, unless no
-other slice has a cell, because the availability flags show a take only from
-the next cycle.
-
-The search runs one cycle ahead, from registers, and leaves the first slice
-it finds in the port's ``aim`` and the second in its ``backup``. A port whose
-``nxt`` is empty takes a cell from its aimed slice, and may be granted in the
-same cycle with that cell as the link entry's ``next``, so that a take never
-waits for a grant. When the aimed slice has run dry since the search, or
-another port wins it, the port takes from its backup instead, unless another
-port takes that slice in the same cycle. Only when both fail does the port
-go without a cell and search again. When two ports aim at one slice in a
-cycle, the priority between them rotates after every such clash, and the
-same order settles two ports that fall back on one slice. Write requests come
-from registers only, and a grant to a port with neither ``nxt`` nor a take in
-that cycle, or whose slice's stage has no free entry, is dropped after the
-arbiter. Each slice's never-used counter starts at 1 for slices that gave a
-cell at reset and at 0 for the others, and hands out cells in index order
-before the slice's free list is used.
+clash; the distinct strides send them apart at once. The search runs one cycle
+ahead, from registers, and leaves the chosen slice in the port's ``aim``. A
+port whose ``nxt`` is empty takes a cell from its aimed slice, and may be
+granted in the same cycle with that cell as the link entry's ``next``, so that
+a take never waits for a grant. Write requests come from registers only, and a
+grant to a port with neither ``nxt`` nor a take in that cycle, or whose
+slice's stage has no free entry, is dropped after the arbiter. When the aimed slice has run dry since the search, the take fails
+and the port searches again. When two ports aim at one slice in a cycle, the
+priority between them rotates after every such clash. Each slice's never-used
+counter starts at 1 for slices that gave a cell at reset and at 0 for the
+others, and hands out cells in index order before the slice's free list is
+used.
 
 List manager and drain
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -389,16 +381,18 @@ often reads the front's start cell in the cycle of its rewrite, so each lane
 must be able to turn to the next entry. Two lanes and eight entries keep
 ``rx_ready`` high for every length from 1 to 32 bytes on one, two and four
 ports from an empty buffer (4,000 core cycles each), where four entries or
-one lane let it fall on four ports.
-
-Four ports of 32-byte packets, once the never-used cells are spent, are the
-hardest case for the write path. Each port then needs 0.667 grants a core
-cycle while the buffer fills, and every grant uses up the port's ``nxt``, so
-a take that fails costs the port its grant. A port whose ``cur`` stays put
-also draws the new cells of other ports into its slice, where only one of
-them is granted a cycle. The backup slice and the search that skips the
-other ports' aims exist for this case, and with them ``rx_ready`` stays high
-in that phase of the bench. The write buffer stays at two cells.
+one lane let it fall on four ports. With four ports of 32-byte packets
+after the never-used cells are spent, ``rx_ready`` still falls on a few
+``rx_clk`` cycles while the buffer fills. End cells then wait for the length
+queue on only 3 cycles, and the write buffers fill because grants are lost,
+so that limit lies in the write path and allocation, not in the length queue.
+The write buffer stays at two cells. Four to eight cells a port left
+the four-port 32-byte phase stalling with some seeds (run R28), so the
+remaining limit is the grant rate, not the buffer depth. A backup slice for a
+failed take raised the grant rate enough to keep ``rx_ready`` high (R29),
+but it also let a slice's free cell cache overflow when egress was ready
+only 70% of the time during such fills, so a mend of the grant rate must
+also bound the frees that one slice can receive without a push cycle.
 
 The drain walks one cell a cycle. Within a snippet the next address is the
 link entry's ``next``, read the cycle before, and this one-cycle loop is the
@@ -529,11 +523,11 @@ than it fills.
      - 0.444 beats a core cycle
      - FIFO read, 1 a core cycle
    * - one port's cells
-     - 0.667 a core cycle (32-byte packets give 48-byte snippets, 1.5 cells
-       each ``rx_clk`` cycle)
+     - 0.556 a core cycle (64-byte packets give 80-byte snippets, 2.5 cells
+       each 4.5 core cycles)
      - 1 a cycle when granted
    * - all writes
-     - 2.67 cells a core cycle
+     - 2.22 cells a core cycle
      - 8 slices, of which the drain holds one a cycle
    * - drain
      - 1 cell and 1 beat a core cycle

@@ -418,13 +418,13 @@ Line rate with one-beat packets
 -------------------------------
 
 Every port must take one beat every ``rx_clk`` cycle in sustained traffic,
-whatever the packet length (Irtysh-SLB requirements), and ``rx_ready`` must
-then stay high (Irtysh-SLB interface, MAC receive ports). Back-to-back
-one-beat packets are the hard case, because every packet is a snippet of its
-own. Four ports of 32-byte packets ask 0.667 cells a core cycle of each
-port's write path once the never-used cells are spent (Irtysh-SLB plan,
-Rates). A port that keeps losing write grants there fills its write buffer
-and then its receive FIFO.
+whatever the packet length (Irtysh-SLB requirements), and the receive FIFO
+is sized so that ``rx_ready`` never falls in sustained traffic (Irtysh-SLB
+plan, Receive FIFO depth and wake). The interface specification (Irtysh-SLB
+interface, MAC receive ports) gives this only for packets of two beats or
+more, and lets ``rx_ready`` fall for back-to-back one-beat packets on four
+ports. The bench holds the design to the requirement, so this run fails on
+the current RTL and stays in as a listed miss.
 
 The sign-off command takes at most twelve bench runs, and the bench already
 had twelve. The one-beat phases therefore run in ``test=line_rate``, after
@@ -487,63 +487,64 @@ with the buffer full. Most packets were then dropped and wrote nothing, and
 ``rx_ready`` never fell in those two phases, so each phase now starts from a
 drained buffer.
 
-Result
-~~~~~~
+Listed miss
+~~~~~~~~~~~
 
-In run R29 ``test=line_rate`` passed with the other eleven runs of the
-sign-off bench, at the top and in the partition's own run, where the bench
-holds ``slb_port`` at each of its four places. ``rx_ready`` stayed high with
-a beat offered in every phase, and the bench's recorded stall count
-(``bench_rx_stall_cycles``) was 0 at both levels. The four-port 32-byte phase
-at the top printed:
-
-.. code-block:: text
-
-   line_rate_one_beat: phase 3, port 0 took 3551 beats of 3556 rx_clk cycles, rx_ready low in 0
-   line_rate_one_beat: phase 3, port 1 took 3543 beats of 3549 rx_clk cycles, rx_ready low in 0
-   line_rate_one_beat: phase 3, port 2 took 3533 beats of 3538 rx_clk cycles, rx_ready low in 0
-   line_rate_one_beat: phase 3, port 3 took 3522 beats of 3527 rx_clk cycles, rx_ready low in 0
-   line_rate_one_beat: phase 3, 32 to 32 bytes on ports 1111, 7909 egress beats in 8000 core cycles
-   run line_rate: 59953 packets sent, 36211 snippets in 2051 frames, 0 cut beside a busy egress, 0 stalled rx cycles, 56.4 us, 0 errors
-   BENCH PASS
-
-The run fails where the design misses. On the RTL of run R28, whose
-allocation had no backup slice, phase 3 stopped it with ``rx_ready`` low on
-three of the four ports, and every other phase passed.
-
-``test=line_rate`` took 56 us of simulated time and 3.7 s of wall time at
-the top in R29, and the twelve runs 23.0 s together (20.8 s in the
-partition's recorded run), against the limit of 40 s. The sign-off bench runs each
-test at its default seed only, and the one-beat phases have not been run at
-other seeds with the current allocation.
-
-With every run passing, coverage and the mutant check run at both levels.
-In R29 they gave:
+``test=line_rate`` fails in its four-port 32-byte phase on the RTL of run
+R28. Every other phase passes, one port alone with 17-byte packets (phase 6)
+and 1 to 32 bytes (phase 7) among them. ``rx_ready`` was low with a beat
+offered in these ``rx_clk`` cycles in the sign-off command's bench check:
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - lines
-     - branches
-     - 'all' mutants caught
-     - control mutants caught
-   * - ``slb_top``
-     - 99.93% (1,537 of 1,538)
-     - 99.38% (646 of 650)
-     - 27 of 30
-     - 18 of 20
-   * - ``slb_port``
-     - 99.68% (312 of 313)
-     - 98.52% (133 of 135)
-     - 27 of 30
-     - 18 of 20
+   * - phase
+     - port 0
+     - port 1
+     - port 2
+     - port 3
+   * - 1, 17 to 32 bytes
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 2, 17 bytes
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 3, 32 bytes
+     - 5
+     - 13
+     - 0
+     - 7
+   * - 4, 17 to 32 bytes, two ports
+     - 0
+     - 0
+     -
+     -
 
-The partition's gate-level simulation passed ``test=line_rate`` on the
-synthesized and the routed netlist from every start, with the other eleven
-runs. The partition's RTL has not changed since R28, so these are R28's
-netlists. With the two pending rows for that run removed, the partition's
-whole sign-off run of R29 ends SIGNOFF PASS (27 checks).
+.. code-block:: text
+
+   line_rate_one_beat: phase 3, port 1 took 3530 beats of 3549 rx_clk cycles, rx_ready low in 13
+   line_rate_one_beat: phase 3, port 3 took 3515 beats of 3527 rx_clk cycles, rx_ready low in 7
+   run line_rate: 59927 packets sent, 36194 snippets in 2055 frames, 0 cut beside a busy egress, 25 stalled rx cycles, 56.3 us, 6 errors
+   BENCH FAIL
+
+The counts move with the history of the cell allocation and with the seed
+of the run.
+
+The checks also pass where the design meets them. A scratch copy of the
+bench with phases 1 to 4 at two-beat lengths (33 to 64, 33 and 64 bytes) and
+everything else the same passed on the same RTL, with no stall, every phase
+losing and delivering as required and every account correct (``BENCH
+PASS``). ``test=line_rate`` takes 49.2 us of simulated time and 1.6 s of
+wall time in the bench check, and the twelve runs 12.1 s together.
+
+The failing run is on the pending list, next to the RTL miss itself. The
+mutant and gate-level checks repeat every run and need each to pass with no
+mutant on, so they will fail while this miss stands. They were not run with
+it.
 
 Decisions, frame pacing and statistics after reset
 --------------------------------------------------
@@ -800,20 +801,15 @@ again search, round robin and drain enable, and the control survivors are
 not drawn this time. The bench passed all twelve runs, and coverage reached
 99.93% of lines (1,482 of 1,483) and 99.37% of branches (634 of 638).
 
-In R29, with the backup slice in the crossbar, the mutant run on the top
-catches 27 of 30 of the 'all' set and 18 of 20 of the control set. The 'all'
-survivors are round robin and drain enable, traced above, and one in the
-backup take: ``backup_lost[2]`` stuck at 1, so that port 2 never takes from
-its backup slice and goes without a cell whenever its aim fails. Every run
-passes with it, ``test=line_rate`` included. This survivor has not been
-traced further. The control survivors are ``stat_select`` and
-``next_prefix``, traced above. No mutant of the search survived.
-
-Bit 0 of the list manager's ``state_next`` inverted for ``LENGTH_SEND``
-(port 1, slot 7) swaps a done entry with one that still has a length to
-send. The drain walk's assertion of a length with no residue waiting catches
-it in ``review_frames`` on the RTL, but the mutant runs simulate the netlist
-without assertions, and the bench without the phase below let it through.
+At the RTL of R28 sign-off's mutant check cannot run, because
+``test=line_rate`` fails. On the eleven other runs (a configuration for
+information only) it catches 26 of 30 and 17 of 20. The survivors are
+search, round robin, drain enable, ``stat_select``, ``next_prefix`` and
+``clash_first[0]`` as above, and one new one: bit 0 of the list manager's
+``state_next`` inverted for ``LENGTH_SEND`` (port 1, slot 7), which swaps a
+done entry with one that still has a length to send. The drain walk's
+assertion of a length with no residue waiting catches it in ``review_frames``
+on the RTL, but the mutant runs simulate the netlist without assertions.
 
 We built three readings of this mutant on copies of the RTL outside the
 repository, with the assertions compiled out. In the first, the cancel of
@@ -827,11 +823,10 @@ drain reads the start cell while the rewrite is still queued, and in the
 second and third also when a send entry leaves the queue in a done cycle.
 The drain then plans that residue snippet with a length of 0. The length
 only decides whether a snippet fits in the frame, so the ports show the loss
-only if the frame goes on filling towards 2,048 bytes. Without the phase
-below, the bench printed the same results on the three copies as on the RTL
-in every run but ``test=line_rate``, except that ``limits`` printed other
-decision counts on the second and third and still passed. No lost length
-there overfilled a frame.
+only if the frame goes on filling towards 2,048 bytes. The earlier bench printed the same results
+on the three copies as on the RTL in its eleven passing runs, except that
+``limits`` printed other decision counts on the second and third and still
+passed. No lost length there overfilled a frame.
 
 ``test=review_frames`` now has a phase for this case. Each port in turn sends
 packets of 33 to 40 bytes with one idle ``rx_clk`` cycle between them for
@@ -847,12 +842,9 @@ that the phase cannot lose its load unnoticed.
 
    * - design, ``test=review_frames``
      - result
-   * - RTL, sign-off bench of R29
-     - PASS. 18, 17, 16 and 19 frames of the four parts closed within 80
-       bytes of the limit
-   * - RTL of R28, default seed and seeds 1 to 11
+   * - RTL, default seed and seeds 1 to 11
      - PASS. 15 to 20 frames of each part closed within 80 bytes of the
-       limit
+       limit (16, 20, 19 and 20 in the sign-off bench)
    * - cancel writes done
      - FAIL at the default seed and seeds 1 and 2. At the default seed the
        first error was ``frame of 2048 bytes: trailer ending at byte 2048
@@ -870,6 +862,9 @@ that the phase cannot lose its load unnoticed.
      - FAIL with ``port 0 chased: 0 frames closed within 80 bytes of the
        limit, at least 10 wanted`` and the same for every port
 
-In R29 ``review_frames`` took 1.3 s of wall time for 30.8 us of simulated
-time. The mutant run drew bit 0 of the value after ``state_next`` is set to
-``LENGTH_SEND`` inverted, and ``test=review_frames`` caught it.
+The sign-off bench passed eleven runs with the phase in place, and
+``test=line_rate`` failed as before. The twelve runs took 26.9 s and 21.2 s
+together in two bench runs, and ``review_frames`` 1.5 s and 1.6 s of that for
+30.8 us of simulated time. Sign-off's
+mutant check was not run, because it still needs ``test=line_rate`` to pass,
+so whether its own netlist mutant is caught has not been seen.

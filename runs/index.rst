@@ -301,11 +301,11 @@ figure was not measured in that run.
      - r28_function_mends
    * - R29
      - both
-     - crossbar backup take (four-port one-beat rx_ready met); partition's whole sign-off run at the current RTL (SIGNOFF PASS); top at the RTL before the fix through its clock stage and first global route; top at the current RTL started again from synthesis
+     - backup take for the crossbar's allocation tried (four-port one-beat rx_ready met, partition's whole sign-off run passed with it), withdrawn after it let a free cell cache overflow; top placed, clock stage, first global route
      - partition +16.1 routed; top -3.22 placed, -157.5 after the tree, -72.16 at the end of the clock stage, -98.33 at the first global route
      - partition 0; top -17 placed, -69,928 at the clock stage, -74,200 at the first route
      - partition +7.3 at FF; top -27.59 at the clock stage
      - -
      - partition 0 router violations, DRC and LVS pass
-     - top 340.16 x 309.69 um before the fix, 340.16 x 310.77 um and 37.0% of the rows at the current RTL; 109,073 and 110,571 cells at synthesis
+     - top 340.16 x 309.69 um, 36.9% of the rows at the floorplan; 109,073 cells at synthesis (110,571 with the backup take)
      - r29_backup_take

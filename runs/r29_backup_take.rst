@@ -1,10 +1,10 @@
-R29: the crossbar's backup take, the partition signed off again, the top's clock stage
-======================================================================================
+R29: a backup take tried and withdrawn, the top's clock stage
+=============================================================
 
-This run mends the last function miss, the four-port one-beat ``rx_ready``
-stall, signs the partition off again at the mended RTL, and takes the top
-through its clock stage and into its global route stage. The top is not
-routed.
+This run tried a mend of the four-port one-beat ``rx_ready`` stall,
+signed the partition off with it, found that it let the free pools' cell
+caches overflow, and withdrew it. It also takes the top through its clock
+stage and the first route of its global route stage. The top is not routed.
 
 The four-port one-beat stall
 ----------------------------
@@ -45,7 +45,7 @@ The search now keeps a second open slice, ``backup``, and a port whose aim
 fails takes from it unless another port takes that slice in the cycle. The
 search also skips the slices that the other ports without ``nxt`` aim at,
 because the availability flags show a take only a cycle later. Both come
-from registers (commit c1ee513). The grant rate rose from 0.644 to 0.661 a
+from registers (commit c1ee513, withdrawn since). The grant rate rose from 0.644 to 0.661 a
 cycle to 0.661 to 0.666 against 0.667 offered, and ``rx_ready`` stays high.
 The assertion that two ports on one slice never aim at the same slice next
 was removed, since the skip no longer keeps that property. In local builds
@@ -57,8 +57,8 @@ beside a busy neighbour) makes a lost length pulse overfill a frame. It
 fails on three hand-made readings of R28's list manager survivor (bit 0 of
 ``state_next`` inverted for ``LENGTH_SEND``) and passes on the RTL.
 
-Sign-off at RTL level
----------------------
+Sign-off with the backup take
+-----------------------------
 
 .. code-block:: text
 
@@ -73,8 +73,39 @@ Sign-off at RTL level
 
 The partition's first whole run failed only at ``gatesim``, on the two
 pending rows for ``line_rate`` under which nothing failed any more. With
-them removed the second run passed. Survivor 10 of the top (port 2 never
-uses its backup) passes every run and has no better test yet.
+them removed the second run passed.
+
+The cache overflow
+------------------
+
+Survivor 10 of the top (port 2 never uses its backup) passed every run, so
+a scratch bench looked for a load that needs the backup. Slowing egress
+shows it: with ``eg_ready`` high in 70% of cycles, eight fills of an empty
+buffer by four ports of 32-byte packets (3,000 core cycles each) stall
+``rx_ready2`` in 3 to 7 of the fills on the mutant, at seeds 1 to 4. The
+same phases on the RTL with the backup take fired the free pool's
+assertion at seeds 5 and 8 of 10, during the drain after a fill:
+
+.. code-block:: text
+
+   %Error: slb_free_pool.sv:131: Assertion failed in slb_tb.dut.u_buffer.u_list_mgr.g_slice[4].u_pool: free cell cache overflow
+
+With the assertions compiled out, those seeds sent frames with bad trailers
+and packets out of order, and then hung until the bench's watchdog. The
+sign-off mutant check on that bench also stopped before it drew a mutant,
+because ``line_rate`` failed on the RTL as Yosys reads it at seed 1 (a
+wrong payload byte on port 3, packets out of order, a hang). The RTL
+before the backup take (commit a1ffc42), with the same phases, stalled
+``rx_ready`` as before but fired no overflow at seeds 1 to 8.
+
+The backup take skips slices that other ports aim at, so takes gather on
+fewer slices while frees still reach every slice, and a slice whose cache
+is full gets no push cycle. A loss of cells and of frame integrity is worse
+than the stall, so the take was withdrawn: the RTL, plan, interface,
+integration, verification and model-check notes and the pending list are
+back to their state at a1ffc42, with the plan and the pending row for the
+stall noting this try. The bench phases that found the overflow were not
+added to the project's bench in this run.
 
 Flow changes
 ------------
@@ -86,10 +117,11 @@ Flow changes
   capacitance on its own extraction, and the ECO route then passes it on.
   This was not exercised in this run.
 
-The top before the fix
-----------------------
+The top
+-------
 
-The top at commit a1ffc42 (the RTL just before the fix) was built in the
+The top at commit a1ffc42 (the RTL without the backup take, the current
+RTL again) was built in the
 main build folder at 12 threads to the clock stage, and at 12 threads into
 the global route stage.
 
@@ -148,12 +180,16 @@ stage's database.
 
 .. image:: ../doc/images/slb_top_r29_clock_stage.png
 
-The top at the current RTL
---------------------------
+The top with the backup take
+----------------------------
 
-Synthesized again at the fix (110,571 cells) and laid out in a build folder
-of its own at three threads: floorplan 340.16 x 310.77 um, 37.0% of 42,439.4
-um2 of rows.
+The top with the backup take was synthesized (110,571 cells, 1.4% more) and
+laid out in a build folder of its own at three threads: floorplan 340.16 x
+310.77 um with 37.0% of 42,439.4 um2 of rows, placement WNS -27.91 ps (TNS
+-4,614 ps). Its clock stage was stopped when the take was withdrawn. The
+global route stage of the top without it was stopped in the setup repair
+after its first route, about 140 minutes into the stage, to leave the cores
+to the checks above.
 
 What was not done
 -----------------
@@ -161,8 +197,9 @@ What was not done
 - The top is not routed at any RTL since R26. No sign-off run of the top's
   layout checks, flat timing, clock targets, trunk report, IR split or scan
   shift ran on it in this run; the pending rows keep R26's figures.
-- The timing cost of the backup take at the top was not measured beyond the
-  cell count.
-- Survivor 10 of the top's mutant run has no better test.
-- The one-beat phases with the backup take ran at the bench's default seed
-  only.
+- The four-port one-beat stall stays, and with it sign-off's coverage and
+  mutants at both levels. The overflow under the backup take was not
+  traced to its cycle, and no mend that raises the grant rate and bounds
+  the frees into one slice was tried.
+- Whether the RTL without the backup take can overflow a cache under some
+  other load is still open (the plan's list manager and drain notes).

@@ -62,7 +62,6 @@ module slb_xbar (
   logic [3:0]             nxt_valid;
   logic [2:0]             last_slice [4];  // slice of the latest allocation
   logic [2:0]             aim [4];         // slice of the next allocation, searched last cycle
-  logic [2:0]             backup [4];      // next open slice after aim, taken when aim fails
   logic [10:0]            link_next [4];
 
   logic [3:0]             candidate;
@@ -78,22 +77,13 @@ module slb_xbar (
   logic [3:0]             want;
   logic [3:0]             aim_ready;
   logic [2:0]             stride [4];
-  logic [7:0]             other_takes [4]; // slices that the other ports take from now
-  logic [7:0]             open_slices [4];
-  logic [5:0]             from_last [4];   // searched from the latest allocation
-  logic [5:0]             from_aim [4];    // searched from the slice taken now
-  logic [5:0]             from_backup [4];
+  logic [2:0]             aim_hold [4];    // searched from the latest allocation
+  logic [2:0]             aim_step [4];    // searched from the slice taken now
   logic [2:0]             aim_next [4];
-  logic [2:0]             backup_next [4];
   logic [1:0]             clash_first;     // port that wins the next clash
   logic [1:0]             clash_rank [4];
   logic [3:0]             clash_lost;
-  logic [3:0]             aim_taken;
-  logic [3:0]             backup_ready;
-  logic [3:0]             backup_lost;
-  logic [3:0]             backup_taken;
   logic [3:0]             commit;
-  logic [2:0]             take_slice [4];
   logic [10:0]            new_cell [4];
 
   // ACCEPT
@@ -188,11 +178,8 @@ module slb_xbar (
   // The search runs a cycle ahead into aim, so that a take depends on
   // registers only. A port whose nxt is empty takes from its aimed slice and
   // may be granted in the same cycle, with the new cell as the link's next.
-  //
-  // Every grant uses up nxt, so a failed take costs the port its grant. The
-  // search therefore also keeps the next open slice in backup, and a port
-  // whose aim lost a clash or ran dry takes from backup instead, unless
-  // another port takes that slice in this cycle.
+  // A slice that ran dry since the search fails the take, and the port
+  // searches again.
   //
   // A slice hands out one cell a cycle. A clash goes to the first port from
   // clash_first, which moves on after every cycle with a clash, so no port loses
@@ -214,88 +201,36 @@ module slb_xbar (
         end
       end
 
-      aim_taken[port]    = aim_ready[port] && !clash_lost[port];
-      backup_ready[port] = want[port] && !aim_taken[port] && available[backup[port]];
-    end
-  end
-
-  always_comb begin
-    for (int port = 0; port < 4; port++) begin
-      backup_lost[port] = 1'b0;
-      for (int other = 0; other < 4; other++) begin
-        if (other != port && aim_taken[other] && aim[other] == backup[port]) begin
-          backup_lost[port] = 1'b1;
-        end
-        if (other != port && backup_ready[other] && backup[other] == backup[port] && clash_rank[other] < clash_rank[port]) begin
-          backup_lost[port] = 1'b1;
-        end
-      end
-
-      backup_taken[port] = backup_ready[port] && !backup_lost[port];
-      commit[port]       = aim_taken[port] || backup_taken[port];
-      take_slice[port]   = backup_taken[port] ? backup[port] : aim[port];
-      new_cell[port]     = {take_slice[port], offer[take_slice[port]]};
+      commit[port]   = aim_ready[port] && !clash_lost[port];
+      new_cell[port] = {aim[port], offer[aim[port]]};
     end
   end
 
   always_comb begin
     take = '0;
     for (int port = 0; port < 4; port++) begin
-      take = take | ({8{commit[port]}} & (8'd1 << take_slice[port]));
+      take = take | ({8{commit[port]}} & (8'd1 << aim[port]));
     end
   end
 
-  // SEARCH
-  // Available shows a take only from the next cycle, so the slices that the
-  // other ports take from now are left out, unless nothing else is open.
-  // Otherwise a port may aim at a slice that another port is emptying, or at
-  // the slice of another port's next cur.
-  always_comb begin
-    for (int port = 0; port < 4; port++) begin
-      other_takes[port] = '0;
-      for (int other = 0; other < 4; other++) begin
-        if (other != port && want[other]) begin
-          other_takes[port] = other_takes[port] | (8'd1 << aim[other]);
-        end
-      end
-      open_slices[port] = (|(available & ~other_takes[port])) ? (available & ~other_takes[port]) : available;
-    end
-  end
-
-  // The first and second open slices along the stride, in bits 2:0 and 5:3.
-  // Either is the origin itself when the search finds no more.
-  function automatic logic [5:0] search(input logic [2:0] origin, input logic [2:0] jump, input logic [7:0] open_slices);
-    logic [2:0] first;
-    logic [2:0] second;
-    logic [2:0] slice;
-    logic [1:0] found;
-    first  = origin;
-    second = origin;
-    found  = 2'd0;
-    for (int offset = 1; offset < 8; offset++) begin
-      slice = origin + jump * 3'(offset);
-      if (open_slices[slice] && found == 2'd1) begin
-        second = slice;
-        found  = 2'd2;
-      end
-      if (open_slices[slice] && found == 2'd0) begin
-        first = slice;
-        found = 2'd1;
+  // Both searches run in parallel, so that the take only selects between them.
+  function automatic logic [2:0] search(input logic [2:0] origin, input logic [2:0] jump, input logic [7:0] open_slices);
+    logic [2:0] step;
+    step = 3'd7;
+    for (int offset = 6; offset >= 0; offset--) begin
+      if (open_slices[origin + jump * 3'(offset + 1)]) begin
+        step = 3'(offset);
       end
     end
-    return {second, first};
+    return origin + jump * (step + 3'd1);
   endfunction
 
-  // All three searches run in parallel, so that the take only selects between them.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      stride[port]      = 3'(2 * port + 1);
-      from_last[port]   = search(last_slice[port], stride[port], open_slices[port]);
-      from_aim[port]    = search(aim[port], stride[port], open_slices[port]);
-      from_backup[port] = search(backup[port], stride[port], open_slices[port]);
-
-      {backup_next[port], aim_next[port]} = !commit[port] ? from_last[port]
-                                          : backup_taken[port] ? from_backup[port] : from_aim[port];
+      stride[port]   = 3'(2 * port + 1);
+      aim_hold[port] = search(last_slice[port], stride[port], available);
+      aim_step[port] = search(aim[port], stride[port], available);
+      aim_next[port] = commit[port] ? aim_step[port] : aim_hold[port];
     end
   end
 
@@ -332,7 +267,7 @@ module slb_xbar (
         end
         if (commit[port]) begin
           nxt[port]        <= new_cell[port];
-          last_slice[port] <= take_slice[port];
+          last_slice[port] <= aim[port];
         end
         nxt_valid[port]    <= (nxt_valid[port] || commit[port]) && !write_grant[port];
         buffer_count[port] <= count_next[port];
@@ -347,8 +282,7 @@ module slb_xbar (
   // port's word, which is then never read.
   always_ff @(posedge clk) begin
     for (int port = 0; port < 4; port++) begin
-      aim[port]    <= aim_next[port];
-      backup[port] <= backup_next[port];
+      aim[port] <= aim_next[port];
     end
   end
 
@@ -389,6 +323,9 @@ module slb_xbar (
             else $error("cell allocated twice");
           assert (!(commit[port] && commit[other] && other != port && new_cell[port] == new_cell[other]))
             else $error("cell allocated twice in one cycle");
+          assert (!(other != port && $past(&available) && want[port] && want[other] && last_slice[port] == last_slice[other]
+                    && aim[port] == aim[other]))
+            else $error("two ports on one slice go for the same slice next, their searches have merged");
         end
       end
     end

@@ -8,41 +8,43 @@ them as frames of up to 2 KB on one 256-bit egress stream. It is built in
 ASAP7 at 1.125 GHz as two levels: the port partition `slb_port`, hardened once
 and placed four times, and the top `slb_top` with 18 SRAMs.
 
-![slb_top at the end of its clock stage in run R29, at the RTL just before the allocation fix: partitions on the north edge, the cell macros in the south row, the link RAM cluster and the frame banks in the band, the placement density, and the clock trunk and branches as lines from pin to load (not yet routed)](doc/images/slb_top_r29_clock_stage.png)
+![slb_top at the end of its clock stage in run R29: partitions on the north edge, the cell macros in the south row, the link RAM cluster and the frame banks in the band, the placement density, and the clock trunk and branches as lines from pin to load (not yet routed)](doc/images/slb_top_r29_clock_stage.png)
 
-The design is **not signed off**. The partition is signed off at the
-current RTL; the top is not.
+The design is **not signed off**.
 
-The crossbar's allocation now keeps a backup slice for each port and skips
-the slices that other ports are about to take from (commit c1ee513). With
-it, back-to-back one-beat packets on all four ports keep `rx_ready` high,
-and `test=line_rate` passes at both levels in run R29 with no stalled
-receive cycle. The four function mends of R28 (the give-back of a packet
-right behind another, `st_ready` through a core reset, `eg_valid` with
-equal frames, one port alone with 17-byte packets) keep their testbench
-cases, each of which failed on the RTL before its mend.
+Run R28 mended four function faults: a packet right behind another is now
+decided on the previous snippet's give-back, `st_ready` stays low through a
+core reset, equal frames keep egress at one beat a cycle, and one port alone
+with one-beat packets no longer stalls `rx_ready`. Each has a testbench case
+that failed on the RTL before the mend. One miss stays: with four ports of
+back-to-back 32-byte one-beat packets, `rx_ready` falls on 5, 13, 0 and 7
+offered cycles on ports 0 to 3 in the bench run `line_rate`, so sign-off's
+coverage and mutants cannot run at either level.
 
-The partition's RTL has not changed since R28, and its routed layout of R28
-was given a whole `signoff run --record` at the current RTL (R29): **SIGNOFF
-PASS**, 27 checks, with setup +16.1 ps at SS, hold +7.3 ps at FF, coverage
-99.68% of lines and 98.52% of branches, and 27 of 30 and 18 of 20 mutants
-caught. The partition's sign-off runs the top's testbench with the partition
-as `dut.u_port0`, all twelve runs.
+Run R29 tried a backup slice for the crossbar's take (commit c1ee513). It
+kept `rx_ready` high in every phase, and with it the partition's whole
+sign-off run passed. A further test then found that, with egress ready 70%
+of the time during four-port one-beat fills, it let a slice's free cell
+cache overflow (bad frames, then a hang) at 2 of 10 seeds, which the RTL
+without it did not show at 8 seeds. The backup take was withdrawn, and the
+RTL is again that of R28 with a stronger `review_frames` bench run.
 
-The top is not routed at the current RTL, and the last routed top is R26,
-on the RTL before the mends. At the top's RTL the bench passes all twelve
-runs, coverage reaches 99.93% of lines and 99.38% of branches, and 27 of 30
-and 18 of 20 mutants are caught (R29). R29 took the top, at the RTL just
-before the allocation fix, through placement (WNS -3.2 ps) and its clock
+The partition is routed at this RTL (R28): setup +16.1 ps at SS, hold +7.3
+ps at FF, DRC, LVS and IR pass, and its sign-off ends SIGNOFF OPEN on
+`line_rate` and the checks that need it. The partition's sign-off runs the
+top's testbench with the partition as `dut.u_port0`, all twelve runs.
+
+The top is not routed at this RTL; the last routed top is R26, on the RTL
+before the mends. R29 took it through placement (WNS -3.2 ps) and its clock
 stage, where the regions balanced at 716 to 725 ps against the 595 ps
 target and setup read -72.2 ps (TNS -69.9 ns) and hold -27.6 ps at the end
-of the stage, and into its global route stage (-98.3 ps, TNS -74.2 ns, on
-3,895 endpoints at the first route). The top at the current RTL was started
-again from its synthesis in the same run. The outline target (near 1.6:1,
-at most 89,000 um2) is missed on the band floorplan (340.16 x 310.77 um at the current RTL).
+of the stage, and through the first route of its global route stage (-98.3
+ps, TNS -74.2 ns, on 3,895 endpoints), where the run was stopped. The
+outline target (near 1.6:1, at most 89,000 um2) is missed on the band
+floorplan (340.16 x 309.69 um).
 
-RTL freeze was declared at commit 269ff08; the mends of R28 and the
-allocation fix of R29 have changed the RTL since. Every open item is in `signoff/pending`.
+RTL freeze was declared at commit 269ff08; the mends of R28 have changed
+the RTL since. Every open item is in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -53,23 +55,23 @@ the fakeram macros rest on their typical-only views and are estimates.
 |---|---|---|---|
 | egress beats per 1,000 core cycles, 112-byte workload | at least 1000 | 1000 | bench `test=workload` (R08, R11) |
 | `rx_ready` stall cycles in the workload | 0 | 0 | bench `test=workload` (R08, R11) |
-| `rx_ready` stall cycles at line rate, one-beat packets on one, two and four ports | 0 | 0 in every phase, four ports of back-to-back 32-byte packets and one port alone with 17-byte packets among them | bench `test=line_rate` (R29) |
+| `rx_ready` stall cycles at line rate, one-beat packets on one, two and four ports | 0 | missed on four ports with 32-byte packets: 5, 13, 0 and 7 on ports 0 to 3; 0 in the other one-beat phases, one port alone with 17-byte packets among them (R28); met with the withdrawn backup take (R29) | bench `test=line_rate` (R28, R29) |
 | one-port 80-byte backlog, 64-byte packets on every port | one beat a cycle with equal frames | 998, 996 | bench `test=review_frames` (R04) |
 | `eg_valid` with equal frames backlogged, 128-, 200- and 60-byte packets on every port | high in every cycle | 0 low cycles in 2,000 each, and with 112, 144, 240 and 64 bytes | bench `test=workload` (R28) |
 | decision of a packet 0 to 8 `rx_clk` cycles behind a kept one | per the credit rule | cut as the rule gives, on every port and gap | bench `test=review_quota` (R28) |
 | receive FIFO wake latency | at most 7 core cycles | 4, 5 with a late capture | `make wake` (R08) |
 | `RX_FIFO_DEPTH` | 6 to 8, nearest 24,000 placed cells | 8: 24,393 placed cells after routing | R16 |
-| top cells | 82,000 planned (corrected at RTL freeze; about 16,000 first estimated) | 109,073 at synthesis before the allocation fix, 110,571 with it; 98,208 with buffers and ties aside in the size check (R29) | R29 |
+| top cells | 82,000 planned (corrected at RTL freeze; about 16,000 first estimated) | 109,073 at synthesis; 98,208 with buffers and ties aside in the size check (R29) | R29 |
 | partition utilisation | 58% | 58.4% at floorplan, 61.5% routed | R16 |
-| top utilisation | 52% at the floorplan | missed: 37.0% of 42,439 um2 of rows on the band floorplan at the current RTL (R29); 40.16% routed (R26) | R26, R29 |
-| outline | near 1.6:1, at most 89,000 um2 | missed: 340.16 x 310.77 um, 1.09:1, 105,711 um2 on the band floorplan at the current RTL, not routed (R29); routed: 340.16 x 297.27 um, 1.14:1, 101,119 um2 (R26); the centre column met it at its floorplan but did not route (R27) | R26, R27, R29 |
+| top utilisation | 52% at the floorplan | missed: 36.9% of 42,074 um2 of rows on the band floorplan at this RTL (R29); 40.16% routed (R26) | R26, R29 |
+| outline | near 1.6:1, at most 89,000 um2 | missed: 340.16 x 309.69 um, 1.10:1, 105,344 um2 on the band floorplan at this RTL, not routed (R29); routed: 340.16 x 297.27 um, 1.14:1, 101,119 um2 (R26); the centre column met it at its floorplan but did not route (R27) | R26, R27, R29 |
 | macro channels | at most 12 um | 9.0 um west of each cell macro and 4.0 um west of each link RAM, as set in the floorplan script (band floorplan, R26) | R26 |
-| setup WNS at SS, partition | 0 at sign-off | +16.1 ps routed (layout of R28, signed off at the current RTL in R29) | R28, R29 |
-| hold WNS at FF, partition | 0 at sign-off | +7.3 ps routed (layout of R28, signed off at the current RTL in R29) | R28, R29 |
+| setup WNS at SS, partition | 0 at sign-off | +16.1 ps routed at this RTL | R28 |
+| hold WNS at FF, partition | 0 at sign-off | +7.3 ps routed at this RTL | R28 |
 | setup WNS at SS, top | 0 at sign-off | missed: -10.5 ps routed at sign-off and flat after the ECO, 33 of 34,608 endpoints, met at TT and FF; -61.6 ps before it (R26); R25 read -60.0 ps with the partition views short and -100.1 ps with corrected ones | R25, R26 |
 | hold WNS at FF, top | 0 at sign-off | met at every corner in both modes after the ECO, routed at sign-off; +6.4 ps flat at FF; -9.9 ps on one pin before it (R26) | R26 |
-| coverage, lines and branches | 90% | top 99.93% and 99.38%, partition 99.68% and 98.52% | R29 |
-| mutants caught (all, control) | 85%, 70% | top 27 of 30 and 18 of 20, partition 27 of 30 and 18 of 20 | R29 |
+| coverage, lines and branches | 90% | not run by sign-off while `line_rate` fails; 99.93% and 99.06% on the eleven other runs, for information only (R28) | R28 |
+| mutants caught (all, control) | 85%, 70% | not run by sign-off while `line_rate` fails; 26 of 30 and 17 of 20 on the eleven other runs, for information only (R28) | R28 |
 | SLVT share | at most 28% | 4.8% partition, 9.8% top, 7.3% over the design, routed | R26 |
 | static IR drop | 0.5% partition, 2.5% top | 0.29% VDD, 0.34% VSS partition at the mended RTL (R28); missed at the top: 2.72% routed, 3.01% in all against 3.0% (R26) | R26, R28 |
 | `clk_core` insertion and skew | 595 ps, 100 ps | missed: routed after the ECO, flat with SPEF, latest flop 655.4 ps and a spread of 382.1 ps over every flop; flop means 561 to 579 ps by region in the trunk report before the ECO (R26); at the mended RTL's clock stage on the band floorplan, with placement parasitics, every region balanced at 723 to 737 ps and the enable and synchroniser flops within 8 ps of the ungated mean (R28) | R26, R28 |
