@@ -74,7 +74,7 @@ the fakeram macros rest on their typical-only views and are estimates.
 | mutants caught (all, control) | 85%, 70% | not run by sign-off while `line_rate` fails; 26 of 30 and 17 of 20 on the eleven other runs, for information only (R28) | R28 |
 | SLVT share | at most 28% | 4.8% partition, 9.8% top, 7.3% over the design, routed | R26 |
 | static IR drop | 0.5% partition, 2.5% top | 0.29% VDD, 0.34% VSS partition at the mended RTL (R28); missed at the top: 2.72% routed, 3.01% in all against 3.0% (R26) | R26, R28 |
-| `clk_core` insertion and skew | 595 ps, 100 ps | missed: routed after the ECO, flat with SPEF, latest flop 655.4 ps and a spread of 382.1 ps over every flop; flop means 561 to 579 ps by region in the trunk report before the ECO (R26); at the mended RTL's clock stage on the band floorplan, with placement parasitics, every region balanced at 723 to 737 ps and the enable and synchroniser flops within 8 ps of the ungated mean (R28) | R26, R28 |
+| `clk_core` insertion and skew | 595 ps, 100 ps | missed: routed after the ECO, flat with SPEF, latest flop 655.4 ps and a spread of 382.1 ps over every flop; flop means 561 to 579 ps by region in the trunk report before the ECO (R26); at this RTL's clock stage on the band floorplan, with placement parasitics, every region balanced at 716 to 725 ps and the enable and synchroniser flops within 9 ps of the ungated mean (R29) | R26, R29 |
 | partition clock pin arrivals | within 30 ps | 1.9 ps routed, flat | R26 |
 | `clk_cfg` against `clk_core` at crossing flops | within 60 ps | 9.8 ps routed after the ECO, flat | R26 |
 | `rx_clk` insertion and skew | 350 ps, 80 ps | 179.0 ps and 13.9 ps routed, flat with the top | R26 |
