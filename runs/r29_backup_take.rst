@@ -41,16 +41,17 @@ which a port had a cell in its write buffer and no grant:
      - 24
      - 4
 
-The search now keeps a second open slice, ``backup``, and a port whose aim
-fails takes from it unless another port takes that slice in the cycle. The
-search also skips the slices that the other ports without ``nxt`` aim at,
-because the availability flags show a take only a cycle later. Both come
-from registers (commit c1ee513, withdrawn since). The grant rate rose from 0.644 to 0.661 a
-cycle to 0.661 to 0.666 against 0.667 offered, and ``rx_ready`` stays high.
-The assertion that two ports on one slice never aim at the same slice next
-was removed, since the skip no longer keeps that property. In local builds
-the phase passes with the receive clocks 2% fast and fails at 4% fast.
-Flat synthesis grows from 109,073 to 110,571 cells (+1.4%).
+The tried mend kept a second open slice, ``backup``, in the search, and a
+port whose aim failed took from it unless another port took that slice in
+the cycle. The search also skipped the slices that the other ports without
+``nxt`` aimed at, because the availability flags show a take only a cycle
+later. Both came from registers (commit c1ee513, withdrawn since). The
+grant rate rose from 0.644 to 0.661 a cycle to 0.661 to 0.666 against 0.667
+offered, and ``rx_ready`` stayed high. The mend removed the assertion that
+two ports on one slice never aim at the same slice next, since the skip no
+longer kept that property. In local builds the phase passed with the
+receive clocks 2% fast and failed at 4% fast. Flat synthesis grew from
+109,073 to 110,571 cells (+1.4%).
 
 A new bench phase in ``review_frames`` (short packets chased by the drain
 beside a busy neighbour) makes a lost length pulse overfill a frame. It
@@ -62,7 +63,7 @@ Sign-off with the backup take
 
 .. code-block:: text
 
-   slb_top, --only lock,design,bench,coverage,mutants,size (current RTL)
+   slb_top, --only lock,design,bench,coverage,mutants,size (with the backup take)
    PASS  bench        20 of 20 items passed
    PASS  coverage     3 of 3 items passed      99.93% lines, 99.38% branches
    PASS  mutants      2 of 2 items passed      27 of 30, 18 of 20
