@@ -608,10 +608,14 @@ holds:
      - R26
    * - ``rx_ready`` with one-beat packets
      - back-to-back 32-byte packets at full rate on four ports fill the
-       receive FIFO on a few cycles (``rx_ready`` low on 0 to 13 offered
-       cycles a port in 8,000 core cycles); guaranteed for packets of 33
-       bytes and more, and for one-beat packets on one or two ports
-     - R28
+       receive FIFO on a few cycles while the buffer fills, once every cell
+       has been used since reset. How many depends on ``eg_ready``. Over 16
+       seeds at each of eight ``eg_ready`` patterns, ``rx_ready`` was low on
+       up to 39 offered cycles a port in one fill with ``eg_ready`` held
+       low, and on up to 15 with ``eg_ready`` high in every cycle. These are
+       the worst seen, not a bound. Guaranteed for packets of 33 bytes and
+       more, and for one-beat packets on one or two ports
+     - R30
    * - drain list walk
      - about 230 um of route from a link RAM through the select to the
        farthest cell macro, against 200 um (Irtysh-SLB design review, DR-7)

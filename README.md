@@ -55,7 +55,7 @@ the fakeram macros rest on their typical-only views and are estimates.
 |---|---|---|---|
 | egress beats per 1,000 core cycles, 112-byte workload | at least 1000 | 1000 | bench `test=workload` (R08, R11) |
 | `rx_ready` stall cycles in the workload | 0 | 0 | bench `test=workload` (R08, R11) |
-| `rx_ready` stall cycles at line rate, one-beat packets on one, two and four ports | 0 | missed on four ports with 32-byte packets: 5, 13, 0 and 7 on ports 0 to 3; 0 in the other one-beat phases, one port alone with 17-byte packets among them (R28); met with the withdrawn backup take (R29) | bench `test=line_rate` (R28, R29) |
+| `rx_ready` stall cycles at line rate, one-beat packets on one, two and four ports | 0 | missed on four ports with 32-byte packets: up to 39 offered cycles a port in one fill of the buffer with `eg_ready` held low and up to 15 with `eg_ready` always high, the worst of 16 seeds at each of eight `eg_ready` patterns and not a bound (R30); 5, 13, 0 and 7 on ports 0 to 3 in the sign-off bench's run; 0 in the other one-beat phases, one port alone with 17-byte packets among them (R28); met with the withdrawn backup take (R29) | bench `test=line_rate` (R28, R29), a probe of that phase (R30) |
 | one-port 80-byte backlog, 64-byte packets on every port | one beat a cycle with equal frames | 998, 996 | bench `test=review_frames` (R04) |
 | `eg_valid` with equal frames backlogged, 128-, 200- and 60-byte packets on every port | high in every cycle | 0 low cycles in 2,000 each, and with 112, 144, 240 and 64 bytes | bench `test=workload` (R28) |
 | decision of a packet 0 to 8 `rx_clk` cycles behind a kept one | per the credit rule | cut as the rule gives, on every port and gap | bench `test=review_quota` (R28) |
