@@ -604,6 +604,92 @@ core reset in a scratch copy of the partition RTL, ``make stats-reset``'s
 bench printed ``PASS`` with all 56 takes answered. The burst check was not
 seen to pass, because no mended RTL was at hand.
 
+Equal frames behind a full buffer
+---------------------------------
+
+While frames are available and ``eg_ready`` is high, the egress must send one
+beat every core cycle when neighbouring frames are of equal length
+(Irtysh-SLB interface, Egress), and the drain must sustain one beat per core
+cycle (Irtysh-SLB requirements). Two phases at the end of ``test=workload``
+hold frames of one length backlogged while every port drops packets. They
+also run alone with ``+test=backlog_kept`` and ``+test=backlog_cut``. They are
+not bench runs of their own, because the sign-off command takes at most
+twelve.
+
+Every port sends its packets back to back, one beat every ``rx_clk`` cycle,
+and ``eg_ready`` is high in every cycle. ``FLUSH_CYCLES`` and ``BP_CYCLES``
+are at their reset values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - traffic on each port
+     - settings
+     - snippets and frames
+   * - ``backlog_kept``
+     - 368 packets of 200 bytes (7 beats)
+     - ``SNAP_LEN`` 256, quotas 512
+     - 216 bytes, kept or cut whole; 1,944-byte frames of 9 snippets and 61
+       beats
+   * - ``backlog_cut``
+     - 250 packets of 129 to 160 bytes (5 beats)
+     - ``SNAP_LEN`` 128, quotas 66
+     - 144 bytes, every packet cut or dropped; 2,016-byte frames of 14
+       snippets and 63 beats
+
+A quota of 66 leaves a credit of at most 64 cells, under the 65 of a keep.
+The window opens with the first frame whose first beat leaves after every
+port has had a packet dropped, taken at the latest first beat of a dropped
+packet over the four ports. It closes with the last beat of the frame before
+the last, because the last frame takes whatever snippets remain. The phase
+fails on:
+
+- a core cycle in the window with ``eg_valid`` low
+- a frame in the window of another size, snippet count or beat count
+- fewer than 8 frames in the window
+- a port whose ``DROPPED`` did not rise, or with no packet lost at egress
+- as in every run, a snippet that does not match its packet, or a counter
+  that disagrees with what was sent and delivered
+
+Both phases fail on the RTL of commit 0ad24af in run R30. Every ``eg_valid``
+low cycle fell between two frames, and every frame in the windows had the
+expected size:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - frames judged
+     - ``eg_valid`` low, alone at seeds 1 to 4
+     - ``eg_valid`` low in ``test=workload``, seed 1
+   * - ``backlog_kept``
+     - 81
+     - 92 of 5,033 core cycles
+     - 93 of 5,034
+   * - ``backlog_cut``
+     - 42
+     - 14 of 2,660
+     - 15 of 2,661
+
+.. code-block:: text
+
+   backlog_kept: port 0 kept 157, cut 127, dropped 84, first drop 2790 core cycles after the first beat
+   backlog_kept: 81 frames judged, 0 not of 1944 bytes in 9 snippets and 61 beats, eg_valid low in 92 of 5033 core cycles (0 inside frames, 92 between)
+   backlog_cut: port 3 kept 0, cut 168, dropped 82, first drop 329 core cycles after the first beat
+   backlog_cut: 42 frames judged, 0 not of 2016 bytes in 14 snippets and 63 beats, eg_valid low in 14 of 2660 core cycles (0 inside frames, 14 between)
+
+The four seeds gave the same counts. The lengths are fixed in beats and
+``eg_ready`` does not move, so the seed changes the data and not the timing.
+Every port dropped 82 to 85 packets in each phase. In ``test=workload`` the
+phases before them printed the same lines as on the bench before the change.
+Alone, ``backlog_kept`` takes 9.1 us of simulated time and ``backlog_cut``
+4.7 us, and ``test=workload`` now takes 55.6 us instead of 41.8 us.
+
+``test=workload`` therefore fails on this RTL and stays in as a listed miss.
+Only the ``eg_valid`` check has been seen to fail. No RTL that meets the
+rule was at hand, so neither phase has been seen to pass.
+
 Hand-off readback
 -----------------
 

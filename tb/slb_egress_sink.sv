@@ -12,6 +12,10 @@ module slb_egress_sink
 
   byte unsigned frame[$];
   int frame_bytes[$];                     // size of every frame taken, in order
+  longint frame_first_cycle[$];           // core cycle of each frame's first beat
+  longint frame_last_cycle[$];
+  realtime frame_end_time[$];             // as out_time of its snippets
+  longint first_cycle = 0;
   int frame_beats = 0;
   int beat_bytes = 0;
   bit waiting = 1'b0;
@@ -42,11 +46,15 @@ module slb_egress_sink
           for (int k = 0; k < beat_bytes; k++) begin
             frame.push_back(eg_data[8 * k +: 8]);
           end
+          if (frame_beats == 0) first_cycle = core_cycle;
           frame_beats++;
           egress_beats++;
           if (eg_last) begin
             frame_log_beats.push_back(frame_beats);
             frame_bytes.push_back(frame.size());
+            frame_first_cycle.push_back(first_cycle);
+            frame_last_cycle.push_back(core_cycle);
+            frame_end_time.push_back($realtime);
             scoreboard.check_frame(frame);
             frame.delete();
             frame_beats = 0;

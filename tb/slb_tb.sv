@@ -712,6 +712,8 @@ module slb_tb;
 
     check_accounts();
     equal_frames();
+    backlog_kept();
+    backlog_cut();
   endtask
 
   // EQUAL FRAMES BACKLOGGED
@@ -770,6 +772,138 @@ module slb_tb;
     end
     wait_sources_idle();
     for (int p = 0; p < PORTS; p++) write_snap(p, 128, 128);
+    check_accounts();
+  endtask
+
+  // BACKLOG BEHIND A FULL BUFFER
+  // Every port sends packets of one snippet size back to back until the
+  // buffer is full and every port drops, so frames of one length stay
+  // backlogged while drops go on. The window opens with the first frame that
+  // starts after every port has dropped and closes with the frame before the
+  // last, since the last one takes whatever snippets remain. eg_valid must be
+  // high in every core cycle of the window, and every frame in it must have
+  // the expected size, so that a window of mixed frames cannot pass.
+  localparam int BACKLOG_MIN_FRAMES = 8;
+  localparam int KEPT_PACKETS = 368;
+  localparam int CUT_PACKETS = 250;
+  localparam int CUT_QUOTA = 66;              // credit at most 64, under a keep
+
+  task automatic judge_backlog(input string what, input int first, input int last, input int bytes,
+                               input int snippets);
+    int beats = beats_of(bytes);
+    int odd = 0;
+    int low = 0;
+    int in_frames = 0;
+    longint from_cycle;
+    longint to_cycle;
+
+    if (frame_log_snippets.size() != u_sink.frame_bytes.size()) begin
+      report_error($sformatf("%s: %0d frames parsed of %0d taken", what, frame_log_snippets.size(),
+                             u_sink.frame_bytes.size()));
+      return;
+    end
+    if (last - first + 1 < BACKLOG_MIN_FRAMES) begin
+      report_error($sformatf("%s: %0d frames in the window, at least %0d wanted", what, last - first + 1,
+                             BACKLOG_MIN_FRAMES));
+      return;
+    end
+
+    for (int k = first; k <= last; k++) begin
+      if (u_sink.frame_bytes[k] != bytes || frame_log_snippets[k] != snippets || frame_log_beats[k] != beats) odd++;
+      in_frames += int'(u_sink.frame_last_cycle[k] - u_sink.frame_first_cycle[k]) + 1 - frame_log_beats[k];
+    end
+    from_cycle = u_sink.frame_first_cycle[first];
+    to_cycle = u_sink.frame_last_cycle[last];
+    for (longint c = from_cycle; c <= to_cycle; c++) begin
+      if (!egress_valid_log[c - 1]) low++;
+    end
+
+    $display("%s: %0d frames judged, %0d not of %0d bytes in %0d snippets and %0d beats, eg_valid low in %0d of %0d core cycles (%0d inside frames, %0d between)",
+             what, last - first + 1, odd, bytes, snippets, beats, low, to_cycle - from_cycle + 1, in_frames,
+             low - in_frames);
+    if (odd > 0) begin
+      report_error($sformatf("%s: %0d of %0d frames in the window not of %0d bytes in %0d snippets", what, odd,
+                             last - first + 1, bytes, snippets));
+    end
+    if (low > 0) begin
+      report_error($sformatf("%s: eg_valid low in %0d of %0d core cycles with equal frames backlogged", what, low,
+                             to_cycle - from_cycle + 1));
+    end
+  endtask
+
+  task automatic backlog_case(input string what, input int low_length, input int high_length, input int packets,
+                              input int bytes, input int snippets);
+    int first_packet[PORTS];
+    int first_frame;
+    int window_first;
+    int unsigned kept_before[PORTS];
+    int unsigned cut_before[PORTS];
+    int unsigned dropped_before[PORTS];
+    int unsigned kept_after[PORTS];
+    int unsigned cut_after[PORTS];
+    int unsigned dropped_after[PORTS];
+    longint drop_cycle;
+    longint filled = 0;
+
+    egress_ready_percent = 100;
+    drain();
+    first_frame = u_sink.frame_bytes.size();
+    for (int p = 0; p < PORTS; p++) first_packet[p] = scoreboard.packets[p].size();
+    read_decisions(kept_before, cut_before, dropped_before);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < packets; k++) send(p, low_length + int'($urandom_range(high_length - low_length)), 0);
+    end
+    wait_sources_idle();
+    drain();
+    read_decisions(kept_after, cut_after, dropped_after);
+
+    // every port dropped, or the buffer never filled
+    for (int p = 0; p < PORTS; p++) begin
+      drop_cycle = -1;
+      for (int k = first_packet[p]; k < scoreboard.packets[p].size(); k++) begin
+        if (!scoreboard.packets[p][k].delivered) begin
+          drop_cycle = scoreboard.packets[p][k].sop_cycle;
+          break;
+        end
+      end
+      $display("%s: port %0d kept %0d, cut %0d, dropped %0d, first drop %0d core cycles after the first beat", what,
+               p, kept_after[p] - kept_before[p], cut_after[p] - cut_before[p], dropped_after[p] - dropped_before[p],
+               drop_cycle - scoreboard.packets[p][first_packet[p]].sop_cycle);
+      if (dropped_after[p] == dropped_before[p] || drop_cycle < 0) begin
+        report_error($sformatf("%s: port %0d dropped no packet, so the buffer never filled", what, p));
+      end
+      if (drop_cycle > filled) filled = drop_cycle;
+    end
+
+    window_first = first_frame;
+    while (window_first < u_sink.frame_bytes.size() && u_sink.frame_first_cycle[window_first] <= filled) begin
+      window_first++;
+    end
+    judge_backlog(what, window_first, u_sink.frame_bytes.size() - 2, bytes, snippets);
+  endtask
+
+  // 200-byte packets are whole under a cut at 256 too, so every snippet is
+  // 216 bytes and every frame 1,944 (9 snippets, 61 beats). Four ports bring
+  // 1.7 cells a core cycle against a drain of one.
+  task automatic backlog_kept();
+    for (int p = 0; p < PORTS; p++) write_snap(p, 256, 256);
+    set_policy(4'hF, POLICY_ANY);
+    backlog_case("backlog_kept", 200, 200, KEPT_PACKETS, 1944, 9);
+    for (int p = 0; p < PORTS; p++) write_snap(p, 128, 128);
+    check_accounts();
+  endtask
+
+  // Packets of 129 to 160 bytes are cut to 128 or dropped, so every snippet
+  // is 144 bytes and every frame 2,016 (14 snippets, 63 beats).
+  task automatic backlog_cut();
+    int quota[PORTS] = '{CUT_QUOTA, CUT_QUOTA, CUT_QUOTA, CUT_QUOTA};
+    commit_quotas(quota);
+    set_policy(4'hF, POLICY_NO_KEEP);
+    backlog_case("backlog_cut", 129, 160, CUT_PACKETS, 2016, 14);
+    set_policy(4'hF, POLICY_ANY);
+    quota = '{512, 512, 512, 512};
+    drain();
+    commit_quotas(quota);
     check_accounts();
   endtask
 
@@ -2400,6 +2534,8 @@ module slb_tb;
       "limits": test_limits();
       "line_rate_short": test_line_rate_short();
       "line_rate_one_beat": test_line_rate_one_beat();
+      "backlog_kept": backlog_kept();
+      "backlog_cut": backlog_cut();
       "line_rate": begin
         test_line_rate_short();
         test_line_rate_one_beat();
