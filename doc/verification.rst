@@ -675,20 +675,76 @@ expected size:
 .. code-block:: text
 
    backlog_kept: port 0 kept 157, cut 127, dropped 84, first drop 2790 core cycles after the first beat
-   backlog_kept: 81 frames judged, 0 not of 1944 bytes in 9 snippets and 61 beats, eg_valid low in 92 of 5033 core cycles (0 inside frames, 92 between)
+   backlog_kept: 81 frames judged, 0 not of 1944 bytes in 9 snippets and 61 beats, eg_valid low in 92 of 5033 core cycles (0 inside frames, 92 between, at 46 of 80 frame boundaries, longest 2)
    backlog_cut: port 3 kept 0, cut 168, dropped 82, first drop 329 core cycles after the first beat
-   backlog_cut: 42 frames judged, 0 not of 2016 bytes in 14 snippets and 63 beats, eg_valid low in 14 of 2660 core cycles (0 inside frames, 14 between)
+   backlog_cut: 42 frames judged, 0 not of 2016 bytes in 14 snippets and 63 beats, eg_valid low in 14 of 2660 core cycles (0 inside frames, 14 between, at 13 of 41 frame boundaries, longest 2)
 
-The four seeds gave the same counts. The lengths are fixed in beats and
-``eg_ready`` does not move, so the seed changes the data and not the timing.
-Every port dropped 82 to 85 packets in each phase. In ``test=workload`` the
-phases before them printed the same lines as on the bench before the change.
-Alone, ``backlog_kept`` takes 9.1 us of simulated time and ``backlog_cut``
-4.7 us, and ``test=workload`` now takes 55.6 us instead of 41.8 us.
+The gaps between frames were one or two cycles long. The four seeds gave
+the same counts. The lengths are fixed in beats and ``eg_ready`` does not
+move, so the seed changes the data and not the timing. Every port dropped 82
+to 85 packets in each phase. Alone, ``backlog_kept`` takes 9.1 us of
+simulated time and ``backlog_cut`` 4.7 us.
 
-``test=workload`` therefore fails on this RTL and stays in as a listed miss.
-Only the ``eg_valid`` check has been seen to fail. No RTL that meets the
-rule was at hand, so neither phase has been seen to pass.
+A third phase, ``backlog_one_port``, runs after them (alone with
+``+test=backlog_one_port``) and asks whether one port is enough. Port 0 alone sends 200-byte packets back to back
+with ``SNAP_LEN`` 256 while ``eg_ready`` is held low for 2,000 core cycles.
+It fills its quota of 512 cells and drops, and it goes on sending for 1,500
+cycles after ``eg_ready`` rises. The frames closed early in the hold carry
+the few snippets complete then, and the specification does not fix how many
+of them the banks and the egress hold, so the window opens with the first
+frame of 9 snippets after the rise. It closes two frames after the frame
+that carries the first snippet behind the drops, so that frame is judged
+with both neighbours. The phase fails on the checks above, and also when no
+snippet follows a dropped packet or when the window opens after that frame.
+
+On the same RTL ``backlog_one_port`` passes at seeds 1 to 4, alone and in
+``test=workload`` at seed 1. The port dropped 50 packets after 78 delivered
+ones, the window opened at the fourth frame after the rise, and the next
+snippet left in the twelfth:
+
+.. code-block:: text
+
+   backlog_one_port: 11 frames judged, 0 not of 1944 bytes in 9 snippets and 61 beats, eg_valid low in 0 of 671 core cycles (0 inside frames, 0 between, at 0 of 10 frame boundaries, longest 0)
+
+A first form of this phase opened the window at the third frame after the
+rise. That frame was a lone 216-byte snippet closed in the hold, followed by
+54 cycles with ``eg_valid`` low, so the phase failed on a pair of unequal
+frames that the rule does not cover.
+
+With the three phases ``test=workload`` takes 60.6 us of simulated time
+instead of 41.8 us, and its earlier phases print the same lines as on the
+bench without them. It fails on this RTL and stays in as a listed miss.
+
+We saw every check of these phases fail on a scratch copy of the bench,
+kept out of the repository, that takes the packet count, the expected frame
+size, the smallest window, the one-port hold and the snippet count that
+opens the one-port window from plusargs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - 120 packets a port in ``backlog_kept``, too few to fill the buffer
+     - ``port 0 dropped no packet, so the buffer never filled``, and the
+       same for ports 1 to 3
+   * - frames of 2,048 bytes expected in ``backlog_cut``
+     - ``42 of 42 frames in the window not of 2048 bytes in 14 snippets``
+   * - at least 100 frames wanted in ``backlog_cut``
+     - the window of 42 frames refused (the copy's message still named 8)
+   * - one snippet count too many in the frame records
+     - ``49 frames parsed of 48 taken``
+   * - a one-port hold of 600 cycles, before the quota fills
+     - ``no snippet left behind a dropped packet``
+   * - a one-port window that opens on 10 snippets
+     - ``the window opens after the frame behind the drops``
+
+In the first of these runs nothing was dropped, and the window opened at
+the first frame. All 53 of its frames were 1,944 bytes, and ``eg_valid`` was
+low in none of 3,233 core cycles. The ``eg_valid`` check has thus been seen
+to pass where no port drops and in the one-port phase. The four-port phases
+have not been seen to pass, because no RTL that meets the rule there was at
+hand.
 
 Hand-off readback
 -----------------

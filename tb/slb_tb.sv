@@ -714,6 +714,7 @@ module slb_tb;
     equal_frames();
     backlog_kept();
     backlog_cut();
+    backlog_one_port();
   endtask
 
   // EQUAL FRAMES BACKLOGGED
@@ -794,6 +795,9 @@ module slb_tb;
     int odd = 0;
     int low = 0;
     int in_frames = 0;
+    int gaps = 0;
+    int longest = 0;
+    int gap;
     longint from_cycle;
     longint to_cycle;
 
@@ -809,8 +813,19 @@ module slb_tb;
     end
 
     for (int k = first; k <= last; k++) begin
-      if (u_sink.frame_bytes[k] != bytes || frame_log_snippets[k] != snippets || frame_log_beats[k] != beats) odd++;
+      if (u_sink.frame_bytes[k] != bytes || frame_log_snippets[k] != snippets || frame_log_beats[k] != beats) begin
+        odd++;
+        if (odd <= 4) begin
+          $display("%s: frame %0d of %0d in the window has %0d bytes in %0d snippets and %0d beats", what,
+                   k - first + 1, last - first + 1, u_sink.frame_bytes[k], frame_log_snippets[k], frame_log_beats[k]);
+        end
+      end
       in_frames += int'(u_sink.frame_last_cycle[k] - u_sink.frame_first_cycle[k]) + 1 - frame_log_beats[k];
+      if (k > first) begin
+        gap = int'(u_sink.frame_first_cycle[k] - u_sink.frame_last_cycle[k - 1]) - 1;
+        if (gap > 0) gaps++;
+        if (gap > longest) longest = gap;
+      end
     end
     from_cycle = u_sink.frame_first_cycle[first];
     to_cycle = u_sink.frame_last_cycle[last];
@@ -818,9 +833,9 @@ module slb_tb;
       if (!egress_valid_log[c - 1]) low++;
     end
 
-    $display("%s: %0d frames judged, %0d not of %0d bytes in %0d snippets and %0d beats, eg_valid low in %0d of %0d core cycles (%0d inside frames, %0d between)",
+    $display("%s: %0d frames judged, %0d not of %0d bytes in %0d snippets and %0d beats, eg_valid low in %0d of %0d core cycles (%0d inside frames, %0d between, at %0d of %0d frame boundaries, longest %0d)",
              what, last - first + 1, odd, bytes, snippets, beats, low, to_cycle - from_cycle + 1, in_frames,
-             low - in_frames);
+             low - in_frames, gaps, last - first, longest);
     if (odd > 0) begin
       report_error($sformatf("%s: %0d of %0d frames in the window not of %0d bytes in %0d snippets", what, odd,
                              last - first + 1, bytes, snippets));
@@ -904,6 +919,70 @@ module slb_tb;
     quota = '{512, 512, 512, 512};
     drain();
     commit_quotas(quota);
+    check_accounts();
+  endtask
+
+  // ONE PORT BEHIND A HELD EGRESS
+  // Port 0 alone sends 200-byte packets back to back with eg_ready low, fills
+  // its quota and drops, and goes on sending once eg_ready rises. Frames
+  // closed early in the hold took the few snippets complete then, and the
+  // specification does not say how many of them the banks and the egress
+  // hold, so the window opens with the first frame of 9 snippets after the
+  // rise. It closes two frames after the one that carries the first snippet
+  // behind the drops, so that frame is judged with both neighbours. The port
+  // brings 0.43 cells a core cycle, which keeps the backlog standing for
+  // about 900 cycles after the rise.
+  localparam int ONE_PORT_HOLD_CYCLES = 2000;
+  localparam int ONE_PORT_RUN_CYCLES = 1500;
+
+  task automatic backlog_one_port();
+    int first_packet;
+    int first_frame;
+    int dropped = -1;
+    int behind = -1;
+    int gap_frame = -1;
+    int window_first;
+
+    for (int p = 0; p < PORTS; p++) write_snap(p, 256, 256);
+    set_policy(4'hF, POLICY_ANY);
+    drain();
+    first_packet = scoreboard.packets[0].size();
+    first_frame = u_sink.frame_bytes.size();
+    egress_ready_percent = 0;
+    stream(4'b0001, 200, 200, 0);
+    wait_core(ONE_PORT_HOLD_CYCLES);
+    egress_ready_percent = 100;
+    wait_core(ONE_PORT_RUN_CYCLES);
+    wait_sources_idle();
+    drain();
+
+    for (int k = first_packet; k < scoreboard.packets[0].size(); k++) begin
+      if (dropped < 0 && !scoreboard.packets[0][k].delivered) dropped = k;
+      if (dropped >= 0 && scoreboard.packets[0][k].delivered) begin
+        behind = k;
+        break;
+      end
+    end
+    if (behind >= 0) begin
+      for (int f = first_frame; f < u_sink.frame_bytes.size(); f++) begin
+        if (u_sink.frame_end_time[f] == scoreboard.packets[0][behind].out_time) gap_frame = f;
+      end
+    end
+    window_first = first_frame;
+    while (window_first < frame_log_snippets.size() && frame_log_snippets[window_first] != 9) window_first++;
+
+    if (behind < 0 || gap_frame < 0) begin
+      report_error("backlog_one_port: no snippet left behind a dropped packet");
+    end else begin
+      $display("backlog_one_port: %0d packets dropped after %0d delivered, the next one left in frame %0d after the rise, the window opens at frame %0d",
+               behind - dropped, dropped - first_packet, gap_frame - first_frame + 1, window_first - first_frame + 1);
+      if (gap_frame <= window_first) begin
+        report_error("backlog_one_port: the window opens after the frame behind the drops");
+      end else begin
+        judge_backlog("backlog_one_port", window_first, gap_frame + 2, 1944, 9);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) write_snap(p, 128, 128);
     check_accounts();
   endtask
 
@@ -2536,6 +2615,7 @@ module slb_tb;
       "line_rate_one_beat": test_line_rate_one_beat();
       "backlog_kept": backlog_kept();
       "backlog_cut": backlog_cut();
+      "backlog_one_port": backlog_one_port();
       "line_rate": begin
         test_line_rate_short();
         test_line_rate_one_beat();
