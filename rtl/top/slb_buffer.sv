@@ -24,8 +24,14 @@ module slb_buffer (
   input  logic [10:0]       dr_walk_cell,
   input  logic              dr_take_valid,
   input  logic [1:0]        dr_take_port,
+  input  logic              dr_fetch_try,      // from registers, yields to the walk's read
+  input  logic [10:0]       dr_fetch_cell,
+  input  logic              dr_fetch_valid,    // the fetch won its slice
+  input  logic [1:0]        dr_fetch_port,
   output logic [255:0]      bm_rd_data,        // cell word of the read two cycles back
   output logic [31:0]       bm_rd_link,
+  output logic [255:0]      bm_fetch_data,     // the same for the fetch
+  output logic [31:0]       bm_fetch_link,
   output logic [3:0]        bm_complete,
   output logic              bm_len_valid,
   output logic [1:0]        bm_len_port,
@@ -63,6 +69,9 @@ module slb_buffer (
   logic [7:0][255:0]  read_data;
   logic [7:0][31:0]   read_link;
   logic [7:0]         slice_read;
+  logic [7:0]         slice_fetch;
+  logic [7:0][255:0]  fetch_data;
+  logic [7:0][31:0]   fetch_link;
   logic               xbar_busy;
   logic               list_busy;
 
@@ -103,6 +112,9 @@ module slb_buffer (
     .dr_rd_port        (dr_rd_port),
     .dr_take_valid     (dr_take_valid),
     .dr_take_port      (dr_take_port),
+    .dr_fetch_valid    (dr_fetch_valid),
+    .dr_fetch_cell     (dr_fetch_cell),
+    .dr_fetch_port     (dr_fetch_port),
     .cr_freed          (cr_freed),
     .bm_complete       (bm_complete),
     .bm_len_valid      (bm_len_valid),
@@ -145,6 +157,9 @@ module slb_buffer (
     .walk_other        (dr_walk_other),
     .walk_cell         (dr_walk_cell),
     .drain_select      (slice_read[0]),
+    .fetch_try         (dr_fetch_try),
+    .fetch_cell        (dr_fetch_cell),
+    .fetch_select      (slice_fetch[0]),
     .pick              (slice_pick[0]),
     .pick_index        (slice_pick_index[0]),
     .allocated         (allocated),
@@ -162,7 +177,9 @@ module slb_buffer (
     .list_data         (list_data[0]),
     .link_rdata        (link_rdata[0]),
     .read_data         (read_data[0]),
-    .read_link         (read_link[0])
+    .read_link         (read_link[0]),
+    .fetch_data        (fetch_data[0]),
+    .fetch_link        (fetch_link[0])
   );
 
   slb_slice #(.SLICE(1)) u_slice1 (
@@ -176,6 +193,9 @@ module slb_buffer (
     .walk_other        (dr_walk_other),
     .walk_cell         (dr_walk_cell),
     .drain_select      (slice_read[1]),
+    .fetch_try         (dr_fetch_try),
+    .fetch_cell        (dr_fetch_cell),
+    .fetch_select      (slice_fetch[1]),
     .pick              (slice_pick[1]),
     .pick_index        (slice_pick_index[1]),
     .allocated         (allocated),
@@ -193,7 +213,9 @@ module slb_buffer (
     .list_data         (list_data[1]),
     .link_rdata        (link_rdata[1]),
     .read_data         (read_data[1]),
-    .read_link         (read_link[1])
+    .read_link         (read_link[1]),
+    .fetch_data        (fetch_data[1]),
+    .fetch_link        (fetch_link[1])
   );
 
   slb_slice #(.SLICE(2)) u_slice2 (
@@ -207,6 +229,9 @@ module slb_buffer (
     .walk_other        (dr_walk_other),
     .walk_cell         (dr_walk_cell),
     .drain_select      (slice_read[2]),
+    .fetch_try         (dr_fetch_try),
+    .fetch_cell        (dr_fetch_cell),
+    .fetch_select      (slice_fetch[2]),
     .pick              (slice_pick[2]),
     .pick_index        (slice_pick_index[2]),
     .allocated         (allocated),
@@ -224,7 +249,9 @@ module slb_buffer (
     .list_data         (list_data[2]),
     .link_rdata        (link_rdata[2]),
     .read_data         (read_data[2]),
-    .read_link         (read_link[2])
+    .read_link         (read_link[2]),
+    .fetch_data        (fetch_data[2]),
+    .fetch_link        (fetch_link[2])
   );
 
   slb_slice #(.SLICE(3)) u_slice3 (
@@ -238,6 +265,9 @@ module slb_buffer (
     .walk_other        (dr_walk_other),
     .walk_cell         (dr_walk_cell),
     .drain_select      (slice_read[3]),
+    .fetch_try         (dr_fetch_try),
+    .fetch_cell        (dr_fetch_cell),
+    .fetch_select      (slice_fetch[3]),
     .pick              (slice_pick[3]),
     .pick_index        (slice_pick_index[3]),
     .allocated         (allocated),
@@ -255,7 +285,9 @@ module slb_buffer (
     .list_data         (list_data[3]),
     .link_rdata        (link_rdata[3]),
     .read_data         (read_data[3]),
-    .read_link         (read_link[3])
+    .read_link         (read_link[3]),
+    .fetch_data        (fetch_data[3]),
+    .fetch_link        (fetch_link[3])
   );
 
   slb_slice #(.SLICE(4)) u_slice4 (
@@ -269,6 +301,9 @@ module slb_buffer (
     .walk_other        (dr_walk_other),
     .walk_cell         (dr_walk_cell),
     .drain_select      (slice_read[4]),
+    .fetch_try         (dr_fetch_try),
+    .fetch_cell        (dr_fetch_cell),
+    .fetch_select      (slice_fetch[4]),
     .pick              (slice_pick[4]),
     .pick_index        (slice_pick_index[4]),
     .allocated         (allocated),
@@ -286,7 +321,9 @@ module slb_buffer (
     .list_data         (list_data[4]),
     .link_rdata        (link_rdata[4]),
     .read_data         (read_data[4]),
-    .read_link         (read_link[4])
+    .read_link         (read_link[4]),
+    .fetch_data        (fetch_data[4]),
+    .fetch_link        (fetch_link[4])
   );
 
   slb_slice #(.SLICE(5)) u_slice5 (
@@ -300,6 +337,9 @@ module slb_buffer (
     .walk_other        (dr_walk_other),
     .walk_cell         (dr_walk_cell),
     .drain_select      (slice_read[5]),
+    .fetch_try         (dr_fetch_try),
+    .fetch_cell        (dr_fetch_cell),
+    .fetch_select      (slice_fetch[5]),
     .pick              (slice_pick[5]),
     .pick_index        (slice_pick_index[5]),
     .allocated         (allocated),
@@ -317,7 +357,9 @@ module slb_buffer (
     .list_data         (list_data[5]),
     .link_rdata        (link_rdata[5]),
     .read_data         (read_data[5]),
-    .read_link         (read_link[5])
+    .read_link         (read_link[5]),
+    .fetch_data        (fetch_data[5]),
+    .fetch_link        (fetch_link[5])
   );
 
   slb_slice #(.SLICE(6)) u_slice6 (
@@ -331,6 +373,9 @@ module slb_buffer (
     .walk_other        (dr_walk_other),
     .walk_cell         (dr_walk_cell),
     .drain_select      (slice_read[6]),
+    .fetch_try         (dr_fetch_try),
+    .fetch_cell        (dr_fetch_cell),
+    .fetch_select      (slice_fetch[6]),
     .pick              (slice_pick[6]),
     .pick_index        (slice_pick_index[6]),
     .allocated         (allocated),
@@ -348,7 +393,9 @@ module slb_buffer (
     .list_data         (list_data[6]),
     .link_rdata        (link_rdata[6]),
     .read_data         (read_data[6]),
-    .read_link         (read_link[6])
+    .read_link         (read_link[6]),
+    .fetch_data        (fetch_data[6]),
+    .fetch_link        (fetch_link[6])
   );
 
   slb_slice #(.SLICE(7)) u_slice7 (
@@ -362,6 +409,9 @@ module slb_buffer (
     .walk_other        (dr_walk_other),
     .walk_cell         (dr_walk_cell),
     .drain_select      (slice_read[7]),
+    .fetch_try         (dr_fetch_try),
+    .fetch_cell        (dr_fetch_cell),
+    .fetch_select      (slice_fetch[7]),
     .pick              (slice_pick[7]),
     .pick_index        (slice_pick_index[7]),
     .allocated         (allocated),
@@ -379,30 +429,39 @@ module slb_buffer (
     .list_data         (list_data[7]),
     .link_rdata        (link_rdata[7]),
     .read_data         (read_data[7]),
-    .read_link         (read_link[7])
+    .read_link         (read_link[7]),
+    .fetch_data        (fetch_data[7]),
+    .fetch_link        (fetch_link[7])
   );
 
   // READ DATA
   // Each bank registers the cell word of its two slices beside the macros, so
   // that the wires across the die to the drain start at flops and the drain
   // takes the word one cycle after the link entry. The link entry is not
-  // registered, because the list walk follows it in the next cycle.
+  // registered, because the list walk follows it in the next cycle. The fetch
+  // has a return path of its own, built the same way.
   logic [3:0][255:0] bank_read_data;
+  logic [3:0][255:0] bank_fetch_data;
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
       bank_read_data[bank] <= read_data[2 * bank] | read_data[2 * bank + 1];
+      bank_fetch_data[bank] <= fetch_data[2 * bank] | fetch_data[2 * bank + 1];
     end
   end
 
   always_comb begin
     bm_rd_data = '0;
     bm_rd_link = '0;
+    bm_fetch_data = '0;
+    bm_fetch_link = '0;
     for (int bank = 0; bank < 4; bank++) begin
       bm_rd_data = bm_rd_data | bank_read_data[bank];
+      bm_fetch_data = bm_fetch_data | bank_fetch_data[bank];
     end
     for (int slice = 0; slice < 8; slice++) begin
       bm_rd_link = bm_rd_link | read_link[slice];
+      bm_fetch_link = bm_fetch_link | fetch_link[slice];
     end
   end
 
@@ -414,7 +473,7 @@ module slb_buffer (
     if (!rst_n) begin
       bm_busy <= 1'b0;
     end else begin
-      bm_busy <= xbar_busy || list_busy || (|stage_busy) || (|(cw_valid & cw_ready)) || dr_rd_valid;
+      bm_busy <= xbar_busy || list_busy || (|stage_busy) || (|(cw_valid & cw_ready)) || dr_rd_valid || dr_fetch_valid;
     end
   end
 
@@ -424,6 +483,10 @@ module slb_buffer (
       for (int slice = 0; slice < 8; slice++) begin
         assert (slice_read[slice] == (dr_rd_valid && (dr_rd_cell[10:8] == 3'(slice))))
           else $error("slice decode of the drain read differs from the drain's own");
+        assert (slice_fetch[slice] == (dr_fetch_valid && (dr_fetch_cell[10:8] == 3'(slice))))
+          else $error("slice decode of the drain fetch differs from the drain's own");
+        assert (!(slice_read[slice] && slice_fetch[slice]))
+          else $error("drain read and fetch own one slice");
       end
     end
   end

@@ -15,10 +15,16 @@ module slb_drain (
   output logic         dr_walk_go,
   output logic         dr_walk_other,
   output logic [10:0]  dr_walk_cell,
+  output logic         dr_fetch_try,
+  output logic [10:0]  dr_fetch_cell,
+  output logic         dr_fetch_valid,
+  output logic [1:0]   dr_fetch_port,
   input  logic [255:0] bm_rd_data,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]  bm_rd_link,         // bit 31 is parity, checked by the buffer manager
+  input  logic [31:0]  bm_fetch_link,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [255:0] bm_fetch_data,
   input  logic [3:0]   bm_complete,
   input  logic         bm_len_valid,
   input  logic [1:0]   bm_len_port,
@@ -53,6 +59,21 @@ module slb_drain (
   assign link_length = bm_rd_link[29:18];
   assign link_length_valid = bm_rd_link[30];
 
+  // FETCHED LINK ENTRY
+  logic [10:0] fetch_next;
+  logic        fetch_flushed;
+  logic        fetch_end;
+  logic [4:0]  fetch_offset;
+  logic [11:0] fetch_length;
+  logic        fetch_length_valid;
+
+  assign fetch_next = bm_fetch_link[10:0];
+  assign fetch_flushed = bm_fetch_link[11];
+  assign fetch_end = bm_fetch_link[12];
+  assign fetch_offset = bm_fetch_link[17:13];
+  assign fetch_length = bm_fetch_link[29:18];
+  assign fetch_length_valid = bm_fetch_link[30];
+
   // LIST WALK
   logic        item_read;
   logic [1:0]  item_port;
@@ -61,6 +82,16 @@ module slb_drain (
   logic [4:0]  item_start;
   logic [11:0] item_length;
   logic        item_close;
+  logic        insert_valid;
+  logic [1:0]  insert_port;
+  logic        insert_prefix;
+  logic [4:0]  insert_start;
+  logic [11:0] insert_length;
+  logic        insert_close;
+  logic        insert_end;
+  logic        insert_flushed;
+  logic [4:0]  insert_offset;
+  logic [255:0] insert_data;
   logic [2:0]  queue_count;
   logic        walk_busy;
 
@@ -78,6 +109,10 @@ module slb_drain (
     .dr_walk_go        (dr_walk_go),
     .dr_walk_other     (dr_walk_other),
     .dr_walk_cell      (dr_walk_cell),
+    .dr_fetch_try      (dr_fetch_try),
+    .dr_fetch_cell     (dr_fetch_cell),
+    .dr_fetch_valid    (dr_fetch_valid),
+    .dr_fetch_port     (dr_fetch_port),
     .link_next         (link_next),
     .link_flushed      (link_flushed),
     .link_end          (link_end),
@@ -88,6 +123,13 @@ module slb_drain (
     .bm_len_valid      (bm_len_valid),
     .bm_len_port       (bm_len_port),
     .bm_len            (bm_len),
+    .fetch_next        (fetch_next),
+    .fetch_flushed     (fetch_flushed),
+    .fetch_end         (fetch_end),
+    .fetch_offset      (fetch_offset),
+    .fetch_length      (fetch_length),
+    .fetch_length_valid (fetch_length_valid),
+    .fetch_data        (bm_fetch_data),
     .queue_count       (queue_count),
     .item_read         (item_read),
     .item_port         (item_port),
@@ -96,6 +138,16 @@ module slb_drain (
     .item_start        (item_start),
     .item_length       (item_length),
     .item_close        (item_close),
+    .insert_valid      (insert_valid),
+    .insert_port       (insert_port),
+    .insert_prefix     (insert_prefix),
+    .insert_start      (insert_start),
+    .insert_length     (insert_length),
+    .insert_close      (insert_close),
+    .insert_end        (insert_end),
+    .insert_flushed    (insert_flushed),
+    .insert_offset     (insert_offset),
+    .insert_data       (insert_data),
     .walk_busy         (walk_busy)
   );
 
@@ -135,6 +187,16 @@ module slb_drain (
     .link_end        (link_end),
     .link_offset     (link_offset),
     .link_length     (link_length),
+    .insert_valid    (insert_valid),
+    .insert_port     (insert_port),
+    .insert_prefix   (insert_prefix),
+    .insert_start    (insert_start),
+    .insert_length   (insert_length),
+    .insert_close    (insert_close),
+    .insert_end      (insert_end),
+    .insert_flushed  (insert_flushed),
+    .insert_offset   (insert_offset),
+    .insert_data     (insert_data),
     .count           (queue_count),
     .pop             (pop),
     .place_head_data (place_head_data),

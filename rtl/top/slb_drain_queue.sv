@@ -16,6 +16,16 @@ module slb_drain_queue (
   input  logic         link_end,
   input  logic [4:0]   link_offset,
   input  logic [11:0]  link_length,
+  input  logic         insert_valid,        // a fetched head, which goes ahead of item_read's entry
+  input  logic [1:0]   insert_port,
+  input  logic         insert_prefix,
+  input  logic [4:0]   insert_start,
+  input  logic [11:0]  insert_length,       // length of the snippet it starts
+  input  logic         insert_close,
+  input  logic         insert_end,
+  input  logic         insert_flushed,
+  input  logic [4:0]   insert_offset,
+  input  logic [255:0] insert_data,
   output logic [2:0]   count,
 
   // FRAME BUILDER
@@ -45,7 +55,9 @@ module slb_drain_queue (
   // ENTRIES
   // An entry is one cell read. Its fields are written from the link entry, and its cell word
   // one cycle later from the banks' registers. A snippet starts only at the first byte of an
-  // entry, either in the port's residue (prefix) or at byte 0.
+  // entry, either in the port's residue (prefix) or at byte 0. A fetched head enters with its
+  // cell word, and always as the first of a snippet. When it enters beside a read entry, the
+  // read entry is the cell after it and starts no snippet.
   logic [255:0]       entry_data [ENTRIES];
   logic [1:0]         entry_port [ENTRIES];
   logic [ENTRIES-1:0] entry_prefix;
@@ -84,20 +96,55 @@ module slb_drain_queue (
   assign save = link_end && !link_flushed && (link_offset != 5'd31);
   assign new_bytes = {1'b0, last_byte} + 6'd1 - {1'b0, low_byte};
 
+  // INSERTED ENTRY
+  logic [4:0]         insert_last_byte;
+  logic [4:0]         insert_low_byte;
+  logic               insert_save;
+  logic [5:0]         insert_bytes;
+  logic               insert_break;
+  logic [1:0]         before_port;          // entry ahead of the read entry
+  logic               before_save;
+  logic [5:0]         before_bytes;
+  logic [ENTRIES-1:0] read_select;          // slot of the read entry
+  logic [ENTRIES-1:0] select_after;
+
+  assign insert_last_byte = insert_end ? insert_offset : 5'd31;
+  assign insert_low_byte = insert_prefix ? insert_start : 5'd0;
+  assign insert_save = insert_end && !insert_flushed && (insert_offset != 5'd31);
+  assign insert_bytes = {1'b0, insert_last_byte} + 6'd1 - {1'b0, insert_low_byte};
+
+  assign before_port = insert_valid ? insert_port : previous_port;
+  assign before_save = insert_valid ? insert_save : previous_save;
+  assign before_bytes = insert_valid ? insert_bytes : previous_bytes;
+  assign select_after = {write_select[ENTRIES-2:0], write_select[ENTRIES-1]};
+  assign read_select = insert_valid ? select_after : write_select;
+
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < ENTRIES; slot++) begin
       if (data_select[slot]) begin
         entry_data[slot] <= bm_rd_data;
       end
-      if (item_read && write_select[slot]) begin
+      if (insert_valid && write_select[slot]) begin
+        entry_data[slot] <= insert_data;
+        entry_port[slot] <= insert_port;
+        entry_prefix[slot] <= insert_prefix;
+        entry_start[slot] <= insert_start;
+        entry_bytes[slot] <= insert_bytes;
+        entry_pair[slot] <= previous_bytes + (insert_prefix ? 6'd32 : {1'b0, insert_last_byte} + 6'd1);
+        entry_save[slot] <= insert_save;
+        entry_close[slot] <= insert_close;
+        entry_bypass[slot] <= insert_prefix && previous_save && (previous_port == insert_port);
+        entry_break[slot] <= insert_break;
+      end
+      if (item_read && read_select[slot]) begin
         entry_port[slot] <= item_port;
         entry_prefix[slot] <= item_prefix;
         entry_start[slot] <= item_start;
         entry_bytes[slot] <= new_bytes;
-        entry_pair[slot] <= previous_bytes + (item_prefix ? 6'd32 : {1'b0, last_byte} + 6'd1);
+        entry_pair[slot] <= before_bytes + (item_prefix ? 6'd32 : {1'b0, last_byte} + 6'd1);
         entry_save[slot] <= save;
         entry_close[slot] <= item_close;
-        entry_bypass[slot] <= item_prefix && previous_save && (previous_port == item_port);
+        entry_bypass[slot] <= item_prefix && before_save && (before_port == item_port);
         entry_break[slot] <= plan_break;
       end
     end
@@ -105,14 +152,18 @@ module slb_drain_queue (
       previous_port <= item_port;
       previous_save <= save;
       previous_bytes <= new_bytes;
+    end else if (insert_valid) begin
+      previous_port <= insert_port;
+      previous_save <= insert_save;
+      previous_bytes <= insert_bytes;
     end
   end
 
   // The builder's decisions start from the entry fields, so the read pointer is kept one-hot. The
   // count is worked out ahead of the pop, which arrives late.
-  logic [2:0] count_in;
+  logic [3:0] count_in;
 
-  assign count_in = count + {2'b00, item_read};
+  assign count_in = {1'b0, count} + {3'b000, item_read} + {3'b000, insert_valid};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -121,9 +172,11 @@ module slb_drain_queue (
       head_select <= ENTRIES'(1);
       count <= 3'd0;
     end else begin
-      data_select <= write_select & {ENTRIES{item_read}};
-      if (item_read) begin
-        write_select <= {write_select[ENTRIES-2:0], write_select[ENTRIES-1]};
+      data_select <= read_select & {ENTRIES{item_read}};
+      if (item_read && insert_valid) begin
+        write_select <= {write_select[ENTRIES-3:0], write_select[ENTRIES-1:ENTRIES-2]};
+      end else if (item_read || insert_valid) begin
+        write_select <= select_after;
       end
       case (pop)
         2'd1: head_select <= next_select;
@@ -131,9 +184,9 @@ module slb_drain_queue (
         default: head_select <= head_select;
       endcase
       case (pop)
-        2'd1: count <= count_in - 3'd1;
-        2'd2: count <= count_in - 3'd2;
-        default: count <= count_in;
+        2'd1: count <= 3'(count_in - 4'd1);
+        2'd2: count <= 3'(count_in - 4'd2);
+        default: count <= 3'(count_in);
       endcase
     end
   end
@@ -183,20 +236,32 @@ module slb_drain_queue (
   assign plan_fits = item_prefix ? prefix_fits : link_fits;
   assign plan_break = item_first && !plan_fits;
 
+  // A fetched head is planned from registers against the same room. The read entry beside it
+  // starts no snippet, so the fetched head alone moves the room, and the read entry only
+  // closes the frame.
+  logic insert_fits;
+
+  assign insert_fits = room >= insert_length;
+  assign insert_break = !insert_fits;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       room_before <= 12'd2048;
       held_first <= 1'b0;
       held_close <= 1'b0;
-    end else if (item_read) begin
+    end else if (item_read || insert_valid) begin
       room_before <= room;
-      held_first <= item_first;
-      held_close <= item_close;
+      held_first <= item_first || insert_valid;
+      held_close <= item_read ? item_close : insert_close;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (item_read) begin
+    if (insert_valid) begin
+      held_fits <= insert_fits;
+      held_length <= insert_length;
+      held_rest <= 12'd2048 - insert_length;
+    end else if (item_read) begin
       held_fits <= plan_fits;
       held_length <= plan_length;
       held_rest <= 12'd2048 - plan_length;
@@ -276,8 +341,12 @@ module slb_drain_queue (
   // ASSERTIONS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      no_overflow: assert (!(item_read && (count == 3'(ENTRIES)) && (pop == 2'd0)))
+      no_overflow: assert ((count_in - {2'b00, pop}) <= 4'(ENTRIES))
         else $error("drain cell queue overflow");
+      insert_then_tail: assert (!(insert_valid && item_read && (item_first || item_prefix)))
+        else $error("cell read beside a fetched head starts a snippet");
+      insert_after_close: assert (!(insert_valid && item_read && insert_close))
+        else $error("fetched head closes a frame but a cell of its snippet follows");
       no_underflow: assert ({1'b0, pop} <= count)
         else $error("drain cell queue popped past its last entry");
     end

@@ -1,4 +1,4 @@
-// List walk of the drain, one cell read a cycle while complete snippets exist.
+// List walk of the drain, with a fetch of other ports' head cells ahead of their takes.
 module slb_drain_walk (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,6 +15,10 @@ module slb_drain_walk (
   output logic        dr_walk_go,
   output logic        dr_walk_other,
   output logic [10:0] dr_walk_cell,
+  output logic        dr_fetch_try,         // from registers, yields to the walk's read
+  output logic [10:0] dr_fetch_cell,
+  output logic        dr_fetch_valid,       // the fetch won its slice
+  output logic [1:0]  dr_fetch_port,
   input  logic [10:0] link_next,            // link entry of the cell read last cycle
   input  logic        link_flushed,
   input  logic        link_end,
@@ -25,6 +29,13 @@ module slb_drain_walk (
   input  logic        bm_len_valid,
   input  logic [1:0]  bm_len_port,
   input  logic [11:0] bm_len,
+  input  logic [10:0] fetch_next,           // link entry of the cell fetched last cycle
+  input  logic        fetch_flushed,
+  input  logic        fetch_end,
+  input  logic [4:0]  fetch_offset,
+  input  logic [11:0] fetch_length,
+  input  logic        fetch_length_valid,
+  input  logic [255:0] fetch_data,          // cell word of the fetch two cycles back
 
   // ITEM QUEUE
   input  logic [2:0]  queue_count,
@@ -35,6 +46,16 @@ module slb_drain_walk (
   output logic [4:0]  item_start,           // first residue byte
   output logic [11:0] item_length,          // length of a snippet that starts in a residue
   output logic        item_close,           // no snippet is complete, the frame ends after this cell
+  output logic        insert_valid,         // a fetched head cell enters the queue, ahead of item_read
+  output logic [1:0]  insert_port,
+  output logic        insert_prefix,
+  output logic [4:0]  insert_start,
+  output logic [11:0] insert_length,        // length of the snippet it starts
+  output logic        insert_close,
+  output logic        insert_end,
+  output logic        insert_flushed,
+  output logic [4:0]  insert_offset,
+  output logic [255:0] insert_data,
 
   output logic        walk_busy
 );
@@ -60,6 +81,25 @@ module slb_drain_walk (
   logic [11:0] candidate_length;
   logic [10:0] other_cell;                  // head of the pending or the candidate port
   logic        any_complete;
+  logic        candidate_blocked;           // the candidate's fetch is on its way back
+  logic        other_ahead;                 // the candidate's head is fetched, other_cell is the cell after it
+  logic        other_none;                  // and it ends its snippet, so the take reads nothing
+
+  // HEADS FETCHED AHEAD
+  logic [3:0]   ahead_valid;
+  logic [3:0]   ahead_end;
+  logic [3:0]   ahead_flushed;
+  logic [4:0]   ahead_offset [4];
+  logic [11:0]  ahead_length [4];           // of the snippet that starts in the cell
+  logic [3:0]   ahead_length_valid;
+  logic [255:0] ahead_data [4];
+  logic         fetch_valid;
+  logic [1:0]   fetch_port;
+  logic [10:0]  fetch_cell;
+  logic         fetch_arrived;              // the fetch of last cycle won, its link entry is here
+  logic [1:0]   fetch_arrived_port;
+  logic         fetch_data_arrived;
+  logic [1:0]   fetch_data_port;
 
   // Round robin pick after the given port, as {found, port}
   function automatic logic [2:0] pick_after(input logic [3:0] ready, input logic [1:0] after);
@@ -81,40 +121,56 @@ module slb_drain_walk (
   // registers. The slices decode the read again from the same terms, so that the link entry
   // does not pass through the walk on its way to the macros. The same port is taken again
   // without a lost cycle, because its bm_complete already shows its last take.
-  logic end_here;
-  logic same_ready;
-  logic stay;
-  logic other_want;
-  logic follow_link;
-  logic take_same;
-  logic take_candidate;
-  logic take;
-  logic want;
-  logic credit;
-  logic go;
+  //
+  // A take of a fetched head puts that cell into the queue a cycle later and reads the cell
+  // after it at once, from other_cell, so the take costs no read cycle. It may add two entries
+  // to the queue in the next cycle, and needs one more entry of credit.
+  logic       end_here;
+  logic       same_ready;
+  logic       stay;
+  logic       candidate_go;
+  logic       other_want;
+  logic       follow_link;
+  logic       take_same;
+  logic       take_candidate;
+  logic       take_ahead;
+  logic       take;
+  logic       want;
+  logic [3:0] entering;                     // queue entries counting those that enter at this edge
+  logic       credit;
+  logic       credit_ahead;
+  logic       go;
+  logic       go_other;
+  logic       issue_go;
 
   assign end_here = item_read && link_end;
   assign same_ready = bm_complete[current_port];
   assign stay = !candidate_valid && same_ready;
-  assign other_want = candidate_valid || (!item_read && pending);
+  assign candidate_go = candidate_valid && !candidate_blocked;
+  assign other_want = candidate_go || (!item_read && pending);
   assign follow_link = item_read && (!link_end || stay);
   assign take_same = end_here && stay;
-  assign take_candidate = candidate_valid && (end_here || (!item_read && !pending));
+  assign take_candidate = candidate_go && (end_here || (!item_read && !pending));
+  assign take_ahead = take_candidate && other_ahead;
   assign take = take_same || take_candidate || (!item_read && pending && pending_take);
-  assign want = follow_link || other_want;
-  assign credit = ({1'b0, queue_count} + {3'b000, item_read}) <= 4'd6;
+  assign want = follow_link || (other_want && !other_none);
+  assign entering = {1'b0, queue_count} + {3'b000, item_read} + {3'b000, insert_valid};
+  assign credit = entering <= 4'd6;
+  assign credit_ahead = entering <= 4'd5;
   assign go = bank_open && credit;
+  assign go_other = bank_open && (other_ahead ? credit_ahead : credit);
+  assign issue_go = follow_link ? go : go_other;
 
-  assign dr_rd_valid = want && go;
+  assign dr_rd_valid = want && issue_go;
   assign dr_rd_cell = follow_link ? link_next : other_cell;
   assign dr_rd_port = take_candidate ? candidate_port : current_port;
-  assign dr_take_valid = take && go;
+  assign dr_take_valid = take && issue_go;
   assign dr_take_port = dr_rd_port;
 
   assign dr_walk_link = item_read;
   assign dr_walk_stay = stay;
   assign dr_walk_go = go;
-  assign dr_walk_other = go && other_want;
+  assign dr_walk_other = go_other && other_want && !other_none;
   assign dr_walk_cell = other_cell;
 
   // ITEM DESCRIPTOR
@@ -154,18 +210,48 @@ module slb_drain_walk (
 
   always_ff @(posedge clk) begin
     item_port <= dr_rd_port;
-    item_first <= take;
-    item_prefix <= take && prefix_next;
+    item_first <= take && !take_ahead;
+    item_prefix <= take && !take_ahead && prefix_next;
     item_start <= start_next;
     item_length <= length_next;
   end
+
+  // INSERTED ENTRY
+  // The fetched head leaves its store at the take and enters the queue in the next cycle,
+  // ahead of the cell read at the take. Its cell word stays in the store until then, because
+  // the port is walked from the take and cannot be fetched again before the word is used.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      insert_valid <= 1'b0;
+    end else begin
+      insert_valid <= take_ahead && issue_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_ahead) begin
+      insert_port <= candidate_port;
+      insert_prefix <= candidate_prefix;
+      insert_start <= candidate_start;
+      insert_length <= candidate_prefix ? candidate_length : ahead_length[candidate_port];
+      insert_end <= ahead_end[candidate_port];
+      insert_flushed <= ahead_flushed[candidate_port];
+      insert_offset <= ahead_offset[candidate_port];
+    end
+  end
+
+  assign insert_data = ahead_data[insert_port];
+  assign insert_close = insert_valid && insert_end && (bm_complete == 4'b0000);
 
   // PENDING READ
   // Only a read of current_port waits here. A take of another port that finds no credit is
   // simply chosen again next cycle.
   logic pending_next;
 
-  assign pending_next = want && !go && !take_candidate;
+  logic [1:0] current_next;
+
+  assign pending_next = want && !issue_go && !take_candidate;
+  assign current_next = (take_candidate && issue_go) ? candidate_port : current_port;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -173,9 +259,7 @@ module slb_drain_walk (
       current_port <= 2'd3;
     end else begin
       pending <= pending_next;
-      if (take_candidate && go) begin
-        current_port <= candidate_port;
-      end
+      current_port <= current_next;
     end
   end
 
@@ -191,34 +275,62 @@ module slb_drain_walk (
   end
 
   // HEADS AND RESIDUES
-  // A residue is kept only when the port's next snippet is not taken at once.
+  // A residue is kept only when the port's next snippet is not taken at once. A head is the
+  // port's next cell that neither read has reached, so a fetch moves it on as well. A fetched
+  // cell that ends its snippet sets the port's residue only at its take, because until then
+  // the residue in hand belongs to the snippet being taken.
   logic [3:0]  read_here;
   logic [3:0]  boundary_here;
+  logic [3:0]  fetch_here;
+  logic [3:0]  ahead_taken;
+  logic [3:0]  boundary_ahead;              // a fetched cell that ends its snippet is taken
   logic [3:0]  residue_taken;
   logic [3:0]  length_here;
+  logic [3:0]  length_ahead;                // the length is for a residue in a fetched cell
+  logic [3:0]  length_residue;
   logic [10:0] head_next [4];
   logic [3:0]  residue_next;
   logic [4:0]  residue_start_next [4];
   logic [11:0] residue_length_next [4];
+  logic [3:0]  ahead_valid_next;
+  logic [3:0]  ahead_end_next;
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
       read_here[port] = item_read && (item_port == 2'(port));
       boundary_here[port] = read_here[port] && link_end;
-      residue_taken[port] = take_candidate && go && candidate_prefix && (candidate_port == 2'(port));
+      fetch_here[port] = fetch_arrived && (fetch_arrived_port == 2'(port));
+      ahead_taken[port] = take_ahead && issue_go && (candidate_port == 2'(port));
+      boundary_ahead[port] = ahead_taken[port] && ahead_end[port];
+      residue_taken[port] = take_candidate && issue_go && candidate_prefix && (candidate_port == 2'(port));
       length_here[port] = bm_len_valid && (bm_len_port == 2'(port));
-      head_next[port] = read_here[port] ? link_next : head[port];
+      ahead_valid_next[port] = (ahead_valid[port] && !ahead_taken[port]) || fetch_here[port];
+      ahead_end_next[port] = fetch_here[port] ? fetch_end : ahead_end[port];
+      length_ahead[port] = length_here[port] && ahead_valid_next[port];
+      length_residue[port] = length_here[port] && !length_ahead[port];
+      if (read_here[port]) begin
+        head_next[port] = link_next;
+      end else if (fetch_here[port]) begin
+        head_next[port] = fetch_next;
+      end else begin
+        head_next[port] = head[port];
+      end
       if (boundary_here[port]) begin
         residue_next[port] = residue_here && !take_same;
         residue_start_next[port] = start_here;
+      end else if (boundary_ahead[port]) begin
+        residue_next[port] = !ahead_flushed[port] && (ahead_offset[port] != 5'd31);
+        residue_start_next[port] = ahead_offset[port] + 5'd1;
       end else begin
         residue_next[port] = residue_valid[port] && !residue_taken[port];
         residue_start_next[port] = residue_start[port];
       end
-      if (length_here[port]) begin
+      if (length_residue[port]) begin
         residue_length_next[port] = bm_len;
       end else if (boundary_here[port]) begin
         residue_length_next[port] = link_length;
+      end else if (boundary_ahead[port]) begin
+        residue_length_next[port] = ahead_length[port];
       end else begin
         residue_length_next[port] = residue_length[port];
       end
@@ -243,9 +355,75 @@ module slb_drain_walk (
       residue_start[port] <= residue_start_next[port];
       residue_length[port] <= residue_length_next[port];
       if (boundary_here[port]) begin
-        residue_length_valid[port] <= link_length_valid || length_here[port];
-      end else if (length_here[port]) begin
+        residue_length_valid[port] <= link_length_valid || length_residue[port];
+      end else if (boundary_ahead[port]) begin
+        residue_length_valid[port] <= ahead_length_valid[port] || length_residue[port];
+      end else if (length_residue[port]) begin
         residue_length_valid[port] <= 1'b1;
+      end
+    end
+  end
+
+  // FETCH
+  // One head is fetched a cycle, for a port with a complete snippet that is not being walked
+  // and has no head in store. The candidate may be fetched too. If the walk takes it in the
+  // same cycle, both read the same cell, the walk wins the slice and the fetch is lost. If
+  // the fetch wins, the candidate's take waits one cycle for the link entry.
+  logic [3:0] fetch_ready;
+  logic [2:0] fetch_pick;
+  logic       fetch_won;
+
+  assign dr_fetch_try = fetch_valid && bank_open;
+  assign fetch_won = dr_fetch_try && !(dr_rd_valid && (dr_rd_cell[10:8] == fetch_cell[10:8]));
+  assign dr_fetch_valid = fetch_won;
+  assign dr_fetch_cell = fetch_cell;
+  assign dr_fetch_port = fetch_port;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      fetch_ready[port] = bm_complete[port] && (current_next != 2'(port)) && !ahead_valid_next[port]
+                          && !(fetch_won && (fetch_port == 2'(port)));
+    end
+  end
+
+  assign fetch_pick = pick_after(fetch_ready, current_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+      fetch_arrived <= 1'b0;
+      fetch_data_arrived <= 1'b0;
+      ahead_valid <= 4'b0000;
+    end else begin
+      fetch_valid <= fetch_pick[2];
+      fetch_arrived <= fetch_won;
+      fetch_data_arrived <= fetch_arrived;
+      ahead_valid <= ahead_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_port <= fetch_pick[1:0];
+    fetch_cell <= head_next[fetch_pick[1:0]];
+    fetch_arrived_port <= fetch_port;
+    fetch_data_port <= fetch_arrived_port;
+    if (fetch_data_arrived) begin
+      ahead_data[fetch_data_port] <= fetch_data;
+    end
+  end
+
+  // A length that arrives with the fetched link entry wins over it.
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      ahead_end[port] <= ahead_end_next[port];
+      if (fetch_here[port]) begin
+        ahead_flushed[port] <= fetch_flushed;
+        ahead_offset[port] <= fetch_offset;
+        ahead_length[port] <= length_ahead[port] ? bm_len : fetch_length;
+        ahead_length_valid[port] <= fetch_length_valid || length_ahead[port];
+      end else if (length_ahead[port]) begin
+        ahead_length[port] <= bm_len;
+        ahead_length_valid[port] <= 1'b1;
       end
     end
   end
@@ -264,7 +442,7 @@ module slb_drain_walk (
   assign pick_idle = pick_after(bm_complete, current_port);
 
   always_comb begin
-    if (take_candidate && go) begin
+    if (take_candidate && issue_go) begin
       chosen = pick_taken;
     end else if (dr_rd_valid || pending_next) begin
       chosen = pick_walking;
@@ -284,6 +462,18 @@ module slb_drain_walk (
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_blocked <= 1'b0;
+      other_ahead <= 1'b0;
+      other_none <= 1'b0;
+    end else begin
+      candidate_blocked <= fetch_won && (fetch_port == chosen[1:0]);
+      other_ahead <= !pending_next && chosen[2] && ahead_valid_next[chosen[1:0]];
+      other_none <= !pending_next && chosen[2] && ahead_valid_next[chosen[1:0]] && ahead_end_next[chosen[1:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     candidate_port <= chosen[1:0];
     candidate_prefix <= residue_next[chosen[1:0]];
     candidate_start <= residue_start_next[chosen[1:0]];
@@ -292,7 +482,8 @@ module slb_drain_walk (
   end
 
   // ACTIVITY
-  assign walk_busy = candidate_valid || pending || item_read || any_complete || |(residue_valid & ~residue_length_valid);
+  assign walk_busy = candidate_valid || pending || item_read || any_complete || |(residue_valid & ~residue_length_valid)
+                     || fetch_valid || fetch_arrived || fetch_data_arrived || insert_valid || (|ahead_valid);
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
@@ -308,8 +499,25 @@ module slb_drain_walk (
       same_length_known: assert (!(take_same && residue_here) || link_length_valid)
         else $error("snippet taken from the cell just read without its length");
       length_for_residue: assert (!bm_len_valid || boundary_here[bm_len_port]
-                                  || (residue_valid[bm_len_port] && !residue_length_valid[bm_len_port]))
+                                  || (residue_valid[bm_len_port] && !residue_length_valid[bm_len_port] && !length_ahead[bm_len_port])
+                                  || (fetch_here[bm_len_port] && fetch_end && !fetch_flushed && (fetch_offset != 5'd31))
+                                  || (ahead_valid[bm_len_port] && ahead_end[bm_len_port] && !ahead_flushed[bm_len_port]
+                                      && (ahead_offset[bm_len_port] != 5'd31) && !ahead_length_valid[bm_len_port]))
         else $error("snippet length for a port with no residue waiting");
+      ahead_length_known: assert (!(take_ahead && !candidate_prefix) || ahead_length_valid[candidate_port])
+        else $error("fetched head taken without its snippet length");
+      ahead_only_fetched: assert (!(take_candidate && (ahead_valid[candidate_port] != other_ahead)))
+        else $error("take of the candidate disagrees with its fetched head");
+      ahead_none_end: assert (!take_ahead || (other_none == ahead_end[candidate_port]))
+        else $error("take of a fetched head that ends its snippet still reads");
+      fetch_not_walked: assert (!(fetch_valid && (fetch_port == current_port)))
+        else $error("fetch of the port being walked");
+      fetch_other_slice: assert (!(dr_fetch_valid && dr_rd_valid && (dr_rd_cell[10:8] == dr_fetch_cell[10:8])))
+        else $error("fetch and walk read in one slice");
+      one_read_per_port: assert (!(read_here[fetch_arrived_port] && fetch_arrived))
+        else $error("walk read and fetch of one port in one cycle");
+      ahead_store_free: assert (!(fetch_arrived && ahead_valid[fetch_arrived_port]))
+        else $error("fetch into a port's store that holds a head");
     end
   end
 

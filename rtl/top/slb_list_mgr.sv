@@ -9,6 +9,9 @@ module slb_list_mgr (
   input  logic [1:0]        dr_rd_port,
   input  logic              dr_take_valid,
   input  logic [1:0]        dr_take_port,
+  input  logic              dr_fetch_valid,     // a second read, always in another slice
+  input  logic [10:0]       dr_fetch_cell,
+  input  logic [1:0]        dr_fetch_port,
   output logic [3:0][11:0]  cr_freed,
   output logic [3:0]        bm_complete,
   output logic              bm_len_valid,
@@ -51,26 +54,41 @@ module slb_list_mgr (
   localparam int         SLOTS          = 8;      // length queue entries a port
   localparam int         SLOT_BITS      = $clog2(SLOTS);
 
-  // FREED CELL STAGE
+  // FREED CELL STAGES
+  // One stage for the walk's read and one for the fetch. The two reads of a
+  // cycle are always in different slices, and of different ports.
   logic        freed_valid;
   logic [10:0] freed_cell;
   logic [1:0]  freed_port;
   logic [2:0]  read_slice;                      // slice that the drain read last cycle
+  logic        fetched_valid;
+  logic [10:0] fetched_cell;
+  logic [1:0]  fetched_port;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       freed_valid <= 1'b0;
+      fetched_valid <= 1'b0;
     end else begin
       freed_valid <= dr_rd_valid;
+      fetched_valid <= dr_fetch_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     freed_cell <= dr_rd_cell;
     freed_port <= dr_rd_port;
+    fetched_cell <= dr_fetch_cell;
+    fetched_port <= dr_fetch_port;
   end
 
   assign read_slice = freed_cell[10:8];
+
+  // Either stage matches a start cell
+  function automatic logic freed_match(input logic [10:0] target, input logic walk_valid, input logic [10:0] walk_cell,
+                                       input logic fetch_valid, input logic [10:0] fetch_cell);
+    return (walk_valid && (walk_cell == target)) || (fetch_valid && (fetch_cell == target));
+  endfunction
 
   // PER-PORT STATE
   logic [11:0]           length_count [4];      // bytes of the open snippet so far
@@ -162,11 +180,11 @@ module slb_list_mgr (
   // would overwrite a length rewritten before it.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      start_freed[port]   = freed_valid && (freed_cell == start_cell[port]);
-      cancel[port]        = freed_valid && (queue_count[port] != '0) && (queue_state[port][queue_head[port]] == LENGTH_REWRITE)
-                         && (freed_cell == queue_cell[port][queue_head[port]]);
+      start_freed[port]   = freed_match(start_cell[port], freed_valid, freed_cell, fetched_valid, fetched_cell);
+      cancel[port]        = (queue_count[port] != '0) && (queue_state[port][queue_head[port]] == LENGTH_REWRITE)
+                         && freed_match(queue_cell[port][queue_head[port]], freed_valid, freed_cell, fetched_valid, fetched_cell);
       for (int lane = 0; lane < 2; lane++) begin
-        offer_cancel[port][lane] = freed_valid && (freed_cell == rewrite_cell[port][lane]);
+        offer_cancel[port][lane] = freed_match(rewrite_cell[port][lane], freed_valid, freed_cell, fetched_valid, fetched_cell);
       end
       front_valid[port]   = (queue_count[port] != '0) && (queue_wait[port][queue_head[port]] == 8'd0);
       send_request[port]  = front_valid[port] && (queue_state[port][queue_head[port]] == LENGTH_SEND);
@@ -199,8 +217,8 @@ module slb_list_mgr (
     for (int slice = 0; slice < 8; slice++) begin
       rewrite_any[slice] = |rewrite_slice_request[slice];
 
-      drain_held[slice] = freed_valid && (read_slice == 3'(slice));
-      drain_now[slice]  = dr_rd_valid && (dr_rd_cell[10:8] == 3'(slice));
+      drain_held[slice] = (freed_valid && (read_slice == 3'(slice))) || (fetched_valid && (fetched_cell[10:8] == 3'(slice)));
+      drain_now[slice]  = (dr_rd_valid && (dr_rd_cell[10:8] == 3'(slice))) || (dr_fetch_valid && (dr_fetch_cell[10:8] == 3'(slice)));
 
       list_valid[slice] = !stage_busy[slice] && (push_request[slice] || rewrite_any[slice] || refill_request[slice]);
       list_write[slice] = push_request[slice] || rewrite_any[slice];
@@ -280,8 +298,8 @@ module slb_list_mgr (
       .available      (available[slice]),
       .offer          (offer[slice]),
       .take           (take[slice]),
-      .freed_valid    (freed_valid && (freed_cell[10:8] == 3'(slice))),
-      .freed_index    (freed_cell[7:0]),
+      .freed_valid    (drain_held[slice]),
+      .freed_index    ((freed_valid && (read_slice == 3'(slice))) ? freed_cell[7:0] : fetched_cell[7:0]),
       .push_issued    (push_issued[slice]),
       .refill_issued  (refill_issued[slice]),
       .push_request   (push_request[slice]),
@@ -547,7 +565,8 @@ module slb_list_mgr (
         if (write_grant[port]) begin
           written[port] <= written_next[port];
         end
-        cr_freed[port] <= cr_freed[port] + 12'(freed_valid && (freed_port == 2'(port)));
+        cr_freed[port] <= cr_freed[port] + 12'(freed_valid && (freed_port == 2'(port)))
+                                          + 12'(fetched_valid && (fetched_port == 2'(port)));
       end
     end
   end
@@ -575,7 +594,7 @@ module slb_list_mgr (
 
   // BUSY
   always_comb begin
-    busy = freed_valid || bm_len_valid || bm_parity_error || (|parity_bad) || (|pool_busy) || (|done_event) || (|push_issued) || (|refill_issued);
+    busy = freed_valid || fetched_valid || bm_len_valid || bm_parity_error || (|parity_bad) || (|pool_busy) || (|done_event) || (|push_issued) || (|refill_issued);
     for (int port = 0; port < 4; port++) begin
       busy = busy || (|rewrite_issued[port]) || (|rewrite_ready[port]) || (queue_count[port] != '0) || (written[port] != cr_freed[port]);
     end
@@ -586,6 +605,10 @@ module slb_list_mgr (
     if (rst_n) begin
       assert (!(dr_take_valid && !bm_complete[dr_take_port]))
         else $error("drain took a snippet of a port with none complete");
+      assert (!(dr_fetch_valid && !bm_complete[dr_fetch_port]))
+        else $error("drain fetched a head of a port with none complete");
+      assert (!(freed_valid && fetched_valid && ((read_slice == fetched_cell[10:8]) || (freed_port == fetched_port))))
+        else $error("drain read and fetch in one slice or of one port");
       assert (push_done == (push_issued & ~drain_held))
         else $error("push completion out of step with the freed stage");
       assert (refill_done == (refill_issued & ~drain_held))
@@ -604,8 +627,9 @@ module slb_list_mgr (
         assert (!(push[port] && queue_count[port] == (SLOT_BITS+1)'(SLOTS)))
           else $error("length queue overflow");
         for (int slot = 0; slot < SLOTS; slot++) begin
-          assert (!(freed_valid && ((SLOT_BITS+1)'(SLOT_BITS'(SLOT_BITS'(slot) - queue_head[port])) < queue_count[port]) && (SLOT_BITS'(slot) != queue_head[port])
-                    && (queue_state[port][slot] == LENGTH_REWRITE) && (freed_cell == queue_cell[port][slot])))
+          assert (!(((SLOT_BITS+1)'(SLOT_BITS'(SLOT_BITS'(slot) - queue_head[port])) < queue_count[port]) && (SLOT_BITS'(slot) != queue_head[port])
+                    && (queue_state[port][slot] == LENGTH_REWRITE)
+                    && freed_match(queue_cell[port][slot], freed_valid, freed_cell, fetched_valid, fetched_cell)))
             else $error("drain read the start cell of a length queue entry behind the front");
         end
         assert (!(write_grant[port] && start_zero[port] && end_here[port] && ((end_offset[port] != 5'd31) || flushed[port])))

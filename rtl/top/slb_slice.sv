@@ -17,6 +17,13 @@ module slb_slice #(
   input  logic [10:0]         walk_cell,
   output logic                drain_select,     // the drain owns the slice this cycle
 
+  // DRAIN FETCH
+  // A second read, of a head cell ahead of its take, from registers only. The
+  // walk's read wins a slice that both select.
+  input  logic                fetch_try,
+  input  logic [10:0]         fetch_cell,
+  output logic                fetch_select,     // the fetch owns the slice this cycle
+
   // GRANT FROM THE CROSSBAR
   input  logic [3:0]          pick,             // the slice's arbiter picked this port
   input  logic [1:0]          pick_index,
@@ -40,12 +47,15 @@ module slb_slice #(
 
   output logic [31:0]         link_rdata,
   output logic [255:0]        read_data,        // the drain's read of last cycle, zero from other slices
-  output logic [31:0]         read_link
+  output logic [31:0]         read_link,
+  output logic [255:0]        fetch_data,       // the same for the fetch
+  output logic [31:0]         fetch_link
 );
 
   logic         follow;
   logic         next_select;      // the link entry names this slice
   logic         other_select;
+  logic         fetch_here;       // the fetch names this slice
   logic [7:0]   next_cell_address;
   logic [7:0]   other_cell_address;
   logic [7:0]   next_link_address;
@@ -74,6 +84,8 @@ module slb_slice #(
   logic [255:0] cell_rdata;
   logic         data_held;        // the drain read this slice last cycle
   logic         link_held;
+  logic         fetch_data_held;
+  logic         fetch_link_held;
 
   logic         cell_enable;
   logic         cell_write;
@@ -93,6 +105,8 @@ module slb_slice #(
   assign next_select  = walk_go && (read_next[10:8] == 3'(SLICE));
   assign other_select = walk_other && (walk_cell[10:8] == 3'(SLICE));
   assign drain_select = follow ? next_select : other_select;
+  assign fetch_here   = fetch_try && (fetch_cell[10:8] == 3'(SLICE));
+  assign fetch_select = fetch_here && !drain_select;
 
   // WRITE STAGE
   // Two entries, so that a cell picked while the drain holds the slice has
@@ -106,7 +120,7 @@ module slb_slice #(
   assign target      = entry_full[0];
   assign transfer    = stage_room && (|(pick & allocated));
   assign write_entry = (&entry_full) ? older : entry_full[1];
-  assign stage_write = stage_busy && !drain_select;
+  assign stage_write = stage_busy && !drain_select && !fetch_here;
   assign written     = {2{stage_write}} & {write_entry, !write_entry};
 
   always_comb begin
@@ -189,21 +203,29 @@ module slb_slice #(
 
   // MACRO PINS
   // Only the drain's decode and index arrive late. Everything behind them is
-  // a register or a choice between registers.
+  // a register or a choice between registers. A fetch takes the slice from
+  // the stage and the link work, and gives it up to the walk's read at the
+  // last gate, so it adds nothing to the loop from the link RAMs.
+  logic [7:0] idle_cell_address;
+  logic [7:0] idle_link_address;
+
   assign link_index = stage_busy ? stage_index : list_index;
   assign link_wdata = stage_busy ? write_link : list_data;
 
-  assign next_cell_address  = next_select ? read_next[7:0] : stage_index;
-  assign other_cell_address = other_select ? walk_cell[7:0] : stage_index;
-  assign next_link_address  = next_select ? read_next[7:0] : link_index;
-  assign other_link_address = other_select ? walk_cell[7:0] : link_index;
+  assign idle_cell_address = fetch_here ? fetch_cell[7:0] : stage_index;
+  assign idle_link_address = fetch_here ? fetch_cell[7:0] : link_index;
 
-  assign cell_enable  = drain_select || stage_busy;
-  assign cell_write   = !drain_select && stage_busy;
+  assign next_cell_address  = next_select ? read_next[7:0] : idle_cell_address;
+  assign other_cell_address = other_select ? walk_cell[7:0] : idle_cell_address;
+  assign next_link_address  = next_select ? read_next[7:0] : idle_link_address;
+  assign other_link_address = other_select ? walk_cell[7:0] : idle_link_address;
+
+  assign cell_enable  = drain_select || fetch_here || stage_busy;
+  assign cell_write   = !drain_select && !fetch_here && stage_busy;
   assign cell_address = follow ? next_cell_address : other_cell_address;
 
-  assign link_enable  = drain_select || stage_busy || list_valid;
-  assign link_write   = !drain_select && (stage_busy || list_write);
+  assign link_enable  = drain_select || fetch_here || stage_busy || list_valid;
+  assign link_write   = !drain_select && !fetch_here && (stage_busy || list_write);
   assign link_address = follow ? next_link_address : other_link_address;
 
   slb_ram_cell u_cell (
@@ -231,17 +253,22 @@ module slb_slice #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_held <= 1'b0;
+      fetch_link_held <= 1'b0;
     end else begin
       link_held <= drain_select;
+      fetch_link_held <= fetch_select;
     end
   end
 
   always_ff @(posedge clk) begin
     data_held <= drain_select;
+    fetch_data_held <= fetch_select;
   end
 
-  assign read_link = link_rdata & {32{link_held}};
-  assign read_data = cell_rdata & {256{data_held}};
+  assign read_link  = link_rdata & {32{link_held}};
+  assign read_data  = cell_rdata & {256{data_held}};
+  assign fetch_link = link_rdata & {32{fetch_link_held}};
+  assign fetch_data = cell_rdata & {256{fetch_data_held}};
 
   // CHECKS
   always @(posedge clk) begin
@@ -250,6 +277,8 @@ module slb_slice #(
         else $error("link work offered beside a full stage");
       write_lane_copies: assert (write_lane == {4{write_entry}})
         else $error("a lane copy of the write entry select differs from write_entry");
+      one_read_per_slice: assert (!(link_held && fetch_link_held))
+        else $error("walk read and fetch both returned from one slice");
     end
   end
 

@@ -158,8 +158,14 @@ module slb_top (
   logic              dr_walk_go;
   logic              dr_walk_other;
   logic [10:0]       dr_walk_cell;
+  logic              dr_fetch_try;
+  logic [10:0]       dr_fetch_cell;
+  logic              dr_fetch_valid;
+  logic [1:0]        dr_fetch_port;
   logic [255:0]      bm_rd_data;
   logic [31:0]       bm_rd_link;
+  logic [255:0]      bm_fetch_data;
+  logic [31:0]       bm_fetch_link;
   logic [3:0]        bm_complete;
   logic              bm_len_valid;
   logic [1:0]        bm_len_port;
@@ -199,7 +205,7 @@ module slb_top (
     if (!rst_core_sync_n) begin
       read_last <= 1'b0;
     end else begin
-      read_last <= dr_rd_valid;
+      read_last <= dr_rd_valid || dr_fetch_valid;
     end
   end
 
@@ -411,8 +417,14 @@ module slb_top (
     .dr_walk_go      (dr_walk_go),
     .dr_walk_other   (dr_walk_other),
     .dr_walk_cell    (dr_walk_cell),
+    .dr_fetch_try    (dr_fetch_try),
+    .dr_fetch_cell   (dr_fetch_cell),
+    .dr_fetch_valid  (dr_fetch_valid),
+    .dr_fetch_port   (dr_fetch_port),
     .bm_rd_data      (bm_rd_data),
     .bm_rd_link      (bm_rd_link),
+    .bm_fetch_data   (bm_fetch_data),
+    .bm_fetch_link   (bm_fetch_link),
     .bm_complete     (bm_complete),
     .bm_len_valid    (bm_len_valid),
     .bm_len_port     (bm_len_port),
@@ -436,8 +448,14 @@ module slb_top (
     .dr_walk_go    (dr_walk_go),
     .dr_walk_other (dr_walk_other),
     .dr_walk_cell  (dr_walk_cell),
+    .dr_fetch_try  (dr_fetch_try),
+    .dr_fetch_cell (dr_fetch_cell),
+    .dr_fetch_valid (dr_fetch_valid),
+    .dr_fetch_port (dr_fetch_port),
     .bm_rd_data    (bm_rd_data),
     .bm_rd_link    (bm_rd_link),
+    .bm_fetch_data (bm_fetch_data),
+    .bm_fetch_link (bm_fetch_link),
     .bm_complete   (bm_complete),
     .bm_len_valid  (bm_len_valid),
     .bm_len_port   (bm_len_port),
