@@ -198,6 +198,13 @@ What the models leave out
   no entry acts within two cycles of its end cell's grant.
 - The drain's wait for a push in the pipeline model stands in for the
   design's four-entry push queue, which is not modeled.
+- The drain's second read, the fetch of a port's head cell ahead of its take
+  (R30), is not modeled. The pipeline model has one drain read a cycle, so
+  the slice decode that it checks is the walk's alone. The fetch's yield to
+  the walk in a slice, frees into two slices in one cycle, the second freed
+  stage's compare with the length queue front and the rewrite lanes, and a
+  ``bm_len`` held for a fetched cell until its take are checked only by the
+  RTL's assertions in the bench. The models were not run again for R30.
 - rumur's liveness asks only that progress is possible. Starvation, for
   example a length write that is kept from its slice by writes and the drain
   for ever, or a stage kept full by a drain that reads its slice in every

@@ -239,9 +239,9 @@ is never read.
   port's write buffer in the same cycle. The free entry is known from
   registers, so neither the pick nor the drain's decode reaches an entry's
   enable. A dropped pick loads an entry that stays empty.
-- The older full entry goes into the macros in every cycle that the drain
-  leaves to the slice. While the drain holds the slice, both entries keep
-  their cells.
+- The older full entry goes into the macros in every cycle that neither of
+  the drain's reads takes the slice. While the drain holds the slice, both
+  entries keep their cells.
 - The macro pins see only the drain's index and decode against the stage or
   the list work, which come from registers.
 - Each length queue entry keeps a mask of the slices whose stage holds cells
@@ -297,6 +297,16 @@ List manager and drain
        unless it ends a snippet, it is followed at a snippet end too, a read
        may issue, and the read to make when the entry is not followed. Each
        slice decodes its ownership and index from these and ``bm_rd_link``
+   * - ``dr_fetch_try``, ``dr_fetch_cell[10:0]``
+     - drain
+     - same cycle, registers
+     - the drain's second read (the fetch), of a port's head cell ahead of
+       its take. A slice that the walk's read also selects gives the cycle to
+       the walk
+   * - ``dr_fetch_valid``, ``dr_fetch_port[1:0]``
+     - drain
+     - same cycle, combinational
+     - the fetch won its slice. The cell is freed by the read
    * - ``bm_rd_link[31:0]``
      - list manager
      - the cycle after ``dr_rd_valid``, for one cycle, and zero otherwise
@@ -305,6 +315,11 @@ List manager and drain
      - list manager
      - two cycles after ``dr_rd_valid``, for one cycle, and zero otherwise
      - the cell's data, from each bank's read data register
+   * - ``bm_fetch_link[31:0]``, ``bm_fetch_data[255:0]``
+     - list manager
+     - one and two cycles after ``dr_fetch_valid``, for one cycle, and zero
+       otherwise
+     - the fetched cell's link entry and data, on a return path of their own
    * - ``bm_complete[3:0]``
      - list manager
      - registered
@@ -333,14 +348,14 @@ contract above leaves open:
   finds both full. The model shows the loss at a cache of one entry. We have
   not shown that eight consecutive frees into one slice without such a cycle
   are unreachable at full size, and list that as open. The cycle model
-  contains the two-entry write stage and the slices' decode of the drain's
-  read (see the model-check note).
+  contains the two-entry write stage and the slices' decode of the walk's
+  read, but not the fetch (see the model-check note).
 
 Link work (free-list pushes, length rewrites and refills) is offered to a
 slice from registers, without the drain's read address. The drain wins at the
-link RAM pins, and the work counts as done in the next cycle only if the drain
-read another slice in the cycle of the offer. That outcome is loaded into a
-register of its own at the offer. A push, a refill or a
+link RAM pins, and the work counts as done in the next cycle only if neither
+of the drain's reads used the slice in the cycle of the offer. That outcome
+is loaded into a register of its own at the offer. A push, a refill or a
 rewrite of one queue entry is not offered again in the cycle after it was
 offered, because its effects reach the registers only at the end of that
 cycle. A refilled cell therefore shows in the cache two cycles after the
@@ -368,9 +383,10 @@ stage write, a push, another port or the drain is offered again two cycles
 later while the lane tries another entry in between.
 
 A drain read can only hit the front entry's start cell, because the drain
-reads a start cell only after the snippet before it is complete. So only the
-front is compared with the freed stage, and an assertion checks that no entry
-behind it matches.
+reads a start cell only after the snippet before it is complete, and fetches
+only the head of a complete snippet. So only the front is compared with the
+two freed stages (one for each of the drain's reads), and an assertion checks
+that no entry behind it matches.
 
 An end cell waits at the head of its port's write buffer only while all
 eight entries are in use, and the buffer keeps accepting cells meanwhile.
@@ -413,6 +429,43 @@ checks the length of any snippet that starts in the cell against the room
 left in the frame, so the frame break is kept as a flag with the entry. The
 walk issues a read only while the queue holds at most six cells, counting
 the one in flight.
+
+Beside the walk, the drain fetches one head cell a cycle (R30). A port is
+fetched when it has a complete snippet, is not being walked and has no
+fetched cell in store, and the next port in round robin goes first. The
+fetch's slice bits and index are registers (``dr_fetch_try``,
+``dr_fetch_cell``). In each slice they choose between the fetch and the
+stage or link work ahead of the walk's decode, which stays the last gate in
+front of the macro pins, so the walk wins a slice that both select and the
+loop from the link RAMs gains no logic. A fetch that loses its slice is
+tried again in the next cycle. A fetch holds its slice as a walk read does:
+the stage and the link work wait, and the cell is freed. The two reads of a
+cycle are therefore always in different slices, and they are of different
+ports because the port being walked is never fetched. The list manager has a
+second freed stage for the fetch, which feeds the slice's free pool,
+``cr_freed``, the length queue front, the rewrite lanes' cancel, link-work
+completion and the parity check in the same way as the first.
+
+The fetched link entry returns on ``bm_fetch_link`` in the next cycle and the
+cell word on ``bm_fetch_data`` a cycle later, through a second set of bank
+registers beside the macros. The drain keeps one fetched cell for each port,
+with its link fields and word. At a take of a fetched port the walk reads the
+cell after it at once, from a register, and the fetched cell enters the queue
+in the next cycle ahead of that read's entry, so the take costs no read
+cycle. A fetched cell that ends its snippet is taken without a read, and its
+residue (with any ``bm_len`` that arrived for it) becomes the port's at the
+take, since until then the port's residue belongs to the snippet being taken.
+A take whose fetch is still on its way back waits one cycle. Two entries may
+enter the queue in one cycle, so the walk takes a fetched cell only while
+the queue holds at most five, counting the entries that enter in the cycle.
+The planner checks a fetched head from registers, and the read entry beside
+it never starts a snippet.
+
+The fetch adds 303 wires across the die: 256 data and 32 link wires from the
+bank registers and link RAMs to the drain, and 15 from the drain to the
+slices and the list manager (``dr_fetch_try``, ``dr_fetch_valid``,
+``dr_fetch_cell`` and ``dr_fetch_port``). Its bank registers add 1,024
+flops beside the macros, as many as the first return path has.
 
 The builder then works in two stages. In the decision stage it looks only at
 registers (the fields of the head, next and third entries, the byte offset in
@@ -528,10 +581,11 @@ than it fills.
      - 1 a cycle when granted
    * - all writes
      - 2.22 cells a core cycle
-     - 8 slices, of which the drain holds one a cycle
+     - 8 slices, of which the drain holds up to two a cycle
    * - drain
-     - 1 cell and 1 beat a core cycle
-     - 1 list step a cycle
+     - 1 beat a core cycle, and more than 1 cell when snippets end in
+       flushed cells (7 cells for 6.75 beats at 216 bytes)
+     - 1 list step and 1 head fetch a cycle
 
 The workload point is 112-byte packets on all four ports. Each packet is four
 beats (the last one of 16 bytes) and becomes a 128-byte snippet of exactly
@@ -712,6 +766,14 @@ length queues of eight entries and two rewrite lanes a port 23,080. The
 drain adds 34,608 cells, of which 16,918 are in the builder with its two
 256-bit byte rotators and 12,144 in the seven-entry cell queue.
 
+The drain's fetch (R30) is not in the table. The same hierarchy-kept
+synthesis, run on the R30 RTL and on the RTL of commit 0ad24af before it,
+gives 129,397 cells against 114,156 (15,241 more, with 2,215 more flops and
+1,720 um2 more). The walk with its four fetched cells grows by 6,269 cells,
+the queue with its second entry source by 4,410, the slices by 2,756 and the
+bank registers by 2,624. The flow's flat synthesis and sign-off's size check
+were not run on the R30 RTL.
+
 Reservations
 ------------
 
@@ -740,8 +802,8 @@ frame only when the sender reads that bank's last beat, and must have closed
 it when the sender finishes the other bank, so every decision must write a
 beat. A decision that writes none costs one egress beat.
 
-The table gives the two-bank figure. The RTL reaches it when the walk can
-read at least one cell for every beat:
+The table gives the two-bank figure. The RTL reaches it when the drain's
+reads keep up with the beats:
 
 - A head that leaves the beat short needs the entry behind it in the same
   decision, or the decision writes no beat. The queue holds seven entries and
@@ -750,14 +812,48 @@ read at least one cell for every beat:
   ports at line rate with the buffer full, 76-byte snippets (62-beat frames)
   run at 1.00. Six entries with a credit of five leave 7 beats in 1,000
   unsent there.
-- 216-byte snippets (61-beat frames) run at 1.00 in the bench's 2,000-cycle
-  window. Over a longer run that keeps packets dropped at every port, about
-  four in five of them end in a cell that holds no start of a next snippet,
-  and such a snippet takes seven cell reads for 6.75 beats. The walk then
-  reads in every cycle and the egress carries 977 beats in 1,000 cycles, with
-  six or seven queue entries alike.
+- A snippet that ends in a flushed cell, which holds no start of a next
+  snippet, needs more cell reads than beats: seven for 216 bytes (6.75
+  beats), five for 144 bytes (4.5 beats). Once the buffer is full and every
+  port drops packets, most snippets end that way. With one read a cycle the
+  walk then read in every cycle and beats were lost. In the bench's
+  ``backlog_kept`` phase (four ports of back-to-back 200-byte packets at
+  ``SNAP_LEN`` 256, 216-byte snippets, 61-beat frames) ``eg_valid`` was low
+  in 92 of 5,033 judged cycles, and in ``backlog_cut`` (129 to 160-byte
+  packets at ``SNAP_LEN`` 128 with quotas of 66, 144-byte snippets, 63-beat
+  frames) in 14 of 2,660 (R30, RTL before the fetch, seeds 1 and 2).
+- The fetch (see the drain's pipeline) takes the read cycle out of every take
+  whose head is in store, so a snippet of ``n`` new cells costs ``n - 1``
+  walk cycles, fewer than its beats. In R30 both phases, run alone at seeds 1
+  and 2, keep ``eg_valid`` high in all 4,941 and 2,709 judged cycles. A
+  probe of the same traffic, not kept in the bench, found every take's head
+  in store, and 44 of 517 and 93 of 690 fetches lost their slice to the walk
+  and were made again. The same probe with four ports of 17, 24, 32, 40 and 48-byte packets
+  (33 to 64-byte snippets of one or two new cells, frames of 2,016 to 2,048
+  bytes) kept ``eg_valid`` high in every steady cycle. Before the fetch only
+  the 17-byte packets lost beats there (7 of 1,171 steady cycles).
 - The late close (see the drain's pipeline) removed the other lost decision,
   so 144-byte snippets run at 1.00.
+
+How far ahead the fetch must run follows from the four-port turn. A port can
+be fetched from the cycle after the link entry of its snippet's end cell
+arrives, and a take can use the fetched cell two cycles after the fetch, so
+three cycles after that arrival. With four ports backlogged the port's next
+take comes three snippets later, after ``3(n - 1)`` cycles when every take
+finds its head in store, so the store is in time from ``n = 2``.
+At ``n = 2`` a fetch is needed in every cycle, and a lost fetch costs the
+next take one cycle. From ``n = 3`` on there are spare cycles to repeat a
+lost fetch. One store per port is enough, because a port is fetched at most
+once between two of its takes. A one-cell snippet gains nothing, since its
+take still takes a cycle, but it never needs more reads than beats either.
+
+A single backlogged port gains nothing from the fetch, because the port
+being walked is never fetched and its next snippet's first cell comes from
+the link entry. In a probe (R30, not kept in the bench) one port stored 72
+packets of 200 bytes spaced past the flush while ``eg_ready`` was low, and
+afterwards ``eg_valid`` was low in 8 of 312 cycles over five 61-beat frames,
+before and after the fetch. One port at line rate brings 0.44 beats a core
+cycle, so such a backlog builds up only behind a stalled egress.
 
 .. list-table::
    :header-rows: 1
@@ -812,6 +908,12 @@ the slow corner:
      - 567
    * - less 5% derate on that logic
      - about 540
+
+The fetch stays out of this loop. Its select and address come from
+registers and are chosen against the stage and the link work before the
+walk's decode, so at the macro pins the decode still picks between the
+walk's address and a value that has settled from registers. The slices'
+write enables take one more register term.
 
 The eight link RAMs stand in one row at the middle of the band, 20 um above
 its floor, with the AND-OR of their words beside them. The longest wire, from

@@ -746,6 +746,33 @@ to pass where no port drops and in the one-port phase. The four-port phases
 have not been seen to pass, because no RTL that meets the rule there was at
 hand.
 
+With the drain's fetch of head cells ahead of their takes (R30, see the
+Irtysh-SLB plan, Egress efficiency) both phases pass at seeds 1 and 2, alone
+and in ``test=workload``, with every frame of the expected size and every
+port dropping packets. On the RTL of 0ad24af the same runs at seeds 1 and 2
+gave the counts in the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - frames judged, alone
+     - ``eg_valid`` low, alone
+     - ``eg_valid`` low in ``test=workload``
+   * - ``backlog_kept``
+     - 81
+     - 0 of 4,941 core cycles
+     - 0 of 4,880 (80 frames)
+   * - ``backlog_cut``
+     - 43
+     - 0 of 2,709
+     - 0 of 2,709
+
+.. code-block:: text
+
+   backlog_kept: 81 frames judged, 0 not of 1944 bytes in 9 snippets and 61 beats, eg_valid low in 0 of 4941 core cycles (0 inside frames, 0 between)
+   backlog_cut: 43 frames judged, 0 not of 2016 bytes in 14 snippets and 63 beats, eg_valid low in 0 of 2709 core cycles (0 inside frames, 0 between)
+
 Hand-off readback
 -----------------
 
