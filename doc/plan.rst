@@ -915,6 +915,13 @@ walk's decode, so at the macro pins the decode still picks between the
 walk's address and a value that has settled from registers. The slices'
 write enables take one more register term.
 
+Two new paths start at the link RAM output and end at registers. The walk
+picks the next fetch after its take decision, which follows ``link_end``,
+and ``dr_fetch_valid`` compares the fetch's slice with the walk's read
+address before it reaches the list manager's freed stage across the die. In
+R30 neither has been timed, and the only synthesis run was the cell count
+under Top size.
+
 The eight link RAMs stand in one row at the middle of the band, 20 um above
 its floor, with the AND-OR of their words beside them. The longest wire, from
 the outermost link RAM (slice 7) to the select and on to the farthest cell

@@ -773,6 +773,52 @@ gave the counts in the table above.
    backlog_kept: 81 frames judged, 0 not of 1944 bytes in 9 snippets and 61 beats, eg_valid low in 0 of 4941 core cycles (0 inside frames, 0 between)
    backlog_cut: 43 frames judged, 0 not of 2016 bytes in 14 snippets and 63 beats, eg_valid low in 0 of 2709 core cycles (0 inside frames, 0 between)
 
+Drain fetch checks
+------------------
+
+The drain's fetch of head cells (R30) came with new assertions in the walk,
+the queue, the slices, the buffer and the list manager. To see them fail we
+broke the R30 RTL in seven ways in a scratch copy outside the repository, each
+selected by a plusarg in one bench build, and ran ``review_frames`` and
+``workload`` at seed 1. Every break stopped ``review_frames``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - break
+     - first failure in ``review_frames``
+     - ``workload``
+   * - the fetch ignores the walk's read in its slice
+     - slice decode of the drain fetch differs from the drain's own
+     - the same
+   * - a take does not wait for a fetch on its way back
+     - cell freed twice
+     - passes
+   * - the port being walked may be fetched
+     - fetch of the port being walked
+     - drain fetched a head of a port with none complete
+   * - a take of a fetched cell needs no extra queue credit
+     - drain cell queue overflow
+     - passes
+   * - the list manager leaves the fetch's freed stage out of its start cell
+       compares
+     - residue snippet taken before its length is known
+     - passes
+   * - a stage write goes ahead beside a fetch
+     - snippet length for a port with no residue waiting
+     - cell freed twice
+   * - the planner drops a fetched head's frame break
+     - frame above 2048 bytes
+     - the same
+
+A run stops at its first failed assertion, so these runs saw only some of the
+new ones fail. Not yet seen to fail are the walk's checks that the two reads
+are in different slices and of different ports, that a store is free when a
+fetch arrives, that a taken fetched head has its length and agrees with the
+candidate's flags, the queue's checks on an entry entering beside a fetched
+head, the slice's check of one read a slice, and the list manager's check of
+both freed stages in one slice.
+
 Hand-off readback
 -----------------
 
