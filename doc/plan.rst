@@ -849,8 +849,12 @@ take still takes a cycle, but it never needs more reads than beats either.
 
 A single backlogged port gains nothing from the fetch, because the port
 being walked is never fetched and its next snippet's first cell comes from
-the link entry. In a probe (R30, not kept in the bench) one port stored 72
-packets of 200 bytes spaced past the flush while ``eg_ready`` was low, and
+the link entry. In the bench's ``backlog_one_port`` phase the port's 200-byte
+packets come back to back, so its snippets share cells except at the drops,
+and ``eg_valid`` stays high in all 671 judged cycles before and after the
+fetch (R30, seeds 1 and 2). Spaced past the flush, every snippet ends in a
+flushed cell. In a probe (R30, not kept in the bench) one port stored 72
+packets of 200 bytes spaced that way while ``eg_ready`` was low, and
 afterwards ``eg_valid`` was low in 8 of 312 cycles over five 61-beat frames,
 before and after the fetch. One port at line rate brings 0.44 beats a core
 cycle, so such a backlog builds up only behind a stalled egress.

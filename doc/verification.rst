@@ -747,10 +747,10 @@ have not been seen to pass, because no RTL that meets the rule there was at
 hand.
 
 With the drain's fetch of head cells ahead of their takes (R30, see the
-Irtysh-SLB plan, Egress efficiency) both phases pass at seeds 1 and 2, alone
-and in ``test=workload``, with every frame of the expected size and every
-port dropping packets. On the RTL of 0ad24af the same runs at seeds 1 and 2
-gave the counts in the table above.
+Irtysh-SLB plan, Egress efficiency) all three phases pass at seeds 1 and 2,
+alone and in ``test=workload``, with every frame of the expected size and
+every port dropping packets, so ``test=workload`` passes there. On the RTL
+of 0ad24af the same runs at seeds 1 and 2 gave the counts above.
 
 .. list-table::
    :header-rows: 1
@@ -767,11 +767,16 @@ gave the counts in the table above.
      - 43
      - 0 of 2,709
      - 0 of 2,709
+   * - ``backlog_one_port``
+     - 11
+     - 0 of 671
+     - 0 of 671
 
 .. code-block:: text
 
-   backlog_kept: 81 frames judged, 0 not of 1944 bytes in 9 snippets and 61 beats, eg_valid low in 0 of 4941 core cycles (0 inside frames, 0 between)
-   backlog_cut: 43 frames judged, 0 not of 2016 bytes in 14 snippets and 63 beats, eg_valid low in 0 of 2709 core cycles (0 inside frames, 0 between)
+   backlog_kept: 81 frames judged, 0 not of 1944 bytes in 9 snippets and 61 beats, eg_valid low in 0 of 4941 core cycles (0 inside frames, 0 between, at 0 of 80 frame boundaries, longest 0)
+   backlog_cut: 43 frames judged, 0 not of 2016 bytes in 14 snippets and 63 beats, eg_valid low in 0 of 2709 core cycles (0 inside frames, 0 between, at 0 of 42 frame boundaries, longest 0)
+   backlog_one_port: 11 frames judged, 0 not of 1944 bytes in 9 snippets and 61 beats, eg_valid low in 0 of 671 core cycles (0 inside frames, 0 between, at 0 of 10 frame boundaries, longest 0)
 
 Drain fetch checks
 ------------------
