@@ -815,23 +815,20 @@ reads keep up with the beats:
 - A snippet that ends in a flushed cell, which holds no start of a next
   snippet, needs more cell reads than beats: seven for 216 bytes (6.75
   beats), five for 144 bytes (4.5 beats). Once the buffer is full and every
-  port drops packets, most snippets end that way. With one read a cycle the
-  walk then read in every cycle and beats were lost. In the bench's
+  port drops packets, most snippets end that way, so one read a cycle cannot
+  keep up. The fetch (see the drain's pipeline) takes the read cycle out of
+  every take whose head is in store, so a snippet of ``n`` new cells costs
+  ``n - 1`` walk cycles, fewer than its beats. In the bench's
   ``backlog_kept`` phase (four ports of back-to-back 200-byte packets at
-  ``SNAP_LEN`` 256, 216-byte snippets, 61-beat frames) ``eg_valid`` was low
-  in 92 of 5,033 judged cycles, and in ``backlog_cut`` (129 to 160-byte
-  packets at ``SNAP_LEN`` 128 with quotas of 66, 144-byte snippets, 63-beat
-  frames) in 14 of 2,660 (R30, RTL before the fetch, seeds 1 and 2).
-- The fetch (see the drain's pipeline) takes the read cycle out of every take
-  whose head is in store, so a snippet of ``n`` new cells costs ``n - 1``
-  walk cycles, fewer than its beats. In R30 both phases, run alone at seeds 1
-  and 2, keep ``eg_valid`` high in all 4,941 and 2,709 judged cycles. A
-  probe of the same traffic, not kept in the bench, found every take's head
-  in store, and 44 of 517 and 93 of 690 fetches lost their slice to the walk
-  and were made again. The same probe with four ports of 17, 24, 32, 40 and 48-byte packets
-  (33 to 64-byte snippets of one or two new cells, frames of 2,016 to 2,048
-  bytes) kept ``eg_valid`` high in every steady cycle. Before the fetch only
-  the 17-byte packets lost beats there (7 of 1,171 steady cycles).
+  ``SNAP_LEN`` 256, 216-byte snippets, 61-beat frames) and ``backlog_cut``
+  phase (129 to 160-byte packets at ``SNAP_LEN`` 128 with quotas of 66,
+  144-byte snippets, 63-beat frames), ``eg_valid`` stays high in all 4,941
+  and 2,709 judged cycles (R30, seeds 1 and 2). A probe of the same traffic,
+  not kept in the bench, found every take's head in store, and 44 of 517 and
+  93 of 690 fetches lost their slice to the walk and were made again. The
+  same probe with four ports of 17, 24, 32, 40 and 48-byte packets (33 to
+  64-byte snippets of one or two new cells, frames of 2,016 to 2,048 bytes)
+  kept ``eg_valid`` high in every steady cycle.
 - The late close (see the drain's pipeline) removed the other lost decision,
   so 144-byte snippets run at 1.00.
 

@@ -713,7 +713,7 @@ frames that the rule does not cover.
 
 With the three phases ``test=workload`` takes 60.6 us of simulated time
 instead of 41.8 us, and its earlier phases print the same lines as on the
-bench without them. It fails on this RTL and stays in as a listed miss.
+bench without them.
 
 We saw every check of these phases fail on a scratch copy of the bench,
 kept out of the repository, that takes the packet count, the expected frame
@@ -741,10 +741,7 @@ opens the one-port window from plusargs:
 
 In the first of these runs nothing was dropped, and the window opened at
 the first frame. All 53 of its frames were 1,944 bytes, and ``eg_valid`` was
-low in none of 3,233 core cycles. The ``eg_valid`` check has thus been seen
-to pass where no port drops and in the one-port phase. The four-port phases
-have not been seen to pass, because no RTL that meets the rule there was at
-hand.
+low in none of 3,233 core cycles.
 
 With the drain's fetch of head cells ahead of their takes (R30, see the
 Irtysh-SLB plan, Egress efficiency) all three phases pass at seeds 1 and 2,
