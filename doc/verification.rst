@@ -775,6 +775,68 @@ of 0ad24af the same runs at seeds 1 and 2 gave the counts above.
    backlog_cut: 43 frames judged, 0 not of 2016 bytes in 14 snippets and 63 beats, eg_valid low in 0 of 2709 core cycles (0 inside frames, 0 between, at 0 of 42 frame boundaries, longest 0)
    backlog_one_port: 11 frames judged, 0 not of 1944 bytes in 9 snippets and 61 beats, eg_valid low in 0 of 671 core cycles (0 inside frames, 0 between, at 0 of 10 frame boundaries, longest 0)
 
+One port with flushed snippets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fourth phase, ``backlog_spaced``, builds the same kind of backlog from one
+port whose snippets each end in a flushed cell (Irtysh-SLB interface, Egress).
+It runs at the end of ``test=line_rate``, after the one-beat phases, and alone
+with ``+test=backlog_spaced``. It is not in ``test=workload``, because that run
+passes on the R30 RTL and ``test=line_rate`` already fails for its listed miss.
+
+Port 0 alone sends 96 packets of 200 bytes with ``SNAP_LEN`` 256 while
+``eg_ready`` is held low, and the other ports stay idle. Each packet follows
+an idle gap of three times ``FLUSH_CYCLES``, worked out from the register
+(22 ``rx_clk`` cycles, 49.5 core cycles at the reset value of 16), so no
+snippet shares its last cell with the next one. The quota of port 0 is raised
+to 1,024 cells (256 on the other ports), which covers 96 snippets of up to 8
+cells and the 65 cells of a keep, so every packet must be kept or cut. A cut
+at 256 keeps these packets whole, so both decisions give 216-byte snippets.
+``eg_ready`` rises 200 core cycles after the last beat and stays high. The
+frames closed in the hold carry one snippet each, so the window opens with
+the first frame of 9 snippets and closes with the frame before the last. The
+phase fails on the checks of ``judge_backlog`` above, on a drop, and when no
+frame has 9 snippets. The bench prints every frame of the phase with its size
+and snippet end offsets, read from the egress parser.
+
+The phase fails on the R30 RTL at seeds 1 and 2, alone and in
+``test=line_rate`` at seed 1, with the same counts. Every ``eg_valid`` low
+cycle fell between frames, at each of the 9 boundaries of the window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - frames judged
+     - ``eg_valid`` low
+   * - ``backlog_spaced``, seeds 1 and 2
+     - 10
+     - 17 of 627 core cycles
+   * - ``line_rate``, seed 1
+     - 10
+     - 17 of 627
+
+.. code-block:: text
+
+   backlog_spaced: 96 packets of 200 bytes, 22 idle rx_clk cycles before each (49.5 core cycles, FLUSH_CYCLES 16), port 0 kept 1, cut 95, dropped 0, held 653 cells at the rise
+   backlog_spaced: frame 4, 1944 bytes in 9 snippets and 61 beats, core cycles 77 to 137 after the rise, snippets end at 216 432 648 864 1080 1296 1512 1728 1944
+   backlog_spaced: frame 14, 648 bytes in 3 snippets and 21 beats, core cycles 704 to 724 after the rise, snippets end at 216 432 648
+   backlog_spaced: 10 frames judged, 0 not of 1944 bytes in 9 snippets and 61 beats, eg_valid low in 17 of 627 core cycles (0 inside frames, 17 between, at 9 of 9 frame boundaries, longest 2)
+
+Frames 1 to 3 were single 216-byte snippets and frames 4 to 13 were 1,944
+bytes in 9 snippets with ends at every 216 bytes. All 96 packets were
+delivered. The 653 cells held at the rise are 93 snippets of 7 cells plus the
+2 allocated ahead, which is what a flushed last cell in every snippet gives.
+The window and the frames are right, so the phase would pass with
+``eg_valid`` high throughout. It has not been seen to pass, because no RTL
+that meets the rule here was at hand. It stays in as a listed miss.
+
+With the phase ``test=line_rate`` takes 64.6 us of simulated time and 4.6 s
+of wall time at seed 1, and ends with 7 errors. Six come from one-beat
+phase 3, where ``rx_ready`` was low in 9, 6, 5 and 0 offered cycles on ports
+0 to 3, and the seventh from ``backlog_spaced``. The bench without the phase
+was not run for comparison, but every earlier phase ends before it starts.
+
 Drain fetch checks
 ------------------
 

@@ -64,6 +64,7 @@ package slb_ref_pkg;
   int frame_log_beats[$];
   bit egress_valid_log[$];
   int frame_log_snippets[$];
+  string frame_log_ends[$];               // snippet end offsets of every frame
 
   // MONITORS
   bit checks_on = 1'b0;
@@ -251,6 +252,7 @@ package slb_ref_pkg;
       int position;
       int starts[$];
       int trailers[$];
+      string ends;
       int size = frame.size();
 
       frames_total++;
@@ -284,6 +286,9 @@ package slb_ref_pkg;
       end
 
       frame_log_snippets.push_back(starts.size());
+      ends = "";
+      foreach (trailers[k]) ends = {ends, $sformatf(" %0d", trailers[k] + TRAILER_BYTES)};
+      frame_log_ends.push_back(ends);
       foreach (starts[k]) begin
         check_snippet(frame, starts[k], trailers[k]);
       end

@@ -986,6 +986,87 @@ module slb_tb;
     check_accounts();
   endtask
 
+  // ONE PORT WITH FLUSHED SNIPPETS
+  // Port 0 alone sends 200-byte packets with eg_ready low, each after an idle
+  // gap of three times FLUSH_CYCLES, so the last cell of every snippet is
+  // written by the flush and never shared with the next snippet. Keep and cut
+  // both give 216-byte snippets at a snap length of 256. The port's quota is
+  // raised so that no packet is dropped, and eg_ready rises once the last
+  // snippet has been flushed. The frames closed in the hold carry a single
+  // snippet each, so the window opens with the first frame of 9 snippets and
+  // closes with the frame before the last.
+  localparam int SPACED_PACKETS = 96;
+  localparam int SPACED_QUOTA = 1024;         // 96 snippets of at most 8 cells, plus a keep
+  localparam int SPACED_OTHER_QUOTA = 256;
+  localparam int SPACED_SETTLE_CYCLES = 200;
+
+  task automatic backlog_spaced();
+    int quota[PORTS] = '{SPACED_QUOTA, SPACED_OTHER_QUOTA, SPACED_OTHER_QUOTA, SPACED_OTHER_QUOTA};
+    logic [31:0] flush;
+    int gap;
+    int held[PORTS];
+    int unsigned kept_before[PORTS];
+    int unsigned cut_before[PORTS];
+    int unsigned dropped_before[PORTS];
+    int unsigned kept_after[PORTS];
+    int unsigned cut_after[PORTS];
+    int unsigned dropped_after[PORTS];
+    int first_frame;
+    int window_first;
+    longint rise_cycle;
+
+    write_snap(0, 256, 256);
+    set_policy(4'hF, POLICY_ANY);
+    set_policy(4'b0001, POLICY_ANY, 1'b1);
+    drain();
+    commit_quotas(quota);
+    read_register(FLUSH_CYCLES, flush);
+    gap = int'($ceil(3.0 * real'(flush) * period_ns / rx_period_ns[0]));
+    read_decisions(kept_before, cut_before, dropped_before);
+    first_frame = u_sink.frame_bytes.size();
+
+    // spaced packets behind a held egress
+    egress_ready_percent = 0;
+    for (int k = 0; k < SPACED_PACKETS; k++) send(0, 200, gap);
+    wait_sources_idle();
+    wait_core(SPACED_SETTLE_CYCLES);
+    held_cells(held);
+    rise_cycle = core_cycle;
+    egress_ready_percent = 100;
+    drain();
+    read_decisions(kept_after, cut_after, dropped_after);
+
+    $display("backlog_spaced: %0d packets of 200 bytes, %0d idle rx_clk cycles before each (%0.1f core cycles, FLUSH_CYCLES %0d), port 0 kept %0d, cut %0d, dropped %0d, held %0d cells at the rise",
+             SPACED_PACKETS, gap, real'(gap) * rx_period_ns[0] / period_ns, flush, kept_after[0] - kept_before[0],
+             cut_after[0] - cut_before[0], dropped_after[0] - dropped_before[0], held[0]);
+    for (int f = first_frame; f < u_sink.frame_bytes.size(); f++) begin
+      $display("backlog_spaced: frame %0d, %0d bytes in %0d snippets and %0d beats, core cycles %0d to %0d after the rise, snippets end at%s",
+               f - first_frame + 1, u_sink.frame_bytes[f], frame_log_snippets[f], frame_log_beats[f],
+               u_sink.frame_first_cycle[f] - rise_cycle, u_sink.frame_last_cycle[f] - rise_cycle, frame_log_ends[f]);
+    end
+    if (dropped_after[0] != dropped_before[0]
+        || kept_after[0] + cut_after[0] != kept_before[0] + cut_before[0] + SPACED_PACKETS) begin
+      report_error($sformatf("backlog_spaced: port 0 kept %0d and cut %0d of %0d packets",
+                             kept_after[0] - kept_before[0], cut_after[0] - cut_before[0], SPACED_PACKETS));
+    end
+
+    window_first = first_frame;
+    while (window_first < frame_log_snippets.size() && frame_log_snippets[window_first] != 9) window_first++;
+    if (window_first >= frame_log_snippets.size()) begin
+      report_error("backlog_spaced: no frame of 9 snippets");
+    end else begin
+      $display("backlog_spaced: the window opens at frame %0d of %0d", window_first - first_frame + 1,
+               u_sink.frame_bytes.size() - first_frame);
+      judge_backlog("backlog_spaced", window_first, u_sink.frame_bytes.size() - 2, 1944, 9);
+    end
+
+    set_policy(4'hF, POLICY_ANY);
+    quota = '{512, 512, 512, 512};
+    commit_quotas(quota);
+    write_snap(0, 128, 128);
+    check_accounts();
+  endtask
+
   // SIZES AND LENGTH BOUNDARIES
   int boundary_lengths[$] = '{1, 8, 15, 16, 17, 31, 32, 33, 63, 64, 65, 100, 127, 128, 129, 255, 256,
                               257, 1000, 2031, 2032, 2033, 2047, 2048, 2049, 3000};
@@ -2616,9 +2697,11 @@ module slb_tb;
       "backlog_kept": backlog_kept();
       "backlog_cut": backlog_cut();
       "backlog_one_port": backlog_one_port();
+      "backlog_spaced": backlog_spaced();
       "line_rate": begin
         test_line_rate_short();
         test_line_rate_one_beat();
+        backlog_spaced();
       end
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
