@@ -1,12 +1,71 @@
-R30: the four-port one-beat stall against egress readiness
-==========================================================
+R30: the drain's head fetch
+===========================
 
-The four-port one-beat ``rx_ready`` miss was stated with the figures of one
-bench run, in which ``eg_ready`` is high in every cycle. This run measures
-the miss with ``eg_ready`` high on part of the cycles. It changes no RTL.
+This run mends the egress gaps with equal frames behind a full buffer by a
+second drain read a cycle, measures the four-port one-beat ``rx_ready`` miss
+against egress readiness, and takes the top at the new RTL into layout.
 
-The probe
----------
+Egress gaps behind a full buffer
+--------------------------------
+
+Once the buffer is full and every port drops packets, most snippets end in
+a flushed cell that holds no start of a next snippet, so a frame needs more
+cell reads than beats: 63 reads for the 61 beats of nine 216-byte snippets.
+The walk read one cell a cycle, and in such a backlog it read in 999 of
+1,000 cycles with its queue never empty, so no queue depth or builder change
+could keep ``eg_valid`` high.
+
+Within a snippet the next address comes from the link entry read the cycle
+before, so a second read in a cycle can only be the first cell of a later
+snippet whose address is already in a register. The drain now fetches
+another port's head cell in a slice that the
+walk does not read, and keeps one fetched cell a port. A take of a fetched
+port then costs no read cycle. The fetch's select and address are registers
+and lose to the walk's decode at each slice's last gate, so the loop from
+the link RAMs gains no logic. The fetched cell returns on a second path
+(256 data and 32 link wires, 1,024 bank flops), and the list manager frees
+it through a second freed stage (Irtysh-SLB plan, the drain's pipeline).
+
+The bench's new phases ``backlog_kept`` and ``backlog_cut`` (in
+``test=workload``, and alone) judge ``eg_valid`` over every frame of one
+length from the first after every port has dropped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - before (0ad24af)
+     - after (d582c80)
+   * - ``backlog_kept``, 216-byte snippets, 61-beat frames
+     - low in 92 of 5,033 cycles
+     - low in 0 of 4,941
+   * - ``backlog_cut``, 144-byte snippets, 63-beat frames
+     - low in 14 of 2,660
+     - low in 0 of 2,709
+   * - ``backlog_one_port``, one port's back-to-back packets behind a held
+       egress
+     - low in 0 of 671
+     - low in 0 of 671
+
+Before the fetch, a probe of four ports of 17-byte packets (33-byte
+snippets) also lost 7 of 1,171 steady cycles, and after it none of 17 to
+48-byte packets lost any. The bench's twelve runs at seeds 1 and 2 give the
+same results as before: 22 pass and ``line_rate`` fails at both seeds in its
+four-port 32-byte one-beat phase, with 20 and 14 stalled ``rx_clk`` cycles
+against 18 and 12 before. At seeds 3 to 10 ``line_rate`` stalled on 4 to 20
+cycles after the fetch against 14 to 20 before.
+
+The fetch cannot help one backlogged port, because the port being walked is
+never fetched. A probe of one port's 200-byte packets spaced past the flush
+behind a held egress saw ``eg_valid`` low in 8 of 312 cycles over five
+61-beat frames before and after the fetch. That case is a listed miss.
+
+The four-port one-beat stall against egress readiness
+-----------------------------------------------------
+
+The miss was stated with the figures of one bench run, in which
+``eg_ready`` is high in every cycle. The probe below measures it with
+``eg_ready`` high on part of the cycles, on the RTL before the fetch.
 
 The probe is the bench's ``test=line_rate_one_beat`` in a scratch copy, with
 its 32-byte four-port phase run after one fill (17 to 32 bytes) or two
@@ -50,9 +109,6 @@ frame is still checked by the scoreboard. The change to the bench:
    >       drain();
    >       return;
    >     end
-
-Results
--------
 
 RTL at 0ad24af, 16 seeds (1 to 16) at each setting. The figure is the worst
 port of the 16 runs: offered ``rx_clk`` cycles with ``rx_ready`` low in the
