@@ -635,10 +635,9 @@ Top size
 
 The specification plans 82,000 cells for ``slb_top`` and 24,000 for
 ``slb_port``. The flow's synthesis of the current RTL gives the top 120,668
-cells, of which 12,337 are buffers and ties (R30). Sign-off's size check was
-last run on the RTL before the drain's fetch, where the flow gave 109,073
-cells and the check counted 98,208 with buffers and ties aside, within its
-bar of 1.5 times the plan.
+cells, of which 12,337 are buffers and ties (R30). Sign-off's size check
+counts 108,310 cells with buffers and ties aside, within its bar of 1.5
+times the plan (123,000).
 
 The flat netlist does not show which unit a cell belongs to, so the units
 below come from a second synthesis of the top with its hierarchy kept, using

@@ -9,7 +9,7 @@ slb_port,exceptions,17
 slb_port,hold_slack_ns,0.007336
 slb_port,max_delays_ns,18.6889
 slb_port,period_ns,0.888889
-slb_port,power_mw,9.43617
+slb_port,power_mw,9.06184
 slb_port,setup_slack_ns,0.016094
 slb_port,synth_cells,23120
 slb_port,timed_endpoints,20370

@@ -8,40 +8,45 @@ them as frames of up to 2 KB on one 256-bit egress stream. It is built in
 ASAP7 at 1.125 GHz as two levels: the port partition `slb_port`, hardened once
 and placed four times, and the top `slb_top` with 18 SRAMs.
 
-![slb_top at the end of its clock stage in run R29: partitions on the north edge, the cell macros in the south row, the link RAM cluster and the frame banks in the band, the placement density, and the clock trunk and branches as lines from pin to load (not yet routed)](doc/images/slb_top_r29_clock_stage.png)
+![slb_top at the end of its clock stage in run R30: partitions on the north edge, the cell macros in the south row, the link RAM cluster and the frame banks in the band, the placement density, and the clock trunk and branches as lines from pin to load (not yet routed)](doc/images/slb_top_r30_clock_stage.png)
 
 The design is **not signed off**.
 
-Run R28 mended four function faults: a packet right behind another is now
-decided on the previous snippet's give-back, `st_ready` stays low through a
-core reset, equal frames keep egress at one beat a cycle, and one port alone
-with one-beat packets no longer stalls `rx_ready`. Each has a testbench case
-that failed on the RTL before the mend. One miss stays: with four ports of
-back-to-back 32-byte one-beat packets, `rx_ready` falls on 5, 13, 0 and 7
-offered cycles on ports 0 to 3 in the bench run `line_rate`, so sign-off's
-coverage and mutants cannot run at either level.
+Run R30 mended the egress gaps with equal frames behind a full buffer. Once
+every port drops packets most snippets end in a flushed cell, so a frame
+needs more cell reads than beats, and one read a cycle lost up to 92 beats
+in 5,033 cycles. The drain now also fetches other ports' head cells ahead
+of their takes, a second read a cycle, and the bench's four-port backlog
+phases keep `eg_valid` high in every judged cycle. One port's backlog of
+such snippets behind a held egress still loses 17 of 627 cycles, because the
+port being walked is never fetched; that phase (`backlog_spaced`) fails and
+is listed.
 
-Run R29 tried a backup slice for the crossbar's take (commit c1ee513). It
-kept `rx_ready` high in every phase, and with it the partition's whole
-sign-off run passed. A further test then found that, with egress ready 70%
-of the time during four-port one-beat fills, it let a slice's free cell
-cache overflow (bad frames, then a hang) at 2 of 10 seeds, which the RTL
-without it did not show at 8 seeds. The backup take was withdrawn, and the
-RTL is again that of R28 with a stronger `review_frames` bench run.
+Run R28 mended four earlier function faults, each with a testbench case
+that failed before its mend. One miss stays from before: with four ports of
+back-to-back 32-byte one-beat packets, `rx_ready` falls on a few offered
+cycles a port while the buffer fills, more often when `eg_ready` is low
+(the worst seen in R30's probe: 39 with `eg_ready` held low, 15 with it
+always high). So the bench run `line_rate` fails and sign-off's coverage and
+mutants cannot run at either level. A backup slice for the crossbar's take
+(R29, commit c1ee513) removed that miss but let a slice's free cell cache
+overflow, and was withdrawn.
 
-The partition is routed at this RTL (R28): setup +16.1 ps at SS, hold +7.3
-ps at FF, DRC, LVS and IR pass, and its sign-off ends SIGNOFF OPEN on
-`line_rate` and the checks that need it. The partition's sign-off runs the
-top's testbench with the partition as `dut.u_port0`, all twelve runs.
+The partition's RTL is unchanged since R28 and it is routed at it: setup
++16.1 ps at SS, hold +7.3 ps at FF, DRC, LVS and IR pass. Its sign-off run
+at the current RTL and bench (R30) ends SIGNOFF OPEN on `line_rate` and the
+checks that need it, once its power record is renewed for the longer
+workload run. The partition's sign-off runs the top's testbench with the
+partition as `dut.u_port0`, all twelve runs.
 
 The top is not routed at this RTL; the last routed top is R26, on the RTL
-before the mends. R29 took it through placement (WNS -3.2 ps) and its clock
-stage, where the regions balanced at 716 to 725 ps against the 595 ps
-target and setup read -72.2 ps (TNS -69.9 ns) and hold -27.6 ps at the end
-of the stage, and through the first route of its global route stage (-98.3
-ps, TNS -74.2 ns, on 3,895 endpoints), where the run was stopped. The
-outline target (near 1.6:1, at most 89,000 um2) is missed on the band
-floorplan (340.16 x 309.69 um).
+before the mends. R30 took the fetch's RTL (120,668 cells at synthesis)
+through floorplan (340.16 x 319.68 um), placement (WNS -5.4 ps) and its
+clock stage, where the regions balanced at 709 to 724 ps and setup read
+-106.8 ps (TNS -93.0 ns) and hold +3.0 ps, with 6,260 hold buffers, at the
+end of the stage. Its worst paths now run from the drain's builder into the
+frame banks' write data (508 endpoints, -34.7 ns). The outline target (near 1.6:1, at most 89,000
+um2) is missed on the band floorplan.
 
 RTL freeze was declared at commit 269ff08; the mends of R28 have changed
 the RTL since. Every open item is in `signoff/pending`.
@@ -57,14 +62,15 @@ the fakeram macros rest on their typical-only views and are estimates.
 | `rx_ready` stall cycles in the workload | 0 | 0 | bench `test=workload` (R08, R11) |
 | `rx_ready` stall cycles at line rate, one-beat packets on one, two and four ports | 0 | missed on four ports with 32-byte packets: up to 39 offered cycles a port in one fill of the buffer with `eg_ready` held low and up to 15 with `eg_ready` always high, the worst of 16 seeds at each of eight `eg_ready` patterns and not a bound (R30); 5, 13, 0 and 7 on ports 0 to 3 in the sign-off bench's run; 0 in the other one-beat phases, one port alone with 17-byte packets among them (R28); met with the withdrawn backup take (R29) | bench `test=line_rate` (R28, R29), a probe of that phase (R30) |
 | one-port 80-byte backlog, 64-byte packets on every port | one beat a cycle with equal frames | 998, 996 | bench `test=review_frames` (R04) |
-| `eg_valid` with equal frames backlogged, 128-, 200- and 60-byte packets on every port | high in every cycle | 0 low cycles in 2,000 each, and with 112, 144, 240 and 64 bytes | bench `test=workload` (R28) |
+| `eg_valid` with equal frames backlogged, 128-, 200- and 60-byte packets on every port | high in every cycle | 0 low cycles in 2,000 each, and with 112, 144, 240 and 64 bytes (R28) | bench `test=workload` (R28) |
+| `eg_valid` with equal frames behind a full buffer, every port dropping | high in every cycle | 0 low in 4,941 judged cycles with 216-byte snippets and in 2,709 with 144-byte snippets; 0 in 671 for one port's back-to-back packets behind a held egress; missed for one port's snippets that each end in a flushed cell: low in 17 of 627 | bench `test=workload` and `test=line_rate` (R30) |
 | decision of a packet 0 to 8 `rx_clk` cycles behind a kept one | per the credit rule | cut as the rule gives, on every port and gap | bench `test=review_quota` (R28) |
 | receive FIFO wake latency | at most 7 core cycles | 4, 5 with a late capture | `make wake` (R08) |
 | `RX_FIFO_DEPTH` | 6 to 8, nearest 24,000 placed cells | 8: 24,393 placed cells after routing | R16 |
-| top cells | 82,000 planned (corrected at RTL freeze; about 16,000 first estimated) | 109,073 at synthesis; 98,208 with buffers and ties aside in the size check (R29) | R29 |
+| top cells | 82,000 planned (corrected at RTL freeze; about 16,000 first estimated) | 120,668 at synthesis; 108,310 with buffers and ties aside in the size check, within its bar of 123,000 (R30) | R30 |
 | partition utilisation | 58% | 58.4% at floorplan, 61.5% routed | R16 |
-| top utilisation | 52% at the floorplan | missed: 36.9% of 42,074 um2 of rows on the band floorplan at this RTL (R29); 40.16% routed (R26) | R26, R29 |
-| outline | near 1.6:1, at most 89,000 um2 | missed: 340.16 x 309.69 um, 1.10:1, 105,344 um2 on the band floorplan at this RTL, not routed (R29); routed: 340.16 x 297.27 um, 1.14:1, 101,119 um2 (R26); the centre column met it at its floorplan but did not route (R27) | R26, R27, R29 |
+| top utilisation | 52% at the floorplan | missed: 38.1% of 45,451 um2 of rows on the band floorplan at this RTL (R30); 40.16% routed (R26) | R26, R30 |
+| outline | near 1.6:1, at most 89,000 um2 | missed: 340.16 x 319.68 um, 1.06:1, 108,742 um2 on the band floorplan at this RTL, not routed (R30); routed: 340.16 x 297.27 um, 1.14:1, 101,119 um2 (R26); the centre column met it at its floorplan but did not route (R27) | R26, R27, R30 |
 | macro channels | at most 12 um | 9.0 um west of each cell macro and 4.0 um west of each link RAM, as set in the floorplan script (band floorplan, R26) | R26 |
 | setup WNS at SS, partition | 0 at sign-off | +16.1 ps routed at this RTL | R28 |
 | hold WNS at FF, partition | 0 at sign-off | +7.3 ps routed at this RTL | R28 |
@@ -74,7 +80,7 @@ the fakeram macros rest on their typical-only views and are estimates.
 | mutants caught (all, control) | 85%, 70% | not run by sign-off while `line_rate` fails; 26 of 30 and 17 of 20 on the eleven other runs, for information only (R28) | R28 |
 | SLVT share | at most 28% | 4.8% partition, 9.8% top, 7.3% over the design, routed | R26 |
 | static IR drop | 0.5% partition, 2.5% top | 0.29% VDD, 0.34% VSS partition at the mended RTL (R28); missed at the top: 2.72% routed, 3.01% in all against 3.0% (R26) | R26, R28 |
-| `clk_core` insertion and skew | 595 ps, 100 ps | missed: routed after the ECO, flat with SPEF, latest flop 655.4 ps and a spread of 382.1 ps over every flop; flop means 561 to 579 ps by region in the trunk report before the ECO (R26); at this RTL's clock stage on the band floorplan, with placement parasitics, every region balanced at 716 to 725 ps and the enable and synchroniser flops within 9 ps of the ungated mean (R29) | R26, R29 |
+| `clk_core` insertion and skew | 595 ps, 100 ps | missed: routed after the ECO, flat with SPEF, latest flop 655.4 ps and a spread of 382.1 ps over every flop; flop means 561 to 579 ps by region in the trunk report before the ECO (R26); at this RTL's clock stage on the band floorplan, with placement parasitics, every region balanced at 709 to 724 ps and the enable and synchroniser flops within 10 ps of the ungated mean (R30) | R26, R30 |
 | partition clock pin arrivals | within 30 ps | 1.9 ps routed, flat | R26 |
 | `clk_cfg` against `clk_core` at crossing flops | within 60 ps | 9.8 ps routed after the ECO, flat | R26 |
 | `rx_clk` insertion and skew | 350 ps, 80 ps | 179.0 ps and 13.9 ps routed, flat with the top | R26 |
