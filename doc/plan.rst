@@ -914,9 +914,11 @@ write enables take one more register term.
 Two new paths start at the link RAM output and end at registers. The walk
 picks the next fetch after its take decision, which follows ``link_end``,
 and ``dr_fetch_valid`` compares the fetch's slice with the walk's read
-address before it reaches the list manager's freed stage across the die. In
-R30 neither has been timed, and the only synthesis run was the cell count
-under Top size.
+address before it reaches the list manager's freed stage across the die. At
+R30's clock stage, with placement parasitics, no path from a slice into the
+walk fails. Paths from the slices into the list manager fail on 41
+endpoints (worst -31.8 ps, at the length queues' rewrite entries), and we
+have not split out the fetch's freed stage among them.
 
 The eight link RAMs stand in one row at the middle of the band, 20 um above
 its floor, with the AND-OR of their words beside them. The longest wire, from

@@ -151,3 +151,97 @@ frame was wrong or lost. We did not record where in the phase the stalls
 fell. The figures are the worst seen and not a bound. The integration notes
 (Known misses and weaknesses) and the README now give them, with the
 ``eg_ready`` condition.
+
+The top at the fetch's RTL
+--------------------------
+
+The top was synthesised, floorplanned, placed and taken through its clock
+stage at commit d582c80, whose RTL the later commits of this run leave
+unchanged. The fetch adds about 11,600 cells to the flow's flat synthesis,
+and the floorplan scripts grow the band to match.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - R29 (RTL before the fetch)
+     - R30
+   * - synthesis
+     - 109,073 cells
+     - 120,668 cells (108,310 in the size check, bar 123,000)
+   * - floorplan
+     - 340.16 x 309.69 um, 36.9% of 42,074 um2 of rows
+     - 340.16 x 319.68 um, 38.1% of 45,451 um2 of rows
+   * - placement
+     - WNS -3.22 ps, TNS -17 ps
+     - WNS -5.37 ps, TNS -18 ps
+   * - after the tree, before repair
+     - -157.5 ps
+     - -185.8 ps
+   * - end of the clock stage
+     - WNS -72.16 ps, TNS -69,928 ps, hold -27.59 ps (153 hold buffers)
+     - WNS -106.76 ps, TNS -93,036 ps, hold +2.99 ps (6,260 hold buffers)
+   * - region means
+     - 716 to 725 ps
+     - 709.5 to 723.5 ps
+
+.. code-block:: text
+
+   [INFO FLW-0044] partitions delayed by 6 buffers: 612.3 -> 723.5 ps (target 719.3 ps)
+   [INFO FLW-0044] bank delayed by 0 buffers: 720.2 -> 720.2 ps (target 719.3 ps)
+   [INFO FLW-0044] drain delayed by 0 buffers: 722.0 -> 722.0 ps (target 719.3 ps)
+   [INFO FLW-0044] ungated delayed by 16 buffers: 418.9 -> 709.5 ps (target 719.3 ps)
+   [INFO RSZ-0046] Found 4914 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 6260 hold buffers.
+   wns max -106.76
+   tns max -93036.47
+
+With placement parasitics on the clock stage's database the failing
+endpoints fall in these groups (worst TNS first, the first ten):
+
+.. code-block:: text
+
+   endpoints       TNS ps   worst ps  from -> to
+         254     -17622.4     -106.8  drain builder -> frame bank 1
+         254     -17092.3     -104.0  drain builder -> frame bank 0
+         279      -9853.1      -60.7  list manager -> crossbar
+         203      -7248.6      -86.6  partition 2 cw_valid -> crossbar
+         351      -6864.2      -66.4  list manager -> list manager
+         260      -5979.7      -53.4  partition 3 cw_valid -> crossbar
+         219      -4301.7      -83.6  list manager -> slice 7
+         264      -4204.2      -50.7  list manager -> slice 1
+         147      -3072.2      -67.7  list manager -> slice 0
+         134      -2798.1      -49.3  list manager -> slice 5
+
+The worst path runs from the builder's placement stage
+(``place_b_head``) through 17 gates to a frame bank's write data. Its
+launch flop is clocked at 725.9 ps and the frame bank at 588.0 ps (early,
+derated), 78 ps apart after pessimism removal, because the clock stage
+leads each macro group about 50 ps ahead of its region's flops to meet the
+macros' hold. The frame banks' inputs all come from flops, so that lead
+only costs setup there; taking it away for the frame banks is the next
+change to the clock stage. No path from a slice into the drain's walk fails,
+so the fetch's new paths from the link RAMs are not among the worst.
+
+The hold repair now meets hold at the end of the stage with 6,260 buffers,
+where R29's gave up at -27.59 ps with 153. We did not find out why the same
+command repaired so much more here.
+
+Before this run's clock stage, two variants of the tree builder's
+clustering were tried on R29's placement, each through the tree and the
+region and macro balancing only: 20 sinks over 30 um with level balancing,
+and the flow's 30 sinks over 50 um with level balancing. Neither narrowed
+the spread of flop clock arrivals within a unit (slices, list manager,
+crossbar, drain) against the flow's tree, so the flow keeps its settings.
+
+The global route stage was started on this clock stage and had not ended
+when the run was recorded.
+
+The partition
+-------------
+
+The partition's RTL is unchanged since R28, so its routed layout stands.
+Its whole sign-off run at this run's bench failed only its record check, on
+the power figure (9.06 mW against the recorded 9.44 mW), because the
+workload run that gives the activity now also holds the backlog phases.
+``signoff run --only power --record`` renewed the figure.
