@@ -230,9 +230,13 @@ command repaired so much more here.
 Before this run's clock stage, two variants of the tree builder's
 clustering were tried on R29's placement, each through the tree and the
 region and macro balancing only: 20 sinks over 30 um with level balancing,
-and the flow's 30 sinks over 50 um with level balancing. Neither narrowed
-the spread of flop clock arrivals within a unit (slices, list manager,
-crossbar, drain) against the flow's tree, so the flow keeps its settings.
+and the flow's 30 sinks over 50 um with level balancing. Level balancing
+alone gave the same arrivals as the flow's tree. The smaller clusters
+narrowed the crossbar's flops from 711 to 757 ps (10th to 90th percentile)
+to 732 to 749 ps, but raised the bank region's mean by 14 ps and left the
+slices' and the list manager's spread as it was. The variants stopped
+before the stage's repair, so their slacks are not comparable with the
+flow's, and the flow keeps its settings.
 
 The global route stage was started on this clock stage and had not ended
 when the run was recorded.
