@@ -956,11 +956,14 @@ Clock plan
   300 ps ahead of the other flops (275.2 ps against a latest flop at 655.4
   ps), which alone broke the 100 ps skew target. Its paths into the bank
   region lost 250 ps with it as a leaf in R17, so they are the ones to watch.
-- Buffer and frame macros are clocked about 50 ps ahead of the flops that
-  drive their inputs, from their own early branch behind the bank or drain
-  gate. Their 50 ps hold (55 ps with the typical-view derate) is then met
-  mostly by the clock offset instead of about 3,000 hold buffers. The write
-  paths into the macros give up the same 50 ps of setup, which they have.
+- Buffer macros are clocked about 50 ps ahead of the flops that drive their
+  inputs, from their own early branch behind the bank gate. Their 50 ps hold
+  (55 ps with the typical-view derate) is then met mostly by the clock offset
+  instead of about 3,000 hold buffers, and their write paths give up the
+  same 50 ps of setup. The frame banks hang on their own branch behind the
+  drain gate but are clocked with the drain's flops, because the builder's
+  write data into them has no setup to give (R30: -106.8 ps with the lead),
+  so their hold is met by hold buffers.
 - ``clk_cfg`` is a generated clock at its own port. Its tree is balanced to
   the ``clk_core`` leaf insertion so that both ends of every crossing lie
   within 60 ps.
@@ -1027,7 +1030,9 @@ The trunk is built by ``flow/slb_top/clock.tcl`` on the placed top:
   branch of their own (one buffer for each pair of cell macros, one for each
   pair of link RAMs, one for the frame banks). One buffer for all eight link
   RAMs gave their clock pins 307 ps of slew. After the tree, buffers at the
-  branch root delay it to within 10 ps of 50 ps ahead of its region's flops.
+  branch root delay it until it is no more than its lead ahead of its
+  region's flops (50 ps for the cell macros, 150 ps for the link RAMs, none
+  for the frame banks).
 - Once the trees stand, the regions are brought to one mean arrival: the
   partitions' flops (pin arrival plus the partition's own 230 ps), the bank
   and drain regions and the ungated flops. Buffers in front of each early

@@ -431,13 +431,18 @@ utl::info FLW 41 [format "clk_cfg delayed by %d buffers: clk_core %.1f ps, clk_c
 # (R22: -197.8 ps at a global route of the placement) and back to the link
 # RAMs' own addresses beside them, which the lead does not change; the link
 # RAMs' inputs, from registers, give the lead up.
+# The frame banks take no lead. Their write data comes from the builder's
+# placement stage through 17 gates, and with the lead that path missed setup
+# by 106.8 ps at the end of this stage, where hold repair can pad the write
+# data instead (R30).
 set link_lead 100
 foreach group $macro_groups {
   lassign $group region net input pins
   set flop_clocks [dict get $region_clocks $region]
   set lead 50
-  if {[get_property [get_cells -of_objects [lindex $pins 0]] ref_name] eq "fakeram7_256x32"} {
-    set lead [expr {50 + $link_lead}]
+  switch [get_property [get_cells -of_objects [lindex $pins 0]] ref_name] {
+    fakeram7_256x32 { set lead [expr {50 + $link_lead}] }
+    fakeram7_64x256 { set lead 0 }
   }
   set step [lindex [delay_until $input [list mean_arrival $pins] [expr {[mean_arrival $flop_clocks] - $lead}] \
     clock_macro_delay_$region] 1]
