@@ -616,6 +616,13 @@ holds:
        the worst seen, not a bound. Guaranteed for packets of 33 bytes and
        more, and for one-beat packets on one or two ports
      - R30
+   * - ``eg_valid`` with one port's flushed snippets
+     - one port's backlog of equal frames whose snippets each end in a
+       flushed cell (200-byte packets spaced past ``FLUSH_CYCLES`` behind a
+       held egress) leaves ``eg_valid`` low in 17 of 627 cycles over ten
+       1,944-byte frames. With several ports backlogged, equal frames keep
+       egress at one beat a cycle
+     - R30
    * - drain list walk
      - about 230 um of route from a link RAM through the select to the
        farthest cell macro, against 200 um (Irtysh-SLB design review, DR-7)
