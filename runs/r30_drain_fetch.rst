@@ -248,4 +248,13 @@ The partition's RTL is unchanged since R28, so its routed layout stands.
 Its whole sign-off run at this run's bench failed only its record check, on
 the power figure (9.06 mW against the recorded 9.44 mW), because the
 workload run that gives the activity now also holds the backlog phases.
-``signoff run --only power --record`` renewed the figure.
+``signoff run --only power --record`` renewed the figure, and the whole run
+then ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN slb_port (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The open items are the bench's and the gate-level ``line_rate`` runs, which
+fail for the four-port one-beat stall and the one-port flushed backlog, and
+coverage and mutants, which need every bench run to pass.
