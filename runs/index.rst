@@ -309,3 +309,13 @@ figure was not measured in that run.
      - partition 0 router violations, DRC and LVS pass
      - top 340.16 x 309.69 um, 36.9% of the rows at the floorplan; 109,073 cells at synthesis (110,571 with the backup take)
      - r29_backup_take
+   * - R30
+     - both
+     - drain's head fetch (a second read a cycle) mends the four-port egress gaps behind a full buffer; one-beat rx_ready figure measured against eg_ready; top placed and through its clock stage twice, the second with the frame banks clocked with their flops; partition's sign-off run at the new bench
+     - partition +16.1 routed; top -5.37 placed, -185.8 after the tree, -106.76 at the end of the clock stage, -86.64 with the frame banks' lead removed
+     - partition 0; top -18 placed, -93,036 and -69,429 at the clock stage
+     - partition +7.3 at FF; top +2.99 at the clock stage (6,260 and 4,619 hold buffers)
+     - -
+     - partition 0 router violations, DRC and LVS pass
+     - top 340.16 x 319.68 um, 38.1% of the rows at the floorplan; 120,668 cells at synthesis
+     - r30_drain_fetch

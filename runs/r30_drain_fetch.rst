@@ -238,8 +238,62 @@ slices' and the list manager's spread as it was. The variants stopped
 before the stage's repair, so their slacks are not comparable with the
 flow's, and the flow keeps its settings.
 
-The global route stage was started on this clock stage and had not ended
-when the run was recorded.
+The global route stage was started on this clock stage and stopped about
+20 minutes in, before its first route ended, for the change below.
+
+Frame banks without a clock lead
+--------------------------------
+
+The clock stage now leaves the frame banks' branch at the drain's flops
+(lead 0), and hold repair pads their write data instead (commit 3b69cf2).
+The stage was run again from the same placement:
+
+.. code-block:: text
+
+   [INFO FLW-0043] drain macros u_drain.u_frame1.u_ram delayed by 6 buffers: macros 726.7 ps, 6538 flops 729.6 ps
+   [INFO RSZ-0046] Found 5058 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 4619 hold buffers.
+   wns max -86.64
+   tns max -69429.14
+   worst slack min 2.99
+
+.. list-table::
+   :header-rows: 1
+
+   * - end of the clock stage
+     - frame banks 50 ps ahead
+     - frame banks with the drain's flops
+   * - setup WNS
+     - -106.76 ps
+     - -86.64 ps
+   * - setup TNS
+     - -93,036 ps
+     - -69,429 ps
+   * - hold
+     - +2.99 ps, 6,260 hold buffers
+     - +2.99 ps, 4,619 hold buffers
+
+The builder's paths into the frame banks now fail on 457 endpoints (TNS
+-11.2 ns, worst -63.4 ps) against 508 (-34.7 ns, -106.8 ps), and the worst
+groups are the list manager's and the partitions' paths into the crossbar:
+
+.. code-block:: text
+
+   endpoints       TNS ps   worst ps  from -> to
+         279      -9853.1      -60.7  list manager -> crossbar
+         203      -7248.6      -86.6  partition 2 cw_valid -> crossbar
+         351      -6864.2      -66.4  list manager -> list manager
+         260      -5979.7      -53.4  partition 3 cw_valid -> crossbar
+         238      -5804.8      -63.4  drain builder -> frame bank 1
+         219      -5435.2      -60.2  drain builder -> frame bank 0
+         219      -4301.7      -83.6  list manager -> slice 7
+
+The picture in the README (``doc/images/slb_top_r30_clock_stage.png``) is
+``flow/lib/image_summary.tcl`` run with ``STAGE=4_cts`` on this database.
+
+.. image:: ../doc/images/slb_top_r30_clock_stage.png
+
+The global route stage was not run on it in this run.
 
 The partition
 -------------

@@ -42,10 +42,14 @@ partition as `dut.u_port0`, all twelve runs.
 The top is not routed at this RTL; the last routed top is R26, on the RTL
 before the mends. R30 took the fetch's RTL (120,668 cells at synthesis)
 through floorplan (340.16 x 319.68 um), placement (WNS -5.4 ps) and its
-clock stage, where the regions balanced at 709 to 724 ps and setup read
--106.8 ps (TNS -93.0 ns) and hold +3.0 ps, with 6,260 hold buffers, at the
-end of the stage. Its worst paths now run from the drain's builder into the
-frame banks' write data (508 endpoints, -34.7 ns). The outline target (near 1.6:1, at most 89,000
+clock stage. There the regions balanced at 709 to 724 ps, and at the end
+of the stage setup read -106.8 ps (TNS -93.0 ns) with hold met by 6,260
+hold buffers. The worst paths ran from the drain's builder into the frame
+banks' write data (508 endpoints, -34.7 ns), which the stage clocked 50 ps
+ahead of their flops. With the frame banks clocked with the drain's flops,
+the stage ends at -86.6 ps (TNS -69.4 ns) with hold +3.0 ps and 4,619 hold
+buffers (commit 3b69cf2). No global route has been completed at this RTL. The
+outline target (near 1.6:1, at most 89,000
 um2) is missed on the band floorplan.
 
 RTL freeze was declared at commit 269ff08; the mends of R28 have changed
