@@ -36,8 +36,8 @@ The partition's RTL is unchanged since R28 and it is routed at it: setup
 +16.1 ps at SS, hold +7.3 ps at FF, DRC, LVS and IR pass. Its sign-off run
 at the current RTL and bench (R30) ends SIGNOFF OPEN, with 24 checks passed
 and `line_rate` open in the bench and gate-level runs, and coverage and
-mutants, which need it. The partition's sign-off runs the top's testbench with the
-partition as `dut.u_port0`, all twelve runs.
+mutants, which need it. The partition's sign-off runs the top's testbench
+with the partition as `dut.u_port0`, all twelve runs.
 
 The top is not routed at this RTL; the last routed top is R26, on the RTL
 before the mends. R30 took the fetch's RTL (120,668 cells at synthesis)
@@ -48,12 +48,12 @@ hold buffers. The worst paths ran from the drain's builder into the frame
 banks' write data (508 endpoints, -34.7 ns), which the stage clocked 50 ps
 ahead of their flops. With the frame banks clocked with the drain's flops,
 the stage ends at -86.6 ps (TNS -69.4 ns) with hold +3.0 ps and 4,619 hold
-buffers (commit 3b69cf2). No global route has been completed at this RTL. The
-outline target (near 1.6:1, at most 89,000
-um2) is missed on the band floorplan.
+buffers (commit 3b69cf2). No global route has been completed at this RTL.
+The outline target (near 1.6:1, at most 89,000 um2) is missed on the band
+floorplan.
 
-RTL freeze was declared at commit 269ff08; the mends of R28 have changed
-the RTL since. Every open item is in `signoff/pending`.
+RTL freeze was declared at commit 269ff08; the mends of R28 and the fetch
+of R30 have changed the RTL since. Every open item is in `signoff/pending`.
 
 ## Targets and measured results
 
