@@ -837,6 +837,40 @@ phase 3, where ``rx_ready`` was low in 9, 6, 5 and 0 offered cycles on ports
 0 to 3, and the seventh from ``backlog_spaced``. The bench without the phase
 was not run for comparison, but every earlier phase ends before it starts.
 
+Equal frames from one to four ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface sets no condition on how many ports the equal frames come
+from, so four more phases at the end of ``test=line_rate`` hold a backlog of
+one, two, three and four ports (alone with ``+test=equal_frames_one`` to
+``+test=equal_frames_four``). Each phase runs four settings, with packets of
+32, 64, 128 and 200 bytes, and the buffer is emptied between them:
+
+- ``CONTROL`` enables every port, ``SNAP_LEN`` is 256 on every port (so a
+  cut also keeps these packets whole), ``FLUSH_CYCLES`` 16 and
+  ``BP_CYCLES`` 64.
+- The chosen ports, drawn from the seed, get quotas of 2,042, 1,022, 680 or
+  512 cells (one to four ports) and the others 2.
+- With ``eg_ready`` held low, each chosen port sends its quota's worth of
+  snippets and 12 packets more, each packet behind 14 to 19 idle
+  ``rx_clk`` cycles. That is at least 31 core cycles, so the flush writes
+  the last cell of every snippet and the next snippet starts a new cell.
+- ``eg_ready`` rises 430 core cycles after the last beat and stays high.
+
+Every frame from the rise until the backlog runs short must then have one
+length: 2,016 bytes (42 snippets of 48 bytes, 63 beats), 2,000 bytes (25 of
+80 bytes, 63 beats), 2,016 bytes (14 of 144 bytes, 63 beats) and 1,944 bytes
+(9 of 216 bytes, 61 beats). The window runs from the first to the last frame
+of that length after the rise, and ``judge_backlog`` fails the setting when a
+frame in it has another length or ``eg_valid`` is low in any cycle of it. A
+setting also fails when no such frame exists, when the frames after the
+window hold a whole frame's worth of snippets, when a frame leaves while
+``eg_ready`` is held low, when a chosen port sends a wrong count or drops
+nothing, when another port sends anything, or when the snippets after the
+rise do not add up to the packets delivered. The scoreboard checks every
+frame's data and trailers as elsewhere, and each phase ends with a summary
+line per setting.
+
 Drain fetch checks
 ------------------
 

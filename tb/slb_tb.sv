@@ -29,8 +29,9 @@ module slb_tb;
   localparam int RESET_ASSERT_EDGES = 8;
   localparam realtime WATCHDOG_NS = 150000.0;
   // The registers run carries FRAMES past 65,535 frames, about 290,000 core
-  // cycles of short frames, so its watchdog is longer.
-  localparam realtime WATCHDOG_REGISTERS_NS = 450000.0;
+  // cycles of short frames, and line_rate holds 16 backlogs of equal frames
+  // behind a held egress, so their watchdog is longer.
+  localparam realtime WATCHDOG_LONG_NS = 450000.0;
 
   // CLOCKS AND RESETS
   real period_ns = 0.888889;
@@ -789,6 +790,16 @@ module slb_tb;
   localparam int CUT_PACKETS = 250;
   localparam int CUT_QUOTA = 66;              // credit at most 64, under a keep
 
+  // The figures of the last judged window, for a caller's own report; frames
+  // stays -1 when no window was judged.
+  int judged_frames = -1;
+  int judged_odd = 0;
+  int judged_low = 0;
+  int judged_inside = 0;
+  int judged_between = 0;
+  int judged_boundaries = 0;
+  int judged_longest = 0;
+
   task automatic judge_backlog(input string what, input int first, input int last, input int bytes,
                                input int snippets);
     int beats = beats_of(bytes);
@@ -796,11 +807,13 @@ module slb_tb;
     int low = 0;
     int in_frames = 0;
     int gaps = 0;
+    int between = 0;
     int longest = 0;
     int gap;
     longint from_cycle;
     longint to_cycle;
 
+    judged_frames = -1;
     if (frame_log_snippets.size() != u_sink.frame_bytes.size()) begin
       report_error($sformatf("%s: %0d frames parsed of %0d taken", what, frame_log_snippets.size(),
                              u_sink.frame_bytes.size()));
@@ -824,6 +837,7 @@ module slb_tb;
       if (k > first) begin
         gap = int'(u_sink.frame_first_cycle[k] - u_sink.frame_last_cycle[k - 1]) - 1;
         if (gap > 0) gaps++;
+        if (gap > 0) between += gap;
         if (gap > longest) longest = gap;
       end
     end
@@ -836,13 +850,20 @@ module slb_tb;
     $display("%s: %0d frames judged, %0d not of %0d bytes in %0d snippets and %0d beats, eg_valid low in %0d of %0d core cycles (%0d inside frames, %0d between, at %0d of %0d frame boundaries, longest %0d)",
              what, last - first + 1, odd, bytes, snippets, beats, low, to_cycle - from_cycle + 1, in_frames,
              low - in_frames, gaps, last - first, longest);
+    judged_frames = last - first + 1;
+    judged_odd = odd;
+    judged_low = low;
+    judged_inside = in_frames;
+    judged_between = between;
+    judged_boundaries = gaps;
+    judged_longest = longest;
     if (odd > 0) begin
       report_error($sformatf("%s: %0d of %0d frames in the window not of %0d bytes in %0d snippets", what, odd,
                              last - first + 1, bytes, snippets));
     end
     if (low > 0) begin
-      report_error($sformatf("%s: eg_valid low in %0d of %0d core cycles with equal frames backlogged", what, low,
-                             to_cycle - from_cycle + 1));
+      report_error($sformatf("%s: eg_valid low in %0d of %0d core cycles with equal frames backlogged (%0d idle cycles between frames at %0d of %0d frame pairs, %0d inside frames)",
+                             what, low, to_cycle - from_cycle + 1, between, gaps, last - first, in_frames));
     end
   endtask
 
@@ -1065,6 +1086,212 @@ module slb_tb;
     commit_quotas(quota);
     write_snap(0, 128, 128);
     check_accounts();
+  endtask
+
+  // EQUAL FRAMES BEHIND A HELD EGRESS
+  // The idle gap of 14 to 19 rx_clk cycles (at least 31 core cycles) outlasts
+  // FLUSH_CYCLES 16, so every snippet ends in a flushed cell and the next one
+  // starts a new cell. Frames closed during the hold may be short and the last
+  // one takes what remains, so the window runs from the first to the last
+  // full-length frame after eg_ready rises.
+  localparam int EQUAL_HELD_GAP_LOW = 14;
+  localparam int EQUAL_HELD_GAP_HIGH = 19;
+  localparam int EQUAL_HELD_EXTRA_PACKETS = 12;
+  localparam int EQUAL_HELD_RISE_CYCLES = 430;
+  localparam int EQUAL_HELD_SNAP = 256;
+  localparam int EQUAL_HELD_OTHER_QUOTA = 2;
+  int equal_held_lengths[4] = '{32, 64, 128, 200};
+  int equal_held_quotas[PORTS] = '{2042, 1022, 680, 512};  // a chosen port's quota, by port count
+  string equal_held_summary[$];
+
+  function automatic int snippet_bytes_of(int length);
+    return ((length < PAYLOAD_MIN) ? PAYLOAD_MIN : length) + TRAILER_BYTES;
+  endfunction
+
+  task automatic equal_held_case(input string what, input int count, input int length);
+    int order[PORTS] = '{0, 1, 2, 3};
+    logic [3:0] chosen = 4'd0;
+    int quota[PORTS];
+    int snippet = snippet_bytes_of(length);
+    int cells = beats_of(snippet);             // a snippet that starts a cell
+    int spf = FRAME_LIMIT / snippet;           // snippets in a full frame
+    int bytes = spf * snippet;
+    int beats = beats_of(bytes);
+    int packets;
+    int first_packet[PORTS];
+    int delivered[PORTS];
+    int unsigned kept_before[PORTS];
+    int unsigned cut_before[PORTS];
+    int unsigned dropped_before[PORTS];
+    int unsigned kept_after[PORTS];
+    int unsigned cut_after[PORTS];
+    int unsigned dropped_after[PORTS];
+    int held[PORTS];
+    int held_total = 0;
+    int first_frame;
+    int window_first = -1;
+    int window_last = -1;
+    int before_snippets = 0;
+    int after_snippets = 0;
+    int all_snippets = 0;
+    int errors_before;
+    string name;
+    string sizes = "";
+    string verdict;
+    bit busy;
+    longint last_beat_cycle;
+    longint rise_cycle;
+
+    // N ports at random
+    for (int k = PORTS - 1; k > 0; k--) begin
+      int j = int'($urandom_range(k));
+      int t = order[k];
+      order[k] = order[j];
+      order[j] = t;
+    end
+    for (int k = 0; k < count; k++) chosen[order[k]] = 1'b1;
+    name = $sformatf("%s, %0d-byte packets on ports %b", what, length, chosen);
+    for (int p = 0; p < PORTS; p++) quota[p] = chosen[p] ? equal_held_quotas[count - 1] : EQUAL_HELD_OTHER_QUOTA;
+    packets = (equal_held_quotas[count - 1] + cells - 1) / cells + EQUAL_HELD_EXTRA_PACKETS;
+    errors_before = error_count;
+
+    drain();
+    commit_quotas(quota);
+    read_decisions(kept_before, cut_before, dropped_before);
+    for (int p = 0; p < PORTS; p++) first_packet[p] = scoreboard.packets[p].size();
+
+    // the hold
+    egress_ready_percent = 0;
+    wait_core(2);
+    first_frame = u_sink.frame_bytes.size();
+    for (int p = 0; p < PORTS; p++) begin
+      if (!chosen[p]) continue;
+      for (int k = 0; k < packets; k++) begin
+        send(p, length, EQUAL_HELD_GAP_LOW + int'($urandom_range(EQUAL_HELD_GAP_HIGH - EQUAL_HELD_GAP_LOW)));
+      end
+    end
+    forever begin
+      busy = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (mac_queue[p].size() > 0 || source_busy[p]) busy = 1'b1;
+      end
+      if (!busy) break;
+      @(posedge clk_core);
+    end
+    last_beat_cycle = core_cycle;
+    wait_core(EQUAL_HELD_RISE_CYCLES);
+    held_cells(held);
+    for (int p = 0; p < PORTS; p++) if (chosen[p]) held_total += held[p];
+    if (u_sink.frame_bytes.size() != first_frame) begin
+      report_error($sformatf("%s: %0d frames taken with eg_ready held low", name,
+                             u_sink.frame_bytes.size() - first_frame));
+    end
+
+    // the rise
+    rise_cycle = core_cycle;
+    egress_ready_percent = 100;
+    drain();
+    read_decisions(kept_after, cut_after, dropped_after);
+
+    // every chosen port filled its quota and dropped, and the others sent nothing
+    for (int p = 0; p < PORTS; p++) begin
+      delivered[p] = 0;
+      for (int k = first_packet[p]; k < scoreboard.packets[p].size(); k++) begin
+        if (scoreboard.packets[p][k].delivered) delivered[p]++;
+      end
+      if (!chosen[p]) begin
+        if (scoreboard.packets[p].size() != first_packet[p]) begin
+          report_error($sformatf("%s: port %0d sent %0d packets", name, p,
+                                 scoreboard.packets[p].size() - first_packet[p]));
+        end
+        continue;
+      end
+      $display("%s: port %0d sent %0d, kept %0d, cut %0d, dropped %0d, delivered %0d, quota %0d cells, %0d cells a snippet",
+               name, p, scoreboard.packets[p].size() - first_packet[p], kept_after[p] - kept_before[p],
+               cut_after[p] - cut_before[p], dropped_after[p] - dropped_before[p], delivered[p], quota[p], cells);
+      if (scoreboard.packets[p].size() - first_packet[p] != packets) begin
+        report_error($sformatf("%s: port %0d sent %0d packets of %0d", name, p,
+                               scoreboard.packets[p].size() - first_packet[p], packets));
+      end
+      if (dropped_after[p] == dropped_before[p]) begin
+        report_error($sformatf("%s: port %0d dropped no packet, so it never filled its quota", name, p));
+      end
+    end
+
+    // the window: first to last full-length frame after the rise
+    if (frame_log_snippets.size() != u_sink.frame_bytes.size() || frame_log_beats.size() != u_sink.frame_bytes.size()) begin
+      report_error($sformatf("%s: %0d frames parsed and %0d counted of %0d taken", name, frame_log_snippets.size(),
+                             frame_log_beats.size(), u_sink.frame_bytes.size()));
+    end else begin
+      for (int k = first_frame; k < u_sink.frame_bytes.size(); k++) begin
+        all_snippets += frame_log_snippets[k];
+        if (u_sink.frame_bytes[k] == bytes && frame_log_snippets[k] == spf && frame_log_beats[k] == beats) begin
+          if (window_first < 0) window_first = k;
+          window_last = k;
+        end
+      end
+      for (int k = first_frame; k < u_sink.frame_bytes.size(); k++) begin
+        if (window_first < 0 || k < window_first) begin
+          before_snippets += frame_log_snippets[k];
+          sizes = {sizes, $sformatf(" %0d", u_sink.frame_bytes[k])};
+        end else if (k > window_last) begin
+          after_snippets += frame_log_snippets[k];
+        end
+      end
+      $display("%s: %0d cells held by the chosen ports at the rise, %0d frames after it carry %0d snippets; %0d frames before the window carry %0d snippets (bytes%s), %0d frames after it carry %0d",
+               name, held_total, u_sink.frame_bytes.size() - first_frame, all_snippets,
+               (window_first < 0) ? u_sink.frame_bytes.size() - first_frame : window_first - first_frame,
+               before_snippets, sizes, (window_first < 0) ? 0 : u_sink.frame_bytes.size() - 1 - window_last,
+               after_snippets);
+      if (all_snippets != delivered[0] + delivered[1] + delivered[2] + delivered[3]) begin
+        report_error($sformatf("%s: %0d snippets in the frames after the rise, %0d packets delivered", name,
+                               all_snippets, delivered[0] + delivered[1] + delivered[2] + delivered[3]));
+      end
+      if (window_first < 0) begin
+        report_error($sformatf("%s: no frame of %0d bytes in %0d snippets after the rise, so no window", name, bytes,
+                               spf));
+      end else begin
+        if (after_snippets >= spf) begin
+          report_error($sformatf("%s: %0d snippets left in frames after the last frame of %0d bytes, a full frame's worth",
+                                 name, after_snippets, bytes));
+        end
+        $display("%s: the window holds frames %0d to %0d of %0d after the rise, first beat %0d core cycles after it",
+                 name, window_first - first_frame + 1, window_last - first_frame + 1,
+                 u_sink.frame_bytes.size() - first_frame, u_sink.frame_first_cycle[window_first] - rise_cycle);
+        judge_backlog(name, window_first, window_last, bytes, spf);
+      end
+    end
+
+    if (judged_frames < 0) begin
+      verdict = "no window";
+    end else begin
+      verdict = $sformatf("%0d idle core cycles between neighbouring equal frames at %0d of %0d frame pairs (longest %0d), %0d inside frames, %0d odd frames",
+                          judged_between, judged_boundaries, judged_frames - 1, judged_longest, judged_inside,
+                          judged_odd);
+    end
+    $display("%s: %s", name, verdict);
+    equal_held_summary.push_back($sformatf("%s: %s: %s", (error_count == errors_before) ? "pass" : "FAIL", name,
+                                           verdict));
+  endtask
+
+  task automatic equal_frames_held(input int count, input string what);
+    int quota[PORTS] = '{512, 512, 512, 512};
+
+    set_policy(4'hF, POLICY_ANY);
+    drain();
+    write_control(4'hF, POLICY_ANY);
+    for (int p = 0; p < PORTS; p++) write_snap(p, EQUAL_HELD_SNAP, EQUAL_HELD_SNAP);
+    write_register(FLUSH_CYCLES, 32'd16);
+    flush_setting = 16;
+    write_register(BP_CYCLES, 32'd64);
+    equal_held_summary.delete();
+    foreach (equal_held_lengths[n]) equal_held_case(what, count, equal_held_lengths[n]);
+
+    drain();
+    commit_quotas(quota);
+    for (int p = 0; p < PORTS; p++) write_snap(p, 128, 128);
+    check_accounts();
+    foreach (equal_held_summary[n]) $display("%s summary: %s", what, equal_held_summary[n]);
   endtask
 
   // SIZES AND LENGTH BOUNDARIES
@@ -2656,7 +2883,7 @@ module slb_tb;
   initial begin
     realtime watchdog_ns;
     void'($value$plusargs("test=%s", test_name));
-    watchdog_ns = (test_name == "registers") ? WATCHDOG_REGISTERS_NS : WATCHDOG_NS;
+    watchdog_ns = (test_name == "registers" || test_name == "line_rate") ? WATCHDOG_LONG_NS : WATCHDOG_NS;
     #(watchdog_ns);
     report_error($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
     $display("BENCH FAIL");
@@ -2698,10 +2925,18 @@ module slb_tb;
       "backlog_cut": backlog_cut();
       "backlog_one_port": backlog_one_port();
       "backlog_spaced": backlog_spaced();
+      "equal_frames_one": equal_frames_held(1, "equal_frames_one");
+      "equal_frames_two": equal_frames_held(2, "equal_frames_two");
+      "equal_frames_three": equal_frames_held(3, "equal_frames_three");
+      "equal_frames_four": equal_frames_held(4, "equal_frames_four");
       "line_rate": begin
         test_line_rate_short();
         test_line_rate_one_beat();
         backlog_spaced();
+        equal_frames_held(1, "equal_frames_one");
+        equal_frames_held(2, "equal_frames_two");
+        equal_frames_held(3, "equal_frames_three");
+        equal_frames_held(4, "equal_frames_four");
       end
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
