@@ -616,13 +616,16 @@ holds:
        the worst seen, not a bound. Guaranteed for packets of 33 bytes and
        more, and for one-beat packets on one or two ports
      - R30
-   * - ``eg_valid`` with one port's flushed snippets
-     - one port's backlog of equal frames whose snippets each end in a
-       flushed cell (200-byte packets spaced past ``FLUSH_CYCLES`` behind a
-       held egress) leaves ``eg_valid`` low in 17 of 627 cycles over ten
-       1,944-byte frames. With several ports backlogged, equal frames keep
-       egress at one beat a cycle
-     - R30
+   * - ``eg_valid`` with flushed snippets from few ports
+     - behind a held egress, with every snippet ending in a flushed cell
+       (packets spaced past ``FLUSH_CYCLES``), equal frames from one port
+       take as many cycles as they have cells: 21, 12, 7 and 2 idle cycles
+       at every boundary for 48, 80, 144 and 216-byte snippets. Two ports
+       leave idle cycles for 33 to 47 and 65 to 79-byte snippets, three
+       ports for 33 to 44-byte snippets (probe, seed 1). Four ports, and two
+       or three ports at the other lengths measured (33 to 128, 144 and
+       216 bytes), keep one beat a cycle
+     - R31
    * - drain list walk
      - about 230 um of route from a link RAM through the select to the
        farthest cell macro, against 200 um (Irtysh-SLB design review, DR-7)

@@ -212,7 +212,8 @@ On ``clk_core``.
 A frame is one or more complete snippets back to back, from any ports, and
 starts at byte 0 of a beat. It holds at most 2,048 bytes. Snippets of one port
 leave in the order in which their packets arrived. The order between ports is
-free: the drain serves ports in round robin, and a bench must accept any
+free: the drain serves ports in turn, may take up to two more snippets of
+one port before the next port's turn, and a bench must accept any
 interleaving. A frame is closed when the next complete snippet, of whichever
 port, would not fit in it, or when no port has a complete snippet.
 

@@ -204,7 +204,9 @@ What the models leave out
   the walk in a slice, frees into two slices in one cycle, the second freed
   stage's compare with the length queue front and the rewrite lanes, and a
   ``bm_len`` held for a fetched cell until its take are checked only by the
-  RTL's assertions in the bench. The models were not run again for R30.
+  RTL's assertions in the bench. The walk's stays past a candidate whose
+  head is being fetched (R31) change only which port the drain takes next,
+  which both models leave free. The models were not run again for R30 or R31.
 - rumur's liveness asks only that progress is possible. Starvation, for
   example a length write that is kept from its slice by writes and the drain
   for ever, or a stage kept full by a drain that reads its slice in every

@@ -455,11 +455,33 @@ in the next cycle ahead of that read's entry, so the take costs no read
 cycle. A fetched cell that ends its snippet is taken without a read, and its
 residue (with any ``bm_len`` that arrived for it) becomes the port's at the
 take, since until then the port's residue belongs to the snippet being taken.
-A take whose fetch is still on its way back waits one cycle. Two entries may
+A take whose fetch is still on its way back waits one cycle, unless the walk
+can stay with its own port instead (below). Two entries may
 enter the queue in one cycle, so the walk takes a fetched cell only while
 the queue holds at most five, counting the entries that enter in the cycle.
 The planner checks a fetched head from registers, and the read entry beside
 it never starts a snippet.
+
+At a snippet end the walk moves on to the next port in turn, except while
+that port's head is being fetched (the fetch tries it in this cycle, or its
+link entry arrives now) and the walked port has another complete snippet.
+Then the walk stays and follows the end cell's link entry into its own next
+snippet, which costs no cycle, while the fetch keeps its slice. Reading the
+candidate's head itself would take the slice from the fetch of that very
+cell and cost the take a read cycle. A stay gives the walked port an extra
+snippet in its turn, so stays are handed round:
+
+- The first stay past a candidate is allowed only to the port that the last
+  stay passed, or to any port once that one has no complete snippet.
+- A port that has just stayed may stay once more, because its read can take
+  the slice of the candidate's fetch and delay that head by a cycle. After
+  two stays in a row the candidate is taken.
+
+Without the hand-over, three ports settled into an order in which one port
+was never passed and another never stayed, so the port served least was left
+to drain alone at the end of a backlog. The choice is registered
+(``stay_open``), so ``dr_walk_stay`` still comes from registers, and the
+order between ports stays free at the interface.
 
 The fetch adds 303 wires across the die: 256 data and 32 link wires from the
 bank registers and link RAMs to the drain, and 15 from the drain to the
@@ -827,29 +849,71 @@ reads keep up with the beats:
 - The late close (see the drain's pipeline) removed the other lost decision,
   so 144-byte snippets run at 1.00.
 
-How far ahead the fetch must run follows from the four-port turn. A port can
-be fetched from the cycle after the link entry of its snippet's end cell
+How far ahead the fetch must run follows from a port's turn. A port can be
+fetched from the cycle after the link entry of its snippet's end cell
 arrives, and a take can use the fetched cell two cycles after the fetch, so
-three cycles after that arrival. With four ports backlogged the port's next
-take comes three snippets later, after ``3(n - 1)`` cycles when every take
-finds its head in store, so the store is in time from ``n = 2``.
-At ``n = 2`` a fetch is needed in every cycle, and a lost fetch costs the
-next take one cycle. From ``n = 3`` on there are spare cycles to repeat a
-lost fetch. One store per port is enough, because a port is fetched at most
-once between two of its takes. A one-cell snippet gains nothing, since its
-take still takes a cycle, but it never needs more reads than beats either.
+a port whose snippets of ``n`` new cells all start from fetched heads is
+taken at most once in ``n + 2`` cycles. With four ports backlogged the port's
+next take comes three snippets later, after ``3(n - 1)`` cycles when every
+take finds its head in store, so the store is in time from ``n = 2``. At
+``n = 2`` a fetch is needed in every cycle, and a lost fetch costs the next
+take one cycle. From ``n = 3`` on there are spare cycles to repeat a lost
+fetch. One store per port is enough, because a port is fetched at most once
+between two of its takes. A one-cell snippet gains nothing, since its take
+still takes a cycle, but it never needs more reads than beats either.
 
-A single backlogged port gains nothing from the fetch, because the port
-being walked is never fetched and its next snippet's first cell comes from
-the link entry. In the bench's ``backlog_one_port`` phase the port's 200-byte
-packets come back to back, so its snippets share cells except at the drops,
-and ``eg_valid`` stays high in all 671 judged cycles before and after the
-fetch (R30, seeds 1 and 2). Spaced past the flush, every snippet ends in a
-flushed cell. In a probe (R30, not kept in the bench) one port stored 72
-packets of 200 bytes spaced that way while ``eg_ready`` was low, and
-afterwards ``eg_valid`` was low in 8 of 312 cycles over five 61-beat frames,
-before and after the fetch. One port at line rate brings 0.44 beats a core
-cycle, so such a backlog builds up only behind a stalled egress.
+With two or three ports the turn is shorter than the fetch's round trip, and
+the walk's stays (see the drain's pipeline) fill the gap. A take through the
+link entry reads all ``n`` cells but needs no fetch, so with two ports and
+two-cell snippets the takes alternate between a fetched head and the link
+entry, 1.5 cycles a snippet. That is exactly the 1.5 beats of a 48-byte
+snippet, and 2.5 cycles cover the 2.5 beats of an 80-byte one.
+
+The list itself bounds the rest. A cell's address is known only from the
+link entry of the cell before it, so a port's list advances one cell a cycle
+through the walk's loop, and one cell in two cycles through the fetch, whose
+address and returned entry both pass a register. With one port backlogged a
+frame therefore takes as many cycles as it has cells. With two or three
+ports, snippets whose flushed last cell holds fewer than 16 bytes need more
+cells a cycle than the walk and the fetch give together. A second pointer
+would need a second link word per cell, but the requirements fix the link
+RAMs at 256 x 32 and a start cell's entry uses all 32 bits. A fetch whose
+entry the take used in the cycle it arrives would shorten the round trip by
+one cycle, but it would put a second path from a link RAM's output onto the
+cell macros' address pins beside the walk's (see the drain loop budget), and
+we have not built it.
+
+Behind a held egress, with ``FLUSH_CYCLES`` 16 and packets spaced past the
+flush so that every snippet ends in a flushed cell, the bench's
+``equal_frames`` phases and a probe outside the bench measured these idle
+cycles between neighbouring equal frames (R31):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - 48, 80, 144 and 216-byte snippets (bench)
+     - other lengths from 33 to 128 bytes (probe, seed 1)
+   * - one
+     - 21, 12, 7 and 2 at every boundary, so a frame takes as many cycles
+       as it has cells
+     - not probed
+   * - two
+     - none
+     - 33 to 47 and 65 to 79 bytes: 11 to 435 in 15 to 27 frames; none
+       otherwise
+   * - three
+     - none
+     - 33 to 44 bytes: 13 to 342 in 16 to 21 frames; none otherwise
+   * - four
+     - none
+     - none
+
+One port at line rate brings 0.44 beats a core cycle, so such a backlog
+builds up only behind a stalled egress. In the bench's ``backlog_one_port``
+phase the port's 200-byte packets come back to back, so its snippets share
+cells except at the drops, and ``eg_valid`` stays high in all 671 judged
+cycles.
 
 .. list-table::
    :header-rows: 1

@@ -871,6 +871,54 @@ rise do not add up to the packets delivered. The scoreboard checks every
 frame's data and trailers as elsewhere, and each phase ends with a summary
 line per setting.
 
+On the RTL of eadca01 the one-port phase fails at every length and the
+two-port phase at 32 and 64 bytes, at seeds 1 and 2. With the walk's stays
+(R31, see the Irtysh-SLB plan, the drain's pipeline) the two-, three- and
+four-port phases pass at both seeds, and the one-port phase fails as
+before, so ``test=line_rate`` still fails and lists it. Idle core cycles
+between neighbouring equal frames, in frame pairs judged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - 32 bytes (48-byte snippets)
+     - 64 bytes (80)
+     - 128 bytes (144)
+     - 200 bytes (216)
+   * - ``equal_frames_one``, before and after
+     - 483 in 23
+     - 312 in 26
+     - 196 in 28
+     - 61 in 31
+   * - ``equal_frames_two``, before
+     - 483 in 23
+     - 149 and 230 in 26
+     - 0 in 28
+     - 0 in 31
+   * - ``equal_frames_two``, after
+     - 0 in 23
+     - 0 in 26
+     - 0 in 28
+     - 0 in 31
+   * - ``equal_frames_three`` and ``equal_frames_four``, before and after
+     - 0 in 22
+     - 0 in 25
+     - 0 in 27
+     - 0 in 31
+
+The one-port figures are the cell reads minus the beats of each frame (84
+for 63, 75 for 63, 70 for 63 and 63 for 61), which is what one read a cycle
+gives. With the four phases ``test=line_rate`` takes 321 us of simulated
+time and 11 to 13 s of wall time at seed 1, against 64.6 us before.
+
+The checks that the phases add beside ``judge_backlog`` (no window, a
+chosen port that drops nothing or sends a wrong count, another port that
+sends, a frame taken while ``eg_ready`` is held low, snippets that do not
+add up) have not been seen to fail on a bad input. ``judge_backlog``'s own
+checks were seen to fail for the earlier phases, and its idle-cycle check
+fails here on the one-port phase.
+
 Drain fetch checks
 ------------------
 
@@ -916,6 +964,40 @@ fetch arrives, that a taken fetched head has its length and agrees with the
 candidate's flags, the queue's checks on an entry entering beside a fetched
 head, the slice's check of one read a slice, and the list manager's check of
 both freed stages in one slice.
+
+The walk's stays past a candidate (R31) added five assertions. Each was
+seen to fail on a scratch copy outside the repository that breaks the one
+term it checks, selected by a plusarg, at seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - break
+     - assertion that fired first
+     - runs
+   * - ``stay_open`` low with no candidate
+     - ``stay_without_candidate``
+     - all five tried
+   * - the walk takes its own port and the candidate in one cycle
+     - ``stay_one_take``
+     - ``review_frames``, ``line_rate``, ``equal_frames_two``
+   * - a stay whatever the candidate's fetch, or with its head in store
+     - ``stay_past_fetch``
+     - all five tried
+   * - the limit on stays in a row removed, or stays counted with no
+       candidate
+     - ``stay_bounded``
+     - ``line_rate`` only, and ``review_frames``, ``line_rate`` and
+       ``workload``
+   * - the hand-over term forced true
+     - ``stay_in_turn``
+     - ``review_frames``, ``equal_frames_three``, ``line_rate``
+
+The five runs tried were ``review_frames``, ``workload``, ``line_rate``,
+``equal_frames_two`` and ``equal_frames_three``. A break that leaves the
+stay count uncleared at a take fires nothing, because the count then
+blocks every later stay; it only costs throughput, and ``equal_frames_two``
+fails on its idle cycles. Without a break no assertion fired.
 
 Hand-off readback
 -----------------

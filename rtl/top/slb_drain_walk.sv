@@ -84,6 +84,10 @@ module slb_drain_walk (
   logic        candidate_blocked;           // the candidate's fetch is on its way back
   logic        other_ahead;                 // the candidate's head is fetched, other_cell is the cell after it
   logic        other_none;                  // and it ends its snippet, so the take reads nothing
+  logic        stay_open;                   // no candidate, or its head is on its way and the walk may stay
+  logic [1:0]  stays;                       // snippets taken past the candidate since its last take
+  logic        passed_valid;                // a stay went past passed_port, which has not stayed since
+  logic [1:0]  passed_port;
 
   // HEADS FETCHED AHEAD
   logic [3:0]   ahead_valid;
@@ -125,10 +129,16 @@ module slb_drain_walk (
   // A take of a fetched head puts that cell into the queue a cycle later and reads the cell
   // after it at once, from other_cell, so the take costs no read cycle. It may add two entries
   // to the queue in the next cycle, and needs one more entry of credit.
+  //
+  // At a snippet end the walk stays with its port while the candidate's head is still being
+  // fetched, instead of reading that head itself and making the fetch lose its slice. With
+  // two ports backlogged and snippets that end in flushed cells, a take of a fetched head and
+  // a take through the link entry then alternate, and neither waits.
   logic       end_here;
   logic       same_ready;
   logic       stay;
   logic       candidate_go;
+  logic       candidate_end;                // the candidate is taken at a snippet end
   logic       other_want;
   logic       follow_link;
   logic       take_same;
@@ -145,12 +155,13 @@ module slb_drain_walk (
 
   assign end_here = item_read && link_end;
   assign same_ready = bm_complete[current_port];
-  assign stay = !candidate_valid && same_ready;
+  assign stay = stay_open && same_ready;
   assign candidate_go = candidate_valid && !candidate_blocked;
+  assign candidate_end = candidate_go && !stay;
   assign other_want = candidate_go || (!item_read && pending);
   assign follow_link = item_read && (!link_end || stay);
   assign take_same = end_here && stay;
-  assign take_candidate = candidate_go && (end_here || (!item_read && !pending));
+  assign take_candidate = (candidate_end && end_here) || (candidate_go && !item_read && !pending);
   assign take_ahead = take_candidate && other_ahead;
   assign take = take_same || take_candidate || (!item_read && pending && pending_take);
   assign want = follow_link || (other_want && !other_none);
@@ -432,10 +443,25 @@ module slb_drain_walk (
   // Three picks are made from registers, one for each outcome of this cycle, and the outcome
   // chooses among them. A port being walked is left out, and so is a port taken this cycle,
   // whose bm_complete does not yet show the take.
+  //
+  // A stay gives the walked port an extra snippet in its turn, so stays are handed round.
+  // The first stay past a candidate is allowed only to the port that the last stay passed,
+  // or to any port once that one has no complete snippet. Up to STAY_LIMIT stays in a row
+  // are allowed, because the first stay's read can take the slice of the candidate's fetch
+  // and delay its head by a cycle. Without the hand-over, three ports settled into an order
+  // in which one port was never passed and another never stayed, and the port served least
+  // was left to drain alone at the end of a backlog.
+  localparam int STAY_LIMIT = 2;
+
   logic [2:0] pick_walking;
   logic [2:0] pick_taken;
   logic [2:0] pick_idle;
   logic [2:0] chosen;
+  logic       chosen_fetching;              // the chosen port's fetch tries next cycle or its link entry arrives
+  logic [1:0] stays_next;
+  logic       passed_valid_next;
+  logic [1:0] passed_port_next;
+  logic       stay_turn;                    // current_next may stay past a candidate next cycle
 
   assign pick_walking = pick_after(bm_complete & ~(4'b0001 << current_port), current_port);
   assign pick_taken = pick_after(bm_complete & ~(4'b0001 << candidate_port), candidate_port);
@@ -459,6 +485,49 @@ module slb_drain_walk (
       candidate_valid <= chosen[2];
       any_complete <= |bm_complete;
     end
+  end
+
+  always_comb begin
+    if (take_candidate && issue_go) begin
+      stays_next = 2'd0;
+    end else if (take_same && candidate_valid) begin
+      stays_next = stays + 2'd1;
+    end else begin
+      stays_next = stays;
+    end
+  end
+
+  always_comb begin
+    if (take_same && candidate_valid) begin
+      passed_valid_next = 1'b1;
+      passed_port_next = candidate_port;
+    end else begin
+      passed_valid_next = passed_valid && bm_complete[passed_port];
+      passed_port_next = passed_port;
+    end
+  end
+
+  assign stay_turn = (stays_next == 2'd0) ? (!passed_valid_next || (passed_port_next == current_next))
+                                            : (stays_next < 2'(STAY_LIMIT));
+
+  assign chosen_fetching = !ahead_valid_next[chosen[1:0]]
+                           && ((fetch_pick[2] && (fetch_pick[1:0] == chosen[1:0]))
+                               || (fetch_won && (fetch_port == chosen[1:0])));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stays <= 2'd0;
+      stay_open <= 1'b1;
+      passed_valid <= 1'b0;
+    end else begin
+      stays <= stays_next;
+      stay_open <= !chosen[2] || (chosen_fetching && stay_turn);
+      passed_valid <= passed_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    passed_port <= passed_port_next;
   end
 
   always_ff @(posedge clk) begin
@@ -518,6 +587,19 @@ module slb_drain_walk (
         else $error("walk read and fetch of one port in one cycle");
       ahead_store_free: assert (!(fetch_arrived && ahead_valid[fetch_arrived_port]))
         else $error("fetch into a port's store that holds a head");
+      stay_without_candidate: assert (candidate_valid || stay_open)
+        else $error("walk kept from its own port with no candidate");
+      stay_one_take: assert (!(take_same && take_candidate))
+        else $error("walk takes its own port and the candidate in one cycle");
+      stay_past_fetch: assert (!(take_same && candidate_valid)
+                               || (!ahead_valid[candidate_port]
+                                   && ((fetch_valid && (fetch_port == candidate_port)) || candidate_blocked)))
+        else $error("walk stays past a candidate whose head is not being fetched");
+      stay_bounded: assert (stays <= 2'(STAY_LIMIT))
+        else $error("walk stays past a candidate too often");
+      stay_in_turn: assert (!(take_same && candidate_valid) || (stays != 2'd0)
+                            || !passed_valid || (passed_port == current_port))
+        else $error("walk stays past a candidate out of turn");
     end
   end
 
