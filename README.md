@@ -72,7 +72,7 @@ the fakeram macros rest on their typical-only views and are estimates.
 | decision of a packet 0 to 8 `rx_clk` cycles behind a kept one | per the credit rule | cut as the rule gives, on every port and gap | bench `test=review_quota` (R28) |
 | receive FIFO wake latency | at most 7 core cycles | 4, 5 with a late capture | `make wake` (R08) |
 | `RX_FIFO_DEPTH` | 6 to 8, nearest 24,000 placed cells | 8: 24,393 placed cells after routing | R16 |
-| top cells | 82,000 planned (corrected at RTL freeze; about 16,000 first estimated) | 120,668 at synthesis; 108,310 with buffers and ties aside in the size check, within its bar of 123,000 (R30) | R30 |
+| top cells | 82,000 planned (corrected at RTL freeze; about 16,000 first estimated) | 117,929 at synthesis; 105,703 with buffers and ties aside in the size check, within its bar of 123,000 (R31) | R31 |
 | partition utilisation | 58% | 58.4% at floorplan, 61.5% routed | R16 |
 | top utilisation | 52% at the floorplan | missed: 38.1% of 45,451 um2 of rows on the band floorplan at this RTL (R30); 40.16% routed (R26) | R26, R30 |
 | outline | near 1.6:1, at most 89,000 um2 | missed: 340.16 x 319.68 um, 1.06:1, 108,742 um2 on the band floorplan at this RTL, not routed (R30); routed: 340.16 x 297.27 um, 1.14:1, 101,119 um2 (R26); the centre column met it at its floorplan but did not route (R27) | R26, R27, R30 |
