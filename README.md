@@ -41,17 +41,15 @@ mutants, which need it. The partition's sign-off runs the top's testbench
 with the partition as `dut.u_port0`, all twelve runs.
 
 The top is not routed at this RTL; the last routed top is R26, on the RTL
-before the mends. R30 took the fetch's RTL (120,668 cells at synthesis)
-through floorplan (340.16 x 319.68 um), placement (WNS -5.4 ps) and its
-clock stage. There the regions balanced at 709 to 724 ps, and at the end
-of the stage setup read -106.8 ps (TNS -93.0 ns) with hold met by 6,260
-hold buffers. The worst paths ran from the drain's builder into the frame
-banks' write data (508 endpoints, -34.7 ns), which the stage clocked 50 ps
-ahead of their flops. With the frame banks clocked with the drain's flops,
-the stage ends at -86.6 ps (TNS -69.4 ns) with hold +3.0 ps and 4,619 hold
-buffers (commit 3b69cf2). No global route has been completed at this RTL.
-The outline target (near 1.6:1, at most 89,000 um2) is missed on the band
-floorplan.
+before the mends. R30 took the fetch's RTL through its clock stage, which
+ended at -86.6 ps (TNS -69.4 ns) with hold +3.0 ps once the frame banks
+were clocked with the drain's flops (commit 3b69cf2). Its first global
+route (R31) had no overflow and read -94.9 ps (TNS -75.6 ns) and hold
+-22.4 ps, and the route's timing repair made no progress in two hours and
+was stopped. R31 took the stays' RTL (117,929 cells at synthesis) through
+floorplan (340.16 x 318.60 um) and placement (WNS -17.0 ps, TNS -0.3 ns).
+No global route has been completed at this RTL. The outline target (near
+1.6:1, at most 89,000 um2) is missed on the band floorplan.
 
 RTL freeze was declared at commit 269ff08; the mends of R28, the fetch of
 R30 and the stays of R31 have changed the RTL since. Every open item is in `signoff/pending`.
