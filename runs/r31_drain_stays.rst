@@ -231,12 +231,27 @@ threads):
    wns max -16.97
    tns max -306.00
 
-The clock stage was running on this placement when this record was
+The clock stage was running on the top's placement when this record was
 written, so no clock stage, route, ECO or sign-off run of the top exists at
-this RTL. The partition's RTL is unchanged, and its routed layout stands.
+this RTL.
+
+The partition
+-------------
+
+The partition's RTL is unchanged, and its routed layout stands. Its whole
+sign-off run at the new bench ended as at R30, with its record figures
+(power 9.0618 mW) unchanged:
+
+.. code-block:: text
+
+   SIGNOFF OPEN slb_port (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its ``line_rate`` runs, in RTL and with the synthesized and routed partition
+netlists, fail for the one-beat ``rx_ready`` miss and the one-port phases,
+and pass the two-, three- and four-port equal-frame phases.
 
 Not run or not checked
-~~~~~~~~~~~~~~~~~~~~~~
+----------------------
 
 - No timing of the new ``stay_open`` path has been read at any stage.
 - The Murphi models were not run again.

@@ -35,7 +35,7 @@ overflow, and was withdrawn.
 
 The partition's RTL is unchanged since R28 and it is routed at it: setup
 +16.1 ps at SS, hold +7.3 ps at FF, DRC, LVS and IR pass. Its sign-off run
-at the current RTL and bench (R30) ends SIGNOFF OPEN, with 24 checks passed
+at the current RTL and bench (R31) ends SIGNOFF OPEN, with 24 checks passed
 and `line_rate` open in the bench and gate-level runs, and coverage and
 mutants, which need it. The partition's sign-off runs the top's testbench
 with the partition as `dut.u_port0`, all twelve runs.
