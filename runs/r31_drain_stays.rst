@@ -231,9 +231,50 @@ threads):
    wns max -16.97
    tns max -306.00
 
-The clock stage was running on the top's placement when this record was
-written, so no clock stage, route, ECO or sign-off run of the top exists at
-this RTL.
+The clock stage built the tree and balanced the regions at 768 to 786 ps
+(R30: 709 to 724 ps). Its setup repair took the tree's -266.9 ps to
+-99.66 ps (TNS -94.9 ns, 4,920 endpoints), and its hold repair then began
+on 5,475 endpoints at -99.4 ps:
+
+.. code-block:: text
+
+   [INFO FLW-0044] partitions delayed by 9 buffers: 611.4 -> 780.2 ps (target 773.7 ps)
+   [INFO FLW-0044] drain delayed by 3 buffers: 748.1 -> 785.9 ps (target 773.7 ps)
+   [INFO FLW-0043] bank macros u_buffer.u_slice7.u_link.u_ram delayed by 0 buffers: macros 665.1 ps, 12441 flops 771.9 ps
+   [INFO FLW-0043] bank macros u_buffer.u_slice7.u_cell.u_ram delayed by 1 buffers: macros 712.7 ps, 12441 flops 771.9 ps
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -266.913 |   -54974.8 |  -187472.4 |   5862 | u_buffer.u_slice6.u_link.u_ram/ce_in
+       final |       0 |    1802 |        0 |      0 |     0 |    +0.0% |  -99.657 |   -49488.5 |   -94900.6 |   4920 | u_buffer.u_slice5.u_link.u_ram/addr_in[3]
+
+The worst endpoints are now the link RAMs' inputs. The stage clocks the
+link RAMs 150 ps ahead of the bank's flops (50 ps for every macro group
+plus ``link_lead``), so that the list walk's loop from a link RAM's output
+to the cell macros' addresses gains the difference. On the tree's database
+with placement parasitics (``report_checks`` by hand, before the stage's
+repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - worst slack
+   * - link RAM output to a cell macro's inputs (the walk's loop)
+     - +16.0 ps (slice 7's address)
+   * - link RAM output to a link RAM's inputs
+     - -22.5 ps (slice 3's chip enable)
+   * - a flop to a link RAM's inputs
+     - -266.9 ps (``bank_enable`` through 14 gates to slice 6's chip
+       enable)
+
+The last path starts at the bank clock gate's enable register, which the
+walk reads as ``bank_open``, and runs through the walk's issue terms and a
+slice's decode into the link RAM, launched at 765.9 ps and captured at
+581.7 ps (early, derated). The lead therefore buys the walk's loop about
+100 ps and costs every path into the link RAMs 150 ps. Without it the loop
+would miss by about 84 ps, so the next change is in the RTL rather than in
+the lead: take ``bank_open`` and the other late issue terms out of the
+slices' enables into the link RAMs, or register the link work's enables
+beside the RAMs. The hold repair had not ended when this record was written,
+so no global route of the top exists at this RTL.
 
 The partition
 -------------
