@@ -47,8 +47,10 @@ were clocked with the drain's flops (commit 3b69cf2). Its first global
 route (R31) had no overflow and read -94.9 ps (TNS -75.6 ns) and hold
 -22.4 ps, and the route's timing repair made no progress in two hours and
 was stopped. R31 took the stays' RTL (117,929 cells at synthesis) through
-floorplan (340.16 x 318.60 um) and placement (WNS -17.0 ps, TNS -0.3 ns).
-No global route has been completed at this RTL. The outline target (near
+floorplan (340.16 x 318.60 um) and placement (WNS -17.0 ps, TNS -0.3 ns),
+and its clock stage's setup repair left -99.7 ps (TNS -94.9 ns), worst at
+the link RAMs' inputs, which the stage clocks 150 ps early for the list
+walk's loop. No global route has been completed at this RTL. The outline target (near
 1.6:1, at most 89,000 um2) is missed on the band floorplan.
 
 RTL freeze was declared at commit 269ff08; the mends of R28, the fetch of
