@@ -273,8 +273,42 @@ slice's decode into the link RAM, launched at 765.9 ps and captured at
 would miss by about 84 ps, so the next change is in the RTL rather than in
 the lead: take ``bank_open`` and the other late issue terms out of the
 slices' enables into the link RAMs, or register the link work's enables
-beside the RAMs. The hold repair had not ended when this record was written,
-so no global route of the top exists at this RTL.
+beside the RAMs. The stage's hold repair then met hold with 74 resizes and 3 buffers, and
+the stage ended:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 5475 endpoints with hold violations.
+       final |      74 |       3 |            0 |    +0.9% |   6.665 |   0.000 | u_drain.u_skid.read_lane[3]$_SDFFE_PN1P_/D
+   wns max -95.88
+   tns max -85246.48
+   worst slack min 5.07
+
+.. list-table::
+   :header-rows: 1
+
+   * - end of the clock stage
+     - R30 (fetch, frame banks without lead)
+     - R31 (stays)
+   * - setup WNS
+     - -86.64 ps
+     - -95.88 ps
+   * - setup TNS
+     - -69,429 ps
+     - -85,246 ps
+   * - hold
+     - +2.99 ps, 4,619 hold buffers
+     - +5.07 ps, 3 hold buffers and 74 resizes
+   * - region means
+     - 709.5 to 723.5 ps
+     - 768.1 to 785.9 ps
+
+We did not find out why the same hold repair needed 4,619 buffers in R30
+and 3 here. No global route of the top exists at this RTL. The picture in
+the README (``doc/images/slb_top_r31_clock_stage.png``) is
+``flow/lib/image_summary.tcl`` run with ``STAGE=4_cts`` on this database.
+
+.. image:: ../doc/images/slb_top_r31_clock_stage.png
 
 The partition
 -------------

@@ -8,7 +8,7 @@ them as frames of up to 2 KB on one 256-bit egress stream. It is built in
 ASAP7 at 1.125 GHz as two levels: the port partition `slb_port`, hardened once
 and placed four times, and the top `slb_top` with 18 SRAMs.
 
-![slb_top at the end of its clock stage in run R30: partitions on the north edge, the cell macros in the south row, the link RAM cluster and the frame banks in the band, the placement density, and the clock trunk and branches as lines from pin to load (not yet routed)](doc/images/slb_top_r30_clock_stage.png)
+![slb_top at the end of its clock stage in run R31: partitions on the north edge, the cell macros in the south row, the link RAM cluster and the frame banks in the band, the placement density, and the clock trunk and branches as lines from pin to load (not yet routed)](doc/images/slb_top_r31_clock_stage.png)
 
 The design is **not signed off**.
 
@@ -48,9 +48,9 @@ route (R31) had no overflow and read -94.9 ps (TNS -75.6 ns) and hold
 -22.4 ps, and the route's timing repair made no progress in two hours and
 was stopped. R31 took the stays' RTL (117,929 cells at synthesis) through
 floorplan (340.16 x 318.60 um) and placement (WNS -17.0 ps, TNS -0.3 ns),
-and its clock stage's setup repair left -99.7 ps (TNS -94.9 ns), worst at
-the link RAMs' inputs, which the stage clocks 150 ps early for the list
-walk's loop. No global route has been completed at this RTL. The outline target (near
+and its clock stage, which ends at -95.9 ps (TNS -85.2 ns) with hold
++5.1 ps, worst at the link RAMs' inputs, which the stage clocks 150 ps
+early for the list walk's loop. No global route has been completed at this RTL. The outline target (near
 1.6:1, at most 89,000 um2) is missed on the band floorplan.
 
 RTL freeze was declared at commit 269ff08; the mends of R28, the fetch of
