@@ -303,6 +303,14 @@ the stage ended:
      - 709.5 to 723.5 ps
      - 768.1 to 785.9 ps
 
+The same report on the stage's end database (placement parasitics) gives
+the walk's loop +16.2 ps, the link RAMs' own loop -20.0 ps, and the paths
+from flops into the link RAMs -95.9 ps, now from the list manager's
+rewrite lanes (``rewrite_ready`` through 14 gates to slice 5's link RAM
+address, launched at 790.2 ps and captured at 577.9 ps plus 57.9 ps of
+pessimism removal). The link work's address and data select sits in front
+of the link RAMs' pins, so every link-work path pays the lead.
+
 We did not find out why the same hold repair needed 4,619 buffers in R30
 and 3 here. No global route of the top exists at this RTL. The picture in
 the README (``doc/images/slb_top_r31_clock_stage.png``) is
