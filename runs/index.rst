@@ -321,11 +321,11 @@ figure was not measured in that run.
      - r30_drain_fetch
    * - R31
      - both
-     - equal frames from one to four ports in the bench; the walk's stays, handed round between ports, mend two and three ports at 48 to 216-byte flushed snippets, one port bounded by the list; R30's clock stage through its first global route; top at the new RTL placed and through its clock stage
-     - partition +16.1 routed; top -94.85 at R30's first global route (repair stopped); -16.97 placed, -266.9 after the tree, -99.66 after the clock stage's setup repair and -95.88 at its end at the new RTL
-     - partition 0; top -75,574 at R30's first route; -306 placed, -94,901 after the clock stage's setup repair, -85,246 at its end
-     - partition +7.3 at FF; top -22.44 at R30's first route; +5.07 at the new RTL's clock stage
-     - top 0 at R30's first route
+     - equal frames from one to four ports in the bench; the walk's stays, handed round between ports, mend two and three ports at 48 to 216-byte flushed snippets, one port bounded by the list; R30's clock stage through its first global route; top at the new RTL placed, through its clock stage and its first global route
+     - partition +16.1 routed; top -94.85 at R30's first global route (repair stopped); -16.97 placed, -266.9 after the tree, -99.66 after the clock stage's setup repair, -95.88 at its end and -101.99 at the first global route at the new RTL
+     - partition 0; top -75,574 at R30's first route; -306 placed, -94,901 after the clock stage's setup repair, -85,246 at its end, -110,200 at the first global route
+     - partition +7.3 at FF; top -22.44 at R30's first route; +5.07 at the new RTL's clock stage, -31.74 at its first global route
+     - top 0 at the first global route of R30's and of the new RTL
      - partition 0 router violations, DRC and LVS pass
      - top 340.16 x 318.60 um, 37.9% of the rows at the floorplan; 117,929 cells at synthesis
      - r31_drain_stays

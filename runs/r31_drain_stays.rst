@@ -312,7 +312,22 @@ pessimism removal). The link work's address and data select sits in front
 of the link RAMs' pins, so every link-work path pays the lead.
 
 We did not find out why the same hold repair needed 4,619 buffers in R30
-and 3 here. No global route of the top exists at this RTL. The picture in
+and 3 here.
+
+The global route stage was started on this database (twelve threads). Its
+first route ended without overflow after 34 minutes:
+
+.. code-block:: text
+
+   Total         10286553       3166203           30.78%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2118629 um
+   [INFO GRT-0303] Global routing runtime = 00:34:00
+   wns max -101.99
+   tns max -110200.27
+   worst slack min -31.74
+
+The stage's repair could not end before the session did, so the run was
+stopped there, and no routed database of the top exists at this RTL. The picture in
 the README (``doc/images/slb_top_r31_clock_stage.png``) is
 ``flow/lib/image_summary.tcl`` run with ``STAGE=4_cts`` on this database.
 
