@@ -51,8 +51,9 @@ floorplan (340.16 x 318.60 um) and placement (WNS -17.0 ps, TNS -0.3 ns),
 and its clock stage, which ends at -95.9 ps (TNS -85.2 ns) with hold
 +5.1 ps, worst at the link RAMs' inputs, which the stage clocks 150 ps
 early for the list walk's loop. Its first global route had no overflow and
-read -102.0 ps (TNS -110.2 ns); the stage's repair was not run to its end. The outline target (near
-1.6:1, at most 89,000 um2) is missed on the band floorplan.
+read -102.0 ps (TNS -110.2 ns); the stage's repair was not run to its
+end. The outline target (near 1.6:1, at most 89,000 um2) is missed on the
+band floorplan.
 
 RTL freeze was declared at commit 269ff08; the mends of R28, the fetch of
 R30 and the stays of R31 have changed the RTL since. Every open item is in `signoff/pending`.
