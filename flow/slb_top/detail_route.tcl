@@ -5,41 +5,10 @@ if {![grt::have_routes]} {
 }
 set_dont_use $dont_use
 
-# REPAIR ON THE PILOT ROUTE
-# The pilot route's extraction stands in for the global route's estimate
-# (see flow/slb_top/pilot_route.tcl), read once for each corner. Nets that
-# the repair splits or makes lose their parasitics and read without wire.
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/5_pilot.spef
-}
-report_wns
-report_tns
-report_worst_slack -min
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-M5 0.15
-set_global_routing_layer_adjustment M6-M7 0.1
-global_route -start_incremental
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 15 -cap_margin 10
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -repair_tns 100 -max_passes 10 -setup_margin 10
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 10
-# The setup and hold repairs load some nets again (in a trial on R24's
-# layout, 4 pins ended up to 31.9 ps over the slew limit at SS), so slew
-# and capacitance are repaired once more
-repair_design -slew_margin 15 -cap_margin 10
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
-global_route -end_incremental -resistance_aware -congestion_report_file $out/reports/congestion_pilot_repair.rpt
-check_placement -verbose
-report_wns
-report_tns
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators -digits 1 > $out/reports/pilot_repair_drv.rpt
+# The global route stage's database goes to the detailed route unchanged.
+# The pilot route and its repair (R25 to R31) are out of the build with the
+# ECO stages (flow/slb_top/unused), since their setup repair over every
+# failing endpoint did not end within a session at R30's and R31's RTL.
 
 # DETAILED ROUTE
 # The top's route comes down to about a hundred violations in ten passes and

@@ -86,10 +86,13 @@ estimate_parasitics -global_routing
 report_wns
 report_tns
 
-# Setup repair takes every violating endpoint. Taking the worst alone left
-# the 256-way selects' BUFx2 chains in place, at -140.2 ps and TNS -152,020 ps
-# where all endpoints reached -69.2 ps and -17,923 ps in 45 minutes (R23).
-repair_timing -setup -repair_tns 100 -max_passes 10 -setup_margin 10
+# Setup is not repaired on the route. The clock stage repairs setup on its
+# tree, and a repair here over every failing endpoint did not end within a
+# session: R30's printed no iteration after its first in 2 hours 8 minutes
+# (4,254 endpoints at -94.9 ps), and R31's was stopped the same way (on R23's
+# tree the same repair had taken 45 minutes). The route's repair is slew,
+# capacitance and hold; the pilot route and the ECO on the routed top, which
+# repaired setup again, are out of the build (flow/slb_top/unused).
 # Hold repair may use the RVT delay cells, as at the tree
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -111,15 +114,14 @@ report_worst_slack -min
 
 # REPAIR ON THE SECOND ROUTE
 # The second route moves wires, and the first route's repair no longer holds
-# for them (R24: 237 pins over the slew limit, up to 627 ps against 320, and
-# setup -19.8 ps). A second round of repair reads the second route and is
-# routed incrementally: on R23's tree it took five minutes, its route 46 s, and
-# ended with setup and hold met.
+# for them (R24: 237 pins over the slew limit, up to 627 ps against 320). A
+# second round of slew, capacitance and hold repair reads the second route and
+# is routed incrementally: on R23's tree it took five minutes and its route
+# 46 s.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -repair_tns 100 -max_passes 10 -setup_margin 10
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
