@@ -315,37 +315,23 @@ crossed about a thousand times, and each crossing missed hold at FF by up to
 Routing
 -------
 
-The top's global route stage assigns layers by resistance, repairs on the
-route's own parasitics, routes again in full and repairs once more with an
-incremental route (R24). Its estimate still read some long nets far too
-fast: on R24's routed top the extraction gave -73.0 ps at SS where the stage
-had read +6.3 ps, and 300-path lists of both showed endpoints up to 57 ps
-worse on the slices' write data and the frame banks' write data, while the
-median endpoint was 7 ps better.
+The top's global route stage assigns layers by resistance, repairs slew,
+capacitance and hold on the route's own parasitics, routes again in full and
+repairs slew, capacitance and hold once more with an incremental route. The
+detailed route then starts from that database. Setup is repaired only at the
+clock stage.
 
-A repair on the routed database with a detailed route of the touched nets
-was tried on R24's layout and stopped after 20 minutes, because its log
-seemed to show the router still setting up its guides at 37 GB. OpenROAD
-writes its log in blocks, though: a stack trace of the pilot route below,
-whose log showed the same, found it routing its first pass. So that trial
-may well have been routing, and it was not run again. The top has a pilot
-route instead, which adds one pass of the router rather than a second
-detailed route of the touched nets: the
-first pass of the detailed route from the global route database, extracted
-and written as SPEF. The detailed route stage loads the global route
-database again, reads that SPEF for each corner, repairs slew, capacitance,
-setup and hold on it, routes the changed nets incrementally in the global
-router, and then routes in detail.
-
-An ECO on the routed database was tried again in R26, with the partition's
-corrected views, on R25's routed top: the repair on the route's own
-extraction went from -100.1 ps and hold -18.2 ps to +10.1 ps and hold +6.8
-ps (new nets read without wires), and the wires of the 1,175 changed nets
-were removed. The detailed route of those nets did not keep the other wires
-as they were: its first pass reached 4,176,975 violations and it crashed
-after 32 minutes (``checkConnectivity break``). The ECO repair now removes
-every signal wire, so that the ECO route is a whole detailed route from the
-repaired guides, and the final stage starts from it. On R26's rebuilt top
-it repaired setup at SS from -61.6 to -10.5 ps and hold from -9.9 ps to met,
-and routed with 0 violations in 52 minutes.
+Up to R26 the route also repaired setup, on the global route and again on a
+pilot route (the detailed route's first passes, extracted), and an ECO
+repaired the routed top on its own extraction and routed it again. The
+global route's estimate reads some long nets far too fast (R24: -73.0 ps
+extracted where the stage read +6.3 ps, endpoints up to 57 ps worse on the
+slices' and frame banks' write data), which is why the pilot route and the
+ECO were added. At R30's and R31's RTL, with about 4,300 failing endpoints
+after the tree, the setup repair on the route did not end within a session
+(R30's printed no iteration after its first in two hours), so no top at
+those RTLs was routed. Those scripts are
+kept in ``flow/slb_top/unused``, outside the build, and last ran at commit
+75c73bd (R26). A top that meets setup at its clock stage with margin can
+take them back.
 
