@@ -843,8 +843,8 @@ Equal frames from one to four ports
 The interface sets no condition on how many ports the equal frames come
 from, so four more phases at the end of ``test=line_rate`` hold a backlog of
 one, two, three and four ports (alone with ``+test=equal_frames_one`` to
-``+test=equal_frames_four``). Each phase runs four settings, with packets of
-32, 64, 128 and 200 bytes, and the buffer is emptied between them:
+``+test=equal_frames_four``). Each phase runs six settings, with packets of
+24, 32, 56, 64, 128 and 200 bytes, and the buffer is emptied between them:
 
 - ``CONTROL`` enables every port, ``SNAP_LEN`` is 256 on every port (so a
   cut also keeps these packets whole), ``FLUSH_CYCLES`` 16 and
@@ -858,9 +858,9 @@ one, two, three and four ports (alone with ``+test=equal_frames_one`` to
 - ``eg_ready`` rises 430 core cycles after the last beat and stays high.
 
 Every frame from the rise until the backlog runs short must then have one
-length: 2,016 bytes (42 snippets of 48 bytes, 63 beats), 2,000 bytes (25 of
-80 bytes, 63 beats), 2,016 bytes (14 of 144 bytes, 63 beats) and 1,944 bytes
-(9 of 216 bytes, 61 beats). The window runs from the first to the last frame
+length: 2,040 bytes (51 snippets of 40 bytes), 2,016 bytes (42 of 48 and 28
+of 72 bytes), 2,000 bytes (25 of 80 bytes), 2,016 bytes (14 of 144 bytes)
+and 1,944 bytes (9 of 216 bytes). The window runs from the first to the last frame
 of that length after the rise, and ``judge_backlog`` fails the setting when a
 frame in it has another length or ``eg_valid`` is low in any cycle of it. A
 setting also fails when no such frame exists, when the frames after the
@@ -871,46 +871,55 @@ rise do not add up to the packets delivered. The scoreboard checks every
 frame's data and trailers as elsewhere, and each phase ends with a summary
 line per setting.
 
-On the RTL of eadca01 the one-port phase fails at every length and the
-two-port phase at 32 and 64 bytes, at seeds 1 and 2. With the walk's stays
-(R31, see the Irtysh-SLB plan, the drain's pipeline) the two-, three- and
-four-port phases pass at both seeds, and the one-port phase fails as
-before, so ``test=line_rate`` still fails and lists it. Idle core cycles
-between neighbouring equal frames, in frame pairs judged:
+On the current RTL the one-port phase fails at every length, the two-port
+phase at 24 and 56 bytes, and the three-port phase at 24 bytes, and at 32
+bytes at seed 2 but not at seed 1. The four-port phase passes. Idle core
+cycles between neighbouring equal frames, in frame pairs judged, at seeds 1
+and 2 (R32):
 
 .. list-table::
    :header-rows: 1
 
    * - phase
-     - 32 bytes (48-byte snippets)
-     - 64 bytes (80)
-     - 128 bytes (144)
-     - 200 bytes (216)
-   * - ``equal_frames_one``, before and after
+     - 24 bytes (40-byte snippets)
+     - 32 (48)
+     - 56 (72)
+     - 64 (80)
+     - 128 (144)
+     - 200 (216)
+   * - ``equal_frames_one``
+     - 684 in 18
+     - 483 in 23
      - 483 in 23
      - 312 in 26
      - 196 in 28
      - 61 in 31
-   * - ``equal_frames_two``, before
-     - 483 in 23
-     - 149 and 230 in 26
-     - 0 in 28
-     - 0 in 31
-   * - ``equal_frames_two``, after
+   * - ``equal_frames_two``
+     - 225 in 18
      - 0 in 23
+     - 161 in 23
      - 0 in 26
      - 0 in 28
      - 0 in 31
-   * - ``equal_frames_three`` and ``equal_frames_four``, before and after
+   * - ``equal_frames_three``
+     - 174 in 18
+     - 0 in 22 (seed 1), 154 in 22 (seed 2)
+     - 0 in 23
+     - 0 in 25
+     - 0 in 27
+     - 0 in 31
+   * - ``equal_frames_four``
+     - 0 in 18
      - 0 in 22
+     - 0 in 23
      - 0 in 25
      - 0 in 27
      - 0 in 31
 
 The one-port figures are the cell reads minus the beats of each frame (84
-for 63, 75 for 63, 70 for 63 and 63 for 61), which is what one read a cycle
-gives. With the four phases ``test=line_rate`` takes 321 us of simulated
-time and 11 to 13 s of wall time at seed 1, against 64.6 us before.
+for 63 beats with 48-byte snippets), which is what one read a cycle gives.
+``test=line_rate`` takes 475 us of simulated time and 5 to 7 s of wall time
+at seeds 1 and 2.
 
 The checks that the phases add beside ``judge_backlog`` (no window, a
 chosen port that drops nothing or sends a wrong count, another port that

@@ -31,7 +31,7 @@ module slb_tb;
   // The registers run carries FRAMES past 65,535 frames, about 290,000 core
   // cycles of short frames, and line_rate holds 16 backlogs of equal frames
   // behind a held egress, so their watchdog is longer.
-  localparam realtime WATCHDOG_LONG_NS = 450000.0;
+  localparam realtime WATCHDOG_LONG_NS = 700000.0;
 
   // CLOCKS AND RESETS
   real period_ns = 0.888889;
@@ -1100,7 +1100,7 @@ module slb_tb;
   localparam int EQUAL_HELD_RISE_CYCLES = 430;
   localparam int EQUAL_HELD_SNAP = 256;
   localparam int EQUAL_HELD_OTHER_QUOTA = 2;
-  int equal_held_lengths[4] = '{32, 64, 128, 200};
+  int equal_held_lengths[6] = '{24, 32, 56, 64, 128, 200};
   int equal_held_quotas[PORTS] = '{2042, 1022, 680, 512};  // a chosen port's quota, by port count
   string equal_held_summary[$];
 
