@@ -619,13 +619,14 @@ holds:
    * - ``eg_valid`` with flushed snippets from few ports
      - behind a held egress, with every snippet ending in a flushed cell
        (packets spaced past ``FLUSH_CYCLES``), equal frames from one port
-       take as many cycles as they have cells: 21, 12, 7 and 2 idle cycles
-       at every boundary for 48, 80, 144 and 216-byte snippets. Two ports
-       leave idle cycles for 33 to 47 and 65 to 79-byte snippets, three
-       ports for 33 to 44-byte snippets (probe, seed 1). Four ports, and two
-       or three ports at the other lengths measured (33 to 128, 144 and
-       216 bytes), keep one beat a cycle
-     - R31
+       take as many cycles as they have cells: 38, 21, 21, 12, 7 and 2 idle
+       cycles at every boundary for 40, 48, 72, 80, 144 and 216-byte
+       snippets. Two ports leave idle cycles at 40 and 72-byte snippets, and
+       three ports at 40-byte snippets and, at some seeds, 48-byte ones. A
+       probe also found two ports missing at 33 to 47 and 65 to 79 bytes and
+       three ports at 33 to 44 bytes (R31). Only four ports keep one beat a
+       cycle at every length measured
+     - R31, R32
    * - drain list walk
      - about 230 um of route from a link RAM through the select to the
        farthest cell macro, against 200 um (Irtysh-SLB design review, DR-7)

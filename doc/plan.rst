@@ -886,27 +886,40 @@ one cycle, but it would put a second path from a link RAM's output onto the
 cell macros' address pins beside the walk's (see the drain loop budget), and
 we have not built it.
 
+The walk's stays also depend on a hand-over rule: a first stay is allowed
+only to the port that the last stay passed, and that mark clears only when
+the passed port runs out of complete snippets. With three ports of 48-byte
+snippets the passed port can stay backlogged without ever ending a snippet
+while its candidate's head is being fetched, and then no port may stay
+again. This is read from the RTL and matches the bench at seed 2 below. It
+was not counted in the RTL in R32.
+
 Behind a held egress, with ``FLUSH_CYCLES`` 16 and packets spaced past the
 flush so that every snippet ends in a flushed cell, the bench's
-``equal_frames`` phases and a probe outside the bench measured these idle
-cycles between neighbouring equal frames (R31):
+``equal_frames`` phases (R32, seeds 1 and 2) and a probe outside the bench
+(R31, seed 1) measured these idle cycles between neighbouring equal frames.
+Every entry other than "none" is a miss against the interface's rule, which
+sets no condition on how many ports the frames come from:
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - 48, 80, 144 and 216-byte snippets (bench)
-     - other lengths from 33 to 128 bytes (probe, seed 1)
+     - 40, 48, 72, 80, 144 and 216-byte snippets (bench)
+     - other lengths from 33 to 128 bytes (probe)
    * - one
-     - 21, 12, 7 and 2 at every boundary, so a frame takes as many cycles
-       as it has cells
+     - 38, 21, 21, 12, 7 and 2 at every boundary, so a frame takes as many
+       cycles as it has cells
      - not probed
    * - two
-     - none
+     - 12 or 13 at every boundary with 40 bytes and 7 with 72 bytes; none
+       at the other lengths
      - 33 to 47 and 65 to 79 bytes: 11 to 435 in 15 to 27 frames; none
        otherwise
    * - three
-     - none
+     - 174 in 18 frame pairs (up to 10 at a boundary) with 40 bytes; 7 at
+       every boundary with 48 bytes at seed 2,
+       none at seed 1; none at the other lengths
      - 33 to 44 bytes: 13 to 342 in 16 to 21 frames; none otherwise
    * - four
      - none

@@ -17,11 +17,12 @@ When snippets end in flushed cells a frame needs more cell reads than beats,
 so the drain fetches other ports' head cells ahead of their takes, a second
 read a cycle (R30), and at a snippet end it stays with its own port while
 the next port's head is still being fetched (R31). Four ports keep `eg_valid`
-high in every measured case, and two and three ports at 48, 80, 144 and
-216-byte snippets. One port's backlog of such snippets still takes as many
-cycles as cells, because a port's list gives one cell a cycle, and two or
-three ports miss at some short snippets. The bench's `line_rate` run shows
-the one-port case and fails, and both misses are listed.
+high at every snippet length measured (40 to 216 bytes). Fewer ports do not,
+and these misses are not mended: one port's backlog of such snippets takes
+as many cycles as cells, two ports leave idle cycles between equal frames at
+40 and 72-byte snippets, and three ports at 40-byte snippets and, at seed 2,
+48-byte ones. The bench's `line_rate` run shows each of these and fails, and
+they are listed in `signoff/pending`.
 
 Run R28 mended four earlier function faults, each with a testbench case
 that failed before its mend. One miss stays from before: with four ports of
@@ -70,7 +71,7 @@ the fakeram macros rest on their typical-only views and are estimates.
 | `rx_ready` stall cycles at line rate, one-beat packets on one, two and four ports | 0 | missed on four ports with 32-byte packets: up to 39 offered cycles a port in one fill of the buffer with `eg_ready` held low and up to 15 with `eg_ready` always high, the worst of 16 seeds at each of eight `eg_ready` patterns and not a bound (R30); 5, 13, 0 and 7 on ports 0 to 3 in the sign-off bench's run; 0 in the other one-beat phases, one port alone with 17-byte packets among them (R28); met with the withdrawn backup take (R29) | bench `test=line_rate` (R28, R29), a probe of that phase (R30) |
 | one-port 80-byte backlog, 64-byte packets on every port | one beat a cycle with equal frames | 998, 996 | bench `test=review_frames` (R04) |
 | `eg_valid` with equal frames backlogged, 128-, 200- and 60-byte packets on every port | high in every cycle | 0 low cycles in 2,000 each, and with 112, 144, 240 and 64 bytes (R28) | bench `test=workload` (R28) |
-| `eg_valid` with equal frames behind a full buffer or a held egress | high in every cycle | 0 low in 4,941 judged cycles with 216-byte snippets and in 2,709 with 144-byte snippets, every port dropping (R30); snippets that each end in a flushed cell, behind a held egress: 0 idle cycles between equal frames from two, three and four ports at 48, 80, 144 and 216 bytes (R31); missed for one port, with 21, 12, 7 and 2 idle cycles at every boundary, and for two and three ports at some snippets of 33 to 79 bytes (probe, R31) | bench `test=workload` (R30) and `test=line_rate` (R31) |
+| `eg_valid` with equal frames behind a full buffer or a held egress | high in every cycle | 0 low in 4,941 judged cycles with 216-byte snippets and in 2,709 with 144-byte snippets, every port dropping (R30); snippets that each end in a flushed cell, behind a held egress: 0 idle cycles between equal frames from four ports at 40 to 216 bytes; missed for one port at every length (38, 21, 21, 12, 7 and 2 idle cycles at every boundary with 40, 48, 72, 80, 144 and 216-byte snippets), for two ports at 40 and 72 bytes and for three ports at 40 bytes and, at seed 2, 48 bytes (R32); a probe also missed two and three ports at some snippets of 33 to 79 bytes (R31) | bench `test=workload` (R30) and `test=line_rate` (R32), a probe (R31) |
 | decision of a packet 0 to 8 `rx_clk` cycles behind a kept one | per the credit rule | cut as the rule gives, on every port and gap | bench `test=review_quota` (R28) |
 | receive FIFO wake latency | at most 7 core cycles | 4, 5 with a late capture | `make wake` (R08) |
 | `RX_FIFO_DEPTH` | 6 to 8, nearest 24,000 placed cells | 8: 24,393 placed cells after routing | R16 |
