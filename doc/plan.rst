@@ -917,8 +917,8 @@ sets no condition on how many ports the frames come from:
      - 33 to 47 and 65 to 79 bytes: 11 to 435 in 15 to 27 frames; none
        otherwise
    * - three
-     - 174 in 18 frame pairs (up to 10 at a boundary) with 40 bytes; 7 at
-       every boundary with 48 bytes at seed 2,
+     - 174 to 378 in 18 frame pairs (up to 21 at a boundary) with 40
+       bytes, by port set; 7 at every boundary with 48 bytes at seed 2,
        none at seed 1; none at the other lengths
      - 33 to 44 bytes: 13 to 342 in 16 to 21 frames; none otherwise
    * - four

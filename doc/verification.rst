@@ -902,7 +902,7 @@ and 2 (R32):
      - 0 in 28
      - 0 in 31
    * - ``equal_frames_three``
-     - 174 in 18
+     - 174 in 18 (378 in the partition's run)
      - 0 in 22 (seed 1), 154 in 22 (seed 2)
      - 0 in 23
      - 0 in 25
