@@ -8,7 +8,7 @@ them as frames of up to 2 KB on one 256-bit egress stream. It is built in
 ASAP7 at 1.125 GHz as two levels: the port partition `slb_port`, hardened once
 and placed four times, and the top `slb_top` with 18 SRAMs.
 
-![slb_top at the end of its clock stage in run R31: partitions on the north edge, the cell macros in the south row, the link RAM cluster and the frame banks in the band, the placement density, and the clock trunk and branches as lines from pin to load (not yet routed)](doc/images/slb_top_r31_clock_stage.png)
+![slb_top routed in run R32: partitions on the north edge, the cell macros in the south row, the link RAM cluster and the frame banks in the band, the placement density, and the clock trunk and branches as lines from pin to load](doc/images/slb_top_r32_routed.png)
 
 The design is **not signed off**.
 
