@@ -41,20 +41,22 @@ and `line_rate` open in the bench and gate-level runs, and coverage and
 mutants, which need it. The partition's sign-off runs the top's testbench
 with the partition as `dut.u_port0`, all twelve runs.
 
-The top is not routed at this RTL; the last routed top is R26, on the RTL
-before the mends. R30 took the fetch's RTL through its clock stage, which
-ended at -86.6 ps (TNS -69.4 ns) with hold +3.0 ps once the frame banks
-were clocked with the drain's flops (commit 3b69cf2). Its first global
-route (R31) had no overflow and read -94.9 ps (TNS -75.6 ns) and hold
--22.4 ps, and the route's timing repair made no progress in two hours and
-was stopped. R31 took the stays' RTL (117,929 cells at synthesis) through
-floorplan (340.16 x 318.60 um) and placement (WNS -17.0 ps, TNS -0.3 ns),
-and its clock stage, which ends at -95.9 ps (TNS -85.2 ns) with hold
-+5.1 ps, worst at the link RAMs' inputs, which the stage clocks 150 ps
-early for the list walk's loop. Its first global route had no overflow and
-read -102.0 ps (TNS -110.2 ns); the stage's repair was not run to its
-end. The outline target (near 1.6:1, at most 89,000 um2) is missed on the
-band floorplan.
+The top is routed at the current RTL (R32): 117,929 cells at synthesis,
+340.16 x 318.60 um, and a detailed route with no violations. Its flow now
+repairs setup only at the clock stage, because a setup repair on the route
+over every failing endpoint did not end within a session at this RTL. The
+pilot route and the ECO on the routed top are therefore out of the build
+(kept in `flow/slb_top/unused`, last run at commit 75c73bd for R26). The
+routed top misses setup at SS by 131.6 ps on 4,584 of 43,534 endpoints
+(TNS -160.2 ns) and data slew on 57 pins at SS. Hold passes at every
+corner. The worst paths run into the link RAMs, which the clock stage
+clocks 150 ps ahead of the bank's flops for the list walk's loop, and into
+the slices' write lanes. Closing them needs the link work's selects and
+enables registered beside the link RAMs, in the RTL. The top's sign-off run
+also found that the partition's `st_ready` follows `rst_core_n` through its
+reset synchroniser's asynchronous clear into the top's register block, a
+reset crossing that is listed and not mended. The outline target (near
+1.6:1, at most 89,000 um2) is missed on the band floorplan.
 
 RTL freeze was declared at commit 269ff08; the mends of R28, the fetch of
 R30 and the stays of R31 have changed the RTL since. Every open item is in `signoff/pending`.
@@ -82,8 +84,8 @@ the fakeram macros rest on their typical-only views and are estimates.
 | macro channels | at most 12 um | 9.0 um west of each cell macro and 4.0 um west of each link RAM, as set in the floorplan script (band floorplan, R26) | R26 |
 | setup WNS at SS, partition | 0 at sign-off | +16.1 ps routed at this RTL | R28 |
 | hold WNS at FF, partition | 0 at sign-off | +7.3 ps routed at this RTL | R28 |
-| setup WNS at SS, top | 0 at sign-off | missed: -10.5 ps routed at sign-off and flat after the ECO, 33 of 34,608 endpoints, met at TT and FF; -61.6 ps before it (R26); R25 read -60.0 ps with the partition views short and -100.1 ps with corrected ones | R25, R26 |
-| hold WNS at FF, top | 0 at sign-off | met at every corner in both modes after the ECO, routed at sign-off; +6.4 ps flat at FF; -9.9 ps on one pin before it (R26) | R26 |
+| setup WNS at SS, top | 0 at sign-off | missed: -131.6 ps routed at sign-off at the mended RTL, 4,584 of 43,534 endpoints, TNS -160.2 ns, with setup repaired only at the clock stage (-95.88 ps there) (R32); -10.5 ps on R26's routed top after its ECO, at the RTL before the mends (R26) | R26, R32 |
+| hold WNS at FF, top | 0 at sign-off | met at every corner in both modes, routed at sign-off at the mended RTL (R32) | R32 |
 | coverage, lines and branches | 90% | not run by sign-off while `line_rate` fails; 99.93% and 99.06% on the eleven other runs, for information only (R28) | R28 |
 | mutants caught (all, control) | 85%, 70% | not run by sign-off while `line_rate` fails; 26 of 30 and 17 of 20 on the eleven other runs, for information only (R28) | R28 |
 | SLVT share | at most 28% | 4.8% partition, 9.8% top, 7.3% over the design, routed | R26 |
