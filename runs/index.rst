@@ -329,3 +329,13 @@ figure was not measured in that run.
      - partition 0 router violations, DRC and LVS pass
      - top 340.16 x 318.60 um, 37.9% of the rows at the floorplan; 117,929 cells at synthesis
      - r31_drain_stays
+   * - R32
+     - both
+     - both levels rebuilt from the committed files on a new machine; the top routed at the mended RTL with setup repaired only at the clock stage (pilot route and ECO out of the build); equal-frame phases with 40 and 72-byte snippets in the bench; top sign-off run
+     - partition +16.1 routed (unchanged); top -95.88 at the clock stage, -105.54 at the global route stage, -131.6 routed at sign-off (4,584 of 43,534 endpoints)
+     - partition 0; top -85,247 at the clock stage, -116,351 at the global route stage, -160,200 routed at sign-off
+     - partition +7.3 at FF; top +1.43 at the global route stage, met at every corner at sign-off
+     - top 0 at both global routes
+     - partition 0 router violations, DRC and LVS pass; top 0 router violations, LVS pass, slew missed on 57 pins at SS
+     - top 340.16 x 318.60 um, 37.9% of the rows at the floorplan; 117,929 cells at synthesis
+     - r32_top_routed_mends

@@ -81,4 +81,45 @@ The picture in the README (``doc/images/slb_top_r32_routed.png``) is
 
 .. image:: ../doc/images/slb_top_r32_routed.png
 
-SIGNOFF_PLACEHOLDER
+The top's sign-off run
+----------------------
+
+``make signoff-top`` (``signoff run signoff/slb_top.toml -j 8``) on this
+layout, with the partition's views of this run. At the time of this commit
+these checks had reported:
+
+.. code-block:: text
+
+   PASS  size, design, structure, equiv, placement, rtl, grid, lvs, parasitics, corners, power
+   OPEN  bench        19 of 20 items passed
+   OPEN  coverage     1 of 2 items passed
+   OPEN  mutants      0 of 1 items passed
+   FAIL  crossings    5 of 6 items passed
+   FAIL  gatesim      22 of 24 items passed
+   FAIL  electrical   7 of 13 items passed
+   OPEN  slack        41 of 42 items passed
+           fail setup/func/SS: -0.1316 ns (at least 0), u_buffer.u_xbar.aim[0][0]$_DFF_P_/QN to u_buffer.u_slice5.g_write_lane[0].select$_DFF_P_/D; 4584 of 43534 endpoints miss, by 160.2 ns in all
+           fail slew/func/SS: 57 pins over; worst _114472_/Y 0.413 ns (at most 0.32), _114474_/Y 0.3936 ns (at most 0.32)
+
+Hold passes at every corner in both modes. The setup miss grew from the
+clock stage's -95.88 ps through the global route (-105.54 ps) to -131.6
+ps extracted, and the slew misses (57 pins at SS, 20 at FF, 5 at TT) are
+of the kind that the ECO on the routed top repaired in R26, which left 4
+pins over at SS.
+
+Two items are new at this RTL:
+
+- ``gatesim`` runs ``line_rate`` on the top's synthesized and routed
+  netlists, and it fails there as in RTL (``rx_ready0`` low at 31,973 ns
+  and the equal-frame phases). Both items are listed.
+- ``crossings`` finds ``rst_core_n`` reaching ``u_regs.read_state`` on
+  ``clk_core``. The partition's ``st_ready`` is its gate enable AND its own
+  synchronised core reset (commit 0c0ff50, R28), and that reset asserts
+  through the synchroniser's asynchronous clear, so the partition's timing
+  view carries an arc from ``rst_core_n`` to ``st_ready``. The top's
+  register block samples ``st_ready`` into ``read_state``. The path changes
+  only while ``rst_core_n`` asserts, when the top's own synchronised reset
+  also holds ``read_state`` idle. That is read from the RTL, not proven,
+  and the item is listed.
+
+FOLLOWUP_PLACEHOLDER
