@@ -90,10 +90,10 @@ the fakeram macros rest on their typical-only views and are estimates.
 | mutants caught (all, control) | 85%, 70% | not run by sign-off while `line_rate` fails; 26 of 30 and 17 of 20 on the eleven other runs, for information only (R28) | R28 |
 | SLVT share | at most 28% | 4.8% partition, 9.8% top, 7.3% over the design, routed | R26 |
 | static IR drop | 0.5% partition, 2.5% top | 0.29% VDD, 0.34% VSS partition at the mended RTL (R28); missed at the top: 2.72% routed, 3.01% in all against 3.0% (R26) | R26, R28 |
-| `clk_core` insertion and skew | 595 ps, 100 ps | missed: routed after the ECO, flat with SPEF, latest flop 655.4 ps and a spread of 382.1 ps over every flop; flop means 561 to 579 ps by region in the trunk report before the ECO (R26); at this RTL's clock stage on the band floorplan, with placement parasitics, every region balanced at 709 to 724 ps and the enable and synchroniser flops within 10 ps of the ungated mean (R30) | R26, R30 |
-| partition clock pin arrivals | within 30 ps | 1.9 ps routed, flat | R26 |
-| `clk_cfg` against `clk_core` at crossing flops | within 60 ps | 9.8 ps routed after the ECO, flat | R26 |
-| `rx_clk` insertion and skew | 350 ps, 80 ps | 179.0 ps and 13.9 ps routed, flat with the top | R26 |
+| `clk_core` insertion and skew | 595 ps, 100 ps | missed: routed at the mended RTL, flat with SPEF, latest flop 713.1 ps and a spread of 125.0 ps over every flop; flop means 619 to 664 ps by region (R32, doc/trunk_latency.rpt) | R32 |
+| partition clock pin arrivals | within 30 ps | 1.9 ps routed, flat (R32) | R32 |
+| `clk_cfg` against `clk_core` at crossing flops | within 60 ps | 34.2 ps routed, flat (R32) | R32 |
+| `rx_clk` insertion and skew | 350 ps, 80 ps | 181.5 ps and 17.2 ps routed, flat with the top (R32) | R32 |
 | scan shift through every chain | no mismatch | 0 mismatches on the routed netlists: partition chains 0 (2,295 flops) and 1 (2,634), top chains 8 (14,878) and 9 (164) (R26) | R13, R26 |
 
 ## Layout of the repository
