@@ -79,19 +79,19 @@ the fakeram macros rest on their typical-only views and are estimates.
 | `RX_FIFO_DEPTH` | 6 to 8, nearest 24,000 placed cells | 8: 24,393 placed cells after routing | R16 |
 | top cells | 82,000 planned (corrected at RTL freeze; about 16,000 first estimated) | 117,929 at synthesis; 105,703 with buffers and ties aside in the size check, within its bar of 123,000 (R31) | R31 |
 | partition utilisation | 58% | 58.4% at floorplan, 61.5% routed | R16 |
-| top utilisation | 52% at the floorplan | missed: 38.1% of 45,451 um2 of rows on the band floorplan at this RTL (R30); 40.16% routed (R26) | R26, R30 |
-| outline | near 1.6:1, at most 89,000 um2 | missed: 340.16 x 319.68 um, 1.06:1, 108,742 um2 on the band floorplan at this RTL, not routed (R30); routed: 340.16 x 297.27 um, 1.14:1, 101,119 um2 (R26); the centre column met it at its floorplan but did not route (R27) | R26, R27, R30 |
-| macro channels | at most 12 um | 9.0 um west of each cell macro and 4.0 um west of each link RAM, as set in the floorplan script (band floorplan, R26) | R26 |
+| top utilisation | 52% at the floorplan | missed: 37.87% of the rows on the band floorplan, routed at the mended RTL (R32) | R32 |
+| outline | near 1.6:1, at most 89,000 um2 | missed: 340.16 x 318.60 um, 1.07:1, 108,375 um2 on the band floorplan, routed (R32); the centre column met it at its floorplan but did not route (R27) | R27, R32 |
+| macro channels | at most 12 um | missed as the floorplan script measures it: 123.34 um west of slice 0's link RAM (the open area west of the link RAM cluster) and 33.98 um west of frame bank 0; 9.09 um at most west of each cell macro and 4.17 um between link RAMs (R32) | R32 |
 | setup WNS at SS, partition | 0 at sign-off | +16.1 ps routed at this RTL | R28 |
 | hold WNS at FF, partition | 0 at sign-off | +7.3 ps routed at this RTL | R28 |
 | setup WNS at SS, top | 0 at sign-off | missed: -131.6 ps routed at sign-off at the mended RTL, 4,584 of 43,534 endpoints, TNS -160.2 ns, with setup repaired only at the clock stage (-95.88 ps there) (R32); -10.5 ps on R26's routed top after its ECO, at the RTL before the mends (R26) | R26, R32 |
 | hold WNS at FF, top | 0 at sign-off | met at every corner in both modes, routed at sign-off at the mended RTL (R32) | R32 |
 | coverage, lines and branches | 90% | not run by sign-off while `line_rate` fails; 99.93% and 99.06% on the eleven other runs, for information only (R28) | R28 |
 | mutants caught (all, control) | 85%, 70% | not run by sign-off while `line_rate` fails; 26 of 30 and 17 of 20 on the eleven other runs, for information only (R28) | R28 |
-| SLVT share | at most 28% | 4.8% partition, 9.8% top, 7.3% over the design, routed | R26 |
+| SLVT share | at most 28% | 6.1% partition, 8.5% top, 7.5% over the design, routed (R32) | R32 |
 | static IR drop | 0.5% partition, 2.5% top | 0.29% VDD, 0.34% VSS partition at the mended RTL (R28); missed at the top: 2.72% routed, 3.01% in all against 3.0% (R26) | R26, R28 |
 | `clk_core` insertion and skew | 595 ps, 100 ps | missed: routed at the mended RTL, flat with SPEF, latest flop 713.1 ps and a spread of 125.0 ps over every flop; flop means 619 to 664 ps by region (R32, doc/trunk_latency.rpt) | R32 |
-| partition clock pin arrivals | within 30 ps | 1.9 ps routed, flat (R32) | R32 |
+| partition clock pin arrivals | within 30 ps | 2.0 ps routed, flat (R32) | R32 |
 | `clk_cfg` against `clk_core` at crossing flops | within 60 ps | 34.2 ps routed, flat (R32) | R32 |
 | `rx_clk` insertion and skew | 350 ps, 80 ps | 181.5 ps and 17.2 ps routed, flat with the top (R32) | R32 |
 | scan shift through every chain | no mismatch | 0 mismatches on the routed netlists: partition chains 0 (2,295 flops) and 1 (2,634), top chains 8 (14,878) and 9 (164) (R26) | R13, R26 |
