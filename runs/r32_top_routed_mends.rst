@@ -122,4 +122,44 @@ Two items are new at this RTL:
   also holds ``read_state`` idle. That is read from the RTL, not proven,
   and the item is listed.
 
-FOLLOWUP_PLACEHOLDER
+Project scripts on this layout
+------------------------------
+
+``make flat-timing clock-targets trunk-report`` and ``make floorplan-targets
+wake stats-reset fourstate`` ran on the two routed netlists with SPEF:
+
+.. code-block:: text
+
+   FIGURE setup_wns_func_slow_ps -131.6 >=0 FAIL
+   FIGURE setup_tns_func_slow_ps -167514.0 >=0 FAIL
+   FIGURE hold_wns_func_slow_ps 11.8 >=0 PASS
+   FIGURE setup_wns_func_fast_ps 174.3 >=0 PASS
+   FIGURE hold_wns_func_fast_ps 0.7 >=0 PASS
+   FIGURE clk_core_insertion_ps 713.1 <=595 FAIL
+   FIGURE clk_core_skew_ps 125.0 <=100 FAIL
+   FIGURE partition_clock_pin_spread_ps 2.0 <=30 PASS
+   FIGURE clk_cfg_crossing_offset_ps 34.2 <=60 PASS
+   FIGURE utilisation_slb_top_pct 37.87 49..55 FAIL
+   FIGURE channel_max_um 123.34 <=12 FAIL
+
+Shift mode meets setup and hold at SS and FF, and wake, stats-reset and
+fourstate pass. The clock stage balanced the regions at 768 to 786 ps with
+placement parasitics. Routed, their flop means run from 619.4 ps (bank)
+to 664.3 ps (the top's ungated flops), so the latest flop lands at 713.1
+ps. The trunk latency report in ``doc/trunk_latency.rpt`` is from this
+layout. The floorplan script reads the open placement area west of the
+link RAM cluster (123.34 um) as a channel.
+
+What was not done
+-----------------
+
+- No setup repair after the clock stage and no ECO, so setup (-131.6 ps)
+  and data slew (57 pins at SS) miss. The RTL change that the link RAM
+  paths need was not made.
+- The reset crossing through the partition's ``st_ready`` is listed, not
+  mended, and its safety is not proven.
+- Equal frames from one, two and three ports are not mended (listed as
+  ``egress_one_port_flushed`` and ``egress_few_ports_short_flushed``).
+- ``ir-split`` and ``scan-shift`` were not run on this layout. The top's
+  clocks, IR and routing checks had not reported when this record was
+  committed.
