@@ -143,7 +143,9 @@ wake stats-reset fourstate`` ran on the two routed netlists with SPEF:
    FIGURE channel_max_um 123.34 <=12 FAIL
 
 Shift mode meets setup and hold at SS and FF, and wake, stats-reset and
-fourstate pass. The clock stage balanced the regions at 768 to 786 ps with
+fourstate pass. ``make scan-shift`` shifted every chain of the routed
+netlists with no mismatch: partition chains 0 (2,275 flops) and 1 (2,634),
+top chains 8 (19,341) and 9 (164). The clock stage balanced the regions at 768 to 786 ps with
 placement parasitics. Routed, their flop means run from 619.4 ps (bank)
 to 664.3 ps (the top's ungated flops), so the latest flop lands at 713.1
 ps. The trunk latency report in ``doc/trunk_latency.rpt`` is from this
@@ -160,6 +162,6 @@ What was not done
   mended, and its safety is not proven.
 - Equal frames from one, two and three ports are not mended (listed as
   ``egress_one_port_flushed`` and ``egress_few_ports_short_flushed``).
-- ``ir-split`` and ``scan-shift`` were not run on this layout. The top's
+- ``ir-split`` was not run on this layout. The top's
   clocks, IR and routing checks had not reported when this record was
   committed.

@@ -94,7 +94,7 @@ the fakeram macros rest on their typical-only views and are estimates.
 | partition clock pin arrivals | within 30 ps | 2.0 ps routed, flat (R32) | R32 |
 | `clk_cfg` against `clk_core` at crossing flops | within 60 ps | 34.2 ps routed, flat (R32) | R32 |
 | `rx_clk` insertion and skew | 350 ps, 80 ps | 181.5 ps and 17.2 ps routed, flat with the top (R32) | R32 |
-| scan shift through every chain | no mismatch | 0 mismatches on the routed netlists: partition chains 0 (2,295 flops) and 1 (2,634), top chains 8 (14,878) and 9 (164) (R26) | R13, R26 |
+| scan shift through every chain | no mismatch | 0 mismatches on the routed netlists at the mended RTL: partition chains 0 (2,275 flops) and 1 (2,634), top chains 8 (19,341) and 9 (164) (R32) | R13, R32 |
 
 ## Layout of the repository
 
