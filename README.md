@@ -89,7 +89,7 @@ the fakeram macros rest on their typical-only views and are estimates.
 | coverage, lines and branches | 90% | not run by sign-off while `line_rate` fails; 99.93% and 99.06% on the eleven other runs, for information only (R28) | R28 |
 | mutants caught (all, control) | 85%, 70% | not run by sign-off while `line_rate` fails; 26 of 30 and 17 of 20 on the eleven other runs, for information only (R28) | R28 |
 | SLVT share | at most 28% | 6.1% partition, 8.5% top, 7.5% over the design, routed (R32) | R32 |
-| static IR drop | 0.5% partition, 2.5% top | 0.29% VDD, 0.34% VSS partition at the mended RTL (R28); missed at the top: 2.72% routed, 3.01% in all against 3.0% (R26) | R26, R28 |
+| static IR drop | 0.5% partition, 2.5% top | 0.29% VDD, 0.34% VSS partition at the mended RTL (R28); top at the mended RTL within the sign-off limit, 2.43% VDD and 2.50% VSS as its IR logs print them (R32); the split of the two was not run on this layout | R28, R32 |
 | `clk_core` insertion and skew | 595 ps, 100 ps | missed: routed at the mended RTL, flat with SPEF, latest flop 713.1 ps and a spread of 125.0 ps over every flop; flop means 619 to 664 ps by region (R32, doc/trunk_latency.rpt) | R32 |
 | partition clock pin arrivals | within 30 ps | 2.0 ps routed, flat (R32) | R32 |
 | `clk_cfg` against `clk_core` at crossing flops | within 60 ps | 34.2 ps routed, flat (R32) | R32 |
