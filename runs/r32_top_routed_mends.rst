@@ -162,6 +162,8 @@ What was not done
   mended, and its safety is not proven.
 - Equal frames from one, two and three ports are not mended (listed as
   ``egress_one_port_flushed`` and ``egress_few_ports_short_flushed``).
-- ``ir-split`` was not run on this layout. The top's
-  clocks, IR and routing checks had not reported when this record was
-  committed.
+- ``ir-split`` was not run on this layout. Of the top's sign-off run, the
+  IR check later passed (2.43% VDD, 2.50% VSS) and the clocks check failed
+  on port skew at the egress (47.7 to 49.6 ps against 44.4, 144 to 204 of
+  825 port registers); the routing check had not reported when this record
+  was last committed, so the run has no final verdict here.
