@@ -165,5 +165,11 @@ What was not done
 - ``ir-split`` was not run on this layout. Of the top's sign-off run, the
   IR check later passed (2.43% VDD, 2.50% VSS) and the clocks check failed
   on port skew at the egress (47.7 to 49.6 ps against 44.4, 144 to 204 of
-  825 port registers); the routing check had not reported when this record
-  was last committed, so the run has no final verdict here.
+  825 port registers); the routing check passed. The run ended:
+
+  .. code-block:: text
+
+     SIGNOFF FAIL slb_top (not signed off): 19 passed; failed: gatesim, crossings, ir, clocks, electrical, record; open: bench, coverage, mutants, slack, levels, goals; not applicable: frozen, antenna, faults
+
+  ``ir`` failed only on the two R26 rows that no longer fail (removed
+  since). The ``record`` failure was not read in this run.

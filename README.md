@@ -55,7 +55,9 @@ the slices' write lanes. Closing them needs the link work's selects and
 enables registered beside the link RAMs, in the RTL. The top's sign-off run
 also found that the partition's `st_ready` follows `rst_core_n` through its
 reset synchroniser's asynchronous clear into the top's register block, a
-reset crossing that is listed and not mended. The outline target (near
+reset crossing that is listed and not mended. That sign-off run ended
+SIGNOFF FAIL with 19 checks passed, DRC, LVS, routing and IR among them
+(R32). The outline target (near
 1.6:1, at most 89,000 um2) is missed on the band floorplan.
 
 RTL freeze was declared at commit 269ff08; the mends of R28, the fetch of
