@@ -172,4 +172,4 @@ What was not done
      SIGNOFF FAIL slb_top (not signed off): 19 passed; failed: gatesim, crossings, ir, clocks, electrical, record; open: bench, coverage, mutants, slack, levels, goals; not applicable: frozen, antenna, faults
 
   ``ir`` failed only on the two R26 rows that no longer fail (removed
-  since). The ``record`` failure was not read in this run.
+  since). The ``record`` check compares the run with the figures in ``runs/signoff.csv``, which are still R26's (cell area 19,422 against 14,798 um2, die 108,370 against 101,120 um2, power 183.99 against 187.92 mW); they were not re-recorded.
